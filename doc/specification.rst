@@ -1,0 +1,662 @@
+Sulphurbottom-DWU specification
+===============================
+
+Sulphurbottom-DWU computes the weight gradients of the gate and up projections
+of a gated MLP, for one weight tile of 128 rows by 32 columns. The chip holds
+16 of these units, one per compute cluster. We build it in the ASAP7 PDK at
+1.1 GHz as a top level, ``dwu_top``, and four instances of one hardened
+partition, ``dwu_part``. The requirements are in "Sulphurbottom-DWU: top-level
+implementation specification", whose limits we call the specification's. What
+is seen at the ports and registers is given in the interface note.
+
+Function
+--------
+
+For every token the unit takes the saved pre-activations ``g`` (gate) and
+``u`` (up) and the incoming gradient ``dy`` of each of the 32 columns, and the
+token's 128 activations ``x``. With ``act`` either SwiGLU's ``g*sigmoid(g)``
+or GELU in tanh form, ``g*sigmoid(A*g + B*g^3)``, it forms for each column
+``j``:
+
+* ``dup_j = bf16(dy_j * act(g_j))``
+* ``dgate_j = bf16(dy_j * u_j * act'(g_j))``
+
+and for each row ``i`` accumulates in FP32:
+
+* ``Wgate[i][j] += x_i * dgate_j``
+* ``Wup[i][j] += x_i * dup_j``
+
+A tile is any number of tokens, ended by ``act_last``. The finished tile
+leaves through the drain port as 1,024 beats and the accumulators are cleared
+behind it. The mode (SwiGLU or GELU) is set in a register and holds for a
+whole tile.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Column group
+     - Columns
+     - Place
+     - Orientation
+   * - ``u_part_nw``
+     - 0
+     - 0 to 7
+     - north, west half
+     - R0
+   * - ``u_part_sw``
+     - 1
+     - 8 to 15
+     - south, west half
+     - MX
+   * - ``u_part_ne``
+     - 2
+     - 16 to 23
+     - north, east half
+     - R0
+   * - ``u_part_se``
+     - 3
+     - 24 to 31
+     - south, east half
+     - MX
+
+The four instances share one netlist with no parameter override and no
+instance number. The top decides which beats a partition gets and adds the
+group to the drain tag.
+
+``dwu_part`` contains:
+
+* the column sequencer, which collects a token's four gradient beats into one
+  of two raw slots, runs the row loop and issues accumulator reads;
+* the derivative pipeline, two engines that compute ``dgate`` and ``dup`` for
+  eight columns;
+* the gate and up lane arrays, ``LANES`` lanes each;
+* the activation buffer, two ``fakeregfile_64x64`` macros side by side;
+* accumulator control and eight ``fakeregfile_128x64`` macros, four a set.
+
+``dwu_top`` contains ingress staging for both streams, the activation
+broadcast, gradient distribution, the drain frame and merge with its FIFO, the
+AHB-Lite register block on ``hclk``, the reset synchronizers and the crossings
+between ``hclk`` and ``clk``.
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper:
+``dwu_acc_ram``, ``dwu_act_ram``, ``dwu_clock_gate`` and ``dwu_sync``. The PDK
+has no usable simulation model for the two register files, so we keep our own
+with the pins of the kit's LEF. A read of the word being written in the same
+cycle returns the old word.
+
+Data flow
+---------
+
+Activations arrive 16 beats a token, beat ``k`` holding rows ``8k`` to
+``8k+7``. Gradients arrive 16 beats a token, beat ``b`` holding columns ``2b``
+and ``2b+1``, so beats ``4p`` to ``4p+3`` belong to group ``p``. The n-th
+activation token pairs with the n-th gradient token.
+
+Lane ``j`` of a set holds the coefficient ``c_j`` of the current token
+(``dgate_j`` in the gate set, ``dup_j`` in the up set). In the cycle given to
+row ``i`` it multiplies ``x_i`` by ``c_j`` and adds the product to
+``acc[i][j]``. The accumulator address is the row. Macro ``k`` of a set holds
+column ``2k`` in bits 31:0 and column ``2k+1`` in bits 63:32, so one address
+across the four macros of a set is the 256-bit row of that set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - MACs per cycle, unit
+     - 4 partitions x 2 sets x ``LANES`` = 64 at ``LANES`` = 8
+   * - Cycles per token
+     - 128 x 32 x 2 / 64 = 1024/``LANES``
+   * - Accumulator bits per set
+     - 128 rows x 8 columns x 32 = 4 x (128 x 64)
+   * - Activation buffer
+     - 64 words of 128 bits = 4 tokens of 16 words
+   * - Drain beats per tile
+     - 128 rows x 2 sets x 4 groups = 1,024
+
+With ``LANES`` = 8, lane ``j`` holds local column ``j`` and a token takes one
+row a cycle. With ``LANES`` = 4, lane ``j`` holds columns ``j`` and ``j+4`` in
+two passes over the rows.
+
+Arithmetic
+----------
+
+The RTL and the Python model (``model/dwu_model.py``) must agree bit for bit.
+
+Number rules
+~~~~~~~~~~~~
+
+* Inputs are BF16 and every internal value is FP32.
+* Every FP32 operation rounds the exact result to nearest even, to a 24-bit
+  significand (8 bits for BF16) with an unbounded exponent. A rounded
+  magnitude of 2\ :sup:`128` or more becomes infinity. One below
+  2\ :sup:`-126` becomes zero with the sign of the exact result.
+* Subnormal inputs and results are flushed to zero, keeping their sign.
+* A NaN result is always the quiet NaN 0x7FC00000, and 0x7FC0 in BF16.
+* Infinities follow IEEE 754: ``inf - inf`` and ``0 * inf`` give NaN, and
+  overflow rounds to infinity.
+* An exactly zero sum of nonzero operands is +0, and ``(-0) + (-0)`` is -0.
+* Rounding FP32 to BF16 keeps 16 bits, to nearest even. NaN gives 0x7FC0, and
+  a carry into the exponent is normal, so 0x7F7F8000 and above give infinity.
+
+Every arithmetic step is ``r = fadd(fmul(a, b), c)`` with two roundings, never
+fused. A multiply alone uses ``c = -0.0`` and an add alone uses ``b = 1.0``,
+both exact. Negating an operand flips its sign and is exact.
+
+Constants
+~~~~~~~~~
+
+Each constant is rounded to FP32 from the double-precision value given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - ``A``
+     - 2*sqrt(2/pi) = 1.5957691216057308
+   * - ``B``
+     - ``A`` * 0.044715, the double product
+   * - ``B3``
+     - 3 * ``B``, the double product
+   * - ``NLOG2E``
+     - -log2(e) = -1.4426950408889634
+   * - ``C0`` to ``C6``
+     - (ln 2)\ :sup:`k` / k! for k = 0 to 6, so ``C0`` = 1.0 and ``C1`` = ln 2
+   * - ``T[i]``, i = 0 to 31
+     - 1 / (1 + (i + 0.5)/32) = 64 / (65 + 2i), the reciprocal seed table
+
+Operation sequence
+~~~~~~~~~~~~~~~~~~
+
+For one column, ``g``, ``u`` and ``dy`` are widened from BF16 to FP32 after
+the flush. The sequence computes ``exp(-z)`` as a power of two, the sigmoid by
+two Newton steps from the seed table, then the value and slope of the
+activation::
+
+   SwiGLU: z = g ; zp = 1.0
+   GELU:   g2 = g*g ; q = g2*B + A ; z = g*q ; zp = g2*B3 + A
+
+   t  = z * NLOG2E                               (multiply alone)
+   tc = clamp(t, -126.0, 126.0)                  (NaN stays NaN)
+   n  = round_half_even_to_integer(tc)
+   f  = tc - n                                   (exact; tc NaN gives n = 0, f = NaN)
+   p  = f*C6 + C5 ; p = p*f + C4 ; p = p*f + C3
+   p  = p*f + C2 ; p = p*f + C1 ; p = p*f + C0
+   e  = ldexp(p, n)                              (below the normal range gives +0; NaN stays NaN)
+
+   d  = e + 1.0                                  (add alone)
+   E  = unbiased exponent of d
+   m  = d with its exponent set to 0, so 1 <= m < 2
+                                                 (d NaN: m = NaN, E = 0; d inf: m = 1.0, E = 128)
+   y  = T[fraction bits 22:18 of m]              (m NaN gives NaN)
+   h  = (-m)*y + 2.0 ; y = y*h
+   h  = (-m)*y + 2.0 ; y = y*h
+   s  = ldexp(y, -E)                             (below the normal range gives +0)
+
+   act = g*s ; om = s*(-1.0) + 1.0 ; w = s*om ; v = g*zp ; da = w*v + s
+   m1  = dy*u
+   dup   = bf16(dy*act)                          (multiply alone, then BF16)
+   dgate = bf16(m1*da)                           (multiply alone, then BF16)
+
+A few points follow from the rules and are fixed here so that the model and
+the RTL settle them alike:
+
+* When ``n`` is 0, ``f`` is ``tc`` itself, a negative zero included.
+  Otherwise an exactly zero ``f`` is +0. The sign of a zero ``f`` never
+  reaches a result, because ``f*C6 + C5`` is ``C5`` for either sign.
+* ``d`` is at least 1.0 or NaN, so the infinity case of the exponent split is
+  never reached, and neither ``e`` nor ``s`` can overflow.
+* A NaN in ``g`` reaches both results. A NaN in ``dy`` or ``u`` alone reaches
+  ``dgate``, and one in ``dy`` also reaches ``dup``.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+The product ``x * c`` of two flushed BF16 values is kept exact: its sign, the
+16-bit product of the 8-bit significands, and a widened exponent. Only the sum
+is rounded, once, to nearest even, and a subnormal sum is then flushed to zero
+with the sign of the exact sum. A NaN in ``acc``, ``x`` or ``c`` gives the
+quiet NaN, as do ``inf * 0`` and ``inf + (-inf)``. An infinite product added
+to a finite ``acc`` gives that infinity.
+
+The product can neither overflow nor underflow on its own. For example, with
+``x = c = 2^64`` and ``acc = -FLT_MAX`` the result is exactly 2\ :sup:`104`,
+where rounding the product to FP32 first would give infinity.
+
+Derivative engines
+------------------
+
+The lanes need the eight coefficients of the next token when the current one
+ends, so the derivative pipeline must deliver eight columns per token time,
+one column per 16 cycles at ``LANES`` = 8.
+
+* Two identical engines take tokens in turn, token ``k`` on engine
+  ``k mod 2`` counted from reset.
+* An engine starts a token when its raw slot is full and the token's tag has
+  arrived, because the tag carries the mode.
+* Results wait in the engine until the single shadow bank is free, move to the
+  shadow bank, and are loaded into the lanes' coefficient registers at the
+  token boundary.
+* Each engine has two token times, 256 cycles, per token. We hold its latency
+  from start to last result to 240 cycles, which leaves 16 cycles to move the
+  results and hand over the tag.
+* A raw slot is freed as soon as its eight columns have entered the engine.
+  The slot must be refilled before the engine's next start, 256 cycles later.
+  The refill takes about 21 cycles (credit to the top, 16 gradient beats of
+  which group 3 gets the last four, and the distribution registers), so an
+  engine must release its raw slot within about 230 cycles of starting.
+
+With ``LANES`` = 4 a token takes 256 cycles and every budget doubles.
+
+Accumulator control
+-------------------
+
+Accumulation is a read-modify-write. The read of row ``i`` is issued at cycle
+``t`` and its write lands at ``t+P``, with ``P`` below 16. A row is read again
+only 1024/``LANES`` cycles later, or 128 cycles later in the second pass at
+``LANES`` = 4, so a read never meets a pending write to its row. The RTL
+asserts this.
+
+A token starts accumulating when its 16 activation beats are in the buffer,
+its coefficients are in the shadow bank, the lanes have issued the previous
+token's last read, and no drain or sweep is pending. Tokens then follow back
+to back.
+
+The read port serves accumulation and drain, and the write port serves
+accumulation and clear. They are never shared at the same time, because a
+partition works through fixed phases:
+
+1. Accumulation of a tile, until the token that carries ``act_last`` has
+   retired its last write. A read issued for accumulation always gets its
+   write, so the pipeline never stops mid-flight.
+2. Drain. In its first slot of a drain frame the partition reads row ``i`` of
+   the gate set, one cycle later row ``i`` of the up set, and once both are
+   read it writes zero to row ``i`` of both sets. Rows rise, so a drain takes
+   128 frames.
+3. Sweep, when the next token carries a clear. Zero is written into all 128
+   rows of both sets, which takes 128 cycles. Every partition also sweeps once
+   after a core reset, before its first accumulation read.
+4. Accumulation of the next tile.
+
+Activation and gradient beats of the next tile keep loading during phases 2
+and 3, up to the four activation slots and the two raw gradient slots.
+
+Top level
+---------
+
+Broadcast and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+Every partition stores every token's activations. Flow control is by credits
+in whole tokens, so no ready signal runs the length of the die. The top keeps
+a counter per partition for each stream, reset to four activation tokens and
+two gradient tokens. A partition returns a credit pulse when it frees an
+activation slot or a raw gradient slot, and the top sends a token of either
+stream only while all four partitions hold a credit for it.
+
+Token tags
+~~~~~~~~~~
+
+Ingress samples the synchronized mode and any pending clear once, at the first
+beat of a token, and sends them with that token on the broadcast as
+``act_tag = {tile[5:0], clear, mode}``, held for all 16 beats. All four
+partitions therefore act on the same token. The derivative engines start a
+token only once its tag has arrived, and the partitions latch nothing from the
+registers.
+
+* The mode of a tile is taken at its first token: the first after a core
+  reset, the first after an ``act_last`` token, or a token that carries a
+  clear. A clear restarts the tile, so the marked token's own mode applies
+  until ``act_last``.
+* ``tile`` counts tiles ended by ``act_last`` since the core reset, modulo 64.
+  A tile abandoned by a clear is not drained and does not advance the count.
+* On a clear marker every partition finishes any drain in progress, sweeps,
+  then accumulates the marked token. Tokens of the same tile before the marker
+  are discarded.
+* ``act_last`` on any beat but the 16th of a token is ignored and sets
+  ``ERROR[0]``.
+
+Drain frame and tags
+~~~~~~~~~~~~~~~~~~~~
+
+The top runs a drain frame of eight cycles and sends each partition a
+``drain_slot`` pulse from it, all with the same latency. Partition ``p`` owns
+port cycles ``8r+2p`` and ``8r+2p+1``. The taps and merges are fixed-slot
+multiplexers with no queue, so a slot that its partition cannot fill stays
+empty. Each beat carries ``drain_tag = {tile[5:0], set, group[1:0], row[6:0]}``
+with set 0 for gate.
+
+The frame advances while the FIFO ahead of the east port register has room for
+the beats of every slot already issued. The FIFO is the depth of that round
+trip plus two, about 12 beats at the planned register stages. The frame
+therefore runs while the port is empty even when ``drain_ready`` is low, so a
+receiver that waits for ``drain_valid`` is served, and it stops only when the
+FIFO could not hold the beats in flight. The FIFO is bypassed while empty.
+
+Registers
+~~~~~~~~~
+
+The register block on ``hclk`` holds the mode, the clear command, status, the
+tile and token counts and sticky error flags. Its map and bus behaviour are in
+the interface note. The mode reaches the partitions only in the token tags.
+
+Latencies
+---------
+
+Each stage is one register, counted from the edge at which the first one
+samples the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stages
+     - Planned
+     - Specification's limit
+   * - Activation port register to buffer write
+     - port register (N), spine register (N+1), tap register opposite the
+       partition's pin field (N+2), partition input register (N+3), macro
+       write (N+4)
+     - 4, equal at all four partitions
+     - 6
+   * - Accumulator read to east port register
+     - macro read (R), read data register (R+1), partition drain register
+       (R+2), top tap (R+3), half merge (R+4), final merge (R+5), port
+       register (R+6)
+     - 6, for both beats of a row with ``drain_ready`` high
+     - 7
+
+The drain FIFO sits between the final merge and the port register. The margins
+are two cycles on the broadcast and one on the drain. The register file's
+clock-to-output of 218 ps comes from its typical view only, so timing through
+the macros is an estimate until sign-off.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+   * - core
+     - ``clk``
+     - 0.909 ns
+     - 10 ns
+     - 30 ps
+   * - fabric
+     - ``hclk``
+     - 2.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - 60 ps
+
+Hold uncertainty is 8 ps on both. Setup is checked at SS, 0.63 V, 100 C and
+hold also at FF. The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1,
+and ``func`` holds both at 0.
+
+``rst_n`` and ``hresetn`` are raw asynchronous inputs. Each is synchronized in
+its own domain by a ``dwu_sync`` of two flops without reset, for assertion and
+release alike, so every output changes only at a clock edge. ``test_mode``
+high bypasses each synchronizer so that reset can be controlled in test.
+
+* Flops have a synchronous reset or none, because the ASAP7 scan flops have no
+  asynchronous reset.
+* The synchronizer output forces every ready and valid output of its domain
+  low in the cycle in which it asserts. The flops are reset from one register
+  stage later, so the outputs fall one cycle before the logic is reset. On
+  release the outputs are held low until that later stage has also released,
+  so they never rise while the logic behind them is still in reset.
+* The partitions get their synchronous ``rst_n`` from a top register at the
+  same depth as the top's own core reset, so both levels leave reset at the
+  same edge.
+* The enable of every clock gate includes its domain's reset, so the
+  registers behind it see the reset.
+
+A core reset alone keeps the register block, which shows the core as not ready
+and restarts the tile and token counts. A fabric reset alone returns the
+registers to their defaults and drops an undelivered clear, while the core
+keeps running and the tile in progress finishes in the mode of its tag. The
+AHB address-phase registers have no reset, and a data phase that begins while
+the fabric reset is asserted waits until it ends, so the first transfer after
+``hresetn`` rises is never lost. The cycle-level rules are in the interface
+note.
+
+Scan and test
+-------------
+
+Every flop is a scan flop except those of the reset synchronizers. The
+partition has 16 chains. The top has 65: chains 0 to 63 run on ``clk`` through
+partition chain ``c mod 16`` of group ``c / 16``, and chain 64 runs on
+``hclk``. Chains never mix the two clocks, so no lockup latch is needed, and no
+chain ends on the first stage of a synchronizer.
+
+Every chain starts and ends at top-level flops beside the west-edge scan pins,
+and ``scan_out`` is gated by ``scan_en``. A chain end in the east half would
+otherwise need about 575 ps to reach its pin against 515 ps at the functional
+clock. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dwu_clock_gate``
+with their test enable on ``scan_en``. ``SDFH`` has only an inverted output,
+so the chains invert. The RTL ties the scan outputs low, and the flow swaps the
+flops after the floorplan and stitches the chains by location.
+
+Floorplan
+---------
+
+The outline is 4:1 with the long axis east-west, fixed by the cluster
+floorplan between the matrix engine to the north and the scratchpad to the
+south (requirements, "Floorplan"). The four partitions sit in mirrored pairs,
+two north and two south of an east-west spine, so every partition shows the
+same pin order to the spine. The west and east halves are at most 12 um apart.
+
+Partition size
+~~~~~~~~~~~~~~
+
+We size the partition from the 70,000-cell estimate at 63% utilization, with
+cells and macros counted over the partition core. We take 0.12 um\ :sup:`2` a
+cell on average, from one cell in nine being a scan flop of about
+0.36 um\ :sup:`2` and the rest about 0.09 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - Standard cells, 70,000 x 0.12
+     - 8,400
+   * - 8 x ``fakeregfile_128x64``, 8.36 x 33.6 um each
+     - 2,247
+   * - 2 x ``fakeregfile_64x64``, 8.36 x 28.0 um each
+     - 468
+   * - Partition core at 63%, (8,400 + 2,715) / 0.63
+     - 17,643
+
+Spine height
+~~~~~~~~~~~~
+
+The partitions own M1 to M6 over their area, and the top has only M7
+(north-south) over them, so every east-west top wire runs in the spine on M2,
+M4 or M6. The spine height is set by the signals that cross its middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals crossing the die center
+     - Wires
+   * - Activation broadcast to the east pair (data, valid, last, tag)
+     - 138
+   * - Gradient distribution to the east pair
+     - 98
+   * - West pair's merged drain (data, tag, valid)
+     - 273
+   * - Credits and status from the east pair
+     - 8
+   * - ``drain_slot`` and ``rst_n`` to the east pair
+     - 4
+   * - East pair's 32 scan chains, out and back, and ``scan_en``
+     - 65
+   * - Total
+     - 586
+
+M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks per um of spine
+height. M2 is left to the spine's own cells. If through wires may take half of
+the M4 and M6 tracks, with the rest for the spine's logic, its power straps and
+the taps' connections into the pin fields, the spine needs
+586 / (0.5 x 36.5) = 32 um. We make it 40 um, where the crossing wires use
+40% of those tracks. At 40 um the top's 30,000 cells (about 3,600 um\ :sup:`2`)
+fill only 15% of the spine, so wiring and not cell area sets it.
+
+The spine also carries every top-level pin, because only its ends are free of
+partition metal on the horizontal layers. The west edge has 451 signal pins
+and the east edge 274. At two-track spacing on M4 and M6, 40 um holds 729, so
+both edges fit.
+
+Die size
+~~~~~~~~
+
+With partition width ``w``, partition height ``h``, a 40 um spine and a 12 um
+channel, the die is ``W = 2w + 12`` by ``H = 2h + 40``, and ``W = 4H`` gives
+``w = 4h + 74``. Setting ``w * h`` to 17,643 um\ :sup:`2` gives
+``h`` = 57.8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Partition
+     - 305.1 x 57.78 um (214 rows), 63.1% utilization
+   * - Spine
+     - 622.2 x 40 um
+   * - Channel between the halves
+     - 12 um
+   * - Die
+     - 622.2 x 155.56 um, 0.0968 mm\ :sup:`2`
+
+These figures are redone from the first synthesis.
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+* The macros sit flush with the outer (die-edge) side in four column groups.
+  Group ``k`` holds gate macro ``k`` and up macro ``k`` back to back, 16.7 um
+  wide and 33.6 um tall, pins facing out, with gate lanes ``2k`` and ``2k+1``
+  on one side and up lanes ``2k`` and ``2k+1`` on the other.
+* The activation buffer macros, the sequencer, the derivative engines and the
+  interface registers are at the center.
+* The 24 um between the accumulator macros and the spine edge stays free of
+  macros, for pin access and the drain registers.
+* Macros are placed R0 or MY only, so their M4 pins and supply stay on track.
+* The 546 signal pins form one field on M3 and M5, centered on the spine
+  edge, so the mirrored and unmirrored instances show the same order. At
+  two-track spacing the field is about 23 um wide.
+
+The top's tap registers sit in the spine opposite each pin field, at
+x = 152.6 um for the west pair and x = 469.7 um for the east pair. The longest
+single-cycle wire is then about 235 um, with the broadcast's spine register
+and the drain's final merge each placed about a third of the way along their
+run.
+
+Clock tree
+----------
+
+The core tree runs from the west pin along the spine to the die center, then
+to the four partition clock pins and to the spine's register groups. Each
+partition builds its own tree, and the top balances against the insertion
+delay in the partition views. Core skew must stay within 120 ps across both
+levels at every corner, measured by our flat timing script. The port registers
+at the west and east edges must also each arrive within 5% of the period
+(45 ps) of their mean, so both ends are fed from matched branches at the die
+center.
+
+Power
+-----
+
+The design has one supply, ``VDD`` and ``VSS``.
+
+* The partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on
+  M6. The M5 straps cross each macro's M4 supply pins.
+* The top has rails and M5 and M6 straps in the spine, and M8 and M9 straps
+  over the whole die that drop through M7 onto the partitions' M6 pins, with
+  via cut pitches that meet the deck.
+
+The specification's 3% static drop per rail is split 1.0% in the partition and
+2.0% in the top, because the two drops add. Drop is computed at the workload's
+power with the specification's macro estimates of 2.0 mW per 128x64 and
+1.2 mW per 64x64 macro. The macros alone take 18.4 mW per partition and
+73.6 mW in all, 0.76 W/mm\ :sup:`2` over the die, and we expect 1.2 to
+2.0 W/mm\ :sup:`2` for the whole unit. A single feed point at each bump would
+push all of a bump's current through one via stack and leave too little of the
+top's 2.0% for the straps. We therefore model the supply as bumps on a 50 um
+pitch per rail, about 36 a rail over this die, each feeding the M9 straps
+under its pad at points along their length. The M8 and M9 pitch and width are sized from the first workload power
+before they are frozen. All IR figures rest on estimated macro power.
+
+Constraints and budgets
+-----------------------
+
+Constraints are written by mode, ``func`` and ``shift``, for each level.
+Outside drivers are ``BUFx2_ASAP7_75t_L`` and outside loads 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside budget
+     - Left inside
+   * - ``act_*``, ``grad_*`` (``clk``)
+     - 410 ps in and out
+     - 909 - 410 - 30 = 469 ps
+   * - ``drain_*`` (``clk``)
+     - 365 ps in and out
+     - 909 - 365 - 30 = 514 ps
+   * - ``ahb_*`` inputs (``hclk``)
+     - 1.0 ns
+     - 2000 - 1000 - 60 = 940 ps
+   * - ``ahb_*`` outputs (``hclk``)
+     - 0.9 ns
+     - 2000 - 900 - 60 = 1040 ps
+   * - Scan ports (``shift``)
+     - 40% of 10 ns
+     - about 6 ns
+
+A stream's ready and the drain's ready take their interface's budget. Timing
+is checked with extracted parasitics and 5% OCV.
+
+The partition's port budgets are our own. We set them first from
+obstacle-aware wirelength estimates between the tap registers and the pin
+field ("Toward Better Wireload Models in the Presence of Obstacles"), then
+confirm them in all four placed contexts by flat timing with extracted
+parasitics. Every timing exception carries a written reason in the
+constraints.
+
+Other targets from the requirements ("Targets"): SLVT cells at most 35% of
+all cells with LVT unrestricted, a starting partition utilization of 63%, and
+the latency and skew limits above. Our own scripts measure the Vt mix,
+utilization, skew, both latencies and flat timing.
+
+Sizing
+------
+
+``LANES`` is the number of lanes per set in each partition. It is planned at 8
+and accepted from 4 to 8, and the RTL supports 4 and 8, the divisors of eight
+columns that keep whole passes. A token takes 1024/``LANES`` cycles, and the
+throughput goal follows it.
+
+* After the first synthesis we set ``LANES`` to the value whose partition cell
+  count is nearest 70,000, and the locked throughput goal is restated as
+  1024/``LANES``.
+* A partition above about 110,000 synthesized cells does not fit the sign-off
+  run on this machine and forces a lower value.
+* The top is estimated at 30,000 cells. The locked cell ceilings (140,000 and
+  60,000) are twice the estimates and leave room for synthesis settings, which
+  alone move the count by half.
+* If the count stays far from the estimate, we correct the planned size here
+  and never pad or cut function.
