@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Every fault below was shown with a failing
+case, and the design in the specification carries the fix. R13 to R18 came
+from a second reading of the plan, after the fixes of the first.
+
+Bench runs are named by their plusargs (``+test=NAME``). Figures and checks
+from the flow are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Gate and up rows read together left the partition one after the other
+       on one 256-bit path, so the up beat took 7 cycles with no contention.
+       With all four partitions draining through a port of one beat a cycle
+       and round-robin merges, six of every eight beats reached the port
+       register 8 to 13 cycles after their reads, against a limit of 7.
+     - serious
+     - An eight-cycle drain frame sent to all partitions with equal latency.
+       Partition ``p`` owns port cycles ``8r+2p`` and ``8r+2p+1`` and reads
+       the gate row in the first, the up row in the second. Taps and merges
+       are fixed-slot multiplexers, and a FIFO ahead of the port register
+       holds beats in flight.
+     - Latency script (6 cycles for every beat); ``+test=backpressure``
+   * - R2
+     - Partition ``p`` gets its gradient beats ``4p`` cycles after partition
+       0, so the partitions run at least 12 cycles apart. A mode write between
+       their latches gave SwiGLU on columns 0 to 15 and GELU on 16 to 31 of
+       one tile. A clear in the same gap made two partitions drain tile ``n``
+       and two discard it, so the port saw 512 beats of each of two tiles.
+     - serious
+     - Ingress samples mode and clear once, at a token's first beat, and
+       sends them with the token on the broadcast. The engines wait for the
+       tag, and the partitions latch nothing themselves.
+     - ``+test=clear_mode`` (one mode per tile, 1,024 beats per tile, with
+       ``grad_valid`` gaps)
+   * - R3
+     - With two raw slots freed only when a token retired, eight columns at
+       one per 16 cycles (113 cycles plus the pipeline's latency) and a refill
+       of about 21 cycles gave at least 139 cycles a token against 128.
+     - serious
+     - A shadow bank holds the next token's coefficients, and a raw slot is
+       freed once its columns have entered the engine.
+     - ``+test=workload`` (``token_cycles``); ``+test=backpressure`` (late
+       gradient beat)
+   * - R4
+     - With, say, 95,000 cells at ``LANES`` = 8 and 58,000 at 4, the rule
+       "nearest 70,000" picks 4, and a token then takes 256 cycles against a
+       locked goal of 128.
+     - serious
+     - In part. The goal is restated as 1024/``LANES`` for the value the
+       first synthesis sets. The rule stays as the requirements give it, and
+       a partition above about 110,000 cells forces a lower value.
+     - First synthesis count in ``runs/``; goal ``bench_token_cycles``
+   * - R5
+     - ``rst_n`` falls between edges with ``act_valid`` and ``act_ready``
+       high. ``act_ready`` stays high to the next edge, where the sender
+       counts a beat that the reset drops.
+     - serious
+     - Every ready and valid output is forced low by the synchronized reset
+       before the logic behind it is reset.
+     - ``+test=core_reset``
+   * - R6
+     - A write whose address phase comes just after ``hresetn`` rises is
+       taken by registers still held in reset, with ``ahb_hreadyout`` high
+       and OKAY, so the write is lost.
+     - serious
+     - Address-phase registers without reset, and ``ahb_hreadyout`` held low
+       for a data phase that begins in reset until the reset ends.
+     - ``+test=fabric_reset`` (write in the first cycle, read back)
+   * - R7
+     - With one feed point a bump on a 50 um pitch and 1.2 to 2 W/mm\
+       :sup:`2` (the macros alone give 0.76), the top's drop is expected
+       above its 2.0% share.
+     - serious
+     - Feed points along the M9 straps under each bump pad, and the M8 and
+       M9 straps sized from the first workload power before they are frozen.
+     - Sign-off IR check at both levels with the workload's power; IR sum
+       script
+   * - R8
+     - The catch-all port budget has no mode, so in ``func`` a ``scan_out``
+       fed by a chain ending 490 to 650 um from the west pins needs about
+       575 ps against 515 ps.
+     - serious
+     - Every chain starts and ends at top flops beside the west-edge scan
+       pins, and ``scan_out`` is gated by ``scan_en``.
+     - Sign-off timing of the top in ``func``
+   * - R9
+     - Port registers must arrive within 45 ps of their mean. With about 230
+       west and 275 east port registers, a 100 ps end-to-end difference puts
+       the west group 55 ps off, inside the 120 ps skew limit but outside
+       that window.
+     - minor
+     - Both ends are fed from matched branches at the die center.
+     - Flat timing script at SS and FF; sign-off clock check of the top
+   * - R10
+     - ``x = c = 2^64`` with ``acc = -FLT_MAX`` gives infinity if the product
+       is rounded to FP32 first and 2\ :sup:`104` if only the sum is rounded.
+       A subnormal product flushed early or late gives different signs of
+       zero.
+     - minor
+     - The product is exact with a widened exponent, and only the sum is
+       rounded and flushed.
+     - Model tests; ``+test=special``
+   * - R11
+     - A register behind a clock gate whose enable is "beat arrives" gets no
+       edge in reset, so from a random start a slot can read full.
+     - minor
+     - Every clock gate's enable includes its domain's reset.
+     - Four-state simulation script; gate-level runs from random starts at
+       sign-off
+   * - R12
+     - The cell ceilings (140,000 and 60,000) let a partition of 150,000
+       cells pass the size check, which the sign-off run cannot fit on this
+       machine.
+     - serious
+     - None. The ceiling is kept because synthesis settings alone move the
+       count by half. The machine's fit is enforced by the sizing rule of R4.
+     - First synthesis count in ``runs/``
+   * - R13
+     - ``drain_ready`` low stopped the drain frame. A receiver that waits for
+       ``drain_valid`` before raising ``drain_ready`` then never sees a beat,
+       and the drain hangs.
+     - serious
+     - The frame advances on FIFO credit, so beats reach the port with
+       ``drain_valid`` high while ``drain_ready`` is low.
+     - ``+test=backpressure``, whose receiver waits for ``drain_valid``
+   * - R14
+     - The synchronized reset asserted asynchronously and forced ready and
+       valid low at any phase of ``clk``, so running neighbours saw those
+       outputs fall close to their own sampling edge.
+     - serious
+     - Assertion is synchronized too, and the outputs fall one cycle before
+       the flops are reset.
+     - ``+test=core_reset``; ``+test=fabric_reset``
+   * - R15
+     - A tile took its mode from the first token after ``act_last``. A clear
+       in mid-tile with a new mode restarted the tile in the abandoned tile's
+       mode.
+     - serious
+     - A token that carries a clear starts the tile, and its own tag's mode
+       applies until ``act_last``.
+     - ``+test=clear_mode``; model tests
+   * - R16
+     - A write whose address phase was taken just before the synchronized
+       fabric reset asserted was held through the reset by
+       ``ahb_hreadyout`` low and then committed after it.
+     - serious
+     - A data phase still open when the synchronized reset asserts is
+       dropped. It ends after the reset with OKAY and no effect.
+     - ``+test=fabric_reset``
+   * - R17
+     - On release, outputs gated by the synchronizer alone rise one cycle
+       before the flops leave reset, which are reset from one stage later. A
+       beat taken in that cycle reaches logic still in reset and is lost.
+     - serious
+     - Outputs are held low until the later reset stage has also released,
+       so the first transfer lands on running logic.
+     - ``+test=core_reset`` and ``+test=fabric_reset``, each with an access
+       in the first cycle after the reset ends
+   * - R18
+     - A partition starts a tile only after draining the last, which takes
+       at least 1,024 cycles. Tiles of 8 tokens then average about 256
+       cycles a token against 128.
+     - minor
+     - None. Each set has one copy of its accumulators, and the requirements
+       fix the macro count. The 128-cycle figure holds within a tile, and the
+       interface note defines ``token_cycles`` that way and states the cost
+       of a tile boundary.
+     - ``+test=workload``
