@@ -1,0 +1,56 @@
+// Eight-cycle drain frame that hands out partition drain slots against space in the east FIFO.
+module dwu_drain_frame #(
+  parameter int DEPTH = 9
+) (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic [1:0] release_count,    // reserved beats given back this cycle
+  output logic [3:0] drain_slot,       // to the partitions, one register each
+  output logic       beat_valid,       // a beat may come back for this cycle of the frame
+  output logic [1:0] beat_group,
+  output logic       beat_up
+);
+
+  localparam int RESERVED_BITS = $clog2(DEPTH + 1);
+
+  logic [2:0]               frame;
+  logic [RESERVED_BITS-1:0] reserved;
+  logic                     issue;
+  logic                     advance;
+
+  // SLOT ISSUE
+  // A slot is issued only on the even cycle of its pair, and only while the FIFO can
+  // hold both of its beats on top of every beat already reserved. The odd cycle always
+  // follows, because the partition reads the up set one cycle after the gate set.
+  assign issue = ~frame[0] & (reserved <= RESERVED_BITS'(DEPTH - 2));
+  assign advance = issue | frame[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame <= '0;
+      reserved <= '0;
+      drain_slot <= '0;
+      beat_valid <= 1'b0;
+      beat_group <= '0;
+      beat_up <= 1'b0;
+    end else begin
+      if (advance) begin
+        frame <= frame + 3'd1;
+      end
+      reserved <= reserved + (issue ? RESERVED_BITS'(2) : '0) - RESERVED_BITS'(release_count);
+      for (int p = 0; p < 4; p++) begin
+        drain_slot[p] <= issue & (frame[2:1] == 2'(p));
+      end
+      beat_valid <= advance;
+      beat_group <= frame[2:1];
+      beat_up <= frame[0];
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) reserved <= RESERVED_BITS'(DEPTH))
+    else $error("drain frame reserved more beats than the FIFO holds");
+  assert property (@(posedge clk) disable iff (rst) RESERVED_BITS'(release_count) <= reserved)
+    else $error("drain frame released a beat it never reserved");
+
+endmodule

@@ -1,0 +1,258 @@
+// Drain taps, fixed-slot merges, east FIFO and the east port register.
+module dwu_drain_merge #(
+  parameter int SLOT_TO_DRAIN = 3,   // drain_slot register to the partition's drain output register
+  parameter int DEPTH = 9
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              rst_sync,
+  input  logic              scan_en,
+
+  // FROM THE FRAME
+  input  logic              beat_valid,
+  input  logic [1:0]        beat_group,
+  input  logic              beat_up,
+  output logic [1:0]        release_count,
+
+  // FROM THE PARTITIONS
+  input  logic [3:0]        part_valid,
+  input  logic [3:0][255:0] part_data,
+  input  logic [3:0]        part_set,
+  input  logic [3:0][6:0]   part_row,
+  input  logic [3:0][5:0]   part_tile,
+
+  // EAST PORT
+  output logic              drain_valid,
+  input  logic              drain_ready,
+  output logic [255:0]      drain_data,
+  output logic [15:0]       drain_tag,
+
+  output logic [15:0]       drained_tiles,
+  output logic              busy
+);
+
+  localparam int TAP_STAGE = SLOT_TO_DRAIN;
+  localparam int HALF_STAGE = SLOT_TO_DRAIN + 1;
+  localparam int FINAL_STAGE = SLOT_TO_DRAIN + 2;
+  localparam int STAGES = SLOT_TO_DRAIN + 3;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] group;
+    logic       up;
+  } slot_t;
+
+  typedef struct packed {
+    logic [15:0]  tag;
+    logic [255:0] data;
+  } beat_t;
+
+  slot_t slot_pipe [STAGES];
+
+  logic [3:0]        tap_valid;
+  logic [3:0][255:0] tap_data;
+  logic [3:0]        tap_set;
+  logic [3:0][6:0]   tap_row;
+  logic [3:0][5:0]   tap_tile;
+
+  logic [1:0]        half_valid;
+  beat_t             half_beat [2];
+  logic              final_valid;
+  beat_t             final_beat;
+
+  beat_t             fifo_entry [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   fifo_count;
+  logic              fifo_empty;
+  logic              fifo_write;
+  logic              fifo_read;
+  logic              port_valid;
+  logic              port_free;
+  logic              port_take;
+  logic [3:0]        tile_done;
+  logic [3:0]        tile_done_next;
+
+  // SLOT PIPELINE
+  // Follows each frame cycle to the stage where its beat must be, so every mux below
+  // selects by slot owner and never queues.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < STAGES; s++) begin
+        slot_pipe[s] <= '0;
+      end
+    end else begin
+      slot_pipe[0] <= '{valid: beat_valid, group: beat_group, up: beat_up};
+      for (int s = 1; s < STAGES; s++) begin
+        slot_pipe[s] <= slot_pipe[s-1];
+      end
+    end
+  end
+
+  // TAPS
+  for (genvar p = 0; p < 4; p++) begin : g_tap
+    always_ff @(posedge clk) begin
+      if (part_valid[p]) begin
+        tap_data[p] <= part_data[p];
+        tap_set[p] <= part_set[p];
+        tap_row[p] <= part_row[p];
+        tap_tile[p] <= part_tile[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tap_valid[p] <= 1'b0;
+      end else begin
+        tap_valid[p] <= part_valid[p];
+      end
+    end
+
+    // A beat reaches its tap a fixed number of cycles after its slot, or not at all.
+    assert property (@(posedge clk) disable iff (rst)
+        tap_valid[p] |-> slot_pipe[TAP_STAGE].valid && slot_pipe[TAP_STAGE].group == 2'(p)
+                         && slot_pipe[TAP_STAGE].up == tap_set[p])
+      else $error("drain beat of partition %0d outside its slot", p);
+  end
+
+  // HALF MERGES
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [1:0] owner;
+    logic       take;
+
+    assign owner = {1'(h), slot_pipe[TAP_STAGE].group[0]};
+    assign take = slot_pipe[TAP_STAGE].valid & (slot_pipe[TAP_STAGE].group[1] == 1'(h)) & tap_valid[owner];
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        half_beat[h].data <= tap_data[owner];
+        half_beat[h].tag <= {tap_tile[owner], tap_set[owner], owner, tap_row[owner]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        half_valid[h] <= 1'b0;
+      end else begin
+        half_valid[h] <= take;
+      end
+    end
+  end
+
+  // FINAL MERGE
+  logic final_side;
+  logic final_take;
+
+  assign final_side = slot_pipe[HALF_STAGE].group[1];
+  assign final_take = slot_pipe[HALF_STAGE].valid & half_valid[final_side];
+
+  always_ff @(posedge clk) begin
+    if (final_take) begin
+      final_beat <= half_beat[final_side];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_valid <= 1'b0;
+    end else begin
+      final_valid <= final_take;
+    end
+  end
+
+  // PORT AND FIFO CONTROL
+  // The FIFO is bypassed while it is empty, so a beat reaches the port register one
+  // cycle after the final merge whenever drain_ready is high.
+  assign drain_valid = port_valid & ~rst_sync & ~rst;
+  assign port_take = drain_valid & drain_ready;
+  assign port_free = ~port_valid | port_take;
+  assign fifo_empty = (fifo_count == '0);
+  assign fifo_read = ~fifo_empty & port_free;
+  assign fifo_write = final_valid & (~fifo_empty | ~port_free);
+  assign release_count = {1'b0, slot_pipe[FINAL_STAGE].valid & ~fifo_write} + {1'b0, fifo_read};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      fifo_count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (port_free) begin
+        port_valid <= ~fifo_empty | final_valid;
+      end
+      fifo_count <= fifo_count + COUNT_BITS'(fifo_write) - COUNT_BITS'(fifo_read);
+      if (fifo_write) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (fifo_read) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // EAST PORT REGISTER
+  always_ff @(posedge clk) begin
+    if (fifo_read) begin
+      drain_data <= fifo_entry[read_pointer].data;
+      drain_tag <= fifo_entry[read_pointer].tag;
+    end else if (port_free & final_valid) begin
+      drain_data <= final_beat.data;
+      drain_tag <= final_beat.tag;
+    end
+  end
+
+  // FIFO ENTRIES
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic  entry_clk;
+    beat_t entry;
+
+    dwu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((fifo_write & (write_pointer == POINTER_BITS'(e))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= final_beat;
+    end
+
+    assign fifo_entry[e] = entry;
+  end
+
+  // DRAINED TILES
+  // A tile is complete once the last up row of every group has left the port.
+  always_comb begin
+    tile_done_next = tile_done;
+    if (port_take & drain_tag[9] & (drain_tag[6:0] == 7'd127)) begin
+      tile_done_next[drain_tag[8:7]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_done <= '0;
+      drained_tiles <= '0;
+    end else if (&tile_done_next) begin
+      tile_done <= '0;
+      drained_tiles <= drained_tiles + 16'd1;
+    end else begin
+      tile_done <= tile_done_next;
+    end
+  end
+
+  assign busy = (|tap_valid) | (|half_valid) | final_valid | port_valid;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst)
+      (final_valid && fifo_empty && drain_ready && !rst_sync) |=> port_valid && drain_tag == $past(final_beat.tag))
+    else $error("drain beat did not pass straight from the final merge to the port register");
+  assert property (@(posedge clk) disable iff (rst) fifo_write |-> (fifo_count < COUNT_BITS'(DEPTH)) || fifo_read)
+    else $error("drain FIFO overflow");
+  assert property (@(posedge clk) disable iff (rst) final_valid |-> slot_pipe[FINAL_STAGE].valid)
+    else $error("drain beat in the final merge without a slot");
+
+endmodule

@@ -1,0 +1,45 @@
+// Reset synchronizers and reset distribution for the core and fabric domains.
+module dwu_reset_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       hclk,
+  input  logic       hresetn,
+  input  logic       test_mode,
+  output logic       core_rst_sync,    // gates the core ports in the cycle it asserts
+  output logic       core_rst,         // synchronous reset of the top's core flops
+  output logic [3:0] part_rst_n,       // one register per partition, same depth as core_rst
+  output logic       fabric_rst_sync,
+  output logic       fabric_rst
+);
+
+  logic core_rst_n_sync;
+  logic fabric_rst_n_sync;
+
+  // SYNCHRONIZERS
+  dwu_sync #(.WIDTH(1)) u_core_sync (
+    .clk      (clk),
+    .data_in  (rst_n),
+    .data_out (core_rst_n_sync)
+  );
+
+  dwu_sync #(.WIDTH(1)) u_fabric_sync (
+    .clk      (hclk),
+    .data_in  (hresetn),
+    .data_out (fabric_rst_n_sync)
+  );
+
+  // Test mode takes the raw resets past the synchronizers so that scan can control them.
+  assign core_rst_sync = test_mode ? ~rst_n : ~core_rst_n_sync;
+  assign fabric_rst_sync = test_mode ? ~hresetn : ~fabric_rst_n_sync;
+
+  // FLOP RESETS
+  always_ff @(posedge clk) begin
+    core_rst <= core_rst_sync;
+    part_rst_n <= {4{~core_rst_sync}};
+  end
+
+  always_ff @(posedge hclk) begin
+    fabric_rst <= fabric_rst_sync;
+  end
+
+endmodule
