@@ -1,39 +1,3 @@
-"""Bit-exact reference model of the Sulphurbottom-DWU arithmetic and tile rules.
-
-Every value is an integer bit pattern: FP32 values are 32-bit integers, BF16
-values 16-bit integers. Rounding is done on exact integers, never through
-host floating point.
-
-Points where the operation sequence leaves a choice, and how the model
-settles them:
-
-- ``bf16_to_fp32`` flushes a subnormal input to zero of the same sign and
-  returns every NaN as the quiet NaN 0x7FC00000, so a BF16 NaN payload never
-  shows in an intermediate (``z`` in SwiGLU is the widened ``g``).
-- The constants A, B and B3 are rounded to FP32 from double-precision values:
-  A from 1.5957691216057308, B from the double product A * 0.044715 and B3
-  from the double product 3 * (A * 0.044715). Rounding 3 * B in FP32 instead
-  gives the same bits. C0 to C6 are rounded from (ln 2)**k / k! computed in
-  double precision, and every one equals the correctly rounded FP32 value of
-  the true constant. T[i] is the FP32 value of 64 / (65 + 2i) rounded once
-  from the exact fraction, which matches the double-precision route.
-- In the split of ``tc``, ``n`` is a plain integer. When ``n`` is 0, ``f`` is
-  ``tc`` unchanged, including a negative zero. Otherwise ``f`` is the exact
-  difference, and an exactly zero difference is +0. The sign of a zero ``f``
-  never reaches a result, because ``f * C6 + C5`` is C5 for either sign.
-- ``ldexp`` flushes a result below 2**-126 to +0 and would turn one of
-  2**128 or more into infinity. Neither ``e`` nor ``s`` can overflow, and
-  both are positive whenever they are not NaN.
-- ``d`` is at least 1.0 or NaN, so the infinity case of the exponent split
-  (``m`` = 1.0, ``E`` = 128) is kept for completeness but is never reached.
-- In ``derivative_trace``, ``y`` is the final reciprocal (``y2``), ``y0`` is
-  the table seed, and ``g2`` and ``q`` are None in SwiGLU, which does not
-  compute them. ``n`` and ``E`` are integers, ``dup`` and ``dgate`` are BF16,
-  every other entry is FP32.
-- ``lane_mac`` returns the quiet NaN when any of ``acc``, ``x`` or ``c`` is
-  NaN, and flushes a subnormal ``acc`` on input.
-"""
-
 from fractions import Fraction
 import math
 
@@ -173,6 +137,11 @@ def fp32_negate(x):
 
 # PRIMITIVES
 def bf16_to_fp32(h):
+    """Widen a BF16 pattern, flushing a subnormal to a zero of the same sign.
+
+    Every NaN comes out as the quiet NaN 0x7FC00000, so a BF16 NaN payload
+    never shows in an intermediate (``z`` in SwiGLU is the widened ``g``).
+    """
     h &= 0xFFFF
     biased = (h >> 7) & 0xFF
     if biased == 0xFF and h & 0x7F:
@@ -258,12 +227,21 @@ def fp32_madd(a, b, c):
 
 
 def lane_mac(acc, x, c):
-    """acc + x * c with an exact product and one rounding of the sum."""
+    """acc + x * c with an exact product and one rounding of the sum.
+
+    The result is the quiet NaN when any of ``acc``, ``x`` or ``c`` is NaN.
+    A subnormal ``acc`` is flushed on input.
+    """
     product = _multiply_parts(_decode(bf16_to_fp32(x)), _decode(bf16_to_fp32(c)))
     return _add_parts(product, _decode(acc))
 
 
 # CONSTANTS
+# A, B and B3 are rounded to FP32 from double-precision values: A from the
+# literal, B from the double product A * 0.044715 and B3 from the double
+# product 3 * (A * 0.044715). Rounding 3 * B in FP32 gives the same bits.
+# C0 to C6 come from (ln 2)**k / k! in double precision and equal the
+# correctly rounded constants. T[i] is 64 / (65 + 2i) rounded once.
 def _from_double(value):
     return float_to_fp32(float(value))
 
@@ -295,7 +273,12 @@ def clamp(t):
 
 
 def split(tc):
-    """Nearest integer n (ties to even) and exact fraction f = tc - n."""
+    """Nearest integer n (ties to even) and exact fraction f = tc - n.
+
+    When n is 0, f is tc unchanged, including a negative zero. Otherwise an
+    exactly zero difference is +0. The sign of a zero f never reaches a
+    result, because f * C6 + C5 is C5 for either sign.
+    """
     kind, _, _, _ = _decode(tc)
     if kind == NAN:
         return 0, FP32_NAN
@@ -309,6 +292,7 @@ def split(tc):
 
 
 def ldexp(x, k):
+    """x * 2**k, with a result below 2**-126 flushed to +0."""
     kind, negative, significand, exponent = _decode(x)
     if kind != NUMBER:
         return _encode_special(kind, negative)
@@ -321,7 +305,11 @@ def ldexp(x, k):
 
 
 def exponent_split(d):
-    """Unbiased exponent E of d and d scaled into [1, 2)."""
+    """Unbiased exponent E of d and d scaled into [1, 2).
+
+    d is at least 1.0 or NaN, so the infinity case (E = 128, m = 1.0) is
+    never reached from the operation sequence.
+    """
     kind, _, _, _ = _decode(d)
     if kind == NAN:
         return 0, FP32_NAN
@@ -339,7 +327,27 @@ def reciprocal_seed(m):
 
 # ACTIVATION DERIVATIVE
 def derivative_trace(g, u, dy, mode):
-    """Every intermediate of the operation sequence for one column, by name."""
+    """Every intermediate of the operation sequence for one column, by name.
+
+    ``y`` is the final reciprocal (``y2``) and ``y0`` the table seed. In
+    SwiGLU ``g2`` and ``q`` are None, because they are not computed. ``n``
+    and ``E`` are integers, ``dup`` and ``dgate`` BF16, and every other entry
+    FP32. ``dup_fp32`` and ``dgate_fp32`` are the products before the BF16
+    rounding.
+
+    The sequence has two numerical traits that the model reproduces and does
+    not correct:
+
+    - For m = 1.0 the two Newton steps from T[0] end at 1 - 2**-24, so the
+      sigmoid saturates one ulp below 1.0 and ``om`` is 2**-24 rather than 0.
+      In GELU the term ``w * v`` then adds about 2**-24 * g * zp to ``da``
+      for large positive g, where the true slope is 1.0. ``da`` is 1.000014
+      at g = 10, 1.0016 at g = 50, 1.0093 at g = 90 and 1.1 at g = 200. The
+      sigmoid of 0 is 0x3EFFFFFF.
+    - The rounding of ``t`` costs up to abs(z) * 2**-23 of the sigmoid in
+      relative terms (3e-6 at z = -55). The error stays small against the
+      terms of the derivative, which is what the gradients need.
+    """
     g = bf16_to_fp32(g)
     u = bf16_to_fp32(u)
     dy = bf16_to_fp32(dy)
