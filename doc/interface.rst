@@ -218,9 +218,10 @@ columns 0 to 7, beats 4 to 7 columns 8 to 15, and so on.
 
 With both streams always valid and ``drain_ready`` always high, the unit takes
 one token every 128 cycles within a tile. The figure ``token_cycles`` is the
-mean number of cycles between the last beats of consecutive activation tokens
-of one tile, leaving out its first and last tokens, and must not exceed
-1024/``LANES``. A tile boundary adds the drain, at least 1,024 cycles,
+mean number of cycles between the first beats of consecutive activation
+tokens, counted from the seventh token of each tile on, and must not exceed
+1024/``LANES``. The first six are left out because four of them load during
+the previous drain. A tile boundary adds the drain, at least 1,024 cycles,
 because a partition starts the next tile only after it has drained and
 cleared the last one. During that time the next tile's beats keep loading until
 the buffers are full.
