@@ -421,9 +421,10 @@ Fabric reset alone
   written again. TILES and TOKENS keep counting.
 * While no data phase of this slave is open, ``ahb_hreadyout`` stays high, as
   the bus requires during reset.
-* A data phase still open when the synchronized reset asserts is dropped. ``ahb_hreadyout`` is held low until the register block
-  leaves reset, and the phase then ends with OKAY, no effect and zero read
-  data. A write is never committed after the reset.
+* A data phase still open when the synchronized reset asserts is dropped.
+  ``ahb_hreadyout`` is held low until the register block leaves reset, and
+  the phase then ends with OKAY, no effect and zero read data. A write is
+  never committed after the reset.
 * A data phase whose address phase was taken while the synchronized reset was
   asserted is held with ``ahb_hreadyout`` low until the register block leaves
   reset, and then completes normally. A transfer that starts in the first
