@@ -34,7 +34,7 @@ module dwu_acc_ctrl #(
   output logic                 idle
 );
 
-  localparam int LAST_STAGE = 8;
+  localparam int LAST_STAGE = 9;
 
   // ACCUMULATION PIPELINE
   logic [LAST_STAGE:1]  stage_valid;
@@ -66,23 +66,23 @@ module dwu_acc_ctrl #(
 
   // SWEEP
   logic       sweep_wait;
-  logic       sweep_run;
-  logic [6:0] sweep_row;
+  logic       sweep_issue;
+  logic [7:0] sweep_count;   // clear writes issued
 
-  assign sweep_run = sweep_wait && pipe_empty;
+  assign sweep_issue = sweep_wait && pipe_empty && !sweep_count[7];
 
   // The reset value of sweep_wait starts the sweep that clears both sets after a core reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_wait <= 1'b1;
-      sweep_row <= 7'd0;
+      sweep_count <= 8'd0;
     end else if (sweep_request) begin
       sweep_wait <= 1'b1;
-    end else if (sweep_run) begin
-      sweep_row <= sweep_row + 7'd1;
-      if (sweep_row == 7'd127) begin
-        sweep_wait <= 1'b0;
-      end
+    end else if (sweep_count[7]) begin
+      sweep_wait <= 1'b0;
+      sweep_count <= 8'd0;
+    end else if (sweep_issue) begin
+      sweep_count <= sweep_count + 8'd1;
     end
   end
 
@@ -91,27 +91,28 @@ module dwu_acc_ctrl #(
   logic       draining;
   logic [6:0] next_drain_row;
   logic [5:0] drain_tile_next;
-  logic       gate_read;
-  logic [2:0] drain_step;     // up read, clear write, up beat out
+  logic       gate_read_next;
+  logic [3:0] drain_step;     // gate read, up read, clear write and gate beat, up beat
 
-  assign draining = drain_wait && pipe_empty;
-  assign gate_read = drain_slot && draining && (drain_step[1:0] == 2'd0);
+  assign gate_read_next = drain_slot && draining && (drain_step == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_wait <= 1'b0;
+      draining <= 1'b0;
       next_drain_row <= 7'd0;
-      drain_step <= 3'd0;
+      drain_step <= 4'd0;
     end else begin
       if (tile_end) begin
         drain_wait <= 1'b1;
-      end else if (drain_step[1] && (next_drain_row == 7'd127)) begin
+      end else if (drain_step[2] && (next_drain_row == 7'd127)) begin
         drain_wait <= 1'b0;
       end
-      if (drain_step[1]) begin
+      draining <= drain_wait && pipe_empty && !(drain_step[2] && (next_drain_row == 7'd127));
+      if (drain_step[2]) begin
         next_drain_row <= next_drain_row + 7'd1;
       end
-      drain_step <= {drain_step[1:0], gate_read};
+      drain_step <= {drain_step[2:0], gate_read_next};
     end
   end
 
@@ -123,110 +124,135 @@ module dwu_acc_ctrl #(
 
   assign acc_ready = !sweep_wait && !drain_wait;
 
-  // MACRO PORTS
+  // MACRO PORT REGISTERS
+  // Every macro pin is driven straight from a register, one copy per column
+  // group, because the groups sit far apart along the partition.
   logic [3:0]   gate_read_en;
   logic [3:0]   up_read_en;
-  logic [6:0]   read_address;
-  logic [3:0]   accumulate_read;
-  logic [3:0]   accumulate_write;
-  logic         clear_write;
-  logic [6:0]   write_address;
+  logic [6:0]   read_address [4];
+  logic [3:0]   write_en;
+  logic [6:0]   write_address [4];
+  logic [3:0]   clear_write;
+  logic         clear_next;
   logic [255:0] gate_write_data;
   logic [255:0] up_write_data;
   logic [255:0] gate_read_data;
   logic [255:0] up_read_data;
 
-  for (genvar k = 0; k < 4; k++) begin : g_enable
-    assign accumulate_read[k] = stage_valid[2] && (stage_pass[2] == PASS_BITS'((2 * k) / LANES));
-    assign accumulate_write[k] = stage_valid[LAST_STAGE]
-                                 && (stage_pass[LAST_STAGE] == PASS_BITS'((2 * k) / LANES));
-    assign gate_read_en[k] = accumulate_read[k] || gate_read;
-    assign up_read_en[k] = accumulate_read[k] || drain_step[0];
+  assign clear_next = sweep_issue || drain_step[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_read_en <= 4'd0;
+      up_read_en <= 4'd0;
+      write_en <= 4'd0;
+      clear_write <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        gate_read_en[k] <= (stage_valid[1] && (stage_pass[1] == PASS_BITS'((2 * k) / LANES))) || gate_read_next;
+        up_read_en[k] <= (stage_valid[1] && (stage_pass[1] == PASS_BITS'((2 * k) / LANES))) || drain_step[0];
+        write_en[k] <= (stage_valid[LAST_STAGE-1] && (stage_pass[LAST_STAGE-1] == PASS_BITS'((2 * k) / LANES)))
+                       || clear_next;
+        clear_write[k] <= clear_next;
+      end
+    end
   end
 
-  assign read_address = draining ? next_drain_row : stage_row[2];
-  assign clear_write = sweep_run || drain_step[1];
-  assign write_address = sweep_run ? sweep_row : (drain_step[1] ? next_drain_row : stage_row[LAST_STAGE]);
-  assign gate_write_data = clear_write ? '0 : gate_sum;
-  assign up_write_data = clear_write ? '0 : up_sum;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      read_address[k] <= stage_valid[1] ? stage_row[1] : next_drain_row;
+      if (stage_valid[LAST_STAGE-1]) begin
+        write_address[k] <= stage_row[LAST_STAGE-1];
+      end else if (sweep_issue) begin
+        write_address[k] <= sweep_count[6:0];
+      end else begin
+        write_address[k] <= next_drain_row;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_write_data
+    assign gate_write_data[64*k +: 64] = clear_write[k] ? 64'd0 : gate_sum[64*k +: 64];
+    assign up_write_data[64*k +: 64] = clear_write[k] ? 64'd0 : up_sum[64*k +: 64];
+  end
 
   dwu_acc_ram u_acc_gate_0 (
     .clk     (clk),
     .rd_en   (gate_read_en[0]),
-    .rd_addr (read_address),
+    .rd_addr (read_address[0]),
     .rd_data (gate_read_data[63:0]),
-    .wr_en   (accumulate_write[0] || clear_write),
-    .wr_addr (write_address),
+    .wr_en   (write_en[0]),
+    .wr_addr (write_address[0]),
     .wr_data (gate_write_data[63:0])
   );
 
   dwu_acc_ram u_acc_gate_1 (
     .clk     (clk),
     .rd_en   (gate_read_en[1]),
-    .rd_addr (read_address),
+    .rd_addr (read_address[1]),
     .rd_data (gate_read_data[127:64]),
-    .wr_en   (accumulate_write[1] || clear_write),
-    .wr_addr (write_address),
+    .wr_en   (write_en[1]),
+    .wr_addr (write_address[1]),
     .wr_data (gate_write_data[127:64])
   );
 
   dwu_acc_ram u_acc_gate_2 (
     .clk     (clk),
     .rd_en   (gate_read_en[2]),
-    .rd_addr (read_address),
+    .rd_addr (read_address[2]),
     .rd_data (gate_read_data[191:128]),
-    .wr_en   (accumulate_write[2] || clear_write),
-    .wr_addr (write_address),
+    .wr_en   (write_en[2]),
+    .wr_addr (write_address[2]),
     .wr_data (gate_write_data[191:128])
   );
 
   dwu_acc_ram u_acc_gate_3 (
     .clk     (clk),
     .rd_en   (gate_read_en[3]),
-    .rd_addr (read_address),
+    .rd_addr (read_address[3]),
     .rd_data (gate_read_data[255:192]),
-    .wr_en   (accumulate_write[3] || clear_write),
-    .wr_addr (write_address),
+    .wr_en   (write_en[3]),
+    .wr_addr (write_address[3]),
     .wr_data (gate_write_data[255:192])
   );
 
   dwu_acc_ram u_acc_up_0 (
     .clk     (clk),
     .rd_en   (up_read_en[0]),
-    .rd_addr (read_address),
+    .rd_addr (read_address[0]),
     .rd_data (up_read_data[63:0]),
-    .wr_en   (accumulate_write[0] || clear_write),
-    .wr_addr (write_address),
+    .wr_en   (write_en[0]),
+    .wr_addr (write_address[0]),
     .wr_data (up_write_data[63:0])
   );
 
   dwu_acc_ram u_acc_up_1 (
     .clk     (clk),
     .rd_en   (up_read_en[1]),
-    .rd_addr (read_address),
+    .rd_addr (read_address[1]),
     .rd_data (up_read_data[127:64]),
-    .wr_en   (accumulate_write[1] || clear_write),
-    .wr_addr (write_address),
+    .wr_en   (write_en[1]),
+    .wr_addr (write_address[1]),
     .wr_data (up_write_data[127:64])
   );
 
   dwu_acc_ram u_acc_up_2 (
     .clk     (clk),
     .rd_en   (up_read_en[2]),
-    .rd_addr (read_address),
+    .rd_addr (read_address[2]),
     .rd_data (up_read_data[191:128]),
-    .wr_en   (accumulate_write[2] || clear_write),
-    .wr_addr (write_address),
+    .wr_en   (write_en[2]),
+    .wr_addr (write_address[2]),
     .wr_data (up_write_data[191:128])
   );
 
   dwu_acc_ram u_acc_up_3 (
     .clk     (clk),
     .rd_en   (up_read_en[3]),
-    .rd_addr (read_address),
+    .rd_addr (read_address[3]),
     .rd_data (up_read_data[255:192]),
-    .wr_en   (accumulate_write[3] || clear_write),
-    .wr_addr (write_address),
+    .wr_en   (write_en[3]),
+    .wr_addr (write_address[3]),
     .wr_data (up_write_data[255:192])
   );
 
@@ -240,7 +266,7 @@ module dwu_acc_ctrl #(
   logic drain_load;
   logic drain_clk;
 
-  assign drain_load = drain_step[1] || drain_step[2];
+  assign drain_load = drain_step[2] || drain_step[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,13 +284,13 @@ module dwu_acc_ctrl #(
   );
 
   always_ff @(posedge drain_clk) begin
-    drain_data <= drain_step[1] ? gate_acc : up_acc;
-    drain_set <= !drain_step[1];
-    drain_row <= drain_step[1] ? next_drain_row : drain_row;
+    drain_data <= drain_step[2] ? gate_acc : up_acc;
+    drain_set <= !drain_step[2];
+    drain_row <= drain_step[2] ? next_drain_row : drain_row;
     drain_tile <= drain_tile_next;
   end
 
-  assign idle = !sweep_wait && !drain_wait && pipe_empty && (drain_step == 3'd0) && !drain_valid;
+  assign idle = !sweep_wait && !drain_wait && pipe_empty && (drain_step == 4'd0) && !drain_valid && (write_en == 4'd0);
 
   // CHECKS
   logic [LAST_STAGE:3] row_pending;
@@ -282,7 +308,7 @@ module dwu_acc_ctrl #(
     else $error("drain and sweep overlap");
 
   clear_collision : assert property (@(posedge clk) disable iff (!rst_n)
-    !(clear_write && stage_valid[LAST_STAGE]))
+    !(clear_next && stage_valid[LAST_STAGE-1]))
     else $error("clear write meets an accumulation write");
 
 endmodule

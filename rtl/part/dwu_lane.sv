@@ -4,7 +4,7 @@ module dwu_lane (
   input  logic [15:0] x,            // activation, one cycle ahead of acc
   input  logic [15:0] coefficient,  // column gradient, aligned with x
   input  logic [31:0] acc,
-  output logic [31:0] result        // four cycles after acc
+  output logic [31:0] result        // five cycles after acc
 );
 
   // PRODUCT
@@ -37,22 +37,24 @@ module dwu_lane (
   end
 
   logic              p_sign;
-  logic signed [9:0] p_exp;
-  logic [15:0]       p_sig;
+  logic signed [9:0] p_exp_raw;
+  logic [15:0]       p_product;
   logic              p_zero;
   logic              p_inf;
   logic              p_nan;
 
   always_ff @(posedge clk) begin
     p_sign <= x_sign ^ c_sign;
-    p_exp <= product_exp_raw + {9'd0, product_raw[15]};
-    p_sig <= product_raw[15] ? product_raw : {product_raw[14:0], 1'b0};
+    p_exp_raw <= product_exp_raw;
+    p_product <= product_raw;
     p_zero <= x_zero || c_zero;
     p_inf <= x_inf || c_inf;
     p_nan <= x_nan || c_nan || (x_inf && c_zero) || (c_inf && x_zero);
   end
 
   // COMPARE AND SWAP
+  logic signed [9:0] p_exp;
+  logic [15:0]       p_sig;
   logic              a_sign;
   logic signed [9:0] a_exp;
   logic [23:0]       a_sig;
@@ -67,6 +69,8 @@ module dwu_lane (
   logic              special_zero;
 
   always_comb begin
+    p_exp = p_exp_raw + {9'd0, p_product[15]};
+    p_sig = p_product[15] ? p_product : {p_product[14:0], 1'b0};
     a_sign = acc[31];
     a_exp = $signed({2'b00, acc[30:23]});
     a_sig = {1'b1, acc[22:0]};
@@ -119,24 +123,18 @@ module dwu_lane (
     s1_zero_sign <= p_sign && a_sign;
   end
 
-  // ALIGN AND ADD
+  // ALIGN
   logic [58:0] aligned_wide;
-  logic [26:0] aligned;
-  logic [27:0] sum;
 
   always_comb begin
     aligned_wide = {s1_small, 35'd0} >> s1_shift;
-    aligned = {aligned_wide[58:33], aligned_wide[32] | (|aligned_wide[31:0])};
-    if (s1_subtract) begin
-      sum = {1'b0, s1_big, 3'd0} - {1'b0, aligned};
-    end else begin
-      sum = {1'b0, s1_big, 3'd0} + {1'b0, aligned};
-    end
   end
 
   logic              s2_sign;
   logic signed [9:0] s2_exp;
-  logic [27:0]       s2_sum;
+  logic [23:0]       s2_big;
+  logic [26:0]       s2_aligned;   // significand, guard, round and sticky bits
+  logic              s2_subtract;
   logic              s2_nan;
   logic              s2_inf;
   logic              s2_inf_sign;
@@ -146,12 +144,45 @@ module dwu_lane (
   always_ff @(posedge clk) begin
     s2_sign <= s1_sign;
     s2_exp <= s1_exp;
-    s2_sum <= sum;
+    s2_big <= s1_big;
+    s2_aligned <= {aligned_wide[58:33], aligned_wide[32] | (|aligned_wide[31:0])};
+    s2_subtract <= s1_subtract;
     s2_nan <= s1_nan;
     s2_inf <= s1_inf;
     s2_inf_sign <= s1_inf_sign;
     s2_zero <= s1_zero;
     s2_zero_sign <= s1_zero_sign;
+  end
+
+  // ADD
+  logic [27:0] sum;
+
+  always_comb begin
+    if (s2_subtract) begin
+      sum = {1'b0, s2_big, 3'd0} - {1'b0, s2_aligned};
+    end else begin
+      sum = {1'b0, s2_big, 3'd0} + {1'b0, s2_aligned};
+    end
+  end
+
+  logic              s3_sign;
+  logic signed [9:0] s3_exp;
+  logic [27:0]       s3_sum;
+  logic              s3_nan;
+  logic              s3_inf;
+  logic              s3_inf_sign;
+  logic              s3_zero;
+  logic              s3_zero_sign;
+
+  always_ff @(posedge clk) begin
+    s3_sign <= s2_sign;
+    s3_exp <= s2_exp;
+    s3_sum <= sum;
+    s3_nan <= s2_nan;
+    s3_inf <= s2_inf;
+    s3_inf_sign <= s2_inf_sign;
+    s3_zero <= s2_zero;
+    s3_zero_sign <= s2_zero_sign;
   end
 
   // NORMALIZE
@@ -162,39 +193,39 @@ module dwu_lane (
   always_comb begin
     leading_zeros = 5'd0;
     for (int i = 0; i < 27; i++) begin
-      if (s2_sum[i]) begin
+      if (s3_sum[i]) begin
         leading_zeros = 5'(26 - i);
       end
     end
-    if (s2_sum[27]) begin
-      normalized = {s2_sum[27:2], s2_sum[1] | s2_sum[0]};
-      normalized_exp = s2_exp + 10'sd1;
+    if (s3_sum[27]) begin
+      normalized = {s3_sum[27:2], s3_sum[1] | s3_sum[0]};
+      normalized_exp = s3_exp + 10'sd1;
     end else begin
-      normalized = s2_sum[26:0] << leading_zeros;
-      normalized_exp = s2_exp - $signed({5'd0, leading_zeros});
+      normalized = s3_sum[26:0] << leading_zeros;
+      normalized_exp = s3_exp - $signed({5'd0, leading_zeros});
     end
   end
 
-  logic              s3_sign;
-  logic signed [9:0] s3_exp;
-  logic [26:0]       s3_normalized;
-  logic              s3_cancel;
-  logic              s3_nan;
-  logic              s3_inf;
-  logic              s3_inf_sign;
-  logic              s3_zero;
-  logic              s3_zero_sign;
+  logic              s4_sign;
+  logic signed [9:0] s4_exp;
+  logic [26:0]       s4_normalized;
+  logic              s4_cancel;
+  logic              s4_nan;
+  logic              s4_inf;
+  logic              s4_inf_sign;
+  logic              s4_zero;
+  logic              s4_zero_sign;
 
   always_ff @(posedge clk) begin
-    s3_sign <= s2_sign;
-    s3_exp <= normalized_exp;
-    s3_normalized <= normalized;
-    s3_cancel <= (s2_sum == 28'd0);
-    s3_nan <= s2_nan;
-    s3_inf <= s2_inf;
-    s3_inf_sign <= s2_inf_sign;
-    s3_zero <= s2_zero;
-    s3_zero_sign <= s2_zero_sign;
+    s4_sign <= s3_sign;
+    s4_exp <= normalized_exp;
+    s4_normalized <= normalized;
+    s4_cancel <= (s3_sum == 28'd0);
+    s4_nan <= s3_nan;
+    s4_inf <= s3_inf;
+    s4_inf_sign <= s3_inf_sign;
+    s4_zero <= s3_zero;
+    s4_zero_sign <= s3_zero_sign;
   end
 
   // ROUND AND PACK
@@ -204,25 +235,25 @@ module dwu_lane (
   logic [31:0]       packed_result;
 
   always_comb begin
-    round_up = s3_normalized[2] && (s3_normalized[3] || s3_normalized[1] || s3_normalized[0]);
-    rounded = {1'b0, s3_normalized[26:3]} + {24'd0, round_up};
-    rounded_exp = s3_exp + $signed({9'd0, rounded[24]});
-    if (s3_nan) begin
+    round_up = s4_normalized[2] && (s4_normalized[3] || s4_normalized[1] || s4_normalized[0]);
+    rounded = {1'b0, s4_normalized[26:3]} + {24'd0, round_up};
+    rounded_exp = s4_exp + $signed({9'd0, rounded[24]});
+    if (s4_nan) begin
       packed_result = 32'h7fc00000;
-    end else if (s3_inf) begin
-      packed_result = {s3_inf_sign, 8'hff, 23'd0};
-    end else if (s3_zero) begin
-      packed_result = {s3_zero_sign, 31'd0};
-    end else if (s3_cancel) begin
+    end else if (s4_inf) begin
+      packed_result = {s4_inf_sign, 8'hff, 23'd0};
+    end else if (s4_zero) begin
+      packed_result = {s4_zero_sign, 31'd0};
+    end else if (s4_cancel) begin
       packed_result = 32'd0;
     end else if (rounded_exp >= 10'sd255) begin
-      packed_result = {s3_sign, 8'hff, 23'd0};
+      packed_result = {s4_sign, 8'hff, 23'd0};
     end else if (rounded_exp <= 10'sd0) begin
-      packed_result = {s3_sign, 31'd0};
+      packed_result = {s4_sign, 31'd0};
     end else if (rounded[24]) begin
-      packed_result = {s3_sign, rounded_exp[7:0], 23'd0};
+      packed_result = {s4_sign, rounded_exp[7:0], 23'd0};
     end else begin
-      packed_result = {s3_sign, rounded_exp[7:0], rounded[22:0]};
+      packed_result = {s4_sign, rounded_exp[7:0], rounded[22:0]};
     end
   end
 

@@ -16,15 +16,19 @@ module dwu_lane_array #(
   input  logic [PASS_BITS-1:0] pass_acc,          // stage 4
   input  logic [255:0]         gate_acc,          // column j at bits 32j+31:32j, stage 4
   input  logic [255:0]         up_acc,
-  output logic [255:0]         gate_sum,          // column j from lane j mod LANES, stage 8
+  output logic [255:0]         gate_sum,          // column j from lane j mod LANES, stage 9
   output logic [255:0]         up_sum
 );
 
   // ACTIVATION SELECT
-  logic [15:0] x;
+  // Each lane index has its own copy of the selected row, because the lanes
+  // are spread over the four column groups of the floorplan.
+  logic [15:0] x [LANES];
 
   always_ff @(posedge clk) begin
-    x <= act_word[16*row_select +: 16];
+    for (int j = 0; j < LANES; j++) begin
+      x[j] <= act_word[16*row_select +: 16];
+    end
   end
 
   // COEFFICIENT REGISTERS
@@ -49,15 +53,15 @@ module dwu_lane_array #(
   logic [31:0] up_result [LANES];
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic [3:0] column_x;
-    logic [3:0] column_acc;
+    logic [2:0] column_x;
+    logic [2:0] column_acc;
 
-    assign column_x = 4'(j) + 4'(LANES) * 4'(pass_x);
-    assign column_acc = 4'(j) + 4'(LANES) * 4'(pass_acc);
+    assign column_x = 3'(j + LANES * int'(pass_x));
+    assign column_acc = 3'(j + LANES * int'(pass_acc));
 
     dwu_lane u_gate_lane (
       .clk         (clk),
-      .x           (x),
+      .x           (x[j]),
       .coefficient (gate_coefficients[16*column_x +: 16]),
       .acc         (gate_acc[32*column_acc +: 32]),
       .result      (gate_result[j])
@@ -65,7 +69,7 @@ module dwu_lane_array #(
 
     dwu_lane u_up_lane (
       .clk         (clk),
-      .x           (x),
+      .x           (x[j]),
       .coefficient (up_coefficients[16*column_x +: 16]),
       .acc         (up_acc[32*column_acc +: 32]),
       .result      (up_result[j])

@@ -2,7 +2,7 @@
 module lane_tb;
 
   localparam int COUNT = 8000;
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 6;
 
   logic [95:0] vectors [COUNT];  // {x, c, acc, expected}
   logic        clk = 1'b0;

@@ -155,7 +155,7 @@ module part_tb #(
                    drain_tile, drain_set, drain_row, drain_data, expected[received][255:0]);
         end
       end
-      if (cycle - last_slot_cycle != 3 + int'(drain_set)) begin
+      if (cycle - last_slot_cycle != 4 + int'(drain_set)) begin
         errors++;
         $display("ERROR: drain beat %0d came %0d cycles after its slot", received, cycle - last_slot_cycle);
       end
