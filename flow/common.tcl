@@ -1,0 +1,43 @@
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+
+# KIT
+proc read_physical_views {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+proc read_timing_views {} {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# Constraints, wire values and cells barred from repair, after every load.
+proc apply_settings {} {
+  read_sdc $::env(SDC_FILE)
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+}
+
+# STAGES
+proc open_netlist {netlist top} {
+  read_physical_views
+  read_timing_views
+  read_verilog $netlist
+  link_design $top
+  apply_settings
+}
+
+proc open_stage {stage} {
+  read_timing_views
+  read_db $::build_dir/$stage.odb
+  apply_settings
+  set_routing_layers -signal M2-M6 -clock M4-M6
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+}

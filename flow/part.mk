@@ -1,0 +1,86 @@
+ifndef TOOLS_DIR
+include tools/tools.mk
+endif
+ifndef LIB_DIR
+include flow/asap7.mk
+endif
+
+PART_BUILD ?= build/part
+PART_RTL   ?= $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv))
+PART_SDC   := constraints/dwu_part.sdc
+PART_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch place
+
+.PHONY: part-synth part-floorplan part-place part-abstract part-picture FORCE
+
+part-synth: $(PART_BUILD)/synth.v
+part-floorplan: $(PART_BUILD)/pdn.odb $(PART_BUILD)/floorplan.def
+part-place: $(PART_BUILD)/place.odb $(PART_BUILD)/place.def $(PART_BUILD)/place.png
+part-picture: $(PART_BUILD)/place.png
+part-abstract: $(PART_BUILD)/dwu_part.lef $(foreach corner,slow fast typ,$(PART_BUILD)/dwu_part_$(corner).lib)
+
+# INPUT STAMPS
+# A stage depends on a stamp that holds the settings and the hashes of its
+# inputs. The stamp is remade on every run but only written when that text
+# changes, so a stage reruns when the content of an input changes, never
+# because of a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+PART_KIT_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(DONT_USE)
+
+$(PART_BUILD)/synth.stamp: FORCE
+	$(call stamp,$(PART_RTL) $(PART_SDC) $(TOOLS_DIR)synth.tcl,$(PART_KIT_SETTINGS))
+
+$(PART_BUILD)/floorplan.stamp: $(PART_BUILD)/synth.v FORCE
+	$(call stamp,$(PART_BUILD)/synth.v flow/common.tcl flow/part/floorplan.tcl $(PART_SDC),$(PART_KIT_SETTINGS))
+
+# Each later stage reads the database of the stage before it.
+define stage_stamp
+$(PART_BUILD)/$(2).stamp: $(PART_BUILD)/$(1).odb FORCE
+	$$(call stamp,$(PART_BUILD)/$(1).odb flow/common.tcl flow/part/$(2).tcl $(PART_SDC),$(PART_KIT_SETTINGS))
+endef
+$(eval $(call stage_stamp,floorplan,macros))
+$(eval $(call stage_stamp,macros,pins))
+$(eval $(call stage_stamp,pins,taps))
+$(eval $(call stage_stamp,taps,pdn))
+$(eval $(call stage_stamp,pdn,scan_swap))
+$(eval $(call stage_stamp,scan_swap,global_place))
+$(eval $(call stage_stamp,global_place,scan_stitch))
+$(eval $(call stage_stamp,scan_stitch,place))
+
+# SYNTHESIS
+$(PART_BUILD)/synth.v: $(PART_BUILD)/synth.stamp
+	@mkdir -p $(PART_BUILD)/logs
+	@echo "part synth"
+	@env DESIGN_TOP=dwu_part RESET_INPUTS=rst_n RTL_FILES="$(PART_RTL)" SDC_FILE=$(PART_SDC) \
+	  LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  DONT_USE="$(DONT_USE)" NETLIST=$@ REPORT_DIR=$(PART_BUILD)/reports THREADS=$(THREADS) \
+	  $(SYNTH) > $(PART_BUILD)/logs/synth.log 2>&1 || { tail -20 $(PART_BUILD)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(PART_BUILD)/logs/synth.log
+
+# LAYOUT STAGES
+PART_ENV = env BUILD_DIR=$(PART_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
+  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
+  FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+  SDC_FILE=$(PART_SDC) DONT_USE="$(DONT_USE)" NETLIST=$(PART_BUILD)/synth.v
+
+$(foreach stage,$(PART_STAGES),$(PART_BUILD)/$(stage).odb): $(PART_BUILD)/%.odb: $(PART_BUILD)/%.stamp
+	@mkdir -p $(PART_BUILD)/logs $(PART_BUILD)/reports
+	@echo "part $*"
+	@start=$$(date +%s); \
+	$(PART_ENV) $(PNR) flow/part/$*.tcl > $(PART_BUILD)/logs/$*.log 2>&1 || { tail -30 $(PART_BUILD)/logs/$*.log; exit 1; }; \
+	echo "part $* took $$(( $$(date +%s) - start )) s"
+
+# DEF FOR SIGN-OFF AND PICTURES
+$(PART_BUILD)/%.def: $(PART_BUILD)/%.odb
+	@$(PART_ENV) STAGE=$* $(PNR) flow/write_def.tcl > $(PART_BUILD)/logs/$*_def.log 2>&1 || { tail -20 $(PART_BUILD)/logs/$*_def.log; exit 1; }
+
+$(PART_BUILD)/floorplan.def: $(PART_BUILD)/pdn.odb
+	@$(PART_ENV) STAGE=pdn DEF=$@ $(PNR) flow/write_def.tcl > $(PART_BUILD)/logs/floorplan_def.log 2>&1 || { tail -20 $(PART_BUILD)/logs/floorplan_def.log; exit 1; }
+
+$(PART_BUILD)/place.png: $(PART_BUILD)/place.def flow/picture.tcl
+	@env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	  openroad -no_init -no_splash -exit -threads 2 flow/picture.tcl > $(PART_BUILD)/logs/picture.log 2>&1 || { tail -20 $(PART_BUILD)/logs/picture.log; exit 1; }

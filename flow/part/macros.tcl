@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] .. common.tcl]
+open_stage floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+
+proc macros_of {block master_name} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort $names]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# ACCUMULATORS
+# Column group k takes the k-th quarter of the width. Its gate macro (R0, pins
+# west) and up macro (MY, pins east) stand back to back on the quarter's
+# centre line, flush with the north edge, so that gate lanes 2k and 2k+1 sit
+# west of the pair and up lanes 2k and 2k+1 east of it.
+set site 0.054
+foreach name [macros_of $block fakeregfile_128x64] {
+  if {![regexp {u_acc_(gate|up)_([0-3])} $name -> set_name group]} {
+    error "macros.tcl: unexpected accumulator instance $name"
+  }
+  set master [[$block findInst $name] getMaster]
+  set macro_width [expr {double([$master getWidth]) / $dbu}]
+  set macro_height [expr {double([$master getHeight]) / $dbu}]
+  set centre [expr {($group + 0.5) * $width / 4.0}]
+  set y [expr {$height - $macro_height}]
+  if {$set_name eq "gate"} {
+    place_macro -macro_name $name -location [list [snap_down [expr {$centre - $macro_width}] $site] $y] -orientation R0
+  } else {
+    place_macro -macro_name $name -location [list [snap_up $centre $site] $y] -orientation MY
+  }
+}
+
+# ACTIVATION BUFFER
+# The two halves of the 128-bit word stand back to back at the centre, above
+# the pin field, with their pins facing the lanes on both sides. They sit
+# up to 0.048 um below the north edge, on the M4 grid, because 28 um is not
+# a whole number of M4 tracks.
+set centre [expr {$width / 2.0}]
+foreach name [macros_of $block fakeregfile_64x64] {
+  set master [[$block findInst $name] getMaster]
+  set macro_width [expr {double([$master getWidth]) / $dbu}]
+  set macro_height [expr {double([$master getHeight]) / $dbu}]
+  set y [snap_down [expr {$height - $macro_height}] 0.048]
+  if {[string match *u_act_buf_0* $name]} {
+    place_macro -macro_name $name -location [list [snap_down [expr {$centre - $macro_width}] $site] $y] -orientation R0
+  } else {
+    place_macro -macro_name $name -location [list [snap_up $centre $site] $y] -orientation MY
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    puts [format "%-28s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}] [$inst getOrient]]
+  }
+}
+
+save_stage macros
