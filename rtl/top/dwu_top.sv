@@ -44,7 +44,7 @@ module dwu_top (
 
   // Edges from the drain_slot register to the partition's drain output register, and
   // the FIFO depth that keeps the port busy every cycle over that round trip.
-  localparam int SLOT_TO_DRAIN = 3;
+  localparam int SLOT_TO_DRAIN = 4;
   localparam int DRAIN_DEPTH = SLOT_TO_DRAIN + 6;
 
   logic core_rst_sync;
