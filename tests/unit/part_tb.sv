@@ -41,31 +41,59 @@ module part_tb #(
   logic         stat_nan;
   logic [15:0]  scan_out;
 
-  dwu_part #(
-    .LANES (LANES)
-  ) dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .act_valid   (act_valid),
-    .act_data    (act_data),
-    .act_tag     (act_tag),
-    .act_last    (act_last),
-    .act_credit  (act_credit),
-    .grad_valid  (grad_valid),
-    .grad_data   (grad_data),
-    .grad_credit (grad_credit),
-    .drain_slot  (drain_slot),
-    .drain_valid (drain_valid),
-    .drain_data  (drain_data),
-    .drain_set   (drain_set),
-    .drain_row   (drain_row),
-    .drain_tile  (drain_tile),
-    .stat_idle   (stat_idle),
-    .stat_nan    (stat_nan),
-    .scan_en     (1'b0),
-    .scan_in     (16'd0),
-    .scan_out    (scan_out)
-  );
+  // The default size is instantiated without an override, so that the same
+  // bench also runs on a synthesized netlist, which has no parameter.
+  if (LANES == 8) begin : g_default
+    dwu_part dut (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .act_valid   (act_valid),
+      .act_data    (act_data),
+      .act_tag     (act_tag),
+      .act_last    (act_last),
+      .act_credit  (act_credit),
+      .grad_valid  (grad_valid),
+      .grad_data   (grad_data),
+      .grad_credit (grad_credit),
+      .drain_slot  (drain_slot),
+      .drain_valid (drain_valid),
+      .drain_data  (drain_data),
+      .drain_set   (drain_set),
+      .drain_row   (drain_row),
+      .drain_tile  (drain_tile),
+      .stat_idle   (stat_idle),
+      .stat_nan    (stat_nan),
+      .scan_en     (1'b0),
+      .scan_in     (16'd0),
+      .scan_out    (scan_out)
+    );
+  end else begin : g_sized
+    dwu_part #(
+      .LANES (LANES)
+    ) dut (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .act_valid   (act_valid),
+      .act_data    (act_data),
+      .act_tag     (act_tag),
+      .act_last    (act_last),
+      .act_credit  (act_credit),
+      .grad_valid  (grad_valid),
+      .grad_data   (grad_data),
+      .grad_credit (grad_credit),
+      .drain_slot  (drain_slot),
+      .drain_valid (drain_valid),
+      .drain_data  (drain_data),
+      .drain_set   (drain_set),
+      .drain_row   (drain_row),
+      .drain_tile  (drain_tile),
+      .stat_idle   (stat_idle),
+      .stat_nan    (stat_nan),
+      .scan_en     (1'b0),
+      .scan_in     (16'd0),
+      .scan_out    (scan_out)
+    );
+  end
 
   always #0.5 clk = ~clk;
 
@@ -101,6 +129,9 @@ module part_tb #(
       while (4 + act_returned - token <= 0) begin
         @(posedge clk);
       end
+      if ($urandom_range(3) == 0) begin
+        repeat ($urandom_range(300)) @(posedge clk);
+      end
       for (int beat = 0; beat < 16; beat++) begin
         while ($urandom_range(7) == 0) begin
           act_valid <= 1'b0;
@@ -122,6 +153,9 @@ module part_tb #(
     for (int token = 0; token < tokens; token++) begin
       while (2 + grad_returned - token <= 0) begin
         @(posedge clk);
+      end
+      if ($urandom_range(3) == 0) begin
+        repeat ($urandom_range(300)) @(posedge clk);
       end
       for (int beat = 0; beat < 4; beat++) begin
         while ($urandom_range(7) == 0) begin
