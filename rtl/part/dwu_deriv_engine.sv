@@ -14,10 +14,11 @@ module dwu_deriv_engine (
   output logic         result_nan
 );
 
-  // Every instruction is issued for columns 0 to 7 in consecutive cycles, and its result
-  // reaches the registers exactly eight cycles after its operands were read.
-  localparam logic [7:0] OUTPUT_STEP = 8'd176;  // first issue of instruction 22
-  localparam logic [7:0] LAST_STEP = 8'd199;    // write of the last column
+  // Every instruction is issued for columns 0 to 7 in consecutive cycles. Its result for a
+  // column is written seven cycles after the operands were read, just before the next
+  // instruction reads that column.
+  localparam logic [7:0] BANK_STEP = 8'd128;  // first issue of the dup instruction
+  localparam logic [7:0] LAST_STEP = 8'd206;  // write of the last column
 
   localparam logic [31:0] A = 32'h3fcc422a;
   localparam logic [31:0] B = 32'h3d922279;
@@ -36,18 +37,33 @@ module dwu_deriv_engine (
   localparam logic [31:0] MINUS_ZERO = 32'h80000000;
   localparam logic [31:0] QUIET_NAN = 32'h7fc00000;
 
-  localparam logic [1:0] MID_NONE = 2'd0;
-  localparam logic [1:0] MID_SPLIT = 2'd1;
-  localparam logic [1:0] MID_LDEXP = 2'd2;
-  localparam logic [1:0] MID_BF16 = 2'd3;
+  // Special step between multiply and add
+  localparam logic [2:0] MID_NONE = 3'd0;
+  localparam logic [2:0] MID_SPLIT = 3'd1;
+  localparam logic [2:0] MID_LDEXP_N = 3'd2;
+  localparam logic [2:0] MID_LDEXP_E = 3'd3;
+  localparam logic [2:0] MID_BF16 = 3'd4;
 
+  // Addend, chosen at the special step
+  localparam logic [3:0] ADD_ZERO = 4'd0;
+  localparam logic [3:0] ADD_A = 4'd1;
+  localparam logic [3:0] ADD_C0 = 4'd2;
+  localparam logic [3:0] ADD_C1 = 4'd3;
+  localparam logic [3:0] ADD_C2 = 4'd4;
+  localparam logic [3:0] ADD_C3 = 4'd5;
+  localparam logic [3:0] ADD_C4 = 4'd6;
+  localparam logic [3:0] ADD_C5 = 4'd7;
+  localparam logic [3:0] ADD_ONE = 4'd8;
+  localparam logic [3:0] ADD_TWO = 4'd9;
+  localparam logic [3:0] ADD_R1 = 4'd10;
+
+  // Destination
   localparam logic [2:0] TO_NONE = 3'd0;
   localparam logic [2:0] TO_R0 = 3'd1;
   localparam logic [2:0] TO_R1 = 3'd2;
   localparam logic [2:0] TO_R2 = 3'd3;
-  localparam logic [2:0] TO_R3 = 3'd4;
-  localparam logic [2:0] TO_R1_N = 3'd5;
-  localparam logic [2:0] TO_OUTPUT = 3'd6;
+  localparam logic [2:0] TO_DUP = 3'd4;
+  localparam logic [2:0] TO_DGATE = 3'd5;
 
   // CONTROL
   logic       busy;
@@ -55,9 +71,14 @@ module dwu_deriv_engine (
   logic       full;
   logic       nan_seen;
   logic       advance;
-  logic       shift_out;
+  logic [2:0] column;        // issue
+  logic [2:0] mid_column;    // special step, four cycles behind issue
+  logic [2:0] write_column;  // seven cycles behind issue
 
-  assign advance = busy && !(step == OUTPUT_STEP && full);
+  assign advance = busy && !(step == BANK_STEP && full);
+  assign column = step[2:0];
+  assign mid_column = step[2:0] - 3'd4;
+  assign write_column = step[2:0] + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,7 +106,6 @@ module dwu_deriv_engine (
   // CLOCK GATES
   logic core_clk;
   logic input_clk;
-  logic output_clk;
 
   dwu_clock_gate u_core_gate (
     .clk         (clk),
@@ -101,93 +121,116 @@ module dwu_deriv_engine (
     .gated_clk   (input_clk)
   );
 
-  dwu_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (shift_out || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
   // TOKEN INPUTS
   logic         mode;      // 0 SwiGLU, 1 GELU
   logic [383:0] columns;
+  logic [47:0]  inputs;
+  logic [31:0]  g;
+  logic [31:0]  u;
+  logic [31:0]  dy;
 
   always_ff @(posedge input_clk) begin
     mode <= start_mode;
     columns <= start_columns;
   end
 
-  // COLUMN REGISTERS
-  logic        write_r0;
-  logic        write_r1;
-  logic        write_r2;
-  logic        write_r3;
-  logic        write_n;
-  logic [31:0] result;
-  logic [7:0]  result_integer;
-  logic [31:0] r0;
-  logic [31:0] r1;
-  logic [31:0] r2;
-  logic [31:0] r3;
-  logic [7:0]  n;
+  // Subnormal BF16 inputs are not flushed here, because both arithmetic units read an
+  // exponent field of zero as zero.
+  assign inputs = columns[48 * column +: 48];
+  assign g = {inputs[15:0], 16'd0};
+  assign u = {inputs[31:16], 16'd0};
+  assign dy = {inputs[47:32], 16'd0};
 
-  dwu_deriv_ring #(.WIDTH(32)) u_r0 (
-    .clk          (core_clk),
-    .write_enable (write_r0),
+  // REGISTERS
+  logic [31:0]  result;
+  logic [2:0]   result_target;
+  logic [255:0] r0_entries;
+  logic [255:0] r1_entries;
+  logic [255:0] r2_entries;
+  logic [63:0]  n_entries;
+  logic [127:0] dup_entries;
+  logic [127:0] dgate_entries;
+  logic [7:0]   split_integer;
+  logic [2:0]   mul_mid [3];
+
+  dwu_deriv_regs #(.WIDTH(32)) u_r0 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (advance && result_target == TO_R0),
+    .write_column (write_column),
     .write_data   (result),
-    .head         (r0)
+    .entries      (r0_entries)
   );
 
-  dwu_deriv_ring #(.WIDTH(32)) u_r1 (
-    .clk          (core_clk),
-    .write_enable (write_r1),
+  dwu_deriv_regs #(.WIDTH(32)) u_r1 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (advance && result_target == TO_R1),
+    .write_column (write_column),
     .write_data   (result),
-    .head         (r1)
+    .entries      (r1_entries)
   );
 
-  dwu_deriv_ring #(.WIDTH(32)) u_r2 (
-    .clk          (core_clk),
-    .write_enable (write_r2),
+  dwu_deriv_regs #(.WIDTH(32)) u_r2 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (advance && result_target == TO_R2),
+    .write_column (write_column),
     .write_data   (result),
-    .head         (r2)
+    .entries      (r2_entries)
   );
 
-  dwu_deriv_ring #(.WIDTH(32)) u_r3 (
-    .clk          (core_clk),
-    .write_enable (write_r3),
-    .write_data   (result),
-    .head         (r3)
+  dwu_deriv_regs #(.WIDTH(8)) u_n (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (advance && mul_mid[2] == MID_SPLIT),
+    .write_column (mid_column),
+    .write_data   (split_integer),
+    .entries      (n_entries)
   );
 
-  dwu_deriv_ring #(.WIDTH(8)) u_n (
-    .clk          (core_clk),
-    .write_enable (write_n),
-    .write_data   (result_integer),
-    .head         (n)
+  dwu_deriv_regs #(.WIDTH(16)) u_dup (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (advance && result_target == TO_DUP),
+    .write_column (write_column),
+    .write_data   (result[31:16]),
+    .entries      (dup_entries)
+  );
+
+  dwu_deriv_regs #(.WIDTH(16)) u_dgate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (advance && result_target == TO_DGATE),
+    .write_column (write_column),
+    .write_data   (result[31:16]),
+    .entries      (dgate_entries)
   );
 
   // OPERANDS OF THE COLUMN
-  logic [47:0]       column;
-  logic [31:0]       g;
-  logic [31:0]       u;
-  logic [31:0]       dy;
+  logic [31:0]       r0;
+  logic [31:0]       r1;
+  logic [31:0]       r2;
   logic [31:0]       m;
-  logic signed [8:0] d_exponent;
+  logic signed [8:0] unused_exponent;
   logic [31:0]       table_seed;
   logic [31:0]       seed;
   logic [31:0]       minus_m;
 
-  // Subnormal BF16 inputs are not flushed here, because both arithmetic units read an
-  // exponent field of zero as zero.
-  assign column = columns[48 * step[2:0] +: 48];
-  assign g = {column[15:0], 16'd0};
-  assign u = {column[31:16], 16'd0};
-  assign dy = {column[47:32], 16'd0};
+  assign r0 = r0_entries[32 * column +: 32];
+  assign r1 = r1_entries[32 * column +: 32];
+  assign r2 = r2_entries[32 * column +: 32];
 
-  dwu_deriv_expsplit u_expsplit (
+  dwu_deriv_expsplit u_issue_split (
     .d        (r1),
     .mantissa (m),
-    .exponent (d_exponent)
+    .exponent (unused_exponent)
   );
 
   dwu_deriv_seed u_seed (
@@ -199,18 +242,16 @@ module dwu_deriv_engine (
   assign minus_m = {!m[31], m[30:0]};
 
   // PROGRAM
-  logic [31:0]       operand_a;
-  logic [31:0]       operand_b;
-  logic [31:0]       operand_c;
-  logic signed [8:0] scale;
-  logic [1:0]        mid;
-  logic [2:0]        target;
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic [3:0]  addend;
+  logic [2:0]  mid;
+  logic [2:0]  target;
 
   always_comb begin
-    operand_a = r1;
-    operand_b = ONE;
-    operand_c = MINUS_ZERO;
-    scale = 9'sd0;
+    operand_a = r0;
+    operand_b = r1;
+    addend = ADD_ZERO;
     mid = MID_NONE;
     target = TO_NONE;
     case (step[7:3])
@@ -220,138 +261,120 @@ module dwu_deriv_engine (
         target = TO_R0;
       end
       5'd1: begin  // q = g2 * B + A
-        operand_a = r0;
         operand_b = B;
-        operand_c = A;
+        addend = ADD_A;
         target = TO_R1;
       end
       5'd2: begin  // z = g * q
         operand_a = g;
-        operand_b = r1;
         target = TO_R1;
       end
-      5'd3: begin  // zp = g2 * B3 + A
-        operand_a = r0;
-        operand_b = B3;
-        operand_c = A;
-        target = TO_R0;
-      end
-      5'd4: begin  // f, n from t = z * NLOG2E, with z = g in SwiGLU
+      5'd3: begin  // f and n from t = z * NLOG2E, with z = g in SwiGLU
         operand_a = mode ? r1 : g;
         operand_b = NLOG2E;
         mid = MID_SPLIT;
-        target = TO_R1_N;
+        target = TO_R1;
       end
-      5'd5: begin  // p = f * C6 + C5
+      5'd4: begin  // p = f * C6 + C5
         operand_a = r1;
         operand_b = C6;
-        operand_c = C5;
-        target = TO_R2;
+        addend = ADD_C5;
+        target = TO_R0;
+      end
+      5'd5: begin  // p = p * f + C4
+        addend = ADD_C4;
+        target = TO_R0;
       end
       5'd6: begin
-        operand_a = r2;
-        operand_b = r1;
-        operand_c = C4;
-        target = TO_R2;
+        addend = ADD_C3;
+        target = TO_R0;
       end
       5'd7: begin
-        operand_a = r2;
-        operand_b = r1;
-        operand_c = C3;
-        target = TO_R2;
+        addend = ADD_C2;
+        target = TO_R0;
       end
       5'd8: begin
-        operand_a = r2;
-        operand_b = r1;
-        operand_c = C2;
-        target = TO_R2;
+        addend = ADD_C1;
+        target = TO_R0;
       end
       5'd9: begin
-        operand_a = r2;
-        operand_b = r1;
-        operand_c = C1;
-        target = TO_R2;
+        addend = ADD_C0;
+        target = TO_R0;
       end
-      5'd10: begin
-        operand_a = r2;
-        operand_b = r1;
-        operand_c = C0;
-        target = TO_R2;
-      end
-      5'd11: begin  // d = ldexp(p, n) + 1
-        operand_a = r2;
-        operand_c = ONE;
-        scale = {n[7], n};
-        mid = MID_LDEXP;
+      5'd10: begin  // d = ldexp(p, n) + 1
+        operand_b = ONE;
+        addend = ADD_ONE;
+        mid = MID_LDEXP_N;
         target = TO_R1;
       end
-      5'd12: begin  // h1 = -m * y0 + 2
+      5'd11: begin  // h1 = -m * y0 + 2
         operand_a = minus_m;
         operand_b = seed;
-        operand_c = TWO;
-        target = TO_R2;
+        addend = ADD_TWO;
+        target = TO_R0;
       end
-      5'd13: begin  // y1 = y0 * h1
-        operand_a = r2;
+      5'd12: begin  // y1 = h1 * y0
         operand_b = seed;
-        target = TO_R3;
-      end
-      5'd14: begin  // h2 = -m * y1 + 2
-        operand_a = minus_m;
-        operand_b = r3;
-        operand_c = TWO;
         target = TO_R2;
       end
-      5'd15: begin  // s = ldexp(y1 * h2, -E)
-        operand_a = r3;
+      5'd13: begin  // h2 = -m * y1 + 2
+        operand_a = minus_m;
         operand_b = r2;
-        scale = -d_exponent;
-        mid = MID_LDEXP;
+        addend = ADD_TWO;
+        target = TO_R0;
+      end
+      5'd14: begin  // s = ldexp(y1 * h2, -E)
+        operand_b = r2;
+        mid = MID_LDEXP_E;
         target = TO_R1;
       end
-      5'd16: begin  // act = g * s
+      5'd15: begin  // act = g * s
         operand_a = g;
-        operand_b = r1;
-        target = TO_R2;
+        target = TO_R0;
+      end
+      5'd16: begin  // dup = bf16(dy * act)
+        operand_b = dy;
+        mid = MID_BF16;
+        target = TO_DUP;
       end
       5'd17: begin  // om = s * -1 + 1
         operand_a = r1;
         operand_b = MINUS_ONE;
-        operand_c = ONE;
-        target = TO_R3;
+        addend = ADD_ONE;
+        target = TO_R0;
       end
-      5'd18: begin  // w = s * om
-        operand_a = r1;
-        operand_b = r3;
-        target = TO_R3;
+      5'd18: begin  // w = om * s
+        target = TO_R0;
       end
-      5'd19: begin  // v = g * zp, with zp = 1 in SwiGLU
+      5'd19: begin  // g2 = g * g, again
         operand_a = g;
-        operand_b = mode ? r0 : ONE;
+        operand_b = g;
+        target = TO_R2;
+      end
+      5'd20: begin  // zp = g2 * B3 + A
+        operand_a = r2;
+        operand_b = B3;
+        addend = ADD_A;
+        target = TO_R2;
+      end
+      5'd21: begin  // v = g * zp, with zp = 1 in SwiGLU
+        operand_a = g;
+        operand_b = mode ? r2 : ONE;
+        target = TO_R2;
+      end
+      5'd22: begin  // da = w * v + s
+        operand_b = r2;
+        addend = ADD_R1;
         target = TO_R0;
       end
-      5'd20: begin  // da = w * v + s
-        operand_a = r3;
-        operand_b = r0;
-        operand_c = r1;
-        target = TO_R0;
-      end
-      5'd21: begin  // m1 = dy * u
+      5'd23: begin  // m1 = dy * u
         operand_a = dy;
         operand_b = u;
         target = TO_R1;
       end
-      5'd22: begin  // dup = bf16(dy * act)
-        operand_a = dy;
-        operand_b = r2;
+      5'd24: begin  // dgate = bf16(m1 * da)
         mid = MID_BF16;
-        target = TO_OUTPUT;
-      end
-      5'd23: begin  // dgate = bf16(m1 * da)
-        operand_a = r1;
-        operand_b = r0;
-        mid = MID_BF16;
-        target = TO_OUTPUT;
+        target = TO_DGATE;
       end
       default: begin  // pipeline drain
       end
@@ -359,32 +382,29 @@ module dwu_deriv_engine (
   end
 
   // ISSUE STAGE
-  logic [31:0]       issue_a;
-  logic [31:0]       issue_b;
-  logic [31:0]       issue_c;
-  logic signed [8:0] issue_scale;
-  logic [1:0]        issue_mid;
-  logic [2:0]        issue_target;
+  logic [31:0] issue_a;
+  logic [31:0] issue_b;
+  logic [3:0]  issue_addend;
+  logic [2:0]  issue_mid;
+  logic [2:0]  issue_target;
 
   always_ff @(posedge core_clk) begin
     issue_a <= operand_a;
     issue_b <= operand_b;
-    issue_c <= operand_c;
-    issue_scale <= scale;
-    issue_mid <= mid;
+    issue_addend <= addend;
     if (!rst_n) begin
+      issue_mid <= MID_NONE;
       issue_target <= TO_NONE;
     end else begin
+      issue_mid <= mid;
       issue_target <= target;
     end
   end
 
   // MULTIPLY
-  logic [31:0]       product;
-  logic [31:0]       mul_c [3];
-  logic signed [8:0] mul_scale [3];
-  logic [1:0]        mul_mid [3];
-  logic [2:0]        mul_target [3];
+  logic [31:0] product;
+  logic [3:0]  mul_addend [3];
+  logic [2:0]  mul_target [3];
 
   dwu_fp32_mul u_mul (
     .clk     (core_clk),
@@ -394,33 +414,45 @@ module dwu_deriv_engine (
   );
 
   always_ff @(posedge core_clk) begin
-    mul_c[0] <= issue_c;
-    mul_scale[0] <= issue_scale;
-    mul_mid[0] <= issue_mid;
-    for (int i = 1; i < 3; i++) begin
-      mul_c[i] <= mul_c[i - 1];
-      mul_scale[i] <= mul_scale[i - 1];
-      mul_mid[i] <= mul_mid[i - 1];
-    end
+    mul_addend[0] <= issue_addend;
+    mul_addend[1] <= mul_addend[0];
+    mul_addend[2] <= mul_addend[1];
     if (!rst_n) begin
+      mul_mid <= '{default: MID_NONE};
       mul_target <= '{default: TO_NONE};
     end else begin
+      mul_mid[0] <= issue_mid;
+      mul_mid[1] <= mul_mid[0];
+      mul_mid[2] <= mul_mid[1];
       mul_target[0] <= issue_target;
       mul_target[1] <= mul_target[0];
       mul_target[2] <= mul_target[1];
     end
   end
 
-  // SPECIAL STEP BETWEEN MULTIPLY AND ADD
-  logic [31:0] clamped;
-  logic [7:0]  split_integer;
-  logic [31:0] minus_integer;
-  logic [31:0] scaled;
-  logic [15:0] rounded;
-  logic [31:0] mid_a;
-  logic [31:0] mid_c;
-  logic [7:0]  mid_integer;
-  logic [2:0]  mid_target;
+  // SPECIAL STEP
+  logic [31:0]       r1_mid;
+  logic signed [8:0] d_exponent;
+  logic signed [8:0] scale;
+  logic [31:0]       clamped;
+  logic [31:0]       minus_integer;
+  logic [31:0]       scaled;
+  logic [15:0]       rounded;
+  logic [31:0]       addend_value;
+  logic [31:0]       add_a;
+  logic [31:0]       add_b;
+  logic [2:0]        add_target [3];
+
+  // R1 holds d for the ldexp by -E and s for the addend of da.
+  assign r1_mid = r1_entries[32 * mid_column +: 32];
+
+  dwu_deriv_expsplit u_mid_split (
+    .d        (r1_mid),
+    .mantissa (),
+    .exponent (d_exponent)
+  );
+
+  assign scale = mul_mid[2] == MID_LDEXP_N ? {n_entries[8 * mid_column + 7], n_entries[8 * mid_column +: 8]} : -d_exponent;
 
   dwu_deriv_split u_split (
     .t             (product),
@@ -431,7 +463,7 @@ module dwu_deriv_engine (
 
   dwu_fp32_ldexp u_ldexp (
     .x     (product),
-    .scale (mul_scale[2]),
+    .scale (scale),
     .y     (scaled)
   );
 
@@ -440,88 +472,79 @@ module dwu_deriv_engine (
     .y (rounded)
   );
 
-  always_ff @(posedge core_clk) begin
-    case (mul_mid[2])
-      MID_SPLIT: begin
-        mid_a <= clamped;
-        mid_c <= minus_integer;
-      end
-      MID_LDEXP: begin
-        mid_a <= scaled;
-        mid_c <= mul_c[2];
-      end
-      MID_BF16: begin
-        mid_a <= {rounded, 16'd0};
-        mid_c <= mul_c[2];
-      end
-      default: begin
-        mid_a <= product;
-        mid_c <= mul_c[2];
-      end
+  always_comb begin
+    case (mul_addend[2])
+      ADD_A: addend_value = A;
+      ADD_C0: addend_value = C0;
+      ADD_C1: addend_value = C1;
+      ADD_C2: addend_value = C2;
+      ADD_C3: addend_value = C3;
+      ADD_C4: addend_value = C4;
+      ADD_C5: addend_value = C5;
+      ADD_ONE: addend_value = ONE;
+      ADD_TWO: addend_value = TWO;
+      ADD_R1: addend_value = r1_mid;
+      default: addend_value = MINUS_ZERO;
     endcase
-    mid_integer <= split_integer;
-    if (!rst_n) begin
-      mid_target <= TO_NONE;
-    end else begin
-      mid_target <= mul_target[2];
-    end
   end
 
-  // ADD
-  logic [7:0] add_integer [3];
-  logic [2:0] add_target [3];
-
-  dwu_fp32_add u_add (
-    .clk (core_clk),
-    .a   (mid_a),
-    .b   (mid_c),
-    .sum (result)
-  );
+  always_comb begin
+    case (mul_mid[2])
+      MID_SPLIT: begin
+        add_a = clamped;
+        add_b = minus_integer;
+      end
+      MID_LDEXP_N, MID_LDEXP_E: begin
+        add_a = scaled;
+        add_b = addend_value;
+      end
+      MID_BF16: begin
+        add_a = {rounded, 16'd0};
+        add_b = addend_value;
+      end
+      default: begin
+        add_a = product;
+        add_b = addend_value;
+      end
+    endcase
+  end
 
   always_ff @(posedge core_clk) begin
-    add_integer[0] <= mid_integer;
-    add_integer[1] <= add_integer[0];
-    add_integer[2] <= add_integer[1];
     if (!rst_n) begin
       add_target <= '{default: TO_NONE};
     end else begin
-      add_target[0] <= mid_target;
+      add_target[0] <= mul_target[2];
       add_target[1] <= add_target[0];
       add_target[2] <= add_target[1];
     end
   end
 
-  // WRITE BACK
-  assign result_integer = add_integer[2];
-  assign write_r0 = add_target[2] == TO_R0;
-  assign write_r1 = add_target[2] == TO_R1 || add_target[2] == TO_R1_N;
-  assign write_r2 = add_target[2] == TO_R2;
-  assign write_r3 = add_target[2] == TO_R3;
-  assign write_n = add_target[2] == TO_R1_N;
-  assign shift_out = advance && add_target[2] == TO_OUTPUT;
+  // ADD
+  dwu_fp32_add u_add (
+    .clk (core_clk),
+    .a   (add_a),
+    .b   (add_b),
+    .sum (result)
+  );
+
+  assign result_target = add_target[2];
 
   // RESULT BANK
-  // Results enter at the top in issue order, dup of columns 0 to 7 and then dgate.
-  logic [255:0] bank;
-
-  always_ff @(posedge output_clk) begin
-    bank <= {result[31:16], bank[255:16]};
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nan_seen <= 1'b0;
     end else if (result_take) begin
       nan_seen <= 1'b0;
-    end else if (shift_out && result[30:23] == 8'hff && result[22:16] != 7'd0) begin
+    end else if (advance && (result_target == TO_DUP || result_target == TO_DGATE)
+                 && result[30:23] == 8'hff && result[22:16] != 7'd0) begin
       nan_seen <= 1'b1;
     end
   end
 
   assign idle = !busy;
   assign result_valid = full;
-  assign result_dgate = bank[255:128];
-  assign result_dup = bank[127:0];
+  assign result_dgate = dgate_entries;
+  assign result_dup = dup_entries;
   assign result_nan = nan_seen;
 
 endmodule

@@ -35,9 +35,8 @@ module dwu_fp32_mul (
   logic        s1_nan;
   logic        s1_inf;
   logic        s1_zero;
-  logic [31:0] s1_part0;
-  logic [31:0] s1_part1;
-  logic [31:0] s1_part2;
+  logic [35:0] s1_low;
+  logic [35:0] s1_high;
 
   always_ff @(posedge clk) begin
     s1_sign <= a[31] ^ b[31];
@@ -45,9 +44,8 @@ module dwu_fp32_mul (
     s1_nan <= a_nan || b_nan || (a_inf && b_zero) || (a_zero && b_inf);
     s1_inf <= a_inf || b_inf;
     s1_zero <= a_zero || b_zero;
-    s1_part0 <= a_sig * b_sig[7:0];
-    s1_part1 <= a_sig * b_sig[15:8];
-    s1_part2 <= a_sig * b_sig[23:16];
+    s1_low <= a_sig * b_sig[11:0];
+    s1_high <= a_sig * b_sig[23:12];
   end
 
   // STAGE 2: PRODUCT SUM
@@ -64,7 +62,7 @@ module dwu_fp32_mul (
     s2_nan <= s1_nan;
     s2_inf <= s1_inf;
     s2_zero <= s1_zero;
-    s2_product <= {16'd0, s1_part0} + {8'd0, s1_part1, 8'd0} + {s1_part2, 16'd0};
+    s2_product <= {12'd0, s1_low} + {s1_high, 12'd0};
   end
 
   // STAGE 3: NORMALIZE AND ROUND
