@@ -169,16 +169,16 @@ module dwu_col_seq #(
   end
 
   // TOKEN START
-  logic       active;
-  logic [6:0] row;
+  logic                 active;
+  logic [6:0]           row;
   logic [PASS_BITS-1:0] pass;
-  logic       token_last;
-  logic       final_row;
-  logic       loop_free;
-  logic [7:0] next_tag;
-  logic       next_ready;
-  logic       swept;         // the waiting token's clear sweep is done
-  logic       token_start;
+  logic                 token_last;
+  logic                 final_row;
+  logic                 loop_free;
+  logic [7:0]           next_tag;
+  logic                 next_ready;
+  logic                 swept;        // the waiting token's clear sweep is done
+  logic                 token_start;
 
   assign final_row = active && (row == 7'd127) && (pass == LAST_PASS);
   assign loop_free = !active || (final_row && !token_last);

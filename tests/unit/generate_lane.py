@@ -45,7 +45,7 @@ def main():
     rng = random.Random(arguments.seed)
 
     lines = []
-    # R10 corner: x = c = 2^64 and acc = -FLT_MAX give exactly 2^104.
+    # The product 2^128 is out of FP32 range, but the sum with -FLT_MAX is exactly 2^104.
     lines.append((0x5F80, 0x5F80, 0xFF7FFFFF))
     for _ in range(arguments.count - 1):
         x = random_bf16(rng)
