@@ -4,7 +4,9 @@ module dwu_drain_frame #(
 ) (
   input  logic       clk,
   input  logic       rst,
-  input  logic [1:0] release_count,    // reserved beats given back this cycle
+  input  logic       port_free,        // late: the east port register can load this cycle
+  input  logic [1:0] release_if_free,  // reserved beats given back if it can
+  input  logic [1:0] release_if_held,  // and if it cannot
   output logic [3:0] drain_slot,       // to the partitions, one register each
   output logic       beat_valid,       // a beat may come back for this cycle of the frame
   output logic [1:0] beat_group,
@@ -17,6 +19,9 @@ module dwu_drain_frame #(
   logic [RESERVED_BITS-1:0] reserved;
   logic                     issue;
   logic                     advance;
+  logic [RESERVED_BITS-1:0] reserved_issued;
+  logic [RESERVED_BITS-1:0] reserved_free;
+  logic [RESERVED_BITS-1:0] reserved_held;
 
   // SLOT ISSUE
   // A slot is issued only on the even cycle of its pair, and only while the FIFO can
@@ -24,6 +29,11 @@ module dwu_drain_frame #(
   // follows, because the partition reads the up set one cycle after the gate set.
   assign issue = ~frame[0] & (reserved <= RESERVED_BITS'(DEPTH - 2));
   assign advance = issue | frame[0];
+
+  // Both outcomes of the drain port handshake are prepared, so drain_ready only selects.
+  assign reserved_issued = reserved + (issue ? RESERVED_BITS'(2) : '0);
+  assign reserved_free = reserved_issued - RESERVED_BITS'(release_if_free);
+  assign reserved_held = reserved_issued - RESERVED_BITS'(release_if_held);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -37,7 +47,7 @@ module dwu_drain_frame #(
       if (advance) begin
         frame <= frame + 3'd1;
       end
-      reserved <= reserved + (issue ? RESERVED_BITS'(2) : '0) - RESERVED_BITS'(release_count);
+      reserved <= port_free ? reserved_free : reserved_held;
       for (int p = 0; p < 4; p++) begin
         drain_slot[p] <= issue & (frame[2:1] == 2'(p));
       end
@@ -50,7 +60,7 @@ module dwu_drain_frame #(
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) reserved <= RESERVED_BITS'(DEPTH))
     else $error("drain frame reserved more beats than the FIFO holds");
-  assert property (@(posedge clk) disable iff (rst) RESERVED_BITS'(release_count) <= reserved)
+  assert property (@(posedge clk) disable iff (rst) RESERVED_BITS'(port_free ? release_if_free : release_if_held) <= reserved)
     else $error("drain frame released a beat it never reserved");
 
 endmodule

@@ -12,7 +12,9 @@ module dwu_drain_merge #(
   input  logic              beat_valid,
   input  logic [1:0]        beat_group,
   input  logic              beat_up,
-  output logic [1:0]        release_count,
+  output logic              port_free,
+  output logic [1:0]        release_if_free,
+  output logic [1:0]        release_if_held,
 
   // FROM THE PARTITIONS
   input  logic [3:0]        part_valid,
@@ -62,7 +64,14 @@ module dwu_drain_merge #(
   logic              final_valid;
   beat_t             final_beat;
 
-  beat_t             fifo_entry [DEPTH];
+  beat_t             fifo_entry [2**POINTER_BITS];
+  beat_t             port_next;
+  logic              port_load;
+  logic [COUNT_BITS-1:0]   count_if_free;
+  logic [COUNT_BITS-1:0]   count_if_held;
+  logic              slot_final;
+  logic              fifo_held;
+  logic              write_if_free;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   fifo_count;
@@ -70,7 +79,6 @@ module dwu_drain_merge #(
   logic              fifo_write;
   logic              fifo_read;
   logic              port_valid;
-  logic              port_free;
   logic              port_take;
   logic [3:0]        tile_done;
   logic [3:0]        tile_done_next;
@@ -164,14 +172,21 @@ module dwu_drain_merge #(
 
   // PORT AND FIFO CONTROL
   // The FIFO is bypassed while it is empty, so a beat reaches the port register one
-  // cycle after the final merge whenever drain_ready is high.
+  // cycle after the final merge whenever drain_ready is high. Everything that depends
+  // on drain_ready is prepared for both of its values and only selected by it.
   assign drain_valid = port_valid & ~rst_sync & ~rst;
   assign port_take = drain_valid & drain_ready;
   assign port_free = ~port_valid | port_take;
   assign fifo_empty = (fifo_count == '0);
   assign fifo_read = ~fifo_empty & port_free;
   assign fifo_write = final_valid & (~fifo_empty | ~port_free);
-  assign release_count = {1'b0, slot_pipe[FINAL_STAGE].valid & ~fifo_write} + {1'b0, fifo_read};
+  assign slot_final = slot_pipe[FINAL_STAGE].valid;
+  assign fifo_held = ~fifo_empty;
+  assign write_if_free = final_valid & fifo_held;
+  assign release_if_free = {1'b0, slot_final & ~write_if_free} + {1'b0, fifo_held};
+  assign release_if_held = {1'b0, slot_final & ~final_valid};
+  assign count_if_free = fifo_count + COUNT_BITS'(write_if_free) - COUNT_BITS'(fifo_held);
+  assign count_if_held = fifo_count + COUNT_BITS'(final_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -183,7 +198,7 @@ module dwu_drain_merge #(
       if (port_free) begin
         port_valid <= ~fifo_empty | final_valid;
       end
-      fifo_count <= fifo_count + COUNT_BITS'(fifo_write) - COUNT_BITS'(fifo_read);
+      fifo_count <= port_free ? count_if_free : count_if_held;
       if (fifo_write) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
@@ -194,13 +209,13 @@ module dwu_drain_merge #(
   end
 
   // EAST PORT REGISTER
+  assign port_next = fifo_empty ? final_beat : fifo_entry[read_pointer];
+  assign port_load = port_free & (~fifo_empty | final_valid);
+
   always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      drain_data <= fifo_entry[read_pointer].data;
-      drain_tag <= fifo_entry[read_pointer].tag;
-    end else if (port_free & final_valid) begin
-      drain_data <= final_beat.data;
-      drain_tag <= final_beat.tag;
+    if (port_load) begin
+      drain_data <= port_next.data;
+      drain_tag <= port_next.tag;
     end
   end
 
@@ -221,6 +236,10 @@ module dwu_drain_merge #(
     end
 
     assign fifo_entry[e] = entry;
+  end
+
+  for (genvar e = DEPTH; e < 2**POINTER_BITS; e++) begin : g_unused_entry
+    assign fifo_entry[e] = '0;
   end
 
   // DRAINED TILES

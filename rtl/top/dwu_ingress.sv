@@ -73,6 +73,7 @@ module dwu_ingress (
   logic [7:0] tag_new;
   logic       token_start;
   logic       token_end;
+  logic       tokens_low_full;
 
   // PORT HANDSHAKES
   // The ready registers reset high, so a beat can be taken at the first edge after the
@@ -83,11 +84,10 @@ module dwu_ingress (
   assign grad_accept = grad_valid & grad_ready;
 
   // ACTIVATION PORT REGISTER
+  // The data registers load every cycle, to keep the late handshake off their enables.
   always_ff @(posedge clk) begin
-    if (act_accept) begin
-      bcast_data <= act_data;
-      act_port_last <= act_last;
-    end
+    bcast_data <= act_data;
+    act_port_last <= act_last;
   end
 
   always_ff @(posedge clk) begin
@@ -138,9 +138,7 @@ module dwu_ingress (
 
   // GRADIENT PORT REGISTER
   always_ff @(posedge clk) begin
-    if (grad_accept) begin
-      gdist_data <= grad_data;
-    end
+    gdist_data <= grad_data;
   end
 
   always_ff @(posedge clk) begin
@@ -204,14 +202,22 @@ module dwu_ingress (
       tile_mode <= 1'b0;
       tag_hold <= '0;
       token_count <= '0;
+      tokens_low_full <= 1'b0;
     end else begin
       if (token_start) begin
         tile_open <= 1'b1;
         tile_mode <= tag_mode;
         tag_hold <= tag_new;
       end
+      // The count is split in halves with a registered carry, to keep a 32-bit carry
+      // chain out of one cycle. Tokens end at least 16 cycles apart, so the carry
+      // flag is always up to date when it is used.
+      tokens_low_full <= (token_count[15:0] == 16'hFFFF);
       if (token_end) begin
-        token_count <= token_count + 32'd1;
+        token_count[15:0] <= token_count[15:0] + 16'd1;
+        if (tokens_low_full) begin
+          token_count[31:16] <= token_count[31:16] + 16'd1;
+        end
       end
       if (token_end & act_port_last) begin
         tile <= tile + 6'd1;

@@ -223,44 +223,50 @@ module dwu_top (
   logic               beat_valid;
   logic [1:0]         beat_group;
   logic               beat_up;
-  logic [1:0]         release_count;
+  logic               port_free;
+  logic [1:0]         release_if_free;
+  logic [1:0]         release_if_held;
   logic               drain_busy;
 
   dwu_drain_frame #(
     .DEPTH (DRAIN_DEPTH)
   ) u_drain_frame (
-    .clk           (clk),
-    .rst           (core_rst),
-    .release_count (release_count),
-    .drain_slot    (part_drain_slot),
-    .beat_valid    (beat_valid),
-    .beat_group    (beat_group),
-    .beat_up       (beat_up)
+    .clk             (clk),
+    .rst             (core_rst),
+    .port_free       (port_free),
+    .release_if_free (release_if_free),
+    .release_if_held (release_if_held),
+    .drain_slot      (part_drain_slot),
+    .beat_valid      (beat_valid),
+    .beat_group      (beat_group),
+    .beat_up         (beat_up)
   );
 
   dwu_drain_merge #(
     .SLOT_TO_DRAIN (SLOT_TO_DRAIN),
     .DEPTH         (DRAIN_DEPTH)
   ) u_drain_merge (
-    .clk           (clk),
-    .rst           (core_rst),
-    .rst_sync      (core_rst_sync),
-    .scan_en       (scan_en),
-    .beat_valid    (beat_valid),
-    .beat_group    (beat_group),
-    .beat_up       (beat_up),
-    .release_count (release_count),
-    .part_valid    (part_drain_valid),
-    .part_data     (part_drain_data),
-    .part_set      (part_drain_set),
-    .part_row      (part_drain_row),
-    .part_tile     (part_drain_tile),
-    .drain_valid   (drain_valid),
-    .drain_ready   (drain_ready),
-    .drain_data    (drain_data),
-    .drain_tag     (drain_tag),
-    .drained_tiles (drained_tiles),
-    .busy          (drain_busy)
+    .clk             (clk),
+    .rst             (core_rst),
+    .rst_sync        (core_rst_sync),
+    .scan_en         (scan_en),
+    .beat_valid      (beat_valid),
+    .beat_group      (beat_group),
+    .beat_up         (beat_up),
+    .port_free       (port_free),
+    .release_if_free (release_if_free),
+    .release_if_held (release_if_held),
+    .part_valid      (part_drain_valid),
+    .part_data       (part_drain_data),
+    .part_set        (part_drain_set),
+    .part_row        (part_drain_row),
+    .part_tile       (part_drain_tile),
+    .drain_valid     (drain_valid),
+    .drain_ready     (drain_ready),
+    .drain_data      (drain_data),
+    .drain_tag       (drain_tag),
+    .drained_tiles   (drained_tiles),
+    .busy            (drain_busy)
   );
 
   // PARTITION STATUS
