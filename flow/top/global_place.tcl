@@ -7,9 +7,33 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # TAP REGIONS
-# Registers that drive or capture a partition pin directly are its taps. They
-# are held to the spine opposite its pin field, so that the wire from each tap
-# to its pin stays short and alike for all four partitions.
+# Registers that drive or capture a partition pin are its taps. A register
+# drives through the inverter on its QN and an enabled one captures through
+# a multiplexer, so one cell on the way is followed. The taps are held to the spine opposite the pin field, so
+# that the wire from each tap to its pin stays short and alike for all four
+# partitions.
+proc registers_on {net partition {depth 0}} {
+  set found {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {$inst eq $partition} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend found $inst
+    } elseif {$depth == 0 && ![[$inst getMaster] isBlock]} {
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$other ne $pin && $next ne "NULL" && [$next getSigType] eq "SIGNAL"} {
+          lappend found {*}[registers_on $next $partition 1]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 foreach {name box} $tap_regions {
   set partition [$block findInst $name]
   set region [odb::dbRegion_create $block taps_$name]
@@ -19,17 +43,11 @@ foreach {name box} $tap_regions {
   set taps {}
   foreach pin [$partition getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$pin getMTerm] getName] in {clk scan_en}} {
       continue
     }
-    if {[[$pin getMTerm] getName] in {clk scan_en}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {$inst ne $partition && [string match SDFH* [[$inst getMaster] getName]]} {
-        dict set taps [$inst getName] $inst
-      }
+    foreach inst [registers_on $net $partition] {
+      dict set taps [$inst getName] $inst
     }
   }
   foreach inst [dict values $taps] {

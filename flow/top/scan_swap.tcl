@@ -17,7 +17,7 @@ set kept 0
 foreach inst $flops {
     set name [$inst getName]
     # dwu_sync names its two stages stage1 and stage2.
-    if {[regexp {(^|[./])stage[12](\[\d+\])?(\$|$)} $name]} {
+    if {[regexp {(^|[./])stage[12](\\?\[\d+\\?\])?(\$|$)} $name]} {
         incr kept
         continue
     }
