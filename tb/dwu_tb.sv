@@ -155,6 +155,10 @@ module dwu_tb;
     if (started && $realtime != hclk_edge)
       fail($sformatf("ahb_hreadyout changed to %b away from an hclk edge", ahb_hreadyout));
 
+  always @(posedge clk)
+    if (started && scan_out !== '0)
+      fail($sformatf("scan_out is %h while scan_en is low", scan_out));
+
   task automatic wait_clk(int count);
     repeat (count)
       @(posedge clk);
@@ -313,6 +317,8 @@ module dwu_tb;
     if (control[CLEAR]) begin
       ahb_write(CMD, 32'h1);
       ahb_expect(STATUS, 32'h3, 32'h3);
+      if (test_name == "clear_mode")
+        ahb_write(CMD, 32'h1);
     end
     wait_clk(20);
   endtask
@@ -600,7 +606,8 @@ module dwu_tb;
   endtask
 
   // FABRIC RESET
-  // The first reset cuts a CTRL write whose address phase comes at the second
+  // The activation stream is held between beats, so a clear written before
+  // the reset can only be dropped. The first reset cuts a CTRL write whose address phase comes at the second
   // hclk edge after hresetn falls. Whether that data phase ends before the
   // synchronized reset or is dropped by it, the write must leave no trace.
   // The second reset has no open transfer and is followed by a write in the
@@ -612,6 +619,8 @@ module dwu_tb;
     $display("%0t: fabric reset with traffic in flight", $realtime);
     ahb_read(12'h01C, data, 1'b1);
     ahb_expect(ERROR, 32'h4);
+    ahb_write(CMD, 32'h1);
+    ahb_expect(STATUS, 32'h3, 32'h3);
     while (ahb_busy)
       @(posedge hclk);
     ahb_busy = 1'b1;
@@ -851,6 +860,9 @@ module dwu_tb;
     join_none
 
     // RESET
+    // The register run leaves its first reset through the synchronizer
+    // bypass, which is otherwise never exercised.
+    test_mode = test_name == "ahb";
     run_clocks();
     repeat (8)
       @(posedge hclk);
@@ -861,6 +873,8 @@ module dwu_tb;
     rst_n = 1'b1;
     repeat (4)
       @(posedge clk);
+    #(drive_delay);
+    test_mode = 1'b0;
     started = 1'b1;
     do
       ahb_read(STATUS, data);
