@@ -58,9 +58,9 @@ module dwu_drain_frame #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) reserved <= RESERVED_BITS'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved <= RESERVED_BITS'(DEPTH))
     else $error("drain frame reserved more beats than the FIFO holds");
-  assert property (@(posedge clk) disable iff (rst) RESERVED_BITS'(port_free ? release_if_free : release_if_held) <= reserved)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) RESERVED_BITS'(port_free ? release_if_free : release_if_held) <= reserved)
     else $error("drain frame released a beat it never reserved");
 
 endmodule

@@ -119,7 +119,7 @@ module dwu_drain_merge #(
     end
 
     // A beat reaches its tap a fixed number of cycles after its slot, or not at all.
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         tap_valid[p] |-> slot_pipe[TAP_STAGE].valid && slot_pipe[TAP_STAGE].group == 2'(p)
                          && slot_pipe[TAP_STAGE].up == tap_set[p])
       else $error("drain beat of partition %0d outside its slot", p);
@@ -266,12 +266,12 @@ module dwu_drain_merge #(
   assign busy = (|tap_valid) | (|half_valid) | final_valid | port_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (final_valid && fifo_empty && drain_ready && !rst_sync) |=> port_valid && drain_tag == $past(final_beat.tag))
     else $error("drain beat did not pass straight from the final merge to the port register");
-  assert property (@(posedge clk) disable iff (rst) fifo_write |-> (fifo_count < COUNT_BITS'(DEPTH)) || fifo_read)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fifo_write |-> (fifo_count < COUNT_BITS'(DEPTH)) || fifo_read)
     else $error("drain FIFO overflow");
-  assert property (@(posedge clk) disable iff (rst) final_valid |-> slot_pipe[FINAL_STAGE].valid)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) final_valid |-> slot_pipe[FINAL_STAGE].valid)
     else $error("drain beat in the final merge without a slot");
 
 endmodule

@@ -230,13 +230,13 @@ module dwu_ingress (
 
   // CHECKS
   for (genvar p = 0; p < 4; p++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst) act_credit[p] <= 3'(ACT_SLOTS))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) act_credit[p] <= 3'(ACT_SLOTS))
       else $error("activation credit of partition %0d above its reset value", p);
-    assert property (@(posedge clk) disable iff (rst) (act_accept && act_beat == 4'd0) |-> act_credit_idle[p] != 3'd0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (act_accept && act_beat == 4'd0) |-> act_credit_idle[p] != 3'd0)
       else $error("activation credit of partition %0d taken below zero", p);
-    assert property (@(posedge clk) disable iff (rst) grad_credit[p] <= 2'(GRAD_SLOTS))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) grad_credit[p] <= 2'(GRAD_SLOTS))
       else $error("gradient credit of partition %0d above its reset value", p);
-    assert property (@(posedge clk) disable iff (rst) (grad_accept && grad_beat == 4'd0) |-> grad_credit_idle[p] != 2'd0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (grad_accept && grad_beat == 4'd0) |-> grad_credit_idle[p] != 2'd0)
       else $error("gradient credit of partition %0d taken below zero", p);
   end
 
