@@ -15,6 +15,8 @@ module dwu_fp32_add (
   logic        b_inf;
   logic [30:0] a_magnitude;
   logic [30:0] b_magnitude;
+  logic [23:0] a_sig;
+  logic [23:0] b_sig;
   logic        swap;
 
   assign a_zero = a[30:23] == 8'd0;
@@ -25,6 +27,8 @@ module dwu_fp32_add (
   assign b_inf = b[30:23] == 8'hff && b[22:0] == 23'd0;
   assign a_magnitude = a_zero ? 31'd0 : a[30:0];
   assign b_magnitude = b_zero ? 31'd0 : b[30:0];
+  assign a_sig = a_zero ? 24'd0 : {1'b1, a[22:0]};
+  assign b_sig = b_zero ? 24'd0 : {1'b1, b[22:0]};
   assign swap = b_magnitude > a_magnitude;
 
   // STAGE 1: ORDER BY MAGNITUDE
@@ -44,8 +48,8 @@ module dwu_fp32_add (
     s1_sign <= swap ? b[31] : a[31];
     s1_subtract <= a[31] ^ b[31];
     s1_exp <= swap ? b_magnitude[30:23] : a_magnitude[30:23];
-    s1_large <= swap ? {!b_zero, b[22:0]} : {!a_zero, a[22:0]};
-    s1_small <= swap ? {!a_zero, a[22:0]} : {!b_zero, b[22:0]};
+    s1_large <= swap ? b_sig : a_sig;
+    s1_small <= swap ? a_sig : b_sig;
     s1_shift <= swap ? b_magnitude[30:23] - a_magnitude[30:23] : a_magnitude[30:23] - b_magnitude[30:23];
     s1_nan <= a_nan || b_nan || (a_inf && b_inf && (a[31] ^ b[31]));
     s1_inf <= a_inf || b_inf;
