@@ -17,6 +17,8 @@ CHANNEL_LIMIT = 12.0
 ASPECT = 4.0
 TAP_DEPTH = 10.8
 TAP_SIDE = 4.32
+CENTRE_HALF_WIDTH = 10.8
+EDGE_DEPTH = 21.6
 
 # Spine supply straps on M6, as built by the grid script.
 M6_STRAP_OFFSET = 2.7
@@ -189,6 +191,20 @@ def main():
         else:
             regions[short] = (x + field_low, spine_low, x + field_high, spine_low + TAP_DEPTH)
 
+    # CORE RESET
+    # The core reset synchronizer gates the stream readies at the west edge
+    # and drain_valid at the east edge in the cycle it asserts, so it sits
+    # at the die centre, half the die's length from either port.
+    centre = (die_width / 2 - CENTRE_HALF_WIDTH, spine_low + spine / 3, die_width / 2 + CENTRE_HALF_WIDTH, spine_high - spine / 3)
+
+    # PORT REGISTERS
+    # Port registers stay within reach of their pins at the west and east
+    # ends of the spine.
+    edges = {
+        "west": (0.0, spine_low, EDGE_DEPTH, spine_high),
+        "east": (die_width - EDGE_DEPTH, spine_low, die_width, spine_high),
+    }
+
     # PINS
     # West edge, north to south: scan pairs of the chains into the north
     # partitions, the AHB-Lite port with its clock, reset and chain, the core
@@ -231,6 +247,11 @@ def main():
         for short in PARTITIONS:
             x, y, orient = places[short]
             out.write(f"    {{{names[short]}}} {{{x:.3f} {y:.3f} {orient}}}\n")
+        out.write("}\n")
+        out.write("set reset_region {%s}\n" % " ".join(f"{v:.3f}" for v in centre))
+        out.write("set edge_regions {\n")
+        for side, box in edges.items():
+            out.write(f"    {side} {{%s}}\n" % " ".join(f"{v:.3f}" for v in box))
         out.write("}\n")
         out.write("set tap_regions {\n")
         for short in PARTITIONS:

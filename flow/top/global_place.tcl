@@ -6,12 +6,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# TAP REGIONS
-# Registers that drive or capture a partition pin are its taps. A register
-# drives through the inverter on its QN and an enabled one captures through
-# a multiplexer, so one cell on the way is followed. The taps are held to the spine opposite the pin field, so
-# that the wire from each tap to its pin stays short and alike for all four
-# partitions.
+proc box_region {name box} {
+  set region [odb::dbRegion_create $::block $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+  return $region
+}
+
 proc registers_on {net partition {depth 0}} {
   set found {}
   foreach pin [$net getITerms] {
@@ -34,12 +36,38 @@ proc registers_on {net partition {depth 0}} {
   return $found
 }
 
+proc registers_fed_by {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFFHQN)} $master] && [[$pin getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[$pin getIoType] eq "INPUT" && ![[$inst getMaster] isBlock] && ![regexp {^(SDFH|DFFHQN)} $master]} {
+      foreach other [$inst getITerms] {
+        if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
+          foreach next [[$other getNet] getITerms] {
+            set load [$next getInst]
+            if {[regexp {^(SDFH|DFFHQN)} [[$load getMaster] getName]] && [[$next getMTerm] getName] eq "D"} {
+              lappend found $load
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# TAP REGIONS
+# Registers that drive or capture a partition pin are its taps. A register
+# drives through the inverter on its QN and an enabled one captures through
+# a multiplexer, so one cell on the way is followed. The taps are held to
+# the spine opposite the pin field, so that the wire from each tap to its pin
+# stays short and alike for all four partitions.
 foreach {name box} $tap_regions {
   set partition [$block findInst $name]
-  set region [odb::dbRegion_create $block taps_$name]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set region [box_region taps_$name $box]
   set taps {}
   foreach pin [$partition getITerms] {
     set net [$pin getNet]
@@ -55,6 +83,57 @@ foreach {name box} $tap_regions {
   }
   puts "taps of $name: [dict size $taps] registers"
 }
+
+# CORE RESET REGION
+# The rst_n synchronizer and the registers that it feeds directly, taps
+# aside, stay at the die centre.
+set region [box_region core_reset $reset_region]
+set first [registers_fed_by [[$block findBTerm rst_n] getNet]]
+set second {}
+foreach inst $first {
+  lappend second {*}[registers_fed_by [[$inst findITerm QN] getNet]]
+}
+set third {}
+foreach inst $second {
+  lappend third {*}[registers_fed_by [[$inst findITerm QN] getNet]]
+}
+set members {}
+foreach inst [concat $first $second $third] {
+  if {[$inst getRegion] eq "NULL"} {
+    dict set members [$inst getName] $inst
+  }
+}
+foreach inst [dict values $members] {
+  $region addInst $inst
+}
+puts "core reset: [dict size $members] registers at the centre"
+
+# PORT REGISTERS
+# Registers within one cell of a stream, AHB-Lite or drain port stay at that
+# port's edge. Clocks, resets and test ports reach too far to count.
+set sides {}
+foreach pin [concat $west_pins $east_pins] {
+  lassign $pin name layer x y
+  dict set sides $name [expr {$x == 0 ? "west" : "east"}]
+}
+foreach {side box} $edge_regions {
+  set edge_region($side) [box_region ports_$side $box]
+  set count($side) 0
+}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![dict exists $sides $name] || [regexp {^(clk|hclk|rst_n|hresetn|scan_|test_mode)} $name]} {
+    continue
+  }
+  set side [dict get $sides $name]
+  foreach inst [registers_on [$port getNet] ""] {
+    if {[$inst getRegion] eq "NULL"} {
+      $edge_region($side) addInst $inst
+      incr count($side)
+    }
+  }
+}
+puts "port registers: $count(west) west, $count(east) east"
 
 # PLACEMENT
 # Cells keep a site of padding on each side for the repairs that follow.
