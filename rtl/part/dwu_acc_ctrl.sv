@@ -16,6 +16,7 @@ module dwu_acc_ctrl #(
   input  logic                 sweep_request,
   output logic                 acc_ready,
 
+  output logic                 lane_enable,
   output logic [2:0]           row_select,
   output logic [PASS_BITS-1:0] pass_x,
   output logic [PASS_BITS-1:0] pass_acc,
@@ -60,6 +61,15 @@ module dwu_acc_ctrl #(
   end
 
   assign pipe_empty = (stage_valid == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_enable <= 1'b0;
+    end else begin
+      lane_enable <= (stage_valid[LAST_STAGE-2:1] != '0);
+    end
+  end
+
   assign row_select = stage_row[2][2:0];
   assign pass_x = stage_pass[3];
   assign pass_acc = stage_pass[4];
@@ -257,9 +267,35 @@ module dwu_acc_ctrl #(
   );
 
   // READ DATA REGISTERS
+  logic [3:0] read_done;
+
   always_ff @(posedge clk) begin
-    gate_acc <= gate_read_data;
-    up_acc <= up_read_data;
+    if (!rst_n) begin
+      read_done <= 4'd0;
+    end else begin
+      read_done <= gate_read_en | up_read_en;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_read_data
+    logic        read_clk;
+    logic [63:0] gate_word;
+    logic [63:0] up_word;
+
+    dwu_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_done[k] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      gate_word <= gate_read_data[64*k +: 64];
+      up_word <= up_read_data[64*k +: 64];
+    end
+
+    assign gate_acc[64*k +: 64] = gate_word;
+    assign up_acc[64*k +: 64] = up_word;
   end
 
   // DRAIN OUTPUT REGISTER

@@ -7,6 +7,7 @@ module dwu_lane_array #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 lane_enable,       // a row is in stages 2 to 8
   input  logic [127:0]         act_word,          // eight rows from the activation buffer
   input  logic [2:0]           row_select,        // row within act_word, stage 2
   input  logic                 coefficient_load,  // first row of a token, stage 2
@@ -19,17 +20,6 @@ module dwu_lane_array #(
   output logic [255:0]         gate_sum,          // column j from lane j mod LANES, stage 9
   output logic [255:0]         up_sum
 );
-
-  // ACTIVATION SELECT
-  // Each lane index has its own copy of the selected row, because the lanes
-  // are spread over the four column groups of the floorplan.
-  logic [15:0] x [LANES];
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
-      x[j] <= act_word[16*row_select +: 16];
-    end
-  end
 
   // COEFFICIENT REGISTERS
   logic         coefficient_clk;
@@ -52,24 +42,39 @@ module dwu_lane_array #(
   logic [31:0] gate_result [LANES];
   logic [31:0] up_result [LANES];
 
+  // Each lane index has its own clock gate and its own copy of the selected
+  // row, because the lanes are spread over the four column groups.
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic [2:0] column_x;
-    logic [2:0] column_acc;
+    logic        lane_clk;
+    logic [15:0] x;
+    logic [2:0]  column_x;
+    logic [2:0]  column_acc;
+
+    dwu_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (lane_enable || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      x <= act_word[16*row_select +: 16];
+    end
 
     assign column_x = 3'(j + LANES * int'(pass_x));
     assign column_acc = 3'(j + LANES * int'(pass_acc));
 
     dwu_lane u_gate_lane (
-      .clk         (clk),
-      .x           (x[j]),
+      .clk         (lane_clk),
+      .x           (x),
       .coefficient (gate_coefficients[16*column_x +: 16]),
       .acc         (gate_acc[32*column_acc +: 32]),
       .result      (gate_result[j])
     );
 
     dwu_lane u_up_lane (
-      .clk         (clk),
-      .x           (x[j]),
+      .clk         (lane_clk),
+      .x           (x),
       .coefficient (up_coefficients[16*column_x +: 16]),
       .acc         (up_acc[32*column_acc +: 32]),
       .result      (up_result[j])

@@ -158,6 +158,7 @@ module dwu_part #(
   );
 
   // LANES
+  logic                 lane_enable;
   logic [2:0]           row_select;
   logic [PASS_BITS-1:0] pass_x;
   logic [PASS_BITS-1:0] pass_acc;
@@ -172,6 +173,7 @@ module dwu_part #(
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .lane_enable      (lane_enable),
     .act_word         (act_word),
     .row_select       (row_select),
     .coefficient_load (coefficient_load),
@@ -201,6 +203,7 @@ module dwu_part #(
     .tile          (tile),
     .sweep_request (sweep_request),
     .acc_ready     (acc_ready),
+    .lane_enable   (lane_enable),
     .row_select    (row_select),
     .pass_x        (pass_x),
     .pass_acc      (pass_acc),
