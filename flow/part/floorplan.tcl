@@ -23,13 +23,13 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # 40 um spine its height. A 4:1 die then needs 2W + 12 = 4 (2H + 40), so
 # W = 4H + 74, and W H is the core area.
 set height [expr {(-74.0 + sqrt(74.0 * 74.0 + 16.0 * $core_area)) / 8.0}]
-set width [expr {4.0 * $height + 74.0}]
 
-# The height is a whole number of 2.16 um steps (8 rows, 45 M4 tracks) so
-# that macros flush with the north edge keep their M4 pins on track, and the
-# width a whole number of 0.432 um steps (sites, M3 and M5 tracks).
-set height [expr {ceil($height / 2.16) * 2.16}]
-set width [expr {ceil($width / 0.432) * 0.432}]
+# The height is the nearest whole number of 2.16 um steps (8 rows, 45 M4
+# tracks), so that macros flush with the north edge keep their M4 pins on
+# track, and the width follows from it in 0.432 um steps (sites, M3 and M5
+# tracks).
+set height [expr {round($height / 2.16) * 2.16}]
+set width [expr {round((4.0 * $height + 74.0) / 0.432) * 0.432}]
 puts [format "Partition %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 

@@ -4,6 +4,6 @@ open_stage scan_swap
 # A first placement for the scan stitch, which orders the chains by location.
 # Cells keep a site of padding on each side for the repairs that follow.
 set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -density 0.72
+global_placement -timing_driven -density 0.8
 
 save_stage global_place

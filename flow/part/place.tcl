@@ -8,7 +8,7 @@ buffer_ports -inputs -outputs
 
 # PLACEMENT
 set_placement_padding -global -left 1 -right 1
-global_placement -incremental -timing_driven -density 0.72
+global_placement -incremental -timing_driven -density 0.85
 
 # REPAIR
 estimate_parasitics -placement
