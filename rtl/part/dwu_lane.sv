@@ -8,17 +8,17 @@ module dwu_lane (
 );
 
   // PRODUCT
-  logic       x_sign;
-  logic [7:0] x_exp;
-  logic       x_zero;
-  logic       x_inf;
-  logic       x_nan;
-  logic       c_sign;
-  logic [7:0] c_exp;
-  logic       c_zero;
-  logic       c_inf;
-  logic       c_nan;
-  logic [15:0] product_raw;
+  logic              x_sign;
+  logic [7:0]        x_exp;
+  logic              x_zero;
+  logic              x_inf;
+  logic              x_nan;
+  logic              c_sign;
+  logic [7:0]        c_exp;
+  logic              c_zero;
+  logic              c_inf;
+  logic              c_nan;
+  logic [15:0]       product_raw;
   logic signed [9:0] product_exp_raw;
 
   always_comb begin
