@@ -120,30 +120,29 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
 }
 
 # BODIES
-# Every other clk register joins the partition whose tap region is nearest.
-# A partition's registers, in x order, are dealt to its 16 chains in turn;
-# each chain takes every other one on the way east and the rest on the way
-# back, so no hop runs far.
-set region_centres {}
-foreach {name box} $tap_regions {
-  lassign $box x0 y0 x1 y1
-  set dbu [$block getDbUnitsPerMicron]
-  dict set region_centres $name [list [expr {($x0 + $x1) / 2 * $dbu}] [expr {($y0 + $y1) / 2 * $dbu}]]
-}
-set groups {}
+# The other clk registers are split into four equal groups, west and east
+# halves by x and then north and south by y, one group for each partition.
+# A group's registers, in x order, are dealt to its 16 chains in turn; each
+# chain takes every other one on the way east and the rest on the way back,
+# so no hop runs far.
+set free {}
 foreach inst [dict get $flops clk] {
-  if {[dict exists $used $inst]} {
-    continue
+  if {![dict exists $used $inst]} {
+    lassign [$inst getLocation] x y
+    lappend free [list $x $y $inst]
   }
-  set best ""
-  dict for {name point} $region_centres {
-    set gap [distance $point [$inst getLocation]]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $name
-      set best_gap $gap
+}
+set free [lsort -integer -index 0 $free]
+set middle [expr {[llength $free] / 2}]
+set groups {}
+foreach half [list [lrange $free 0 [expr {$middle - 1}]] [lrange $free $middle end]] names [list {u_part_sw u_part_nw} {u_part_se u_part_ne}] {
+  set half [lsort -integer -index 1 $half]
+  set split [expr {[llength $half] / 2}]
+  foreach part [list [lrange $half 0 [expr {$split - 1}]] [lrange $half $split end]] name $names {
+    foreach entry $part {
+      dict lappend groups [lsearch -inline -glob $partition_names *$name] [list [lindex $entry 0] [lindex $entry 2]]
     }
   }
-  dict lappend groups $best [list [lindex [$inst getLocation] 0] $inst]
 }
 
 proc by_x {entries} {
