@@ -16,12 +16,16 @@ PART_VIEWS    ?= build/part
 PART_LEF      ?= $(PART_VIEWS)/dwu_part.lef
 PART_LIB_SLOW ?= $(PART_VIEWS)/dwu_part_slow.lib
 
-.PHONY: top-synth top-floorplan top-place top-picture FORCE
+.PHONY: top-synth top-floorplan top-place top-picture top-check FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/floorplan.def
 top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.png $(TOP_BUILD)/pins_west.txt
 top-picture: $(TOP_BUILD)/place.png
+
+# Outline, partitions, rows, pin sides and layers, and every scan chain.
+top-check: $(TOP_BUILD)/place.def
+	python3 scripts/check_top_floorplan.py $< $(foreach lef,$(CELL_LEFS) $(PART_LEF),--lef $(lef))
 
 # INPUT STAMPS
 # As for the partition: a stamp holds the settings and the hashes of a

@@ -36,4 +36,18 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# The grid also marks its wire ends at the die edge as pins. Only the M9
+# straps are the top's supply pins.
+foreach net {VDD VSS} {
+  foreach port [[[ord::get_db_block] findNet $net] getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          odb::dbBox_destroy $box
+        }
+      }
+    }
+  }
+}
+
 save_stage pdn
