@@ -96,7 +96,7 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/pdn.odb
 	$(TOP_ENV) STAGE=pdn DEF=$@ $(PNR) flow/write_def.tcl > $(TOP_BUILD)/logs/floorplan_def.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/floorplan_def.log; exit 1; }
 
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def flow/top/picture.tcl
-	env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(PART_LEF)" \
+	env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) SPINE_IMAGE=$(abspath $(TOP_BUILD)/place_spine.png) TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(PART_LEF)" \
 	  openroad -no_init -no_splash -exit -threads 2 flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 
 $(TOP_BUILD)/pins_west.txt: $(TOP_BUILD)/place.def scripts/pin_order.py
