@@ -36,14 +36,32 @@ proc registers_on {net partition {depth 0}} {
   return $found
 }
 
+# Registers whose D is reached from a net through inverters and buffers,
+# and through one further cell at most.
 proc registers_fed_by {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets] && $index < 16} {incr index} {
+    foreach pin [[lindex $nets $index] getITerms] {
+      set inst [$pin getInst]
+      if {[$pin getIoType] eq "INPUT" && [regexp {^(INV|BUF|CKINV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
   set found {}
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDFH|DFFHQN)} $master] && [[$pin getMTerm] getName] eq "D"} {
-      lappend found $inst
-    } elseif {[$pin getIoType] eq "INPUT" && ![[$inst getMaster] isBlock] && ![regexp {^(SDFH|DFFHQN)} $master]} {
+  foreach net $nets {
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[$pin getIoType] ne "INPUT" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[regexp {^(SDFH|DFFHQN)} $master]} {
+        if {[[$pin getMTerm] getName] eq "D"} {
+          lappend found $inst
+        }
+        continue
+      }
       foreach other [$inst getITerms] {
         if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
           foreach next [[$other getNet] getITerms] {
@@ -56,7 +74,7 @@ proc registers_fed_by {net} {
       }
     }
   }
-  return $found
+  return [lsort -unique $found]
 }
 
 # TAP REGIONS
@@ -86,9 +104,14 @@ foreach {name box} $tap_regions {
 
 # CORE RESET REGION
 # The rst_n synchronizer and the registers that it feeds directly, taps
-# aside, stay at the die centre.
+# aside, stay at the die centre. Its first stage is the plain flop on rst_n.
 set region [box_region core_reset $reset_region]
-set first [registers_fed_by [[$block findBTerm rst_n] getNet]]
+set first {}
+foreach inst [registers_fed_by [[$block findBTerm rst_n] getNet]] {
+  if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+    lappend first $inst
+  }
+}
 set second {}
 foreach inst $first {
   lappend second {*}[registers_fed_by [[$inst findITerm QN] getNet]]
