@@ -1,0 +1,36 @@
+include = "signoff/dwu_part.limits.toml"
+design = "designs/dwu_part.json"
+
+[files]
+synth = "build/part/synth.v"
+def = "build/part/final.def"
+gds = "build/part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dwu_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dwu_part.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+[power]
+workload = "test=workload"
