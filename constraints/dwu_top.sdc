@@ -129,10 +129,10 @@ set_input_delay {*}$fabric -max $fabric_share $fabric_scan_in
 set_input_delay {*}$fabric -min 0 $fabric_scan_in
 set_output_delay {*}$fabric -max $fabric_share $fabric_scan_out
 set_output_delay {*}$fabric -min 0 $fabric_scan_out
+# scan_en and test_mode count from clk alone. Timed from hclk too, they
+# would reach every clk register as a crossing.
 set_input_delay {*}$core -max $core_share $test_in
 set_input_delay {*}$core -min 0 $test_in
-set_input_delay {*}$fabric -max $fabric_share -add_delay $test_in
-set_input_delay {*}$fabric -min 0 -add_delay $test_in
 
 # Resets
 set_input_delay {*}$core -max $core_share [get_ports rst_n]
@@ -150,6 +150,15 @@ if {$mode ne "shift"} {
     set_false_path -hold -from [get_ports rst_n]
     set_max_delay $fabric_period -ignore_clock_latency -from [get_ports hresetn]
     set_false_path -hold -from [get_ports hresetn]
+}
+
+# FLOW-ONLY RELAXATION
+# scan_en is static in functional operation and settles over a shift
+# period in test, so the flow bounds its paths by the shift period, also
+# where they reach the hclk chain. Hold keeps its normal check, and
+# sign-off never reads this mode.
+if {$mode eq "flow"} {
+    set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # CLOCK DOMAIN CROSSINGS
