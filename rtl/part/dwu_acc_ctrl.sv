@@ -335,15 +335,15 @@ module dwu_acc_ctrl #(
     assign row_pending[s] = stage_valid[s] && (stage_row[s] == stage_row[2]);
   end
 
-  read_after_write : assert property (@(posedge clk) disable iff (!rst_n)
+  read_after_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stage_valid[2] |-> (row_pending == '0))
     else $error("accumulator read of row %0d meets a pending write", stage_row[2]);
 
-  drain_sweep_overlap : assert property (@(posedge clk) disable iff (!rst_n)
+  drain_sweep_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(sweep_wait && drain_wait))
     else $error("drain and sweep overlap");
 
-  clear_collision : assert property (@(posedge clk) disable iff (!rst_n)
+  clear_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(clear_next && stage_valid[LAST_STAGE-1]))
     else $error("clear write meets an accumulation write");
 

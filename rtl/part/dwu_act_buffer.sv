@@ -107,11 +107,11 @@ module dwu_act_buffer (
   end
 
   // CHECKS
-  slot_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
+  slot_overwrite : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     first_beat |-> !slot_busy[write_slot])
     else $error("activation slot %0d overwritten before its credit", write_slot);
 
-  read_empty_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  read_empty_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_en |-> slot_full[read_slot])
     else $error("activation slot %0d read before it is full", read_slot);
 

@@ -249,11 +249,11 @@ module dwu_col_seq #(
                 && !shadow_full && !active && (load_delay == 2'd0);
 
   // CHECKS
-  raw_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  raw_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_valid |-> !raw_full[raw_pointer[2]])
     else $error("gradient beat written into full raw slot %0d", raw_pointer[2]);
 
-  result_order : assert property (@(posedge clk) disable iff (!rst_n)
+  result_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     result_fire |-> (outstanding != 2'd0))
     else $error("derivative result with no token started");
 
