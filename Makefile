@@ -1,0 +1,49 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/asap7.mk
+include flow/part.mk
+include flow/top.mk
+
+COMMON_RTL   := rtl/common/dwu_sync.sv rtl/common/dwu_clock_gate.sv
+PART_ONLY    := $(sort $(wildcard rtl/part/*.sv))
+TOP_ONLY     := $(sort $(wildcard rtl/top/*.sv))
+MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
+ALL_RTL      := $(COMMON_RTL) $(PART_ONLY) $(TOP_ONLY)
+
+.PHONY: test model-test unit-lane unit-deriv unit-part xcheck function mutants flow early checks signoff
+
+# CONTINUOUS INTEGRATION
+# One line a step and a closing count; a failing step stops the rest.
+CI_STEPS = \
+  model="$(MAKE) model-test" \
+  unit_lane="$(MAKE) unit-lane" \
+  unit_deriv="$(MAKE) unit-deriv" \
+  unit_part="$(MAKE) unit-part" \
+  xcheck="$(MAKE) xcheck" \
+  signoff_part_function="signoff run signoff/dwu_part.toml --only lock,design,bench" \
+  signoff_top_function="signoff run signoff/dwu_top.toml --only lock,design,bench"
+
+test:
+	$(PYTHON) scripts/steps.py --logs build/steps $(CI_STEPS)
+
+# REFERENCE MODEL
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# UNIT BENCHES
+unit-lane:
+	$(call sim_run,lane_tb,tests/unit/lane_tb.sv rtl/part/dwu_lane.sv)
+
+unit-deriv:
+	$(call sim_run,deriv_tb,tests/unit/deriv_tb.sv $(PART_ONLY) $(COMMON_RTL))
+
+unit-part:
+	$(call sim_run,part_tb,tests/unit/part_tb.sv $(PART_ONLY) $(COMMON_RTL) $(MACRO_MODELS))
+
+# FOUR-STATE RESET CHECK
+xcheck:
+	$(call sim_run,dwu_xcheck_tb,$(ALL_RTL) $(MACRO_MODELS) tests/xcheck/dwu_xcheck_tb.sv) | tee build/xcheck.log
+	grep -q "XCHECK PASS" build/xcheck.log
