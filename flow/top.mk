@@ -39,7 +39,7 @@ endef
 
 TOP_KIT_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(DONT_USE)
 
-$(TOP_BUILD)/synth.stamp: FORCE
+$(TOP_BUILD)/synth.stamp: $(PART_LEF) $(PART_LIB_SLOW) FORCE
 	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)synth.tcl $(PART_LIB_SLOW) $(PART_LEF),$(TOP_KIT_SETTINGS))
 
 $(TOP_BUILD)/plan.stamp: $(TOP_BUILD)/synth.v FORCE
