@@ -80,8 +80,7 @@ module dwu_drain_merge #(
   logic              fifo_read;
   logic              port_valid;
   logic              port_take;
-  logic [3:0]        tile_done;
-  logic [3:0]        tile_done_next;
+  logic [3:0]        tile_done [2];
 
   // SLOT PIPELINE
   // Follows each frame cycle to the stage where its beat must be, so every mux below
@@ -243,23 +242,31 @@ module dwu_drain_merge #(
   end
 
   // DRAINED TILES
-  // A tile is complete once the last up row of every group has left the port.
-  always_comb begin
-    tile_done_next = tile_done;
-    if (port_take & drain_tag[9] & (drain_tag[6:0] == 7'd127)) begin
-      tile_done_next[drain_tag[8:7]] = 1'b1;
-    end
-  end
+  // A tile is complete once the last up row of every group has left the port. Groups
+  // of two short tiles can meet at the port, so completion is kept apart by the tile
+  // number's lowest bit.
+  logic       tile_end_beat;
+  logic       tile_parity;
+  logic [3:0] group_bit;
+  logic [3:0] tile_done_next;
+
+  assign tile_end_beat = port_take & drain_tag[9] & (drain_tag[6:0] == 7'd127);
+  assign tile_parity = drain_tag[10];
+  assign group_bit = 4'b0001 << drain_tag[8:7];
+  assign tile_done_next = tile_done[tile_parity] | group_bit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tile_done <= '0;
+      tile_done[0] <= '0;
+      tile_done[1] <= '0;
       drained_tiles <= '0;
-    end else if (&tile_done_next) begin
-      tile_done <= '0;
-      drained_tiles <= drained_tiles + 16'd1;
-    end else begin
-      tile_done <= tile_done_next;
+    end else if (tile_end_beat) begin
+      if (&tile_done_next) begin
+        tile_done[tile_parity] <= '0;
+        drained_tiles <= drained_tiles + 16'd1;
+      end else begin
+        tile_done[tile_parity] <= tile_done_next;
+      end
     end
   end
 
