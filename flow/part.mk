@@ -10,12 +10,15 @@ PART_RTL   ?= $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv))
 PART_SDC   := constraints/dwu_part.sdc
 PART_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch place
 
-.PHONY: part-synth part-floorplan part-place part-abstract part-picture FORCE
+.PHONY: part-synth part-floorplan part-place part-abstract part-picture part-check FORCE
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/pdn.odb $(PART_BUILD)/floorplan.def
 part-place: $(PART_BUILD)/place.odb $(PART_BUILD)/place.def $(PART_BUILD)/place.png
 part-picture: $(PART_BUILD)/place.png
+
+part-check: $(PART_BUILD)/floorplan.def $(PART_BUILD)/place.def
+	python3 scripts/check_floorplan.py --floorplan $(PART_BUILD)/floorplan.def --placed $(PART_BUILD)/place.def
 part-abstract: $(PART_BUILD)/dwu_part.lef $(foreach corner,slow fast typ,$(PART_BUILD)/dwu_part_$(corner).lib)
 
 # INPUT STAMPS

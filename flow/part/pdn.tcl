@@ -29,4 +29,27 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# The grid also turns rail and strap ends on the die edge into supply pins.
+# Only the full M6 straps are kept as pins, so that the top joins the
+# partition from M7 alone and nothing lands beside the signal pins on M5.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set straps {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$box getDY]} {
+        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach strap $straps {
+    odb::dbBox_create $bpin {*}$strap
+  }
+  $bpin setPlacementStatus FIRM
+}
+
 save_stage pdn
