@@ -9,8 +9,8 @@ proc read_physical_views {} {
   }
 }
 
-proc read_timing_views {} {
-  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+proc read_timing_views {{corner SLOW}} {
+  foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
   }
 }
@@ -31,8 +31,8 @@ proc open_netlist {netlist top} {
   apply_settings
 }
 
-proc open_stage {stage} {
-  read_timing_views
+proc open_stage {stage {corner SLOW}} {
+  read_timing_views $corner
   read_db $::build_dir/$stage.odb
   apply_settings
   set_routing_layers -signal M2-M6 -clock M4-M6

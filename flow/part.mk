@@ -77,6 +77,13 @@ $(foreach stage,$(PART_STAGES),$(PART_BUILD)/$(stage).odb): $(PART_BUILD)/%.odb:
 	$(PART_ENV) $(PNR) flow/part/$*.tcl > $(PART_BUILD)/logs/$*.log 2>&1 || { tail -30 $(PART_BUILD)/logs/$*.log; exit 1; }; \
 	echo "part $* took $$(( $$(date +%s) - start )) s"
 
+# ABSTRACT VIEWS
+$(PART_BUILD)/dwu_part_%.lib: $(PART_BUILD)/place.odb flow/part/abstract.tcl
+	@echo "part abstract $*"
+	@$(PART_ENV) CORNER=$* $(PNR) flow/part/abstract.tcl > $(PART_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(PART_BUILD)/logs/abstract_$*.log; exit 1; }
+
+$(PART_BUILD)/dwu_part.lef: $(PART_BUILD)/dwu_part_slow.lib
+
 # DEF FOR SIGN-OFF AND PICTURES
 $(PART_BUILD)/%.def: $(PART_BUILD)/%.odb
 	@$(PART_ENV) STAGE=$* $(PNR) flow/write_def.tcl > $(PART_BUILD)/logs/$*_def.log 2>&1 || { tail -20 $(PART_BUILD)/logs/$*_def.log; exit 1; }
