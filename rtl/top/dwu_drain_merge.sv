@@ -72,6 +72,7 @@ module dwu_drain_merge #(
   logic              slot_final;
   logic              fifo_held;
   logic              write_if_free;
+  logic              use_head;          // copy of fifo_held for the wide port mux alone
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   fifo_count;
@@ -173,7 +174,7 @@ module dwu_drain_merge #(
   // The FIFO is bypassed while it is empty, so a beat reaches the port register one
   // cycle after the final merge whenever drain_ready is high. Everything that depends
   // on drain_ready is prepared for both of its values and only selected by it.
-  assign drain_valid = port_valid & ~rst_sync & ~rst;
+  assign drain_valid = port_valid & ~rst_sync;
   assign port_take = drain_valid & drain_ready;
   assign port_free = ~port_valid | port_take;
   assign fifo_empty = (fifo_count == '0);
@@ -190,6 +191,7 @@ module dwu_drain_merge #(
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
+      use_head <= 1'b0;
       fifo_count <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
@@ -198,6 +200,7 @@ module dwu_drain_merge #(
         port_valid <= ~fifo_empty | final_valid;
       end
       fifo_count <= port_free ? count_if_free : count_if_held;
+      use_head <= (port_free ? count_if_free : count_if_held) != '0;
       if (fifo_write) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
@@ -208,7 +211,7 @@ module dwu_drain_merge #(
   end
 
   // EAST PORT REGISTER
-  assign port_next = fifo_empty ? final_beat : fifo_entry[read_pointer];
+  assign port_next = use_head ? fifo_entry[read_pointer] : final_beat;
   assign port_load = port_free & (~fifo_empty | final_valid);
 
   always_ff @(posedge clk) begin

@@ -73,13 +73,14 @@ module dwu_ingress (
   logic [7:0] tag_new;
   logic       token_start;
   logic       token_end;
-  logic       tokens_low_full;
+  logic [2:0] tokens_byte_full;
+  logic [3:1] tokens_carry;
 
   // PORT HANDSHAKES
-  // The ready registers reset high, so a beat can be taken at the first edge after the
-  // reset ends.
-  assign act_ready = act_ready_q & ~rst_sync & ~rst;
-  assign grad_ready = grad_ready_q & ~rst_sync & ~rst;
+  // In reset the ready registers follow the released synchronizer, so they are high in
+  // the last reset cycle and a beat can be taken at the first edge after the reset ends.
+  assign act_ready = act_ready_q & ~rst_sync;
+  assign grad_ready = grad_ready_q & ~rst_sync;
   assign act_accept = act_valid & act_ready;
   assign grad_accept = grad_valid & grad_ready;
 
@@ -124,7 +125,7 @@ module dwu_ingress (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      act_ready_q <= 1'b1;
+      act_ready_q <= ~rst_sync;
       for (int p = 0; p < 4; p++) begin
         act_credit[p] <= 3'(ACT_SLOTS);
       end
@@ -171,7 +172,7 @@ module dwu_ingress (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grad_ready_q <= 1'b1;
+      grad_ready_q <= ~rst_sync;
       for (int p = 0; p < 4; p++) begin
         grad_credit[p] <= 2'(GRAD_SLOTS);
       end
@@ -194,6 +195,9 @@ module dwu_ingress (
   assign bcast_tag = act_port_first ? tag_new : tag_hold;
   assign bcast_last = act_port_last & act_port_end;
   assign last_misplaced = bcast_valid & act_port_last & ~act_port_end;
+  assign tokens_carry[1] = tokens_byte_full[0];
+  assign tokens_carry[2] = &tokens_byte_full[1:0];
+  assign tokens_carry[3] = &tokens_byte_full;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -202,21 +206,25 @@ module dwu_ingress (
       tile_mode <= 1'b0;
       tag_hold <= '0;
       token_count <= '0;
-      tokens_low_full <= 1'b0;
+      tokens_byte_full <= '0;
     end else begin
       if (token_start) begin
         tile_open <= 1'b1;
         tile_mode <= tag_mode;
         tag_hold <= tag_new;
       end
-      // The count is split in halves with a registered carry, to keep a 32-bit carry
-      // chain out of one cycle. Tokens end at least 16 cycles apart, so the carry
-      // flag is always up to date when it is used.
-      tokens_low_full <= (token_count[15:0] == 16'hFFFF);
+      // The count advances a byte at a time on registered carries, to keep a 32-bit
+      // carry chain out of one cycle. Tokens end at least 16 cycles apart, so the
+      // carries are always up to date when they are used.
+      for (int k = 0; k < 3; k++) begin
+        tokens_byte_full[k] <= (token_count[8*k +: 8] == 8'hFF);
+      end
       if (token_end) begin
-        token_count[15:0] <= token_count[15:0] + 16'd1;
-        if (tokens_low_full) begin
-          token_count[31:16] <= token_count[31:16] + 16'd1;
+        token_count[7:0] <= token_count[7:0] + 8'd1;
+        for (int k = 1; k < 4; k++) begin
+          if (tokens_carry[k]) begin
+            token_count[8*k +: 8] <= token_count[8*k +: 8] + 8'd1;
+          end
         end
       end
       if (token_end & act_port_last) begin

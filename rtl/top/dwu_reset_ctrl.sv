@@ -6,7 +6,7 @@ module dwu_reset_ctrl (
   input  logic       hresetn,
   input  logic       test_mode,
   output logic       core_rst_sync,    // gates the core ports in the cycle it asserts
-  output logic       core_rst,         // synchronous reset of the top's core flops
+  output logic [4:0] core_rst,         // synchronous reset, one register per group of units
   output logic [3:0] part_rst_n,       // one register per partition, same depth as core_rst
   output logic       fabric_rst_sync,
   output logic       fabric_rst
@@ -33,8 +33,10 @@ module dwu_reset_ctrl (
   assign fabric_rst_sync = test_mode ? ~hresetn : ~fabric_rst_n_sync;
 
   // FLOP RESETS
+  // The core reset is copied per unit group and per partition, all at the same depth,
+  // so that each copy drives a local tree.
   always_ff @(posedge clk) begin
-    core_rst <= core_rst_sync;
+    core_rst <= {5{core_rst_sync}};
     part_rst_n <= {4{~core_rst_sync}};
   end
 

@@ -47,11 +47,11 @@ module dwu_top (
   localparam int SLOT_TO_DRAIN = 4;
   localparam int DRAIN_DEPTH = SLOT_TO_DRAIN + 6;
 
-  logic core_rst_sync;
-  logic core_rst;
+  logic       core_rst_sync;
+  logic [4:0] core_rst;          // ingress, broadcast, distribution, drain, crossings
   logic [3:0] part_rst_n;
-  logic fabric_rst_sync;
-  logic fabric_rst;
+  logic       fabric_rst_sync;
+  logic       fabric_rst;
 
   // RESETS
   dwu_reset_ctrl u_reset (
@@ -110,7 +110,7 @@ module dwu_top (
 
   dwu_cdc u_cdc (
     .clk                  (clk),
-    .core_rst             (core_rst),
+    .core_rst             (core_rst[4]),
     .core_rst_sync        (core_rst_sync),
     .core_mode            (core_mode),
     .core_clear_pending   (core_clear_pending),
@@ -146,7 +146,7 @@ module dwu_top (
 
   dwu_ingress u_ingress (
     .clk             (clk),
-    .rst             (core_rst),
+    .rst             (core_rst[0]),
     .rst_sync        (core_rst_sync),
     .act_valid       (act_valid),
     .act_ready       (act_ready),
@@ -186,7 +186,7 @@ module dwu_top (
 
   dwu_act_broadcast u_act_bcast (
     .clk         (clk),
-    .rst         (core_rst),
+    .rst         (core_rst[1]),
     .bcast_valid (bcast_valid),
     .bcast_data  (bcast_data),
     .bcast_tag   (bcast_tag),
@@ -202,7 +202,7 @@ module dwu_top (
 
   dwu_grad_dist u_grad_dist (
     .clk         (clk),
-    .rst         (core_rst),
+    .rst         (core_rst[2]),
     .gdist_valid (gdist_valid),
     .gdist_data  (gdist_data),
     .gdist_group (gdist_group),
@@ -232,7 +232,7 @@ module dwu_top (
     .DEPTH (DRAIN_DEPTH)
   ) u_drain_frame (
     .clk             (clk),
-    .rst             (core_rst),
+    .rst             (core_rst[3]),
     .port_free       (port_free),
     .release_if_free (release_if_free),
     .release_if_held (release_if_held),
@@ -247,7 +247,7 @@ module dwu_top (
     .DEPTH         (DRAIN_DEPTH)
   ) u_drain_merge (
     .clk             (clk),
-    .rst             (core_rst),
+    .rst             (core_rst[3]),
     .rst_sync        (core_rst_sync),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
@@ -276,7 +276,7 @@ module dwu_top (
   logic [3:0] nan_tap;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst[4]) begin
       idle_tap <= '0;
       nan_tap <= '0;
     end else begin
