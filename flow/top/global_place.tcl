@@ -103,8 +103,10 @@ foreach {name box} $tap_regions {
 }
 
 # CORE RESET REGION
-# The rst_n synchronizer and the registers that it feeds directly, taps
-# aside, stay at the die centre. Its first stage is the plain flop on rst_n.
+# The rst_n synchronizer stays at the die centre, where its output is half
+# the die's length from the port gates at either edge. Its first stage is
+# the plain flop on rst_n. The reset registers that it feeds are left to the
+# placer, so that each can sit by the logic it resets.
 set region [box_region core_reset $reset_region]
 set first {}
 foreach inst [registers_fed_by [[$block findBTerm rst_n] getNet]] {
@@ -116,12 +118,8 @@ set second {}
 foreach inst $first {
   lappend second {*}[registers_fed_by [[$inst findITerm QN] getNet]]
 }
-set third {}
-foreach inst $second {
-  lappend third {*}[registers_fed_by [[$inst findITerm QN] getNet]]
-}
 set members {}
-foreach inst [concat $first $second $third] {
+foreach inst [concat $first $second] {
   if {[$inst getRegion] eq "NULL"} {
     dict set members [$inst getName] $inst
   }
