@@ -1,6 +1,6 @@
 // Eight-cycle drain frame that hands out partition drain slots against space in the east FIFO.
 module dwu_drain_frame #(
-  parameter int DEPTH = 9
+  parameter int DEPTH = 10
 ) (
   input  logic       clk,
   input  logic       rst,

@@ -1,7 +1,7 @@
 // Drain taps, fixed-slot merges, east FIFO and the east port register.
 module dwu_drain_merge #(
-  parameter int SLOT_TO_DRAIN = 3,   // drain_slot register to the partition's drain output register
-  parameter int DEPTH = 9
+  parameter int SLOT_TO_DRAIN = 4,   // drain_slot register to the partition's drain output register
+  parameter int DEPTH = 10
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -51,37 +51,38 @@ module dwu_drain_merge #(
     logic [255:0] data;
   } beat_t;
 
-  slot_t slot_pipe [STAGES];
+  slot_t                   slot_pipe [STAGES];
 
-  logic [3:0]        tap_valid;
-  logic [3:0][255:0] tap_data;
-  logic [3:0]        tap_set;
-  logic [3:0][6:0]   tap_row;
-  logic [3:0][5:0]   tap_tile;
+  logic [3:0]              tap_valid;
+  logic [3:0][255:0]       tap_data;
+  logic [3:0]              tap_set;
+  logic [3:0][6:0]         tap_row;
+  logic [3:0][5:0]         tap_tile;
 
-  logic [1:0]        half_valid;
-  beat_t             half_beat [2];
-  logic              final_valid;
-  beat_t             final_beat;
+  logic [1:0]              half_valid;
+  beat_t                   half_beat [2];
+  logic                    final_valid;
+  beat_t                   final_beat;
 
-  beat_t             fifo_entry [2**POINTER_BITS];
-  beat_t             port_next;
-  logic              port_load;
-  logic [COUNT_BITS-1:0]   count_if_free;
-  logic [COUNT_BITS-1:0]   count_if_held;
-  logic              slot_final;
-  logic              fifo_held;
-  logic              write_if_free;
-  logic              use_head;          // copy of fifo_held for the wide port mux alone
+  beat_t                   fifo_entry [2**POINTER_BITS];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   fifo_count;
-  logic              fifo_empty;
-  logic              fifo_write;
-  logic              fifo_read;
-  logic              port_valid;
-  logic              port_take;
-  logic [3:0]        tile_done [2];
+  logic [COUNT_BITS-1:0]   count_if_free;
+  logic [COUNT_BITS-1:0]   count_if_held;
+  logic                    fifo_empty;
+  logic                    fifo_held;
+  logic                    fifo_write;
+  logic                    fifo_read;
+  logic                    write_if_free;
+  logic                    slot_final;
+  logic                    use_head;         // copy of fifo_held for the wide port mux alone
+
+  logic                    port_valid;
+  logic                    port_take;
+  logic                    port_load;
+  beat_t                   port_next;
+  logic [3:0]              tile_done [2];
 
   // SLOT PIPELINE
   // Follows each frame cycle to the stage where its beat must be, so every mux below
