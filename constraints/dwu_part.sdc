@@ -41,9 +41,11 @@ if {$mode eq "func"} {
 }
 
 # PORT ELECTRICAL
-set data_inputs [get_ports {rst_n act_valid act_data[*] act_tag[*] act_last grad_valid grad_data[*] drain_slot scan_en scan_in[*]}]
+# The timing views are written without drivers, which would otherwise be
+# counted into every arc of the view.
+set inputs [get_ports {clk rst_n act_valid act_data[*] act_tag[*] act_last grad_valid grad_data[*] drain_slot scan_en scan_in[*]}]
 if {![info exists ::abstract_view]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
 }
 set_load 5 [all_outputs]
 
