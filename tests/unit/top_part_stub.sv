@@ -78,6 +78,8 @@ module dwu_part #(
     stat_nan <= 1'b0;
     drain_valid <= 1'b0;
     if (!rst_n) begin
+      tags.delete();
+      slot_cycles.delete();
       act_beat <= '0;
       grad_beat <= '0;
       act_returns.delete();

@@ -10,7 +10,7 @@ module top_tb;
   localparam logic [11:0] TOKENS = 12'h010;
   localparam logic [11:0] ERROR = 12'h014;
   localparam logic [11:0] ID = 12'h018;
-  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int WATCHDOG_CYCLES = 200000;
 
   // PORTS
   logic         clk = 1'b0;
@@ -273,6 +273,17 @@ module top_tb;
   endtask
 
   task automatic start(bit both);
+    ready_mode = 0;
+    ready_was_low = 0;
+    tokens_sent = 0;
+    for (int g = 0; g < 4; g++) begin
+      port_beats[g] = 0;
+      next_row[g] = '0;
+      next_set[g] = 1'b0;
+    end
+    for (int t = 0; t < 64; t++) begin
+      tile_beats[t] = 0;
+    end
     rst_n <= 1'b0;
     if (both) begin
       hresetn <= 1'b0;
@@ -467,37 +478,35 @@ module top_tb;
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "stream";
+      test_name = "all";
     end
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    for (int g = 0; g < 4; g++) begin
-      port_beats[g] = 0;
-      next_row[g] = '0;
-      next_set[g] = 1'b0;
-    end
-    for (int t = 0; t < 64; t++) begin
-      tile_beats[t] = 0;
-    end
     case (test_name)
       "stream": test_stream();
       "regs": test_regs();
       "reset": test_reset();
+      "all": begin
+        test_stream();
+        test_regs();
+        test_reset();
+      end
       default: fail({"unknown test ", test_name});
     endcase
-    $display("%0d errors", errors);
+    // A failure also ends the run with an error, so that make sees it.
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL");
+      $display("BENCH FAIL: %0d errors", errors);
+      $error("top unit bench failed");
     end
     $finish;
   end
 
   initial begin
     repeat (WATCHDOG_CYCLES) @(posedge clk);
-    $display("ERROR: watchdog");
-    $display("BENCH FAIL");
+    $display("BENCH FAIL: watchdog");
+    $error("top unit bench failed");
     $finish;
   end
 
