@@ -45,7 +45,7 @@ module dwu_deriv_engine (
   localparam logic [2:0] MID_BF16 = 3'd4;
 
   // Addend, chosen at the special step
-  localparam logic [3:0] ADD_ZERO = 4'd0;
+  localparam logic [3:0] ADD_NONE = 4'd0;
   localparam logic [3:0] ADD_A = 4'd1;
   localparam logic [3:0] ADD_C0 = 4'd2;
   localparam logic [3:0] ADD_C1 = 4'd3;
@@ -218,7 +218,6 @@ module dwu_deriv_engine (
   logic [31:0]       r1;
   logic [31:0]       r2;
   logic [31:0]       m;
-  logic signed [8:0] unused_exponent;
   logic [31:0]       table_seed;
   logic [31:0]       seed;
   logic [31:0]       minus_m;
@@ -230,7 +229,7 @@ module dwu_deriv_engine (
   dwu_deriv_expsplit u_issue_split (
     .d        (r1),
     .mantissa (m),
-    .exponent (unused_exponent)
+    .exponent ()
   );
 
   dwu_deriv_seed u_seed (
@@ -251,7 +250,7 @@ module dwu_deriv_engine (
   always_comb begin
     operand_a = r0;
     operand_b = r1;
-    addend = ADD_ZERO;
+    addend = ADD_NONE;
     mid = MID_NONE;
     target = TO_NONE;
     case (step[7:3])
@@ -433,6 +432,7 @@ module dwu_deriv_engine (
   // SPECIAL STEP
   logic [31:0]       r1_mid;
   logic signed [8:0] d_exponent;
+  logic [7:0]        n;
   logic signed [8:0] scale;
   logic [31:0]       clamped;
   logic [31:0]       minus_integer;
@@ -452,7 +452,8 @@ module dwu_deriv_engine (
     .exponent (d_exponent)
   );
 
-  assign scale = mul_mid[2] == MID_LDEXP_N ? {n_entries[8 * mid_column + 7], n_entries[8 * mid_column +: 8]} : -d_exponent;
+  assign n = n_entries[8 * mid_column +: 8];
+  assign scale = mul_mid[2] == MID_LDEXP_N ? {n[7], n} : -d_exponent;
 
   dwu_deriv_split u_split (
     .t             (product),
