@@ -1,4 +1,4 @@
-// Rounds FP32 to BF16 to nearest even, giving the quiet NaN for any NaN.
+// Rounds a flushed FP32 value to BF16 to nearest even, giving the quiet NaN for any NaN.
 module dwu_bf16_round (
   input  logic [31:0] x,
   output logic [15:0] y

@@ -1,4 +1,4 @@
-// Scales an FP32 value by a power of two, flushing results below the normal range to +0.
+// Scales a flushed FP32 value by a power of two, flushing results below the normal range to +0.
 module dwu_fp32_ldexp (
   input  logic [31:0]       x,
   input  logic signed [8:0] scale,
