@@ -8,12 +8,12 @@ endif
 PART_BUILD ?= build/part
 PART_RTL   ?= $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv))
 PART_SDC   := constraints/dwu_part.sdc
-PART_STAGES := floorplan macros pins taps pdn scan_swap global_place scan_stitch place
+PART_STAGES := floorplan macros taps pdn pins scan_swap global_place scan_stitch place
 
 .PHONY: part-synth part-floorplan part-place part-abstract part-picture part-check FORCE
 
 part-synth: $(PART_BUILD)/synth.v
-part-floorplan: $(PART_BUILD)/pdn.odb $(PART_BUILD)/floorplan.def
+part-floorplan: $(PART_BUILD)/pins.odb $(PART_BUILD)/floorplan.def
 part-place: $(PART_BUILD)/place.odb $(PART_BUILD)/place.def $(PART_BUILD)/place.png
 part-picture: $(PART_BUILD)/place.png
 
@@ -46,10 +46,10 @@ $(PART_BUILD)/$(2).stamp: $(PART_BUILD)/$(1).odb FORCE
 	$$(call stamp,$(PART_BUILD)/$(1).odb flow/common.tcl flow/part/$(2).tcl $(PART_SDC),$(PART_KIT_SETTINGS))
 endef
 $(eval $(call stage_stamp,floorplan,macros))
-$(eval $(call stage_stamp,macros,pins))
-$(eval $(call stage_stamp,pins,taps))
+$(eval $(call stage_stamp,macros,taps))
 $(eval $(call stage_stamp,taps,pdn))
-$(eval $(call stage_stamp,pdn,scan_swap))
+$(eval $(call stage_stamp,pdn,pins))
+$(eval $(call stage_stamp,pins,scan_swap))
 $(eval $(call stage_stamp,scan_swap,global_place))
 $(eval $(call stage_stamp,global_place,scan_stitch))
 $(eval $(call stage_stamp,scan_stitch,place))
@@ -88,8 +88,8 @@ $(PART_BUILD)/dwu_part.lef: $(PART_BUILD)/dwu_part_slow.lib
 $(PART_BUILD)/%.def: $(PART_BUILD)/%.odb
 	@$(PART_ENV) STAGE=$* $(PNR) flow/write_def.tcl > $(PART_BUILD)/logs/$*_def.log 2>&1 || { tail -20 $(PART_BUILD)/logs/$*_def.log; exit 1; }
 
-$(PART_BUILD)/floorplan.def: $(PART_BUILD)/pdn.odb
-	@$(PART_ENV) STAGE=pdn DEF=$@ $(PNR) flow/write_def.tcl > $(PART_BUILD)/logs/floorplan_def.log 2>&1 || { tail -20 $(PART_BUILD)/logs/floorplan_def.log; exit 1; }
+$(PART_BUILD)/floorplan.def: $(PART_BUILD)/pins.odb
+	@$(PART_ENV) STAGE=pins DEF=$@ $(PNR) flow/write_def.tcl > $(PART_BUILD)/logs/floorplan_def.log 2>&1 || { tail -20 $(PART_BUILD)/logs/floorplan_def.log; exit 1; }
 
 $(PART_BUILD)/place.png: $(PART_BUILD)/place.def flow/picture.tcl
 	@env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \

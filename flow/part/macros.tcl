@@ -27,8 +27,8 @@ proc snap_up {value step} {
 # ACCUMULATORS
 # Column group k takes the k-th quarter of the width. Its gate macro (R0, pins
 # west) and up macro (MY, pins east) stand back to back on the quarter's
-# centre line, flush with the north edge, so that gate lanes 2k and 2k+1 sit
-# west of the pair and up lanes 2k and 2k+1 east of it.
+# centre line, flush with the north edge, with their pins facing out to the
+# gate lanes 2k and 2k+1 on the west and the up lanes on the east.
 set site 0.054
 foreach name [macros_of $block fakeregfile_128x64] {
   if {![regexp {u_acc_(gate|up)_([0-3])} $name -> set_name group]} {

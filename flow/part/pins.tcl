@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
-open_stage macros
+open_stage pdn
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,13 +30,44 @@ set order [concat \
   [bits scan_in 8 15] [bits scan_out 8 15]]
 
 set missing {}
+set signal_count 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_count
   if {[$bterm getName] ni $order} {
     lappend missing [$bterm getName]
   }
 }
-if {[llength $missing] || [llength $order] != [llength [$block getBTerms]]} {
+if {[llength $missing] || [llength $order] != $signal_count} {
   error "pins.tcl: the pin order does not match the ports (missing: $missing)"
+}
+
+# SUPPLY STRAPS
+# M5 straps run down to the first row, so an M5 pin below one would have no
+# way in on M5. Such a pin goes to M3 instead.
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > [$wire getDX]} {
+        lappend straps [list [expr {double([$wire xMin]) / $dbu - 0.1}] [expr {double([$wire xMax]) / $dbu + 0.1}]]
+      }
+    }
+  }
+}
+
+proc under_strap {x straps} {
+  foreach strap $straps {
+    if {$x > [lindex $strap 0] && $x < [lindex $strap 1]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # FIELD
@@ -46,8 +77,8 @@ set pitch 0.144
 set start [expr {$width / 2.0 - $pitch * ([llength $order] - 1) / 2.0}]
 set index 0
 foreach name $order {
-  set layer [expr {$index % 2 ? "M5" : "M3"}]
   set x [expr {$start + $index * $pitch}]
+  set layer [expr {$index % 2 && ![under_strap $x $straps] ? "M5" : "M3"}]
   place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
   incr index
 }

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
-open_stage pdn
+open_stage pins
 
 set db [ord::get_db]
 set block [ord::get_db_block]
