@@ -14,6 +14,8 @@ module dwu_reset_ctrl (
 
   logic core_rst_n_sync;
   logic fabric_rst_n_sync;
+  logic core_rst_source;
+  logic fabric_rst_source;
 
   // SYNCHRONIZERS
   dwu_sync #(.WIDTH(1)) u_core_sync (
@@ -28,20 +30,26 @@ module dwu_reset_ctrl (
     .data_out (fabric_rst_n_sync)
   );
 
-  // Test mode takes the raw resets past the synchronizers so that scan can control them.
-  assign core_rst_sync = test_mode ? ~rst_n : ~core_rst_n_sync;
-  assign fabric_rst_sync = test_mode ? ~hresetn : ~fabric_rst_n_sync;
+  // The ports are gated by the synchronizers alone, so no input reaches an output
+  // without a register in any mode.
+  assign core_rst_sync = ~core_rst_n_sync;
+  assign fabric_rst_sync = ~fabric_rst_n_sync;
+
+  // Test mode takes the raw resets past the synchronizers so that scan can control the
+  // flop resets.
+  assign core_rst_source = test_mode ? ~rst_n : core_rst_sync;
+  assign fabric_rst_source = test_mode ? ~hresetn : fabric_rst_sync;
 
   // FLOP RESETS
   // The core reset is copied per unit group and per partition, all at the same depth,
   // so that each copy drives a local tree.
   always_ff @(posedge clk) begin
-    core_rst <= {5{core_rst_sync}};
-    part_rst_n <= {4{~core_rst_sync}};
+    core_rst <= {5{core_rst_source}};
+    part_rst_n <= {4{~core_rst_source}};
   end
 
   always_ff @(posedge hclk) begin
-    fabric_rst <= fabric_rst_sync;
+    fabric_rst <= fabric_rst_source;
   end
 
 endmodule
