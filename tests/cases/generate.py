@@ -55,10 +55,28 @@ class Token:
         self.control = control
 
 
-def normal_token(rng, control=0, scale=1.0):
-    rows = [bf16(rng.gauss(0.0, scale)) for _ in range(model.ROWS)]
-    columns = [(bf16(rng.uniform(-6.0, 6.0)), bf16(rng.gauss(0.0, 1.5)), bf16(rng.gauss(0.0, 0.5)))
-               for _ in range(model.COLUMNS)]
+def wide(rng, low, high):
+    """A value of random sign whose magnitude is spread evenly in log2 between 2^low and 2^high."""
+    return rng.choice((-1.0, 1.0)) * 2.0 ** rng.uniform(low, high)
+
+
+def typical_column(rng):
+    return bf16(rng.uniform(-6.0, 6.0)), bf16(rng.gauss(0.0, 1.5)), bf16(rng.gauss(0.0, 0.5))
+
+
+def wide_column(rng):
+    """Gate values up to 2^7 reach every range-reduction integer up to the clamp."""
+    return bf16(wide(rng, -12.0, 7.5)), bf16(wide(rng, -20.0, 20.0)), bf16(wide(rng, -20.0, 20.0))
+
+
+def typical_token(rng, control=0):
+    rows = [bf16(rng.gauss(0.0, 1.0)) for _ in range(model.ROWS)]
+    return Token(rows, [typical_column(rng) for _ in range(model.COLUMNS)], control)
+
+
+def normal_token(rng, control=0):
+    rows = [bf16(rng.gauss(0.0, 1.0)) for _ in range(model.ROWS)]
+    columns = [wide_column(rng) if rng.random() < 0.3 else typical_column(rng) for _ in range(model.COLUMNS)]
     return Token(rows, columns, control)
 
 
@@ -121,7 +139,7 @@ def range_edge_tile(first_control):
 
 # CASES
 def case_workload(rng):
-    return tile(rng, 12) + tile(rng, 12) + tile(rng, 12)
+    return tile(rng, 12, make=typical_token) + tile(rng, 12, make=typical_token) + tile(rng, 12, make=typical_token)
 
 
 def case_gelu(rng):
