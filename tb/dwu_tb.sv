@@ -79,6 +79,8 @@ module dwu_tb;
   longint unsigned cycle = 0;
   bit started = 1'b0;
   bit streams_go = 1'b0;
+  bit act_go = 1'b0;
+  int grad_beats_sent = 0;
   int epoch = 0;
   bit core_reset_done = 1'b0;
   int act_gap_percent = 0;
@@ -224,17 +226,19 @@ module dwu_tb;
   // Runs transfers 0 to count-1 back to back, address phases overlapping
   // data phases. A response must be OKAY in every cycle, or ERROR for two
   // cycles with hreadyout low in the first.
-  task automatic ahb_run(int count);
+  task automatic ahb_run(int count, bit raise_hresetn = 1'b0);
     int address_index = 0;
     int data_index = -1;
     int error_cycles = 0;
 
-    while (ahb_busy)
+    while (ahb_busy && !raise_hresetn)
       @(posedge hclk);
     ahb_busy = 1'b1;
     @(posedge hclk);
     #(drive_delay);
     drive_address(0);
+    if (raise_hresetn)
+      hresetn = 1'b1;
     address_index = 1;
     @(posedge hclk);
     while (!ahb_hready)
@@ -334,7 +338,7 @@ module dwu_tb;
     my_epoch = 0;
     events_done = 1'b0;
     hook_done = 1'b0;
-    wait (streams_go);
+    wait (act_go);
     forever begin
       @(posedge clk);
       if (act_valid && act_ready) begin
@@ -402,8 +406,10 @@ module dwu_tb;
     wait (streams_go);
     forever begin
       @(posedge clk);
-      if (grad_valid && grad_ready)
+      if (grad_valid && grad_ready) begin
         index++;
+        grad_beats_sent++;
+      end
       #(drive_delay);
       if (my_epoch != epoch) begin
         my_epoch = epoch;
@@ -660,21 +666,15 @@ module dwu_tb;
         if (!ahb_hreadyout)
           fail("ahb_hreadyout low during a fabric reset with no open data phase");
       end
-      #(hclk_period * 0.3);
-      hresetn = 1'b1;
+      // A read of ID waits behind the held write, so the write must keep
+      // its own address through the hold.
       set_op(0, 1'b1, CTRL, 32'(value));
-      drive_address(0);
-      @(posedge hclk);
-      while (!ahb_hready)
-        @(posedge hclk);
-      #(drive_delay);
-      drive_address(-1);
-      ahb_hwdata = 32'(value);
-      do
-        @(posedge hclk);
-      while (!ahb_hready);
-      if (ahb_hresp)
-        fail("write in the first cycle after hresetn rose got an ERROR response");
+      set_op(1, 1'b0, ID, '0);
+      ahb_run(2, 1'b1);
+      check_response(0, 1'b0);
+      check_response(1, 1'b0);
+      if (op_rdata[1] !== ID_VALUE)
+        fail($sformatf("ID read behind the first write after the fabric reset gave 0x%08h", op_rdata[1]));
     end
     #(drive_delay);
     ahb_busy = 1'b0;
@@ -773,7 +773,7 @@ module dwu_tb;
 
     // wait states from another subordinate hold our address phase
     other_waits = 3;
-    set_op(0, 1'b1, 12'h100, 32'hDEAD_BEEF, 3'd2, 1'b1);
+    set_op(0, 1'b1, 12'h100, 32'hDEAD_BEEE, 3'd2, 1'b1);
     set_op(1, 1'b1, CTRL, 32'h1);
     set_op(2, 1'b0, 12'h104, '0, 3'd2, 1'b1);
     set_op(3, 1'b0, ID, '0);
@@ -886,11 +886,23 @@ module dwu_tb;
       ahb_read(12'h01C, data, 1'b1);
 
     // TRAFFIC
+    // The register run lets one gradient token in ahead of its activations,
+    // and the unit must show busy while it holds only that.
     streams_go = 1'b1;
+    if (test_name == "ahb") begin
+      wait (grad_beats_sent >= 16);
+      wait_clk(100);
+      ahb_expect(STATUS, 32'h5, 32'h5);
+    end
+    act_go = 1'b1;
     if (test_name == "ahb" || test_name == "random") begin
       wait (tokens_sent > 0);
       ahb_expect(STATUS, 32'h5, 32'h5);
     end
+
+    // busy while the last tile drains with both streams done
+    wait (group_beats[0] >= (tile_count - 1) * GROUP_BEATS + GROUP_BEATS / 2);
+    ahb_expect(STATUS, 32'h5, 32'h5);
     wait (tiles_done == tile_count);
     repeat (300)
       @(posedge clk);
