@@ -16,6 +16,7 @@ CHAIN_LIMIT = 1000
 ACC_MACRO = "fakeregfile_128x64"
 ACT_MACRO = "fakeregfile_64x64"
 M4_PITCH_UM = 0.048
+ROW_HEIGHT_UM = 0.27
 
 
 def read_lef_sizes(paths):
@@ -53,6 +54,10 @@ class Design:
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
         self.die = [v / self.dbu for v in die]
+        self.rows = []
+        for row in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M):
+            x, y, count, step = (int(v) for v in row)
+            self.rows.append((x / self.dbu, y / self.dbu, x / self.dbu + count * step / self.dbu))
         self.components = {}
         for statement in def_statements(text, "COMPONENTS"):
             words = statement.split()
@@ -83,6 +88,16 @@ class Design:
         self.route_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", "\n".join(def_statements(text, "NETS"))))
 
 
+    def core_area(self):
+        if not self.rows:
+            return (self.die[2] - self.die[0]) * (self.die[3] - self.die[1])
+        left = min(x for x, _, _ in self.rows)
+        bottom = min(y for _, y, _ in self.rows)
+        right = max(end for _, _, end in self.rows)
+        top = max(y for _, y, _ in self.rows) + ROW_HEIGHT_UM
+        return (right - left) * (top - bottom)
+
+
 def check(results, name, ok, detail):
     results.append((name, ok, detail))
 
@@ -97,7 +112,7 @@ def check_utilization(results, design, sizes, classes):
             continue
         width, height = sizes[master]
         cell_area += width * height
-    core = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
+    core = design.core_area()
     utilization = cell_area / core
     ok = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
     check(results, "utilization", ok, "%.1f%% of %.0f um2 (target %.0f%% +- %.0f)" % (

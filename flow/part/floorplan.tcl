@@ -30,10 +30,16 @@ set height [expr {(-74.0 + sqrt(74.0 * 74.0 + 16.0 * $core_area)) / 8.0}]
 # tracks).
 set height [expr {round($height / 2.16) * 2.16}]
 set width [expr {round((4.0 * $height + 74.0) / 0.432) * 0.432}]
-puts [format "Partition %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+# The rows stop one row short of the north and south edges, so that the
+# rails on the outer row edges stay inside the die. The register files
+# still reach the north edge over the top margin.
+set margin 0.27
+set core [list 0 $margin $width [expr {$height - $margin}]]
+puts [format "Partition %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * ($height - 2 * $margin))}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
 save_stage floorplan

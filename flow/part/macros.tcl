@@ -16,6 +16,16 @@ proc macros_of {block master_name} {
   return [lsort $names]
 }
 
+# The macros reach over the top row margin, outside the core, where
+# place_macro refuses them, so they are placed through the database.
+proc place_register_file {block name x y orient} {
+  set inst [$block findInst $name]
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
@@ -40,9 +50,9 @@ foreach name [macros_of $block fakeregfile_128x64] {
   set centre [expr {($group + 0.5) * $width / 4.0}]
   set y [expr {$height - $macro_height}]
   if {$set_name eq "gate"} {
-    place_macro -macro_name $name -location [list [snap_down [expr {$centre - $macro_width}] $site] $y] -orientation R0
+    place_register_file $block $name [snap_down [expr {$centre - $macro_width}] $site] $y R0
   } else {
-    place_macro -macro_name $name -location [list [snap_up $centre $site] $y] -orientation MY
+    place_register_file $block $name [snap_up $centre $site] $y MY
   }
 }
 
@@ -58,15 +68,14 @@ foreach name [macros_of $block fakeregfile_64x64] {
   set macro_height [expr {double([$master getHeight]) / $dbu}]
   set y [snap_down [expr {$height - $macro_height}] 0.048]
   if {[string match *u_act_buf_0* $name]} {
-    place_macro -macro_name $name -location [list [snap_down [expr {$centre - $macro_width}] $site] $y] -orientation R0
+    place_register_file $block $name [snap_down [expr {$centre - $macro_width}] $site] $y R0
   } else {
-    place_macro -macro_name $name -location [list [snap_up $centre $site] $y] -orientation MY
+    place_register_file $block $name [snap_up $centre $site] $y MY
   }
 }
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
     puts [format "%-28s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
       [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}] [$inst getOrient]]
   }

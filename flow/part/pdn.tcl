@@ -22,7 +22,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # REGISTER FILES
 # Their supply pins are M4 bars across the full width, so M5 straps over each
 # macro pick them up on every crossing.
-define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1 1 1 1}
+# The halo stops at the north edge, where the macros are flush.
+define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1 1 1 0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.728 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
