@@ -37,7 +37,6 @@ module dwu_drain_merge #(
   localparam int HALF_STAGE = SLOT_TO_DRAIN + 1;
   localparam int FINAL_STAGE = SLOT_TO_DRAIN + 2;
   localparam int STAGES = SLOT_TO_DRAIN + 3;
-  localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   typedef struct packed {
@@ -54,6 +53,7 @@ module dwu_drain_merge #(
   slot_t                   slot_pipe [STAGES];
 
   logic [3:0]              tap_valid;
+  logic [3:0]              tap_owner;        // the slot at the taps belongs to this partition
   logic [3:0][255:0]       tap_data;
   logic [3:0]              tap_set;
   logic [3:0][6:0]         tap_row;
@@ -64,9 +64,10 @@ module dwu_drain_merge #(
   logic                    final_valid;
   beat_t                   final_beat;
 
-  beat_t                   fifo_entry [2**POINTER_BITS];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  beat_t                   fifo_entry [DEPTH];
+  logic [DEPTH-1:0]        write_select;     // one-hot, so no pointer decode sits in the wide paths
+  logic [DEPTH-1:0]        read_select;
+  beat_t                   fifo_head;
   logic [COUNT_BITS-1:0]   fifo_count;
   logic [COUNT_BITS-1:0]   count_if_free;
   logic [COUNT_BITS-1:0]   count_if_held;
@@ -127,17 +128,34 @@ module dwu_drain_merge #(
   end
 
   // HALF MERGES
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    logic [1:0] owner;
-    logic       take;
+  // The owner of the slot at the taps is decoded a cycle ahead, so the wide merge
+  // selects come straight from registers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tap_owner <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        tap_owner[p] <= slot_pipe[TAP_STAGE-1].valid & (slot_pipe[TAP_STAGE-1].group == 2'(p));
+      end
+    end
+  end
 
-    assign owner = {1'(h), slot_pipe[TAP_STAGE].group[0]};
-    assign take = slot_pipe[TAP_STAGE].valid & (slot_pipe[TAP_STAGE].group[1] == 1'(h)) & tap_valid[owner];
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic       first;
+    logic       take;
+    logic [1:0] owner;
+
+    assign first = tap_owner[2*h];
+    assign take = (tap_owner[2*h] & tap_valid[2*h]) | (tap_owner[2*h+1] & tap_valid[2*h+1]);
+    assign owner = first ? 2'(2*h) : 2'(2*h+1);
 
     always_ff @(posedge clk) begin
       if (take) begin
-        half_beat[h].data <= tap_data[owner];
-        half_beat[h].tag <= {tap_tile[owner], tap_set[owner], owner, tap_row[owner]};
+        half_beat[h].data <= first ? tap_data[2*h] : tap_data[2*h+1];
+        half_beat[h].tag <= {first ? tap_tile[2*h] : tap_tile[2*h+1],
+                             first ? tap_set[2*h] : tap_set[2*h+1],
+                             owner,
+                             first ? tap_row[2*h] : tap_row[2*h+1]};
       end
     end
 
@@ -194,8 +212,8 @@ module dwu_drain_merge #(
       port_valid <= 1'b0;
       use_head <= 1'b0;
       fifo_count <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
     end else begin
       if (port_free) begin
         port_valid <= ~fifo_empty | final_valid;
@@ -203,16 +221,23 @@ module dwu_drain_merge #(
       fifo_count <= port_free ? count_if_free : count_if_held;
       use_head <= (port_free ? count_if_free : count_if_held) != '0;
       if (fifo_write) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (fifo_read) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
 
   // EAST PORT REGISTER
-  assign port_next = use_head ? fifo_entry[read_pointer] : final_beat;
+  always_comb begin
+    fifo_head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      fifo_head = fifo_head | (read_select[e] ? fifo_entry[e] : '0);
+    end
+  end
+
+  assign port_next = use_head ? fifo_head : final_beat;
   assign port_load = port_free & (~fifo_empty | final_valid);
 
   always_ff @(posedge clk) begin
@@ -229,7 +254,7 @@ module dwu_drain_merge #(
 
     dwu_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((fifo_write & (write_pointer == POINTER_BITS'(e))) | rst),
+      .enable      ((fifo_write & write_select[e]) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -239,10 +264,6 @@ module dwu_drain_merge #(
     end
 
     assign fifo_entry[e] = entry;
-  end
-
-  for (genvar e = DEPTH; e < 2**POINTER_BITS; e++) begin : g_unused_entry
-    assign fifo_entry[e] = '0;
   end
 
   // DRAINED TILES
@@ -282,6 +303,10 @@ module dwu_drain_merge #(
     else $error("drain beat did not pass straight from the final merge to the port register");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) fifo_write |-> (fifo_count < COUNT_BITS'(DEPTH)) || fifo_read)
     else $error("drain FIFO overflow");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fifo_write |-> $onehot(write_select))
+    else $error("drain FIFO write select lost its one-hot form");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) use_head |-> $onehot(read_select))
+    else $error("drain FIFO read select lost its one-hot form");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) final_valid |-> slot_pipe[FINAL_STAGE].valid)
     else $error("drain beat in the final merge without a slot");
 

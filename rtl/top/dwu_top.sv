@@ -48,6 +48,7 @@ module dwu_top (
   localparam int DRAIN_DEPTH = SLOT_TO_DRAIN + 6;
 
   logic       core_rst_sync;
+  logic       drain_rst_sync;
   logic [4:0] core_rst;          // ingress, broadcast, distribution, drain, crossings
   logic [3:0] part_rst_n;
   logic       fabric_rst_sync;
@@ -61,6 +62,7 @@ module dwu_top (
     .hresetn         (hresetn),
     .test_mode       (test_mode),
     .core_rst_sync   (core_rst_sync),
+    .drain_rst_sync  (drain_rst_sync),
     .core_rst        (core_rst),
     .part_rst_n      (part_rst_n),
     .fabric_rst_sync (fabric_rst_sync),
@@ -248,7 +250,7 @@ module dwu_top (
   ) u_drain_merge (
     .clk             (clk),
     .rst             (core_rst[3]),
-    .rst_sync        (core_rst_sync),
+    .rst_sync        (drain_rst_sync),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_group      (beat_group),
