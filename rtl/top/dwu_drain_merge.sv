@@ -269,28 +269,39 @@ module dwu_drain_merge #(
   // DRAINED TILES
   // A tile is complete once the last up row of every group has left the port. Groups
   // of two short tiles can meet at the port, so completion is kept apart by the tile
-  // number's lowest bit.
-  logic       tile_end_beat;
-  logic       tile_parity;
-  logic [3:0] group_bit;
+  // number's lowest bit. The count follows the port a cycle late, to keep drain_ready
+  // out of the counter.
+  logic       end_taken;
+  logic       end_parity;
+  logic [3:0] end_group;
   logic [3:0] tile_done_next;
 
-  assign tile_end_beat = port_take & drain_tag[9] & (drain_tag[6:0] == 7'd127);
-  assign tile_parity = drain_tag[10];
-  assign group_bit = 4'b0001 << drain_tag[8:7];
-  assign tile_done_next = tile_done[tile_parity] | group_bit;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_taken <= 1'b0;
+    end else begin
+      end_taken <= port_take & drain_tag[9] & (drain_tag[6:0] == 7'd127);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_parity <= drain_tag[10];
+    end_group <= 4'b0001 << drain_tag[8:7];
+  end
+
+  assign tile_done_next = tile_done[end_parity] | end_group;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_done[0] <= '0;
       tile_done[1] <= '0;
       drained_tiles <= '0;
-    end else if (tile_end_beat) begin
+    end else if (end_taken) begin
       if (&tile_done_next) begin
-        tile_done[tile_parity] <= '0;
+        tile_done[end_parity] <= '0;
         drained_tiles <= drained_tiles + 16'd1;
       end else begin
-        tile_done[tile_parity] <= tile_done_next;
+        tile_done[end_parity] <= tile_done_next;
       end
     end
   end
