@@ -14,9 +14,9 @@ proc bits {name low high} {
 }
 
 # ORDER
-# West to east: drain columns 0 to 3 face groups 0 and 1, the inputs face the
-# activation buffer and sequencer at the centre with the clock in the middle,
-# and columns 4 to 7 face groups 2 and 3. Half of the scan ports close each end.
+# West to east: drain columns 0 to 3 face groups 0 and 1, the inputs and the
+# clock face the activation buffer and sequencer at the centre, and columns
+# 4 to 7 face groups 2 and 3. Half of the scan ports close each end.
 set order [concat \
   [bits scan_in 0 7] [bits scan_out 0 7] \
   [bits drain_data 0 127] \
