@@ -55,14 +55,15 @@ set_load 5 [all_outputs]
 # From the wirelength estimates of "Toward Better Wireload Models in the
 # Presence of Obstacles" (Two-terminal Nets with a Single Obstacle and with
 # Multiple Obstacles), the pin-to-register wire inside the partition is a
-# third of the half perimeter of the 80 by 28 um interface region (36 um),
-# plus 7% for ten obstacles covering a tenth of the area (39 um), and the
-# tap-to-pin wire is at most half the 40 um spine (20 um). Such a path needs
-# about 190 ps at SS (clock-to-output 80, two wires and buffers 55, setup 25,
-# uncertainty 30), so the top keeps 30% of the period for its tap and wire,
-# and the partition keeps the rest for its own logic. The 15 ps minimum is a
-# tap register's clock-to-output at FF, and outputs must hold 15 ps past the
-# mean clock edge to cover the taps' hold time.
+# third of the half perimeter of the 53 by 24 um interface region between
+# column groups 1 and 2 (26 um), plus 12% for ten obstacles covering a
+# fifth of the area, between the 7% and 18% given for a tenth and three
+# tenths (29 um). The tap-to-pin wire is at most half the 40 um spine (20 um). Such a path needs about 185 ps at SS (clock-to-output 80,
+# two wires and their buffers 50, setup 25, uncertainty 30), so the top
+# keeps 30% of the period for its tap and wire, and the partition keeps the
+# rest for its own logic. The 15 ps minimum is a tap register's
+# clock-to-output at FF, and outputs must hold 15 ps past the mean clock
+# edge to cover the taps' hold time.
 set outside [at_mean_arrival clk]
 set budget [expr {0.30 * $period}]
 
