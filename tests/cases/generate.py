@@ -20,6 +20,7 @@ CLEAR = 1 << 3
 FABRIC_RESET = 1 << 4
 CORE_RESET = 1 << 5
 EARLY_LAST = 1 << 6
+NAN_CHECK = 1 << 7
 
 SWIGLU = 0
 GELU = 1
@@ -67,11 +68,6 @@ def typical_column(rng):
 def wide_column(rng):
     """Gate values up to 2^7 reach every range-reduction integer up to the clamp."""
     return bf16(wide(rng, -12.0, 7.5)), bf16(wide(rng, -20.0, 20.0)), bf16(wide(rng, -20.0, 20.0))
-
-
-def typical_token(rng, control=0):
-    rows = [bf16(rng.gauss(0.0, 1.0)) for _ in range(model.ROWS)]
-    return Token(rows, [typical_column(rng) for _ in range(model.COLUMNS)], control)
 
 
 def normal_token(rng, control=0):
@@ -139,15 +135,15 @@ def range_edge_tile(first_control):
 
 # CASES
 def case_workload(rng):
-    return tile(rng, 12, make=typical_token) + tile(rng, 12, make=typical_token) + tile(rng, 12, make=typical_token)
+    return tile(rng, 12) + tile(rng, 12) + tile(rng, 12)
 
 
 def case_gelu(rng):
-    tokens = tile(rng, 3, MODE_WRITE | MODE_VALUE)
+    tokens = tile(rng, 5, MODE_WRITE | MODE_VALUE)
+    tokens += tile(rng, 5)
+    tokens[7].control |= MODE_WRITE
     tokens += tile(rng, 3)
-    tokens[4].control |= MODE_WRITE
-    tokens += tile(rng, 2)
-    tokens += tile(rng, 2, MODE_WRITE | MODE_VALUE)
+    tokens += tile(rng, 3, MODE_WRITE | MODE_VALUE)
     return tokens
 
 
@@ -180,10 +176,26 @@ def case_fabric_reset(rng):
     return tokens
 
 
+def nan_in_group(group):
+    """A one-token tile whose only NaN result is in one column of the group."""
+    def make(rng):
+        token = normal_token(rng)
+        gate, up, dy = token.columns[8 * group + 3]
+        token.columns[8 * group + 3] = (QUIET_NAN, up, dy)
+        return token
+    return make
+
+
 def case_special(rng):
     tokens = tile(rng, 2, make=special_token)
     tokens += tile(rng, 2, MODE_WRITE | MODE_VALUE, make=special_token)
     tokens += range_edge_tile(MODE_WRITE)
+
+    # Each group must raise the NaN flag on its own, so the flag is checked
+    # and cleared between one-token tiles that carry a NaN in one group.
+    for group in range(4):
+        tokens += tile(rng, 1, NAN_CHECK, make=nan_in_group(group))
+    tokens += tile(rng, 1, NAN_CHECK)
     return tokens
 
 
@@ -228,7 +240,11 @@ def expected_tiles(tokens):
     """Drained tiles and the NaN flag, as seen after the bench's last reset."""
     unit = model.Unit()
     tiles = []
-    for token in tokens:
+    for index, token in enumerate(tokens):
+        if token.control & NAN_CHECK:
+            if not unit.nan_seen:
+                raise ValueError("token %d checks the NaN flag, but no NaN came before it" % index)
+            unit.nan_seen = False
         if token.control & FABRIC_RESET:
             unit.fabric_reset()
         if token.control & MODE_WRITE:
@@ -244,10 +260,12 @@ def check_case(name, tokens, tiles):
     for index, token in enumerate(tokens):
         if token.control & (FABRIC_RESET | CORE_RESET) and first[index]:
             raise ValueError("%s: token %d resets on the first token of a tile" % (name, index))
+        if token.control & NAN_CHECK and not first[index]:
+            raise ValueError("%s: token %d checks the NaN flag inside a tile" % (name, index))
     if not tokens[-1].control & LAST:
         raise ValueError("%s: the last token does not end a tile" % name)
-    if len(tokens) > 48 or len(tiles) > 6:
-        raise ValueError("%s: more than the bench's 48 tokens or 6 tiles" % name)
+    if len(tokens) > 48 or len(tiles) > 8:
+        raise ValueError("%s: more than the bench's 48 tokens or 8 tiles" % name)
 
 
 # FILES
