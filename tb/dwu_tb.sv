@@ -2,7 +2,7 @@ module dwu_tb;
 
   // LIMITS OF THE CASE FILES
   localparam int MAX_TOKENS = 48;
-  localparam int MAX_TILES = 6;
+  localparam int MAX_TILES = 8;
   localparam int TILE_BEATS = 1024;
   localparam int GROUP_BEATS = 256;
 
@@ -24,6 +24,7 @@ module dwu_tb;
   localparam int FABRIC_RESET = 4;
   localparam int CORE_RESET = 5;
   localparam int EARLY_LAST = 6;
+  localparam int NAN_CHECK = 7;
 
   // PORTS
   logic clk = 1'b0;
@@ -313,9 +314,20 @@ module dwu_tb;
   // ACTIVATION STREAM
   task automatic token_events(int token);
     logic [7:0] control = ctrl_mem[token];
+    int tiles_before = 0;
 
-    if (!control[MODE_WRITE] && !control[CLEAR])
+    if (!control[MODE_WRITE] && !control[CLEAR] && !control[NAN_CHECK])
       return;
+    if (control[NAN_CHECK]) begin
+      for (int i = 0; i < token; i++)
+        tiles_before += int'(ctrl_mem[i][LAST]);
+      wait (tiles_done == tiles_before);
+      repeat (40)
+        @(posedge hclk);
+      ahb_expect(ERROR, 32'h2, 32'h2);
+      ahb_write(ERROR, 32'h2);
+      ahb_expect(ERROR, 32'h0, 32'h2);
+    end
     if (control[MODE_WRITE] && !control[FABRIC_RESET])
       ahb_write(CTRL, 32'(control[MODE_VALUE]));
     if (control[CLEAR]) begin
