@@ -76,6 +76,29 @@ def normal_token(rng, control=0):
     return Token(rows, columns, control)
 
 
+def edge_column(rng, mode):
+    """A column whose dup or dgate lies within 64 FP32 units of a BF16 rounding tie.
+
+    Any small error in the derivative then changes the rounded result, which
+    a random column would hide nearly every time.
+    """
+    while True:
+        column = wide_column(rng) if rng.random() < 0.3 else typical_column(rng)
+        trace = model.derivative_trace(*column, mode)
+        for key in ("dup_fp32", "dgate_fp32"):
+            value = trace[key]
+            if (value >> 23) & 0xFF not in (0, 0xFF) and abs((value & 0xFFFF) - 0x8000) <= 64:
+                return column
+
+
+def edge_token(mode):
+    def make(rng, control=0):
+        token = normal_token(rng, control)
+        token.columns = [edge_column(rng, mode) for _ in range(model.COLUMNS)]
+        return token
+    return make
+
+
 def special_token(rng, control=0):
     def pick(normal):
         return rng.choice(SPECIALS) if rng.random() < 0.3 else normal
@@ -139,11 +162,11 @@ def case_workload(rng):
 
 
 def case_gelu(rng):
-    tokens = tile(rng, 5, MODE_WRITE | MODE_VALUE)
-    tokens += tile(rng, 5)
+    tokens = tile(rng, 5, MODE_WRITE | MODE_VALUE, make=edge_token(GELU))
+    tokens += tile(rng, 5, make=edge_token(GELU))
     tokens[7].control |= MODE_WRITE
-    tokens += tile(rng, 3)
-    tokens += tile(rng, 3, MODE_WRITE | MODE_VALUE)
+    tokens += tile(rng, 3, make=edge_token(SWIGLU))
+    tokens += tile(rng, 3, MODE_WRITE | MODE_VALUE, make=edge_token(GELU))
     return tokens
 
 
