@@ -98,6 +98,7 @@ module dwu_tb;
   bit drain_check_on = 1'b1;
   bit hold_check_on = 1'b1;
   bit window_check_on = 1'b0;
+  bit ready_hold = 1'b0;
 
   // RANDOM NUMBERS
   // Our own xorshift keeps the timing of a seed the same in every simulator.
@@ -391,6 +392,10 @@ module dwu_tb;
         hook_done = 1'b1;
         for (int wait_cycles = 0; wait_cycles < 3000 && group_beats[3] < 64; wait_cycles++)
           wait_clk(1);
+        // Stop the drain for 40 cycles first, so the reset also finds
+        // beats waiting in the drain FIFO, and none may come out after it.
+        ready_hold = 1'b1;
+        wait_clk(40);
         act_valid = 1'b1;
         act_data = act_mem[index];
         core_reset();
@@ -463,8 +468,11 @@ module dwu_tb;
         pattern = tiles_done % 3 + 1;
       else if (ready_pattern == 5)
         pattern = int'(cycle / 700 % 4);
+      if (ready_hold)
+        pattern = 6;
       case (pattern)
         0: drain_ready = 1'b1;
+        6: drain_ready = 1'b0;
         1: begin
           if (stretch == 0) begin
             drain_ready = !drain_ready;
@@ -605,6 +613,7 @@ module dwu_tb;
     slot_origin_valid = 1'b0;
     drain_check_on = 1'b1;
     hold_check_on = 1'b1;
+    ready_hold = 1'b0;
     core_reset_done = 1'b1;
 
     // The caller goes back to its stream at once, because the beat it holds
