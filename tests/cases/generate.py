@@ -118,8 +118,8 @@ def tile(rng, count, first_control=0, make=normal_token):
 
 def column_for(target, mode=SWIGLU):
     """(gate, up, dy) whose dgate and dup both round to the BF16 target."""
+    scale = struct.unpack("<f", struct.pack("<I", model.bf16_to_fp32(target)))[0]
     for gate in (32.0, 64.0, 48.0, 24.0, 96.0):
-        scale = struct.unpack("<f", struct.pack("<I", model.bf16_to_fp32(target)))[0]
         column = (bf16(gate), bf16(gate), bf16(scale / gate))
         if model.derivative(*column, mode) == (target, target):
             return column
@@ -203,7 +203,7 @@ def nan_in_group(group):
     """A one-token tile whose only NaN result is in one column of the group."""
     def make(rng):
         token = normal_token(rng)
-        gate, up, dy = token.columns[8 * group + 3]
+        _, up, dy = token.columns[8 * group + 3]
         token.columns[8 * group + 3] = (QUIET_NAN, up, dy)
         return token
     return make
@@ -260,7 +260,7 @@ CASES = {
 
 # MODEL RUN
 def expected_tiles(tokens):
-    """Drained tiles and the NaN flag, as seen after the bench's last reset."""
+    """Drained tiles, and whether ERROR[1] is still set at the end."""
     unit = model.Unit()
     tiles = []
     for index, token in enumerate(tokens):
