@@ -18,3 +18,4 @@ SIM_VERILATE = poppy verilate
 
 # EQUIVALENCE
 EQUIV = eqcheck --config
+EQUIV_RUN = python3 $(TOOLS_DIR)equiv.py
