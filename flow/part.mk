@@ -10,7 +10,7 @@ PART_RTL   ?= $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv))
 PART_SDC   := constraints/dwu_part.sdc
 PART_STAGES := floorplan macros taps pdn pins scan_swap global_place scan_stitch place
 
-.PHONY: part-synth part-floorplan part-place part-abstract part-picture part-check FORCE
+.PHONY: part-synth part-floorplan part-place part-abstract part-picture part-check part-equiv FORCE
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/pins.odb $(PART_BUILD)/floorplan.def
@@ -19,6 +19,13 @@ part-picture: $(PART_BUILD)/place.png
 
 part-check: $(PART_BUILD)/floorplan.def $(PART_BUILD)/place.def
 	python3 scripts/check_floorplan.py --floorplan $(PART_BUILD)/floorplan.def --placed $(PART_BUILD)/place.def
+# The placed netlist against the RTL, with scan shift off and the scan
+# outputs, which the RTL ties low, left out of both.
+part-equiv: $(PART_BUILD)/place.v
+	$(EQUIV_RUN) --top dwu_part --netlist $< --work $(PART_BUILD)/equiv --rtl $(PART_RTL) \
+	  --lib $(SLOW_LIBS) $(MACRO_LIBS) --clock clk --constant scan_en=0 --remove-port scan_out \
+	  --ignore-cell TAPCELL_ASAP7_75t_R
+
 part-abstract: $(PART_BUILD)/dwu_part.lef $(foreach corner,slow fast typ,$(PART_BUILD)/dwu_part_$(corner).lib)
 
 # INPUT STAMPS
@@ -87,6 +94,9 @@ $(PART_BUILD)/dwu_part.lef: $(PART_BUILD)/dwu_part_slow.lib
 # DEF FOR SIGN-OFF AND PICTURES
 $(PART_BUILD)/%.def: $(PART_BUILD)/%.odb
 	@$(PART_ENV) STAGE=$* $(PNR) flow/write_def.tcl > $(PART_BUILD)/logs/$*_def.log 2>&1 || { tail -20 $(PART_BUILD)/logs/$*_def.log; exit 1; }
+
+$(PART_BUILD)/%.v: $(PART_BUILD)/%.odb flow/write_netlist.tcl
+	@$(PART_ENV) STAGE=$* NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl > $(PART_BUILD)/logs/$*_netlist.log 2>&1 || { tail -20 $(PART_BUILD)/logs/$*_netlist.log; exit 1; }
 
 $(PART_BUILD)/floorplan.def: $(PART_BUILD)/pins.odb
 	@$(PART_ENV) STAGE=pins DEF=$@ $(PNR) flow/write_def.tcl > $(PART_BUILD)/logs/floorplan_def.log 2>&1 || { tail -20 $(PART_BUILD)/logs/floorplan_def.log; exit 1; }
