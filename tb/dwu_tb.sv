@@ -92,7 +92,7 @@ module dwu_tb;
   int tokens_sent = 0;
   int tiles_done = 0;
   int group_beats [4] = '{0, 0, 0, 0};
-  longint unsigned token_end [0:MAX_TOKENS-1];
+  longint unsigned token_start [0:MAX_TOKENS-1];
   bit slot_origin_valid = 1'b0;
   int slot_origin = 0;
   bit drain_check_on = 1'b1;
@@ -355,10 +355,10 @@ module dwu_tb;
     forever begin
       @(posedge clk);
       if (act_valid && act_ready) begin
-        if (index % 16 == 0)
+        if (index % 16 == 0) begin
+          token_start[index / 16] = cycle;
           tokens_sent++;
-        if (index % 16 == 15)
-          token_end[index / 16] = cycle;
+        end
         index++;
         events_done = 1'b0;
         hook_done = 1'b0;
@@ -942,11 +942,11 @@ module dwu_tb;
       interval_sum = 0;
       intervals = 0;
       token_in_tile = 0;
-      // The first four tokens of a tile load while the previous tile drains,
-      // so the steady state starts at the fifth.
+      // Four tokens of a tile load while the previous tile drains, so the
+      // intervals are counted from the seventh token of each tile.
       for (int token = 0; token < token_count; token++) begin
-        if (token_in_tile >= 5 && !ctrl_mem[token][LAST]) begin
-          interval_sum += token_end[token] - token_end[token - 1];
+        if (token_in_tile >= 6) begin
+          interval_sum += token_start[token] - token_start[token - 1];
           intervals++;
         end
         token_in_tile = ctrl_mem[token][LAST] ? 0 : token_in_tile + 1;
