@@ -333,11 +333,15 @@ module dwu_tb;
       ahb_write(CTRL, 32'(control[MODE_VALUE]));
     if (control[CLEAR]) begin
       ahb_write(CMD, 32'h1);
-      ahb_expect(STATUS, 32'h3, 32'h3);
+      if (test_name == "ahb")
+        ahb_expect(STATUS, 32'h3, 32'h3);
       if (test_name == "clear_mode")
         ahb_write(CMD, 32'h1);
     end
-    wait_clk(20);
+
+    // The first beat can be taken at the fourth clk edge after the write's
+    // data phase ends, the earliest at which the token must carry it.
+    wait_clk(3);
   endtask
 
   initial begin : act_stream
