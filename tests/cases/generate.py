@@ -228,6 +228,10 @@ def case_ahb(rng):
     return tokens
 
 
+def case_wrap(rng):
+    return tile(rng, 1, MODE_WRITE) + tile(rng, 1, MODE_WRITE | MODE_VALUE)
+
+
 def case_random(rng):
     tokens = []
     for _ in range(5):
@@ -255,7 +259,12 @@ CASES = {
     "special": case_special,
     "ahb": case_ahb,
     "random": case_random,
+    "wrap": case_wrap,
 }
+
+# The bench sends these cases several times over, with tile numbers running
+# on, so the 6-bit tile number wraps without a large file.
+PASSES = {"wrap": 33}
 
 
 # MODEL RUN
@@ -296,7 +305,7 @@ def write_lines(path, lines):
     path.write_text(HEADER + "".join(line + "\n" for line in lines))
 
 
-def write_case(folder, tokens, tiles, nan_seen):
+def write_case(folder, tokens, tiles, nan_seen, passes):
     folder.mkdir(parents=True, exist_ok=True)
     act = []
     grad = []
@@ -317,7 +326,8 @@ def write_case(folder, tokens, tiles, nan_seen):
     write_lines(folder / "grad.hex", grad)
     write_lines(folder / "ctrl.hex", ["%02x" % token.control for token in tokens])
     write_lines(folder / "drain.hex", drain)
-    write_lines(folder / "info.hex", ["%08x" % len(tokens), "%08x" % len(tiles), "%08x" % int(nan_seen)])
+    info = [len(tokens), len(tiles), int(nan_seen), passes]
+    write_lines(folder / "info.hex", ["%08x" % value for value in info])
 
 
 def main():
@@ -331,7 +341,7 @@ def main():
         tokens = CASES[name](rng)
         tiles, nan_seen = expected_tiles(tokens)
         check_case(name, tokens, tiles)
-        write_case(arguments.out / name, tokens, tiles, nan_seen)
+        write_case(arguments.out / name, tokens, tiles, nan_seen, PASSES.get(name, 1))
         print("%-13s %2d tokens %d tiles%s" % (name, len(tokens), len(tiles), ", NaN" if nan_seen else ""))
 
 
