@@ -64,8 +64,11 @@ module dwu_tb;
   logic [95:0] grad_mem [0:MAX_TOKENS*16-1];
   logic [7:0] ctrl_mem [0:MAX_TOKENS-1];
   logic [271:0] drain_mem [0:MAX_TILES*TILE_BEATS-1];
-  logic [31:0] info_mem [0:2];
-  int token_count = 0;
+  logic [31:0] info_mem [0:3];
+  int case_tokens = 0;
+  int case_tiles = 0;
+  int passes = 1;
+  int token_count = 0;                                  // over all passes
   int tile_count = 0;
   logic nan_expected = 1'b0;
 
@@ -113,6 +116,10 @@ module dwu_tb;
 
   function automatic int random_below(int limit);
     return int'(next_random() % limit);
+  endfunction
+
+  function automatic logic [7:0] control_of(int token);
+    return ctrl_mem[token % case_tokens];
   endfunction
 
   function automatic void fail(string message);
@@ -314,14 +321,14 @@ module dwu_tb;
 
   // ACTIVATION STREAM
   task automatic token_events(int token);
-    logic [7:0] control = ctrl_mem[token];
+    logic [7:0] control = control_of(token);
     int tiles_before = 0;
 
     if (!control[MODE_WRITE] && !control[CLEAR] && !control[NAN_CHECK])
       return;
     if (control[NAN_CHECK]) begin
       for (int i = 0; i < token; i++)
-        tiles_before += int'(ctrl_mem[i][LAST]);
+        tiles_before += int'(control_of(i)[LAST]);
       wait (tiles_done == tiles_before);
       repeat (40)
         @(posedge hclk);
@@ -360,7 +367,8 @@ module dwu_tb;
       @(posedge clk);
       if (act_valid && act_ready) begin
         if (index % 16 == 0) begin
-          token_start[index / 16] = cycle;
+          if (index / 16 < MAX_TOKENS)
+            token_start[index / 16] = cycle;
           tokens_sent++;
         end
         index++;
@@ -380,7 +388,7 @@ module dwu_tb;
       act_last = 1'b0;
       if (index >= token_count * 16)
         continue;
-      control = ctrl_mem[index / 16];
+      control = control_of(index / 16);
       if (index % 16 == 0 && !events_done) begin
         events_done = 1'b1;
         token_events(index / 16);
@@ -401,7 +409,7 @@ module dwu_tb;
         ready_hold = 1'b1;
         wait_clk(40);
         act_valid = 1'b1;
-        act_data = act_mem[index];
+        act_data = act_mem[index % (case_tokens * 16)];
         core_reset();
         my_epoch = epoch;
         index = 0;
@@ -410,7 +418,7 @@ module dwu_tb;
       if (random_below(100) < act_gap_percent)
         continue;
       act_valid = 1'b1;
-      act_data = act_mem[index];
+      act_data = act_mem[index % (case_tokens * 16)];
       act_last = index % 16 == 15 ? control[LAST] : (index % 16 == 5 && control[EARLY_LAST]);
     end
   end
@@ -452,7 +460,7 @@ module dwu_tb;
         continue;
       end
       grad_valid = 1'b1;
-      grad_data = grad_mem[index];
+      grad_data = grad_mem[index % (case_tokens * 16)];
     end
   end
 
@@ -540,11 +548,12 @@ module dwu_tb;
       fail($sformatf("drain beat beyond the case's %0d tiles: tag %04h", tile_count, tag));
       return;
     end
-    expected = drain_mem[tile * TILE_BEATS + row * 8 + group * 2 + beat_set];
+    expected = drain_mem[tile % case_tiles * TILE_BEATS + row * 8 + group * 2 + beat_set];
+    expected[271:266] += 6'(tile / case_tiles * case_tiles);
     if (tag !== expected[271:256] || data !== expected[255:0]) begin
       mismatches++;
       if (mismatches <= 4)
-        fail($sformatf("wrong drain beat %0d of group %0d in case tile %0d: tag got %04h expected %04h\n  expected %064h\n  got      %064h",
+        fail($sformatf("wrong drain beat %0d of group %0d in tile %0d of the run: tag got %04h expected %04h\n  expected %064h\n  got      %064h",
                        count, group, tile, tag, expected[271:256], expected[255:0], data));
       else
         errors++;
@@ -841,15 +850,19 @@ module dwu_tb;
     $readmemh({"tests/cases/", test_name, "/act.hex"}, act_mem);
     $readmemh({"tests/cases/", test_name, "/grad.hex"}, grad_mem);
     $readmemh({"tests/cases/", test_name, "/drain.hex"}, drain_mem);
-    token_count = int'(info_mem[0]);
-    tile_count = int'(info_mem[1]);
+    case_tokens = int'(info_mem[0]);
+    case_tiles = int'(info_mem[1]);
+    passes = $isunknown(info_mem[3]) ? 1 : int'(info_mem[3]);
+    token_count = case_tokens * passes;
+    tile_count = case_tiles * passes;
     nan_expected = info_mem[2][0];
-    if ($isunknown(info_mem[0]) || token_count == 0 || token_count > MAX_TOKENS || tile_count > MAX_TILES) begin
+    if ($isunknown(info_mem[0]) || case_tokens == 0 || case_tokens > MAX_TOKENS || case_tiles > MAX_TILES ||
+        passes == 0) begin
       $display("ERROR: no usable case in tests/cases/%s", test_name);
       $display("BENCH FAIL");
       $finish;
     end
-    for (int i = 0; i < token_count; i++)
+    for (int i = 0; i < case_tokens; i++)
       early_last_seen |= ctrl_mem[i][EARLY_LAST];
     $display("test %s seed %0d: %0d tokens, %0d tiles, clk %0.3f ns", test_name, seed, token_count, tile_count,
              clk_period);
@@ -948,12 +961,12 @@ module dwu_tb;
       token_in_tile = 0;
       // Four tokens of a tile load while the previous tile drains, so the
       // intervals are counted from the seventh token of each tile.
-      for (int token = 0; token < token_count; token++) begin
+      for (int token = 0; token < token_count && token < MAX_TOKENS; token++) begin
         if (token_in_tile >= 6) begin
           interval_sum += token_start[token] - token_start[token - 1];
           intervals++;
         end
-        token_in_tile = ctrl_mem[token][LAST] ? 0 : token_in_tile + 1;
+        token_in_tile = control_of(token)[LAST] ? 0 : token_in_tile + 1;
       end
       if (intervals == 0)
         fail("no steady-state tokens to measure");
