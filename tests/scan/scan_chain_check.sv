@@ -49,14 +49,27 @@ module scan_chain_check #(
       end
       shortest = (lengths[FIRST + chain] < shortest) ? lengths[FIRST + chain] : shortest;
       longest = (lengths[FIRST + chain] > longest) ? lengths[FIRST + chain] : longest;
-      failures[chain] = 0;
     end
     cycles = longest + margin;
     if (cycles > MAX_CYCLES) begin
       $fatal(1, "%s: %0d shift cycles exceed the bench's %0d", NAME, cycles, MAX_CYCLES);
     end
 
-    wait (start);
+    forever begin
+      wait (start);
+      shift_pass();
+      done = 1'b1;
+      wait (!start);
+      done = 1'b0;
+    end
+  end
+
+  // One pass of longest + margin cycles. What the chains hold from before is
+  // never checked, because a chain of length L is first read at cycle L.
+  task automatic shift_pass();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      failures[chain] = 0;
+    end
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clock);
 
@@ -90,7 +103,6 @@ module scan_chain_check #(
                  failures[chain], cycles - lengths[FIRST + chain]);
       end
     end
-    done = 1'b1;
-  end
+  endtask
 
 endmodule

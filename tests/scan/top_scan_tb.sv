@@ -8,10 +8,12 @@ module top_scan_tb;
 
   logic                   clk = 1'b0;
   logic                   hclk = 1'b0;
+  logic                   scan_en = 1'b1;
   logic                   core_start = 1'b0;
   logic                   fabric_start = 1'b0;
   logic                   core_running = 1'b0;
   logic                   fabric_running = 1'b0;
+  logic                   gate_test = 1'b0;
   logic [64:0]            scan_in;
   logic [64:0]            scan_out;
   logic                   core_done;
@@ -22,6 +24,7 @@ module top_scan_tb;
   int                     core_longest;
   int                     fabric_length;
   int                     unused_length;
+  int                     gate_errors = 0;
 
   dwu_top dut (
     .clk           (clk),
@@ -49,7 +52,7 @@ module top_scan_tb;
     .drain_ready   (1'b0),
     .drain_data    (),
     .drain_tag     (),
-    .scan_en       (1'b1),
+    .scan_en       (scan_en),
     .test_mode     (1'b1),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
@@ -85,29 +88,55 @@ module top_scan_tb;
   );
 
   // CLOCKS
-  // Each domain shifts alone, so a chain passes only if every register on
-  // it takes the clock that its domain names.
   always #(PERIOD / 2) clk = core_running ? ~clk : 1'b0;
   always #(PERIOD / 2) hclk = fabric_running ? ~hclk : 1'b0;
 
-  initial begin
-    fabric_running = 1'b1;
-    fabric_start = 1'b1;
-    wait (fabric_done);
-    fabric_running = 1'b0;
-    #(PERIOD);
+  // SCAN OUTPUT GATE
+  // While gate_test is set, scan_en drops for 2 ns in the low phase of every
+  // clk cycle, clear of both edges, and every scan_out must then be low.
+  always @(negedge clk) begin
+    if (gate_test) begin
+      #1ns scan_en = 1'b0;
+      #1ns;
+      if (scan_out !== '0) begin
+        gate_errors++;
+        if (gate_errors == 1) begin
+          $display("top: scan_out is %h with scan_en low", scan_out);
+        end
+      end
+      scan_en = 1'b1;
+    end
+  end
 
-    core_running = 1'b1;
-    core_start = 1'b1;
-    wait (core_done);
+  task automatic shift(input logic core, input logic fabric);
+    core_running = core;
+    fabric_running = fabric;
+    core_start = core;
+    fabric_start = fabric;
+    wait ((core_done || !core) && (fabric_done || !fabric));
     core_running = 1'b0;
+    fabric_running = 1'b0;
+    core_start = 1'b0;
+    fabric_start = 1'b0;
+    #(PERIOD);
+  endtask
 
-    if (core_errors == 0 && fabric_errors == 0) begin
+  // PASSES
+  // After a pass with both clocks, each domain shifts alone, so a chain
+  // passes only if every register on it takes the clock of its domain.
+  initial begin
+    gate_test = 1'b1;
+    shift(1'b1, 1'b1);
+    gate_test = 1'b0;
+    shift(1'b0, 1'b1);
+    shift(1'b1, 1'b0);
+
+    if (core_errors == 0 && fabric_errors == 0 && gate_errors == 0) begin
       $display("SCAN PASS top: %0d clk chains of %0d to %0d registers, hclk chain of %0d registers",
                CORE_CHAINS, core_shortest, core_longest, fabric_length);
     end else begin
-      $fatal(1, "SCAN FAIL top: %0d mismatches on clk chains, %0d on the hclk chain",
-             core_errors, fabric_errors);
+      $fatal(1, "SCAN FAIL top: %0d mismatches on clk chains, %0d on the hclk chain, %0d on the scan_out gate",
+             core_errors, fabric_errors, gate_errors);
     end
     $finish;
   end
