@@ -6,6 +6,7 @@ include tools/sim.mk
 include flow/asap7.mk
 include flow/part.mk
 include flow/top.mk
+include flow/scan.mk
 
 COMMON_RTL   := rtl/common/dwu_sync.sv rtl/common/dwu_clock_gate.sv
 PART_ONLY    := $(sort $(wildcard rtl/part/*.sv))
@@ -23,8 +24,15 @@ CI_STEPS = \
   unit_deriv="$(MAKE) unit-deriv" \
   unit_part="$(MAKE) unit-part" \
   xcheck="$(MAKE) xcheck" \
-  signoff_part_function="signoff run signoff/dwu_part.toml --only lock,design,bench" \
-  signoff_top_function="signoff run signoff/dwu_top.toml --only lock,design,bench"
+  function_part="signoff run signoff/dwu_part.toml --only lock,design,bench,mutants" \
+  function_top="signoff run signoff/dwu_top.toml --only lock,design,bench,mutants" \
+  flow_part="$(MAKE) part-place part-check part-abstract" \
+  equiv_part="$(MAKE) part-equiv" \
+  early_part="signoff run signoff/dwu_part.toml --early build/part/place.def" \
+  scan_part="$(MAKE) scan-part" \
+  flow_top="$(MAKE) top-place top-check" \
+  early_top="signoff run signoff/dwu_top.toml --early build/top/place.def" \
+  scan_top="$(MAKE) scan-top"
 
 test:
 	$(PYTHON) scripts/steps.py --logs build/steps $(CI_STEPS)
