@@ -1,0 +1,236 @@
+# SETTINGS
+# One corner a session, as a session with several mixes their clock latencies.
+set corner $::env(CORNER)
+set parasitics extracted
+if {[info exists ::env(PARASITICS)]} {
+    set parasitics $::env(PARASITICS)
+}
+if {$parasitics ni {extracted estimated}} {
+    error "flat_timing: PARASITICS must be extracted or estimated, not $parasitics"
+}
+
+# Before the clock tree the clocks can only be ideal, and skew and the port
+# register window are then not measured.
+set clocks propagated
+if {[info exists ::env(CLOCKS)]} {
+    set clocks $::env(CLOCKS)
+}
+if {$clocks ni {propagated ideal}} {
+    error "flat_timing: CLOCKS must be propagated or ideal, not $clocks"
+}
+if {$clocks eq "ideal" && $parasitics ne "estimated"} {
+    error "flat_timing: ideal clocks go only with estimated parasitics, before the clock tree"
+}
+set partitions {u_part_nw u_part_sw u_part_ne u_part_se}
+set skew_limit 120.0
+set port_window 45.45
+
+# INPUTS
+# A missing file stops the run, so that a stage without parasitics never
+# passes on wire-free timing.
+foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SDC REPORT} {
+    if {![info exists ::env($name)]} {
+        error "flat_timing: $name is not set"
+    }
+}
+foreach name {TOP_NETLIST PART_NETLIST SDC} {
+    if {![file exists $::env($name)]} {
+        error "flat_timing: $name $::env($name) does not exist"
+    }
+}
+foreach name {TOP_SPEF PART_SPEF} {
+    if {![file exists $::env($name)]} {
+        if {$parasitics eq "extracted"} {
+            error "flat_timing: no extracted parasitics at $::env($name), as the layout is not yet routed and extracted. PARASITICS=estimated with SPEF files estimated from the placement times it as an estimate."
+        }
+        error "flat_timing: $name $::env($name) does not exist"
+    }
+}
+
+# LIBRARIES AND NETLISTS
+# The partition's own Liberty stays out, so that dwu_part links as the
+# netlist of its layout.
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design dwu_top
+foreach instance $partitions {
+    if {[get_cells -quiet $instance] eq ""} {
+        error "flat_timing: the top netlist has no partition $instance"
+    }
+}
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach instance $partitions {
+    read_spef -path $instance $::env(PART_SPEF)
+}
+
+# Tie cells and pins without loads have no wire to annotate. Any other driver
+# without parasitics means that a file does not match its netlist.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach name [split $annotation "\n"] {
+    set name [string trim $name]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver ne "" && [string match TIE* [get_property [get_property $driver instance] ref_name]]} {
+        continue
+    }
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+        continue
+    }
+    lappend unannotated $name
+}
+if {[llength $unannotated]} {
+    error "flat_timing: [llength $unannotated] drivers have no parasitics, first [lrange $unannotated 0 4]"
+}
+
+# CONSTRAINTS
+set ::env(SIGNOFF_MODE) func
+if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+
+# RESULTS
+# One line a figure: RESULT name value limit verdict note.
+set report [open $::env(REPORT) w]
+set failed 0
+set note $corner
+if {$parasitics eq "estimated"} {
+    append note ",estimate"
+}
+if {$clocks eq "ideal"} {
+    append note ",ideal-clocks"
+}
+proc result {name value relation limit} {
+    if {$relation eq "<="} {
+        set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+    } else {
+        set verdict [expr {$value >= $limit ? "PASS" : "FAIL"}]
+    }
+    if {$verdict eq "FAIL"} {
+        set ::failed 1
+    }
+    set line "RESULT ${::corner}_$name $value $relation$limit $verdict $::note"
+    puts $line
+    puts $::report $line
+}
+proc unmeasured {name relation limit reason} {
+    set ::failed 1
+    set line "RESULT ${::corner}_$name - $relation$limit UNMEASURED $::note,$reason"
+    puts $line
+    puts $::report $line
+}
+
+# SLACK
+result setup_wns_ps [format %.1f [worst_slack -max]] >= 0
+result setup_tns_ps [format %.1f [total_negative_slack -max]] >= 0
+result hold_wns_ps [format %.1f [worst_slack -min]] >= 0
+result hold_tns_ps [format %.1f [total_negative_slack -min]] >= 0
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+if {$clocks eq "ideal"} {
+    unmeasured core_skew_ps <= $skew_limit no-clock-tree
+    unmeasured west_port_offset_ps <= $port_window no-clock-tree
+    unmeasured east_port_offset_ps <= $port_window no-clock-tree
+    close $report
+    exit $failed
+}
+
+# CLOCK ARRIVAL
+# A pin's arrival is taken midway between its early and late latency, so the
+# derates cancel. Clock gates pass the clock on and are no sinks.
+proc arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+set core_sinks {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+        lappend core_sinks $pin
+    }
+}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
+    foreach name {rclk wclk} {
+        lappend core_sinks [get_pins [get_full_name $macro]/$name]
+    }
+}
+if {[llength $core_sinks] == 0} {
+    error "flat_timing: no register is clocked by clk"
+}
+
+# CORE SKEW
+set arrivals [lmap pin $core_sinks {arrival $pin}]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+foreach pin $core_sinks time $arrivals {
+    if {$time == $earliest} {
+        puts "earliest clock arrival [format %.1f $time] at [get_full_name $pin]"
+    }
+    if {$time == $latest} {
+        puts "latest clock arrival [format %.1f $time] at [get_full_name $pin]"
+    }
+}
+puts "[llength $core_sinks] core clock sinks"
+result core_skew_ps [format %.1f [expr {$latest - $earliest}]] <= $skew_limit
+
+# PORT REGISTERS
+# The registers that the core-clock stream and drain ports reach in one
+# step, on either edge of the die, against the mean of them all.
+set west_in [get_ports {act_valid act_data[*] act_last grad_valid grad_data[*]}]
+set west_out [get_ports {act_ready grad_ready}]
+set east_in [get_ports drain_ready]
+set east_out [get_ports {drain_valid drain_data[*] drain_tag[*]}]
+proc port_registers {inputs outputs} {
+    set cells {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]] {
+        set name [get_full_name $cell]
+        if {$name ne "" && [get_property $cell is_sequential]} {
+            dict set cells $name $cell
+        }
+    }
+    dict values $cells
+}
+set port_sinks {}
+foreach side {west east} inputs [list $west_in $east_in] outputs [list $west_out $east_out] {
+    set count 0
+    foreach cell [port_registers $inputs $outputs] {
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            dict set port_sinks [get_full_name $pin] [list $side [arrival $pin]]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "flat_timing: no port register found on the $side edge"
+    }
+    puts "$count port registers on the $side edge"
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap {pin entry} $port_sinks {lindex $entry 1}]] / [dict size $port_sinks]}]
+foreach side {west east} {
+    set worst 0.0
+    set worst_pin ""
+    dict for {pin entry} $port_sinks {
+        lassign $entry where time
+        if {$where eq $side && abs($time - $mean) >= abs($worst)} {
+            set worst [expr {$time - $mean}]
+            set worst_pin $pin
+        }
+    }
+    puts "$side port register farthest from the mean: $worst_pin, [format %.1f $worst] ps"
+    result ${side}_port_offset_ps [format %.1f [expr {abs($worst)}]] <= $port_window
+}
+close $report
+exit $failed
