@@ -1,0 +1,133 @@
+ifndef TOOLS_DIR
+include tools/tools.mk
+endif
+ifndef LIB_DIR
+include flow/asap7.mk
+endif
+
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS_BUILD ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_PYTHON ?= python3
+
+# The stage whose data the checks read: a database stage of both levels
+# (place, cts) or route, which takes the sign-off run's final netlists and
+# extracted parasitics.
+CHECK_STAGE ?= place
+CHECK_PART_DB ?= build/part/$(CHECK_STAGE).odb
+CHECK_TOP_DB  ?= build/top/$(CHECK_STAGE).odb
+SIGNOFF_OUT   ?= build/signoff
+
+.PHONY: checks flat-timing latency vt-share utilization ir-sum ir-estimate check-views
+
+flat-timing latency vt-share utilization ir-sum ir-estimate check-views checks: THREADS = $(CHECK_THREADS)
+
+# NETLISTS AND PARASITICS
+# Before routing, each level's netlist and placement-estimated parasitics
+# are written from its database on every call, since they take seconds.
+# Figures that rest on them are marked as estimates.
+ifeq ($(CHECK_STAGE),route)
+VIEWS := $(CHECKS_BUILD)/route
+FLAT_PART_NETLIST ?= $(SIGNOFF_OUT)/dwu_part/layout/final.v
+FLAT_TOP_NETLIST  ?= $(SIGNOFF_OUT)/dwu_top/layout/final.v
+flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+FLAT_PARASITICS := extracted
+FLAT_CLOCKS := propagated
+check-views:
+	@mkdir -p $(VIEWS)
+else
+VIEWS := $(CHECKS_BUILD)/$(CHECK_STAGE)
+FLAT_PART_NETLIST ?= $(VIEWS)/part.v
+FLAT_TOP_NETLIST  ?= $(VIEWS)/top.v
+flat_spef = $(VIEWS)/$(if $(filter dwu_part,$(1)),part,top).spef
+FLAT_PARASITICS := estimated
+FLAT_CLOCKS := $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
+check-views:
+	@mkdir -p $(VIEWS)
+	@for level in part top; do \
+	  db=$$([ $$level = part ] && echo $(CHECK_PART_DB) || echo $(CHECK_TOP_DB)); \
+	  test -f $$db || { echo "checks: no database $$db for stage $(CHECK_STAGE)"; exit 1; }; \
+	  env DB=$$db NETLIST_OUT=$(VIEWS)/$$level.v SPEF_OUT=$(VIEWS)/$$level.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    $(PNR) scripts/level_views.tcl > $(VIEWS)/$$level.views.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$$level.views.log; exit 1; }; \
+	done
+endif
+
+# FLAT TIMING
+# One session a corner. Both corners run before the target fails.
+flat_timing = env CORNER=$(1) CELL_LIBS="$(2)" MACRO_LIBS="$(MACRO_LIBS)" \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
+  TOP_SPEF=$(call flat_spef,dwu_top,$(1)) PART_SPEF=$(call flat_spef,dwu_part,$(1)) \
+  PARASITICS=$(FLAT_PARASITICS) CLOCKS=$(FLAT_CLOCKS) SDC=constraints/dwu_top.sdc \
+  REPORT=$(CHECKS_BUILD)/flat_timing_$(1).txt \
+  $(PNR) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$(1).log 2>&1
+
+flat-timing: check-views
+	@rm -f $(CHECKS_BUILD)/flat_timing_slow.txt $(CHECKS_BUILD)/flat_timing_fast.txt
+	@status=0; \
+	$(call flat_timing,slow,$(SLOW_LIBS)) || status=1; \
+	$(call flat_timing,fast,$(FAST_LIBS)) || status=1; \
+	cat $(CHECKS_BUILD)/flat_timing_slow.txt $(CHECKS_BUILD)/flat_timing_fast.txt 2>/dev/null; \
+	grep -h "Error" $(CHECKS_BUILD)/flat_timing_slow.log $(CHECKS_BUILD)/flat_timing_fast.log; \
+	exit $$status
+
+# LATENCIES, VT SHARE AND UTILIZATION
+latency: check-views
+	$(CHECK_PYTHON) scripts/latency.py --top $(FLAT_TOP_NETLIST) --part $(FLAT_PART_NETLIST) \
+	  --lib $(SLOW_LIBS) $(MACRO_LIBS) --run $(CHECK_STAGE) --report $(CHECKS_BUILD)/latency.txt
+
+vt-share: check-views
+	$(CHECK_PYTHON) scripts/vt_share.py part=$(FLAT_PART_NETLIST) top=$(FLAT_TOP_NETLIST) \
+	  --run $(CHECK_STAGE) --report $(CHECKS_BUILD)/vt_share.txt
+
+# The starting utilization is judged on the floorplan and the synthesized
+# netlist, whatever the stage.
+utilization:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/utilization.py --def build/part/floorplan.def --netlist build/part/synth.v \
+	  --lib $(SLOW_LIBS) --macro-lef $(MACRO_LEFS) --run floorplan --report $(CHECKS_BUILD)/utilization.txt
+
+# IR DROP
+# Sign-off's figures once its ir check has run at both levels. Before that
+# our own power grid run stands in and its figures are marked as such.
+ifeq ($(CHECK_STAGE),route)
+IR_PART ?= $(SIGNOFF_OUT)/dwu_part/report.json
+IR_TOP  ?= $(SIGNOFF_OUT)/dwu_top/report.json
+ir-sum:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/ir_sum.py --part $(IR_PART) --top $(IR_TOP) --run $(CHECK_STAGE) --report $(CHECKS_BUILD)/ir_sum.txt
+else
+IR_PART ?= $(CHECKS_BUILD)/ir_part.txt
+IR_TOP  ?= $(CHECKS_BUILD)/ir_top.txt
+ir-sum:
+	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) ir-estimate
+	$(CHECK_PYTHON) scripts/ir_sum.py --part $(IR_PART) --top $(IR_TOP) --run $(CHECK_STAGE) --report $(CHECKS_BUILD)/ir_sum.txt
+endif
+
+ir-estimate:
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(CHECKS_BUILD)/ir_part.txt $(CHECKS_BUILD)/ir_top.txt
+	env LEVEL=part DB=$(CHECK_PART_DB) SDC=constraints/dwu_part.sdc SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(CHECKS_BUILD)/ir_part.txt \
+	  $(PNR) scripts/ir_estimate.tcl > $(CHECKS_BUILD)/ir_part.log 2>&1 || { tail -20 $(CHECKS_BUILD)/ir_part.log; exit 1; }
+	env LEVEL=top DB=$(CHECK_TOP_DB) SDC=constraints/dwu_top.sdc SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  PART_LIB=build/part/dwu_part_slow.lib PART_REPORT=$(CHECKS_BUILD)/ir_part.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(CHECKS_BUILD)/ir_top.txt \
+	  $(PNR) scripts/ir_estimate.tcl > $(CHECKS_BUILD)/ir_top.log 2>&1 || { tail -20 $(CHECKS_BUILD)/ir_top.log; exit 1; }
+
+# SUMMARY
+# Every check runs, even after one has failed, and a check that left no
+# result shows as failed.
+CHECK_RESULTS := flat_timing_slow flat_timing_fast latency vt_share utilization ir_sum
+
+checks:
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(foreach result,$(CHECK_RESULTS),$(CHECKS_BUILD)/$(result).txt)
+	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-timing
+	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) latency
+	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) vt-share
+	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) utilization
+	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) ir-sum
+	$(CHECK_PYTHON) scripts/check_summary.py --out $(CHECKS_BUILD)/summary.txt \
+	  $(foreach result,$(CHECK_RESULTS),$(CHECKS_BUILD)/$(result).txt)
