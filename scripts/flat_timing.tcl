@@ -198,7 +198,7 @@ proc port_registers {inputs outputs} {
     set cells {}
     foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]] {
         set name [get_full_name $cell]
-        if {$name ne "" && [get_property $cell is_sequential]} {
+        if {$name ne "" && [get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} {
             dict set cells $name $cell
         }
     }
