@@ -83,9 +83,12 @@ vt-share: check-views
 
 # The starting utilization is judged on the floorplan and the synthesized
 # netlist, whatever the stage.
+UTIL_DEF     ?= build/part/floorplan.def
+UTIL_NETLIST ?= build/part/synth.v
+
 utilization:
 	@mkdir -p $(CHECKS_BUILD)
-	$(CHECK_PYTHON) scripts/utilization.py --def build/part/floorplan.def --netlist build/part/synth.v \
+	$(CHECK_PYTHON) scripts/utilization.py --def $(UTIL_DEF) --netlist $(UTIL_NETLIST) \
 	  --lib $(SLOW_LIBS) --macro-lef $(MACRO_LEFS) --run floorplan --report $(CHECKS_BUILD)/utilization.txt
 
 # IR DROP
