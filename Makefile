@@ -7,6 +7,7 @@ include flow/asap7.mk
 include flow/part.mk
 include flow/top.mk
 include flow/scan.mk
+include flow/checks.mk
 
 COMMON_RTL   := rtl/common/dwu_sync.sv rtl/common/dwu_clock_gate.sv
 PART_ONLY    := $(sort $(wildcard rtl/part/*.sv))
