@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+# Both corners in one session, so that repair sees setup at SS and hold at
+# FF. The partition enters with its own view for each.
+proc open_corners {stage} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    set key [string toupper $corner]
+    foreach lib [concat $::env(${key}_LIBS) $::env(PART_LIB_$key)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::build_dir/$stage.odb
+  apply_settings
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# The reset inputs are bounded by set_max_delay -ignore_clock_latency while
+# their input delays count from the mean clock arrival, so the whole tree
+# latency lands on the launch side and no layout meets the bound. Repair
+# sees them against the clock edge instead, and the reports keep the
+# constraints as written.
+proc restate_reset_inputs {} {
+  set_input_delay -clock clk -max [expr {ceil(0.4 * 909.0)}] [get_ports rst_n]
+  set_input_delay -clock clk -min 0 [get_ports rst_n]
+  set_input_delay -clock hclk -max [expr {ceil(0.4 * 2000.0)}] [get_ports hresetn]
+  set_input_delay -clock hclk -min 0 [get_ports hresetn]
+}
+
+# Functional timing as sign-off reads it, with scan_en held low. The
+# parasitics are loaded again after the constraints, whose port loads would
+# otherwise be timed wrongly.
+proc report_func {name parasitics} {
+  set file $::build_dir/reports/${name}_func.txt
+  set ::env(SIGNOFF_MODE) func
+  apply_settings
+  uplevel #0 $parasitics
+  puts "timing of $name in func"
+  report_worst_slack -max -digits 1 > $file
+  report_tns -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format end >> $file
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format end >> $file
+  }
+  report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $::build_dir/reports/${name}_func_paths.txt
+  report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $::build_dir/reports/${name}_func_paths.txt
+  set clocks $::build_dir/reports/${name}_clocks.txt
+  report_clock_latency -include_internal_latency > $clocks
+  report_clock_skew -include_internal_latency >> $clocks
+  report_clock_skew -hold -include_internal_latency >> $clocks
+  report_port_arrival clk $clocks
+  report_port_arrival hclk $clocks
+  unset ::env(SIGNOFF_MODE)
+  apply_settings
+  uplevel #0 $parasitics
+}

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] corners.tcl]
+open_corners route
+set ::clock_tree_built 1
+apply_settings
+set report_dir $::build_dir/reports
+
+# CHECKS
+check_placement -verbose
+detailed_route -check_only -output_drc $report_dir/final_drc.rpt
+
+# EXTRACTION
+# The kit has one set of rules, so both corners share one extraction.
+set spef $::build_dir/final.spef
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $spef
+
+# REPORTS
+report_design_area > $report_dir/final_area.txt
+report_func final [list read_spef $spef]
+
+# VIEWS
+save_stage final
+write_def $::build_dir/final.def
+write_verilog $::build_dir/final.v

@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] corners.tcl]
+open_corners global_route
+set ::clock_tree_built 1
+apply_settings
+restate_reset_inputs
+estimate_parasitics -global_routing
+
+# FILL
+# Rows are filled before routing, so that the router sees every cell and no
+# decap lands beside a finished wire.
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ROUTE
+detailed_route -output_drc $::build_dir/reports/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+save_stage route

@@ -1,0 +1,55 @@
+ifndef TOP_BUILD
+include flow/top.mk
+endif
+
+PART_LIB_FAST ?= $(PART_VIEWS)/dwu_part_fast.lib
+PART_GDS      ?= $(PART_VIEWS)/final.gds
+CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE    ?= python3
+TOP_BACK_STAGES := cts global_route route final
+TOP_BACK_SCRIPTS := flow/common.tcl flow/top/corners.tcl flow/top/clock_report.tcl
+
+.PHONY: top-cts top-route top-final top-eco
+
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+
+# INPUT STAMPS
+# The later stages read both corners of the partition views, so a new
+# partition view reruns the tree and everything after it.
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(PART_LIB_FAST) FORCE
+	$(call top_stamp,$(TOP_BUILD)/place.odb $(TOP_BUILD)/plan.tcl $(PART_LIB_SLOW) $(PART_LIB_FAST) $(TOP_BACK_SCRIPTS) flow/top/cts.tcl $(TOP_SDC),$(TOP_KIT_SETTINGS))
+
+define top_back_stamp
+$(TOP_BUILD)/$(2).stamp: $(TOP_BUILD)/$(1).odb FORCE
+	$$(call top_stamp,$(TOP_BUILD)/$(1).odb $(PART_LIB_SLOW) $(PART_LIB_FAST) $(TOP_BACK_SCRIPTS) flow/top/$(2).tcl $(TOP_SDC),$(TOP_KIT_SETTINGS))
+endef
+$(eval $(call top_back_stamp,cts,global_route))
+$(eval $(call top_back_stamp,global_route,route))
+$(eval $(call top_back_stamp,route,final))
+
+# LAYOUT STAGES
+TOP_BACK_ENV = $(TOP_ENV) PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST)
+
+$(foreach stage,$(TOP_BACK_STAGES),$(TOP_BUILD)/$(stage).odb): $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "top $*"
+	@start=$$(date +%s); \
+	$(TOP_BACK_ENV) $(PNR) flow/top/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$*.log; exit 1; }; \
+	echo "top $* took $$(( $$(date +%s) - start )) s"
+
+# The final stage writes its DEF, netlist and parasitics beside the database.
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+	@test -f $@
+
+# GDS AND PICTURE
+# The partition's own GDS is placed in each of its four instances.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PART_GDS) flow/top_gds.py
+	$(PYTHON_EXE) flow/top_gds.py --def $< --tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS) $(PART_LEF),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(PART_GDS),--gds $(gds)) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) SPINE_IMAGE=$(abspath $(TOP_BUILD)/final_spine.png) TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(PART_LEF)" \
+	  openroad -no_init -no_splash -exit -threads 2 flow/top/picture.tcl > $(TOP_BUILD)/logs/final_picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/final_picture.log; exit 1; }
