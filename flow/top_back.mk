@@ -6,6 +6,9 @@ PART_LIB_FAST ?= $(PART_VIEWS)/dwu_part_fast.lib
 PART_GDS      ?= $(PART_VIEWS)/final.gds
 CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE    ?= python3
+
+# The ECO stage repairs against sign-off's extraction where a run has left one.
+TOP_ECO_SPEF_DIR ?= build/signoff/dwu_top/parasitics
 TOP_BACK_STAGES := cts global_route route final
 TOP_BACK_SCRIPTS := flow/common.tcl flow/top/corners.tcl flow/top/clock_report.tcl
 
@@ -13,6 +16,7 @@ TOP_BACK_SCRIPTS := flow/common.tcl flow/top/corners.tcl flow/top/clock_report.t
 
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 
 # INPUT STAMPS
@@ -28,11 +32,12 @@ endef
 $(eval $(call top_back_stamp,cts,global_route))
 $(eval $(call top_back_stamp,global_route,route))
 $(eval $(call top_back_stamp,route,final))
+$(eval $(call top_back_stamp,final,eco))
 
 # LAYOUT STAGES
-TOP_BACK_ENV = $(TOP_ENV) PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST)
+TOP_BACK_ENV = $(TOP_ENV) PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
 
-$(foreach stage,$(TOP_BACK_STAGES),$(TOP_BUILD)/$(stage).odb): $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
+$(foreach stage,$(TOP_BACK_STAGES) eco,$(TOP_BUILD)/$(stage).odb): $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@echo "top $*"
 	@start=$$(date +%s); \

@@ -16,6 +16,18 @@ proc open_corners {stage} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# Every row is filled, with decaps first, in all three thresholds.
+proc fill_rows {} {
+  set fillers {}
+  foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fillers
+  global_connect
+}
+
 # The reset inputs are bounded by set_max_delay -ignore_clock_latency while
 # their input delays count from the mean clock arrival, so the whole tree
 # latency lands on the launch side and no layout meets the bound. Repair

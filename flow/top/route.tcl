@@ -8,14 +8,7 @@ estimate_parasitics -global_routing
 # FILL
 # Rows are filled before routing, so that the router sees every cell and no
 # decap lands beside a finished wire.
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
+fill_rows
 check_placement -verbose
 
 # ROUTE
