@@ -14,6 +14,23 @@ sdc = ["constraints/dwu_part.sdc"]
 name = "shift"
 sdc = ["constraints/dwu_part.sdc"]
 
+# Partition budgets: 30% of the period for the top's tap and wire on every
+# port, as derived in the partition SDC; scan ports take 40% in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0.15, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+input_pct = [1.65, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
