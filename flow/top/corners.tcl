@@ -40,13 +40,33 @@ proc restate_reset_inputs {} {
   set_input_delay -clock hclk -min 0 [get_ports hresetn]
 }
 
+# Reading the constraints again adds to what a session holds, so the
+# exceptions and case analysis that differ by mode are taken back first,
+# with the restated reset delays.
+proc read_mode {mode} {
+  set resets [get_ports {rst_n hresetn}]
+  unset_path_exceptions -from $resets
+  unset_path_exceptions -from [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  foreach clock {clk hclk} {
+    catch {unset_input_delay -clock $clock $resets}
+  }
+  if {$mode eq "flow"} {
+    unset -nocomplain ::env(SIGNOFF_MODE)
+    apply_settings
+    restate_reset_inputs
+  } else {
+    set ::env(SIGNOFF_MODE) $mode
+    apply_settings
+  }
+}
+
 # Functional timing as sign-off reads it, with scan_en held low. The
 # parasitics are loaded again after the constraints, whose port loads would
 # otherwise be timed wrongly.
 proc report_func {name parasitics} {
   set file $::build_dir/reports/${name}_func.txt
-  set ::env(SIGNOFF_MODE) func
-  apply_settings
+  read_mode func
   uplevel #0 $parasitics
   puts "timing of $name in func"
   report_worst_slack -max -digits 1 > $file
@@ -64,7 +84,6 @@ proc report_func {name parasitics} {
   report_clock_skew -hold -include_internal_latency >> $clocks
   report_port_arrival clk $clocks
   report_port_arrival hclk $clocks
-  unset ::env(SIGNOFF_MODE)
-  apply_settings
+  read_mode flow
   uplevel #0 $parasitics
 }

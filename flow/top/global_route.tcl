@@ -19,6 +19,16 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+
+# Shift mode times the resets as plain inputs through the test_mode bypass,
+# which the flow's constraints leave out of hold, so it gets a hold pass of
+# its own.
+read_mode shift
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10
+read_mode flow
+estimate_parasitics -global_routing
+
 detailed_placement
 global_route -end_incremental
 
