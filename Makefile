@@ -25,14 +25,14 @@ CI_STEPS = \
   unit_deriv="$(MAKE) unit-deriv" \
   unit_part="$(MAKE) unit-part" \
   xcheck="$(MAKE) xcheck" \
-  function_part="signoff run signoff/dwu_part.toml --only lock,design,bench,mutants" \
-  function_top="signoff run signoff/dwu_top.toml --only lock,design,bench,mutants" \
+  function_part="signoff run signoff/dwu_part.toml --out build/ci/function_part --only lock,design,bench,mutants" \
+  function_top="signoff run signoff/dwu_top.toml --out build/ci/function_top --only lock,design,bench,mutants" \
   flow_part="$(MAKE) part-place part-check part-abstract" \
   equiv_part="$(MAKE) part-equiv" \
-  early_part="signoff run signoff/dwu_part.toml --early build/part/place.def" \
+  early_part="signoff run signoff/dwu_part.toml --out build/ci/early_part --early build/part/place.def" \
   scan_part="$(MAKE) scan-part" \
   flow_top="$(MAKE) top-place top-check" \
-  early_top="signoff run signoff/dwu_top.toml --early build/top/place.def" \
+  early_top="signoff run signoff/dwu_top.toml --out build/ci/early_top --early build/top/place.def" \
   scan_top="$(MAKE) scan-top"
 
 test:

@@ -65,7 +65,8 @@
       "+test=fabric_reset",
       "+test=special",
       "+test=ahb",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",
