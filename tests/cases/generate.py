@@ -4,6 +4,7 @@ import pathlib
 import random
 import struct
 import sys
+from fractions import Fraction
 
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[1] / "model"))
@@ -156,6 +157,75 @@ def range_edge_tile(first_control):
     return tokens
 
 
+# ROUNDING EDGES
+ONE = 0x3F80
+
+
+def significands(biased_exponent):
+    """The 128 positive BF16 patterns with one biased exponent."""
+    return [(biased_exponent << 7) | fraction for fraction in range(128)]
+
+
+def gate_values():
+    """Positive and negative gate values from 1/16 up to 8, smallest first."""
+    for biased_exponent in range(0x7B, 0x82):
+        for pattern in significands(biased_exponent):
+            yield pattern
+            yield pattern | 0x8000
+
+
+def is_tie(value, kept_bit):
+    """An FP32 value exactly half way between two BF16 values, with the given lowest kept bit."""
+    normal = (value >> 23) & 0xFF not in (0, 0xFF)
+    return normal and value & 0xFFFF == 0x8000 and (value >> 16) & 1 == kept_bit
+
+
+def dup_tie_column(kept_bit):
+    """(gate, up, dy) whose dy*act lands on a BF16 rounding tie."""
+    for gate in gate_values():
+        act = model.derivative_trace(gate, ONE, ONE, SWIGLU)["act"]
+        for dy in significands(0x7F):
+            if is_tie(model.fp32_mul(model.bf16_to_fp32(dy), act), kept_bit):
+                return gate, ONE, dy
+    raise RuntimeError("no dup tie with kept bit %d" % kept_bit)
+
+
+def dgate_tie_column(kept_bit):
+    """(gate, up, dy) whose (dy*up)*da lands on a BF16 rounding tie."""
+    for gate in gate_values():
+        da = model.derivative_trace(gate, ONE, ONE, SWIGLU)["da"]
+        for up in significands(0x7F):
+            for dy in significands(0x7F):
+                m1 = model.fp32_mul(model.bf16_to_fp32(dy), model.bf16_to_fp32(up))
+                if is_tie(model.fp32_mul(m1, da), kept_bit):
+                    return gate, up, dy
+    raise RuntimeError("no dgate tie with kept bit %d" % kept_bit)
+
+
+def underflow_column():
+    """(gate, up, dy) whose dy*act rounds to just below the smallest normal.
+
+    The FP32 product then has an exponent field of zero and a significand
+    that would round up to 2^-126 in BF16, so it must be flushed before the
+    rounding.
+    """
+    smallest = Fraction(1, 2 ** 126)
+    for gate in gate_values():
+        act = model.derivative_trace(gate, ONE, ONE, SWIGLU)["act"]
+        for dy in significands(0x01) + significands(0x02):
+            exact = abs(model.fp32_to_fraction(model.bf16_to_fp32(dy)) * model.fp32_to_fraction(act))
+            if smallest * (1 - Fraction(1, 2 ** 9)) <= exact < smallest * (1 - Fraction(1, 2 ** 25)):
+                return gate, ONE, dy
+    raise RuntimeError("no product just below the smallest normal")
+
+
+def edges_token(columns):
+    def make(rng, control=0):
+        rows = [bf16(wide(rng, 0.0, 8.0)) for _ in range(model.ROWS)]
+        return Token(rows, list(columns), control)
+    return make
+
+
 # CASES
 def case_workload(rng):
     return tile(rng, 12) + tile(rng, 12) + tile(rng, 12)
@@ -232,6 +302,22 @@ def case_wrap(rng):
     return tile(rng, 1, MODE_WRITE) + tile(rng, 1, MODE_WRITE | MODE_VALUE)
 
 
+def case_edges(rng):
+    even_dup = dup_tie_column(0)
+    odd_dup = dup_tie_column(1)
+    even_dgate = dgate_tie_column(0)
+    odd_dgate = dgate_tie_column(1)
+    tiny = underflow_column()
+    gate, up, dy = even_dup
+    negative_even_dup = (gate, up, dy | 0x8000)
+    gate, up, dy = tiny
+    negative_tiny = (gate, up, dy | 0x8000)
+    group = [even_dup, odd_dup, even_dgate, odd_dgate, tiny, negative_tiny, negative_even_dup, typical_column(rng)]
+
+    # Each derivative engine meets every column twice.
+    return tile(rng, 4, make=edges_token(group * 4))
+
+
 def case_random(rng):
     tokens = []
     for _ in range(5):
@@ -260,6 +346,7 @@ CASES = {
     "ahb": case_ahb,
     "random": case_random,
     "wrap": case_wrap,
+    "edges": case_edges,
 }
 
 # The bench sends these cases several times over, with tile numbers running
