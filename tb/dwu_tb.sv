@@ -84,6 +84,7 @@ module dwu_tb;
   bit started = 1'b0;
   bit streams_go = 1'b0;
   bit act_go = 1'b0;
+  bit act_release = 1'b1;
   int grad_beats_sent = 0;
   int epoch = 0;
   bit core_reset_done = 1'b0;
@@ -387,6 +388,8 @@ module dwu_tb;
       act_valid = 1'b0;
       act_last = 1'b0;
       if (index >= token_count * 16)
+        continue;
+      if (index == 16 && !act_release)
         continue;
       control = control_of(index / 16);
       if (index % 16 == 0 && !events_done) begin
@@ -925,7 +928,22 @@ module dwu_tb;
 
     // TRAFFIC
     // The register run lets one gradient token in ahead of its activations,
-    // and the unit must show busy while it holds only that.
+    // and the edges run one activation token ahead of its gradients. The
+    // unit must show busy while it holds only that token.
+    if (test_name == "edges") begin
+      act_release = 1'b0;
+      act_go = 1'b1;
+      wait (tokens_sent > 0);
+      wait_clk(300);
+      ahb_expect(STATUS, 32'h5, 32'h5);
+
+      // Gradients then run ahead until the raw slots are full, and any
+      // beat taken beyond them would overwrite a token not yet started.
+      streams_go = 1'b1;
+      wait (grad_beats_sent >= 48);
+      wait_clk(200);
+      act_release = 1'b1;
+    end
     streams_go = 1'b1;
     if (test_name == "ahb") begin
       wait (grad_beats_sent >= 16);
