@@ -66,7 +66,8 @@
       "+test=special",
       "+test=ahb",
       "+test=random +seed=1",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

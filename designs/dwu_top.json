@@ -77,7 +77,8 @@
       "+test=special",
       "+test=ahb",
       "+test=random +seed=1",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",
