@@ -38,18 +38,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The tree builder gives some leaf nets double spacing, which does not fit
-# between the register files' pins, so their clock nets keep the default rule.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setNonDefaultRule NULL
-      }
-    }
-  }
-}
-
 # GLOBAL ROUTE
 global_route -congestion_report_file $::build_dir/reports/groute_congestion.rpt -verbose
 
