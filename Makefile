@@ -15,7 +15,7 @@ TOP_ONLY     := $(sort $(wildcard rtl/top/*.sv))
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 ALL_RTL      := $(COMMON_RTL) $(PART_ONLY) $(TOP_ONLY)
 
-.PHONY: test model-test unit-lane unit-deriv unit-part xcheck function mutants flow early checks signoff
+.PHONY: test model-test unit-lane unit-deriv unit-part unit-top xcheck function mutants flow early checks signoff
 
 # CONTINUOUS INTEGRATION
 # One line a step and a closing count; a failing step stops the rest.
@@ -24,6 +24,7 @@ CI_STEPS = \
   unit_lane="$(MAKE) unit-lane" \
   unit_deriv="$(MAKE) unit-deriv" \
   unit_part="$(MAKE) unit-part" \
+  unit_top="$(MAKE) unit-top" \
   xcheck="$(MAKE) xcheck" \
   function_part="signoff run signoff/dwu_part.toml --out build/ci/function_part --only lock,design,bench,mutants" \
   function_top="signoff run signoff/dwu_top.toml --out build/ci/function_top --only lock,design,bench,mutants" \
@@ -51,6 +52,11 @@ unit-deriv:
 
 unit-part:
 	$(call sim_run,part_tb,tests/unit/part_tb.sv $(PART_ONLY) $(COMMON_RTL) $(MACRO_MODELS))
+
+# The stand-in partitions of this bench share the partition's module name,
+# so the partition RTL is left out.
+unit-top:
+	$(call sim_run,top_tb,tests/unit/top_tb.sv tests/unit/top_part_stub.sv $(TOP_ONLY) $(COMMON_RTL))
 
 # FOUR-STATE RESET CHECK
 xcheck:
