@@ -219,6 +219,57 @@ def underflow_column():
     raise RuntimeError("no product just below the smallest normal")
 
 
+def sticky_add(a, b):
+    """FP32 add that breaks an exact tie toward the smaller operand when the operands lie 2^13 or more apart.
+
+    That is the sum a stray sticky bit below the smaller operand would give.
+    """
+    result = PLAIN_ADD(a, b)
+    exponents = ((a >> 23) & 0xFF, (b >> 23) & 0xFF, (result >> 23) & 0xFF)
+    if any(exponent in (0, 0xFF) for exponent in exponents) or abs(exponents[0] - exponents[1]) < 13:
+        return result
+    exact = model.fp32_to_fraction(a) + model.fp32_to_fraction(b)
+    rounded = model.fp32_to_fraction(result)
+    other = 2 * exact - rounded
+    if other == exact or model.fp32_to_fraction(model.float_to_fp32(other)) != other:
+        return result
+    smaller = a if exponents[0] < exponents[1] else b
+    toward = max(rounded, other) if smaller >> 31 == 0 else min(rounded, other)
+    return model.float_to_fp32(toward)
+
+
+PLAIN_ADD = model.fp32_add
+
+
+def far_tie_da(gate):
+    """da of a SwiGLU column as the model gives it, and with far ties broken toward the smaller operand."""
+    plain = model.derivative_trace(gate, ONE, ONE, SWIGLU)["da"]
+    model.fp32_add = sticky_add
+    try:
+        other = model.derivative_trace(gate, ONE, ONE, SWIGLU)["da"]
+    finally:
+        model.fp32_add = PLAIN_ADD
+    return plain, other
+
+
+def far_tie_column():
+    """(gate, up, dy) whose dgate changes if a tie in da = w*v + s is broken the wrong way.
+
+    For a gate of about 2^-16, w*v lies far below s and their sum is an exact
+    tie, so a sticky bit set from the shifted-out zeros shows in da.
+    """
+    for gate in range(0x37FF, 0x3700, -1):
+        plain, other = far_tie_da(gate)
+        if plain == other:
+            continue
+        for up in significands(0x7F):
+            for dy in significands(0x7F):
+                m1 = model.fp32_mul(model.bf16_to_fp32(dy), model.bf16_to_fp32(up))
+                if model.fp32_to_bf16(model.fp32_mul(m1, plain)) != model.fp32_to_bf16(model.fp32_mul(m1, other)):
+                    return gate, up, dy
+    raise RuntimeError("no far tie that shows in dgate")
+
+
 def edges_token(columns):
     def make(rng, control=0):
         rows = [bf16(wide(rng, 0.0, 8.0)) for _ in range(model.ROWS)]
@@ -312,7 +363,7 @@ def case_edges(rng):
     negative_even_dup = (gate, up, dy | 0x8000)
     gate, up, dy = tiny
     negative_tiny = (gate, up, dy | 0x8000)
-    group = [even_dup, odd_dup, even_dgate, odd_dgate, tiny, negative_tiny, negative_even_dup, typical_column(rng)]
+    group = [even_dup, odd_dup, even_dgate, odd_dgate, tiny, negative_tiny, negative_even_dup, far_tie_column()]
 
     # Each derivative engine meets every column twice.
     return tile(rng, 4, make=edges_token(group * 4))
