@@ -12,7 +12,7 @@ TOP_ECO_SPEF_DIR ?= build/signoff/dwu_top/parasitics
 TOP_BACK_STAGES := cts global_route route final
 TOP_BACK_SCRIPTS := flow/common.tcl flow/top/corners.tcl flow/top/clock_report.tcl
 
-.PHONY: top-cts top-route top-final top-eco
+.PHONY: top-cts top-route top-final top-eco top-sources
 
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
@@ -58,3 +58,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PART_GDS) flow/top_gds.py
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) SPINE_IMAGE=$(abspath $(TOP_BUILD)/final_spine.png) TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(PART_LEF)" \
 	  openroad -no_init -no_splash -exit -threads 2 flow/top/picture.tcl > $(TOP_BUILD)/logs/final_picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/final_picture.log; exit 1; }
+
+# SUPPLY FEED POINTS
+# The [power] sources of the top's sign-off configuration, from the M9
+# straps of the routed layout and the bump model.
+top-sources: $(TOP_BUILD)/final.def flow/top_bumps.py
+	python3 flow/top_bumps.py --def $< --pitch 50 --pad 16 --step 4 > $(TOP_BUILD)/power_sources.toml
