@@ -26,7 +26,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "*"
-input_pct = [1.65, 30.0]
+input_pct = [1.7, 30.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
