@@ -215,6 +215,30 @@ the RTL settle them alike:
 * A NaN in ``g`` reaches both results. A NaN in ``dy`` or ``u`` alone reaches
   ``dgate``, and one in ``dy`` also reaches ``dup``.
 
+The fixed sequence has one known inexactness, which the model reproduces and
+the RTL must match. For ``m`` = 1.0 the two Newton steps from ``T[0]`` end at
+1 - 2\ :sup:`-24` and not at 1.0. So ``s`` for ``g`` = 0 reads 0x3EFFFFFF
+instead of one half, and in GELU, where ``s`` reaches 1 - 2\ :sup:`-24` for
+large positive ``g``, the slope ``da`` comes out slightly above 1. The excess
+grows about as ``g``\ :sup:`3`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``g`` (GELU)
+     - ``da``
+   * - 10
+     - 1.000014
+   * - 50
+     - 1.0016
+   * - 67.5
+     - 1.0039, where ``bf16(da)`` first moves from 0x3F80 to 0x3F81
+
+Below about ``g`` = 50 the excess is well under half a BF16 unit
+(2\ :sup:`-8` relative), but it can still move a ``dgate`` whose exact value
+lies close to a rounding tie. In SwiGLU the same excess is only about
+2\ :sup:`-24` times ``g``.
+
 Lane arithmetic
 ~~~~~~~~~~~~~~~
 
@@ -234,25 +258,32 @@ Derivative engines
 
 The lanes need the eight coefficients of the next token when the current one
 ends, so the derivative pipeline must deliver eight columns per token time,
-one column per 16 cycles at ``LANES`` = 8.
+128 cycles at ``LANES`` = 8.
 
 * Two identical engines take tokens in turn, token ``k`` on engine
   ``k mod 2`` counted from reset.
 * An engine starts a token when its raw slot is full and the token's tag has
-  arrived, because the tag carries the mode.
-* Results wait in the engine until the single shadow bank is free, move to the
-  shadow bank, and are loaded into the lanes' coefficient registers at the
-  token boundary.
-* Each engine has two token times, 256 cycles, per token. We hold its latency
-  from start to last result to 240 cycles, which leaves 16 cycles to move the
-  results and hand over the tag.
-* A raw slot is freed as soon as its eight columns have entered the engine.
-  The slot must be refilled before the engine's next start, 256 cycles later.
-  The refill takes about 21 cycles (credit to the top, 16 gradient beats of
-  which group 3 gets the last four, and the distribution registers), so an
-  engine must release its raw slot within about 230 cycles of starting.
+  arrived, because the tag carries the mode. It copies all eight columns at
+  the start, and the raw slot is freed (``grad_credit``) in the next cycle.
+* Each engine has one multiply-add datapath: a pipelined FP32 multiply, a
+  special step (range split, ``ldexp`` or BF16 rounding) and an FP32 add. A
+  result is written seven cycles after its operands are read.
+* The operation sequence is a fixed program of 25 instructions. Each
+  instruction is issued for columns 0 to 7 in eight consecutive cycles, so a
+  column's result is written just before the next instruction reads it.
+* The last result of a token is written 208 cycles after the start. Results
+  wait in the engine until the single shadow bank is free, move to the shadow
+  bank, and are loaded into the lanes' coefficient registers at the token
+  boundary.
 
-With ``LANES`` = 4 a token takes 256 cycles and every budget doubles.
+The pair therefore sustains a token every 103 to 104 cycles, as the
+derivative unit bench measures, against the 128 that the lanes take. One
+engine starts every 256 cycles at the lanes' rate, and the refill of its raw
+slot takes about 21 cycles (credit to the top, 16 gradient beats of which
+group 3 gets the last four, and the distribution registers), so the slot is
+full again long before that engine starts its next token.
+
+With ``LANES`` = 4 a token takes 256 cycles and the margins double.
 
 Accumulator control
 -------------------
@@ -333,11 +364,16 @@ empty. Each beat carries ``drain_tag = {tile[5:0], set, group[1:0], row[6:0]}``
 with set 0 for gate.
 
 The frame advances while the FIFO ahead of the east port register has room for
-the beats of every slot already issued. The FIFO is the depth of that round
-trip plus two, about 12 beats at the planned register stages. The frame
-therefore runs while the port is empty even when ``drain_ready`` is low, so a
-receiver that waits for ``drain_valid`` is served, and it stops only when the
-FIFO could not hold the beats in flight. The FIFO is bypassed while empty.
+the beats of every slot already issued. A slot's beats reach the port
+register eight cycles after the slot is issued, so the FIFO holds that round
+trip plus two, 10 beats. The frame therefore runs while the port is empty even
+when ``drain_ready`` is low, so a receiver that waits for ``drain_valid`` is
+served, and it stops only when the FIFO could not hold the beats in flight.
+The FIFO is bypassed while empty.
+
+While the frame runs, group ``p`` gets its ``drain_slot`` pulse ``2p`` cycles
+after group 0. The frame can only stop before the first cycle of a group's
+pair, and a stop there delays the slots that follow it in that frame.
 
 Registers
 ~~~~~~~~~
@@ -405,19 +441,41 @@ and ``func`` holds both at 0.
 
 ``rst_n`` and ``hresetn`` are raw asynchronous inputs. Each is synchronized in
 its own domain by a ``dwu_sync`` of two flops without reset, for assertion and
-release alike, so every output changes only at a clock edge. ``test_mode``
-high bypasses each synchronizer so that reset can be controlled in test.
+release alike, so every output changes only at a clock edge. Flops have a
+synchronous reset or none, because the ASAP7 scan flops have no asynchronous
+reset.
 
-* Flops have a synchronous reset or none, because the ASAP7 scan flops have no
-  asynchronous reset.
-* The synchronizer output forces every ready and valid output of its domain
-  low in the cycle in which it asserts. The flops are reset from one register
-  stage later, so the outputs fall one cycle before the logic is reset. On
-  release the outputs are held low until that later stage has also released,
-  so they never rise while the logic behind them is still in reset.
-* The partitions get their synchronous ``rst_n`` from a top register at the
-  same depth as the top's own core reset, so both levels leave reset at the
-  same edge.
+``rst_n`` has two synchronizers in ``u_reset``:
+
+* ``u_core_sync``, at the die center, gates ``act_ready`` and ``grad_ready``
+  and resets the top's west units and the partitions.
+* ``u_drain_sync``, beside the east port, gates ``drain_valid`` and resets the
+  drain frame and merge. A gate driven from the die center could not reach
+  the east port within its budget.
+
+Under metastability the two can release one cycle apart, so the drain units
+may leave reset one cycle before or after the partitions. This is harmless,
+because every partition is then sweeping and has nothing to drain.
+
+The synchronized core reset is registered once more in five copies, one per
+unit group of the top (ingress, broadcast, gradient distribution, drain,
+crossings and status), and in four more, one per partition. All nine sit at
+the same depth, so the top and the partitions leave reset at the same edge.
+The fabric reset has one synchronizer and one such register.
+
+* The core synchronizer output forces ``act_ready``, ``grad_ready`` or
+  ``drain_valid`` low in the cycle in which it asserts. The flops are reset
+  from the next register stage, so the outputs fall one cycle before the
+  logic is reset. ``ahb_hreadyout`` follows the bus rules of the interface
+  note.
+* On release, a ready register that is held in reset loads the released
+  synchronizer output. The port therefore opens at the same edge at which the
+  logic behind it leaves reset, never earlier.
+* ``test_mode`` high takes the raw resets past the synchronizers to the flop
+  resets only, so that scan controls them. The ports stay gated by the
+  synchronizers alone, so no input reaches an output without a register in
+  either mode. With ``test_mode`` high a port can therefore stay open for a
+  cycle or two after the flops are reset, which matters only in test.
 * The enable of every clock gate includes its domain's reset, so the
   registers behind it see the reset.
 
@@ -452,38 +510,74 @@ Floorplan
 
 The outline is 4:1 with the long axis east-west, fixed by the cluster
 floorplan between the matrix engine to the north and the scratchpad to the
-south (requirements, "Floorplan"). The four partitions sit in mirrored pairs,
-two north and two south of an east-west spine, so every partition shows the
-same pin order to the spine. The west and east halves are at most 12 um apart.
+south ("Sulphurbottom-DWU: top-level implementation specification", section
+"Floorplan"). The four partitions sit in mirrored pairs, two north and two
+south of an east-west spine, so every partition shows the same pin order to
+the spine. The west and east halves are at most 12 um apart.
+
+The sizes below are derived from the first synthesis. The floorplan scripts
+compute them in the same way from the netlist and the LEF views.
 
 Partition size
 ~~~~~~~~~~~~~~
 
-We size the partition from the 70,000-cell estimate at 63% utilization, with
-cells and macros counted over the partition core. We take 0.12 um\ :sup:`2` a
-cell on average, from one cell in nine being a scan flop of about
-0.36 um\ :sup:`2` and the rest about 0.09 um\ :sup:`2`.
+We size the partition at 63% utilization, with cells and macros counted over
+the partition core. The first synthesis gave 42,047 cells with
+6,507 um\ :sup:`2` of cell area, or 0.155 um\ :sup:`2` a cell.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um\ :sup:`2`)
-   * - Standard cells, 70,000 x 0.12
-     - 8,400
+   * - Standard cells
+     - 6,507
    * - 8 x ``fakeregfile_128x64``, 8.36 x 33.6 um each
      - 2,247
    * - 2 x ``fakeregfile_64x64``, 8.36 x 28.0 um each
      - 468
-   * - Partition core at 63%, (8,400 + 2,715) / 0.63
-     - 17,643
+   * - Partition core at 63%, (6,507 + 2,715) / 0.63
+     - 14,638
+
+Die size
+~~~~~~~~
+
+With partition width ``w``, partition height ``h``, a spine of about 40 um
+and a 12 um channel, the die is ``W = 2w + 12`` by ``H = 2h + 40``, and
+``W = 4H`` gives ``w = 4h + 74``. Setting ``w * h`` to 14,638 um\ :sup:`2`
+gives ``h`` = 51.95 um. We then round to the grids:
+
+* ``h`` to a whole number of 2.16 um steps (8 rows, 45 M4 tracks), so that
+  macros flush with the outer edge keep their M4 pins on track: 51.84 um.
+* ``w`` to 0.432 um steps (sites, M3 and M5 tracks): 281.232 um.
+* The channel to the largest 0.432 um step under 12 um that keeps the east
+  partitions on the same grid: 11.664 um.
+* The spine to whole rows of what the 4:1 outline leaves,
+  574.128 / 4 - 2 x 51.84 = 39.85 um, so 39.69 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Partition
+     - 281.232 x 51.840 um, 63.9% utilization over its rows
+   * - Spine
+     - 574.128 x 39.69 um
+   * - Channel between the halves
+     - 11.664 um
+   * - Die
+     - 574.128 x 143.370 um (4.005:1), 0.0823 mm\ :sup:`2`
+
+The rows stop one row short of the partition's outer and spine edges, which
+is why the utilization over the rows is above 63%.
 
 Spine height
 ~~~~~~~~~~~~
 
 The partitions own M1 to M6 over their area, and the top has only M7
 (north-south) over them, so every east-west top wire runs in the spine on M2,
-M4 or M6. The spine height is set by the signals that cross its middle:
+M4 or M6. The spine must carry the signals that cross its middle:
 
 .. list-table::
    :header-rows: 1
@@ -492,77 +586,60 @@ M4 or M6. The spine height is set by the signals that cross its middle:
      - Wires
    * - Activation broadcast to the east pair (data, valid, last, tag)
      - 138
-   * - Gradient distribution to the east pair
-     - 98
-   * - West pair's merged drain (data, tag, valid)
+   * - Gradient distribution to the east pair (data, valid)
+     - 97
+   * - West pair's merged drain (data, set, row, tile, group, valid)
      - 273
-   * - Credits and status from the east pair
-     - 8
-   * - ``drain_slot`` and ``rst_n`` to the east pair
-     - 4
-   * - East pair's 32 scan chains, out and back, and ``scan_en``
-     - 65
+   * - Credits, status and ``drain_slot`` of the east pair
+     - 10
    * - Total
-     - 586
+     - 518
 
 M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks per um of spine
 height. M2 is left to the spine's own cells. If through wires may take half of
 the M4 and M6 tracks, with the rest for the spine's logic, its power straps and
-the taps' connections into the pin fields, the spine needs
-586 / (0.5 x 36.5) = 32 um. We make it 40 um, where the crossing wires use
-40% of those tracks. At 40 um the top's 30,000 cells (about 3,600 um\ :sup:`2`)
-fill only 15% of the spine, so wiring and not cell area sets it.
+the taps' connections into the pin fields, the 518 wires need 28.4 um of the
+39.69 um. The east pair's 32 scan chains out and back and ``scan_en`` add 65
+wires and bring the need to 32.0 um, which still fits. The top's 17,826 cells
+(2,960 um\ :sup:`2`) fill 13% of the spine, so wiring and not cell area sets
+its height.
 
 The spine also carries every top-level pin, because only its ends are free of
 partition metal on the horizontal layers. The west edge has 451 signal pins
-and the east edge 274. At two-track spacing on M4 and M6, 40 um holds 729, so
-both edges fit.
-
-Die size
-~~~~~~~~
-
-With partition width ``w``, partition height ``h``, a 40 um spine and a 12 um
-channel, the die is ``W = 2w + 12`` by ``H = 2h + 40``, and ``W = 4H`` gives
-``w = 4h + 74``. Setting ``w * h`` to 17,643 um\ :sup:`2` gives
-``h`` = 57.8 um.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Size
-   * - Partition
-     - 305.1 x 57.78 um (214 rows), 63.1% utilization
-   * - Spine
-     - 622.2 x 40 um
-   * - Channel between the halves
-     - 12 um
-   * - Die
-     - 622.2 x 155.56 um, 0.0968 mm\ :sup:`2`
-
-These figures are redone from the first synthesis.
+and the east edge 274, alternating between M4 and M6. At two-track spacing a
+spine end holds 407 pins on M4 and 257 on M6 clear of the M6 straps, so the
+west edge, with 226 a layer, fits.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
 
-* The macros sit flush with the outer (die-edge) side in four column groups.
-  Group ``k`` holds gate macro ``k`` and up macro ``k`` back to back, 16.7 um
-  wide and 33.6 um tall, pins facing out, with gate lanes ``2k`` and ``2k+1``
-  on one side and up lanes ``2k`` and ``2k+1`` on the other.
-* The activation buffer macros, the sequencer, the derivative engines and the
-  interface registers are at the center.
-* The 24 um between the accumulator macros and the spine edge stays free of
+* The accumulator macros sit flush with the outer (die-edge) side, one
+  column group in each quarter of the width. Group ``k`` holds gate macro
+  ``k`` (R0) and up macro ``k`` (MY) back to back on the quarter's center
+  line, 16.7 um wide and 33.6 um tall, pins facing out, with gate lanes
+  ``2k`` and ``2k+1`` on the west and up lanes ``2k`` and ``2k+1`` on the
+  east.
+* The activation buffer macros stand back to back at the center, also flush
+  with the outer side, with the sequencer, the derivative engines and the
+  interface registers between them and the pin field.
+* The 18.2 um between the accumulator macros and the spine edge stay free of
   macros, for pin access and the drain registers.
 * Macros are placed R0 or MY only, so their M4 pins and supply stay on track.
-* The 546 signal pins form one field on M3 and M5, centered on the spine
-  edge, so the mirrored and unmirrored instances show the same order. At
-  two-track spacing the field is about 23 um wide.
+* The 546 signal pins form one field centered on the spine edge, alternating
+  between M3 and M5 at 0.144 um, so the field is 78.5 um wide
+  (x = 101.4 to 179.9 um). A pin that would sit under an M5 strap goes to M3.
+  Mirrored and unmirrored instances show the same order to the spine.
+* From west to east the field holds half the scan ports, drain columns 0 to
+  3, the status and credit outputs, the activation inputs, the clock, reset,
+  ``drain_slot`` and ``scan_en``, the gradient inputs, drain columns 4 to 7,
+  and the other half of the scan ports, so each part faces the units it
+  serves.
 
-The top's tap registers sit in the spine opposite each pin field, at
-x = 152.6 um for the west pair and x = 469.7 um for the east pair. The longest
-single-cycle wire is then about 235 um, with the broadcast's spine register
-and the drain's final merge each placed about a third of the way along their
-run.
+The top's tap registers sit in a 10.8 um band of the spine opposite each pin
+field, on the side that faces its partition, from x = 97.1 to 184.2 um for
+the west pair and from 390.0 to 477.1 um for the east pair. The port
+registers are held within 21.6 um of their edge, and the core reset
+synchronizer at the die center.
 
 Clock tree
 ----------
@@ -583,21 +660,23 @@ The design has one supply, ``VDD`` and ``VSS``.
 
 * The partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on
   M6. The M5 straps cross each macro's M4 supply pins.
-* The top has rails and M5 and M6 straps in the spine, and M8 and M9 straps
-  over the whole die that drop through M7 onto the partitions' M6 pins, with
-  via cut pitches that meet the deck.
+* The top has rails and M5 and M6 straps in the spine, and M7, M8 and M9
+  straps over the whole die at a 5.4 um pitch that drop onto the partitions'
+  M6 pins, with via cut pitches that meet the deck. M8 and M9 are 1.6 um
+  wide, below the width that needs two cuts. The top's supply pins are on M9.
 
 The specification's 3% static drop per rail is split 1.0% in the partition and
 2.0% in the top, because the two drops add. Drop is computed at the workload's
 power with the specification's macro estimates of 2.0 mW per 128x64 and
 1.2 mW per 64x64 macro. The macros alone take 18.4 mW per partition and
-73.6 mW in all, 0.76 W/mm\ :sup:`2` over the die, and we expect 1.2 to
+73.6 mW in all, 0.89 W/mm\ :sup:`2` over the die, and we expect 1.2 to
 2.0 W/mm\ :sup:`2` for the whole unit. A single feed point at each bump would
 push all of a bump's current through one via stack and leave too little of the
 top's 2.0% for the straps. We therefore model the supply as bumps on a 50 um
-pitch per rail, about 36 a rail over this die, each feeding the M9 straps
-under its pad at points along their length. The M8 and M9 pitch and width are sized from the first workload power
-before they are frozen. All IR figures rest on estimated macro power.
+pitch per rail, 33 for ``VDD`` and 36 for ``VSS`` over this die, each feeding
+the M9 straps under its pad at points along their length. The M8 and M9 pitch
+and width are to be checked against the first workload power before they are
+frozen. All IR figures rest on estimated macro power.
 
 Constraints and budgets
 -----------------------
@@ -630,14 +709,28 @@ Outside drivers are ``BUFx2_ASAP7_75t_L`` and outside loads 5 fF.
 A stream's ready and the drain's ready take their interface's budget. Timing
 is checked with extracted parasitics and 5% OCV.
 
-The partition's port budgets are our own. We set them first from
-obstacle-aware wirelength estimates between the tap registers and the pin
-field ("Toward Better Wireload Models in the Presence of Obstacles"), then
-confirm them in all four placed contexts by flat timing with extracted
+The partition's port budgets are our own. Every partition port is a
+register-to-register path through a top tap register. We set the budgets
+first from obstacle-aware wirelength estimates between the tap registers and
+the pin field, following "Toward Better Wireload Models in the Presence of
+Obstacles" (sections "Two-terminal Nets with a Single Obstacle" and
+"Two-terminal Nets with Multiple Obstacles"):
+
+* Inside the partition, a third of the half perimeter of the 53 by 24 um
+  interface region between column groups 1 and 2 (26 um), plus 12% for ten
+  obstacles over a fifth of the area, gives 29 um.
+* From the tap to the pin, at most half the spine, 20 um.
+* Such a path needs about 185 ps at SS: clock-to-output 80 ps, the two wires
+  and their buffers 50 ps, setup 25 ps and uncertainty 30 ps.
+
+The top therefore keeps 30% of the period (273 ps) for its tap and wire at
+every partition port, and the partition keeps the rest for its own logic. The
+hold budget is 15 ps, a tap register's clock-to-output at FF. The budgets are
+then confirmed in all four placed contexts by flat timing with extracted
 parasitics. Every timing exception carries a written reason in the
 constraints.
 
-Other targets from the requirements ("Targets"): SLVT cells at most 35% of
+Other targets from the specification's section "Targets": SLVT cells at most 35% of
 all cells with LVT unrestricted, a starting partition utilization of 63%, and
 the latency and skew limits above. Our own scripts measure the Vt mix,
 utilization, skew, both latencies and flat timing.
@@ -655,8 +748,16 @@ throughput goal follows it.
   1024/``LANES``.
 * A partition above about 110,000 synthesized cells does not fit the sign-off
   run on this machine and forces a lower value.
-* The top is estimated at 30,000 cells. The locked cell ceilings (140,000 and
-  60,000) are twice the estimates and leave room for synthesis settings, which
+* The locked cell ceilings (140,000 and 60,000) are twice the first estimates
+  of 70,000 and 30,000 cells, and leave room for synthesis settings, which
   alone move the count by half.
 * If the count stays far from the estimate, we correct the planned size here
   and never pad or cut function.
+
+The first synthesis at ``LANES`` = 8 gave 42,047 cells a partition, 11,275 of
+them registers, and 17,826 cells in the top with the partitions as black
+boxes. ``LANES`` = 8 is
+the value in range nearest 70,000 cells, so it stays, and a token takes
+128 cycles, which is the locked throughput goal. The estimates were high for
+this RTL, and the planned sizes are now 42,047 and 17,826 cells. Nothing was
+padded or cut to move the count.
