@@ -241,7 +241,9 @@ Every beat is one row of one set of one column group:
 =================  ============  ==================================
 
 ``drain_data`` bits ``32j+31:32j`` hold column ``8*group+j`` as FP32, for
-``j`` from 0 to 7.
+``j`` from 0 to 7. While ``drain_valid`` is low, ``drain_data`` and
+``drain_tag`` carry no meaning. They happen to hold the last beat, but a
+receiver must not rely on it.
 
 A tile is drained as exactly 1,024 beats, each (set, group, row) once. Tiles
 are numbered from 0 after a core reset and counted by ``act_last``. The top
@@ -376,8 +378,7 @@ Resets
 ------
 
 Each reset input is synchronized in its own domain, for assertion and release.
-With ``test_mode`` high the synchronizers are bypassed, for test only. Counting
-rising edges of the domain's clock after the reset input changes:
+Counting rising edges of the domain's clock after the reset input changes:
 
 ==================================================  ==================
 Event                                               Edge
@@ -392,6 +393,15 @@ possible transfer until just before the first, and ``ahb_hreadyout`` follows
 the rules for the fabric reset below. So no port takes a transfer while the
 logic behind it is in reset, and no transfer completes in the cycle in which a
 reset arrives.
+
+The drain port has a core reset synchronizer of its own, beside the east
+edge. Each edge in the table holds for it, but under metastability the drain
+port can change one edge before or after the stream ports.
+
+With ``test_mode`` high the raw resets go straight to the flop resets, while
+the ports are still gated by the synchronizers. The table then does not hold,
+and a port can stay open for a cycle or two after the logic behind it is
+reset. This mode is for test only.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -411,11 +421,14 @@ Core reset alone
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-* CTRL and ERROR return to 0, and a pending clear is dropped. Let R be the
-  ``hclk`` edge at which the synchronized fabric reset asserts. A token whose
-  first beat is taken at the fourth ``clk`` rising edge after R, or later,
-  carries neither the clear nor the old mode. An earlier token may still
-  carry them.
+* CTRL and ERROR return to 0, and a pending clear is dropped, at the second
+  ``hclk`` edge after R, where R is the ``hclk`` edge at which the
+  synchronized fabric reset asserts. A token whose first beat is taken at the
+  eighth ``clk`` rising edge after R, or later, carries neither the clear nor
+  the old mode. An earlier token may still carry them. The bound counts the
+  two ``hclk`` cycles to the register reset (up to five ``clk`` edges) and
+  the three ``clk`` edges of the crossing, and holds for the nominal clocks
+  only.
 * The core keeps running. A tile in progress finishes in the mode of its own
   tag, and the next tile takes the mode after the reset, SwiGLU unless it is
   written again. TILES and TOKENS keep counting.
@@ -494,7 +507,8 @@ that order. All pins are on the spine edge.
    * - ``rst_n``
      - 1
      - in
-     - Synchronous reset, active low, leaves reset at the same edge as the top
+     - Synchronous reset, active low, leaves reset at the same edge as the
+       top's west units
    * - ``act_valid``
      - 1
      - in
@@ -580,11 +594,18 @@ The partition takes every beat it is sent. Gradient group ``p`` gets beats
 ``4p`` to ``4p+3`` of each top token.
 
 When ``drain_slot`` is high in cycle ``c`` and the partition has a row to
-drain, the gate beat of that row is on its ``drain_*`` ports in cycle ``c+4``
-and the up beat in cycle ``c+5``. Otherwise ``drain_valid`` is low in those
-cycles. ``drain_slot`` pulses at most once in eight cycles. Each partition's pulse
-travels from the frame counter with the same latency, and the pulse of group
-``p`` comes ``2p`` cycles after that of group 0 in the same frame.
+drain, it reads the gate row at the edge that ends cycle ``c+1`` and the up
+row one cycle later. The gate beat is then on its ``drain_*`` ports in cycle
+``c+4`` and the up beat in cycle ``c+5``. Otherwise ``drain_valid`` is low in
+those cycles. While ``drain_valid`` is low the other ``drain_*`` outputs carry
+no meaning.
+
+``drain_slot`` pulses at most once in eight cycles, and each partition's pulse
+comes from its own register beside the frame counter. While the frame runs,
+the pulse of group ``p`` comes ``2p`` cycles after that of group 0 in the same
+frame. The frame stops, for room in the drain FIFO, only before the first
+cycle of a group's pair, and a stop delays the pulses that follow in that
+frame.
 
 While ``rst_n`` is low, the credit, ``drain_valid`` and ``stat_nan`` outputs
 are low. ``stat_idle`` stays low after a reset until the partition's first
