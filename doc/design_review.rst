@@ -6,8 +6,9 @@ working concrete cases through it. Every fault below was shown with a failing
 case, and the design in the specification carries the fix. R13 to R18 came
 from a second reading of the plan, after the fixes of the first.
 
-Bench runs are named by their plusargs (``+test=NAME``). Figures and checks
-from the flow are recorded in ``runs/``.
+Bench runs are named by their plusargs (``+test=NAME``), and our own checks
+by their make targets. Figures and checks from the flow are recorded in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,8 @@ from the flow are recorded in ``runs/``.
        the gate row in the first, the up row in the second. Taps and merges
        are fixed-slot multiplexers, and a FIFO ahead of the port register
        holds beats in flight.
-     - Latency script (6 cycles for every beat); ``+test=backpressure``
+     - ``make latency`` (6 cycles for every beat on the placed netlists);
+       ``+test=backpressure``
    * - R2
      - Partition ``p`` gets its gradient beats ``4p`` cycles after partition
        0, so the partitions run at least 12 cycles apart. A mode write between
@@ -42,7 +44,7 @@ from the flow are recorded in ``runs/``.
        sends them with the token on the broadcast. The engines wait for the
        tag, and the partitions latch nothing themselves.
      - ``+test=clear_mode`` (one mode per tile, 1,024 beats per tile, with
-       ``grad_valid`` gaps)
+       ``grad_valid`` gaps); ``+test=gelu``; ``+test=random``
    * - R3
      - With two raw slots freed only when a token retired, eight columns at
        one per 16 cycles (113 cycles plus the pipeline's latency) and a refill
@@ -50,8 +52,9 @@ from the flow are recorded in ``runs/``.
      - serious
      - A shadow bank holds the next token's coefficients, and a raw slot is
        freed once its columns have entered the engine.
-     - ``+test=workload`` (``token_cycles``); ``+test=backpressure`` (late
-       gradient beat)
+     - ``+test=workload`` (``token_cycles``); ``+test=backpressure`` and
+       ``+test=edges`` (gradient beats late or held back); ``make
+       unit-deriv`` (a token every 103 to 104 cycles)
    * - R4
      - With, say, 95,000 cells at ``LANES`` = 8 and 58,000 at 4, the rule
        "nearest 70,000" picks 4, and a token then takes 256 cycles against a
@@ -60,7 +63,8 @@ from the flow are recorded in ``runs/``.
      - In part. The goal is restated as 1024/``LANES`` for the value the
        first synthesis sets. The rule stays as the requirements give it, and
        a partition above about 110,000 cells forces a lower value.
-     - First synthesis count in ``runs/``; goal ``bench_token_cycles``
+     - ``runs/first_synthesis.rst``; goal ``bench_token_cycles`` against
+       ``+test=workload``
    * - R5
      - ``rst_n`` falls between edges with ``act_valid`` and ``act_ready``
        high. ``act_ready`` stays high to the next edge, where the sender
@@ -68,7 +72,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - Every ready and valid output is forced low by the synchronized reset
        before the logic behind it is reset.
-     - ``+test=core_reset``
+     - ``+test=core_reset``; ``make unit-top`` (edges counted from the fall)
    * - R6
      - A write whose address phase comes just after ``hresetn`` rises is
        taken by registers still held in reset, with ``ahb_hreadyout`` high
@@ -79,13 +83,13 @@ from the flow are recorded in ``runs/``.
      - ``+test=fabric_reset`` (write in the first cycle, read back)
    * - R7
      - With one feed point a bump on a 50 um pitch and 1.2 to 2 W/mm\
-       :sup:`2` (the macros alone give 0.76), the top's drop is expected
-       above its 2.0% share.
+       :sup:`2` (the macros alone give 0.89 over the built die), the top's
+       drop is expected above its 2.0% share.
      - serious
      - Feed points along the M9 straps under each bump pad, and the M8 and
        M9 straps sized from the first workload power before they are frozen.
-     - Sign-off IR check at both levels with the workload's power; IR sum
-       script
+     - Sign-off IR check at both levels with the workload's power; ``make
+       ir-sum`` (neither run yet)
    * - R8
      - The catch-all port budget has no mode, so in ``func`` a ``scan_out``
        fed by a chain ending 490 to 650 um from the west pins needs about
@@ -93,7 +97,8 @@ from the flow are recorded in ``runs/``.
      - serious
      - Every chain starts and ends at top flops beside the west-edge scan
        pins, and ``scan_out`` is gated by ``scan_en``.
-     - Sign-off timing of the top in ``func``
+     - Sign-off timing of the top in ``func``; ``make scan-top``
+       (``scan_out`` low while ``scan_en`` is low)
    * - R9
      - Port registers must arrive within 45 ps of their mean. With about 230
        west and 275 east port registers, a 100 ps end-to-end difference puts
@@ -101,7 +106,7 @@ from the flow are recorded in ``runs/``.
        that window.
      - minor
      - Both ends are fed from matched branches at the die center.
-     - Flat timing script at SS and FF; sign-off clock check of the top
+     - ``make flat-timing`` at SS and FF; sign-off clock check of the top
    * - R10
      - ``x = c = 2^64`` with ``acc = -FLT_MAX`` gives infinity if the product
        is rounded to FP32 first and 2\ :sup:`104` if only the sum is rounded.
@@ -110,14 +115,14 @@ from the flow are recorded in ``runs/``.
      - minor
      - The product is exact with a widened exponent, and only the sum is
        rounded and flushed.
-     - Model tests; ``+test=special``
+     - ``make model-test``; ``+test=special``; ``+test=edges``
    * - R11
      - A register behind a clock gate whose enable is "beat arrives" gets no
        edge in reset, so from a random start a slot can read full.
      - minor
      - Every clock gate's enable includes its domain's reset.
-     - Four-state simulation script; gate-level runs from random starts at
-       sign-off
+     - ``make xcheck`` (``runs/xcheck.rst``); sign-off's netlist bench runs
+       from random starts
    * - R12
      - The cell ceilings (140,000 and 60,000) let a partition of 150,000
        cells pass the size check, which the sign-off run cannot fit on this
@@ -125,7 +130,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - None. The ceiling is kept because synthesis settings alone move the
        count by half. The machine's fit is enforced by the sizing rule of R4.
-     - First synthesis count in ``runs/``
+     - ``runs/first_synthesis.rst`` (42,047 cells)
    * - R13
      - ``drain_ready`` low stopped the drain frame. A receiver that waits for
        ``drain_valid`` before raising ``drain_ready`` then never sees a beat,
@@ -133,7 +138,8 @@ from the flow are recorded in ``runs/``.
      - serious
      - The frame advances on FIFO credit, so beats reach the port with
        ``drain_valid`` high while ``drain_ready`` is low.
-     - ``+test=backpressure``, whose receiver waits for ``drain_valid``
+     - ``+test=backpressure``, whose receiver waits for ``drain_valid``;
+       ``+test=random``
    * - R14
      - The synchronized reset asserted asynchronously and forced ready and
        valid low at any phase of ``clk``, so running neighbours saw those
@@ -141,7 +147,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - Assertion is synchronized too, and the outputs fall one cycle before
        the flops are reset.
-     - ``+test=core_reset``; ``+test=fabric_reset``
+     - ``+test=core_reset``; ``+test=fabric_reset``; ``make unit-top``
    * - R15
      - A tile took its mode from the first token after ``act_last``. A clear
        in mid-tile with a new mode restarted the tile in the abandoned tile's
@@ -149,7 +155,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - A token that carries a clear starts the tile, and its own tag's mode
        applies until ``act_last``.
-     - ``+test=clear_mode``; model tests
+     - ``+test=clear_mode``; ``make model-test``
    * - R16
      - A write whose address phase was taken just before the synchronized
        fabric reset asserted was held through the reset by
@@ -166,7 +172,8 @@ from the flow are recorded in ``runs/``.
      - Outputs are held low until the later reset stage has also released,
        so the first transfer lands on running logic.
      - ``+test=core_reset`` and ``+test=fabric_reset``, each with an access
-       in the first cycle after the reset ends
+       in the first cycle after the reset ends; ``make unit-top`` (edges
+       counted from the rise)
    * - R18
      - A partition starts a tile only after draining the last, which takes
        at least 1,024 cycles. Tiles of 8 tokens then average about 256
