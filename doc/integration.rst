@@ -3,10 +3,10 @@ Integration notes
 
 ``dwu_top`` is placed once per compute cluster, between the cluster's matrix
 engine to the north and its shared scratchpad to the south. Its outline is 4:1
-with the long axis east-west, about 622 by 156 um as planned from the cell
-estimate. The outline is fixed at RTL freeze and these notes will then give
-the final figure. The north and south edges have no signal pins, so both
-neighbours can abut the block.
+with the long axis east-west, 574.128 by 143.370 um (4.005:1), as derived
+from the first synthesis in the specification. The outline is fixed at RTL
+freeze. The north and south edges have no signal pins, so both neighbours can
+abut the block.
 
 What the integrator gets
 ------------------------
@@ -29,10 +29,11 @@ What the integrator gets
    * - SDC
      - The top's constraints for ``func`` and ``shift``
    * - Pin order
-     - West and east edge order, with layer and position (to come)
+     - West and east edge order, with layer and position, written by
+       ``make top-place`` as ``pins_west.txt`` and ``pins_east.txt``
    * - Budgets
-     - Per-port partition budgets that hold in all four placed contexts (to
-       come)
+     - Per-port partition budgets, in the partition's constraints, to be
+       confirmed in all four placed contexts by ``make flat-timing``
    * - Flat timing
      - Timing across both levels with extracted parasitics
 
@@ -42,11 +43,20 @@ interface note.
 Pins
 ----
 
-All signal pins sit on the ends of the spine, the 40 um band between the north
-and south partitions, because the partitions own M1 to M6 elsewhere. The west
-edge carries the activation and gradient streams, AHB-Lite, both clocks and
-resets, and the scan ports (451 pins). The east edge carries the drain port
-(274 pins). Pins are on the horizontal layers M4 and M6.
+All signal pins sit on the ends of the spine, the 39.69 um band between the
+north and south partitions, because the partitions own M1 to M6 elsewhere.
+The west edge carries the activation and gradient streams, AHB-Lite, both
+clocks and resets, and the scan ports (451 pins). The east edge carries the
+drain port (274 pins). Pins alternate between the horizontal layers M4 and
+M6, at least two tracks apart and clear of the M6 supply straps.
+
+From north to south the west edge holds the scan pins of the chains through
+the north partitions, the AHB-Lite port with ``hclk``, ``hresetn`` and the
+``hclk`` chain, the activation stream, ``clk``, ``rst_n``, ``test_mode`` and
+``scan_en`` in the middle, the gradient stream, and the scan pins of the
+chains through the south partitions. The east edge holds ``drain_data`` with
+its high bits to the north, then ``drain_tag``, ``drain_valid`` and
+``drain_ready``. The pin order files give every pin's layer and position.
 
 What we assume
 --------------
@@ -67,14 +77,20 @@ used.
 * ``rst_n`` and ``hresetn`` are asynchronous and may change at any time. The
   block synchronizes both.
 * ``scan_en`` and ``test_mode`` are low in functional operation.
+* The AHB-Lite interconnect drives ``ahb_hready`` high while no subordinate is
+  selected, as AHB-Lite interconnects do. The address-phase registers have no
+  reset, so an interconnect that ties ``ahb_hready`` straight to
+  ``ahb_hreadyout`` never loads them, and a four-state simulation then stays
+  at X after power-up.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. It routes signals up to M7, and
 M8 and M9 carry power over the whole die. We assume the chip's supply comes
-from bumps on a 50 um pitch per rail, and that each bump feeds the M9 straps
-under its pad at points along their length, not at one point. The static drop
+from bumps on a 50 um pitch per rail, 33 for ``VDD`` and 36 for ``VSS`` over
+the block, and that each bump feeds the M9 straps under its pad at points
+along their length, not at one point. The block's supply pins are on M9. The static drop
 limit of 3% per rail is shared between our two levels, 1.0% in the partitions
 and 2.0% in the top. It is counted from the bump feed points, so the package
 and the bumps themselves are outside it.
