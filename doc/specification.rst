@@ -364,9 +364,9 @@ empty. Each beat carries ``drain_tag = {tile[5:0], set, group[1:0], row[6:0]}``
 with set 0 for gate.
 
 The frame advances while the FIFO ahead of the east port register has room for
-the beats of every slot already issued. A slot's beats reach the port
-register eight cycles after the slot is issued, so the FIFO holds that round
-trip plus two, 10 beats. The frame therefore runs while the port is empty even
+the beats of every slot already issued. A slot's gate beat reaches the port
+register eight cycles after its ``drain_slot`` pulse, so the FIFO holds that
+round trip plus two, 10 beats. The frame therefore runs while the port is empty even
 when ``drain_ready`` is low, so a receiver that waits for ``drain_valid`` is
 served, and it stops only when the FIFO could not hold the beats in flight.
 The FIFO is bypassed while empty.
@@ -569,8 +569,9 @@ gives ``h`` = 51.95 um. We then round to the grids:
    * - Die
      - 574.128 x 143.370 um (4.005:1), 0.0823 mm\ :sup:`2`
 
-The rows stop one row short of the partition's outer and spine edges, which
-is why the utilization over the rows is above 63%.
+The rows stop 0.27 um short of both long edges of the partition, so that the
+outer rails stay inside it, and ``h`` was rounded down, so the utilization
+over the rows is 63.9%.
 
 Spine height
 ~~~~~~~~~~~~
