@@ -31,8 +31,9 @@ by their make targets. Figures and checks from the flow are recorded in
        the gate row in the first, the up row in the second. Taps and merges
        are fixed-slot multiplexers, and a FIFO ahead of the port register
        holds beats in flight.
-     - ``make latency`` (6 cycles for every beat on the placed netlists);
-       ``+test=backpressure``
+     - * ``make latency`` (6 cycles for every beat on the placed
+         netlists)
+       * ``+test=backpressure``
    * - R2
      - Partition ``p`` gets its gradient beats ``4p`` cycles after partition
        0, so the partitions run at least 12 cycles apart. A mode write between
@@ -43,8 +44,10 @@ by their make targets. Figures and checks from the flow are recorded in
      - Ingress samples mode and clear once, at a token's first beat, and
        sends them with the token on the broadcast. The engines wait for the
        tag, and the partitions latch nothing themselves.
-     - ``+test=clear_mode`` (one mode per tile, 1,024 beats per tile, with
-       ``grad_valid`` gaps); ``+test=gelu``; ``+test=random``
+     - * ``+test=clear_mode`` (one mode per tile, 1,024 beats per tile,
+         with ``grad_valid`` gaps)
+       * ``+test=gelu``
+       * ``+test=random``
    * - R3
      - With two raw slots freed only when a token retired, eight columns at
        one per 16 cycles (113 cycles plus the pipeline's latency) and a refill
@@ -52,9 +55,10 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - A shadow bank holds the next token's coefficients, and a raw slot is
        freed once its columns have entered the engine.
-     - ``+test=workload`` (``token_cycles``); ``+test=backpressure`` and
-       ``+test=edges`` (gradient beats late or held back); ``make
-       unit-deriv`` (a token every 103 to 104 cycles)
+     - * ``+test=workload`` (``token_cycles``)
+       * ``+test=backpressure`` and ``+test=edges`` (gradient beats late
+         or held back)
+       * ``make unit-deriv`` (a token every 103 to 104 cycles)
    * - R4
      - With, say, 95,000 cells at ``LANES`` = 8 and 58,000 at 4, the rule
        "nearest 70,000" picks 4, and a token then takes 256 cycles against a
@@ -63,8 +67,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - In part. The goal is restated as 1024/``LANES`` for the value the
        first synthesis sets. The rule stays as the requirements give it, and
        a partition above about 110,000 cells forces a lower value.
-     - ``runs/first_synthesis.rst``; goal ``bench_token_cycles`` against
-       ``+test=workload``
+     - * ``runs/first_synthesis.rst``
+       * goal ``bench_token_cycles`` against ``+test=workload``
    * - R5
      - ``rst_n`` falls between edges with ``act_valid`` and ``act_ready``
        high. ``act_ready`` stays high to the next edge, where the sender
@@ -72,7 +76,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - Every ready and valid output is forced low by the synchronized reset
        before the logic behind it is reset.
-     - ``+test=core_reset``; ``make unit-top`` (edges counted from the fall)
+     - * ``+test=core_reset``
+       * ``make unit-top`` (edges counted from the fall)
    * - R6
      - A write whose address phase comes just after ``hresetn`` rises is
        taken by registers still held in reset, with ``ahb_hreadyout`` high
@@ -88,8 +93,10 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - Feed points along the M9 straps under each bump pad, and the M8 and
        M9 straps sized from the first workload power before they are frozen.
-     - Sign-off IR check at both levels with the workload's power; ``make
-       ir-sum`` (neither run yet)
+     - * Sign-off IR check at both levels with the workload's power
+       * ``make ir-sum``
+
+       Neither has a recorded result yet.
    * - R8
      - The catch-all port budget has no mode, so in ``func`` a ``scan_out``
        fed by a chain ending 490 to 650 um from the west pins needs about
@@ -97,8 +104,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - Every chain starts and ends at top flops beside the west-edge scan
        pins, and ``scan_out`` is gated by ``scan_en``.
-     - Sign-off timing of the top in ``func``; ``make scan-top``
-       (``scan_out`` low while ``scan_en`` is low)
+     - * Sign-off timing of the top in ``func``
+       * ``make scan-top`` (``scan_out`` low while ``scan_en`` is low)
    * - R9
      - Port registers must arrive within 45 ps of their mean. With about 230
        west and 275 east port registers, a 100 ps end-to-end difference puts
@@ -106,7 +113,8 @@ by their make targets. Figures and checks from the flow are recorded in
        that window.
      - minor
      - Both ends are fed from matched branches at the die center.
-     - ``make flat-timing`` at SS and FF; sign-off clock check of the top
+     - * ``make flat-timing`` at SS and FF
+       * sign-off clock check of the top
    * - R10
      - ``x = c = 2^64`` with ``acc = -FLT_MAX`` gives infinity if the product
        is rounded to FP32 first and 2\ :sup:`104` if only the sum is rounded.
@@ -115,14 +123,16 @@ by their make targets. Figures and checks from the flow are recorded in
      - minor
      - The product is exact with a widened exponent, and only the sum is
        rounded and flushed.
-     - ``make model-test``; ``+test=special``; ``+test=edges``
+     - * ``make model-test``
+       * ``+test=special``
+       * ``+test=edges``
    * - R11
      - A register behind a clock gate whose enable is "beat arrives" gets no
        edge in reset, so from a random start a slot can read full.
      - minor
      - Every clock gate's enable includes its domain's reset.
-     - ``make xcheck`` (``runs/xcheck.rst``); sign-off's netlist bench runs
-       from random starts
+     - * ``make xcheck`` (``runs/xcheck.rst``)
+       * sign-off's netlist bench runs from random starts
    * - R12
      - The cell ceilings (140,000 and 60,000) let a partition of 150,000
        cells pass the size check, which the sign-off run cannot fit on this
@@ -138,8 +148,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - The frame advances on FIFO credit, so beats reach the port with
        ``drain_valid`` high while ``drain_ready`` is low.
-     - ``+test=backpressure``, whose receiver waits for ``drain_valid``;
-       ``+test=random``
+     - * ``+test=backpressure``, whose receiver waits for ``drain_valid``
+       * ``+test=random``
    * - R14
      - The synchronized reset asserted asynchronously and forced ready and
        valid low at any phase of ``clk``, so running neighbours saw those
@@ -147,7 +157,9 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - Assertion is synchronized too, and the outputs fall one cycle before
        the flops are reset.
-     - ``+test=core_reset``; ``+test=fabric_reset``; ``make unit-top``
+     - * ``+test=core_reset``
+       * ``+test=fabric_reset``
+       * ``make unit-top``
    * - R15
      - A tile took its mode from the first token after ``act_last``. A clear
        in mid-tile with a new mode restarted the tile in the abandoned tile's
@@ -155,7 +167,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - A token that carries a clear starts the tile, and its own tag's mode
        applies until ``act_last``.
-     - ``+test=clear_mode``; ``make model-test``
+     - * ``+test=clear_mode``
+       * ``make model-test``
    * - R16
      - A write whose address phase was taken just before the synchronized
        fabric reset asserted was held through the reset by
@@ -171,9 +184,9 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - Outputs are held low until the later reset stage has also released,
        so the first transfer lands on running logic.
-     - ``+test=core_reset`` and ``+test=fabric_reset``, each with an access
-       in the first cycle after the reset ends; ``make unit-top`` (edges
-       counted from the rise)
+     - * ``+test=core_reset`` and ``+test=fabric_reset``, each with an
+         access in the first cycle after the reset ends
+       * ``make unit-top`` (edges counted from the rise)
    * - R18
      - A partition starts a tile only after draining the last, which takes
        at least 1,024 cycles. Tiles of 8 tokens then average about 256
