@@ -448,7 +448,7 @@ reset.
 ``rst_n`` has two synchronizers in ``u_reset``:
 
 * ``u_core_sync``, at the die center, gates ``act_ready`` and ``grad_ready``
-  and resets the top's west units and the partitions.
+  and resets the partitions and every other unit of the top.
 * ``u_drain_sync``, beside the east port, gates ``drain_valid`` and resets the
   drain frame and merge. A gate driven from the die center could not reach
   the east port within its budget.
@@ -459,12 +459,14 @@ because every partition is then sweeping and has nothing to drain.
 
 The synchronized core reset is registered once more in five copies, one per
 unit group of the top (ingress, broadcast, gradient distribution, drain,
-crossings and status), and in four more, one per partition. All nine sit at
-the same depth, so the top and the partitions leave reset at the same edge.
+crossings and status), and in four more, one per partition. The drain copy
+is taken from ``u_drain_sync`` and the others from ``u_core_sync``. All nine
+sit at the same depth, so the top and the partitions leave reset at the same
+edge.
 The fabric reset has one synchronizer and one such register.
 
-* The core synchronizer output forces ``act_ready``, ``grad_ready`` or
-  ``drain_valid`` low in the cycle in which it asserts. The flops are reset
+* Each core synchronizer forces its own ports (``act_ready`` and
+  ``grad_ready``, or ``drain_valid``) low in the cycle in which it asserts. The flops are reset
   from the next register stage, so the outputs fall one cycle before the
   logic is reset. ``ahb_hreadyout`` follows the bus rules of the interface
   note.
