@@ -350,7 +350,7 @@ def case_ahb(rng):
 
 
 def case_wrap(rng):
-    return tile(rng, 1, MODE_WRITE) + tile(rng, 1, MODE_WRITE | MODE_VALUE)
+    return tile(rng, 4, MODE_WRITE) + tile(rng, 4, MODE_WRITE | MODE_VALUE)
 
 
 def case_edges(rng):
@@ -401,7 +401,8 @@ CASES = {
 }
 
 # The bench sends these cases several times over, with tile numbers running
-# on, so the 6-bit tile number wraps without a large file.
+# on, so the 6-bit tile number wraps and the token count passes 255 without a
+# large file.
 PASSES = {"wrap": 33}
 
 
