@@ -1,0 +1,62 @@
+Top supply grid sized for the partitions' current
+=================================================
+
+The top's share of the static drop is 2.0% of each rail. We model the
+chip's supply as bumps on a 50 um grid per rail, the two rails alternating
+along three rows, each feeding the M9 straps under its 16 um pad at points
+4 um apart (``make top-sources`` writes them for ``[power] sources``).
+
+The first analysis used the grid as placed (M7, M8 and M9 at a 10.8 um
+pitch per rail) with each partition at 30 mW, our estimate before the
+partition had a power figure of its own. The top's own cells stayed at
+1.0%, but the drop at the partitions was almost twice the share:
+
+.. code-block:: text
+
+   fail drop/VDD: 3.8106 % (at most 2), 26.7 mV at u_part_se (433.512, 26.373)
+   fail drop/VSS: 3.9604 % (at most 2), 27.7 mV at u_part_sw (140.616, 26.757)
+
+Each partition's current enters the top at one point of its M6 supply
+pins. We repeated the VDD analysis on the same layout with one layer's
+resistance cut to a quarter at a time, to find where the drop builds up,
+and then on scratch layouts with denser straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Drop at a partition (% of VDD)
+     - Worst cell (%)
+   * - grid as placed
+     - 3.81
+     - 1.00
+   * - M6 resistance a quarter
+     - 1.81
+     - 0.79
+   * - M8 and M9 resistance a quarter
+     - 3.08
+     - 0.51
+   * - V6 resistance a quarter
+     - 3.56
+     - 0.98
+   * - M7 resistance a quarter
+     - 3.52
+     - 0.97
+   * - M7 at 5.4 um
+     - 2.64
+     - 0.89
+   * - M7 at 5.4 um, M7 at 2.7 um over the partitions
+     - 2.78
+     - 0.83
+   * - M7, M8 and M9 at 5.4 um
+     - 1.87
+     - 0.37
+   * - M7 at 5.4 um, M8 and M9 0.8 um wide at 3.6 um
+     - 1.86
+     - 0.53
+
+Most of the drop is in the partition's own M6 pins (0.288 um straps), which
+the top can only shorten by crossing them more often. We took M7, M8 and
+M9 at a 5.4 um pitch per rail, keeping the widths (0.544 um on M7, the
+widest it allows, and 1.6 um on M8 and M9, below the width that needs two
+cuts). All figures in this table rest on the 30 mW estimate.
