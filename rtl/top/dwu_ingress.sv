@@ -77,7 +77,7 @@ module dwu_ingress (
   logic [3:1] tokens_carry;
 
   // PORT HANDSHAKES
-  // In reset the ready registers follow the released synchronizer, so they are high in
+  // In reset the ready registers follow the released port gate, so they are high in
   // the last reset cycle and a beat can be taken at the first edge after the reset ends.
   assign act_ready = act_ready_q & ~rst_sync;
   assign grad_ready = grad_ready_q & ~rst_sync;

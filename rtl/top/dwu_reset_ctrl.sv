@@ -5,8 +5,8 @@ module dwu_reset_ctrl (
   input  logic       hclk,
   input  logic       hresetn,
   input  logic       test_mode,
-  output logic       core_rst_sync,    // gates the west core ports in the cycle it asserts
-  output logic       drain_rst_sync,   // the same for the east drain port
+  output logic       west_rst,         // gates act_ready and grad_ready
+  output logic       east_rst,         // gates drain_valid
   output logic [4:0] core_rst,         // synchronous reset, one register per group of units
   output logic [3:0] part_rst_n,       // one register per partition, same depth as core_rst
   output logic       fabric_rst_sync,
@@ -14,26 +14,18 @@ module dwu_reset_ctrl (
 );
 
   logic core_rst_n_sync;
-  logic drain_rst_n_sync;
   logic fabric_rst_n_sync;
-  logic core_rst_source;
-  logic drain_rst_source;
+  logic west_rst_source;
+  logic east_rst_source;
   logic fabric_rst_source;
 
   // SYNCHRONIZERS
+  // The core has exactly one synchronizer, so that no two parts of the core can
+  // resolve a short rst_n pulse differently.
   dwu_sync #(.WIDTH(1)) u_core_sync (
     .clk      (clk),
     .data_in  (rst_n),
     .data_out (core_rst_n_sync)
-  );
-
-  // The drain port at the east edge has a synchronizer of its own, placed beside it,
-  // because its gate cannot come from the west edge within the port budget. The drain
-  // units take their reset from it one stage later, as the others do from the west one.
-  dwu_sync #(.WIDTH(1)) u_drain_sync (
-    .clk      (clk),
-    .data_in  (rst_n),
-    .data_out (drain_rst_n_sync)
   );
 
   dwu_sync #(.WIDTH(1)) u_fabric_sync (
@@ -42,24 +34,29 @@ module dwu_reset_ctrl (
     .data_out (fabric_rst_n_sync)
   );
 
-  // The ports are gated by the synchronizers alone, so no input reaches an output
-  // without a register in any mode.
-  assign core_rst_sync = ~core_rst_n_sync;
-  assign drain_rst_sync = ~drain_rst_n_sync;
+  // EDGE COPIES
+  // Plain registers of the synchronized core reset, one beside each edge's ports.
+  // They take no second sample of rst_n, so both edges always agree.
+  always_ff @(posedge clk) begin
+    west_rst <= ~core_rst_n_sync;
+    east_rst <= ~core_rst_n_sync;
+  end
+
   assign fabric_rst_sync = ~fabric_rst_n_sync;
 
-  // Test mode takes the raw resets past the synchronizers so that scan can control the
-  // flop resets.
-  assign core_rst_source = test_mode ? ~rst_n : core_rst_sync;
-  assign drain_rst_source = test_mode ? ~rst_n : drain_rst_sync;
+  // Test mode takes the raw resets past the synchronizers to the flop resets only.
+  // The port gates keep their registers in either mode.
+  assign west_rst_source = test_mode ? ~rst_n : west_rst;
+  assign east_rst_source = test_mode ? ~rst_n : east_rst;
   assign fabric_rst_source = test_mode ? ~hresetn : fabric_rst_sync;
 
   // FLOP RESETS
-  // The core reset is copied per unit group and per partition, all at the same depth,
-  // so that each copy drives a local tree.
+  // One stage after the edge copies, so the ports close a cycle before the logic
+  // behind them is reset. The drain units and the east pair of partitions take
+  // the east copy, the rest the west copy.
   always_ff @(posedge clk) begin
-    core_rst <= {core_rst_source, drain_rst_source, {3{core_rst_source}}};
-    part_rst_n <= {4{~core_rst_source}};
+    core_rst <= {west_rst_source, east_rst_source, {3{west_rst_source}}};
+    part_rst_n <= {~east_rst_source, ~east_rst_source, ~west_rst_source, ~west_rst_source};
   end
 
   always_ff @(posedge hclk) begin

@@ -47,8 +47,8 @@ module dwu_top (
   localparam int SLOT_TO_DRAIN = 4;
   localparam int DRAIN_DEPTH = SLOT_TO_DRAIN + 6;
 
-  logic       core_rst_sync;
-  logic       drain_rst_sync;
+  logic       west_rst;
+  logic       east_rst;
   logic [4:0] core_rst;          // ingress, broadcast, distribution, drain, crossings
   logic [3:0] part_rst_n;
   logic       fabric_rst_sync;
@@ -61,8 +61,8 @@ module dwu_top (
     .hclk            (hclk),
     .hresetn         (hresetn),
     .test_mode       (test_mode),
-    .core_rst_sync   (core_rst_sync),
-    .drain_rst_sync  (drain_rst_sync),
+    .west_rst        (west_rst),
+    .east_rst        (east_rst),
     .core_rst        (core_rst),
     .part_rst_n      (part_rst_n),
     .fabric_rst_sync (fabric_rst_sync),
@@ -113,7 +113,7 @@ module dwu_top (
   dwu_cdc u_cdc (
     .clk                  (clk),
     .core_rst             (core_rst[4]),
-    .core_rst_sync        (core_rst_sync),
+    .core_rst_sync        (west_rst),
     .core_mode            (core_mode),
     .core_clear_pending   (core_clear_pending),
     .core_clear_take      (core_clear_take),
@@ -149,7 +149,7 @@ module dwu_top (
   dwu_ingress u_ingress (
     .clk             (clk),
     .rst             (core_rst[0]),
-    .rst_sync        (core_rst_sync),
+    .rst_sync        (west_rst),
     .act_valid       (act_valid),
     .act_ready       (act_ready),
     .act_data        (act_data),
@@ -250,7 +250,7 @@ module dwu_top (
   ) u_drain_merge (
     .clk             (clk),
     .rst             (core_rst[3]),
-    .rst_sync        (drain_rst_sync),
+    .rst_sync        (east_rst),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_group      (beat_group),

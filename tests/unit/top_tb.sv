@@ -395,7 +395,7 @@ module top_tb;
         last_taken = edge_count;
       end
     end
-    if (last_taken != 2) begin
+    if (last_taken != 3) begin
       fail($sformatf("last transfer after the core reset fell at edge %0d", last_taken));
     end
     ahb_write(CMD, 32'd1);
@@ -411,7 +411,7 @@ module top_tb;
         first_taken = edge_count;
       end
     end
-    if (first_taken != 4) begin
+    if (first_taken != 5) begin
       fail($sformatf("first transfer after the core reset rose at edge %0d", first_taken));
     end
     #0.1;
