@@ -32,10 +32,24 @@ module dwu_cdc (
     .data_out (core_mode)
   );
 
+  // The core's mode is synchronized back, and a clear request rises only once it
+  // matches the register. The core therefore holds the mode written before a CMD write
+  // when the clear arrives, whichever synchronizer resolves first.
+  logic mode_echo;
+  logic mode_taken;
+
+  dwu_sync #(.WIDTH(1)) u_mode_echo_sync (
+    .clk      (hclk),
+    .data_in  (core_mode),
+    .data_out (mode_echo)
+  );
+
+  assign mode_taken = (mode_echo == fabric_mode);
+
   // CLEAR COMMAND
-  // Four-phase handshake. The request rises at the CMD write itself, and the core
-  // acknowledges only when it attaches the clear to a token. A CMD write while a clear
-  // is pending merges with it.
+  // Four-phase handshake. The request rises at the CMD write itself, or later while
+  // the mode is still crossing, and the core acknowledges only when it attaches the
+  // clear to a token. A CMD write while a clear is pending merges with it.
   logic clear_request;
   logic clear_request_core;
   logic clear_ack;
@@ -54,7 +68,7 @@ module dwu_cdc (
       if (clear_request) begin
         clear_request <= ~clear_ack_fabric;
       end else begin
-        clear_request <= (fabric_clear_cmd | fabric_clear_pending) & ~clear_ack_fabric;
+        clear_request <= (fabric_clear_cmd | fabric_clear_pending) & mode_taken & ~clear_ack_fabric;
       end
     end
   end

@@ -259,6 +259,43 @@ module top_tb;
     end
   endtask
 
+  // Two writes back to back: the second address phase overlaps the first data phase.
+  task automatic ahb_write_pair(logic [11:0] first_address, logic [31:0] first_data,
+                                logic [11:0] second_address, logic [31:0] second_data);
+    bit ready;
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    ahb_haddr <= first_address;
+    ahb_hsize <= 3'd2;
+    do bus_edge(ready); while (!ready);
+    #0.1;
+    ahb_haddr <= second_address;
+    ahb_hwdata <= first_data;
+    do begin
+      @(negedge hclk);
+      ready = ahb_hready;
+      if (ahb_hresp) begin
+        fail("first of two back-to-back writes got an error response");
+      end
+      @(posedge hclk);
+    end while (!ready);
+    #0.1;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= second_data;
+    do begin
+      @(negedge hclk);
+      ready = ahb_hready;
+      if (ahb_hresp) begin
+        fail("second of two back-to-back writes got an error response");
+      end
+      @(posedge hclk);
+    end while (!ready);
+  endtask
+
   task automatic wait_drained(int tiles);
     int waited = 0;
     while (tile_beats[tiles - 1] < 1024 && waited < 20000) begin
@@ -475,6 +512,58 @@ module top_tb;
     ahb_expect(TILES, 32'hFFFF, 32'd1);
   endtask
 
+  task automatic test_order();
+    int         index = 0;
+    int         carried_first = 0;
+    int         carried_later = 0;
+    logic       mode;
+    logic [7:0] tag;
+    logic [31:0] rdata;
+    logic        resp;
+    start(1);
+
+    // CTRL and CMD back to back, then a one-token tile whose first beat is offered a
+    // growing number of clk edges after the CMD data phase. Whichever token carries
+    // the clear must also carry the mode written just before it.
+    for (int offset = 0; offset < 12; offset++) begin
+      mode = ~offset[0];
+      ahb_write_pair(CTRL, 32'(mode), CMD, 32'd1);
+      repeat (offset) @(posedge clk);
+      send_tokens(1, 1);
+      repeat (8) @(posedge clk);
+      tag = tag_of(0, index);
+      index++;
+      if (tag[1]) begin
+        carried_first++;
+      end else begin
+        repeat (40) @(posedge hclk);
+        ahb_access(1'b0, STATUS, '0, 3'd2, rdata, resp);
+        if (!rdata[1]) begin
+          fail($sformatf("offset %0d: clear neither carried nor pending", offset));
+        end
+        send_tokens(1, 1);
+        repeat (8) @(posedge clk);
+        tag = tag_of(0, index);
+        index++;
+        carried_later++;
+      end
+      if (!tag[1] || tag[0] != mode) begin
+        fail($sformatf("offset %0d: clear token tag %h, expected the clear with mode %0d", offset, tag, mode));
+      end
+      for (int g = 1; g < 4; g++) begin
+        if (tag_of(g, index - 1) != tag) begin
+          fail($sformatf("offset %0d: group %0d tag %h differs from group 0", offset, g, tag_of(g, index - 1)));
+        end
+      end
+      repeat (40) @(posedge hclk);
+    end
+    $display("clear carried by the first token %0d times, by the next %0d times", carried_first, carried_later);
+    if (carried_first == 0 || carried_later == 0) begin
+      fail($sformatf("clear carried by the first token %0d times and by the next %0d times, expected both",
+                     carried_first, carried_later));
+    end
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -486,10 +575,12 @@ module top_tb;
       "stream": test_stream();
       "regs": test_regs();
       "reset": test_reset();
+      "order": test_order();
       "all": begin
         test_stream();
         test_regs();
         test_reset();
+        test_order();
       end
       default: fail({"unknown test ", test_name});
     endcase
