@@ -42,10 +42,10 @@ module dwu_ahb_regs (
   logic [2:0] phase_index;
   logic       phase_error;
   logic       phase_in_reset;
-  logic       phase_stale;
+  logic       phase_waits;
+  logic       phase_live;
   logic       error_second;
   logic       error_first;
-  logic       phase_ok;
   logic       write_commit;
   logic [2:0] error_flags;
   logic       bad_address;
@@ -67,22 +67,16 @@ module dwu_ahb_regs (
     end
   end
 
-  // A data phase that was already under way when the reset arrived is completed
-  // without effect after the reset.
-  always_ff @(posedge hclk) begin
-    if (ahb_hready) begin
-      phase_stale <= 1'b0;
-    end else begin
-      phase_stale <= phase_stale | (phase_valid & ~phase_in_reset & in_reset);
-    end
-  end
-
   // DATA PHASE
-  assign phase_ok = phase_valid & ~phase_stale;
-  assign error_first = phase_ok & phase_error & ~error_second & ~in_reset;
-  assign ahb_hreadyout = ~(phase_valid & in_reset) & ~error_first;
-  assign ahb_hresp = phase_ok & phase_error & ~in_reset;
-  assign write_commit = phase_ok & phase_write & ~phase_error & ~in_reset;
+  // Only a phase whose address was taken during the reset waits for its end. One
+  // taken before the reset asserted ends at once with OKAY and no effect, and the
+  // second cycle of an ERROR response already begun is completed as it is.
+  assign phase_waits = phase_valid & phase_in_reset & in_reset;
+  assign phase_live = phase_valid & ~in_reset;
+  assign error_first = phase_live & phase_error & ~error_second;
+  assign ahb_hreadyout = ~phase_waits & ~error_first;
+  assign ahb_hresp = error_first | error_second;
+  assign write_commit = phase_live & phase_write & ~phase_error;
 
   always_ff @(posedge hclk) begin
     if (rst) begin
@@ -114,7 +108,7 @@ module dwu_ahb_regs (
   // READ DATA
   always_comb begin
     ahb_hrdata = '0;
-    if (phase_ok & ~phase_write & ~phase_error) begin
+    if (phase_live & ~phase_write & ~phase_error) begin
       case (phase_index)
         CTRL:    ahb_hrdata = {31'd0, mode};
         STATUS:  ahb_hrdata = {29'd0, busy, clear_pending, core_ready};

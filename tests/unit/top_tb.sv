@@ -413,6 +413,7 @@ module top_tb;
     bit ready;
     int last_taken;
     int first_taken;
+    int waits;
     logic [31:0] rdata;
     logic        resp;
     start(1);
@@ -468,8 +469,8 @@ module top_tb;
       end
     end
 
-    // Fabric reset: idle hreadyout stays high, an open data phase is dropped, and a
-    // transfer in the first cycle after the release completes.
+    // Fabric reset: a read whose data phase is open when the synchronized reset
+    // asserts ends at once with OKAY and zero data.
     ahb_write(CTRL, 32'd1);
     @(posedge hclk);
     #0.2;
@@ -478,37 +479,88 @@ module top_tb;
     #0.1;
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'b10;
-    ahb_hwrite <= 1'b1;
-    ahb_haddr <= CTRL;
+    ahb_hwrite <= 1'b0;
+    ahb_haddr <= ID;
     @(posedge hclk);
     #0.1;
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
-    ahb_hwdata <= 32'd1;
-    repeat (6) begin
-      bus_edge(ready);
-      if (ready) begin
-        fail("open data phase completed during the fabric reset");
-      end
+    @(negedge hclk);
+    if (!ahb_hready || ahb_hresp || ahb_hrdata != '0) begin
+      fail($sformatf("read open as the fabric reset asserted gave ready %b response %b data %h",
+                     ahb_hready, ahb_hresp, ahb_hrdata));
     end
-    #0.2;
-    hresetn <= 1'b1;
-    do bus_edge(ready); while (!ready);
-    ahb_expect(CTRL, 32'hFFFF_FFFF, 32'd0);
-
     @(posedge hclk);
-    #0.2;
-    hresetn <= 1'b0;
+
+    // With no data phase open, hreadyout stays high through the reset.
     repeat (6) begin
       bus_edge(ready);
       if (!ready) begin
         fail("hreadyout fell during a fabric reset with no data phase open");
       end
     end
+
+    // A write offered in the cycle hresetn rises is taken while the synchronized
+    // reset is still asserted. Its data phase waits for the reset to end, then
+    // completes and takes effect.
+    #0.1;
+    hresetn <= 1'b1;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    ahb_haddr <= CTRL;
+    bus_edge(ready);
+    if (!ready) begin
+      fail("address phase in the cycle hresetn rose was not offered with hready high");
+    end
+    #0.1;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'd1;
+    waits = 0;
+    do begin
+      @(negedge hclk);
+      ready = ahb_hready;
+      if (ahb_hresp) begin
+        fail("first write after the fabric reset got an error response");
+      end
+      waits += !ready;
+      @(posedge hclk);
+    end while (!ready && waits < 8);
+    if (waits == 0 || waits > 3) begin
+      fail($sformatf("first write after the fabric reset waited %0d cycles", waits));
+    end
+    ahb_expect(CTRL, 32'hFFFF_FFFF, 32'd1);
+
+    // An ERROR response whose first cycle is given as the fabric reset arrives keeps
+    // ahb_hresp high in its second cycle.
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b0;
+    ahb_haddr <= STATUS;
+    ahb_hsize <= 3'd1;
+    hresetn <= 1'b0;
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hsize <= 3'd2;
+    @(negedge hclk);
+    if (ahb_hready || !ahb_hresp) begin
+      fail($sformatf("first ERROR cycle at the fabric reset gave ready %b response %b", ahb_hready, ahb_hresp));
+    end
+    @(negedge hclk);
+    if (!ahb_hready || !ahb_hresp) begin
+      fail($sformatf("second ERROR cycle in the fabric reset gave ready %b response %b", ahb_hready, ahb_hresp));
+    end
+    repeat (6) @(posedge hclk);
     #0.2;
     hresetn <= 1'b1;
-    ahb_write(CTRL, 32'd1);
-    ahb_expect(CTRL, 32'hFFFF_FFFF, 32'd1);
+    repeat (6) @(posedge hclk);
+    ahb_expect(ERROR, 32'h7, 32'h0);
+    ahb_expect(CTRL, 32'hFFFF_FFFF, 32'd0);
     ahb_expect(TILES, 32'hFFFF, 32'd1);
   endtask
 
