@@ -35,25 +35,28 @@ def main():
     top = layout.top_cell()
 
     # CELL LAYOUTS
-    # Each cell placed in the DEF takes the layout of the same name from the
-    # first GDS that has it. A partition brings its whole tree of cells.
+    # Each GDS is read into the design, and a cell that it holds replaces the
+    # LEF outline of the same name. The partition's GDS brings its own tree,
+    # whose kit cells then stay one cell each with those of the top.
+    read_options = db.LoadLayoutOptions()
+    read_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     replaced = set()
     for path in args.gds:
         source = db.Layout()
         source.read(path)
         if abs(source.dbu - layout.dbu) > 1e-12:
             sys.exit(f"top_gds: {path} has a database unit of {source.dbu}, the design {layout.dbu}")
-        for cell in list(layout.each_cell()):
-            name = cell.name
-            if cell.cell_index() == top.cell_index() or name in replaced:
-                continue
-            found = source.cell(name)
-            if found is None:
-                continue
-            cell.clear()
-            cell.copy_tree(found)
-            replaced.add(name)
-        print(f"{path}: {len(replaced)} cells replaced so far")
+        names = {cell.name for cell in source.each_cell()}
+        if top.name in names:
+            sys.exit(f"top_gds: {path} holds a cell named {top.name}")
+        layout.read(path, read_options)
+        replaced |= names
+        print(f"{path}: {len(names)} cells")
+
+    # Kit cells that the design does not use are dropped with their trees.
+    for cell in list(layout.top_cells()):
+        if cell.cell_index() != top.cell_index():
+            cell.prune_cell()
 
     # Every LEF macro placed in the design must have found a layout.
     macros = set()
@@ -62,11 +65,14 @@ def main():
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     placed = {layout.cell(index).name for index in top.each_child_cell()}
     missing = sorted(name for name in placed & macros - replaced if not (allowed and allowed.fullmatch(name)))
+    renamed = sorted(cell.name for cell in layout.each_cell() if "$" in cell.name)
+    if renamed:
+        sys.exit(f"top_gds: {len(renamed)} cells were read twice under new names, such as {', '.join(renamed[:8])}")
     if missing:
         sys.exit(f"top_gds: no layout for {len(missing)} cells, such as {', '.join(missing[:8])}")
 
     layout.write(args.out)
-    print(f"wrote {args.out}: top cell {top.name}, {len(replaced)} cells from GDS")
+    print(f"wrote {args.out}: top cell {top.name}, {layout.cells()} cells")
 
 
 if __name__ == "__main__":
