@@ -56,6 +56,9 @@ global_route -end_incremental
 fill_rows
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
+# VIEWS
+# Written ahead of extraction, which can drop the router's patches.
+
 # EXTRACTION AND REPORTS
 set spef $::build_dir/eco.spef
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules

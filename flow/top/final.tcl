@@ -8,6 +8,12 @@ set report_dir $::build_dir/reports
 check_placement -verbose
 detailed_route -check_only -output_drc $report_dir/final_drc.rpt
 
+# VIEWS
+# Written ahead of extraction, which can drop the router's patches.
+save_stage final
+write_def $::build_dir/final.def
+write_verilog $::build_dir/final.v
+
 # EXTRACTION
 # The kit has one set of rules, so both corners share one extraction.
 set spef $::build_dir/final.spef
@@ -17,8 +23,3 @@ write_spef $spef
 # REPORTS
 report_design_area > $report_dir/final_area.txt
 report_func final [list read_spef $spef]
-
-# VIEWS
-save_stage final
-write_def $::build_dir/final.def
-write_verilog $::build_dir/final.v
