@@ -58,6 +58,9 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top
 
 # VIEWS
 # Written ahead of extraction, which can drop the router's patches.
+save_stage eco
+write_def $::build_dir/eco.def
+write_verilog $::build_dir/eco.v
 
 # EXTRACTION AND REPORTS
 set spef $::build_dir/eco.spef
@@ -65,7 +68,3 @@ extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $spef
 report_design_area > $report_dir/eco_area.txt
 report_func eco [list read_spef $spef]
-
-save_stage eco
-write_def $::build_dir/eco.def
-write_verilog $::build_dir/eco.v
