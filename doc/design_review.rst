@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Every fault below was shown with a failing
 case, and the design in the specification carries the fix. R13 to R18 came
-from a second reading of the plan, after the fixes of the first.
+from a second reading of the plan, after the fixes of the first, and R19 to
+R24 from a reading of the changed architecture with the specification and the
+interface note.
 
 Bench runs are named by their plusargs (``+test=NAME``), and our own checks
 by their make targets. Figures and checks from the flow are recorded in
@@ -197,3 +199,68 @@ by their make targets. Figures and checks from the flow are recorded in
        interface note defines ``token_cycles`` that way and states the cost
        of a tile boundary.
      - ``+test=workload``
+   * - R19
+     - ``rst_n`` had two synchronizers, one for the drain port and one for
+       everything else. A short or edge-aligned pulse could resolve low in one
+       and high in the other, so the drain units ran on while the partitions
+       swept, cutting a tile short with no sign of a reset, or reset alone and
+       dropped beats.
+     - serious
+     - One core synchronizer at the die center. Each edge's ports are gated
+       by a plain register copy of its output beside that edge
+       (``west_rst``, ``east_rst``), and every flop reset is one stage after
+       those copies.
+     - * ``make unit-top`` (edges counted from the fall and the rise)
+       * ``+test=core_reset``
+       * ``make xcheck``
+   * - R20
+     - The east port was said to be out of reach of a gate from the die
+       center within its budget, while the west ports were gated over the
+       same distance. Either the west gate missed its budget or the second
+       synchronizer was not needed.
+     - serious
+     - As R19. Both edges are gated from a copy beside them, and neither gate
+       crosses the die.
+     - Sign-off timing of the top in ``func``, at both edges
+   * - R21
+     - The documents did not say which mode a later token of a tile carries,
+       so a tag could be read as the register's mode at that token.
+     - minor
+     - The specification states that ingress holds the tile's mode from its
+       first token and sends it in every tag of the tile, and that each engine
+       takes the mode of its own token's tag. The RTL does both.
+     - * ``+test=clear_mode``
+       * ``make unit-top`` (tags of every token)
+   * - R22
+     - CTRL and CMD written back to back cross in separate synchronizers. If
+       the mode resolves a cycle late and the clear request early, the
+       clear-marked token carries the old mode and the restarted tile runs
+       in it.
+     - minor
+     - Software writes CTRL before CMD. The core's mode is synchronized back,
+       and the clear request waits until it matches CTRL.
+     - ``make unit-top`` (CTRL and CMD back to back, token offered at each
+       of 12 edges after)
+   * - R23
+     - A data phase open when the fabric reset asserted held
+       ``ahb_hreadyout`` low for the whole reset, against the bus rule. An
+       ERROR response whose first cycle had been given ended with OKAY when
+       the reset asserted before its second.
+     - minor
+     - A data phase taken before the reset asserted ends at once with OKAY,
+       no effect and zero read data. Only one taken during the reset waits
+       for its end. The second ERROR cycle keeps ``ahb_hresp`` high.
+     - * ``make unit-top`` (read open at the reset, ERROR across the reset,
+         write offered as ``hresetn`` rises)
+       * ``+test=fabric_reset``
+   * - R24
+     - The specification said the drain FIFO is bypassed while empty, which
+       would overwrite a port register still held by ``drain_ready`` low.
+       It did not say what the frame's credit counts.
+     - minor
+     - The specification states the bypass condition (FIFO empty and the port
+       register empty or taken in that cycle) and that the credit reserves
+       two beats a slot at issue and frees them at the final merge or when
+       they leave the FIFO.
+     - * ``+test=backpressure``
+       * ``make unit-top`` (random and long drain stalls)

@@ -348,7 +348,8 @@ A transfer gets the two-cycle ERROR response when ``ahb_hsize`` is not word,
 when ``ahb_haddr[1:0]`` is not zero, or when the offset is not in the table.
 In the first cycle ``ahb_hreadyout`` is low and ``ahb_hresp`` high, and in the
 second both are high. The transfer has no effect besides setting ``ERROR[2]``.
-Reads and writes are treated alike.
+Reads and writes are treated alike. A fabric reset that asserts between the
+two cycles does not change the second.
 
 Mode and clear
 --------------
@@ -359,8 +360,9 @@ both with that token to all four partitions.
 
 * The mode of a tile is the mode carried by its first token. A first token is
   the first after a core reset, the first after a token with ``act_last``, or
-  a token that carries a clear. A CTRL write in the middle of a tile never
-  changes that tile.
+  a token that carries a clear. The top holds that mode and sends it in the
+  tag of every token of the tile, so a CTRL write in the middle of a tile
+  never changes that tile. Each token is computed in the mode of its own tag.
 * A clear is carried by exactly one token. Every partition finishes any drain
   in progress, writes zero into all 128 rows of both sets, and then
   accumulates the marked token. The tokens of the same tile before the marker
@@ -374,33 +376,38 @@ whose first beat is taken at the fourth ``clk`` rising edge after T, or later,
 carries the new one. Between the two the outcome is free, but it is the same
 for all four partitions.
 
+To change both, software writes CTRL before CMD. A clear is not offered to
+tokens until the core holds the current CTRL value, so the token that carries
+the clear always carries the mode written before the CMD. When the CTRL write
+changed the mode and came shortly before, this delays the clear by up to four
+``hclk`` cycles, and T for the CMD write moves by as much. A CTRL write that
+changes the mode while a clear waits delays it in the same way.
+
 Resets
 ------
 
 Each reset input is synchronized in its own domain, for assertion and release.
 Counting rising edges of the domain's clock after the reset input changes:
 
-==================================================  ==================
-Event                                               Edge
-==================================================  ==================
-Last transfer that can complete after the fall      2nd or 3rd
-First edge at which the domain's logic is reset     4th or 5th
-First transfer that can complete after the rise     4th or 5th
-==================================================  ==================
+==================================================  ============  ============
+Event                                               Core          Fabric
+==================================================  ============  ============
+Last transfer that can complete after the fall      3rd or 4th    2nd or 3rd
+First edge at which the domain's logic is reset     5th or 6th    4th or 5th
+First transfer that can complete after the rise     5th or 6th    4th or 5th
+==================================================  ============  ============
 
-The stream ready and valid outputs are forced low from just after the last
-possible transfer until just before the first, and ``ahb_hreadyout`` follows
-the rules for the fabric reset below. So no port takes a transfer while the
-logic behind it is in reset, and no transfer completes in the cycle in which a
-reset arrives.
-
-The drain port has a core reset synchronizer of its own, beside the east
-edge. Each edge in the table holds for it, but under metastability the drain
-port can change one edge before or after the stream ports.
+The core reset has one synchronizer, so ``act_ready``, ``grad_ready`` and
+``drain_valid`` always close and open at the same edges. They are forced low
+from just after the last possible transfer until just before the first, and
+``ahb_hreadyout`` follows the rules for the fabric reset below. So no port
+takes a transfer while the logic behind it is in reset, and no transfer
+completes in the cycle in which a reset arrives. For the register port a
+transfer here is one that takes effect.
 
 With ``test_mode`` high the raw resets go straight to the flop resets, while
-the ports are still gated by the synchronizers. The table then does not hold,
-and a port can stay open for a cycle or two after the logic behind it is
+the ports are still gated as in functional operation. The table then does not
+hold, and a port can stay open for a cycle or two after the logic behind it is
 reset. This mode is for test only.
 
 Core reset alone
@@ -432,16 +439,20 @@ Fabric reset alone
 * The core keeps running. A tile in progress finishes in the mode of its own
   tag, and the next tile takes the mode after the reset, SwiGLU unless it is
   written again. TILES and TOKENS keep counting.
-* While no data phase of this slave is open, ``ahb_hreadyout`` stays high, as
-  the bus requires during reset.
-* A data phase still open when the synchronized reset asserts is dropped.
-  ``ahb_hreadyout`` is held low until the register block leaves reset, and
-  the phase then ends with OKAY, no effect and zero read data. A write is
-  never committed after the reset.
+* ``ahb_hreadyout`` stays high during the reset, as the bus requires, except
+  for a data phase whose address phase was taken while the synchronized reset
+  was asserted.
+* A data phase whose address phase was taken before the synchronized reset
+  asserted, and that is still open when it asserts, ends in that cycle with
+  ``ahb_hreadyout`` high, OKAY, no effect and zero read data. A write is never
+  committed after the reset.
+* An ERROR response whose first cycle has been given ends with its second
+  cycle as usual, with ``ahb_hresp`` high, whatever the reset does.
 * A data phase whose address phase was taken while the synchronized reset was
   asserted is held with ``ahb_hreadyout`` low until the register block leaves
-  reset, and then completes normally. A transfer that starts in the first
-  cycle after ``hresetn`` rises is therefore never lost.
+  reset, and then completes normally. This includes an address phase taken
+  with ``ahb_hready`` high in the cycle in which ``hresetn`` rises, so the
+  first transfer after the reset is never lost.
 
 Where requests meet
 -------------------
@@ -470,8 +481,8 @@ Where requests meet
    * - Mode written in the middle of a tile
      - Applies from the next first token.
    * - Mode and clear written together before a token
-     - The marked token carries both, and the restarted tile runs in the new
-       mode, subject to the crossing window above.
+     - Software writes CTRL first. The marked token carries the clear and the
+       new mode, and the restarted tile runs in that mode.
    * - Clear or mode write against a core reset
      - Kept, and carried by the first token after the reset.
    * - Clear against a fabric reset

@@ -345,6 +345,16 @@ registers.
   reset, the first after an ``act_last`` token, or a token that carries a
   clear. A clear restarts the tile, so the marked token's own mode applies
   until ``act_last``.
+* Ingress holds the tile's mode (``tile_mode``) from the first token on and
+  puts it in the tag of every token of the tile (``tag_mode``). A CTRL write
+  in mid-tile reaches no tag before the next first token.
+* Each derivative engine takes the mode from its own token's tag when it
+  starts that token, never from a later one.
+* Software writes CTRL before CMD when it changes both. The core's mode is
+  synchronized back to ``hclk``, and the clear request is raised only once it
+  matches CTRL, so the core already holds the new mode when the clear reaches
+  ingress. The two synchronizers can resolve in either order without effect
+  on the tag.
 * ``tile`` counts tiles ended by ``act_last`` since the core reset, modulo 64.
   A tile abandoned by a clear is not drained and does not advance the count.
 * On a clear marker every partition finishes any drain in progress, sweeps,
@@ -369,7 +379,18 @@ register eight cycles after its ``drain_slot`` pulse, so the FIFO holds that
 round trip plus two, 10 beats. The frame therefore runs while the port is empty even
 when ``drain_ready`` is low, so a receiver that waits for ``drain_valid`` is
 served, and it stops only when the FIFO could not hold the beats in flight.
-The FIFO is bypassed while empty.
+
+The frame's credit counts slots, not arrivals. Issuing a slot reserves two
+beats, whether or not its partition fills them. A reservation is given back
+when the slot reaches the final merge with no beat, when its beat passes
+straight to the port register, or when the beat leaves the FIFO. The count
+is therefore the beats of every slot issued in the last round trip plus the
+FIFO's contents, and a new slot is issued only while it is at most the depth
+less two.
+
+A beat from the final merge bypasses the FIFO only while the FIFO is empty and
+the port register is empty or being taken in that cycle. Otherwise it is
+written into the FIFO, and the port register loads the FIFO's head.
 
 While the frame runs, group ``p`` gets its ``drain_slot`` pulse ``2p`` cycles
 after group 0. The frame can only stop before the first cycle of a group's
@@ -445,39 +466,56 @@ release alike, so every output changes only at a clock edge. Flops have a
 synchronous reset or none, because the ASAP7 scan flops have no asynchronous
 reset.
 
-``rst_n`` has two synchronizers in ``u_reset``:
+``rst_n`` has exactly one synchronizer, ``u_reset.u_core_sync``, placed at
+the die center. A second synchronizer could resolve a short or edge-aligned
+pulse the other way, so that the drain units ran on while the partitions swept,
+or reset alone and dropped beats. Every other core reset signal is taken from
+this one output through plain registers, and none takes a second sample of
+``rst_n``.
 
-* ``u_core_sync``, at the die center, gates ``act_ready`` and ``grad_ready``
-  and resets the partitions and every other unit of the top.
-* ``u_drain_sync``, beside the east port, gates ``drain_valid`` and resets the
-  drain frame and merge. A gate driven from the die center could not reach
-  the east port within its budget.
+.. list-table::
+   :header-rows: 1
 
-Under metastability the two can release one cycle apart, so the drain units
-may leave reset one cycle before or after the partitions. This is harmless,
-because every partition is then sweeping and has nothing to drain.
+   * - Register
+     - Depth after ``u_core_sync``
+     - Placed
+     - Drives
+   * - ``u_reset.west_rst``
+     - 1
+     - beside the west edge
+     - gate of ``act_ready`` and ``grad_ready``, STATUS ``core_ready``
+   * - ``u_reset.east_rst``
+     - 1
+     - beside the east edge
+     - gate of ``drain_valid``
+   * - ``u_reset.core_rst[4:0]``
+     - 2
+     - by the logic it resets
+     - crossings and status, drain frame and merge, gradient distribution,
+       broadcast, ingress
+   * - ``u_reset.part_rst_n[3:0]``
+     - 2
+     - by the partition it resets
+     - ``u_part_se``, ``u_part_ne``, ``u_part_sw``, ``u_part_nw``
 
-The synchronized core reset is registered once more in five copies, one per
-unit group of the top (ingress, broadcast, gradient distribution, drain,
-crossings and status), and in four more, one per partition. The drain copy
-is taken from ``u_drain_sync`` and the others from ``u_core_sync``. All nine
-sit at the same depth, so the top and the partitions leave reset at the same
-edge.
-The fabric reset has one synchronizer and one such register.
+The drain units and the east pair of partitions take their reset from
+``east_rst``, the others from ``west_rst``. All nine flop resets sit at the
+same depth, so the top and the partitions leave reset at the same edge. The
+fabric reset has one synchronizer, which gates the register port directly, and
+one register stage after it for the flops.
 
-* Each core synchronizer forces its own ports (``act_ready`` and
-  ``grad_ready``, or ``drain_valid``) low in the cycle in which it asserts. The flops are reset
-  from the next register stage, so the outputs fall one cycle before the
-  logic is reset. ``ahb_hreadyout`` follows the bus rules of the interface
-  note.
-* On release, a ready register that is held in reset loads the released
-  synchronizer output. The port therefore opens at the same edge at which the
-  logic behind it leaves reset, never earlier.
+* The edge copies force their ports low in the cycle after the synchronizer
+  asserts. The flops are reset from the next register stage, so the outputs
+  fall one cycle before the logic is reset. ``ahb_hreadyout`` follows the bus
+  rules of the interface note.
+* On release, a ready register that is held in reset loads the released edge
+  copy. The port therefore opens at the same edge at which the logic behind
+  it leaves reset, never earlier.
 * ``test_mode`` high takes the raw resets past the synchronizers to the flop
-  resets only, so that scan controls them. The ports stay gated by the
-  synchronizers alone, so no input reaches an output without a register in
-  either mode. With ``test_mode`` high a port can therefore stay open for a
-  cycle or two after the flops are reset, which matters only in test.
+  resets only, so that scan controls them. The ports stay gated by the edge
+  copies, so no input reaches an output without a register in either mode.
+  With ``test_mode`` high a port can therefore stay open for a cycle or two
+  after the flops are reset, which matters only in test.
 * The enable of every clock gate includes its domain's reset, so the
   registers behind it see the reset.
 
@@ -641,8 +679,8 @@ Inside the partition
 The top's tap registers sit in a 10.8 um band of the spine opposite each pin
 field, on the side that faces its partition, from x = 97.1 to 184.2 um for
 the west pair and from 390.0 to 477.1 um for the east pair. The port
-registers are held within 21.6 um of their edge, and the core reset
-synchronizer at the die center.
+registers and the two core reset edge copies are held within 21.6 um of
+their edge, and the core reset synchronizer at the die center.
 
 Clock tree
 ----------
