@@ -159,6 +159,7 @@ def range_edge_tile(first_control):
 
 # ROUNDING EDGES
 ONE = 0x3F80
+PLAIN_ADD = model.fp32_add
 
 
 def significands(biased_exponent):
@@ -238,12 +239,12 @@ def sticky_add(a, b):
     return model.float_to_fp32(toward)
 
 
-PLAIN_ADD = model.fp32_add
-
 
 def far_tie_da(gate):
     """da of a SwiGLU column as the model gives it, and with far ties broken toward the smaller operand."""
     plain = model.derivative_trace(gate, ONE, ONE, SWIGLU)["da"]
+
+    # The model looks its add up by name, so it is swapped for this one trace.
     model.fp32_add = sticky_add
     try:
         other = model.derivative_trace(gate, ONE, ONE, SWIGLU)["da"]
