@@ -937,8 +937,8 @@ module dwu_tb;
       wait_clk(300);
       ahb_expect(STATUS, 32'h5, 32'h5);
 
-      // Gradients then run ahead until the raw slots are full, and any
-      // beat taken beyond them would overwrite a token not yet started.
+      // Gradients then run ahead until the unit stops taking them. A token
+      // taken beyond its gradient slots would overwrite one not yet started.
       streams_go = 1'b1;
       wait (grad_beats_sent >= 48);
       wait_clk(200);
