@@ -10,6 +10,10 @@ foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 
+# NETLIST
+# Written ahead of the fill, which would add a line for every filler.
+write_verilog $::build_dir/final.v
+
 # FILL
 # Plain fillers only, because decap cells placed after routing can break
 # spacing to the wires over them.
@@ -21,7 +25,6 @@ check_placement -verbose
 # Written before extraction, which drops the router's patches.
 save_stage final
 write_def $::build_dir/final.def
-write_verilog $::build_dir/final.v
 
 # EXTRACTION
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
