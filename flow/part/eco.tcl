@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 open_corners route
 set_propagated_clock [all_clocks]
 
+# The database is saved ahead of every extraction, which drops the router's
+# patches.
+save_stage eco
+
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::build_dir/route.spef
@@ -24,11 +28,10 @@ if {$setup < 0 || $hold < 5} {
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -top_routing_layer M6 -verbose 1
+  save_stage eco
 
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $::build_dir/eco.spef
   read_spef $::build_dir/eco.spef
   puts [format "After repair setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
-
-save_stage eco
