@@ -329,22 +329,33 @@ module dwu_acc_ctrl #(
   assign idle = !sweep_wait && !drain_wait && pipe_empty && (drain_step == 4'd0) && !drain_valid && (write_en == 4'd0);
 
   // CHECKS
+  // The checks start once a reset has been seen, so that a random power-up state
+  // cannot fire them before the reset has acted.
+  // synthesis translate_off
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
   logic [LAST_STAGE:3] row_pending;
 
   for (genvar s = 3; s <= LAST_STAGE; s++) begin : g_pending
     assign row_pending[s] = stage_valid[s] && (stage_row[s] == stage_row[2]);
   end
 
-  read_after_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_after_write : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     stage_valid[2] |-> (row_pending == '0))
     else $error("accumulator read of row %0d meets a pending write", stage_row[2]);
 
-  drain_sweep_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  drain_sweep_overlap : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(sweep_wait && drain_wait))
     else $error("drain and sweep overlap");
 
-  clear_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  clear_collision : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(clear_next && stage_valid[LAST_STAGE-1]))
     else $error("clear write meets an accumulation write");
+  // synthesis translate_on
 
 endmodule

@@ -107,12 +107,23 @@ module dwu_act_buffer (
   end
 
   // CHECKS
-  slot_overwrite : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start once a reset has been seen, so that a random power-up state
+  // cannot fire them before the reset has acted.
+  // synthesis translate_off
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
+  slot_overwrite : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     first_beat |-> !slot_busy[write_slot])
     else $error("activation slot %0d overwritten before its credit", write_slot);
 
-  read_empty_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_empty_slot : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     read_en |-> slot_full[read_slot])
     else $error("activation slot %0d read before it is full", read_slot);
+  // synthesis translate_on
 
 endmodule

@@ -249,12 +249,23 @@ module dwu_col_seq #(
                 && !shadow_full && !active && (load_delay == 2'd0);
 
   // CHECKS
-  raw_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start once a reset has been seen, so that a random power-up state
+  // cannot fire them before the reset has acted.
+  // synthesis translate_off
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
+  raw_overflow : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     beat_valid |-> !raw_full[raw_pointer[2]])
     else $error("gradient beat written into full raw slot %0d", raw_pointer[2]);
 
-  result_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  result_order : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     result_fire |-> (outstanding != 2'd0))
     else $error("derivative result with no token started");
+  // synthesis translate_on
 
 endmodule
