@@ -9,16 +9,20 @@ and the repairs closed at the first try. Detailed routing did not.
 Register file pins
 ------------------
 
-The first detailed route ended with 861 violations, all of them on M4 and M5
-at the pin edges of the register files:
+The first detailed route ended with 861 violations, nearly all on M4 and M5
+at the pin edges of the register files. By kind: metal spacing on M4 (315),
+end-of-line spacing and keep-out on M4 (255), shorts on M4 (99), corner
+spacing on M4 (55), end-of-line keep-out on M5 (50) and cut spacing on V4
+(26). Two entries of the router's report:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 861.
-   Metal Spacing M4 (315), Lef58SpacingEndOfLine M4 (136), Lef58EolKeepOut M4 (119),
-   Short M4 (99), Corner Spacing M4 (55), Lef58EolKeepOut M5 (50), Cut Spacing V4 (26)
-   Short M4 net:_11279_ net:VDD (26.832, 18.719) - (26.857, 18.721)
-   Short M5 net:_11305_ net:_11308_ (26.784, 22.885) - (26.808, 23.083)
+   violation type: Short
+           srcs: net:_11279_ net:VDD
+           bbox = (26.8320, 18.7190) - (26.8570, 18.7210) on Layer M4
+   violation type: Short
+           srcs: net:_11305_ net:_11308_
+           bbox = (26.7840, 22.8850) - (26.8080, 23.0830) on Layer M5
 
 The register files' signal pins are 24 nm M4 stubs on one edge, 144 nm
 apart. The router dropped a V4 via onto each stub and went up at once. The
