@@ -58,9 +58,20 @@ module dwu_drain_frame #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved <= RESERVED_BITS'(DEPTH))
+  // The checks start once a reset has been seen, so that a random power-up state
+  // cannot fire them before the reset has acted.
+  // synthesis translate_off
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) reserved <= RESERVED_BITS'(DEPTH))
     else $error("drain frame reserved more beats than the FIFO holds");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) RESERVED_BITS'(port_free ? release_if_free : release_if_held) <= reserved)
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) RESERVED_BITS'(port_free ? release_if_free : release_if_held) <= reserved)
     else $error("drain frame released a beat it never reserved");
+  // synthesis translate_on
 
 endmodule

@@ -120,11 +120,6 @@ module dwu_drain_merge #(
       end
     end
 
-    // A beat reaches its tap a fixed number of cycles after its slot, or not at all.
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        tap_valid[p] |-> slot_pipe[TAP_STAGE].valid && slot_pipe[TAP_STAGE].group == 2'(p)
-                         && slot_pipe[TAP_STAGE].up == tap_set[p])
-      else $error("drain beat of partition %0d outside its slot", p);
   end
 
   // HALF MERGES
@@ -309,16 +304,35 @@ module dwu_drain_merge #(
   assign busy = (|tap_valid) | (|half_valid) | final_valid | port_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks start once a reset has been seen, so that a random power-up state
+  // cannot fire them before the reset has acted.
+  // synthesis translate_off
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_on <= 1'b1;
+  end
+
+  // A beat reaches its tap a fixed number of cycles after its slot, or not at all.
+  for (genvar p = 0; p < 4; p++) begin : g_tap_check
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
+        tap_valid[p] |-> slot_pipe[TAP_STAGE].valid && slot_pipe[TAP_STAGE].group == 2'(p)
+                         && slot_pipe[TAP_STAGE].up == tap_set[p])
+      else $error("drain beat of partition %0d outside its slot", p);
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
       (final_valid && fifo_empty && drain_ready && !rst_sync) |=> port_valid && drain_tag == $past(final_beat.tag))
     else $error("drain beat did not pass straight from the final merge to the port register");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) fifo_write |-> (fifo_count < COUNT_BITS'(DEPTH)) || fifo_read)
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) fifo_write |-> (fifo_count < COUNT_BITS'(DEPTH)) || fifo_read)
     else $error("drain FIFO overflow");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) fifo_write |-> $onehot(write_select))
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) fifo_write |-> $onehot(write_select))
     else $error("drain FIFO write select lost its one-hot form");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) use_head |-> $onehot(read_select))
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) use_head |-> $onehot(read_select))
     else $error("drain FIFO read select lost its one-hot form");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) final_valid |-> slot_pipe[FINAL_STAGE].valid)
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) final_valid |-> slot_pipe[FINAL_STAGE].valid)
     else $error("drain beat in the final merge without a slot");
+  // synthesis translate_on
 
 endmodule

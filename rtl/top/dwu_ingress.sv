@@ -237,15 +237,26 @@ module dwu_ingress (
   assign busy = bcast_valid | gdist_valid | (act_beat != 4'd0) | (grad_beat != 4'd0);
 
   // CHECKS
+  // The checks start once a reset has been seen, so that a random power-up state
+  // cannot fire them before the reset has acted.
+  // synthesis translate_off
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_on <= 1'b1;
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) act_credit[p] <= 3'(ACT_SLOTS))
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) act_credit[p] <= 3'(ACT_SLOTS))
       else $error("activation credit of partition %0d above its reset value", p);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) (act_accept && act_beat == 4'd0) |-> act_credit_idle[p] != 3'd0)
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) (act_accept && act_beat == 4'd0) |-> act_credit_idle[p] != 3'd0)
       else $error("activation credit of partition %0d taken below zero", p);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) grad_credit[p] <= 2'(GRAD_SLOTS))
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) grad_credit[p] <= 2'(GRAD_SLOTS))
       else $error("gradient credit of partition %0d above its reset value", p);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) (grad_accept && grad_beat == 4'd0) |-> grad_credit_idle[p] != 2'd0)
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) (grad_accept && grad_beat == 4'd0) |-> grad_credit_idle[p] != 2'd0)
       else $error("gradient credit of partition %0d taken below zero", p);
   end
+  // synthesis translate_on
 
 endmodule
