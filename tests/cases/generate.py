@@ -360,11 +360,13 @@ def case_edges(rng):
     even_dgate = dgate_tie_column(0)
     odd_dgate = dgate_tie_column(1)
     tiny = underflow_column()
-    gate, up, dy = even_dup
-    negative_even_dup = (gate, up, dy | 0x8000)
     gate, up, dy = tiny
     negative_tiny = (gate, up, dy | 0x8000)
-    group = [even_dup, odd_dup, even_dgate, odd_dgate, tiny, negative_tiny, negative_even_dup, far_tie_column()]
+
+    # With a gate of -67, d = 1 + e lies between 2^96 and 2^97, an exponent
+    # field of 0xDF that random gates seldom give.
+    large_d = (bf16(-67.0), ONE, ONE)
+    group = [even_dup, odd_dup, even_dgate, odd_dgate, tiny, negative_tiny, large_d, far_tie_column()]
 
     # Each derivative engine meets every column twice.
     return tile(rng, 4, make=edges_token(group * 4))
