@@ -329,15 +329,23 @@ module dwu_acc_ctrl #(
   assign idle = !sweep_wait && !drain_wait && pipe_empty && (drain_step == 4'd0) && !drain_valid && (write_en == 4'd0);
 
   // CHECKS
-  // The checks start once a reset has been seen, so that a random power-up state
-  // cannot fire them before the reset has acted.
+  // The checks start after four cycles of reset in a row. From a random power-up
+  // state the reset registers can show at most three cycles of reset that the
+  // reset input did not cause, and those do not reset the units together.
   // synthesis translate_off
-  logic checks_on = 1'b0;
+  int reset_cycles = 0;
+  logic checks_on;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0)
-      checks_on <= 1'b1;
+    if (rst_n === 1'b0) begin
+      if (reset_cycles < 4)
+        reset_cycles <= reset_cycles + 1;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= 0;
+    end
   end
+
+  assign checks_on = (reset_cycles >= 4);
 
   logic [LAST_STAGE:3] row_pending;
 

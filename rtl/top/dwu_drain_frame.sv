@@ -58,15 +58,23 @@ module dwu_drain_frame #(
   end
 
   // CHECKS
-  // The checks start once a reset has been seen, so that a random power-up state
-  // cannot fire them before the reset has acted.
+  // The checks start after four cycles of reset in a row. From a random power-up
+  // state the reset registers can show at most three cycles of reset that the
+  // reset input did not cause, and those do not reset the units together.
   // synthesis translate_off
-  logic checks_on = 1'b0;
+  int reset_cycles = 0;
+  logic checks_on;
 
   always @(posedge clk) begin
-    if (rst === 1'b1)
-      checks_on <= 1'b1;
+    if (rst === 1'b1) begin
+      if (reset_cycles < 4)
+        reset_cycles <= reset_cycles + 1;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= 0;
+    end
   end
+
+  assign checks_on = (reset_cycles >= 4);
 
   assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) reserved <= RESERVED_BITS'(DEPTH))
     else $error("drain frame reserved more beats than the FIFO holds");
