@@ -3,6 +3,7 @@ open_stage global_place
 source $::build_dir/plan.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set partition_names [dict keys $tap_regions]
 
@@ -68,6 +69,23 @@ proc unused {inst} {
     }
   }
   return 1
+}
+
+# An AND gate that passes a chain into a partition only while scan_en is
+# high. The partition's scan inputs then stay low in functional operation,
+# as the RTL ties them, so the netlist keeps the RTL's function there.
+proc scan_gate {chain pin net} {
+  set gate [odb::dbInst_create $::block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_in_gate_$chain]
+  [$gate findITerm A] connect $::scan_enable
+  [$gate findITerm B] connect $net
+  set gated [odb::dbNet_create $::block scan_in_gated_$chain]
+  [$gate findITerm Y] connect $gated
+  lassign [centre [$pin getBBox]] x y
+  lassign $::spine low high
+  set y [expr {min(max($y, round($low * $::dbu)), round(($high - 1.0) * $::dbu))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gated
 }
 
 proc join_to {pin net} {
@@ -197,6 +215,9 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set link 0
   foreach element $elements {
     lassign $element input output label
+    if {[[[$input getInst] getMaster] isBlock]} {
+      set net [scan_gate $chain $input $net]
+    }
     join_to $input $net
     set net [output_net $output scan_chain${chain}_[incr link]]
   }
