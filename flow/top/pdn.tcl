@@ -19,10 +19,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 lassign $m6_straps m6_offset m6_count
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset -number_of_straps $m6_count
 # Each partition's current enters the top through its M6 pins, and the drop
-# there is set by how often M7 crosses them and by M8 and M9, so all three
-# run at a 5.4 um pitch. M7 has its widest allowed width, and M8 and M9 stay
-# below the width that needs two cuts.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+# there is set mostly by how often M7 crosses them, so M7 runs at its widest
+# allowed width and nearly closest spacing. The spine keeps M3 and M5 for its
+# north-south wiring. M8 and M9 stay below the width that needs two cuts.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
