@@ -73,7 +73,7 @@ detailed_placement
 
 # REPAIR
 # Port budgets count from the mean clock arrival, so the constraints are
-# read again now that the tree exists. Setup is repaired with 30 ps in hand
+# read again now that the tree exists. Setup is repaired with 50 ps in hand
 # here and at global route, since detailed routing loses up to that much on
 # the partition outputs.
 set ::clock_tree_built 1
@@ -82,7 +82,7 @@ restate_reset_inputs
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin 50
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

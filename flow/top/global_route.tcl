@@ -17,7 +17,7 @@ global_route -congestion_report_file $::build_dir/reports/global_route_congestio
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin 50
 repair_timing -hold -hold_margin 10
 
 # Shift mode times the resets as plain inputs through the test_mode bypass,
