@@ -55,8 +55,51 @@ and then on scratch layouts with denser straps:
      - 1.86
      - 0.53
 
-Most of the drop is in the partition's own M6 pins (0.288 um straps), which
-the top can only shorten by crossing them more often. We took M7, M8 and
-M9 at a 5.4 um pitch per rail, keeping the widths (0.544 um on M7, the
-widest it allows, and 1.6 um on M8 and M9, below the width that needs two
-cuts). All figures in this table rest on the 30 mW estimate.
+Most of the drop is in the partition's own M6 pins (0.288 um straps),
+which the top can only shorten by crossing them more often. We first took
+M7, M8 and M9 at a 5.4 um pitch per rail, keeping the widths (0.544 um on
+M7, the widest it allows, and 1.6 um on M8 and M9, below the width that
+needs two cuts).
+
+Measured power
+--------------
+
+The partition's own sign-off run then gave 96.7 mW, over three times our
+estimate, and the whole die draws about 4.9 W/mm2 against the 1.2 to
+2 W/mm2 of the plan. The next sign-off run of the top read:
+
+.. code-block:: text
+
+   fail drop/VDD: 6.1381 % (at most 2), 43 mV at u_part_ne (433.512, 116.997)
+   fail drop/VSS: 7.5909 % (at most 2), 53.1 mV at u_part_sw (140.616, 26.757)
+
+The analysis enters each partition's current at one node of each of its
+M6 pins, on the column through the partition's centre, so the M7 straps
+next to that column carry it all. M7 is free over the partitions, and the
+spine wires north-south on M3 and M5, so we closed M7 to a 1.35 um pitch
+per rail over the whole die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, partitions at 96.7 mW
+     - VDD at a partition (%)
+     - VSS at a partition (%)
+   * - M7, M8 and M9 at 5.4 um
+     - 6.14
+     - 7.59
+   * - M7 at 2.7 um
+     - 3.99
+     - not run
+   * - M7 at 1.35 um over the partitions only
+     - 2.93
+     - not run
+   * - M7 at 1.35 um
+     - 2.60
+     - 4.60
+
+VSS stays worse than VDD because the bump grid puts a VDD column 3.6 um
+from each partition's centre column and the nearest VSS column about 21 um away.
+We kept the bump grid as first drawn. The top still misses its 2% share on
+both rails, and the miss stands open with these figures. A lower drop needs
+less partition power or denser M6 supply pins in the partition.
