@@ -65,9 +65,9 @@ The first two rows rest on the scratch partition views and are estimates.
      - 11.0 / 16.3
    * - trunk, gated trees first
      - routed
-     - 587 / 357
-     - 33 / 23
-     - 17.4 / 10.7
+     - 585 / 357
+     - 23 / 20
+     - 9.6 / 6.8
 
 With the routed views the partition insertion is 287 ps at SS and 155 ps at
 FF, and the top's registers moved later to meet it. Skew across both levels
