@@ -48,6 +48,7 @@
       "rtl/top/dwu_ingress.sv",
       "rtl/top/dwu_reset_ctrl.sv",
       "rtl/top/dwu_top.sv",
+      "rtl/top/dwu_test_mux.sv",
       "tb/dwu_tb.sv"
     ],
     "inc": [],

@@ -30,7 +30,8 @@
     "rtl/top/dwu_grad_dist.sv",
     "rtl/top/dwu_ingress.sv",
     "rtl/top/dwu_reset_ctrl.sv",
-    "rtl/top/dwu_top.sv"
+    "rtl/top/dwu_top.sv",
+    "rtl/top/dwu_test_mux.sv"
   ],
   "inc": [],
   "clocks": [

@@ -46,9 +46,26 @@ module dwu_reset_ctrl (
 
   // Test mode takes the raw resets past the synchronizers to the flop resets only.
   // The port gates keep their registers in either mode.
-  assign west_rst_source = test_mode ? ~rst_n : west_rst;
-  assign east_rst_source = test_mode ? ~rst_n : east_rst;
-  assign fabric_rst_source = test_mode ? ~hresetn : fabric_rst_sync;
+  dwu_test_mux u_west_select (
+    .test_mode  (test_mode),
+    .test_value (~rst_n),
+    .func_value (west_rst),
+    .value      (west_rst_source)
+  );
+
+  dwu_test_mux u_east_select (
+    .test_mode  (test_mode),
+    .test_value (~rst_n),
+    .func_value (east_rst),
+    .value      (east_rst_source)
+  );
+
+  dwu_test_mux u_fabric_select (
+    .test_mode  (test_mode),
+    .test_value (~hresetn),
+    .func_value (fabric_rst_sync),
+    .value      (fabric_rst_source)
+  );
 
   // FLOP RESETS
   // One stage after the edge copies, so the ports close a cycle before the logic
