@@ -122,3 +122,10 @@ one, at 2.0 ns from every random start, in the top's credit assertion. It is
 not a layout fault and was not looked into further here. Register-file
 timing and the IR figure rest on the typical-only view and the
 specification's macro power, so they are estimates.
+
+A second whole run, after a partition RTL change that left the synthesized
+netlist and the layout as they were, repeated every layout and timing figure
+above. Its bench, gate-level, power and IR checks could not run, because the
+bench no longer built (a kit inverter instantiated in the top's test
+multiplexer has no model in the partition's bench file list), so the IR
+figure above is from the first run only.
