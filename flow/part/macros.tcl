@@ -38,7 +38,10 @@ proc snap_up {value step} {
 # Column group k takes the k-th quarter of the width. Its gate macro (R0, pins
 # west) and up macro (MY, pins east) stand back to back on the quarter's
 # centre line, flush with the north edge, with their pins facing out to the
-# gate lanes 2k and 2k+1 on the west and the up lanes on the east.
+# gate lanes 2k and 2k+1 on the west and the up lanes on the east. The up
+# macro is on the site grid and the gate macro abuts it exactly: the macro
+# width is not a whole number of sites, and a gap of a few nm between the two
+# obstructions breaks the spacing rules on M1 to M3.
 set site 0.054
 foreach name [macros_of $block fakeregfile_128x64] {
   if {![regexp {u_acc_(gate|up)_([0-3])} $name -> set_name group]} {
@@ -50,7 +53,7 @@ foreach name [macros_of $block fakeregfile_128x64] {
   set centre [expr {($group + 0.5) * $width / 4.0}]
   set y [expr {$height - $macro_height}]
   if {$set_name eq "gate"} {
-    place_register_file $block $name [snap_down [expr {$centre - $macro_width}] $site] $y R0
+    place_register_file $block $name [expr {[snap_up $centre $site] - $macro_width}] $y R0
   } else {
     place_register_file $block $name [snap_up $centre $site] $y MY
   }
@@ -68,7 +71,7 @@ foreach name [macros_of $block fakeregfile_64x64] {
   set macro_height [expr {double([$master getHeight]) / $dbu}]
   set y [snap_down [expr {$height - $macro_height}] 0.048]
   if {[string match *u_act_buf_0* $name]} {
-    place_register_file $block $name [snap_down [expr {$centre - $macro_width}] $site] $y R0
+    place_register_file $block $name [expr {[snap_up $centre $site] - $macro_width}] $y R0
   } else {
     place_register_file $block $name [snap_up $centre $site] $y MY
   }
