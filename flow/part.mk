@@ -10,7 +10,7 @@ PART_RTL   ?= $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv))
 PART_SDC   := constraints/dwu_part.sdc
 PART_STAGES := floorplan macros taps pdn pins scan_swap global_place scan_stitch place
 
-.PHONY: part-synth part-floorplan part-place part-abstract part-picture part-check part-equiv FORCE
+.PHONY: part-synth part-floorplan part-place part-picture part-check part-equiv FORCE
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/pins.odb $(PART_BUILD)/floorplan.def
@@ -19,14 +19,14 @@ part-picture: $(PART_BUILD)/place.png
 
 part-check: $(PART_BUILD)/floorplan.def $(PART_BUILD)/place.def
 	python3 scripts/check_floorplan.py --floorplan $(PART_BUILD)/floorplan.def --placed $(PART_BUILD)/place.def
-# The placed netlist against the RTL, with scan shift off and the scan
-# outputs, which the RTL ties low, left out of both.
-part-equiv: $(PART_BUILD)/place.v
+# The last netlist of the flow against the RTL, with scan shift off and the
+# scan outputs, which the RTL ties low, left out of both.
+PART_EQUIV_STAGE ?= final
+part-equiv: $(PART_BUILD)/$(PART_EQUIV_STAGE).v
 	$(EQUIV_RUN) --top dwu_part --netlist $< --work $(PART_BUILD)/equiv --rtl $(PART_RTL) \
 	  --lib $(SLOW_LIBS) $(MACRO_LIBS) --clock clk --constant scan_en=0 --remove-port scan_out \
 	  --ignore-cell TAPCELL_ASAP7_75t_R
 
-part-abstract: $(PART_BUILD)/dwu_part.lef $(foreach corner,slow fast typ,$(PART_BUILD)/dwu_part_$(corner).lib)
 
 # INPUT STAMPS
 # A stage depends on a stamp that holds the settings and the hashes of its
@@ -83,13 +83,6 @@ $(foreach stage,$(PART_STAGES),$(PART_BUILD)/$(stage).odb): $(PART_BUILD)/%.odb:
 	@start=$$(date +%s); \
 	$(PART_ENV) $(PNR) flow/part/$*.tcl > $(PART_BUILD)/logs/$*.log 2>&1 || { tail -30 $(PART_BUILD)/logs/$*.log; exit 1; }; \
 	echo "part $* took $$(( $$(date +%s) - start )) s"
-
-# ABSTRACT VIEWS
-$(PART_BUILD)/dwu_part_%.lib: $(PART_BUILD)/place.odb flow/part/abstract.tcl
-	@echo "part abstract $*"
-	@$(PART_ENV) CORNER=$* $(PNR) flow/part/abstract.tcl > $(PART_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(PART_BUILD)/logs/abstract_$*.log; exit 1; }
-
-$(PART_BUILD)/dwu_part.lef: $(PART_BUILD)/dwu_part_slow.lib
 
 # DEF FOR SIGN-OFF AND PICTURES
 $(PART_BUILD)/%.def: $(PART_BUILD)/%.odb
