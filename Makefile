@@ -6,6 +6,8 @@ include tools/sim.mk
 include flow/asap7.mk
 include flow/part.mk
 include flow/top.mk
+include flow/part_back.mk
+include flow/top_back.mk
 include flow/scan.mk
 include flow/checks.mk
 
@@ -15,7 +17,7 @@ TOP_ONLY     := $(sort $(wildcard rtl/top/*.sv))
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 ALL_RTL      := $(COMMON_RTL) $(PART_ONLY) $(TOP_ONLY)
 
-.PHONY: test model-test unit-lane unit-deriv unit-part unit-top xcheck function mutants flow early checks signoff
+.PHONY: signoff handoff test model-test unit-lane unit-deriv unit-part unit-top xcheck function mutants flow early checks signoff
 
 # CONTINUOUS INTEGRATION
 # One line a step and a closing count; a failing step stops the rest.
@@ -26,15 +28,17 @@ CI_STEPS = \
   unit_part="$(MAKE) unit-part" \
   unit_top="$(MAKE) unit-top" \
   xcheck="$(MAKE) xcheck" \
-  function_part="signoff run signoff/dwu_part.toml --out build/ci/function_part --only lock,design,bench,mutants" \
-  function_top="signoff run signoff/dwu_top.toml --out build/ci/function_top --only lock,design,bench,mutants" \
-  flow_part="$(MAKE) part-place part-check part-abstract" \
+  function_part="signoff run signoff/dwu_part.toml --out build/ci/function_part --only lock,design,bench,coverage,mutants" \
+  function_top="signoff run signoff/dwu_top.toml --out build/ci/function_top --only lock,design,bench,coverage,mutants" \
+  flow_part="$(MAKE) part-place part-check part-final part-views" \
+  routed_part="python3 scripts/flow_gate.py --level flow_part --timing build/part/reports/final.txt --drc build/part/reports/droute_drc.rpt" \
   equiv_part="$(MAKE) part-equiv" \
   early_part="signoff run signoff/dwu_part.toml --out build/ci/early_part --early build/part/place.def" \
-  scan_part="$(MAKE) scan-part" \
-  flow_top="$(MAKE) top-place top-check" \
+  scan_part="$(MAKE) scan-part SCAN_STAGE=final" \
+  flow_top="$(MAKE) top-place top-check top-final" \
+  routed_top="python3 scripts/flow_gate.py --level flow_top --timing build/top/reports/final_func.txt --drc build/top/reports/final_drc.rpt" \
   early_top="signoff run signoff/dwu_top.toml --out build/ci/early_top --early build/top/place.def" \
-  scan_top="$(MAKE) scan-top"
+  scan_top="$(MAKE) scan-top SCAN_STAGE=final"
 
 test:
 	$(PYTHON) scripts/steps.py --logs build/steps $(CI_STEPS)
@@ -62,3 +66,37 @@ unit-top:
 xcheck:
 	$(call sim_run,dwu_xcheck_tb,$(ALL_RTL) $(MACRO_MODELS) tests/xcheck/dwu_xcheck_tb.sv) | tee build/xcheck.log
 	grep -q "XCHECK PASS" build/xcheck.log
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each level (the
+# partition first, since the top's levels check reads its run), and the
+# project's own checks on the routed results. Failures are the next work, so
+# every step runs and the count closes the output.
+SIGNOFF_STEPS = \
+  flow_part="$(MAKE) part-place part-final part-views" \
+  flow_top="$(MAKE) top-place top-final" \
+  scan_part="$(MAKE) scan-part SCAN_STAGE=final" \
+  scan_top="$(MAKE) scan-top SCAN_STAGE=final" \
+  xcheck="$(MAKE) xcheck" \
+  signoff_part="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part.toml" \
+  signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top.toml" \
+  checks="$(MAKE) checks CHECK_STAGE=route"
+
+signoff:
+	$(PYTHON) scripts/steps.py --keep-going --logs build/steps_signoff $(SIGNOFF_STEPS)
+
+# HAND-OFF VIEWS
+# What the cluster integrator gets, gathered from the last full build.
+HANDOFF := build/handoff
+handoff: part-final part-views top-final
+	mkdir -p $(HANDOFF)
+	cp build/top/final.gds $(HANDOFF)/dwu_top.gds
+	cp build/top/final.v $(HANDOFF)/dwu_top.v
+	cp build/top/final.spef $(HANDOFF)/dwu_top.spef
+	cp build/part/final.gds $(HANDOFF)/dwu_part.gds
+	cp build/part/final.v $(HANDOFF)/dwu_part.v
+	cp build/part/final.spef $(HANDOFF)/dwu_part.spef
+	cp build/part/dwu_part.lef build/part/dwu_part_slow.lib build/part/dwu_part_typ.lib build/part/dwu_part_fast.lib $(HANDOFF)/
+	cp constraints/dwu_top.sdc constraints/dwu_part.sdc $(HANDOFF)/
+	cp build/top/pins_west.txt build/top/pins_east.txt $(HANDOFF)/
+	ls -l $(HANDOFF)
