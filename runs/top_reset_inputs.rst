@@ -35,10 +35,10 @@ analysis and reset delays are taken back before the next is read.
      - After
    * - setup/func/SS, constraints as written
      - -443 ps
-     - -443 ps (open, needs the constraint change)
+     - -534 ps (open, needs the constraint change)
    * - setup/func/SS, reset delays against the clock edge
      - n/a
      - met
    * - hold/shift/FF
      - -4.4 ps
-     - +16.3 ps (the flow's own timing)
+     - met in sign-off
