@@ -142,11 +142,16 @@ set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # RESET EXCEPTIONS
 # Outside shift, rst_n and hresetn are asynchronous and only reach the first
-# stage of their dwu_sync. Bound that wire to one period of the capturing
-# clock and leave out hold, which has no meaning for an asynchronous input.
-# In shift, test_mode makes each reset an ordinary synchronous input.
+# stage of their dwu_sync (and the test-mode select, which case analysis
+# closes). Bound that wire and leave out hold, which has no meaning for an
+# asynchronous input. In shift, test_mode makes each reset an ordinary
+# synchronous input.
+# The input delays count from the mean clock arrival, which the core tree puts
+# about 550 ps after the clk edge, while the bound ignores clock latency, so
+# rst_n gets two core periods: one for that offset and one for its wire to
+# the die centre.
 if {$mode ne "shift"} {
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
     set_max_delay $fabric_period -ignore_clock_latency -from [get_ports hresetn]
     set_false_path -hold -from [get_ports hresetn]
