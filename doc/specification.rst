@@ -802,3 +802,13 @@ the value in range nearest 70,000 cells, so it stays, and a token takes
 128 cycles, which is the locked throughput goal. The estimates were high for
 this RTL, and the planned sizes are now 42,047 and 17,826 cells. Nothing was
 padded or cut to move the count.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that builds the test-mode reset select from
+kit cells (the last change that the first routed runs of both levels called
+for). From there on, an RTL change needs a reason from a report, a review or a
+failing test, and the run record that carries that reason names the change.
+A change asked for as an ECO leaves the frozen RTL and scripts as they are and
+comes as a patch with its own script on the routed database.
