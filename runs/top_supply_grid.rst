@@ -103,3 +103,8 @@ from each partition's centre column and the nearest VSS column about 21 um away.
 We kept the bump grid as first drawn. The top still misses its 2% share on
 both rails, and the miss stands open with these figures. A lower drop needs
 less partition power or denser M6 supply pins in the partition.
+
+The last whole sign-off run of the top read 0.37%, but only because the
+partition's run it took the partition power from had failed its own power
+check and gave no figure, so the partitions drew nothing there. The
+figures of the table above stand until both runs pass together.
