@@ -28,21 +28,8 @@ proc fill_rows {} {
   global_connect
 }
 
-# The reset inputs are bounded by set_max_delay -ignore_clock_latency while
-# their input delays count from the mean clock arrival, so the whole tree
-# latency lands on the launch side and no layout meets the bound. Repair
-# sees them against the clock edge instead, and the reports keep the
-# constraints as written.
-proc restate_reset_inputs {} {
-  set_input_delay -clock clk -max [expr {ceil(0.4 * 909.0)}] [get_ports rst_n]
-  set_input_delay -clock clk -min 0 [get_ports rst_n]
-  set_input_delay -clock hclk -max [expr {ceil(0.4 * 2000.0)}] [get_ports hresetn]
-  set_input_delay -clock hclk -min 0 [get_ports hresetn]
-}
-
 # Reading the constraints again adds to what a session holds, so the
-# exceptions and case analysis that differ by mode are taken back first,
-# with the restated reset delays.
+# exceptions and case analysis that differ by mode are taken back first.
 proc read_mode {mode} {
   set resets [get_ports {rst_n hresetn}]
   unset_path_exceptions -from $resets
@@ -54,7 +41,6 @@ proc read_mode {mode} {
   if {$mode eq "flow"} {
     unset -nocomplain ::env(SIGNOFF_MODE)
     apply_settings
-    restate_reset_inputs
   } else {
     set ::env(SIGNOFF_MODE) $mode
     apply_settings

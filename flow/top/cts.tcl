@@ -78,7 +78,6 @@ detailed_placement
 # the partition outputs.
 set ::clock_tree_built 1
 apply_settings
-restate_reset_inputs
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_design

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] corners.tcl]
 open_corners final
 set ::clock_tree_built 1
 apply_settings
-restate_reset_inputs
 set report_dir $::build_dir/reports
 set block [ord::get_db_block]
 

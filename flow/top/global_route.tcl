@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] corners.tcl]
 open_corners cts
 set ::clock_tree_built 1
 apply_settings
-restate_reset_inputs
 
 # LAYERS
 # The top routes M2 to M7 and keeps M8 and M9 for the grid. A quarter of

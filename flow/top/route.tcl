@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] corners.tcl]
 open_corners global_route
 set ::clock_tree_built 1
 apply_settings
-restate_reset_inputs
 estimate_parasitics -global_routing
 
 # FILL
