@@ -168,8 +168,9 @@ def main():
                 break
             inst, pin = found
             master = components[inst][0]
-            if inst.startswith("scan_out_gate") or re.match(r"(BUF|HB|INV|CKINV)", master):
-                net = pin_nets.get((inst, "B" if inst.startswith("scan_out_gate") else "A"))
+            gate = inst.startswith(("scan_out_gate", "scan_in_gate"))
+            if gate or re.match(r"(BUF|HB|INV|CKINV)", master):
+                net = pin_nets.get((inst, "B" if gate else "A"))
             elif master.startswith("SDFH"):
                 registers.append(inst)
                 net = pin_nets.get((inst, "SI"))
