@@ -38,6 +38,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata"]
+reason = "AHB-Lite inputs with no use in this register map: htrans[0] only tells SEQ from NONSEQ, which the block treats alike, and write data above each register's fields is ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each raw reset reaches only the first stage of its two-flop synchronizer; test_mode, held low in func, closes the bypass select"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "in shift, test_mode takes the raw resets past the synchronizers to the flop resets, as scan needs them controllable"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc.core_ready"]
+reason = "the core-out-of-reset level enters a two-flop synchronizer on hclk for STATUS"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.busy_core", "u_cdc.clear_ack", "u_cdc.clear_request", "u_cdc.error_ack", "u_cdc.error_request", "u_cdc.tiles_gray", "u_cdc.tokens_gray", "u_cdc.u_mode_sync.stage2", "u_regs.mode"]
+reason = "one-bit levels and request and acknowledge handshakes through two-flop synchronizers; the tile and token counts cross Gray-coded"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.error_word"]
+to = ["u_regs.error_flags"]
+reason = "the error word is held until its acknowledge returns, and the fabric side takes it only on the synchronized request"
+
 [power]
 workload = "test=workload"
 # Feed points under the pads of a 50 um bump grid per rail (make top-sources).
