@@ -102,14 +102,15 @@ module dwu_drain_merge #(
   end
 
   // TAPS
+  // The taps load in every cycle: the merges read a tap only in the cycle after
+  // its valid beat, and an enable from drain_valid across the 256 bits missed
+  // at SS after routing.
   for (genvar p = 0; p < 4; p++) begin : g_tap
     always_ff @(posedge clk) begin
-      if (part_valid[p]) begin
-        tap_data[p] <= part_data[p];
-        tap_set[p] <= part_set[p];
-        tap_row[p] <= part_row[p];
-        tap_tile[p] <= part_tile[p];
-      end
+      tap_data[p] <= part_data[p];
+      tap_set[p] <= part_set[p];
+      tap_row[p] <= part_row[p];
+      tap_tile[p] <= part_tile[p];
     end
 
     always_ff @(posedge clk) begin
@@ -243,13 +244,17 @@ module dwu_drain_merge #(
   end
 
   // FIFO ENTRIES
+  // The entry under the write pointer takes every beat that reaches the final
+  // merge, kept or passed straight to the port, and the pointer moves only for a
+  // kept beat. drain_ready then stays out of the clock gate enables, which it
+  // missed at SS by 17 ps.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic  entry_clk;
     beat_t entry;
 
     dwu_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((fifo_write & write_select[e]) | rst),
+      .enable      ((final_valid & write_select[e]) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
