@@ -19,7 +19,7 @@ if {[info exists ::env(PART_CHAIN_MAP)]} {
 }
 
 proc is_scan_enable {net} {
-  for {set depth 0} {$depth < 20} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach port [$net getBTerms] {
       return [expr {[$port getName] eq "scan_en"}]
     }
