@@ -88,16 +88,18 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. It routes signals up to M7, and
 M8 and M9 carry power over the whole die. We assume the chip's supply comes
-from bumps on a 50 um pitch per rail, 33 for ``VDD`` and 36 for ``VSS`` over
-the block, and that each bump feeds the M9 straps under its pad at points
-along their length, not at one point. The block's supply pins are on M9. The static drop
+from bumps on a 50 um grid per rail, the two rails alternating along three
+rows, 33 for ``VDD`` and 36 for ``VSS`` over the block. Each bump has a 16 um
+pad that feeds the M9 straps under it at points 4 um apart, not at one point
+(``make top-sources`` writes these feed points for the sign-off run). The block's supply pins are on M9. The static drop
 limit of 3% per rail is shared between our two levels, 1.0% in the partitions
 and 2.0% in the top. It is counted from the bump feed points, so the package
 and the bumps themselves are outside it.
 
-The macro power behind our drop figures is the specification's estimate, and
-the register files have a typical timing view only, so drop figures and timing
-through the macros are estimates.
+The macro power behind our drop figures is the kit Liberty's own register-file
+power with the specification's estimate added on top, and the register files
+have a typical timing view only, so drop figures and timing through the macros
+are estimates.
 
 Test
 ----
