@@ -59,6 +59,56 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - n/a
      - 62,885 (76% of the spine core, partitions included)
+   * - `part-route <part_route.rst>`_
+     - 715b3b2
+     - partition
+     - routed, first whole sign-off run
+     - +27.3
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 15 (own report), 0 (sign-off)
+     - 51,197 cells, 75.8%
+   * - `part-signoff <part_signoff.rst>`_
+     - 4cb6a84 and later
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +30.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 51,927 cells, 76.2%
+   * - `top-clock-tree <top_clock_tree.rst>`_, `top-supply-grid <top_supply_grid.rst>`_, `top-reset-inputs <top_reset_inputs.rst>`_
+     - 13108bc
+     - top
+     - routed, whole sign-off run
+     - -534 (rst_n), +41.6 (core clock)
+     - -5,177
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 41,384 cells
+   * - `top-signoff <top_signoff.rst>`_
+     - 8547d67 (parent)
+     - top
+     - sign-off, SIGNOFF FAIL (ir, slack, levels)
+     - -17.0
+     - -147
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 42,367 cells
+   * - `top-signoff <top_signoff.rst>`_
+     - 8547d67
+     - top
+     - routed, flow's own extraction
+     - +44.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - n/a
 
 Checks that are not layout runs have records of their own:
 `four-state reset check <xcheck.rst>`_ and `first mutant draw <mutants_first.rst>`_.
