@@ -69,7 +69,7 @@ $(PART_BUILD)/synth.v: $(PART_BUILD)/synth.stamp
 	  LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  DONT_USE="$(DONT_USE)" NETLIST=$@ REPORT_DIR=$(PART_BUILD)/reports THREADS=$(THREADS) \
 	  $(SYNTH) > $(PART_BUILD)/logs/synth.log 2>&1 || { tail -20 $(PART_BUILD)/logs/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(PART_BUILD)/logs/synth.log
+	@sed -n "2,4p" $(PART_BUILD)/reports/synth_results.txt
 
 # LAYOUT STAGES
 PART_ENV = env BUILD_DIR=$(PART_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \

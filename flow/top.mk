@@ -68,7 +68,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	  LIB_FILES="$(SLOW_LIBS) $(PART_LIB_SLOW)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF)" \
 	  DONT_USE="$(DONT_USE)" NETLIST=$@ REPORT_DIR=$(TOP_BUILD)/reports THREADS=$(THREADS) \
 	  $(SYNTH) > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(TOP_BUILD)/logs/synth.log
+	@sed -n "2,4p" $(TOP_BUILD)/reports/synth_results.txt
 
 # FLOORPLAN PLAN
 $(TOP_BUILD)/plan.tcl: $(TOP_BUILD)/plan.stamp
