@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in both designs")
     parser.add_argument("--remove-port", action="append", default=[], help="output left out of both designs")
     parser.add_argument("--ignore-cell", action="append", default=[], help="physical cell of the layout")
+    parser.add_argument("--unrelated-clocks", action="store_true",
+                        help="several clocks: the control rule is dropped, so glitches and crossings go unchecked here")
     parser.add_argument("--wall", type=int, default=1200)
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
@@ -77,6 +79,8 @@ def main():
         lines.append("constants: {%s}" % ", ".join("%s: %s" % tuple(item.split("=")) for item in args.constant))
     if args.ignore_cell:
         lines.append("ignored_cells: %s" % quoted(args.ignore_cell))
+    if args.unrelated_clocks:
+        lines.append("control_rule: off")
     with open(os.path.join(work, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
 
