@@ -37,6 +37,7 @@ CI_STEPS = \
   scan_part="$(MAKE) scan-part SCAN_STAGE=final" \
   flow_top="$(MAKE) top-place top-check top-final" \
   routed_top="python3 scripts/flow_gate.py --level flow_top --timing build/top/reports/final_func.txt --drc build/top/reports/final_drc.rpt" \
+  equiv_top="$(MAKE) top-equiv" \
   early_top="signoff run signoff/dwu_top.toml --out build/ci/early_top --early build/top/place.def" \
   scan_top="$(MAKE) scan-top SCAN_STAGE=final"
 

@@ -64,3 +64,14 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 # straps of the routed layout and the bump model.
 top-sources: $(TOP_BUILD)/final.def flow/top_bumps.py
 	python3 flow/top_bumps.py --def $< --pitch 50 --pad 16 --step 4 > $(TOP_BUILD)/power_sources.toml
+
+# EQUIVALENCE
+# The top's last netlist against its RTL, with the partitions compared at
+# their pins through their views, scan shift and test mode off, and the scan
+# outputs left out. The top has two unrelated clocks, so glitches and
+# crossings are left to the sign-off command here.
+.PHONY: top-equiv
+top-equiv: $(TOP_BUILD)/final.v
+	$(EQUIV_RUN) --top dwu_top --netlist $< --work $(TOP_BUILD)/equiv --rtl $(TOP_RTL) \
+	  --lib $(SLOW_LIBS) $(MACRO_LIBS) $(PART_LIB_SLOW) --clock clk --clock hclk --unrelated-clocks \
+	  --constant scan_en=0 --constant test_mode=0 --remove-port scan_out --ignore-cell TAPCELL_ASAP7_75t_R
