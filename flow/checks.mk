@@ -30,7 +30,7 @@ ifeq ($(CHECK_STAGE),route)
 VIEWS := $(CHECKS_BUILD)/route
 FLAT_PART_NETLIST ?= $(SIGNOFF_OUT)/dwu_part/layout/final.v
 FLAT_TOP_NETLIST  ?= $(SIGNOFF_OUT)/dwu_top/layout/final.v
-flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 FLAT_PARASITICS := extracted
 FLAT_CLOCKS := propagated
 check-views:
