@@ -111,4 +111,6 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
 
 Checks that are not layout runs have records of their own:
-`four-state reset check <xcheck.rst>`_ and `first mutant draw <mutants_first.rst>`_.
+`four-state reset check <xcheck.rst>`_, `first mutant draw <mutants_first.rst>`_ and
+`own checks on the routed levels <own_checks_routed.rst>`_ (flat timing, skew,
+port-register arrival, latencies, SLVT share, utilization, IR sum).

@@ -1,0 +1,54 @@
+Own checks on the routed levels
+===============================
+
+``make checks CHECK_STAGE=route`` reads the sign-off runs' final netlists and
+extracted parasitics of both levels (the partition's passing run and the
+top's run on the layout with the drain FIFO change, commit 8547d67 and later)
+and times the top with the partition netlist in all four instances, one
+corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - SS
+     - FF
+   * - Setup WNS, flat
+     - 0
+     - +30.8 ps
+     - +254.3 ps
+   * - Hold WNS, flat
+     - 0
+     - +27.7 ps
+     - +8.8 ps
+   * - Core skew across both levels
+     - 120 ps
+     - 43.9 ps
+     - 46.9 ps
+   * - West port registers from their mean
+     - 45.45 ps
+     - 16.4 ps
+     - 10.1 ps
+   * - East port registers from their mean
+     - 45.45 ps
+     - 6.2 ps
+     - 6.5 ps
+
+.. code-block:: text
+
+   RESULT act_latency_cycles 4 <=6 PASS route
+   RESULT act_latency_spread_cycles 0 <=0 PASS route
+   RESULT drain_latency_cycles 7 <=7 PASS route
+   RESULT part_slvt_pct 0.0 <=35 PASS route
+   RESULT top_slvt_pct 0.0 <=35 PASS route
+   RESULT part_utilization_pct 63.9 63+-2 PASS floorplan
+
+The activation path is four register stages from the port register to the
+buffer write at all four instances. The drain path is 6 stages through the
+FIFO bypass and 7 through the FIFO, which only holds beats while
+``drain_ready`` is low, so the limit of 7 is met by the longest path.
+
+Flat setup and hold are the partition's own worst paths, so the top adds
+nothing worse across the boundary at either corner. The flat skew spans both
+levels' core registers and the register files' clock pins.
