@@ -98,7 +98,9 @@ by their make targets. Figures and checks from the flow are recorded in
      - * Sign-off IR check at both levels with the workload's power
        * ``make ir-sum``
 
-       Neither has a recorded result yet.
+       Still failing at the top (2.61% VDD, 4.60% VSS, recorded in
+       ``runs/top_signoff.rst``) and listed open; the partition's 0.71%
+       passes.
    * - R8
      - The catch-all port budget has no mode, so in ``func`` a ``scan_out``
        fed by a chain ending 490 to 650 um from the west pins needs about
@@ -115,7 +117,8 @@ by their make targets. Figures and checks from the flow are recorded in
        that window.
      - minor
      - Both ends are fed from matched branches at the die center.
-     - * ``make flat-timing`` at SS and FF
+     - * ``make flat-timing`` at SS and FF (west 16.4 ps, east 6.2 ps from
+         the mean at SS, ``runs/own_checks_routed.rst``)
        * sign-off clock check of the top
    * - R10
      - ``x = c = 2^64`` with ``acc = -FLT_MAX`` gives infinity if the product
