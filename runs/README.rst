@@ -102,13 +102,13 @@ estimates. Register-file timing rests on the kit's typical-only view.
    * - `top-signoff <top_signoff.rst>`_
      - 8547d67
      - top
-     - routed, flow's own extraction
-     - +44.9
+     - sign-off, SIGNOFF OPEN (ir)
+     - +36.9
      - 0
-     - +9.5
+     - +9.3 (FF)
      - 0
      - 0
-     - n/a
+     - 43,373 cells
 
 Checks that are not layout runs have records of their own:
 `four-state reset check <xcheck.rst>`_, `first mutant draw <mutants_first.rst>`_ and

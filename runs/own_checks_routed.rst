@@ -43,6 +43,8 @@ corner a session.
    RESULT part_slvt_pct 0.0 <=35 PASS route
    RESULT top_slvt_pct 0.0 <=35 PASS route
    RESULT part_utilization_pct 63.9 63+-2 PASS floorplan
+   RESULT ir_sum_VDD_pct 3.31 <=3 FAIL route,sign-off
+   RESULT ir_sum_VSS_pct 5.23 <=3 FAIL route,sign-off
 
 The activation path is four register stages from the port register to the
 buffer write at all four instances. The drain path is 6 stages through the
@@ -52,3 +54,7 @@ FIFO bypass and 7 through the FIFO, which only holds beats while
 Flat setup and hold are the partition's own worst paths, so the top adds
 nothing worse across the boundary at either corner. The flat skew spans both
 levels' core registers and the register files' clock pins.
+
+The static drop of both levels together misses the 3% per rail: the top's
+share fails on its own (see the top sign-off record), and the partition's
+0.71% / 0.63% passes its 1.0% share. It stands open.

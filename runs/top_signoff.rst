@@ -58,3 +58,50 @@ M9 straps were closed up (see the supply grid record). It stays open.
 
 Levels. The partition's run was older than the drain change, which its
 testbench sees through the top's RTL, so it has to run again.
+
+Second whole run
+----------------
+
+After the drain FIFO and tap changes (commit 8547d67), the partition was run
+again (SIGNOFF PASS, with every figure as before) and then the top:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.607 % (at most 2), 18.2 mV at u_part_ne
+           fail drop/VSS: 4.6027 % (at most 2), 32.2 mV at u_part_se
+   SIGNOFF OPEN dwu_top (not signed off): 28 passed; open: ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup slack, func, SS
+     - -17.0 ps
+     - +36.9 ps
+   * - Setup slack, func, TT / FF
+     - +128.5 / +212.7 ps
+     - +170.7 / +235.4 ps
+   * - Hold slack, func, FF
+     - +12.2 ps
+     - +9.3 ps
+   * - Clock skew (top registers), latency at SS
+     - 30.0 ps, 643 ps
+     - 28.3 ps, 628 ps
+   * - Port register skew
+     - 11.4 ps
+     - 16.8 ps
+   * - Static IR drop, VDD / VSS
+     - 2.61% / 4.60%
+     - 2.61% / 4.60%
+
+The static drop stays open. Summed with the partition's own drop (``make
+ir-sum``), it comes to 3.31% on VDD and 5.23% on VSS against the 3% per rail.
