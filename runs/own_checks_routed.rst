@@ -58,3 +58,24 @@ levels' core registers and the register files' clock pins.
 The static drop of both levels together misses the 3% per rail: the top's
 share fails on its own (see the top sign-off record), and the partition's
 0.71% / 0.63% passes its 1.0% share. It stands open.
+
+Each check failing on a bad input
+---------------------------------
+
+Every own check was run once on a bad input, kept out of the repository:
+
+- flat timing: stopped on missing parasitics, reported 4,922 drivers without
+  parasitics on a stale SPEF, and failed on 72,250 ps of skew with propagated
+  clocks and no tree;
+- latency: a register added in front of one partition's ``act_data`` gave a
+  spread of 1 cycle, and one in front of ``drain_data`` gave 8 cycles;
+- SLVT share: a netlist with its RVT cells renamed to SLVT gave 77.3%;
+- utilization: rows twice as wide gave 32.0%;
+- IR sum: a report with the partition at 1.4% failed its share and the sum;
+- floorplan checks: a macro turned to FS, a flipped ``u_part_sw``, an open
+  chain and a pin moved to the north edge each failed;
+- scan shift simulations: a cut chain, a flop moved to the other clock, a
+  ``scan_out`` gate tied open and a wrong expected length each failed;
+- routed gate: the routed top at -5.4 ps and the partition with 15 router
+  violations each failed before the fixes in the routing records;
+- four-state check: see its own record.
