@@ -25,3 +25,40 @@ tie shows it), the multiplier's flush compare at the exponent boundary, the
 adder's NaN test of its second operand, the activation buffer's slot release,
 and the reset term of a clock gate's enable. Better tests for the first three
 are directed vectors found with the reference model.
+
+Better tests
+------------
+
+Directed vectors found with the reference model (exact BF16 rounding ties
+with an even and an odd kept bit, a product that rounds just below the
+smallest normal, a gate whose ``d`` lies between 2^96 and 2^97, a lone
+activation token while the reset sweep runs) went into the ``edges`` case
+and run. The draws then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Over all modules
+     - Control logic
+   * - partition
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+   * - top
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+
+The survivors left cannot be shown at any port, for these reasons:
+
+- the exponent of a NaN ``d`` in the derivative engine only feeds an ldexp
+  whose operand is NaN too;
+- the adder's NaN test of its second operand only sees constants, ``s``,
+  ``-n`` or -0, and ``s`` is NaN only when the first operand is NaN as well
+  (checked over every BF16 gate in both modes);
+- the reset term of a clock gate on registers that are always written before
+  they are read (derivative register entries, drain FIFO entries);
+- one bit of one partition's gradient credit, masked because a token is sent
+  only while all four partitions hold a credit;
+- one partition's accumulator idle bit, masked by the partition that always
+  runs four cycles behind it in the busy flag;
+- a lane enable that only saves power.
