@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 14580

@@ -67,3 +67,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_token_cycles"
 max = 128
+
+[[goal]]
+figure = "die_area_um2"
+max = 82313
