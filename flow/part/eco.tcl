@@ -34,4 +34,6 @@ if {$setup < 0 || $hold < 5} {
   write_spef $::build_dir/eco.spef
   read_spef $::build_dir/eco.spef
   puts [format "After repair setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+  puts "eco: routed timing met, no edit"
 }
