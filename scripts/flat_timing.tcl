@@ -1,6 +1,12 @@
 # SETTINGS
-# One corner a session, as a session with several mixes their clock latencies.
+# One mode and one corner a session, as a session with several corners mixes
+# their clock latencies.
+set mode $::env(MODE)
+if {$mode ni {func shift}} {
+    error "flat_timing: MODE must be func or shift, not $mode"
+}
 set corner $::env(CORNER)
+set run $::env(RUN)
 set parasitics extracted
 if {[info exists ::env(PARASITICS)]} {
     set parasitics $::env(PARASITICS)
@@ -23,12 +29,11 @@ if {$clocks eq "ideal" && $parasitics ne "estimated"} {
 }
 set partitions {u_part_nw u_part_sw u_part_ne u_part_se}
 set skew_limit 120.0
-set port_window 45.45
 
 # INPUTS
 # A missing file stops the run, so that a stage without parasitics never
 # passes on wire-free timing.
-foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SDC REPORT} {
+foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SDC REPORT RUN} {
     if {![info exists ::env($name)]} {
         error "flat_timing: $name is not set"
     }
@@ -84,6 +89,9 @@ foreach name [split $annotation "\n"] {
     if {$driver eq ""} {
         set driver [get_ports -quiet $name]
     }
+    if {$driver eq ""} {
+        error "flat_timing: cannot read the annotation report line '$name'"
+    }
     set net [get_nets -quiet -of_objects $driver]
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
         continue
@@ -95,7 +103,7 @@ if {[llength $unannotated]} {
 }
 
 # CONSTRAINTS
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
@@ -104,16 +112,24 @@ if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
+# Port registers must arrive within 5% of the core period of the mean.
+set port_window [format %.2f [expr {0.05 * [get_property [get_clocks clk] period]}]]
+
 # RESULTS
-# One line a figure: RESULT name value limit verdict note.
+# One line a figure: RESULT name value limit verdict note. The session's own
+# line follows the figures, so that a session that stops short has none.
 set report [open $::env(REPORT) w]
-set failed 0
-set note $corner
+set failures 0
+set note $run
 if {$parasitics eq "estimated"} {
     append note ",estimate"
 }
 if {$clocks eq "ideal"} {
     append note ",ideal-clocks"
+}
+proc write_line {line} {
+    puts $line
+    puts $::report $line
 }
 proc result {name value relation limit} {
     if {$relation eq "<="} {
@@ -122,33 +138,52 @@ proc result {name value relation limit} {
         set verdict [expr {$value >= $limit ? "PASS" : "FAIL"}]
     }
     if {$verdict eq "FAIL"} {
-        set ::failed 1
+        incr ::failures
     }
-    set line "RESULT ${::corner}_$name $value $relation$limit $verdict $::note"
-    puts $line
-    puts $::report $line
+    write_line "RESULT ${::mode}_${::corner}_$name $value $relation$limit $verdict $::note"
 }
 proc unmeasured {name relation limit reason} {
-    set ::failed 1
-    set line "RESULT ${::corner}_$name - $relation$limit UNMEASURED $::note,$reason"
-    puts $line
-    puts $::report $line
+    incr ::failures
+    write_line "RESULT ${::mode}_${::corner}_$name - $relation$limit UNMEASURED $::note,$reason"
+}
+proc close_session {} {
+    set verdict [expr {$::failures ? "FAIL" : "PASS"}]
+    write_line "RESULT ${::mode}_${::corner}_failed_figures $::failures <=0 $verdict $::note"
+    puts $::report $::paths
+    close $::report
+    exit [expr {$::failures ? 1 : 0}]
 }
 
 # SLACK
-result setup_wns_ps [format %.1f [worst_slack -max]] >= 0
-result setup_tns_ps [format %.1f [total_negative_slack -max]] >= 0
-result hold_wns_ps [format %.1f [worst_slack -min]] >= 0
-result hold_tns_ps [format %.1f [total_negative_slack -min]] >= 0
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
+# A slack this large means that no path was timed, which would otherwise
+# pass.
+foreach {check delay} {setup max hold min} {
+    set worst [worst_slack -$delay]
+    if {$worst eq "" || abs($worst) > 1e20} {
+        error "flat_timing: no $check path is timed in $mode at $corner"
+    }
+    result ${check}_wns_ps [format %.1f $worst] >= 0
+    result ${check}_tns_ps [format %.1f [total_negative_slack -$delay]] >= 0
+}
+
+# WORST PATHS
+set paths ""
+foreach {check delay} {setup max hold min} {
+    with_output_to_variable ends {report_checks -path_delay $delay -group_path_count 10 -format end -digits 1}
+    set worst_end [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+    set endpoint [get_property $worst_end endpoint]
+    with_output_to_variable worst_path {report_checks -path_delay $delay -to $endpoint -format full -digits 1}
+    if {![regexp {Slack} $ends] || ![regexp {slack} $worst_path]} {
+        error "flat_timing: report_checks gave no $check paths in $mode at $corner"
+    }
+    append paths "\n$check paths, $mode, $corner\n$ends\nWorst $check path, $mode, $corner\n$worst_path"
+}
 
 if {$clocks eq "ideal"} {
     unmeasured core_skew_ps <= $skew_limit no-clock-tree
     unmeasured west_port_offset_ps <= $port_window no-clock-tree
     unmeasured east_port_offset_ps <= $port_window no-clock-tree
-    close $report
-    exit $failed
+    close_session
 }
 
 # CLOCK ARRIVAL
@@ -178,13 +213,13 @@ set earliest [tcl::mathfunc::min {*}$arrivals]
 set latest [tcl::mathfunc::max {*}$arrivals]
 foreach pin $core_sinks time $arrivals {
     if {$time == $earliest} {
-        puts "earliest clock arrival [format %.1f $time] at [get_full_name $pin]"
+        write_line "earliest clock arrival [format %.1f $time] at [get_full_name $pin]"
     }
     if {$time == $latest} {
-        puts "latest clock arrival [format %.1f $time] at [get_full_name $pin]"
+        write_line "latest clock arrival [format %.1f $time] at [get_full_name $pin]"
     }
 }
-puts "[llength $core_sinks] core clock sinks"
+write_line "[llength $core_sinks] core clock sinks"
 result core_skew_ps [format %.1f [expr {$latest - $earliest}]] <= $skew_limit
 
 # PORT REGISTERS
@@ -216,7 +251,7 @@ foreach side {west east} inputs [list $west_in $east_in] outputs [list $west_out
     if {$count == 0} {
         error "flat_timing: no port register found on the $side edge"
     }
-    puts "$count port registers on the $side edge"
+    write_line "$count port registers on the $side edge"
 }
 set mean [expr {[tcl::mathop::+ {*}[lmap {pin entry} $port_sinks {lindex $entry 1}]] / [dict size $port_sinks]}]
 foreach side {west east} {
@@ -229,8 +264,7 @@ foreach side {west east} {
             set worst_pin $pin
         }
     }
-    puts "$side port register farthest from the mean: $worst_pin, [format %.1f $worst] ps"
+    write_line "$side port register farthest from the mean: $worst_pin, [format %.1f $worst] ps"
     result ${side}_port_offset_ps [format %.1f [expr {abs($worst)}]] <= $port_window
 }
-close $report
-exit $failed
+close_session
