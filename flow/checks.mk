@@ -55,22 +55,37 @@ check-views:
 endif
 
 # FLAT TIMING
-# One session a corner. Both corners run before the target fails.
-flat_timing = env CORNER=$(1) CELL_LIBS="$(2)" MACRO_LIBS="$(MACRO_LIBS)" \
-  TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
-  TOP_SPEF=$(call flat_spef,dwu_top,$(1)) PART_SPEF=$(call flat_spef,dwu_part,$(1)) \
-  PARASITICS=$(FLAT_PARASITICS) CLOCKS=$(FLAT_CLOCKS) SDC=constraints/dwu_top.sdc \
-  REPORT=$(CHECKS_BUILD)/flat_timing_$(1).txt \
-  $(PNR) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$(1).log 2>&1
+# One session a mode and corner, each with its own report in
+# FLAT_TIMING_DIR. Every session runs before the target fails, and a session
+# that stops short gets a failing line in its report.
+FLAT_TIMING_DIR ?= $(CHECKS_BUILD)
+FLAT_SDC ?= constraints/dwu_top.sdc
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_REPORTS := $(foreach session,$(FLAT_SESSIONS),$(FLAT_TIMING_DIR)/flat_timing_$(session).txt)
+
+flat_session = report=$(FLAT_TIMING_DIR)/flat_timing_$(1)_$(2); \
+  env MODE=$(1) CORNER=$(2) RUN=$(CHECK_STAGE) CELL_LIBS="$(3)" MACRO_LIBS="$(MACRO_LIBS)" \
+    TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
+    TOP_SPEF=$(call flat_spef,dwu_top,$(2)) PART_SPEF=$(call flat_spef,dwu_part,$(2)) \
+    PARASITICS=$(FLAT_PARASITICS) CLOCKS=$(FLAT_CLOCKS) SDC=$(FLAT_SDC) \
+    REPORT=$$report.txt $(PNR) scripts/flat_timing.tcl > $$report.log 2>&1 \
+  || { failed=$$((failed + 1)); \
+       grep -q "^RESULT $(1)_$(2)_failed_figures " $$report.txt 2>/dev/null \
+       || { echo "RESULT $(1)_$(2)_failed_figures - <=0 FAIL $(CHECK_STAGE),stopped" >> $$report.txt; \
+            grep -h "Error" $$report.log; }; }
 
 flat-timing: check-views
-	@rm -f $(CHECKS_BUILD)/flat_timing_slow.txt $(CHECKS_BUILD)/flat_timing_fast.txt
-	@status=0; \
-	$(call flat_timing,slow,$(SLOW_LIBS)) || status=1; \
-	$(call flat_timing,fast,$(FAST_LIBS)) || status=1; \
-	cat $(CHECKS_BUILD)/flat_timing_slow.txt $(CHECKS_BUILD)/flat_timing_fast.txt 2>/dev/null; \
-	grep -h "Error" $(CHECKS_BUILD)/flat_timing_slow.log $(CHECKS_BUILD)/flat_timing_fast.log; \
-	exit $$status
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@rm -f $(FLAT_REPORTS) $(FLAT_TIMING_DIR)/flat_timing.txt
+	@failed=0; \
+	$(call flat_session,func,slow,$(SLOW_LIBS)); \
+	$(call flat_session,func,fast,$(FAST_LIBS)); \
+	$(call flat_session,shift,slow,$(SLOW_LIBS)); \
+	$(call flat_session,shift,fast,$(FAST_LIBS)); \
+	verdict=$$([ $$failed = 0 ] && echo PASS || echo FAIL); \
+	echo "RESULT flat_timing_failed_sessions $$failed <=0 $$verdict $(CHECK_STAGE)" > $(FLAT_TIMING_DIR)/flat_timing.txt; \
+	grep -h "^RESULT" $(FLAT_REPORTS) $(FLAT_TIMING_DIR)/flat_timing.txt; \
+	test $$failed = 0
 
 # LATENCIES, VT SHARE AND UTILIZATION
 latency: check-views
@@ -122,15 +137,16 @@ ir-estimate:
 # SUMMARY
 # Every check runs, even after one has failed, and a check that left no
 # result shows as failed.
-CHECK_RESULTS := flat_timing_slow flat_timing_fast latency vt_share utilization ir_sum
+CHECK_RESULTS := $(addprefix flat_timing_,$(FLAT_SESSIONS)) flat_timing latency vt_share utilization ir_sum
+result_file = $(if $(filter flat_timing%,$(1)),$(FLAT_TIMING_DIR),$(CHECKS_BUILD))/$(1).txt
 
 checks:
 	@mkdir -p $(CHECKS_BUILD)
-	@rm -f $(foreach result,$(CHECK_RESULTS),$(CHECKS_BUILD)/$(result).txt)
+	@rm -f $(foreach result,$(CHECK_RESULTS),$(call result_file,$(result)))
 	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-timing
 	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) latency
 	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) vt-share
 	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) utilization
 	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) ir-sum
 	$(CHECK_PYTHON) scripts/check_summary.py --out $(CHECKS_BUILD)/summary.txt \
-	  $(foreach result,$(CHECK_RESULTS),$(CHECKS_BUILD)/$(result).txt)
+	  $(foreach result,$(CHECK_RESULTS),$(call result_file,$(result)))
