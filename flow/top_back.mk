@@ -7,9 +7,9 @@ PART_GDS      ?= $(PART_VIEWS)/final.gds
 CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE    ?= python3
 
-# The ECO stage repairs against sign-off's extraction where a run has left one.
-TOP_ECO_SPEF_DIR ?= build/signoff/dwu_top/parasitics
-TOP_BACK_STAGES := cts global_route route final
+# The ECO stage sits between routing and the final stage, so that sign-off
+# reads what it leaves.
+TOP_BACK_STAGES := cts global_route route eco final
 TOP_BACK_SCRIPTS := flow/common.tcl flow/top/corners.tcl flow/top/clock_report.tcl
 
 .PHONY: top-cts top-route top-final top-eco top-sources
@@ -31,20 +31,27 @@ $(TOP_BUILD)/$(2).stamp: $(TOP_BUILD)/$(1).odb FORCE
 endef
 $(eval $(call top_back_stamp,cts,global_route))
 $(eval $(call top_back_stamp,global_route,route))
-$(eval $(call top_back_stamp,route,final))
-$(eval $(call top_back_stamp,final,eco))
+$(eval $(call top_back_stamp,eco,final))
+
+# The ECO stage also reads the route stage's DEF and extraction.
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
+	$(call top_stamp,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def $(TOP_BUILD)/route.spef $(PART_LIB_SLOW) $(PART_LIB_FAST) $(TOP_BACK_SCRIPTS) flow/top/eco.tcl $(TOP_SDC),$(TOP_KIT_SETTINGS))
 
 # LAYOUT STAGES
-TOP_BACK_ENV = $(TOP_ENV) PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
+TOP_BACK_ENV = $(TOP_ENV) PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST)
 
-$(foreach stage,$(TOP_BACK_STAGES) eco,$(TOP_BUILD)/$(stage).odb): $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
+$(foreach stage,$(TOP_BACK_STAGES),$(TOP_BUILD)/$(stage).odb): $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@echo "top $*"
 	@start=$$(date +%s); \
 	$(TOP_BACK_ENV) $(PNR) flow/top/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$*.log; exit 1; }; \
 	echo "top $* took $$(( $$(date +%s) - start )) s"
 
-# The final stage writes its DEF, netlist and parasitics beside the database.
+# The route and final stages write their DEF, netlist and parasitics beside
+# the database.
+$(TOP_BUILD)/route.def $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb
+	@test -f $@
+
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 	@test -f $@
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
-open_corners route
+open_corners eco
 set ::clock_tree_built 1
 apply_settings
 set report_dir $::build_dir/reports
@@ -15,11 +15,12 @@ write_def $::build_dir/final.def
 write_verilog $::build_dir/final.v
 
 # EXTRACTION
-# The kit has one set of rules, so both corners share one extraction.
+# The kit has one set of rules, so both corners share one extraction, read
+# once for each corner.
 set spef $::build_dir/final.spef
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $spef
 
 # REPORTS
 report_design_area > $report_dir/final_area.txt
-report_func final [list read_spef $spef]
+report_func final "read_spef -corner slow $spef; read_spef -corner fast $spef"
