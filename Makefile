@@ -10,6 +10,7 @@ include flow/part_back.mk
 include flow/top_back.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/budgets.mk
 
 COMMON_RTL   := rtl/common/dwu_sync.sv rtl/common/dwu_clock_gate.sv
 PART_ONLY    := $(sort $(wildcard rtl/part/*.sv))
