@@ -10,6 +10,7 @@ include flow/part_back.mk
 include flow/top_back.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/handoff.mk
 include flow/budgets.mk
 
 COMMON_RTL   := rtl/common/dwu_sync.sv rtl/common/dwu_clock_gate.sv
@@ -86,19 +87,3 @@ SIGNOFF_STEPS = \
 
 signoff:
 	$(PYTHON) scripts/steps.py --keep-going --logs build/steps_signoff $(SIGNOFF_STEPS)
-
-# HAND-OFF VIEWS
-# What the cluster integrator gets, gathered from the last full build.
-HANDOFF := build/handoff
-handoff: part-final part-views top-final
-	mkdir -p $(HANDOFF)
-	cp build/top/final.gds $(HANDOFF)/dwu_top.gds
-	cp build/top/final.v $(HANDOFF)/dwu_top.v
-	cp build/top/final.spef $(HANDOFF)/dwu_top.spef
-	cp build/part/final.gds $(HANDOFF)/dwu_part.gds
-	cp build/part/final.v $(HANDOFF)/dwu_part.v
-	cp build/part/final.spef $(HANDOFF)/dwu_part.spef
-	cp build/part/dwu_part.lef build/part/dwu_part_slow.lib build/part/dwu_part_typ.lib build/part/dwu_part_fast.lib $(HANDOFF)/
-	cp constraints/dwu_top.sdc constraints/dwu_part.sdc $(HANDOFF)/
-	cp build/top/pins_west.txt build/top/pins_east.txt $(HANDOFF)/
-	ls -l $(HANDOFF)
