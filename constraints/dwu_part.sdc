@@ -50,57 +50,52 @@ if {![info exists ::abstract_view]} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# Every port of the partition is a register-to-register path through one of
-# the top's tap registers, which stand in the spine opposite the pin field.
-# From the wirelength estimates of "Toward Better Wireload Models in the
-# Presence of Obstacles" (Two-terminal Nets with a Single Obstacle and with
-# Multiple Obstacles), the pin-to-register wire inside the partition is a
-# third of the half perimeter of the 53 by 24 um interface region between
-# column groups 1 and 2 (26 um), plus 12% for ten obstacles covering a
-# fifth of the area, between the 7% and 18% given for a tenth and three
-# tenths (29 um). The tap-to-pin wire is at most half the 40 um spine (20 um). Such a path needs about 185 ps at SS (clock-to-output 80,
-# two wires and their buffers 50, setup 25, uncertainty 30), so the top
-# keeps 30% of the period for its tap and wire, and the partition keeps the
-# rest for its own logic. The 15 ps minimum is a tap register's
-# clock-to-output at FF, and outputs must hold 15 ps past the mean clock
-# edge to cover the taps' hold time.
+# Every port is a register-to-register path through one of the top's tap
+# registers in the spine. Each group's budget is the worst of its four placed
+# contexts in the routed top, plus 25 ps late and less 15 ps early, rounded
+# outward to 5 ps. make port-budgets holds every context to these figures,
+# which the partition's sign-off configuration repeats.
 set outside [at_mean_arrival clk]
-set budget [expr {0.30 * $period}]
 
 # RESET
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 15 [get_ports rst_n]
+set_input_delay {*}$outside -max 265 [get_ports rst_n]
+set_input_delay {*}$outside -min 50 [get_ports rst_n]
 
 # ACTIVATION BROADCAST
-set_input_delay {*}$outside -max $budget [get_ports {act_valid act_data[*] act_tag[*] act_last}]
-set_input_delay {*}$outside -min 15 [get_ports {act_valid act_data[*] act_tag[*] act_last}]
-set_output_delay {*}$outside -max $budget [get_ports act_credit]
-set_output_delay {*}$outside -min -15 [get_ports act_credit]
+set act_in [get_ports {act_valid act_data[*] act_tag[*] act_last}]
+set_input_delay {*}$outside -max 340 $act_in
+set_input_delay {*}$outside -min 40 $act_in
+set_output_delay {*}$outside -max 200 [get_ports act_credit]
+set_output_delay {*}$outside -min -10 [get_ports act_credit]
 
 # GRADIENT
-set_input_delay {*}$outside -max $budget [get_ports {grad_valid grad_data[*]}]
-set_input_delay {*}$outside -min 15 [get_ports {grad_valid grad_data[*]}]
-set_output_delay {*}$outside -max $budget [get_ports grad_credit]
-set_output_delay {*}$outside -min -15 [get_ports grad_credit]
+set grad_in [get_ports {grad_valid grad_data[*]}]
+set_input_delay {*}$outside -max 380 $grad_in
+set_input_delay {*}$outside -min 35 $grad_in
+set_output_delay {*}$outside -max 230 [get_ports grad_credit]
+set_output_delay {*}$outside -min -10 [get_ports grad_credit]
 
 # DRAIN
-set_input_delay {*}$outside -max $budget [get_ports drain_slot]
-set_input_delay {*}$outside -min 15 [get_ports drain_slot]
-set_output_delay {*}$outside -max $budget [get_ports {drain_valid drain_data[*] drain_set drain_row[*] drain_tile[*]}]
-set_output_delay {*}$outside -min -15 [get_ports {drain_valid drain_data[*] drain_set drain_row[*] drain_tile[*]}]
+# The drain taps' hold requirement reaches about 40 ps past the partition's
+# mean clock arrival at the fast corner, so the drain outputs must hold that
+# long and their early budget is negative.
+set drain_out [get_ports {drain_valid drain_data[*] drain_set drain_row[*] drain_tile[*]}]
+set_input_delay {*}$outside -max 370 [get_ports drain_slot]
+set_input_delay {*}$outside -min 55 [get_ports drain_slot]
+set_output_delay {*}$outside -max 300 $drain_out
+set_output_delay {*}$outside -min -60 $drain_out
 
 # STATUS
-set_output_delay {*}$outside -max $budget [get_ports {stat_idle stat_nan}]
+set_output_delay {*}$outside -max 370 [get_ports {stat_idle stat_nan}]
 set_output_delay {*}$outside -min -15 [get_ports {stat_idle stat_nan}]
 
 # SCAN
-# Scan ports take 40% of the shift period, and the functional share otherwise.
-if {$mode eq "shift"} {
-  set scan_budget [expr {0.40 * $period}]
-} else {
-  set scan_budget $budget
-}
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 15 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+# Scan data runs the same wires in both modes and takes one budget. scan_en
+# is held by case analysis in both sign-off modes and only steers the flow's
+# repair, so it keeps the former 30% of the functional period.
+set_input_delay {*}$outside -max 635 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 100 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 555 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -15 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 273 [get_ports scan_en]
+set_input_delay {*}$outside -min 15 [get_ports scan_en]

@@ -14,20 +14,55 @@ sdc = ["constraints/dwu_part.sdc"]
 name = "shift"
 sdc = ["constraints/dwu_part.sdc"]
 
-# Partition budgets: 30% of the period for the top's tap and wire on every
-# port, as derived in the partition SDC; scan ports take 40% in shift.
+# Partition port budgets by group, the same figures as the partition's SDC.
+# Each group's entry stands ahead of "*" so that it binds alone, and "*"
+# gives only the driver and load.
 [[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_pct = [0.15, 40.0]
-output_pct = [0.0, 40.0]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
+name = "rst_n"
+input_ns = [0.050, 0.265]
+
+[[timing.port]]
+name = ["act_valid", "act_data", "act_tag", "act_last"]
+input_ns = [0.040, 0.340]
+
+[[timing.port]]
+name = "act_credit"
+output_ns = [-0.010, 0.200]
+
+[[timing.port]]
+name = ["grad_valid", "grad_data"]
+input_ns = [0.035, 0.380]
+
+[[timing.port]]
+name = "grad_credit"
+output_ns = [-0.010, 0.230]
+
+[[timing.port]]
+name = "drain_slot"
+input_ns = [0.055, 0.370]
+
+[[timing.port]]
+name = ["drain_valid", "drain_data", "drain_set", "drain_row", "drain_tile"]
+output_ns = [-0.060, 0.300]
+
+[[timing.port]]
+name = ["stat_idle", "stat_nan"]
+output_ns = [-0.015, 0.370]
+
+[[timing.port]]
+name = "scan_in"
+input_ns = [0.100, 0.635]
+
+[[timing.port]]
+name = "scan_out"
+output_ns = [-0.015, 0.555]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.015, 0.273]
 
 [[timing.port]]
 name = "*"
-input_pct = [1.7, 30.0]
-output_pct = [0.0, 30.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
