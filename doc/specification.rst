@@ -776,6 +776,144 @@ all cells with LVT unrestricted, a starting partition utilization of 63%, and
 the latency and skew limits above. Our own scripts measure the Vt mix,
 utilization, skew, both latencies and flat timing.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first estimate above gave every partition port 30% of the period. We
+have replaced it with one budget for each port group, taken from the four
+placed contexts of the partition in the routed top. The same figures stand
+in the partition's constraints and in its sign-off configuration, and
+``make port-budgets`` holds every context to them.
+
+A context is the delay that the partition's constraints would have to state
+at one pin of one instance. We time the routed top with the four partitions
+flat and with extracted parasitics, in one session for each corner and mode.
+Late contexts come from SS and early ones from FF. Every context is counted
+from the mean clock arrival at the instance's own registers, the reference
+that ``at_mean_arrival clk`` gives the partition. Each register's arrival is
+taken midway between its early and late latency, and clock gates and
+register files are left out.
+
+* An input's context is the data arrival at the pin less that mean. It holds
+  the tap register's clock arrival, its clock-to-output delay, and the
+  spine's wire and buffers.
+* An output's context is the output delay that gives the top's required time
+  at the pin. For setup that is the period less the setup uncertainty plus
+  the mean, less the required time. For hold it is the mean plus the hold
+  uncertainty, less the required time. It holds the wire and buffers to the
+  tap, the tap's setup or hold time and the tap's clock arrival against the
+  mean. The uncertainty is taken back out because the partition's own
+  constraints apply it to their port paths.
+* A pin is timed at the first cell input beyond it, so the wire of the net
+  that crosses the boundary (about 1 ps) counts on the top's side.
+
+Each group's budget is its worst late context plus 25 ps, and its worst
+early context less 15 ps, rounded outward to 5 ps. The late margin covers
+the difference between the flow's extraction and the sign-off command's SS
+and FF extraction on the 50 to 250 ps of wire and buffers in a context
+(at most about 12 ps, if the two stay within 5%), and later top changes such
+as a reroute of the spine or hold buffers added there (15 ps). The early margin covers the same on the
+shorter early paths. Note that the partition's own timing of a budget is
+stricter than the flat view, because its reference register takes the late
+clock latency for input arrivals and the early one for output required times,
+about 26 ps either side of the mean at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Late budget (ps)
+     - Worst late context (ps)
+     - Early budget (ps)
+     - Worst early context (ps)
+   * - Reset
+     - ``rst_n``
+     - 265
+     - 235.3 (``u_part_sw``)
+     - 50
+     - 66.2 (``u_part_ne``)
+   * - Activation in
+     - ``act_valid``, ``act_data``, ``act_tag``, ``act_last``
+     - 340
+     - 312.9 (``u_part_se``)
+     - 40
+     - 55.4 (``u_part_sw``)
+   * - Activation credit
+     - ``act_credit``
+     - 200
+     - 173.6 (``u_part_sw``)
+     - -10
+     - 5.4 (``u_part_nw``)
+   * - Gradient in
+     - ``grad_valid``, ``grad_data``
+     - 380
+     - 351.6 (``u_part_ne``)
+     - 35
+     - 54.1 (``u_part_ne``)
+   * - Gradient credit
+     - ``grad_credit``
+     - 230
+     - 200.9 (``u_part_ne``)
+     - -10
+     - 6.8 (``u_part_nw``)
+   * - Drain slot
+     - ``drain_slot``
+     - 370
+     - 341.1 (``u_part_sw``)
+     - 55
+     - 71.7 (``u_part_ne``)
+   * - Drain out
+     - ``drain_valid``, ``drain_data``, ``drain_set``, ``drain_row``, ``drain_tile``
+     - 300
+     - 272.1 (``u_part_nw``)
+     - -60
+     - -41.2 (``u_part_sw``)
+   * - Status
+     - ``stat_idle``, ``stat_nan``
+     - 370
+     - 342.0 (``u_part_sw``)
+     - -15
+     - 1.5 (``u_part_nw``)
+   * - Scan in
+     - ``scan_in``
+     - 635
+     - 605.5 (``u_part_nw``, ``shift``)
+     - 100
+     - 115.6 (``u_part_ne``, ``shift``)
+   * - Scan out
+     - ``scan_out``
+     - 555
+     - 528.2 (``u_part_nw``)
+     - -15
+     - 1.5 (``u_part_ne``)
+   * - Scan enable
+     - ``scan_en``
+     - 273
+     - untimed
+     - 15
+     - untimed
+
+The contexts are the same to 0.1 ps in ``func`` and ``shift``, because case analysis
+changes no path that reaches a partition pin, except that ``scan_in`` is
+untimed in ``func`` and ``scan_en`` in both modes. Each budget holds in both
+modes. ``scan_en`` has no context, so it keeps the former 30% of the
+functional period, which only steers the flow's repair.
+
+Most groups are set by one or two instances. The status budget is set by
+``stat_idle`` of ``u_part_sw`` (342 ps, against at most 179 ps at the other
+three), and the late scan budgets by the chain ends of ``u_part_nw``. The
+drain outputs must hold about 40 ps past the mean arrival at FF, because
+the drain taps are clocked late against the partitions, so their early
+budget is negative.
+
+The figures come from the flow's routed netlists and parasitics of both
+levels, not yet from the sign-off command's extraction. The run record
+"Partition port budgets from the placed contexts" gives the run and the
+partition's slack with these budgets. A new context for the partition, in
+this top or another, must stay within these budgets, which
+``make port-budgets`` checks on its layout.
+
 Sizing
 ------
 
