@@ -55,8 +55,10 @@ proc file_bytes {path} {
 # ROUTED TIMING
 # Timed on the route stage's own extraction, so that make rebuilds the same
 # result from the checked-in files alone. A mode is repaired when setup is
-# negative or hold is under the margin at either corner, and the repair
-# then aims at 10 ps of hold as the earlier stages do.
+# negative or hold is under the margin at either corner. The repair keeps
+# 10 ps of setup in hand, because the final stage's own extraction has read
+# a few ps worse than this stage's, and aims at 10 ps of hold as the earlier
+# stages do.
 set route_spef $::build_dir/route.spef
 set hold_margin 5.0 ;# ps
 set before [mode_slacks $route_spef]
@@ -100,7 +102,7 @@ if {![llength $misses]} {
   foreach mode $misses {
     read_mode $mode
     read_routed $route_spef
-    repair_timing -setup
+    repair_timing -setup -setup_margin 10
     repair_timing -hold -hold_margin 10
   }
   read_mode flow
