@@ -57,7 +57,10 @@ $(eval $(call top_stage_stamp,floorplan,pdn))
 $(eval $(call top_stage_stamp,pdn,scan_swap))
 $(eval $(call top_stage_stamp,scan_swap,global_place))
 $(eval $(call top_stage_stamp,global_place,scan_stitch))
-$(eval $(call top_stage_stamp,scan_stitch,place))
+
+# Placement also builds the scan_en tree.
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/scan_stitch.odb FORCE
+	$(call top_stamp,$(TOP_BUILD)/scan_stitch.odb flow/common.tcl flow/top/place.tcl flow/top/scan_en.tcl $(TOP_SDC),$(TOP_KIT_SETTINGS))
 
 # SYNTHESIS
 # The partition enters as a library cell from its slow view, last because

@@ -10,6 +10,10 @@ buffer_ports -inputs -outputs
 set_placement_padding -global -left 1 -right 1
 global_placement -incremental -timing_driven -density 0.6
 
+# SCAN ENABLE TREE
+# Built on the placed loads, ahead of repair, which then leaves it alone.
+source [file join [file dirname [info script]] scan_en.tcl]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
