@@ -59,14 +59,16 @@ Abstract and pins
 The top's abstract blocks M1 to M8 over the whole outline, because M8 holds
 supply straps that are not pins. M9 holds only the ``VDD`` and ``VSS``
 straps, which are the supply pins. Every shape of the abstract is clipped to
-the outline. Signal pins alternate between M4 and M6 on the west and east
+the outline.
+{overhang}
+Signal pins alternate between M4 and M6 on the west and east
 edges, and the pin files list them in order.
 
 Constraints
 -----------
 
-The constraint files were read on the routed top with propagated clocks and
-written back with every figure resolved, so they need no other file. Port
+Each constraint file was read on its routed level with propagated clocks
+and written back with every figure resolved, so it needs no other file. Port
 budgets count from a register whose clock arrival lies nearest the mean of
 its clock, at SS and FF alike. The partition files hold the budgets that the
 top's tap registers must meet around each partition.
@@ -78,7 +80,7 @@ Checks
 every pin as a labelled shape on the same layer and place) and each timing
 view with its routed level, timed again in a fresh session at the same
 corner through a few named interface paths. ``view_checks.txt`` holds the
-results. The netlists are proved equal to the RTL by the block's own
+results, each with the limit it was held to. The netlists are proved equal to the RTL by the block's own
 equivalence runs, which are not repeated here. The register files have no
 layout, so they are empty cells in both GDS files.
 """
@@ -124,8 +126,14 @@ def main():
     if extra:
         sys.exit(f"handoff_readme: files without a description in {args.folder}: {', '.join(extra)}")
 
-    results = [line.rstrip() for line in open(os.path.join(args.folder, "view_checks.txt"))
-               if line.startswith(("PASS", "FAIL"))]
+    checks = open(os.path.join(args.folder, "view_checks.txt")).read()
+    results = [line for line in checks.splitlines() if line.startswith(("PASS", "FAIL"))]
+    top_check = re.search(r"^\S+ abstract dwu_top\.lef .*?(?=^\S|\Z)", checks, re.M | re.S)
+    if not top_check:
+        sys.exit("handoff_readme: view_checks.txt has no result for the top's abstract")
+    reach = re.search(r"the GDS reaches ([\d.]+) um past the outline", top_check.group(0))
+    overhang = (f"In the GDS, shapes of the top reach {float(reach.group(1)) * 1000:.0f} nm past the outline."
+                if reach else "No shape of the top's GDS reaches past the outline.")
     with open(args.out, "w") as out:
         out.write("Sulphurbottom-DWU hand-off views\n"
                   "================================\n\n"
@@ -137,7 +145,7 @@ def main():
                   ".. list-table::\n   :header-rows: 1\n\n"
                   "   * - File\n     - Size\n     - Content\n")
         out.write("\n".join(rows) + "\n")
-        out.write(NOTES)
+        out.write(NOTES.format(overhang=overhang))
         out.write("\nThe last check run gave:\n\n")
         out.write("\n".join(f"* {line}" for line in results) + "\n")
 
