@@ -11,8 +11,8 @@ set mode $::env(MODE)
 if {$corner ni {slow fast}} {
     error "port_contexts: CORNER must be slow or fast, not $corner"
 }
-if {$mode ni {func shift}} {
-    error "port_contexts: MODE must be func or shift, not $mode"
+if {$mode ni {func shift flow}} {
+    error "port_contexts: MODE must be func, shift or flow, not $mode"
 }
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 set partitions {u_part_nw u_part_sw u_part_ne u_part_se}
