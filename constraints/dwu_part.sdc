@@ -58,19 +58,19 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # RESET
-set_input_delay {*}$outside -max 265 [get_ports rst_n]
-set_input_delay {*}$outside -min 50 [get_ports rst_n]
+set_input_delay {*}$outside -max 255 [get_ports rst_n]
+set_input_delay {*}$outside -min 45 [get_ports rst_n]
 
 # ACTIVATION BROADCAST
 set act_in [get_ports {act_valid act_data[*] act_tag[*] act_last}]
-set_input_delay {*}$outside -max 340 $act_in
-set_input_delay {*}$outside -min 40 $act_in
+set_input_delay {*}$outside -max 335 $act_in
+set_input_delay {*}$outside -min 35 $act_in
 set_output_delay {*}$outside -max 200 [get_ports act_credit]
 set_output_delay {*}$outside -min -10 [get_ports act_credit]
 
 # GRADIENT
 set grad_in [get_ports {grad_valid grad_data[*]}]
-set_input_delay {*}$outside -max 380 $grad_in
+set_input_delay {*}$outside -max 370 $grad_in
 set_input_delay {*}$outside -min 35 $grad_in
 set_output_delay {*}$outside -max 230 [get_ports grad_credit]
 set_output_delay {*}$outside -min -10 [get_ports grad_credit]
@@ -80,13 +80,13 @@ set_output_delay {*}$outside -min -10 [get_ports grad_credit]
 # mean clock arrival at the fast corner, so the drain outputs must hold that
 # long and their early budget is negative.
 set drain_out [get_ports {drain_valid drain_data[*] drain_set drain_row[*] drain_tile[*]}]
-set_input_delay {*}$outside -max 370 [get_ports drain_slot]
-set_input_delay {*}$outside -min 55 [get_ports drain_slot]
+set_input_delay {*}$outside -max 360 [get_ports drain_slot]
+set_input_delay {*}$outside -min 50 [get_ports drain_slot]
 set_output_delay {*}$outside -max 300 $drain_out
-set_output_delay {*}$outside -min -60 $drain_out
+set_output_delay {*}$outside -min -55 $drain_out
 
 # STATUS
-set_output_delay {*}$outside -max 370 [get_ports {stat_idle stat_nan}]
+set_output_delay {*}$outside -max 365 [get_ports {stat_idle stat_nan}]
 set_output_delay {*}$outside -min -15 [get_ports {stat_idle stat_nan}]
 
 # SCAN
@@ -94,8 +94,8 @@ set_output_delay {*}$outside -min -15 [get_ports {stat_idle stat_nan}]
 # is held by case analysis in both sign-off modes and only steers the flow's
 # repair, so it keeps the former 30% of the functional period.
 set_input_delay {*}$outside -max 635 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 100 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 555 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -min 95 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 540 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -15 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 273 [get_ports scan_en]
 set_input_delay {*}$outside -min 15 [get_ports scan_en]

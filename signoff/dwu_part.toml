@@ -19,11 +19,11 @@ sdc = ["constraints/dwu_part.sdc"]
 # gives only the driver and load.
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.050, 0.265]
+input_ns = [0.045, 0.255]
 
 [[timing.port]]
 name = ["act_valid", "act_data", "act_tag", "act_last"]
-input_ns = [0.040, 0.340]
+input_ns = [0.035, 0.335]
 
 [[timing.port]]
 name = "act_credit"
@@ -31,7 +31,7 @@ output_ns = [-0.010, 0.200]
 
 [[timing.port]]
 name = ["grad_valid", "grad_data"]
-input_ns = [0.035, 0.380]
+input_ns = [0.035, 0.370]
 
 [[timing.port]]
 name = "grad_credit"
@@ -39,23 +39,23 @@ output_ns = [-0.010, 0.230]
 
 [[timing.port]]
 name = "drain_slot"
-input_ns = [0.055, 0.370]
+input_ns = [0.050, 0.360]
 
 [[timing.port]]
 name = ["drain_valid", "drain_data", "drain_set", "drain_row", "drain_tile"]
-output_ns = [-0.060, 0.300]
+output_ns = [-0.055, 0.300]
 
 [[timing.port]]
 name = ["stat_idle", "stat_nan"]
-output_ns = [-0.015, 0.370]
+output_ns = [-0.015, 0.365]
 
 [[timing.port]]
 name = "scan_in"
-input_ns = [0.100, 0.635]
+input_ns = [0.095, 0.635]
 
 [[timing.port]]
 name = "scan_out"
-output_ns = [-0.015, 0.555]
+output_ns = [-0.015, 0.540]
 
 [[timing.port]]
 name = "scan_en"
