@@ -804,19 +804,22 @@ register files are left out.
   tap, the tap's setup or hold time and the tap's clock arrival against the
   mean. The uncertainty is taken back out because the partition's own
   constraints apply it to their port paths.
-* A pin is timed at the first cell input beyond it, so the wire of the net
-  that crosses the boundary (about 1 ps) counts on the top's side.
+* A pin's times are read on the cell pins of the net that crosses the
+  boundary, so that net's wire (about 1 ps) counts on the top's side.
 
 Each group's budget is its worst late context plus 25 ps, and its worst
-early context less 15 ps, rounded outward to 5 ps. The late margin covers
-the difference between the flow's extraction and the sign-off command's SS
-and FF extraction on the 50 to 250 ps of wire and buffers in a context
-(at most about 12 ps, if the two stay within 5%), and later top changes such
-as a reroute of the spine or hold buffers added there (15 ps). The early margin covers the same on the
-shorter early paths. Note that the partition's own timing of a budget is
-stricter than the flat view, because its reference register takes the late
-clock latency for input arrivals and the early one for output required times,
-about 26 ps either side of the mean at SS.
+early context less 15 ps, rounded outward to 5 ps. The margins cover later
+changes of the top that move a context without a new budget, such as a
+reroute of the spine, hold buffers added there, or a rebuilt partition whose
+clock latency the top's tree has not yet followed. On the same layout, the
+worst contexts from the flow's own extraction are within 14 ps of the
+sign-off command's, and never more than 4.1 ps on the optimistic side, so
+the check can also be run on the flow's outputs before sign-off.
+
+Note that the partition's own timing of a budget is stricter than the flat
+view, because its reference register takes the late clock latency for input
+arrivals and the early one for output required times, about 26 ps either
+side of the mean at SS.
 
 .. list-table::
    :header-rows: 1
@@ -829,64 +832,64 @@ about 26 ps either side of the mean at SS.
      - Worst early context (ps)
    * - Reset
      - ``rst_n``
-     - 265
-     - 235.3 (``u_part_sw``)
-     - 50
-     - 66.2 (``u_part_ne``)
+     - 255
+     - 226.7 (``u_part_sw``)
+     - 45
+     - 62.1 (``u_part_ne``)
    * - Activation in
      - ``act_valid``, ``act_data``, ``act_tag``, ``act_last``
-     - 340
-     - 312.9 (``u_part_se``)
-     - 40
-     - 55.4 (``u_part_sw``)
+     - 335
+     - 305.1 (``u_part_se``)
+     - 35
+     - 52.2 (``u_part_ne``)
    * - Activation credit
      - ``act_credit``
      - 200
-     - 173.6 (``u_part_sw``)
+     - 174.5 (``u_part_sw``)
      - -10
-     - 5.4 (``u_part_nw``)
+     - 7.5 (``u_part_nw``)
    * - Gradient in
      - ``grad_valid``, ``grad_data``
-     - 380
-     - 351.6 (``u_part_ne``)
+     - 370
+     - 343.8 (``u_part_ne``)
      - 35
-     - 54.1 (``u_part_ne``)
+     - 50.6 (``u_part_ne``)
    * - Gradient credit
      - ``grad_credit``
      - 230
-     - 200.9 (``u_part_ne``)
+     - 201.0 (``u_part_ne``)
      - -10
-     - 6.8 (``u_part_nw``)
+     - 6.9 (``u_part_nw``)
    * - Drain slot
      - ``drain_slot``
-     - 370
-     - 341.1 (``u_part_sw``)
-     - 55
-     - 71.7 (``u_part_ne``)
+     - 360
+     - 331.0 (``u_part_sw``)
+     - 50
+     - 68.2 (``u_part_ne``)
    * - Drain out
      - ``drain_valid``, ``drain_data``, ``drain_set``, ``drain_row``, ``drain_tile``
      - 300
-     - 272.1 (``u_part_nw``)
-     - -60
-     - -41.2 (``u_part_sw``)
+     - 274.3 (``u_part_ne``)
+     - -55
+     - -38.9 (``u_part_sw``)
    * - Status
      - ``stat_idle``, ``stat_nan``
-     - 370
-     - 342.0 (``u_part_sw``)
+     - 365
+     - 337.5 (``u_part_sw``)
      - -15
-     - 1.5 (``u_part_nw``)
+     - 2.9 (``u_part_nw``)
    * - Scan in
      - ``scan_in``
      - 635
      - 605.5 (``u_part_nw``, ``shift``)
-     - 100
-     - 115.6 (``u_part_ne``, ``shift``)
+     - 95
+     - 112.6 (``u_part_ne``, ``shift``)
    * - Scan out
      - ``scan_out``
-     - 555
-     - 528.2 (``u_part_nw``)
+     - 540
+     - 514.4 (``u_part_nw``)
      - -15
-     - 1.5 (``u_part_ne``)
+     - 0.3 (``u_part_ne``)
    * - Scan enable
      - ``scan_en``
      - 273
@@ -901,17 +904,17 @@ modes. ``scan_en`` has no context, so it keeps the former 30% of the
 functional period, which only steers the flow's repair.
 
 Most groups are set by one or two instances. The status budget is set by
-``stat_idle`` of ``u_part_sw`` (342 ps, against at most 179 ps at the other
+``stat_idle`` of ``u_part_sw`` (338 ps, against at most 176 ps at the other
 three), and the late scan budgets by the chain ends of ``u_part_nw``. The
-drain outputs must hold about 40 ps past the mean arrival at FF, because
+drain outputs must hold about 39 ps past the mean arrival at FF, because
 the drain taps are clocked late against the partitions, so their early
 budget is negative.
 
-The figures come from the flow's routed netlists and parasitics of both
-levels, not yet from the sign-off command's extraction. The run record
-"Partition port budgets from the placed contexts" gives the run and the
-partition's slack with these budgets. A new context for the partition, in
-this top or another, must stay within these budgets, which
+The figures come from the sign-off command's netlists and extracted
+parasitics of both levels (ASAP7 has one parasitic set, which serves SS and
+FF). The run record "Partition port budgets from the placed contexts" gives
+the run and the partition's slack with these budgets. A new context for the
+partition, in this top or another, must stay within these budgets, which
 ``make port-budgets`` checks on its layout.
 
 Sizing
