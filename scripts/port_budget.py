@@ -129,7 +129,7 @@ def main():
     # CHECK
     failures, rows = [], []
     for mode in MODES:
-        for name, direction, _ in GROUPS:
+        for name, direction, ports in GROUPS:
             low, high = budgets[mode, name]
             per_instance = contexts.get((mode, name), {})
             worst = {}
@@ -146,6 +146,8 @@ def main():
                 if early_value < low:
                     failures.append(f"{instance}/{early_port} {mode} fast: min context {early_value:.1f} ps under the {name} budget {low:.1f} ps")
             timed = [value for value in worst.values() if value]
+            if not timed and not all((mode, port) in UNTIMED for port in ports):
+                sys.exit(f"port_budget: no contexts for {name} in {mode}")
             if not timed:
                 rows.append((mode, name, direction, low, high, worst, None, None))
                 continue
