@@ -7,6 +7,8 @@ endif
 
 CHECKS_BUILD ?= build/checks
 SIGNOFF_OUT  ?= build/signoff
+TOP_BUILD    ?= build/top
+PART_VIEWS   ?= build/part
 BUDGET_PYTHON ?= python3
 BUDGET_THREADS ?= 4
 BUDGET_CONFIG ?= signoff/dwu_part.toml
@@ -17,8 +19,9 @@ port-contexts port-budgets: THREADS = $(BUDGET_THREADS)
 
 # CONTEXT SOURCE
 # The sign-off run's netlists and extracted parasitics of both levels once
-# they exist, and the flow's routed outputs until then. The contexts and the
-# table name the source they came from.
+# they exist, and the flow's routed outputs until then, or when
+# BUDGET_SOURCE=flow asks for them. The contexts and the table name the
+# source they came from.
 SIGNOFF_LAYOUT := $(SIGNOFF_OUT)/dwu_top/layout/final.v $(SIGNOFF_OUT)/dwu_part/layout/final.v \
   $(foreach level,dwu_top dwu_part,$(foreach corner,SS FF,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
 BUDGET_SOURCE ?= $(if $(strip $(foreach file,$(SIGNOFF_LAYOUT),$(if $(wildcard $(file)),,missing))),flow,signoff)
@@ -28,9 +31,9 @@ BUDGET_TOP_NETLIST  := $(SIGNOFF_OUT)/dwu_top/layout/final.v
 BUDGET_PART_NETLIST := $(SIGNOFF_OUT)/dwu_part/layout/final.v
 budget_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 else ifeq ($(BUDGET_SOURCE),flow)
-BUDGET_TOP_NETLIST  := build/top/final.v
-BUDGET_PART_NETLIST := build/part/final.v
-budget_spef = build/$(if $(filter dwu_top,$(1)),top,part)/final.spef
+BUDGET_TOP_NETLIST  := $(TOP_BUILD)/final.v
+BUDGET_PART_NETLIST := $(PART_VIEWS)/final.v
+budget_spef = $(if $(filter dwu_top,$(1)),$(TOP_BUILD),$(PART_VIEWS))/final.spef
 else
 $(error BUDGET_SOURCE must be signoff or flow, not $(BUDGET_SOURCE))
 endif
