@@ -6,7 +6,6 @@ if {$mode ni {func shift}} {
     error "flat_timing: MODE must be func or shift, not $mode"
 }
 set corner $::env(CORNER)
-set run $::env(RUN)
 set parasitics extracted
 if {[info exists ::env(PARASITICS)]} {
     set parasitics $::env(PARASITICS)
@@ -120,7 +119,7 @@ set port_window [format %.2f [expr {0.05 * [get_property [get_clocks clk] period
 # line follows the figures, so that a session that stops short has none.
 set report [open $::env(REPORT) w]
 set failures 0
-set note $run
+set note $::env(RUN)
 if {$parasitics eq "estimated"} {
     append note ",estimate"
 }
