@@ -6,7 +6,7 @@ instances, each level with its own extracted parasitics, in one session for
 each mode and corner. It now covers ``shift`` as well as ``func``, so that the
 hand-off has flat figures for both modes that the sign-off command times.
 
-We ran ``make flat-timing CHECK_STAGE=route`` at commit 1a80c69 on the results
+We ran ``make flat-timing CHECK_STAGE=route`` at commit 369b43a on the results
 of the last whole sign-off runs of both levels:
 
 - ``dwu_part``: SIGNOFF PASS, on the layout built at commit 3e1184b;
@@ -239,7 +239,8 @@ Hand-off
 
 ``FLAT_TIMING_DIR`` sends the four reports, their logs and the closing line
 to any folder (by default the checks folder), and ``make checks`` reads them
-from there for its summary.
+from there for its summary. We ran ``make checks CHECK_STAGE=route`` once to
+see the 33 flat timing lines reach the summary.
 
 Not checked
 -----------
