@@ -51,27 +51,27 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 # Every port is a register-to-register path through one of the top's tap
-# registers in the spine. Each group's budget is the worst of its four placed
-# contexts in the routed top, plus 25 ps late and less 15 ps early, rounded
+# registers in the spine. Each group's budget is the worst of its placed
+# contexts in two routed tops, plus 25 ps late and less 15 ps early, rounded
 # outward to 5 ps. make port-budgets holds every context to these figures,
 # which the partition's sign-off configuration repeats.
 set outside [at_mean_arrival clk]
 
 # RESET
 set_input_delay {*}$outside -max 255 [get_ports rst_n]
-set_input_delay {*}$outside -min 45 [get_ports rst_n]
+set_input_delay {*}$outside -min 25 [get_ports rst_n]
 
 # ACTIVATION BROADCAST
 set act_in [get_ports {act_valid act_data[*] act_tag[*] act_last}]
 set_input_delay {*}$outside -max 335 $act_in
-set_input_delay {*}$outside -min 35 $act_in
-set_output_delay {*}$outside -max 200 [get_ports act_credit]
+set_input_delay {*}$outside -min 15 $act_in
+set_output_delay {*}$outside -max 205 [get_ports act_credit]
 set_output_delay {*}$outside -min -10 [get_ports act_credit]
 
 # GRADIENT
 set grad_in [get_ports {grad_valid grad_data[*]}]
-set_input_delay {*}$outside -max 370 $grad_in
-set_input_delay {*}$outside -min 35 $grad_in
+set_input_delay {*}$outside -max 435 $grad_in
+set_input_delay {*}$outside -min 20 $grad_in
 set_output_delay {*}$outside -max 230 [get_ports grad_credit]
 set_output_delay {*}$outside -min -10 [get_ports grad_credit]
 
@@ -81,21 +81,21 @@ set_output_delay {*}$outside -min -10 [get_ports grad_credit]
 # long and their early budget is negative.
 set drain_out [get_ports {drain_valid drain_data[*] drain_set drain_row[*] drain_tile[*]}]
 set_input_delay {*}$outside -max 360 [get_ports drain_slot]
-set_input_delay {*}$outside -min 50 [get_ports drain_slot]
+set_input_delay {*}$outside -min 35 [get_ports drain_slot]
 set_output_delay {*}$outside -max 300 $drain_out
 set_output_delay {*}$outside -min -55 $drain_out
 
 # STATUS
-set_output_delay {*}$outside -max 365 [get_ports {stat_idle stat_nan}]
+set_output_delay {*}$outside -max 390 [get_ports {stat_idle stat_nan}]
 set_output_delay {*}$outside -min -15 [get_ports {stat_idle stat_nan}]
 
 # SCAN
 # Scan data runs the same wires in both modes and takes one budget. scan_en
 # is held by case analysis in both sign-off modes and only steers the flow's
 # repair, so it keeps the former 30% of the functional period.
-set_input_delay {*}$outside -max 635 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 95 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 540 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 680 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 80 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 570 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -15 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 273 [get_ports scan_en]
 set_input_delay {*}$outside -min 15 [get_ports scan_en]

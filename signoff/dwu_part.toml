@@ -19,19 +19,19 @@ sdc = ["constraints/dwu_part.sdc"]
 # gives only the driver and load.
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.045, 0.255]
+input_ns = [0.025, 0.255]
 
 [[timing.port]]
 name = ["act_valid", "act_data", "act_tag", "act_last"]
-input_ns = [0.035, 0.335]
+input_ns = [0.015, 0.335]
 
 [[timing.port]]
 name = "act_credit"
-output_ns = [-0.010, 0.200]
+output_ns = [-0.010, 0.205]
 
 [[timing.port]]
 name = ["grad_valid", "grad_data"]
-input_ns = [0.035, 0.370]
+input_ns = [0.020, 0.435]
 
 [[timing.port]]
 name = "grad_credit"
@@ -39,7 +39,7 @@ output_ns = [-0.010, 0.230]
 
 [[timing.port]]
 name = "drain_slot"
-input_ns = [0.050, 0.360]
+input_ns = [0.035, 0.360]
 
 [[timing.port]]
 name = ["drain_valid", "drain_data", "drain_set", "drain_row", "drain_tile"]
@@ -47,15 +47,15 @@ output_ns = [-0.055, 0.300]
 
 [[timing.port]]
 name = ["stat_idle", "stat_nan"]
-output_ns = [-0.015, 0.365]
+output_ns = [-0.015, 0.390]
 
 [[timing.port]]
 name = "scan_in"
-input_ns = [0.095, 0.635]
+input_ns = [0.080, 0.680]
 
 [[timing.port]]
 name = "scan_out"
-output_ns = [-0.015, 0.540]
+output_ns = [-0.015, 0.570]
 
 [[timing.port]]
 name = "scan_en"
