@@ -780,10 +780,10 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The first estimate above gave every partition port 30% of the period. We
-have replaced it with one budget for each port group, taken from the four
-placed contexts of the partition in the routed top. The same figures stand
-in the partition's constraints and in its sign-off configuration, and
-``make port-budgets`` holds every context to them.
+have replaced it with one budget for each port group, taken from the placed
+contexts of the four partition instances in two routed tops. The same
+figures stand in the partition's constraints and in its sign-off
+configuration, and ``make port-budgets`` holds every context to them.
 
 A context is the delay that the partition's constraints would have to state
 at one pin of one instance. We time the routed top with the four partitions
@@ -807,14 +807,24 @@ register files are left out.
 * A pin's times are read on the cell pins of the net that crosses the
   boundary, so that net's wire (about 1 ps) counts on the top's side.
 
-Each group's budget is its worst late context plus 25 ps, and its worst
-early context less 15 ps, rounded outward to 5 ps. The margins cover later
-changes of the top that move a context without a new budget, such as a
-reroute of the spine, hold buffers added there, or a rebuilt partition whose
-clock latency the top's tree has not yet followed. On the same layout, the
-worst contexts from the flow's own extraction are within 14 ps of the
-sign-off command's, and never more than 4.1 ps on the optimistic side, so
-the check can also be run on the flow's outputs before sign-off.
+The two tops are:
+
+* the main build's routed top around the partition with the former uniform
+  budgets, with the sign-off command's netlists and extraction of both
+  levels;
+* the same top rebuilt by the current flow around a partition built with a
+  first set of group budgets, with the flow's own extraction.
+
+Each group's budget is the worst of its contexts in both tops plus 25 ps
+late, and less 15 ps early, rounded outward to 5 ps. The margins cover small
+changes of a top after it has been checked, such as an ECO on the spine or
+hold buffers added there, and the flow's own extraction, whose worst
+contexts lie within 14 ps of the sign-off command's and never more than
+4.1 ps on the optimistic side. They do not cover a rebuilt top. The top's
+flow repairs the paths to the partition pins against the partition's timing
+views, not against these budgets, and between the two tops a group's worst
+context moved by up to 64 ps late (gradient in) and 22 ps early (reset).
+Every routed top must therefore pass ``make port-budgets``.
 
 Note that the partition's own timing of a budget is stricter than the flat
 view, because its reference register takes the late clock latency for input
@@ -827,95 +837,121 @@ side of the mean at SS.
    * - Group
      - Ports
      - Late budget (ps)
-     - Worst late context (ps)
+     - Worst late, main top (ps)
+     - Worst late, rebuilt top (ps)
      - Early budget (ps)
-     - Worst early context (ps)
+     - Worst early, main top (ps)
+     - Worst early, rebuilt top (ps)
    * - Reset
      - ``rst_n``
      - 255
-     - 226.7 (``u_part_sw``)
-     - 45
-     - 62.1 (``u_part_ne``)
+     - 226.7 (``sw``)
+     - 223.2 (``se``)
+     - 25
+     - 62.1 (``ne``)
+     - 40.4 (``sw``)
    * - Activation in
      - ``act_valid``, ``act_data``, ``act_tag``, ``act_last``
      - 335
-     - 305.1 (``u_part_se``)
-     - 35
-     - 52.2 (``u_part_ne``)
+     - 305.1 (``se``)
+     - 272.4 (``se``)
+     - 15
+     - 52.2 (``ne``)
+     - 33.6 (``ne``)
    * - Activation credit
      - ``act_credit``
-     - 200
-     - 174.5 (``u_part_sw``)
+     - 205
+     - 174.5 (``sw``)
+     - 178.7 (``nw``)
      - -10
-     - 7.5 (``u_part_nw``)
+     - 7.5 (``nw``)
+     - 33.6 (``ne``)
    * - Gradient in
      - ``grad_valid``, ``grad_data``
-     - 370
-     - 343.8 (``u_part_ne``)
-     - 35
-     - 50.6 (``u_part_ne``)
+     - 435
+     - 343.8 (``ne``)
+     - 407.3 (``se``)
+     - 20
+     - 50.6 (``ne``)
+     - 35.3 (``nw``)
    * - Gradient credit
      - ``grad_credit``
      - 230
-     - 201.0 (``u_part_ne``)
+     - 201.0 (``ne``)
+     - 177.5 (``se``)
      - -10
-     - 6.9 (``u_part_nw``)
+     - 6.9 (``nw``)
+     - 30.0 (``nw``)
    * - Drain slot
      - ``drain_slot``
      - 360
-     - 331.0 (``u_part_sw``)
-     - 50
-     - 68.2 (``u_part_ne``)
+     - 331.0 (``sw``)
+     - 306.6 (``nw``)
+     - 35
+     - 68.2 (``ne``)
+     - 51.6 (``se``)
    * - Drain out
      - ``drain_valid``, ``drain_data``, ``drain_set``, ``drain_row``, ``drain_tile``
      - 300
-     - 274.3 (``u_part_ne``)
+     - 274.3 (``ne``)
+     - 236.8 (``ne``)
      - -55
-     - -38.9 (``u_part_sw``)
+     - -38.9 (``sw``)
+     - -28.3 (``se``)
    * - Status
      - ``stat_idle``, ``stat_nan``
-     - 365
-     - 337.5 (``u_part_sw``)
+     - 390
+     - 337.5 (``sw``)
+     - 364.7 (``sw``)
      - -15
-     - 2.9 (``u_part_nw``)
+     - 2.9 (``nw``)
+     - 30.0 (``nw``)
    * - Scan in
      - ``scan_in``
-     - 635
-     - 605.5 (``u_part_nw``, ``shift``)
-     - 95
-     - 112.6 (``u_part_ne``, ``shift``)
+     - 680
+     - 605.5 (``nw``, ``shift``)
+     - 653.2 (``nw``, ``shift``)
+     - 80
+     - 112.6 (``ne``, ``shift``)
+     - 98.9 (``ne``, ``shift``)
    * - Scan out
      - ``scan_out``
-     - 540
-     - 514.4 (``u_part_nw``)
+     - 570
+     - 514.4 (``nw``)
+     - 541.6 (``sw``)
      - -15
-     - 0.3 (``u_part_ne``)
+     - 0.3 (``ne``)
+     - 17.1 (``ne``)
    * - Scan enable
      - ``scan_en``
      - 273
      - untimed
+     - untimed
      - 15
      - untimed
+     - untimed
 
-The contexts are the same to 0.1 ps in ``func`` and ``shift``, because case analysis
+Instances are named by their place (``sw`` is ``u_part_sw``). The contexts
+are the same to 0.1 ps in ``func`` and ``shift``, because case analysis
 changes no path that reaches a partition pin, except that ``scan_in`` is
 untimed in ``func`` and ``scan_en`` in both modes. Each budget holds in both
-modes. ``scan_en`` has no context, so it keeps the former 30% of the
-functional period, which only steers the flow's repair.
+modes. ``scan_en`` has no context in either mode, so it keeps the former 30%
+of the functional period, which only steers the flow's repair.
 
 Most groups are set by one or two instances. The status budget is set by
-``stat_idle`` of ``u_part_sw`` (338 ps, against at most 176 ps at the other
-three), and the late scan budgets by the chain ends of ``u_part_nw``. The
-drain outputs must hold about 39 ps past the mean arrival at FF, because
-the drain taps are clocked late against the partitions, so their early
-budget is negative.
+``stat_idle`` of ``u_part_sw``, which needs about twice the time of the other
+three instances in both tops, and the late scan budgets by the west
+instances. The drain outputs must hold up to 39 ps past the mean arrival
+at FF, because the drain taps are clocked late against the partitions, so
+their early budget is negative.
 
-The figures come from the sign-off command's netlists and extracted
-parasitics of both levels (ASAP7 has one parasitic set, which serves SS and
-FF). The run record "Partition port budgets from the placed contexts" gives
-the run and the partition's slack with these budgets. A new context for the
-partition, in this top or another, must stay within these budgets, which
-``make port-budgets`` checks on its layout.
+The run record "Partition port budgets from the placed contexts" gives the
+runs, the two tops and the partition's slack with these budgets. A new
+context for the partition, in this top or another, must stay within these
+budgets, which ``make port-budgets`` checks on its layout. A third top,
+rebuilt by the flow around the partition with these budgets, passes with
+1.6 ps to spare at ``scan_out`` of ``u_part_sw`` (568.4 ps), so the late scan
+budget is nearly used up by one more rebuild.
 
 Sizing
 ------
