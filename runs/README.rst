@@ -109,6 +109,96 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - 0
      - 0
      - 43,373 cells
+   * - `lane-placement <lane_placement.rst>`_
+     - 3e1184b
+     - partition
+     - routed, the placer's own lane placement (kept)
+     - +25.1
+     - 0
+     - +6.7 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - `lane-placement <lane_placement.rst>`_
+     - 3e1184b
+     - partition
+     - detailed route, lanes held to their side (trial A), stopped at extraction
+     - -63.5 (placed)
+     - -369.4 (placed)
+     - +33.4 (placed)
+     - n/a
+     - 369
+     - n/a
+   * - `lane-placement <lane_placement.rst>`_
+     - 3e1184b
+     - partition
+     - routed, lanes held to their side at first placement only (trial B, fill 0.75)
+     - +21.9
+     - 0
+     - +6.3 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - `top-eco-scan-en <top_eco_scan_en.rst>`_
+     - trial, not committed
+     - top
+     - routed, ECO repair of a trial scan_en tree with a 100 um trunk step, final
+     - -47.9 routed, +9.0 at the final stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `top-eco-scan-en <top_eco_scan_en.rst>`_
+     - c7400fe
+     - top
+     - routed, ECO with no edit, final
+     - +35.1
+     - 0
+     - +10.2 (FF)
+     - n/a
+     - 0
+     - 63,962
+   * - `flat-timing <flat_timing.rst>`_
+     - 369b43a, layouts of 3e1184b
+     - both, flat
+     - flat timing of the sign-off netlists and extraction, ``func``
+     - +30.8
+     - 0
+     - +8.8 (FF)
+     - n/a
+     - n/a
+     - n/a
+   * - `flat-timing <flat_timing.rst>`_
+     - 369b43a, layouts of 3e1184b
+     - both, flat
+     - flat timing of the sign-off netlists and extraction, ``shift``
+     - +5,213.7
+     - 0
+     - +8.8 (FF)
+     - n/a
+     - n/a
+     - n/a
+   * - `port-budgets <port_budgets.rst>`_
+     - 7fb322f
+     - partition
+     - routed with the final port budgets (build 3)
+     - +20.0
+     - 0
+     - +9.0 (FF)
+     - n/a
+     - 0
+     - 11,020 (54,527 cells)
+   * - `port-budgets <port_budgets.rst>`_
+     - 7fb322f
+     - top
+     - routed around build 3 (top C), port budgets pass with 1.6 ps to spare
+     - +37.5
+     - 0
+     - +7.2 (FF)
+     - n/a
+     - 0
+     - n/a
 
 Checks that are not layout runs have records of their own:
 `four-state reset check <xcheck.rst>`_, `first mutant draw <mutants_first.rst>`_ and
