@@ -76,14 +76,15 @@ xcheck:
 # project's own checks on the routed results. Failures are the next work, so
 # every step runs and the count closes the output.
 SIGNOFF_STEPS = \
-  flow_part="$(MAKE) part-place part-final part-views" \
+  flow_part="$(MAKE) part-floorplan part-place part-final part-views" \
   flow_top="$(MAKE) top-place top-final" \
   scan_part="$(MAKE) scan-part SCAN_STAGE=final" \
   scan_top="$(MAKE) scan-top SCAN_STAGE=final" \
   xcheck="$(MAKE) xcheck" \
   signoff_part="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part.toml" \
   signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top.toml" \
-  checks="$(MAKE) checks CHECK_STAGE=route"
+  checks="$(MAKE) checks CHECK_STAGE=route" \
+  port_budgets="$(MAKE) port-budgets"
 
 signoff:
 	$(PYTHON) scripts/steps.py --keep-going --logs build/steps_signoff $(SIGNOFF_STEPS)
