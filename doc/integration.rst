@@ -2,61 +2,258 @@ Integration notes
 =================
 
 ``dwu_top`` is placed once per compute cluster, between the cluster's matrix
-engine to the north and its shared scratchpad to the south. Its outline is 4:1
-with the long axis east-west, 574.128 by 143.370 um (4.005:1), as derived
-from the first synthesis in the specification. The outline is fixed at RTL
-freeze. The north and south edges have no signal pins, so both neighbours can
-abut the block.
+engine to the north and its shared scratchpad to the south. It holds four
+instances of the hardened partition ``dwu_part`` in mirrored pairs around an
+east-west spine. ``u_part_nw`` and ``u_part_ne`` are placed in R0, and
+``u_part_sw`` and ``u_part_se`` in MX. The interface note gives the ports, the
+register map and the behaviour at each port. These notes cover what the
+cluster integrator needs to place, connect, time and test the block.
 
-What the integrator gets
-------------------------
+Outline and abutment
+--------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - The top with the four partitions merged in
-   * - LEF
-     - Outline, pins on the west and east edges, obstructions on M1 to M7
-   * - Liberty
-     - Timing at SS (0.63 V, 100 C) and FF, written from the routed block
-   * - Netlist
-     - Verilog of the top and of ``dwu_part``
-   * - SPEF
-     - Extracted parasitics of both levels, per corner
-   * - SDC
-     - The top's constraints for ``func`` and ``shift``
-   * - Pin order
-     - West and east edge order, with layer and position, written by
-       ``make top-place`` as ``pins_west.txt`` and ``pins_east.txt``
-   * - Budgets
-     - Per-port partition budgets, in the partition's constraints, to be
-       confirmed in all four placed contexts by ``make flat-timing``
-   * - Flat timing
-     - Timing across both levels with extracted parasitics
+   * - Item
+     - Size
+   * - Die
+     - 574.128 x 143.370 um (4.005:1), 0.0823 mm\ :sup:`2`
+   * - Partition
+     - 281.232 x 51.840 um
+   * - Spine
+     - 574.128 x 39.69 um, between the north and south partitions
+   * - Channel between the west and east halves
+     - 11.664 um
 
-The port list, the register map and the behaviour at each port are in the
-interface note.
+The outline is fixed at RTL freeze, and the specification derives it from the
+first synthesis. The north and south edges have no signal pins, so both
+neighbours can abut the block. The block routes signals on M1 to M7, and M8
+and M9 carry its supply.
+
+The LEF abstract of the top blocks M1 to M8 over the whole outline, because
+M8 holds supply straps that are not pins. M9 holds only the ``VDD`` and
+``VSS`` straps, which are the supply pins, and carries no blockage. Every
+shape of the LEF is clipped to the outline. In the GDS the M9 straps reach
+9 nm past the north and south edges, so a neighbour that abuts on M9 must
+allow for that overhang. The hand-off README states the overhang that its
+abstract check measured on the delivered GDS.
+
+The register files have no layout in the kit, so they are empty cells in both
+GDS files. The chip assembly must merge their layout.
 
 Pins
 ----
 
-All signal pins sit on the ends of the spine, the 39.69 um band between the
-north and south partitions, because the partitions own M1 to M6 elsewhere.
-The west edge carries the activation and gradient streams, AHB-Lite, both
-clocks and resets, and the scan ports (451 pins). The east edge carries the
-drain port (274 pins). Pins alternate between the horizontal layers M4 and
-M6, at least two tracks apart and clear of the M6 supply straps.
+All signal pins sit on the two ends of the spine, because the partitions own
+M1 to M6 elsewhere and only the spine is free of partition metal on the
+horizontal layers. Pins alternate between M4 and M6, at least two tracks
+apart and clear of the M6 supply straps.
 
-From north to south the west edge holds the scan pins of the chains through
-the north partitions, the AHB-Lite port with ``hclk``, ``hresetn`` and the
-``hclk`` chain, the activation stream, ``clk``, ``rst_n``, ``test_mode`` and
-``scan_en`` in the middle, the gradient stream, and the scan pins of the
-chains through the south partitions. The east edge holds ``drain_data`` with
-its high bits to the north, then ``drain_tag``, ``drain_valid`` and
-``drain_ready``. The pin order files give every pin's layer and position.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Interfaces
+     - y range (um)
+   * - West
+     - 451 (226 on M4, 225 on M6)
+     - activation and gradient streams, AHB-Lite, ``clk``, ``rst_n``,
+       ``hclk``, ``hresetn``, scan and test
+     - 52.188 to 91.164
+   * - East
+     - 274 (137 on M4, 137 on M6)
+     - drain port
+     - 52.236 to 91.152
+   * - North, south
+     - none
+     -
+     -
+
+On the west edge the scan pins of the chains through the north partitions
+are placed at the north end and those through the south partitions at the
+south end. The AHB-Lite port with ``hclk`` and ``hresetn`` follows the north
+scan pins, then the activation stream. ``clk``, ``rst_n``, ``test_mode`` and
+``scan_en`` sit near the middle, and the gradient stream lies south of them.
+The east edge holds ``drain_data`` with its high bits to the north, then
+``drain_tag``, ``drain_valid`` and ``drain_ready``.
+
+Every pin's order, layer and position is in the appendix "Pin order"
+(``doc/pin_order.rst``), which ``make pin-table`` (``scripts/pin_table.py``)
+generates from the routed top's DEF. The hand-off folder carries the same
+order as ``pins_west.txt`` and ``pins_east.txt``. Pins are moved in the
+layout and the appendix is then generated again.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels to their final stage and writes the
+views into ``build/handoff``. It then compares each abstract with its GDS and
+each timing view with its routed level, timed again in a fresh session
+through a few interface paths, with tolerances of 3 ps and 1%. The folder's README is
+written only after those checks pass, and ``view_checks.txt`` holds their
+results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dwu_top.gds``
+     - The top with the partition layout placed in its four instances
+   * - ``dwu_part.gds``
+     - The partition
+   * - ``dwu_top.lef``
+     - Outline, signal pins on M4 and M6, supply pins on M9, blockages on
+       M1 to M8
+   * - ``dwu_part.lef``
+     - Outline, signal pins on M3 and M5, supply pins on M6
+   * - ``dwu_top_slow.lib``, ``dwu_top_fast.lib``
+     - Timing views of the top at SS and FF
+   * - ``dwu_part_slow.lib``, ``dwu_part_typ.lib``, ``dwu_part_fast.lib``
+     - Timing views of the partition at SS, TT and FF
+   * - ``dwu_top.v``, ``dwu_part.v``
+     - Routed netlists, with the partitions as instances of ``dwu_part``
+   * - ``dwu_top.spef``, ``dwu_part.spef``
+     - Parasitics of each level, one file a level
+   * - ``dwu_top_func.sdc``, ``dwu_top_shift.sdc``
+     - Constraints of the top in each mode
+   * - ``dwu_part_func.sdc``, ``dwu_part_shift.sdc``
+     - Constraints of the partition in each mode, with its port budgets
+   * - ``pins_west.txt``, ``pins_east.txt``
+     - Pin order of each edge, north to south, with direction, layer and y
+   * - ``view_checks.txt``
+     - Results of the abstract and timing view checks
+
+The kit's extraction rules have a single corner, so each level is extracted
+once and the same SPEF serves at SS and at FF. Each constraint file is read
+on its routed level with propagated clocks and written back with every
+figure resolved, so it needs no other file.
+
+The timing views are written one corner a session from the routed database.
+They carry no drivers on the inputs, so the integrator applies the cluster's
+own. No mode is set, so ``scan_en`` is free and both functional and scan arcs
+are present. Every clock pin carries its insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path``. Setup and hold arcs
+include the 5% on-chip variation of our constraints, and delay arcs carry
+none. ``dwu_top`` is complete on its own, and the partition views are needed
+only to time ``dwu_top.v``.
+
+Corners and estimates
+---------------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at FF. The partition also
+has a TT view. The register files have a typical timing view only, which
+every corner reads with a 10% derate in place of the cells' 5%. These
+figures rest on that view and are estimates:
+
+* slack on any path that starts or ends at a register file, among them the
+  accumulator read and activation buffer paths inside the partition;
+* the register files' clock-to-output of 218 ps, which the specification
+  takes into its latency plan;
+* every static drop figure, whose register-file power is also an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core
+     - ``clk``
+     - 0.909 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - fabric
+     - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - 60 ps
+     - 8 ps
+
+``clk`` and ``hclk`` are asynchronous, and every crossing between them lands
+on a two-flop synchronizer or on a word held by a synchronized handshake. The
+integrator times no path between them.
+
+The core tree runs as a buffered trunk from the west ``clk`` pin along the
+middle of the spine to the die center, and from there to the four partition
+clock pins and the spine's register groups. The port registers at both edges
+are fed from matched branches at the center.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock figure
+     - SS
+     - FF
+     - Run record
+   * - Insertion delay of the partition at its ``clk`` pin (routed views)
+     - 287 ps
+     - 155 ps
+     - "Top clock tree from a trunk to the die centre"
+   * - Mean arrival at the top's registers
+     - 585 ps
+     - 357 ps
+     - "Top clock tree from a trunk to the die centre"
+   * - Earliest and latest core sink, both levels flat
+     - 595.7 ps (``u_part_sw``) to 639.6 ps (drain merge)
+     - not recorded
+     - "Flat timing in both modes"
+   * - Core skew across both levels (limit 120 ps)
+     - 43.9 ps
+     - 46.9 ps
+     - "Flat timing in both modes"
+   * - West and east port registers from their mean (limit 45.45 ps)
+     - 16.4 ps, 6.2 ps
+     - 10.1 ps, 6.5 ps
+     - "Flat timing in both modes"
+
+The flat figures come from ``make flat-timing`` at commit 369b43a on the
+sign-off netlists and extraction of the layouts built at commit 3e1184b. The
+other two rows come from the flow's extraction. No insertion delay of
+``hclk`` is recorded in a run record, and the timing views carry it.
+
+Resets
+------
+
+``rst_n`` (core) and ``hresetn`` (fabric) are raw asynchronous inputs, active
+low, and may change at any time. Each is synchronized in its own domain by
+two flops without reset, for assertion and release alike. ``rst_n`` has one
+synchronizer at the die center, and a register copy beside each edge gates
+that edge's ports.
+
+* A port closes in the cycle after the synchronizer asserts, one cycle before
+  the logic behind it is reset, so no transfer completes in the cycle in
+  which a reset arrives.
+* A port opens at the edge at which its logic leaves reset, never earlier.
+  The first core transfer can complete at the 5th or 6th ``clk`` edge after
+  ``rst_n`` rises, and the first register transfer at the 4th or 5th ``hclk``
+  edge after ``hresetn`` rises.
+* A core reset alone keeps the register block. A fabric reset alone returns
+  the registers to their defaults while the core keeps running.
+
+The interface note, section "Resets", gives the edge counts and what each
+reset alone does at every port. Outside ``shift`` the constraints bound
+``rst_n`` to the first synchronizer stage by two core periods and
+``hresetn`` by one fabric period, and time no hold on either. With
+``test_mode`` high the raw resets go past the synchronizers to the flop
+resets, so that the tester controls them.
+
+Registers
+---------
+
+The AHB-Lite register block runs on ``hclk`` with zero wait states. Its map,
+reset values and bus behaviour are in the interface note, sections
+"Registers", "Error responses" and "Mode and clear". Software writes CTRL
+before CMD when it changes both.
 
 What we assume
 --------------
@@ -71,11 +268,8 @@ used.
   a drain output has 365 ps after the block. The AHB inputs arrive 1.0 ns into
   the ``hclk`` cycle and the outputs have 0.9 ns. Each stream's ready takes
   its own stream's budget.
-* ``clk`` runs at 1.1 GHz and ``hclk`` at 500 MHz, and the two are
-  asynchronous, so no path between them is timed. Scan shift runs at 100 MHz
-  on both.
-* ``rst_n`` and ``hresetn`` are asynchronous and may change at any time. The
-  block synchronizes both.
+* These delays count from the mean clock arrival at the block's own
+  registers of that clock, not from the clock pin.
 * ``scan_en`` and ``test_mode`` are low in functional operation.
 * The AHB-Lite interconnect drives ``ahb_hready`` high while no subordinate is
   selected, as AHB-Lite interconnects do. The address-phase registers have no
@@ -101,10 +295,198 @@ power with the specification's estimate added on top, and the register files
 have a typical timing view only, so drop figures and timing through the macros
 are estimates.
 
-Test
-----
+Scan and test
+-------------
 
-The block has 65 scan chains: 64 on ``clk`` and one on ``hclk``. All start
-and end beside the west-edge scan pins, and ``scan_out`` is low while
-``scan_en`` is low. The scan flops have only an inverted output, so data is
-inverted at every flop of a chain, and the patterns must allow for it.
+The block has 65 scan chains. Chains 0 to 63 run on ``clk``, each through
+partition chain ``c mod 16`` of group ``c / 16``, and chain 64 runs on
+``hclk``. No chain mixes the two clocks, so no lockup latch is needed. On the
+layout of commit c7400fe the scan shift simulation counted 806 to 808
+registers on each ``clk`` chain and 113 on the ``hclk`` chain (record "Top
+ECO stage ahead of the final stage, and the scan_en tree").
+
+* Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``test_mode``
+  high. Scan inputs and outputs take 40% of the shift period outside the
+  block.
+* Every chain starts and ends at top-level flops beside the west-edge scan
+  pins. ``scan_out`` is gated by ``scan_en``, so it is low in functional
+  operation.
+* The scan flops have only an inverted output, so data is inverted at every
+  flop of a chain, and the patterns must allow for it.
+* The reset synchronizers are not scan flops. With ``test_mode`` high the raw
+  resets drive the flop resets directly.
+
+``scan_en`` reaches 6,822 loads through a buffer tree built from the west
+pin. A trunk of repeaters runs along the middle of the spine every 60 um,
+with 20 branch and 231 leaf buffers below it. At SS its loads see 162 to
+643 ps of latency and at most 113.7 ps of slew, in the flow's own timing of
+the layout of commit c7400fe. The flow bounds these paths by one shift
+period (10 ns). Both sign-off modes hold ``scan_en`` constant, so the
+sign-off command did not time them.
+
+Partition port budgets
+----------------------
+
+Each partition port is a register-to-register path through a tap register
+in the spine. The partition's constraints give each port group a late and an
+early budget. A budget is the delay that the top may take on its side of the
+boundary, counted from the mean clock arrival at the instance's own
+registers. The partition closes its own part of every path against these
+budgets.
+
+The budgets were derived from placed contexts, in which the routed top was
+timed with the four partitions flat and extracted parasitics. Each context
+is one pin at one of the four instances, the mirrored ``u_part_sw`` and
+``u_part_se`` included. Late contexts come from SS and early ones from FF, in
+``func`` and ``shift``. Two routed tops set the budgets. These were the main
+top with the sign-off command's extraction of both levels, and a top rebuilt
+by the flow around a partition with the first group budgets. Each budget is
+the worst context of both tops plus 25 ps late, or less 15 ps early, rounded
+outward to 5 ps. A third top (C), rebuilt around the partition with these
+budgets, was checked afterwards with the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Late budget (ps)
+     - Worst late, two tops (ps)
+     - Worst late, top C (ps)
+     - Early budget (ps)
+     - Worst early, two tops (ps)
+     - Worst early, top C (ps)
+   * - ``rst_n``
+     - 255
+     - 226.7
+     - 231.7
+     - 25
+     - 40.4
+     - 49.3
+   * - Activation in
+     - 335
+     - 305.1
+     - 301.8
+     - 15
+     - 33.6
+     - 43.6
+   * - ``act_credit``
+     - 205
+     - 178.7
+     - 175.2
+     - -10
+     - 7.5
+     - 2.1
+   * - Gradient in
+     - 435
+     - 407.3
+     - 372.3
+     - 20
+     - 35.3
+     - 45.3
+   * - ``grad_credit``
+     - 230
+     - 201.0
+     - 199.3
+     - -10
+     - 6.9
+     - 19.6
+   * - ``drain_slot``
+     - 360
+     - 331.0
+     - 339.7
+     - 35
+     - 51.6
+     - 67.5
+   * - Drain out
+     - 300
+     - 274.3
+     - 170.0
+     - -55
+     - -38.9
+     - -40.9
+   * - Status
+     - 390
+     - 364.7
+     - 367.9
+     - -15
+     - 2.9
+     - -0.8
+   * - ``scan_in`` (``shift``)
+     - 680
+     - 653.2
+     - 627.0
+     - 80
+     - 98.9
+     - 122.4
+   * - ``scan_out``
+     - 570
+     - 541.6
+     - 568.4
+     - -15
+     - 0.3
+     - 38.1
+   * - ``scan_en``
+     - 273
+     - untimed
+     - untimed
+     - 15
+     - untimed
+     - untimed
+
+The specification, section "Constraints and budgets", subsection "Partition
+port budgets", lists the ports of each group and the instance behind each
+worst context. The run record "Partition port budgets from the placed
+contexts" gives every context. ``make port-budgets`` holds each context of a
+routed top to these budgets. It passed on all three tops, with 1.6 ps to
+spare at ``scan_out`` of ``u_part_sw`` in top C and 15.3 ps on the other
+two. ``scan_en`` is held by case analysis in both sign-off modes, has no
+context, and keeps a budget that only steers the flow's repair.
+
+The partition can be reused in another context, in this top after a rebuild
+or in another top, on one condition. The context's own part of each path
+must fit within the budget. An input must arrive at the pin between the
+early and the late budget after the mean clock arrival at the instance's
+registers. For an output, the delay that gives the top's required time at
+the pin must lie between the same two budgets. Nothing in the top's
+flow holds the partition pins to the budgets, so every new top must be
+checked by running ``make port-budgets`` against it (``BUDGET_SOURCE=flow``
+with ``TOP_BUILD`` and ``PART_VIEWS`` pointing at the new layout, or the
+sign-off command's outputs once they exist). A rebuilt top moved a group's
+worst context by up to 64 ps, so the late scan and status budgets may be used
+up by the next rebuild.
+
+Open items
+----------
+
+The design is not signed off. The partition passes the sign-off command, and
+the top passes every check but its share of the static IR drop. The open
+items stand in ``signoff/pending``, which lists these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - Static IR drop of the top (``dwu_top:ir``)
+     - 2.61% on ``VDD`` and 4.60% on ``VSS`` at the partitions
+     - 2.0% share
+   * - Static IR drop of both levels summed (``ir_sum``)
+     - 3.31% on ``VDD`` and 5.23% on ``VSS``
+     - 3% per rail
+
+The top's static IR drop is open for as long as it is listed there. A change
+to the supply grid that closes it changes the GDS, the LEF and the SPEF of
+the hand-off, so views taken before then must be replaced.
+
+These were not run:
+
+* No run record gives a whole sign-off run, a drop analysis or flat timing
+  on the sign-off extraction for a layout built since commit c7400fe (the
+  ``scan_en`` tree and the ECO stage ahead of the final stage). The flat
+  figures above are from the layouts of commit 3e1184b.
+* The typical corner is not timed flat. Each level's sign-off run times it.
+* The rebuilt top C was checked with the flow's extraction only, and not by
+  the sign-off command.
+* The late budget of ``scan_en`` was not derived, because no sign-off mode
+  times it.
