@@ -9,12 +9,15 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails, M5 straps up and down, M6 straps across. The M6 straps are
-# the partition's supply pins, which the top reaches from M7.
+# the partition's supply pins, which the top reaches from M7. The whole
+# partition current crosses them, so they are as wide and as close as the
+# partition's own M6 signal routing allows (0.544 um every 2.7 um no longer
+# routed clean).
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 3.6 -offset 0.449
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
