@@ -29,16 +29,38 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # Cut pitches keep the via arrays inside the deck's V6 and V8 spacing, which
-# the default arrays break.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+# the default arrays break. V6 is a full array at the smallest pitch the
+# spacing rule allows, because each crossing over a partition carries a share
+# of that partition's current.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 define_pdn_grid -name partition -macro -cells dwu_part -voltage_domains CORE -halo 0
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
+
+# M9 straps end 9 nm past the north and south edges, where the neighbours
+# abut, so every M9 shape is cut back to the outline.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      if {[$sbox yMin] >= [$die yMin] && [$sbox yMax] <= [$die yMax]} {
+        continue
+      }
+      set shape [list [$sbox getTechLayer] [$sbox xMin] [expr {max([$sbox yMin], [$die yMin])}] [$sbox xMax] [expr {min([$sbox yMax], [$die yMax])}]]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire {*}$shape STRIPE
+    }
+  }
+}
 
 # The grid also marks its wire ends at the die edge as pins. Only the M9
 # straps are the top's supply pins.
@@ -46,8 +68,11 @@ foreach net {VDD VSS} {
   foreach port [[[ord::get_db_block] findNet $net] getBTerms] {
     foreach pin [$port getBPins] {
       foreach box [$pin getBoxes] {
-        if {[[$box getTechLayer] getName] ne "M9"} {
-          odb::dbBox_destroy $box
+        set layer [$box getTechLayer]
+        set shape [list [$box xMin] [expr {max([$box yMin], [$die yMin])}] [$box xMax] [expr {min([$box yMax], [$die yMax])}]]
+        odb::dbBox_destroy $box
+        if {[$layer getName] eq "M9"} {
+          odb::dbBox_create $pin $layer {*}$shape
         }
       }
     }
