@@ -657,9 +657,13 @@ Inside the partition
 * The accumulator macros sit flush with the outer (die-edge) side, one
   column group in each quarter of the width. Group ``k`` holds gate macro
   ``k`` (R0) and up macro ``k`` (MY) back to back on the quarter's center
-  line, 16.7 um wide and 33.6 um tall, pins facing out, with gate lanes
-  ``2k`` and ``2k+1`` on the west and up lanes ``2k`` and ``2k+1`` on the
-  east.
+  line, 16.7 um wide and 33.6 um tall, pins facing out.
+* The lane logic is left to the placer, which keeps gate lane ``j``, up
+  lane ``j`` and the activation register and multiplier encoding that they
+  share close together. Every trial that held gate lanes west and up lanes
+  east of their pair lost placed slack, and those that kept the sides also
+  lengthened the wire, so the placer's own lane placement is kept (run record
+  "Lane placement beside the register-file pairs").
 * The activation buffer macros stand back to back at the center, also flush
   with the outer side, with the sequencer, the derivative engines and the
   interface registers between them and the pin field.
@@ -689,9 +693,9 @@ The core tree runs from the west pin along the spine to the die center, then
 to the four partition clock pins and to the spine's register groups. Each
 partition builds its own tree, and the top balances against the insertion
 delay in the partition views. Core skew must stay within 120 ps across both
-levels at every corner, measured by our flat timing script. The port registers
-at the west and east edges must also each arrive within 5% of the period
-(45 ps) of their mean, so both ends are fed from matched branches at the die
+levels at every corner, measured at SS and FF by our flat timing script. The
+port registers at the west and east edges must also each arrive within 5% of
+the period (45 ps) of their mean, so both ends are fed from matched branches at the die
 center.
 
 Power
@@ -764,23 +768,23 @@ Obstacles" (sections "Two-terminal Nets with a Single Obstacle" and
 * Such a path needs about 185 ps at SS: clock-to-output 80 ps, the two wires
   and their buffers 50 ps, setup 25 ps and uncertainty 30 ps.
 
-The top therefore keeps 30% of the period (273 ps) for its tap and wire at
-every partition port, and the partition keeps the rest for its own logic. The
-hold budget is 15 ps, a tap register's clock-to-output at FF. The budgets are
-then confirmed in all four placed contexts by flat timing with extracted
-parasitics. Every timing exception carries a written reason in the
-constraints.
+That first estimate gave the top 30% of the period (273 ps) late and 15 ps
+early at every partition port. Flat timing of the routed top showed
+contexts well outside it in both directions, so each port group now has a
+budget of its own, derived from the four placed contexts as the subsection
+"Partition port budgets" below describes. Every timing exception carries a
+written reason in the constraints.
 
 Other targets from the specification's section "Targets": SLVT cells at most 35% of
 all cells with LVT unrestricted, a starting partition utilization of 63%, and
 the latency and skew limits above. Our own scripts measure the Vt mix,
-utilization, skew, both latencies and flat timing.
+utilization, skew, both latencies and flat timing. Flat timing runs in both
+modes, ``func`` and ``shift``, at SS and at FF, one session each.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The first estimate above gave every partition port 30% of the period. We
-have replaced it with one budget for each port group, taken from the placed
+We set one budget for each port group, taken from the placed
 contexts of the four partition instances in two routed tops. The same
 figures stand in the partition's constraints and in its sign-off
 configuration, and ``make port-budgets`` holds every context to them.
@@ -979,6 +983,32 @@ the value in range nearest 70,000 cells, so it stays, and a token takes
 128 cycles, which is the locked throughput goal. The estimates were high for
 this RTL, and the planned sizes are now 42,047 and 17,826 cells. Nothing was
 padded or cut to move the count.
+
+Layout stages
+-------------
+
+Each level is built by its own sequence of stages, and each stage reads the
+database that the stage before it saved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stages
+   * - ``dwu_part``
+     - floorplan, macros, taps, pdn, pins, scan_swap, global_place,
+       scan_stitch, place, cts, groute, droute, eco, final
+   * - ``dwu_top``
+     - floorplan, pdn, scan_swap, global_place, scan_stitch, place (with the
+       ``scan_en`` tree), cts, global_route, route, eco, final
+
+At both levels the ECO stage sits between routing and the final stage. At
+the top it times the route stage's own extraction in ``func`` and ``shift``
+at SS and FF, and repairs a mode only where setup is negative or hold is
+under 5 ps. When it makes no edit, its DEF must equal the route stage's. The
+final stage opens the ECO stage's database and writes the DEF, netlist and
+parasitics, and the GDS is made from that DEF, so the sign-off configuration
+reads the post-ECO layout.
 
 RTL freeze
 ----------
