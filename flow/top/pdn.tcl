@@ -21,10 +21,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Each partition's current enters the top through its M6 pins, and the drop
 # there is set mostly by how often M7 crosses them, so M7 runs at its widest
 # allowed width and nearly closest spacing. The spine keeps M3 and M5 for its
-# north-south wiring. M8 and M9 stay below the width that needs two cuts.
+# north-south wiring. M8 carries the partitions' current east-west away
+# from their centre columns, so M8 and M9 take the widest straps (2.0 um) at
+# the 1.0 um spacing that the deck asks of long shapes.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
