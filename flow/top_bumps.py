@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 
@@ -24,7 +25,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--layer", default="M9")
-    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of one rail, um")
+    parser.add_argument("--pitch", type=float, default=50.0, help="distance between neighbouring bumps of one rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="width of a bump pad, um")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of feed points along a strap, um")
     args = parser.parse_args()
@@ -35,25 +36,29 @@ def main():
             sys.exit(f"top_bumps: no {args.layer} straps of {net} in {args.def_file}")
 
     # BUMP GRID
-    # Each rail has its bumps on a square grid of the pitch, centred on the
-    # die. The rails share the rows and alternate along them, half a pitch
-    # apart, so both get three rows on a die this shallow.
+    # The rails alternate on a square array like a checkerboard, so every row
+    # and every column of the array carries both rails. The array pitch is
+    # the rail pitch over the square root of two, which keeps one bump of
+    # each rail per pitch squared. The array is symmetric about the die
+    # centre: a bump column runs through the centre and the rows lie half an
+    # array pitch either side of it.
     centre_x = (die[0] + die[2]) / 2
     centre_y = (die[1] + die[3]) / 2
     half = args.pad / 2
+    step = args.pitch / math.sqrt(2.0)
+    columns = int((die[2] - die[0]) / step) + 2
+    rows = int((die[3] - die[1]) / step) + 2
     lines = []
-    for net, offset in (("VDD", 0.0), ("VSS", args.pitch / 2)):
+    for net, parity in (("VDD", 0), ("VSS", 1)):
         bumps = []
-        column = -int((centre_x - die[0]) // args.pitch) - 1
-        while centre_x + offset + column * args.pitch - half <= die[2]:
-            x = centre_x + offset + column * args.pitch
-            row = -int((centre_y - die[1]) // args.pitch) - 1
-            while centre_y + row * args.pitch - half <= die[3]:
-                y = centre_y + row * args.pitch
+        for column in range(-columns, columns + 1):
+            for row in range(-rows, rows):
+                if (column + row) % 2 != parity:
+                    continue
+                x = centre_x + column * step
+                y = centre_y + (row + 0.5) * step
                 if die[0] <= x - half and x + half <= die[2] and die[1] <= y - half and y + half <= die[3]:
                     bumps.append((x, y))
-                row += 1
-            column += 1
 
         # FEED POINTS
         # A pad feeds every strap of its rail that runs under it, at points

@@ -73,6 +73,7 @@ reason = "the error word is held until its acknowledge returns, and the fabric s
 
 [power]
 workload = "test=workload"
-# Feed points under the pads of a 50 um bump grid per rail (make top-sources).
-sources.VDD = [["M9", 41.500, 13.685], ["M9", 41.500, 17.685], ["M9", 41.500, 21.685], ["M9", 41.500, 25.685], ["M9", 41.500, 29.685], ["M9", 36.100, 13.685], ["M9", 36.100, 17.685], ["M9", 36.100, 21.685], ["M9", 36.100, 25.685], ["M9", 36.100, 29.685], ["M9", 30.700, 13.685], ["M9", 30.700, 17.685], ["M9", 30.700, 21.685], ["M9", 30.700, 25.685], ["M9", 30.700, 29.685], ["M9", 41.500, 63.685], ["M9", 41.500, 67.685], ["M9", 41.500, 71.685], ["M9", 41.500, 75.685], ["M9", 41.500, 79.685], ["M9", 36.100, 63.685], ["M9", 36.100, 67.685], ["M9", 36.100, 71.685], ["M9", 36.100, 75.685], ["M9", 36.100, 79.685], ["M9", 30.700, 63.685], ["M9", 30.700, 67.685], ["M9", 30.700, 71.685], ["M9", 30.700, 75.685], ["M9", 30.700, 79.685], ["M9", 41.500, 113.685], ["M9", 41.500, 117.685], ["M9", 41.500, 121.685], ["M9", 41.500, 125.685], ["M9", 41.500, 129.685], ["M9", 36.100, 113.685], ["M9", 36.100, 117.685], ["M9", 36.100, 121.685], ["M9", 36.100, 125.685], ["M9", 36.100, 129.685], ["M9", 30.700, 113.685], ["M9", 30.700, 117.685], ["M9", 30.700, 121.685], ["M9", 30.700, 125.685], ["M9", 30.700, 129.685], ["M9", 90.100, 13.685], ["M9", 90.100, 17.685], ["M9", 90.100, 21.685], ["M9", 90.100, 25.685], ["M9", 90.100, 29.685], ["M9", 84.700, 13.685], ["M9", 84.700, 17.685], ["M9", 84.700, 21.685], ["M9", 84.700, 25.685], ["M9", 84.700, 29.685], ["M9", 79.300, 13.685], ["M9", 79.300, 17.685], ["M9", 79.300, 21.685], ["M9", 79.300, 25.685], ["M9", 79.300, 29.685], ["M9", 90.100, 63.685], ["M9", 90.100, 67.685], ["M9", 90.100, 71.685], ["M9", 90.100, 75.685], ["M9", 90.100, 79.685], ["M9", 84.700, 63.685], ["M9", 84.700, 67.685], ["M9", 84.700, 71.685], ["M9", 84.700, 75.685], ["M9", 84.700, 79.685], ["M9", 79.300, 63.685], ["M9", 79.300, 67.685], ["M9", 79.300, 71.685], ["M9", 79.300, 75.685], ["M9", 79.300, 79.685], ["M9", 90.100, 113.685], ["M9", 90.100, 117.685], ["M9", 90.100, 121.685], ["M9", 90.100, 125.685], ["M9", 90.100, 129.685], ["M9", 84.700, 113.685], ["M9", 84.700, 117.685], ["M9", 84.700, 121.685], ["M9", 84.700, 125.685], ["M9", 84.700, 129.685], ["M9", 79.300, 113.685], ["M9", 79.300, 117.685], ["M9", 79.300, 121.685], ["M9", 79.300, 125.685], ["M9", 79.300, 129.685], ["M9", 144.100, 13.685], ["M9", 144.100, 17.685], ["M9", 144.100, 21.685], ["M9", 144.100, 25.685], ["M9", 144.100, 29.685], ["M9", 138.700, 13.685], ["M9", 138.700, 17.685], ["M9", 138.700, 21.685], ["M9", 138.700, 25.685], ["M9", 138.700, 29.685], ["M9", 133.300, 13.685], ["M9", 133.300, 17.685], ["M9", 133.300, 21.685], ["M9", 133.300, 25.685], ["M9", 133.300, 29.685], ["M9", 144.100, 63.685], ["M9", 144.100, 67.685], ["M9", 144.100, 71.685], ["M9", 144.100, 75.685], ["M9", 144.100, 79.685], ["M9", 138.700, 63.685], ["M9", 138.700, 67.685], ["M9", 138.700, 71.685], ["M9", 138.700, 75.685], ["M9", 138.700, 79.685], ["M9", 133.300, 63.685], ["M9", 133.300, 67.685], ["M9", 133.300, 71.685], ["M9", 133.300, 75.685], ["M9", 133.300, 79.685], ["M9", 144.100, 113.685], ["M9", 144.100, 117.685], ["M9", 144.100, 121.685], ["M9", 144.100, 125.685], ["M9", 144.100, 129.685], ["M9", 138.700, 113.685], ["M9", 138.700, 117.685], ["M9", 138.700, 121.685], ["M9", 138.700, 125.685], ["M9", 138.700, 129.685], ["M9", 133.300, 113.685], ["M9", 133.300, 117.685], ["M9", 133.300, 121.685], ["M9", 133.300, 125.685], ["M9", 133.300, 129.685], ["M9", 192.700, 13.685], ["M9", 192.700, 17.685], ["M9", 192.700, 21.685], ["M9", 192.700, 25.685], ["M9", 192.700, 29.685], ["M9", 187.300, 13.685], ["M9", 187.300, 17.685], ["M9", 187.300, 21.685], ["M9", 187.300, 25.685], ["M9", 187.300, 29.685], ["M9", 181.900, 13.685], ["M9", 181.900, 17.685], ["M9", 181.900, 21.685], ["M9", 181.900, 25.685], ["M9", 181.900, 29.685], ["M9", 192.700, 63.685], ["M9", 192.700, 67.685], ["M9", 192.700, 71.685], ["M9", 192.700, 75.685], ["M9", 192.700, 79.685], ["M9", 187.300, 63.685], ["M9", 187.300, 67.685], ["M9", 187.300, 71.685], ["M9", 187.300, 75.685], ["M9", 187.300, 79.685], ["M9", 181.900, 63.685], ["M9", 181.900, 67.685], ["M9", 181.900, 71.685], ["M9", 181.900, 75.685], ["M9", 181.900, 79.685], ["M9", 192.700, 113.685], ["M9", 192.700, 117.685], ["M9", 192.700, 121.685], ["M9", 192.700, 125.685], ["M9", 192.700, 129.685], ["M9", 187.300, 113.685], ["M9", 187.300, 117.685], ["M9", 187.300, 121.685], ["M9", 187.300, 125.685], ["M9", 187.300, 129.685], ["M9", 181.900, 113.685], ["M9", 181.900, 117.685], ["M9", 181.900, 121.685], ["M9", 181.900, 125.685], ["M9", 181.900, 129.685], ["M9", 241.300, 13.685], ["M9", 241.300, 17.685], ["M9", 241.300, 21.685], ["M9", 241.300, 25.685], ["M9", 241.300, 29.685], ["M9", 235.900, 13.685], ["M9", 235.900, 17.685], ["M9", 235.900, 21.685], ["M9", 235.900, 25.685], ["M9", 235.900, 29.685], ["M9", 230.500, 13.685], ["M9", 230.500, 17.685], ["M9", 230.500, 21.685], ["M9", 230.500, 25.685], ["M9", 230.500, 29.685], ["M9", 241.300, 63.685], ["M9", 241.300, 67.685], ["M9", 241.300, 71.685], ["M9", 241.300, 75.685], ["M9", 241.300, 79.685], ["M9", 235.900, 63.685], ["M9", 235.900, 67.685], ["M9", 235.900, 71.685], ["M9", 235.900, 75.685], ["M9", 235.900, 79.685], ["M9", 230.500, 63.685], ["M9", 230.500, 67.685], ["M9", 230.500, 71.685], ["M9", 230.500, 75.685], ["M9", 230.500, 79.685], ["M9", 241.300, 113.685], ["M9", 241.300, 117.685], ["M9", 241.300, 121.685], ["M9", 241.300, 125.685], ["M9", 241.300, 129.685], ["M9", 235.900, 113.685], ["M9", 235.900, 117.685], ["M9", 235.900, 121.685], ["M9", 235.900, 125.685], ["M9", 235.900, 129.685], ["M9", 230.500, 113.685], ["M9", 230.500, 117.685], ["M9", 230.500, 121.685], ["M9", 230.500, 125.685], ["M9", 230.500, 129.685], ["M9", 289.900, 13.685], ["M9", 289.900, 17.685], ["M9", 289.900, 21.685], ["M9", 289.900, 25.685], ["M9", 289.900, 29.685], ["M9", 284.500, 13.685], ["M9", 284.500, 17.685], ["M9", 284.500, 21.685], ["M9", 284.500, 25.685], ["M9", 284.500, 29.685], ["M9", 279.100, 13.685], ["M9", 279.100, 17.685], ["M9", 279.100, 21.685], ["M9", 279.100, 25.685], ["M9", 279.100, 29.685], ["M9", 289.900, 63.685], ["M9", 289.900, 67.685], ["M9", 289.900, 71.685], ["M9", 289.900, 75.685], ["M9", 289.900, 79.685], ["M9", 284.500, 63.685], ["M9", 284.500, 67.685], ["M9", 284.500, 71.685], ["M9", 284.500, 75.685], ["M9", 284.500, 79.685], ["M9", 279.100, 63.685], ["M9", 279.100, 67.685], ["M9", 279.100, 71.685], ["M9", 279.100, 75.685], ["M9", 279.100, 79.685], ["M9", 289.900, 113.685], ["M9", 289.900, 117.685], ["M9", 289.900, 121.685], ["M9", 289.900, 125.685], ["M9", 289.900, 129.685], ["M9", 284.500, 113.685], ["M9", 284.500, 117.685], ["M9", 284.500, 121.685], ["M9", 284.500, 125.685], ["M9", 284.500, 129.685], ["M9", 279.100, 113.685], ["M9", 279.100, 117.685], ["M9", 279.100, 121.685], ["M9", 279.100, 125.685], ["M9", 279.100, 129.685], ["M9", 343.900, 13.685], ["M9", 343.900, 17.685], ["M9", 343.900, 21.685], ["M9", 343.900, 25.685], ["M9", 343.900, 29.685], ["M9", 338.500, 13.685], ["M9", 338.500, 17.685], ["M9", 338.500, 21.685], ["M9", 338.500, 25.685], ["M9", 338.500, 29.685], ["M9", 333.100, 13.685], ["M9", 333.100, 17.685], ["M9", 333.100, 21.685], ["M9", 333.100, 25.685], ["M9", 333.100, 29.685], ["M9", 343.900, 63.685], ["M9", 343.900, 67.685], ["M9", 343.900, 71.685], ["M9", 343.900, 75.685], ["M9", 343.900, 79.685], ["M9", 338.500, 63.685], ["M9", 338.500, 67.685], ["M9", 338.500, 71.685], ["M9", 338.500, 75.685], ["M9", 338.500, 79.685], ["M9", 333.100, 63.685], ["M9", 333.100, 67.685], ["M9", 333.100, 71.685], ["M9", 333.100, 75.685], ["M9", 333.100, 79.685], ["M9", 343.900, 113.685], ["M9", 343.900, 117.685], ["M9", 343.900, 121.685], ["M9", 343.900, 125.685], ["M9", 343.900, 129.685], ["M9", 338.500, 113.685], ["M9", 338.500, 117.685], ["M9", 338.500, 121.685], ["M9", 338.500, 125.685], ["M9", 338.500, 129.685], ["M9", 333.100, 113.685], ["M9", 333.100, 117.685], ["M9", 333.100, 121.685], ["M9", 333.100, 125.685], ["M9", 333.100, 129.685], ["M9", 392.500, 13.685], ["M9", 392.500, 17.685], ["M9", 392.500, 21.685], ["M9", 392.500, 25.685], ["M9", 392.500, 29.685], ["M9", 387.100, 13.685], ["M9", 387.100, 17.685], ["M9", 387.100, 21.685], ["M9", 387.100, 25.685], ["M9", 387.100, 29.685], ["M9", 381.700, 13.685], ["M9", 381.700, 17.685], ["M9", 381.700, 21.685], ["M9", 381.700, 25.685], ["M9", 381.700, 29.685], ["M9", 392.500, 63.685], ["M9", 392.500, 67.685], ["M9", 392.500, 71.685], ["M9", 392.500, 75.685], ["M9", 392.500, 79.685], ["M9", 387.100, 63.685], ["M9", 387.100, 67.685], ["M9", 387.100, 71.685], ["M9", 387.100, 75.685], ["M9", 387.100, 79.685], ["M9", 381.700, 63.685], ["M9", 381.700, 67.685], ["M9", 381.700, 71.685], ["M9", 381.700, 75.685], ["M9", 381.700, 79.685], ["M9", 392.500, 113.685], ["M9", 392.500, 117.685], ["M9", 392.500, 121.685], ["M9", 392.500, 125.685], ["M9", 392.500, 129.685], ["M9", 387.100, 113.685], ["M9", 387.100, 117.685], ["M9", 387.100, 121.685], ["M9", 387.100, 125.685], ["M9", 387.100, 129.685], ["M9", 381.700, 113.685], ["M9", 381.700, 117.685], ["M9", 381.700, 121.685], ["M9", 381.700, 125.685], ["M9", 381.700, 129.685], ["M9", 441.100, 13.685], ["M9", 441.100, 17.685], ["M9", 441.100, 21.685], ["M9", 441.100, 25.685], ["M9", 441.100, 29.685], ["M9", 435.700, 13.685], ["M9", 435.700, 17.685], ["M9", 435.700, 21.685], ["M9", 435.700, 25.685], ["M9", 435.700, 29.685], ["M9", 430.300, 13.685], ["M9", 430.300, 17.685], ["M9", 430.300, 21.685], ["M9", 430.300, 25.685], ["M9", 430.300, 29.685], ["M9", 441.100, 63.685], ["M9", 441.100, 67.685], ["M9", 441.100, 71.685], ["M9", 441.100, 75.685], ["M9", 441.100, 79.685], ["M9", 435.700, 63.685], ["M9", 435.700, 67.685], ["M9", 435.700, 71.685], ["M9", 435.700, 75.685], ["M9", 435.700, 79.685], ["M9", 430.300, 63.685], ["M9", 430.300, 67.685], ["M9", 430.300, 71.685], ["M9", 430.300, 75.685], ["M9", 430.300, 79.685], ["M9", 441.100, 113.685], ["M9", 441.100, 117.685], ["M9", 441.100, 121.685], ["M9", 441.100, 125.685], ["M9", 441.100, 129.685], ["M9", 435.700, 113.685], ["M9", 435.700, 117.685], ["M9", 435.700, 121.685], ["M9", 435.700, 125.685], ["M9", 435.700, 129.685], ["M9", 430.300, 113.685], ["M9", 430.300, 117.685], ["M9", 430.300, 121.685], ["M9", 430.300, 125.685], ["M9", 430.300, 129.685], ["M9", 489.700, 13.685], ["M9", 489.700, 17.685], ["M9", 489.700, 21.685], ["M9", 489.700, 25.685], ["M9", 489.700, 29.685], ["M9", 484.300, 13.685], ["M9", 484.300, 17.685], ["M9", 484.300, 21.685], ["M9", 484.300, 25.685], ["M9", 484.300, 29.685], ["M9", 489.700, 63.685], ["M9", 489.700, 67.685], ["M9", 489.700, 71.685], ["M9", 489.700, 75.685], ["M9", 489.700, 79.685], ["M9", 484.300, 63.685], ["M9", 484.300, 67.685], ["M9", 484.300, 71.685], ["M9", 484.300, 75.685], ["M9", 484.300, 79.685], ["M9", 489.700, 113.685], ["M9", 489.700, 117.685], ["M9", 489.700, 121.685], ["M9", 489.700, 125.685], ["M9", 489.700, 129.685], ["M9", 484.300, 113.685], ["M9", 484.300, 117.685], ["M9", 484.300, 121.685], ["M9", 484.300, 125.685], ["M9", 484.300, 129.685], ["M9", 543.700, 13.685], ["M9", 543.700, 17.685], ["M9", 543.700, 21.685], ["M9", 543.700, 25.685], ["M9", 543.700, 29.685], ["M9", 538.300, 13.685], ["M9", 538.300, 17.685], ["M9", 538.300, 21.685], ["M9", 538.300, 25.685], ["M9", 538.300, 29.685], ["M9", 532.900, 13.685], ["M9", 532.900, 17.685], ["M9", 532.900, 21.685], ["M9", 532.900, 25.685], ["M9", 532.900, 29.685], ["M9", 543.700, 63.685], ["M9", 543.700, 67.685], ["M9", 543.700, 71.685], ["M9", 543.700, 75.685], ["M9", 543.700, 79.685], ["M9", 538.300, 63.685], ["M9", 538.300, 67.685], ["M9", 538.300, 71.685], ["M9", 538.300, 75.685], ["M9", 538.300, 79.685], ["M9", 532.900, 63.685], ["M9", 532.900, 67.685], ["M9", 532.900, 71.685], ["M9", 532.900, 75.685], ["M9", 532.900, 79.685], ["M9", 543.700, 113.685], ["M9", 543.700, 117.685], ["M9", 543.700, 121.685], ["M9", 543.700, 125.685], ["M9", 543.700, 129.685], ["M9", 538.300, 113.685], ["M9", 538.300, 117.685], ["M9", 538.300, 121.685], ["M9", 538.300, 125.685], ["M9", 538.300, 129.685], ["M9", 532.900, 113.685], ["M9", 532.900, 117.685], ["M9", 532.900, 121.685], ["M9", 532.900, 125.685], ["M9", 532.900, 129.685]]
-sources.VSS = [["M9", 17.200, 13.685], ["M9", 17.200, 17.685], ["M9", 17.200, 21.685], ["M9", 17.200, 25.685], ["M9", 17.200, 29.685], ["M9", 11.800, 13.685], ["M9", 11.800, 17.685], ["M9", 11.800, 21.685], ["M9", 11.800, 25.685], ["M9", 11.800, 29.685], ["M9", 6.400, 13.685], ["M9", 6.400, 17.685], ["M9", 6.400, 21.685], ["M9", 6.400, 25.685], ["M9", 6.400, 29.685], ["M9", 17.200, 63.685], ["M9", 17.200, 67.685], ["M9", 17.200, 71.685], ["M9", 17.200, 75.685], ["M9", 17.200, 79.685], ["M9", 11.800, 63.685], ["M9", 11.800, 67.685], ["M9", 11.800, 71.685], ["M9", 11.800, 75.685], ["M9", 11.800, 79.685], ["M9", 6.400, 63.685], ["M9", 6.400, 67.685], ["M9", 6.400, 71.685], ["M9", 6.400, 75.685], ["M9", 6.400, 79.685], ["M9", 17.200, 113.685], ["M9", 17.200, 117.685], ["M9", 17.200, 121.685], ["M9", 17.200, 125.685], ["M9", 17.200, 129.685], ["M9", 11.800, 113.685], ["M9", 11.800, 117.685], ["M9", 11.800, 121.685], ["M9", 11.800, 125.685], ["M9", 11.800, 129.685], ["M9", 6.400, 113.685], ["M9", 6.400, 117.685], ["M9", 6.400, 121.685], ["M9", 6.400, 125.685], ["M9", 6.400, 129.685], ["M9", 65.800, 13.685], ["M9", 65.800, 17.685], ["M9", 65.800, 21.685], ["M9", 65.800, 25.685], ["M9", 65.800, 29.685], ["M9", 60.400, 13.685], ["M9", 60.400, 17.685], ["M9", 60.400, 21.685], ["M9", 60.400, 25.685], ["M9", 60.400, 29.685], ["M9", 55.000, 13.685], ["M9", 55.000, 17.685], ["M9", 55.000, 21.685], ["M9", 55.000, 25.685], ["M9", 55.000, 29.685], ["M9", 65.800, 63.685], ["M9", 65.800, 67.685], ["M9", 65.800, 71.685], ["M9", 65.800, 75.685], ["M9", 65.800, 79.685], ["M9", 60.400, 63.685], ["M9", 60.400, 67.685], ["M9", 60.400, 71.685], ["M9", 60.400, 75.685], ["M9", 60.400, 79.685], ["M9", 55.000, 63.685], ["M9", 55.000, 67.685], ["M9", 55.000, 71.685], ["M9", 55.000, 75.685], ["M9", 55.000, 79.685], ["M9", 65.800, 113.685], ["M9", 65.800, 117.685], ["M9", 65.800, 121.685], ["M9", 65.800, 125.685], ["M9", 65.800, 129.685], ["M9", 60.400, 113.685], ["M9", 60.400, 117.685], ["M9", 60.400, 121.685], ["M9", 60.400, 125.685], ["M9", 60.400, 129.685], ["M9", 55.000, 113.685], ["M9", 55.000, 117.685], ["M9", 55.000, 121.685], ["M9", 55.000, 125.685], ["M9", 55.000, 129.685], ["M9", 119.800, 13.685], ["M9", 119.800, 17.685], ["M9", 119.800, 21.685], ["M9", 119.800, 25.685], ["M9", 119.800, 29.685], ["M9", 114.400, 13.685], ["M9", 114.400, 17.685], ["M9", 114.400, 21.685], ["M9", 114.400, 25.685], ["M9", 114.400, 29.685], ["M9", 109.000, 13.685], ["M9", 109.000, 17.685], ["M9", 109.000, 21.685], ["M9", 109.000, 25.685], ["M9", 109.000, 29.685], ["M9", 119.800, 63.685], ["M9", 119.800, 67.685], ["M9", 119.800, 71.685], ["M9", 119.800, 75.685], ["M9", 119.800, 79.685], ["M9", 114.400, 63.685], ["M9", 114.400, 67.685], ["M9", 114.400, 71.685], ["M9", 114.400, 75.685], ["M9", 114.400, 79.685], ["M9", 109.000, 63.685], ["M9", 109.000, 67.685], ["M9", 109.000, 71.685], ["M9", 109.000, 75.685], ["M9", 109.000, 79.685], ["M9", 119.800, 113.685], ["M9", 119.800, 117.685], ["M9", 119.800, 121.685], ["M9", 119.800, 125.685], ["M9", 119.800, 129.685], ["M9", 114.400, 113.685], ["M9", 114.400, 117.685], ["M9", 114.400, 121.685], ["M9", 114.400, 125.685], ["M9", 114.400, 129.685], ["M9", 109.000, 113.685], ["M9", 109.000, 117.685], ["M9", 109.000, 121.685], ["M9", 109.000, 125.685], ["M9", 109.000, 129.685], ["M9", 168.400, 13.685], ["M9", 168.400, 17.685], ["M9", 168.400, 21.685], ["M9", 168.400, 25.685], ["M9", 168.400, 29.685], ["M9", 163.000, 13.685], ["M9", 163.000, 17.685], ["M9", 163.000, 21.685], ["M9", 163.000, 25.685], ["M9", 163.000, 29.685], ["M9", 157.600, 13.685], ["M9", 157.600, 17.685], ["M9", 157.600, 21.685], ["M9", 157.600, 25.685], ["M9", 157.600, 29.685], ["M9", 168.400, 63.685], ["M9", 168.400, 67.685], ["M9", 168.400, 71.685], ["M9", 168.400, 75.685], ["M9", 168.400, 79.685], ["M9", 163.000, 63.685], ["M9", 163.000, 67.685], ["M9", 163.000, 71.685], ["M9", 163.000, 75.685], ["M9", 163.000, 79.685], ["M9", 157.600, 63.685], ["M9", 157.600, 67.685], ["M9", 157.600, 71.685], ["M9", 157.600, 75.685], ["M9", 157.600, 79.685], ["M9", 168.400, 113.685], ["M9", 168.400, 117.685], ["M9", 168.400, 121.685], ["M9", 168.400, 125.685], ["M9", 168.400, 129.685], ["M9", 163.000, 113.685], ["M9", 163.000, 117.685], ["M9", 163.000, 121.685], ["M9", 163.000, 125.685], ["M9", 163.000, 129.685], ["M9", 157.600, 113.685], ["M9", 157.600, 117.685], ["M9", 157.600, 121.685], ["M9", 157.600, 125.685], ["M9", 157.600, 129.685], ["M9", 217.000, 13.685], ["M9", 217.000, 17.685], ["M9", 217.000, 21.685], ["M9", 217.000, 25.685], ["M9", 217.000, 29.685], ["M9", 211.600, 13.685], ["M9", 211.600, 17.685], ["M9", 211.600, 21.685], ["M9", 211.600, 25.685], ["M9", 211.600, 29.685], ["M9", 206.200, 13.685], ["M9", 206.200, 17.685], ["M9", 206.200, 21.685], ["M9", 206.200, 25.685], ["M9", 206.200, 29.685], ["M9", 217.000, 63.685], ["M9", 217.000, 67.685], ["M9", 217.000, 71.685], ["M9", 217.000, 75.685], ["M9", 217.000, 79.685], ["M9", 211.600, 63.685], ["M9", 211.600, 67.685], ["M9", 211.600, 71.685], ["M9", 211.600, 75.685], ["M9", 211.600, 79.685], ["M9", 206.200, 63.685], ["M9", 206.200, 67.685], ["M9", 206.200, 71.685], ["M9", 206.200, 75.685], ["M9", 206.200, 79.685], ["M9", 217.000, 113.685], ["M9", 217.000, 117.685], ["M9", 217.000, 121.685], ["M9", 217.000, 125.685], ["M9", 217.000, 129.685], ["M9", 211.600, 113.685], ["M9", 211.600, 117.685], ["M9", 211.600, 121.685], ["M9", 211.600, 125.685], ["M9", 211.600, 129.685], ["M9", 206.200, 113.685], ["M9", 206.200, 117.685], ["M9", 206.200, 121.685], ["M9", 206.200, 125.685], ["M9", 206.200, 129.685], ["M9", 265.600, 13.685], ["M9", 265.600, 17.685], ["M9", 265.600, 21.685], ["M9", 265.600, 25.685], ["M9", 265.600, 29.685], ["M9", 260.200, 13.685], ["M9", 260.200, 17.685], ["M9", 260.200, 21.685], ["M9", 260.200, 25.685], ["M9", 260.200, 29.685], ["M9", 254.800, 13.685], ["M9", 254.800, 17.685], ["M9", 254.800, 21.685], ["M9", 254.800, 25.685], ["M9", 254.800, 29.685], ["M9", 265.600, 63.685], ["M9", 265.600, 67.685], ["M9", 265.600, 71.685], ["M9", 265.600, 75.685], ["M9", 265.600, 79.685], ["M9", 260.200, 63.685], ["M9", 260.200, 67.685], ["M9", 260.200, 71.685], ["M9", 260.200, 75.685], ["M9", 260.200, 79.685], ["M9", 254.800, 63.685], ["M9", 254.800, 67.685], ["M9", 254.800, 71.685], ["M9", 254.800, 75.685], ["M9", 254.800, 79.685], ["M9", 265.600, 113.685], ["M9", 265.600, 117.685], ["M9", 265.600, 121.685], ["M9", 265.600, 125.685], ["M9", 265.600, 129.685], ["M9", 260.200, 113.685], ["M9", 260.200, 117.685], ["M9", 260.200, 121.685], ["M9", 260.200, 125.685], ["M9", 260.200, 129.685], ["M9", 254.800, 113.685], ["M9", 254.800, 117.685], ["M9", 254.800, 121.685], ["M9", 254.800, 125.685], ["M9", 254.800, 129.685], ["M9", 319.600, 13.685], ["M9", 319.600, 17.685], ["M9", 319.600, 21.685], ["M9", 319.600, 25.685], ["M9", 319.600, 29.685], ["M9", 314.200, 13.685], ["M9", 314.200, 17.685], ["M9", 314.200, 21.685], ["M9", 314.200, 25.685], ["M9", 314.200, 29.685], ["M9", 308.800, 13.685], ["M9", 308.800, 17.685], ["M9", 308.800, 21.685], ["M9", 308.800, 25.685], ["M9", 308.800, 29.685], ["M9", 319.600, 63.685], ["M9", 319.600, 67.685], ["M9", 319.600, 71.685], ["M9", 319.600, 75.685], ["M9", 319.600, 79.685], ["M9", 314.200, 63.685], ["M9", 314.200, 67.685], ["M9", 314.200, 71.685], ["M9", 314.200, 75.685], ["M9", 314.200, 79.685], ["M9", 308.800, 63.685], ["M9", 308.800, 67.685], ["M9", 308.800, 71.685], ["M9", 308.800, 75.685], ["M9", 308.800, 79.685], ["M9", 319.600, 113.685], ["M9", 319.600, 117.685], ["M9", 319.600, 121.685], ["M9", 319.600, 125.685], ["M9", 319.600, 129.685], ["M9", 314.200, 113.685], ["M9", 314.200, 117.685], ["M9", 314.200, 121.685], ["M9", 314.200, 125.685], ["M9", 314.200, 129.685], ["M9", 308.800, 113.685], ["M9", 308.800, 117.685], ["M9", 308.800, 121.685], ["M9", 308.800, 125.685], ["M9", 308.800, 129.685], ["M9", 368.200, 13.685], ["M9", 368.200, 17.685], ["M9", 368.200, 21.685], ["M9", 368.200, 25.685], ["M9", 368.200, 29.685], ["M9", 362.800, 13.685], ["M9", 362.800, 17.685], ["M9", 362.800, 21.685], ["M9", 362.800, 25.685], ["M9", 362.800, 29.685], ["M9", 357.400, 13.685], ["M9", 357.400, 17.685], ["M9", 357.400, 21.685], ["M9", 357.400, 25.685], ["M9", 357.400, 29.685], ["M9", 368.200, 63.685], ["M9", 368.200, 67.685], ["M9", 368.200, 71.685], ["M9", 368.200, 75.685], ["M9", 368.200, 79.685], ["M9", 362.800, 63.685], ["M9", 362.800, 67.685], ["M9", 362.800, 71.685], ["M9", 362.800, 75.685], ["M9", 362.800, 79.685], ["M9", 357.400, 63.685], ["M9", 357.400, 67.685], ["M9", 357.400, 71.685], ["M9", 357.400, 75.685], ["M9", 357.400, 79.685], ["M9", 368.200, 113.685], ["M9", 368.200, 117.685], ["M9", 368.200, 121.685], ["M9", 368.200, 125.685], ["M9", 368.200, 129.685], ["M9", 362.800, 113.685], ["M9", 362.800, 117.685], ["M9", 362.800, 121.685], ["M9", 362.800, 125.685], ["M9", 362.800, 129.685], ["M9", 357.400, 113.685], ["M9", 357.400, 117.685], ["M9", 357.400, 121.685], ["M9", 357.400, 125.685], ["M9", 357.400, 129.685], ["M9", 416.800, 13.685], ["M9", 416.800, 17.685], ["M9", 416.800, 21.685], ["M9", 416.800, 25.685], ["M9", 416.800, 29.685], ["M9", 411.400, 13.685], ["M9", 411.400, 17.685], ["M9", 411.400, 21.685], ["M9", 411.400, 25.685], ["M9", 411.400, 29.685], ["M9", 406.000, 13.685], ["M9", 406.000, 17.685], ["M9", 406.000, 21.685], ["M9", 406.000, 25.685], ["M9", 406.000, 29.685], ["M9", 416.800, 63.685], ["M9", 416.800, 67.685], ["M9", 416.800, 71.685], ["M9", 416.800, 75.685], ["M9", 416.800, 79.685], ["M9", 411.400, 63.685], ["M9", 411.400, 67.685], ["M9", 411.400, 71.685], ["M9", 411.400, 75.685], ["M9", 411.400, 79.685], ["M9", 406.000, 63.685], ["M9", 406.000, 67.685], ["M9", 406.000, 71.685], ["M9", 406.000, 75.685], ["M9", 406.000, 79.685], ["M9", 416.800, 113.685], ["M9", 416.800, 117.685], ["M9", 416.800, 121.685], ["M9", 416.800, 125.685], ["M9", 416.800, 129.685], ["M9", 411.400, 113.685], ["M9", 411.400, 117.685], ["M9", 411.400, 121.685], ["M9", 411.400, 125.685], ["M9", 411.400, 129.685], ["M9", 406.000, 113.685], ["M9", 406.000, 117.685], ["M9", 406.000, 121.685], ["M9", 406.000, 125.685], ["M9", 406.000, 129.685], ["M9", 465.400, 13.685], ["M9", 465.400, 17.685], ["M9", 465.400, 21.685], ["M9", 465.400, 25.685], ["M9", 465.400, 29.685], ["M9", 460.000, 13.685], ["M9", 460.000, 17.685], ["M9", 460.000, 21.685], ["M9", 460.000, 25.685], ["M9", 460.000, 29.685], ["M9", 454.600, 13.685], ["M9", 454.600, 17.685], ["M9", 454.600, 21.685], ["M9", 454.600, 25.685], ["M9", 454.600, 29.685], ["M9", 465.400, 63.685], ["M9", 465.400, 67.685], ["M9", 465.400, 71.685], ["M9", 465.400, 75.685], ["M9", 465.400, 79.685], ["M9", 460.000, 63.685], ["M9", 460.000, 67.685], ["M9", 460.000, 71.685], ["M9", 460.000, 75.685], ["M9", 460.000, 79.685], ["M9", 454.600, 63.685], ["M9", 454.600, 67.685], ["M9", 454.600, 71.685], ["M9", 454.600, 75.685], ["M9", 454.600, 79.685], ["M9", 465.400, 113.685], ["M9", 465.400, 117.685], ["M9", 465.400, 121.685], ["M9", 465.400, 125.685], ["M9", 465.400, 129.685], ["M9", 460.000, 113.685], ["M9", 460.000, 117.685], ["M9", 460.000, 121.685], ["M9", 460.000, 125.685], ["M9", 460.000, 129.685], ["M9", 454.600, 113.685], ["M9", 454.600, 117.685], ["M9", 454.600, 121.685], ["M9", 454.600, 125.685], ["M9", 454.600, 129.685], ["M9", 519.400, 13.685], ["M9", 519.400, 17.685], ["M9", 519.400, 21.685], ["M9", 519.400, 25.685], ["M9", 519.400, 29.685], ["M9", 514.000, 13.685], ["M9", 514.000, 17.685], ["M9", 514.000, 21.685], ["M9", 514.000, 25.685], ["M9", 514.000, 29.685], ["M9", 508.600, 13.685], ["M9", 508.600, 17.685], ["M9", 508.600, 21.685], ["M9", 508.600, 25.685], ["M9", 508.600, 29.685], ["M9", 519.400, 63.685], ["M9", 519.400, 67.685], ["M9", 519.400, 71.685], ["M9", 519.400, 75.685], ["M9", 519.400, 79.685], ["M9", 514.000, 63.685], ["M9", 514.000, 67.685], ["M9", 514.000, 71.685], ["M9", 514.000, 75.685], ["M9", 514.000, 79.685], ["M9", 508.600, 63.685], ["M9", 508.600, 67.685], ["M9", 508.600, 71.685], ["M9", 508.600, 75.685], ["M9", 508.600, 79.685], ["M9", 519.400, 113.685], ["M9", 519.400, 117.685], ["M9", 519.400, 121.685], ["M9", 519.400, 125.685], ["M9", 519.400, 129.685], ["M9", 514.000, 113.685], ["M9", 514.000, 117.685], ["M9", 514.000, 121.685], ["M9", 514.000, 125.685], ["M9", 514.000, 129.685], ["M9", 508.600, 113.685], ["M9", 508.600, 117.685], ["M9", 508.600, 121.685], ["M9", 508.600, 125.685], ["M9", 508.600, 129.685], ["M9", 568.000, 13.685], ["M9", 568.000, 17.685], ["M9", 568.000, 21.685], ["M9", 568.000, 25.685], ["M9", 568.000, 29.685], ["M9", 562.600, 13.685], ["M9", 562.600, 17.685], ["M9", 562.600, 21.685], ["M9", 562.600, 25.685], ["M9", 562.600, 29.685], ["M9", 557.200, 13.685], ["M9", 557.200, 17.685], ["M9", 557.200, 21.685], ["M9", 557.200, 25.685], ["M9", 557.200, 29.685], ["M9", 568.000, 63.685], ["M9", 568.000, 67.685], ["M9", 568.000, 71.685], ["M9", 568.000, 75.685], ["M9", 568.000, 79.685], ["M9", 562.600, 63.685], ["M9", 562.600, 67.685], ["M9", 562.600, 71.685], ["M9", 562.600, 75.685], ["M9", 562.600, 79.685], ["M9", 557.200, 63.685], ["M9", 557.200, 67.685], ["M9", 557.200, 71.685], ["M9", 557.200, 75.685], ["M9", 557.200, 79.685], ["M9", 568.000, 113.685], ["M9", 568.000, 117.685], ["M9", 568.000, 121.685], ["M9", 568.000, 125.685], ["M9", 568.000, 129.685], ["M9", 562.600, 113.685], ["M9", 562.600, 117.685], ["M9", 562.600, 121.685], ["M9", 562.600, 125.685], ["M9", 562.600, 129.685], ["M9", 557.200, 113.685], ["M9", 557.200, 117.685], ["M9", 557.200, 121.685], ["M9", 557.200, 125.685], ["M9", 557.200, 129.685]]
+# Feed points under the pads of a checkerboard bump array, 50 um between
+# bumps of one rail (make top-sources).
+sources.VDD = [["M9", 46.000, 46.007], ["M9", 46.000, 50.007], ["M9", 46.000, 54.007], ["M9", 46.000, 58.007], ["M9", 46.000, 62.007], ["M9", 40.000, 46.007], ["M9", 40.000, 50.007], ["M9", 40.000, 54.007], ["M9", 40.000, 58.007], ["M9", 40.000, 62.007], ["M9", 34.000, 46.007], ["M9", 34.000, 50.007], ["M9", 34.000, 54.007], ["M9", 34.000, 58.007], ["M9", 34.000, 62.007], ["M9", 46.000, 116.718], ["M9", 46.000, 120.718], ["M9", 46.000, 124.718], ["M9", 46.000, 128.718], ["M9", 46.000, 132.718], ["M9", 40.000, 116.718], ["M9", 40.000, 120.718], ["M9", 40.000, 124.718], ["M9", 40.000, 128.718], ["M9", 40.000, 132.718], ["M9", 34.000, 116.718], ["M9", 34.000, 120.718], ["M9", 34.000, 124.718], ["M9", 34.000, 128.718], ["M9", 34.000, 132.718], ["M9", 82.000, 10.652], ["M9", 82.000, 14.652], ["M9", 82.000, 18.652], ["M9", 82.000, 22.652], ["M9", 82.000, 26.652], ["M9", 76.000, 10.652], ["M9", 76.000, 14.652], ["M9", 76.000, 18.652], ["M9", 76.000, 22.652], ["M9", 76.000, 26.652], ["M9", 70.000, 10.652], ["M9", 70.000, 14.652], ["M9", 70.000, 18.652], ["M9", 70.000, 22.652], ["M9", 70.000, 26.652], ["M9", 82.000, 81.363], ["M9", 82.000, 85.363], ["M9", 82.000, 89.363], ["M9", 82.000, 93.363], ["M9", 82.000, 97.363], ["M9", 76.000, 81.363], ["M9", 76.000, 85.363], ["M9", 76.000, 89.363], ["M9", 76.000, 93.363], ["M9", 76.000, 97.363], ["M9", 70.000, 81.363], ["M9", 70.000, 85.363], ["M9", 70.000, 89.363], ["M9", 70.000, 93.363], ["M9", 70.000, 97.363], ["M9", 118.000, 46.007], ["M9", 118.000, 50.007], ["M9", 118.000, 54.007], ["M9", 118.000, 58.007], ["M9", 118.000, 62.007], ["M9", 112.000, 46.007], ["M9", 112.000, 50.007], ["M9", 112.000, 54.007], ["M9", 112.000, 58.007], ["M9", 112.000, 62.007], ["M9", 106.000, 46.007], ["M9", 106.000, 50.007], ["M9", 106.000, 54.007], ["M9", 106.000, 58.007], ["M9", 106.000, 62.007], ["M9", 118.000, 116.718], ["M9", 118.000, 120.718], ["M9", 118.000, 124.718], ["M9", 118.000, 128.718], ["M9", 118.000, 132.718], ["M9", 112.000, 116.718], ["M9", 112.000, 120.718], ["M9", 112.000, 124.718], ["M9", 112.000, 128.718], ["M9", 112.000, 132.718], ["M9", 106.000, 116.718], ["M9", 106.000, 120.718], ["M9", 106.000, 124.718], ["M9", 106.000, 128.718], ["M9", 106.000, 132.718], ["M9", 148.000, 10.652], ["M9", 148.000, 14.652], ["M9", 148.000, 18.652], ["M9", 148.000, 22.652], ["M9", 148.000, 26.652], ["M9", 142.000, 10.652], ["M9", 142.000, 14.652], ["M9", 142.000, 18.652], ["M9", 142.000, 22.652], ["M9", 142.000, 26.652], ["M9", 148.000, 81.363], ["M9", 148.000, 85.363], ["M9", 148.000, 89.363], ["M9", 148.000, 93.363], ["M9", 148.000, 97.363], ["M9", 142.000, 81.363], ["M9", 142.000, 85.363], ["M9", 142.000, 89.363], ["M9", 142.000, 93.363], ["M9", 142.000, 97.363], ["M9", 184.000, 46.007], ["M9", 184.000, 50.007], ["M9", 184.000, 54.007], ["M9", 184.000, 58.007], ["M9", 184.000, 62.007], ["M9", 178.000, 46.007], ["M9", 178.000, 50.007], ["M9", 178.000, 54.007], ["M9", 178.000, 58.007], ["M9", 178.000, 62.007], ["M9", 184.000, 116.718], ["M9", 184.000, 120.718], ["M9", 184.000, 124.718], ["M9", 184.000, 128.718], ["M9", 184.000, 132.718], ["M9", 178.000, 116.718], ["M9", 178.000, 120.718], ["M9", 178.000, 124.718], ["M9", 178.000, 128.718], ["M9", 178.000, 132.718], ["M9", 220.000, 10.652], ["M9", 220.000, 14.652], ["M9", 220.000, 18.652], ["M9", 220.000, 22.652], ["M9", 220.000, 26.652], ["M9", 214.000, 10.652], ["M9", 214.000, 14.652], ["M9", 214.000, 18.652], ["M9", 214.000, 22.652], ["M9", 214.000, 26.652], ["M9", 220.000, 81.363], ["M9", 220.000, 85.363], ["M9", 220.000, 89.363], ["M9", 220.000, 93.363], ["M9", 220.000, 97.363], ["M9", 214.000, 81.363], ["M9", 214.000, 85.363], ["M9", 214.000, 89.363], ["M9", 214.000, 93.363], ["M9", 214.000, 97.363], ["M9", 256.000, 46.007], ["M9", 256.000, 50.007], ["M9", 256.000, 54.007], ["M9", 256.000, 58.007], ["M9", 256.000, 62.007], ["M9", 250.000, 46.007], ["M9", 250.000, 50.007], ["M9", 250.000, 54.007], ["M9", 250.000, 58.007], ["M9", 250.000, 62.007], ["M9", 244.000, 46.007], ["M9", 244.000, 50.007], ["M9", 244.000, 54.007], ["M9", 244.000, 58.007], ["M9", 244.000, 62.007], ["M9", 256.000, 116.718], ["M9", 256.000, 120.718], ["M9", 256.000, 124.718], ["M9", 256.000, 128.718], ["M9", 256.000, 132.718], ["M9", 250.000, 116.718], ["M9", 250.000, 120.718], ["M9", 250.000, 124.718], ["M9", 250.000, 128.718], ["M9", 250.000, 132.718], ["M9", 244.000, 116.718], ["M9", 244.000, 120.718], ["M9", 244.000, 124.718], ["M9", 244.000, 128.718], ["M9", 244.000, 132.718], ["M9", 292.000, 10.652], ["M9", 292.000, 14.652], ["M9", 292.000, 18.652], ["M9", 292.000, 22.652], ["M9", 292.000, 26.652], ["M9", 286.000, 10.652], ["M9", 286.000, 14.652], ["M9", 286.000, 18.652], ["M9", 286.000, 22.652], ["M9", 286.000, 26.652], ["M9", 280.000, 10.652], ["M9", 280.000, 14.652], ["M9", 280.000, 18.652], ["M9", 280.000, 22.652], ["M9", 280.000, 26.652], ["M9", 292.000, 81.363], ["M9", 292.000, 85.363], ["M9", 292.000, 89.363], ["M9", 292.000, 93.363], ["M9", 292.000, 97.363], ["M9", 286.000, 81.363], ["M9", 286.000, 85.363], ["M9", 286.000, 89.363], ["M9", 286.000, 93.363], ["M9", 286.000, 97.363], ["M9", 280.000, 81.363], ["M9", 280.000, 85.363], ["M9", 280.000, 89.363], ["M9", 280.000, 93.363], ["M9", 280.000, 97.363], ["M9", 328.000, 46.007], ["M9", 328.000, 50.007], ["M9", 328.000, 54.007], ["M9", 328.000, 58.007], ["M9", 328.000, 62.007], ["M9", 322.000, 46.007], ["M9", 322.000, 50.007], ["M9", 322.000, 54.007], ["M9", 322.000, 58.007], ["M9", 322.000, 62.007], ["M9", 316.000, 46.007], ["M9", 316.000, 50.007], ["M9", 316.000, 54.007], ["M9", 316.000, 58.007], ["M9", 316.000, 62.007], ["M9", 328.000, 116.718], ["M9", 328.000, 120.718], ["M9", 328.000, 124.718], ["M9", 328.000, 128.718], ["M9", 328.000, 132.718], ["M9", 322.000, 116.718], ["M9", 322.000, 120.718], ["M9", 322.000, 124.718], ["M9", 322.000, 128.718], ["M9", 322.000, 132.718], ["M9", 316.000, 116.718], ["M9", 316.000, 120.718], ["M9", 316.000, 124.718], ["M9", 316.000, 128.718], ["M9", 316.000, 132.718], ["M9", 364.000, 10.652], ["M9", 364.000, 14.652], ["M9", 364.000, 18.652], ["M9", 364.000, 22.652], ["M9", 364.000, 26.652], ["M9", 358.000, 10.652], ["M9", 358.000, 14.652], ["M9", 358.000, 18.652], ["M9", 358.000, 22.652], ["M9", 358.000, 26.652], ["M9", 352.000, 10.652], ["M9", 352.000, 14.652], ["M9", 352.000, 18.652], ["M9", 352.000, 22.652], ["M9", 352.000, 26.652], ["M9", 364.000, 81.363], ["M9", 364.000, 85.363], ["M9", 364.000, 89.363], ["M9", 364.000, 93.363], ["M9", 364.000, 97.363], ["M9", 358.000, 81.363], ["M9", 358.000, 85.363], ["M9", 358.000, 89.363], ["M9", 358.000, 93.363], ["M9", 358.000, 97.363], ["M9", 352.000, 81.363], ["M9", 352.000, 85.363], ["M9", 352.000, 89.363], ["M9", 352.000, 93.363], ["M9", 352.000, 97.363], ["M9", 400.000, 46.007], ["M9", 400.000, 50.007], ["M9", 400.000, 54.007], ["M9", 400.000, 58.007], ["M9", 400.000, 62.007], ["M9", 394.000, 46.007], ["M9", 394.000, 50.007], ["M9", 394.000, 54.007], ["M9", 394.000, 58.007], ["M9", 394.000, 62.007], ["M9", 388.000, 46.007], ["M9", 388.000, 50.007], ["M9", 388.000, 54.007], ["M9", 388.000, 58.007], ["M9", 388.000, 62.007], ["M9", 400.000, 116.718], ["M9", 400.000, 120.718], ["M9", 400.000, 124.718], ["M9", 400.000, 128.718], ["M9", 400.000, 132.718], ["M9", 394.000, 116.718], ["M9", 394.000, 120.718], ["M9", 394.000, 124.718], ["M9", 394.000, 128.718], ["M9", 394.000, 132.718], ["M9", 388.000, 116.718], ["M9", 388.000, 120.718], ["M9", 388.000, 124.718], ["M9", 388.000, 128.718], ["M9", 388.000, 132.718], ["M9", 436.000, 10.652], ["M9", 436.000, 14.652], ["M9", 436.000, 18.652], ["M9", 436.000, 22.652], ["M9", 436.000, 26.652], ["M9", 430.000, 10.652], ["M9", 430.000, 14.652], ["M9", 430.000, 18.652], ["M9", 430.000, 22.652], ["M9", 430.000, 26.652], ["M9", 424.000, 10.652], ["M9", 424.000, 14.652], ["M9", 424.000, 18.652], ["M9", 424.000, 22.652], ["M9", 424.000, 26.652], ["M9", 436.000, 81.363], ["M9", 436.000, 85.363], ["M9", 436.000, 89.363], ["M9", 436.000, 93.363], ["M9", 436.000, 97.363], ["M9", 430.000, 81.363], ["M9", 430.000, 85.363], ["M9", 430.000, 89.363], ["M9", 430.000, 93.363], ["M9", 430.000, 97.363], ["M9", 424.000, 81.363], ["M9", 424.000, 85.363], ["M9", 424.000, 89.363], ["M9", 424.000, 93.363], ["M9", 424.000, 97.363], ["M9", 466.000, 46.007], ["M9", 466.000, 50.007], ["M9", 466.000, 54.007], ["M9", 466.000, 58.007], ["M9", 466.000, 62.007], ["M9", 460.000, 46.007], ["M9", 460.000, 50.007], ["M9", 460.000, 54.007], ["M9", 460.000, 58.007], ["M9", 460.000, 62.007], ["M9", 466.000, 116.718], ["M9", 466.000, 120.718], ["M9", 466.000, 124.718], ["M9", 466.000, 128.718], ["M9", 466.000, 132.718], ["M9", 460.000, 116.718], ["M9", 460.000, 120.718], ["M9", 460.000, 124.718], ["M9", 460.000, 128.718], ["M9", 460.000, 132.718], ["M9", 502.000, 10.652], ["M9", 502.000, 14.652], ["M9", 502.000, 18.652], ["M9", 502.000, 22.652], ["M9", 502.000, 26.652], ["M9", 496.000, 10.652], ["M9", 496.000, 14.652], ["M9", 496.000, 18.652], ["M9", 496.000, 22.652], ["M9", 496.000, 26.652], ["M9", 502.000, 81.363], ["M9", 502.000, 85.363], ["M9", 502.000, 89.363], ["M9", 502.000, 93.363], ["M9", 502.000, 97.363], ["M9", 496.000, 81.363], ["M9", 496.000, 85.363], ["M9", 496.000, 89.363], ["M9", 496.000, 93.363], ["M9", 496.000, 97.363], ["M9", 538.000, 46.007], ["M9", 538.000, 50.007], ["M9", 538.000, 54.007], ["M9", 538.000, 58.007], ["M9", 538.000, 62.007], ["M9", 532.000, 46.007], ["M9", 532.000, 50.007], ["M9", 532.000, 54.007], ["M9", 532.000, 58.007], ["M9", 532.000, 62.007], ["M9", 538.000, 116.718], ["M9", 538.000, 120.718], ["M9", 538.000, 124.718], ["M9", 538.000, 128.718], ["M9", 538.000, 132.718], ["M9", 532.000, 116.718], ["M9", 532.000, 120.718], ["M9", 532.000, 124.718], ["M9", 532.000, 128.718], ["M9", 532.000, 132.718]]
+sources.VSS = [["M9", 43.000, 10.652], ["M9", 43.000, 14.652], ["M9", 43.000, 18.652], ["M9", 43.000, 22.652], ["M9", 43.000, 26.652], ["M9", 37.000, 10.652], ["M9", 37.000, 14.652], ["M9", 37.000, 18.652], ["M9", 37.000, 22.652], ["M9", 37.000, 26.652], ["M9", 43.000, 81.363], ["M9", 43.000, 85.363], ["M9", 43.000, 89.363], ["M9", 43.000, 93.363], ["M9", 43.000, 97.363], ["M9", 37.000, 81.363], ["M9", 37.000, 85.363], ["M9", 37.000, 89.363], ["M9", 37.000, 93.363], ["M9", 37.000, 97.363], ["M9", 79.000, 46.007], ["M9", 79.000, 50.007], ["M9", 79.000, 54.007], ["M9", 79.000, 58.007], ["M9", 79.000, 62.007], ["M9", 73.000, 46.007], ["M9", 73.000, 50.007], ["M9", 73.000, 54.007], ["M9", 73.000, 58.007], ["M9", 73.000, 62.007], ["M9", 67.000, 46.007], ["M9", 67.000, 50.007], ["M9", 67.000, 54.007], ["M9", 67.000, 58.007], ["M9", 67.000, 62.007], ["M9", 79.000, 116.718], ["M9", 79.000, 120.718], ["M9", 79.000, 124.718], ["M9", 79.000, 128.718], ["M9", 79.000, 132.718], ["M9", 73.000, 116.718], ["M9", 73.000, 120.718], ["M9", 73.000, 124.718], ["M9", 73.000, 128.718], ["M9", 73.000, 132.718], ["M9", 67.000, 116.718], ["M9", 67.000, 120.718], ["M9", 67.000, 124.718], ["M9", 67.000, 128.718], ["M9", 67.000, 132.718], ["M9", 115.000, 10.652], ["M9", 115.000, 14.652], ["M9", 115.000, 18.652], ["M9", 115.000, 22.652], ["M9", 115.000, 26.652], ["M9", 109.000, 10.652], ["M9", 109.000, 14.652], ["M9", 109.000, 18.652], ["M9", 109.000, 22.652], ["M9", 109.000, 26.652], ["M9", 103.000, 10.652], ["M9", 103.000, 14.652], ["M9", 103.000, 18.652], ["M9", 103.000, 22.652], ["M9", 103.000, 26.652], ["M9", 115.000, 81.363], ["M9", 115.000, 85.363], ["M9", 115.000, 89.363], ["M9", 115.000, 93.363], ["M9", 115.000, 97.363], ["M9", 109.000, 81.363], ["M9", 109.000, 85.363], ["M9", 109.000, 89.363], ["M9", 109.000, 93.363], ["M9", 109.000, 97.363], ["M9", 103.000, 81.363], ["M9", 103.000, 85.363], ["M9", 103.000, 89.363], ["M9", 103.000, 93.363], ["M9", 103.000, 97.363], ["M9", 151.000, 46.007], ["M9", 151.000, 50.007], ["M9", 151.000, 54.007], ["M9", 151.000, 58.007], ["M9", 151.000, 62.007], ["M9", 145.000, 46.007], ["M9", 145.000, 50.007], ["M9", 145.000, 54.007], ["M9", 145.000, 58.007], ["M9", 145.000, 62.007], ["M9", 139.000, 46.007], ["M9", 139.000, 50.007], ["M9", 139.000, 54.007], ["M9", 139.000, 58.007], ["M9", 139.000, 62.007], ["M9", 151.000, 116.718], ["M9", 151.000, 120.718], ["M9", 151.000, 124.718], ["M9", 151.000, 128.718], ["M9", 151.000, 132.718], ["M9", 145.000, 116.718], ["M9", 145.000, 120.718], ["M9", 145.000, 124.718], ["M9", 145.000, 128.718], ["M9", 145.000, 132.718], ["M9", 139.000, 116.718], ["M9", 139.000, 120.718], ["M9", 139.000, 124.718], ["M9", 139.000, 128.718], ["M9", 139.000, 132.718], ["M9", 187.000, 10.652], ["M9", 187.000, 14.652], ["M9", 187.000, 18.652], ["M9", 187.000, 22.652], ["M9", 187.000, 26.652], ["M9", 181.000, 10.652], ["M9", 181.000, 14.652], ["M9", 181.000, 18.652], ["M9", 181.000, 22.652], ["M9", 181.000, 26.652], ["M9", 175.000, 10.652], ["M9", 175.000, 14.652], ["M9", 175.000, 18.652], ["M9", 175.000, 22.652], ["M9", 175.000, 26.652], ["M9", 187.000, 81.363], ["M9", 187.000, 85.363], ["M9", 187.000, 89.363], ["M9", 187.000, 93.363], ["M9", 187.000, 97.363], ["M9", 181.000, 81.363], ["M9", 181.000, 85.363], ["M9", 181.000, 89.363], ["M9", 181.000, 93.363], ["M9", 181.000, 97.363], ["M9", 175.000, 81.363], ["M9", 175.000, 85.363], ["M9", 175.000, 89.363], ["M9", 175.000, 93.363], ["M9", 175.000, 97.363], ["M9", 223.000, 46.007], ["M9", 223.000, 50.007], ["M9", 223.000, 54.007], ["M9", 223.000, 58.007], ["M9", 223.000, 62.007], ["M9", 217.000, 46.007], ["M9", 217.000, 50.007], ["M9", 217.000, 54.007], ["M9", 217.000, 58.007], ["M9", 217.000, 62.007], ["M9", 211.000, 46.007], ["M9", 211.000, 50.007], ["M9", 211.000, 54.007], ["M9", 211.000, 58.007], ["M9", 211.000, 62.007], ["M9", 223.000, 116.718], ["M9", 223.000, 120.718], ["M9", 223.000, 124.718], ["M9", 223.000, 128.718], ["M9", 223.000, 132.718], ["M9", 217.000, 116.718], ["M9", 217.000, 120.718], ["M9", 217.000, 124.718], ["M9", 217.000, 128.718], ["M9", 217.000, 132.718], ["M9", 211.000, 116.718], ["M9", 211.000, 120.718], ["M9", 211.000, 124.718], ["M9", 211.000, 128.718], ["M9", 211.000, 132.718], ["M9", 259.000, 10.652], ["M9", 259.000, 14.652], ["M9", 259.000, 18.652], ["M9", 259.000, 22.652], ["M9", 259.000, 26.652], ["M9", 253.000, 10.652], ["M9", 253.000, 14.652], ["M9", 253.000, 18.652], ["M9", 253.000, 22.652], ["M9", 253.000, 26.652], ["M9", 247.000, 10.652], ["M9", 247.000, 14.652], ["M9", 247.000, 18.652], ["M9", 247.000, 22.652], ["M9", 247.000, 26.652], ["M9", 259.000, 81.363], ["M9", 259.000, 85.363], ["M9", 259.000, 89.363], ["M9", 259.000, 93.363], ["M9", 259.000, 97.363], ["M9", 253.000, 81.363], ["M9", 253.000, 85.363], ["M9", 253.000, 89.363], ["M9", 253.000, 93.363], ["M9", 253.000, 97.363], ["M9", 247.000, 81.363], ["M9", 247.000, 85.363], ["M9", 247.000, 89.363], ["M9", 247.000, 93.363], ["M9", 247.000, 97.363], ["M9", 295.000, 46.007], ["M9", 295.000, 50.007], ["M9", 295.000, 54.007], ["M9", 295.000, 58.007], ["M9", 295.000, 62.007], ["M9", 289.000, 46.007], ["M9", 289.000, 50.007], ["M9", 289.000, 54.007], ["M9", 289.000, 58.007], ["M9", 289.000, 62.007], ["M9", 283.000, 46.007], ["M9", 283.000, 50.007], ["M9", 283.000, 54.007], ["M9", 283.000, 58.007], ["M9", 283.000, 62.007], ["M9", 295.000, 116.718], ["M9", 295.000, 120.718], ["M9", 295.000, 124.718], ["M9", 295.000, 128.718], ["M9", 295.000, 132.718], ["M9", 289.000, 116.718], ["M9", 289.000, 120.718], ["M9", 289.000, 124.718], ["M9", 289.000, 128.718], ["M9", 289.000, 132.718], ["M9", 283.000, 116.718], ["M9", 283.000, 120.718], ["M9", 283.000, 124.718], ["M9", 283.000, 128.718], ["M9", 283.000, 132.718], ["M9", 325.000, 10.652], ["M9", 325.000, 14.652], ["M9", 325.000, 18.652], ["M9", 325.000, 22.652], ["M9", 325.000, 26.652], ["M9", 319.000, 10.652], ["M9", 319.000, 14.652], ["M9", 319.000, 18.652], ["M9", 319.000, 22.652], ["M9", 319.000, 26.652], ["M9", 325.000, 81.363], ["M9", 325.000, 85.363], ["M9", 325.000, 89.363], ["M9", 325.000, 93.363], ["M9", 325.000, 97.363], ["M9", 319.000, 81.363], ["M9", 319.000, 85.363], ["M9", 319.000, 89.363], ["M9", 319.000, 93.363], ["M9", 319.000, 97.363], ["M9", 361.000, 46.007], ["M9", 361.000, 50.007], ["M9", 361.000, 54.007], ["M9", 361.000, 58.007], ["M9", 361.000, 62.007], ["M9", 355.000, 46.007], ["M9", 355.000, 50.007], ["M9", 355.000, 54.007], ["M9", 355.000, 58.007], ["M9", 355.000, 62.007], ["M9", 361.000, 116.718], ["M9", 361.000, 120.718], ["M9", 361.000, 124.718], ["M9", 361.000, 128.718], ["M9", 361.000, 132.718], ["M9", 355.000, 116.718], ["M9", 355.000, 120.718], ["M9", 355.000, 124.718], ["M9", 355.000, 128.718], ["M9", 355.000, 132.718], ["M9", 397.000, 10.652], ["M9", 397.000, 14.652], ["M9", 397.000, 18.652], ["M9", 397.000, 22.652], ["M9", 397.000, 26.652], ["M9", 391.000, 10.652], ["M9", 391.000, 14.652], ["M9", 391.000, 18.652], ["M9", 391.000, 22.652], ["M9", 391.000, 26.652], ["M9", 397.000, 81.363], ["M9", 397.000, 85.363], ["M9", 397.000, 89.363], ["M9", 397.000, 93.363], ["M9", 397.000, 97.363], ["M9", 391.000, 81.363], ["M9", 391.000, 85.363], ["M9", 391.000, 89.363], ["M9", 391.000, 93.363], ["M9", 391.000, 97.363], ["M9", 433.000, 46.007], ["M9", 433.000, 50.007], ["M9", 433.000, 54.007], ["M9", 433.000, 58.007], ["M9", 433.000, 62.007], ["M9", 427.000, 46.007], ["M9", 427.000, 50.007], ["M9", 427.000, 54.007], ["M9", 427.000, 58.007], ["M9", 427.000, 62.007], ["M9", 421.000, 46.007], ["M9", 421.000, 50.007], ["M9", 421.000, 54.007], ["M9", 421.000, 58.007], ["M9", 421.000, 62.007], ["M9", 433.000, 116.718], ["M9", 433.000, 120.718], ["M9", 433.000, 124.718], ["M9", 433.000, 128.718], ["M9", 433.000, 132.718], ["M9", 427.000, 116.718], ["M9", 427.000, 120.718], ["M9", 427.000, 124.718], ["M9", 427.000, 128.718], ["M9", 427.000, 132.718], ["M9", 421.000, 116.718], ["M9", 421.000, 120.718], ["M9", 421.000, 124.718], ["M9", 421.000, 128.718], ["M9", 421.000, 132.718], ["M9", 469.000, 10.652], ["M9", 469.000, 14.652], ["M9", 469.000, 18.652], ["M9", 469.000, 22.652], ["M9", 469.000, 26.652], ["M9", 463.000, 10.652], ["M9", 463.000, 14.652], ["M9", 463.000, 18.652], ["M9", 463.000, 22.652], ["M9", 463.000, 26.652], ["M9", 457.000, 10.652], ["M9", 457.000, 14.652], ["M9", 457.000, 18.652], ["M9", 457.000, 22.652], ["M9", 457.000, 26.652], ["M9", 469.000, 81.363], ["M9", 469.000, 85.363], ["M9", 469.000, 89.363], ["M9", 469.000, 93.363], ["M9", 469.000, 97.363], ["M9", 463.000, 81.363], ["M9", 463.000, 85.363], ["M9", 463.000, 89.363], ["M9", 463.000, 93.363], ["M9", 463.000, 97.363], ["M9", 457.000, 81.363], ["M9", 457.000, 85.363], ["M9", 457.000, 89.363], ["M9", 457.000, 93.363], ["M9", 457.000, 97.363], ["M9", 505.000, 46.007], ["M9", 505.000, 50.007], ["M9", 505.000, 54.007], ["M9", 505.000, 58.007], ["M9", 505.000, 62.007], ["M9", 499.000, 46.007], ["M9", 499.000, 50.007], ["M9", 499.000, 54.007], ["M9", 499.000, 58.007], ["M9", 499.000, 62.007], ["M9", 493.000, 46.007], ["M9", 493.000, 50.007], ["M9", 493.000, 54.007], ["M9", 493.000, 58.007], ["M9", 493.000, 62.007], ["M9", 505.000, 116.718], ["M9", 505.000, 120.718], ["M9", 505.000, 124.718], ["M9", 505.000, 128.718], ["M9", 505.000, 132.718], ["M9", 499.000, 116.718], ["M9", 499.000, 120.718], ["M9", 499.000, 124.718], ["M9", 499.000, 128.718], ["M9", 499.000, 132.718], ["M9", 493.000, 116.718], ["M9", 493.000, 120.718], ["M9", 493.000, 124.718], ["M9", 493.000, 128.718], ["M9", 493.000, 132.718], ["M9", 541.000, 10.652], ["M9", 541.000, 14.652], ["M9", 541.000, 18.652], ["M9", 541.000, 22.652], ["M9", 541.000, 26.652], ["M9", 535.000, 10.652], ["M9", 535.000, 14.652], ["M9", 535.000, 18.652], ["M9", 535.000, 22.652], ["M9", 535.000, 26.652], ["M9", 529.000, 10.652], ["M9", 529.000, 14.652], ["M9", 529.000, 18.652], ["M9", 529.000, 22.652], ["M9", 529.000, 26.652], ["M9", 541.000, 81.363], ["M9", 541.000, 85.363], ["M9", 541.000, 89.363], ["M9", 541.000, 93.363], ["M9", 541.000, 97.363], ["M9", 535.000, 81.363], ["M9", 535.000, 85.363], ["M9", 535.000, 89.363], ["M9", 535.000, 93.363], ["M9", 535.000, 97.363], ["M9", 529.000, 81.363], ["M9", 529.000, 85.363], ["M9", 529.000, 89.363], ["M9", 529.000, 93.363], ["M9", 529.000, 97.363]]
