@@ -9,8 +9,13 @@ R24 from a reading of the changed architecture with the specification and the
 interface note.
 
 Bench runs are named by their plusargs (``+test=NAME``), and our own checks
-by their make targets. Figures and checks from the flow are recorded in
-``runs/``.
+by their make targets. Each passing item names the last run that passed
+it. "Sign-off 3e1184b" is the whole sign-off run of each level on the layouts
+built at commit 3e1184b, in which the partition passed and the top was open
+on its static drop alone (run record "Flat timing in both modes"). Its bench
+checks run every plusarg named here. "CI" is a step of ``make test``, which
+runs on every landing and keeps no run record of its own. Figures and checks
+from the flow are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +38,10 @@ by their make targets. Figures and checks from the flow are recorded in
        the gate row in the first, the up row in the second. Taps and merges
        are fixed-slot multiplexers, and a FIFO ahead of the port register
        holds beats in flight.
-     - * ``make latency`` (6 cycles for every beat on the placed
-         netlists)
-       * ``+test=backpressure``
+     - * ``make latency`` on the routed levels: 6 cycles for a beat that passes
+         the FIFO and 7 for one that waits in it with ``drain_ready`` low
+         (record "Own checks on the routed levels", layouts of 8547d67)
+       * ``+test=backpressure`` (sign-off 3e1184b)
    * - R2
      - Partition ``p`` gets its gradient beats ``4p`` cycles after partition
        0, so the partitions run at least 12 cycles apart. A mode write between
@@ -46,10 +52,10 @@ by their make targets. Figures and checks from the flow are recorded in
      - Ingress samples mode and clear once, at a token's first beat, and
        sends them with the token on the broadcast. The engines wait for the
        tag, and the partitions latch nothing themselves.
-     - * ``+test=clear_mode`` (one mode per tile, 1,024 beats per tile,
-         with ``grad_valid`` gaps)
-       * ``+test=gelu``
-       * ``+test=random``
+     - * ``+test=clear_mode`` (one mode per tile, 1,024 beats per tile, with
+         ``grad_valid`` gaps) (sign-off 3e1184b)
+       * ``+test=gelu`` (sign-off 3e1184b)
+       * ``+test=random`` (sign-off 3e1184b)
    * - R3
      - With two raw slots freed only when a token retired, eight columns at
        one per 16 cycles (113 cycles plus the pipeline's latency) and a refill
@@ -57,10 +63,10 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - A shadow bank holds the next token's coefficients, and a raw slot is
        freed once its columns have entered the engine.
-     - * ``+test=workload`` (``token_cycles``)
-       * ``+test=backpressure`` and ``+test=edges`` (gradient beats late
-         or held back)
-       * ``make unit-deriv`` (a token every 103 to 104 cycles)
+     - * ``+test=workload`` (``token_cycles`` of 128) (sign-off 3e1184b)
+       * ``+test=backpressure`` and ``+test=edges`` (gradient beats late or
+         held back) (sign-off 3e1184b)
+       * ``make unit-deriv`` (a token every 103 to 104 cycles) (CI)
    * - R4
      - With, say, 95,000 cells at ``LANES`` = 8 and 58,000 at 4, the rule
        "nearest 70,000" picks 4, and a token then takes 256 cycles against a
@@ -69,8 +75,9 @@ by their make targets. Figures and checks from the flow are recorded in
      - In part. The goal is restated as 1024/``LANES`` for the value the
        first synthesis sets. The rule stays as the requirements give it, and
        a partition above about 110,000 cells forces a lower value.
-     - * ``runs/first_synthesis.rst``
-       * goal ``bench_token_cycles`` against ``+test=workload``
+     - * record "First synthesis and sizing", not repeated since
+       * goal ``bench_token_cycles`` against ``+test=workload`` (128) (sign-off
+         3e1184b)
    * - R5
      - ``rst_n`` falls between edges with ``act_valid`` and ``act_ready``
        high. ``act_ready`` stays high to the next edge, where the sender
@@ -78,8 +85,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - Every ready and valid output is forced low by the synchronized reset
        before the logic behind it is reset.
-     - * ``+test=core_reset``
-       * ``make unit-top`` (edges counted from the fall)
+     - * ``+test=core_reset`` (sign-off 3e1184b)
+       * ``make unit-top`` (edges counted from the fall) (CI)
    * - R6
      - A write whose address phase comes just after ``hresetn`` rises is
        taken by registers still held in reset, with ``ahb_hreadyout`` high
@@ -87,7 +94,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - Address-phase registers without reset, and ``ahb_hreadyout`` held low
        for a data phase that begins in reset until the reset ends.
-     - ``+test=fabric_reset`` (write in the first cycle, read back)
+     - ``+test=fabric_reset`` (write in the first cycle, read back) (sign-off
+       3e1184b)
    * - R7
      - With one feed point a bump on a 50 um pitch and 1.2 to 2 W/mm\
        :sup:`2` (the macros alone give 0.89 over the built die), the top's
@@ -108,8 +116,10 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - Every chain starts and ends at top flops beside the west-edge scan
        pins, and ``scan_out`` is gated by ``scan_en``.
-     - * Sign-off timing of the top in ``func``
-       * ``make scan-top`` (``scan_out`` low while ``scan_en`` is low)
+     - * Sign-off timing of the top in ``func`` (sign-off 3e1184b)
+       * ``make scan-top`` (``scan_out`` low while ``scan_en`` is low), last
+         run on the layout of record "Top ECO stage ahead of the final stage,
+         and the scan_en tree" (c7400fe)
    * - R9
      - Port registers must arrive within 45 ps of their mean. With about 230
        west and 275 east port registers, a 100 ps end-to-end difference puts
@@ -117,9 +127,10 @@ by their make targets. Figures and checks from the flow are recorded in
        that window.
      - minor
      - Both ends are fed from matched branches at the die center.
-     - * ``make flat-timing`` at SS and FF (west 16.4 ps, east 6.2 ps from
-         the mean at SS, ``runs/own_checks_routed.rst``)
-       * sign-off clock check of the top
+     - * ``make flat-timing`` in both modes at SS and FF (west 16.4 ps, east
+         6.2 ps from the mean at SS), run at 369b43a (record "Flat timing in
+         both modes")
+       * sign-off clock check of the top (sign-off 3e1184b)
    * - R10
      - ``x = c = 2^64`` with ``acc = -FLT_MAX`` gives infinity if the product
        is rounded to FP32 first and 2\ :sup:`104` if only the sum is rounded.
@@ -128,16 +139,17 @@ by their make targets. Figures and checks from the flow are recorded in
      - minor
      - The product is exact with a widened exponent, and only the sum is
        rounded and flushed.
-     - * ``make model-test``
-       * ``+test=special``
-       * ``+test=edges``
+     - * ``make model-test`` (CI)
+       * ``+test=special`` (sign-off 3e1184b)
+       * ``+test=edges`` (sign-off 3e1184b)
    * - R11
      - A register behind a clock gate whose enable is "beat arrives" gets no
        edge in reset, so from a random start a slot can read full.
      - minor
      - Every clock gate's enable includes its domain's reset.
-     - * ``make xcheck`` (``runs/xcheck.rst``)
-       * sign-off's netlist bench runs from random starts
+     - * ``make xcheck`` (CI), first recorded in "Four-state
+         reset check"
+       * sign-off's gate-level bench runs from random starts (sign-off 3e1184b)
    * - R12
      - The cell ceilings (140,000 and 60,000) let a partition of 150,000
        cells pass the size check, which the sign-off run cannot fit on this
@@ -145,7 +157,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - None. The ceiling is kept because synthesis settings alone move the
        count by half. The machine's fit is enforced by the sizing rule of R4.
-     - ``runs/first_synthesis.rst`` (42,047 cells)
+     - * record "First synthesis and sizing" (42,047 cells), not repeated since
+       * sign-off size check of the partition (sign-off 3e1184b)
    * - R13
      - ``drain_ready`` low stopped the drain frame. A receiver that waits for
        ``drain_valid`` before raising ``drain_ready`` then never sees a beat,
@@ -154,7 +167,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - The frame advances on FIFO credit, so beats reach the port with
        ``drain_valid`` high while ``drain_ready`` is low.
      - * ``+test=backpressure``, whose receiver waits for ``drain_valid``
-       * ``+test=random``
+         (sign-off 3e1184b)
+       * ``+test=random`` (sign-off 3e1184b)
    * - R14
      - The synchronized reset asserted asynchronously and forced ready and
        valid low at any phase of ``clk``, so running neighbours saw those
@@ -162,9 +176,9 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - Assertion is synchronized too, and the outputs fall one cycle before
        the flops are reset.
-     - * ``+test=core_reset``
-       * ``+test=fabric_reset``
-       * ``make unit-top``
+     - * ``+test=core_reset`` (sign-off 3e1184b)
+       * ``+test=fabric_reset`` (sign-off 3e1184b)
+       * ``make unit-top`` (CI)
    * - R15
      - A tile took its mode from the first token after ``act_last``. A clear
        in mid-tile with a new mode restarted the tile in the abandoned tile's
@@ -172,8 +186,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - A token that carries a clear starts the tile, and its own tag's mode
        applies until ``act_last``.
-     - * ``+test=clear_mode``
-       * ``make model-test``
+     - * ``+test=clear_mode`` (sign-off 3e1184b)
+       * ``make model-test`` (CI)
    * - R16
      - A write whose address phase was taken just before the synchronized
        fabric reset asserted was held through the reset by
@@ -181,7 +195,7 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - A data phase still open when the synchronized reset asserts is
        dropped. It ends after the reset with OKAY and no effect.
-     - ``+test=fabric_reset``
+     - ``+test=fabric_reset`` (sign-off 3e1184b)
    * - R17
      - On release, outputs gated by the synchronizer alone rise one cycle
        before the flops leave reset, which are reset from one stage later. A
@@ -189,9 +203,9 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - Outputs are held low until the later reset stage has also released,
        so the first transfer lands on running logic.
-     - * ``+test=core_reset`` and ``+test=fabric_reset``, each with an
-         access in the first cycle after the reset ends
-       * ``make unit-top`` (edges counted from the rise)
+     - * ``+test=core_reset`` and ``+test=fabric_reset``, each with an access
+         in the first cycle after the reset ends (sign-off 3e1184b)
+       * ``make unit-top`` (edges counted from the rise) (CI)
    * - R18
      - A partition starts a tile only after draining the last, which takes
        at least 1,024 cycles. Tiles of 8 tokens then average about 256
@@ -201,7 +215,7 @@ by their make targets. Figures and checks from the flow are recorded in
        fix the macro count. The 128-cycle figure holds within a tile, and the
        interface note defines ``token_cycles`` that way and states the cost
        of a tile boundary.
-     - ``+test=workload``
+     - ``+test=workload`` (sign-off 3e1184b)
    * - R19
      - ``rst_n`` had two synchronizers, one for the drain port and one for
        everything else. A short or edge-aligned pulse could resolve low in one
@@ -213,9 +227,9 @@ by their make targets. Figures and checks from the flow are recorded in
        by a plain register copy of its output beside that edge
        (``west_rst``, ``east_rst``), and every flop reset is one stage after
        those copies.
-     - * ``make unit-top`` (edges counted from the fall and the rise)
-       * ``+test=core_reset``
-       * ``make xcheck``
+     - * ``make unit-top`` (edges counted from the fall and the rise) (CI)
+       * ``+test=core_reset`` (sign-off 3e1184b)
+       * ``make xcheck`` (CI)
    * - R20
      - The east port was said to be out of reach of a gate from the die
        center within its budget, while the west ports were gated over the
@@ -224,7 +238,7 @@ by their make targets. Figures and checks from the flow are recorded in
      - serious
      - As R19. Both edges are gated from a copy beside them, and neither gate
        crosses the die.
-     - Sign-off timing of the top in ``func``, at both edges
+     - Sign-off timing of the top in ``func``, at both edges (sign-off 3e1184b)
    * - R21
      - The documents did not say which mode a later token of a tile carries,
        so a tag could be read as the register's mode at that token.
@@ -232,8 +246,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - The specification states that ingress holds the tile's mode from its
        first token and sends it in every tag of the tile, and that each engine
        takes the mode of its own token's tag. The RTL does both.
-     - * ``+test=clear_mode``
-       * ``make unit-top`` (tags of every token)
+     - * ``+test=clear_mode`` (sign-off 3e1184b)
+       * ``make unit-top`` (tags of every token) (CI)
    * - R22
      - CTRL and CMD written back to back cross in separate synchronizers. If
        the mode resolves a cycle late and the clear request early, the
@@ -242,8 +256,8 @@ by their make targets. Figures and checks from the flow are recorded in
      - minor
      - Software writes CTRL before CMD. The core's mode is synchronized back,
        and the clear request waits until it matches CTRL.
-     - ``make unit-top`` (CTRL and CMD back to back, token offered at each
-       of 12 edges after)
+     - ``make unit-top`` (CTRL and CMD back to back, token offered at each of
+       12 edges after) (CI)
    * - R23
      - A data phase open when the fabric reset asserted held
        ``ahb_hreadyout`` low for the whole reset, against the bus rule. An
@@ -254,8 +268,8 @@ by their make targets. Figures and checks from the flow are recorded in
        no effect and zero read data. Only one taken during the reset waits
        for its end. The second ERROR cycle keeps ``ahb_hresp`` high.
      - * ``make unit-top`` (read open at the reset, ERROR across the reset,
-         write offered as ``hresetn`` rises)
-       * ``+test=fabric_reset``
+         write offered as ``hresetn`` rises) (CI)
+       * ``+test=fabric_reset`` (sign-off 3e1184b)
    * - R24
      - The specification said the drain FIFO is bypassed while empty, which
        would overwrite a port register still held by ``drain_ready`` low.
@@ -265,5 +279,5 @@ by their make targets. Figures and checks from the flow are recorded in
        register empty or taken in that cycle) and that the credit reserves
        two beats a slot at issue and frees them at the final merge or when
        they leave the FIFO.
-     - * ``+test=backpressure``
-       * ``make unit-top`` (random and long drain stalls)
+     - * ``+test=backpressure`` (sign-off 3e1184b)
+       * ``make unit-top`` (random and long drain stalls) (CI)
