@@ -29,6 +29,26 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - n/a
      - 9,167 cells area
+   * - `xcheck <xcheck.rst>`_
+     - not named in the record
+     - top, RTL with the partitions
+     - four-state simulation from an unknown start, XCHECK PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `mutants-first <mutants_first.rst>`_
+     - not named in the record
+     - both
+     - sign-off mutant check: partition 25 of 30 (fail), then 28 of 30 and top 27 of 30 after better tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `top-reset-bypass <top_reset_bypass.rst>`_
      - a045750
      - top
@@ -109,6 +129,16 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - 0
      - 0
      - 43,373 cells
+   * - `own-checks-routed <own_checks_routed.rst>`_
+     - 8547d67 and later
+     - both, flat
+     - own checks on the sign-off netlists and extraction, ``func`` (IR sum fails)
+     - +30.8
+     - not recorded
+     - +8.8 (FF)
+     - n/a
+     - n/a
+     - n/a
    * - `lane-placement <lane_placement.rst>`_
      - 3e1184b
      - partition
@@ -200,7 +230,14 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - 0
      - n/a
 
-Checks that are not layout runs have records of their own:
-`four-state reset check <xcheck.rst>`_, `first mutant draw <mutants_first.rst>`_ and
-`own checks on the routed levels <own_checks_routed.rst>`_ (flat timing, skew,
-port-register arrival, latencies, SLVT share, utilization, IR sum).
+Three records share the row at 13108bc: the top's clock tree, supply grid
+and reset inputs. The drop figures of the supply grid and the arrival
+figures of the clock tree do not fit these columns and stand in their
+records.
+
+Some figures of this table are not quoted in their record: the WNS and TNS of
+first-synthesis, the hold of top-reset-bypass, the areas of placement-both,
+every figure of the row at 13108bc but -534 ps, and the TNS and cell counts
+of both top-signoff rows. They are kept as they were entered. The
+own-checks-routed row also covers skew, port-register arrival, latencies,
+SLVT share, utilization and the IR sum, which its record gives.
