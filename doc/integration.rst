@@ -281,14 +281,38 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. It routes signals up to M7, and
-M8 and M9 carry power over the whole die. We assume the chip's supply comes
-from bumps on a 50 um grid per rail, the two rails alternating along three
-rows, 33 for ``VDD`` and 36 for ``VSS`` over the block. Each bump has a 16 um
-pad that feeds the M9 straps under it at points 4 um apart, not at one point
-(``make top-sources`` writes these feed points for the sign-off run). The block's supply pins are on M9. The static drop
-limit of 3% per rail is shared between our two levels, 1.0% in the partitions
-and 2.0% in the top. It is counted from the bump feed points, so the package
-and the bumps themselves are outside it.
+M8 and M9 carry power over the whole die. Its supply pins are the M9 straps,
+2.0 um wide at a 6.0 um pitch for the pair. The cluster's grid must feed both
+rails alike from bumps on one checkerboard array: neighbouring bumps 35.36 um
+apart and of opposite rails, so bumps of one rail stand 50 um apart, with a
+bump column through the die centre and the rows half an array pitch either
+side of the centre line. That gives 30 bumps a rail over the block. Each bump
+has a 16 um pad that feeds every M9 strap of its rail under it at points 4 um
+apart (``make top-sources`` writes these feed points for the sign-off run).
+
+The static drop limit of 3% per rail is shared between our two levels, 1.0%
+in the partitions and 2.0% in the top, counted from the bump feed points, so
+the package and the bumps are outside it. The figures below come from the
+drop checks of both levels at commit aa83c20 (record "Top supply drop").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition (limit 1.0%)
+     - Top (limit 2.0%)
+     - Sum (limit 3%)
+   * - VDD
+     - 0.94%
+     - 1.94%
+     - 2.88%
+   * - VSS
+     - 0.64%
+     - 2.24% (open)
+     - 2.88%
+
+The top's VSS share is missed while the sum meets 3% on both rails, and the
+item stays open until whole sign-off runs of one commit give it.
 
 The macro power behind our drop figures is the kit Liberty's own register-file
 power with the specification's estimate added on top, and the register files

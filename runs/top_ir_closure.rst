@@ -1,0 +1,62 @@
+Top supply drop
+===============
+
+The top failed its 2.0% share of the static drop at 2.61% on VDD and 4.60% on
+VSS (record "Top sign-off", commit 3e1184b). The sign-off drop check puts each
+partition's current in at one point a supply pin on the partition's centre
+column, so the drop builds up where that current leaves the column: along the
+partition's M6 pins, through V6 into M7, and east-west on M8, which is the
+only wide layer that runs across the column. The VSS feed points of the old
+bump rows also lay about 21 um from that column against 3.6 um for VDD.
+
+Fixes, in the order they were measured:
+
+* A feed-point plan that treats both rails alike: one checkerboard bump array,
+  50 um between bumps of a rail, symmetric about the die centre. On the old
+  layout it moved the drop from 2.61/4.60% to 3.67/4.04% (VDD/VSS), so the
+  rails were now alike and the grid itself set the figure.
+* Partition M6 supply pins 0.416 um every 3.6 um in place of 0.288 um every
+  5.4 um. A trial at 0.544 um every 2.7 um failed detailed routing, so this is
+  as far as the partition's own M6 signals allow. M6 resources at global
+  route fell from 333,576 to 275,028 and usage rose from 31.8% to 34.2%. The
+  partition's own drop rose from 0.71% to 0.94% (VDD) and still passes.
+* Full V6 arrays at every M7 to M6 crossing at an 80 nm cut pitch (48 nm
+  spacing against the deck's 45 nm), and M9 cut back to the die outline.
+* M8 and M9 straps 2.0 um wide at 1.0 um spacing, the widest straps and the
+  spacing that the deck asks of long shapes, in place of 1.6 um at 1.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Top VDD
+     - Top VSS
+     - Run
+   * - Old grid and bump rows
+     - 2.61%
+     - 4.60%
+     - whole sign-off run, 3e1184b
+   * - Pins, V6 arrays, checkerboard
+     - 2.11%
+     - 2.43%
+     - drop check only, afb9c40 with the checkerboard
+   * - and M8/M9 at 2.0 um
+     - 1.94%
+     - 2.24%
+     - drop check only, ec3da36 with the checkerboard (aa83c20)
+
+The last run reads::
+
+    fail drop/VSS: 2.2407 % (at most 2), 15.7 mV at u_part_se (433.512, 25.921)
+    drop/VDD 1.9374 % (at most 2), 13.6 mV at u_part_nw (140.616, 116.161)
+
+The partition's drop check at 457598f read 0.94% on VDD and 0.64% on VSS at
+96.61 mW, so the sums are 2.88% on both rails. The top runs gave the partition
+its power through ``macro_mw`` in a scratch configuration, because a partial
+run of the partition does not pass its power on to the top.
+
+Not done: the whole sign-off runs of both levels at this commit, ``make
+ir-sum`` on them, and the DRC check of the denser V6 arrays and the wider M8
+and M9 straps. The top's VSS share stays open in ``signoff/pending``, and the
+remaining drop sits at the single entry point that the check gives each
+supply pin.
