@@ -15,9 +15,13 @@ The picture is made by `make top-final` from the routed top (its
 the routed partition.
 
 **The design is not signed off.** The partition passes the sign-off command
-(SIGNOFF PASS). The top passes every check but its share of the static IR
-drop (SIGNOFF OPEN), which stands open in `signoff/pending` with its figure and
-cause. The RTL is frozen (see the specification's "RTL freeze").
+(SIGNOFF PASS). At 8547d67 the top passed every check but its share of the
+static IR drop (SIGNOFF OPEN). The supply grid has since been reworked
+(record "Top supply drop", runs/top_ir_closure.rst): the top's VSS share of
+2.24% is still over its 2.0% and stands open in `signoff/pending`, while both
+rails sum to 2.88% against 3%. Whole sign-off runs of both levels and a clean
+`make signoff` at the current commit have not been made, so release 1.0 is not
+cut. The RTL is frozen (see the specification's "RTL freeze").
 
 ## Targets and results
 
@@ -30,9 +34,9 @@ cause. The RTL is frozen (see the specification's "RTL freeze").
 | Accumulator read to east port register | at most 7 cycles | 6 with `drain_ready` high, 7 through the drain FIFO | own-checks-routed, 8547d67 |
 | Core skew across both levels | 120 ps | 43.9 ps SS, 46.9 ps FF (flat) | own-checks-routed, 8547d67 |
 | Port registers from their mean | 45 ps | west 16.4 ps, east 6.2 ps (flat, SS) | own-checks-routed, 8547d67 |
-| Static IR drop, partition share | 1.0% | 0.71% | part-signoff |
-| Static IR drop, top share | 2.0% | 2.61% VDD, 4.60% VSS (open) | top-signoff, 8547d67 |
-| Static IR drop, both levels | 3% per rail | 3.31% VDD, 5.23% VSS (open) | own-checks-routed, 8547d67 |
+| Static IR drop, partition share | 1.0% | 0.94% VDD, 0.64% VSS | top-supply-drop (drop check only), 457598f |
+| Static IR drop, top share | 2.0% | 1.94% VDD, 2.24% VSS (VSS open) | top-supply-drop (drop check only), aa83c20 |
+| Static IR drop, both levels | 3% per rail | 2.88% VDD, 2.88% VSS, summed by hand (`make ir-sum` not yet run on whole runs) | top-supply-drop, aa83c20 |
 | SLVT share | at most 35% | 0% at both levels | own-checks-routed, 8547d67 |
 | Partition starting utilization | 63% | 63.9% at the floorplan | own-checks-routed |
 | Cells | 140,000 partition, 60,000 top (ceilings) | 42,037 partition, 15,665 top, as the sign-off command counts them | part-signoff, top-signoff |
@@ -49,7 +53,7 @@ figures of each level in `runs/signoff.csv`. Open items stand in
 
 ## Building and testing
 
-The test command, which CI runs, is:
+The test command, which CI runs on every landing, is:
 
     make test
 
@@ -57,13 +61,48 @@ It runs the model's tests, the unit benches, the four-state reset check, the
 sign-off command's function checks (lock, design, bench, coverage, mutants) at
 both levels, the flow at full size through detailed routing at both levels
 with the floorplan checks and a gate on router violations and slack,
-equivalence of both levels' last netlists with their RTL, the early sign-off checks on
-the placed layouts, and the scan shift simulations of the routed netlists.
-Results go to `build/`, which should be a link to a cache folder.
+equivalence of both levels' last netlists with their RTL, the early sign-off
+checks on the placed layouts, and the scan shift simulations of the routed
+netlists. A failing step stops the rest. Results go to `build/`, which should
+be a link to a cache folder.
 
-`make signoff` rebuilds both levels to GDS and runs the sign-off command on
-each level and the project's own checks; `make handoff` gathers the hand-off
-views. Both run outside CI.
+`make signoff` runs outside CI. It takes every step below even when an earlier
+one fails, keeps one log a step in `build/steps_signoff/`, and closes with a
+count of passed and failed steps:
+
+1. the partition flow from synthesis through the floorplan, placement, clock
+   tree, routing, ECO and final stages to GDS, and its LEF and timing views
+   at SS, TT and FF;
+2. the top flow to GDS on those views, with the partition's GDS placed in its
+   four instances;
+3. the scan shift simulations of both routed netlists, through every chain;
+4. the four-state reset check on the RTL;
+5. the sign-off command on the partition, then on the top, whose levels
+   check reads the partition's run (one sign-off run at a time on the
+   machine);
+6. `make checks CHECK_STAGE=route`, our own checks on the sign-off runs'
+   netlists and extraction;
+7. `make port-budgets`, every context of the routed top against the
+   partition's port budgets.
+
+A stage reruns only when the content of one of its inputs has changed, so a
+clean rebuild starts from an empty `build/`.
+
+`make checks` runs flat timing of both levels (`func` and `shift` at SS and
+FF), the two latencies, the SLVT share, the partition's starting utilization
+and the summed IR drop, then writes a summary of every result line. Every
+check runs even after one has failed. `CHECK_STAGE` picks the data read:
+`place` (the default) or `cts` take each level's database with estimated
+parasitics, and `route` takes the sign-off runs' netlists and extracted
+parasitics. `make flat-timing`, `make port-budgets` and `make ir-sum` run one
+check alone.
+
+`make handoff` builds both levels to their final stage and writes the views
+for chip integration into `build/handoff`: GDS, LEF, Liberty, netlist, SPEF
+and SDC of each level, and the pin order of both edges. It then checks each
+abstract against its GDS and each timing view against its routed level, and
+writes the folder's README only if those checks pass. `make pin-table`
+generates the pin-order appendix of the documents from the routed top.
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and KLayout, and the
@@ -75,11 +114,13 @@ also says which tool runs each step.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, wrappers and register-file models |
-| `tb/`, `tests/` | top-level testbench, test vectors and their generator, unit benches, scan and four-state checks |
+| `tb/`, `tests/` | top-level testbench, test cases, unit benches, scan shift and four-state checks |
 | `model/` | bit-exact reference model in Python and its tests |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and own checks |
+| `flow/` | make files and scripts of every layout stage, GDS, scan maps and hand-off views |
+| `scripts/` | own checks, floorplan checks, pin tables, port budgets and the step runner |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, integration notes, design review, pin-order appendix |
 | `tools/` | everything that names the implementation tools |
 | `runs/` | run table, run records and the sign-off figures |
+| `.ci/` | the CI entry point, which installs the test's packages and runs `make test` |
