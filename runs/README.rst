@@ -229,6 +229,16 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - 0
      - n/a
+   * - `top-supply-drop <top_ir_closure.rst>`_
+     - aa83c20
+     - top
+     - routed, drop check only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
 
 Three records share the row at 13108bc: the top's clock tree, supply grid
 and reset inputs. The drop figures of the supply grid and the arrival
@@ -241,3 +251,6 @@ every figure of the row at 13108bc but -534 ps, and the TNS and cell counts
 of both top-signoff rows. They are kept as they were entered. The
 own-checks-routed row also covers skew, port-register arrival, latencies,
 SLVT share, utilization and the IR sum, which its record gives.
+
+The top-supply-drop row ran the drop check alone. Its figures (top 1.94% VDD
+and 2.24% VSS, partition 0.94% and 0.64%) stand in its record.
