@@ -1,17 +1,17 @@
 name,figure,value
 dwu_part,bench_token_cycles,128
-dwu_part,cell_area_um2,8215.33
-dwu_part,core_area_um2,14427.2
-dwu_part,die_area_um2,14579.1
+dwu_part,cell_area_um2,8343.1
+dwu_part,core_area_um2,14427
+dwu_part,die_area_um2,14579
 dwu_part,excepted_endpoints,0
 dwu_part,exceptions,2
-dwu_part,hold_slack_ns,0.008802
+dwu_part,hold_slack_ns,0.009617
 dwu_part,period_ns,0.909
-dwu_part,power_mw,96.8243
-dwu_part,setup_slack_ns,0.030841
-dwu_part,synth_cells,42037
+dwu_part,power_mw,96.61
+dwu_part,setup_slack_ns,0.01855
+dwu_part,synth_cells,42118
 dwu_part,timed_endpoints,47520
-dwu_part,wire_length_um,287413
+dwu_part,wire_length_um,2.8473e+05
 dwu_top,bench_token_cycles,128
 dwu_top,cell_area_um2,5711.86
 dwu_top,core_area_um2,22787.1
