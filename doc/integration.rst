@@ -34,10 +34,11 @@ and M9 carry its supply.
 The LEF abstract of the top blocks M1 to M8 over the whole outline, because
 M8 holds supply straps that are not pins. M9 holds only the ``VDD`` and
 ``VSS`` straps, which are the supply pins, and carries no blockage. Every
-shape of the LEF is clipped to the outline. In the GDS the M9 straps reach
-9 nm past the north and south edges, so a neighbour that abuts on M9 must
-allow for that overhang. The hand-off README states the overhang that its
-abstract check measured on the delivered GDS.
+shape of the LEF is clipped to the outline. The M9 straps would end 9 nm
+past the north and south edges, so the power grid stage cuts them back to the
+outline, and the GDS is written from that layout. The hand-off README states
+whether its abstract check found any shape of the delivered GDS past the
+outline, and by how much.
 
 The register files have no layout in the kit, so they are empty cells in both
 GDS files. The chip assembly must merge their layout.
@@ -482,31 +483,36 @@ up by the next rebuild.
 Open items
 ----------
 
-The design is not signed off. The partition passes the sign-off command, and
-the top passes every check but its share of the static IR drop. The open
-items stand in ``signoff/pending``, which lists these:
+The design is not signed off. The partition passes the sign-off command. The
+top's last whole sign-off run passed every check but its share of the static
+IR drop, and the supply grid has been reworked since then. The open items
+stand in ``signoff/pending``, which now lists these:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
+     - Key
      - Limit
-   * - Static IR drop of the top (``dwu_top:ir``)
-     - 2.61% on ``VDD`` and 4.60% on ``VSS`` at the partitions
-     - 2.0% share
-   * - Static IR drop of both levels summed (``ir_sum``)
-     - 3.31% on ``VDD`` and 5.23% on ``VSS``
+   * - Static IR drop of the top
+     - ``dwu_top:ir``
+     - 2.0% share of each rail
+   * - Static IR drop of both levels summed
+     - ``ir_sum``
      - 3% per rail
 
-The top's static IR drop is open for as long as it is listed there. A change
-to the supply grid that closes it changes the GDS, the LEF and the SPEF of
-the hand-off, so views taken before then must be replaced.
+The top's static IR drop is open for as long as it is listed there. Its
+current figures and the runs that gave them are in the Power section above
+and in ``signoff/pending``. A change to the supply grid changes the GDS, the
+LEF and the SPEF of the hand-off, so views taken before the item closes must
+be replaced.
 
 These were not run:
 
-* No run record gives a whole sign-off run, a drop analysis or flat timing
-  on the sign-off extraction for a layout built since commit c7400fe (the
+* Whole sign-off runs of both levels on the reworked supply grid, and
+  ``make ir-sum`` on them.
+* No run record gives a whole sign-off run of the top or flat timing on the
+  sign-off extraction for a layout built since commit c7400fe (the
   ``scan_en`` tree and the ECO stage ahead of the final stage). The flat
   figures above are from the layouts of commit 3e1184b.
 * The typical corner is not timed flat. Each level's sign-off run times it.
