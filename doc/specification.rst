@@ -706,9 +706,13 @@ The design has one supply, ``VDD`` and ``VSS``.
 * The partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on
   M6. The M5 straps cross each macro's M4 supply pins.
 * The top has rails and M5 and M6 straps in the spine, and M7, M8 and M9
-  straps over the whole die at a 5.4 um pitch that drop onto the partitions'
-  M6 pins, with via cut pitches that meet the deck. M8 and M9 are 1.6 um
-  wide, below the width that needs two cuts. The top's supply pins are on M9.
+  straps over the whole die that drop onto the partitions' M6 pins, with via
+  cut pitches that meet the deck. M7 is 0.544 um wide at a 1.35 um pitch,
+  with full V6 arrays at every crossing of a partition pin. M8 and M9 are
+  2.0 um wide at a 6.0 um pitch for the pair, the widest straps at the 1.0 um
+  spacing that the deck asks of long shapes. The top's supply pins are on M9.
+* The partition's M6 pins are 0.416 um wide every 3.6 um, as dense as its own
+  M6 signal routing allows.
 
 The specification's 3% static drop per rail is split 1.0% in the partition and
 2.0% in the top, because the two drops add. Drop is computed at the workload's
