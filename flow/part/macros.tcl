@@ -37,8 +37,10 @@ proc snap_up {value step} {
 # ACCUMULATORS
 # Column group k takes the k-th quarter of the width. Its gate macro (R0, pins
 # west) and up macro (MY, pins east) stand back to back on the quarter's
-# centre line, flush with the north edge, with their pins facing out to the
-# gate lanes 2k and 2k+1 on the west and the up lanes on the east. The up
+# centre line, flush with the north edge, with their pins facing out, the gate
+# macro's to the west and the up macro's to the east. The lane logic is left
+# to the placer (specification, "Inside the partition": every trial that held
+# gate lanes west and up lanes east lost placed slack). The up
 # macro is on the site grid and the gate macro abuts it exactly: the macro
 # width is not a whole number of sites, and a gap of a few nm between the two
 # obstructions breaks the spacing rules on M1 to M3.
