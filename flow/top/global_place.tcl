@@ -25,9 +25,13 @@ proc registers_on {net partition {depth 0}} {
     if {[string match SDFH* $master]} {
       lappend found $inst
     } elseif {$depth == 0 && ![[$inst getMaster] isBlock]} {
+      # Only through the cell in the signal's direction. Stepping from one
+      # input to another claimed the other partitions' status taps for
+      # whichever partition came last, through the shared busy gate.
+      set way [expr {[$pin getIoType] eq "INPUT" ? "OUTPUT" : "INPUT"}]
       foreach other [$inst getITerms] {
         set next [$other getNet]
-        if {$other ne $pin && $next ne "NULL" && [$next getSigType] eq "SIGNAL"} {
+        if {[$other getIoType] eq $way && $next ne "NULL" && [$next getSigType] eq "SIGNAL"} {
           lappend found {*}[registers_on $next $partition 1]
         }
       }
