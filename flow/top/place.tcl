@@ -4,7 +4,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set report_dir $::build_dir/reports
 
 # PORT BUFFERS
+# The wire from each port to its buffer is kept out of repair, since setup
+# repair otherwise removes an input buffer and leaves the port on logic.
+# scan_en is left out, because its own tree replaces that buffer.
 buffer_ports -inputs -outputs
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1
+      || [$port getName] eq "scan_en"} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$buffer getMaster] getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
 
 # PLACEMENT
 set_placement_padding -global -left 1 -right 1
