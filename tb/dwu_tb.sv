@@ -722,6 +722,34 @@ module dwu_tb;
     wait_clk(20);
   endtask
 
+  // REGISTERS IN TEST MODE
+  // With test_mode high the register block takes its flop reset from hresetn
+  // itself, so a write and its read-back must complete while hresetn is high.
+  // A block held in reset would hold the data phase for good, so the wait is
+  // bounded and the run ends there.
+  task automatic bypass_register_test();
+    fork
+      begin
+        fork
+          begin
+            ahb_write(CTRL, 32'h1);
+            ahb_expect(CTRL, 32'h1);
+            ahb_write(CTRL, 32'h0);
+            ahb_expect(CTRL, 32'h0);
+          end
+          begin
+            repeat (40)
+              @(posedge hclk);
+            fail("CTRL write and read-back with test_mode high not done within 40 hclk cycles");
+            $display("BENCH FAIL");
+            $finish;
+          end
+        join_any
+        disable fork;
+      end
+    join
+  endtask
+
   // REGISTER TESTS
   task automatic register_test();
     logic [31:0] data;
@@ -902,7 +930,8 @@ module dwu_tb;
 
     // RESET
     // The register run leaves its first reset through the synchronizer
-    // bypass, which is otherwise never exercised.
+    // bypass, which is otherwise never exercised, and uses the registers
+    // before test_mode falls.
     test_mode = test_name == "ahb";
     run_clocks();
     repeat (8)
@@ -915,6 +944,8 @@ module dwu_tb;
     repeat (4)
       @(posedge clk);
     #(drive_delay);
+    if (test_name == "ahb")
+      bypass_register_test();
     test_mode = 1'b0;
     started = 1'b1;
     do
