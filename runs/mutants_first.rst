@@ -62,3 +62,30 @@ The survivors left cannot be shown at any port, for these reasons:
 - one partition's accumulator idle bit, masked by the partition that always
   runs four cycles behind it in the busy flag;
 - a lane enable that only saves power.
+
+Test-mode reset bypass
+----------------------
+
+The top's draw at e6c50c9 (clean sign-off run) passed at 26 of 30, with two
+survivors in the test-mode reset bypass that the list above does not
+explain:
+
+- the fabric select's raw reset inverted, so that in test mode the register
+  block is held in reset while ``hresetn`` is high;
+- ``test_mode`` stuck at 0 at the fabric select's inverter, so that in test
+  mode the register block leaves reset when the synchronized reset does.
+
+The register run now writes CTRL and reads it back twice while
+``test_mode`` and ``hresetn`` are both high, and fails if that takes more
+than 40 ``hclk`` cycles. On a copy of the RTL with the first mutant it
+failed as it should::
+
+    ERROR 99.370 ns: CTRL write and read-back with test_mode high not done within 40 hclk cycles
+    BENCH FAIL
+
+The top's draw then read 27 of 30 over all modules and 19 of 20 in control
+logic (``--only bench,coverage,mutants``). The second mutant still
+survives. It delays the first register transfer after ``hresetn`` rises in
+test mode by one ``hclk`` cycle, to the edge that functional operation
+gives, and the specification gives no edge for that transfer in test mode.
+It stays listed here as a weakness of the bench.

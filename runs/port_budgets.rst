@@ -381,6 +381,55 @@ than that of the partition in the main top (328.9 against 321.2 ps, and
 179.0 against 173.4 ps), so a partition rebuild alone moves every context
 by that much until the top is rebuilt around it.
 
+The south-west status tap
+-------------------------
+
+The clean ``make signoff`` at e6c50c9 failed the check on one port:
+
+.. code-block:: text
+
+   u_part_sw/stat_idle func slow: max context 394.9 ps over the stat_out budget 390.0 ps
+   RESULT port_budgets FAIL 2 over budget, least headroom -4.9 ps, source signoff
+
+The other three ``stat_idle`` contexts were 179 to 200 ps. The register that
+takes the south-west ``stat_idle`` (``idle_tap[1]``) stood at x = 393 um, in
+the tap region of the south-east partition. The tap search follows one cell
+from each partition pin, and it stepped from one input of that cell to its
+other inputs. Through the OR gate that forms ``core_busy`` from all four
+``idle_tap`` outputs and a south-east pin, the south-east partition claimed
+``idle_tap[1]`` to ``idle_tap[3]``, and, as the last partition searched, took
+them into its region. The search now only crosses a cell from input to
+output or from output to input (commit 87535ed). Each partition then has 512
+taps, where it had 516 to 518.
+
+The rebuilt top also lost the ``drain_ready`` input buffer to setup repair,
+which the sign-off electrical check found. The wire from each port to its
+buffer is now kept out of repair (commit 236164b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e6c50c9
+     - 236164b
+   * - ``stat_out`` worst max context (south-west)
+     - 394.9 ps
+     - 195.1 ps (flow extraction)
+   * - Least headroom, every group
+     - -4.9 ps (sign-off)
+     - +8.0 ps (flow extraction)
+   * - Top setup slack, func, SS (sign-off)
+     - +10.0 ps
+     - +6.1 ps
+   * - Top hold slack, func, FF (sign-off)
+     - +10.6 ps
+     - +11.4 ps
+
+The figures at 236164b come from ``make port-budgets BUDGET_SOURCE=flow`` and
+``signoff run --only slack,electrical,clocks,placement,sdc`` on the main build.
+The clean run of the record "Clean sign-off" gives them from the sign-off
+extraction.
+
 Seen to fail
 ------------
 

@@ -55,8 +55,39 @@ The partition's drop check at 457598f read 0.94% on VDD and 0.64% on VSS at
 its power through ``macro_mw`` in a scratch configuration, because a partial
 run of the partition does not pass its power on to the top.
 
-Not done: the whole sign-off runs of both levels at this commit, ``make
-ir-sum`` on them, and the DRC check of the denser V6 arrays and the wider M8
-and M9 straps. The top's VSS share stays open in ``signoff/pending``, and the
-remaining drop sits at the single entry point that the check gives each
-supply pin.
+What limits it
+--------------
+
+The drop check gives each partition one voltage, at the partition's centre
+(x = 140.6 or 433.5 um, y = 25.9 or 117.4 um). The drop check at e6c50c9
+read these at the four partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - VDD drop
+     - VSS drop
+   * - ``u_part_nw``, ``u_part_ne``
+     - 13.6 mV
+     - 8.1 mV
+   * - ``u_part_sw``, ``u_part_se``
+     - 7.3 to 7.7 mV
+     - 15.5 to 15.7 mV
+
+So the grid sets about 8 mV, and the rest comes from how far the nearest
+bump of a rail lies from the centre. With the checkerboard at 50 um a rail,
+each partition has a bump of one rail 8.8 um from its centre (VDD for the
+south pair, VSS for the north pair) and the nearest bump of the other rail
+28.5 um away, in the spine. The south pair's VSS then reads 2.24% and the
+north pair's VDD 1.94%. The 0.3 points between the two rails were not
+traced. The straps of the two rails lie 3 um apart and the partition's pins
+of the two rails differ in place, and either may account for them. A finer bump
+pitch, or an array shifted to suit the partition centres, would close the
+share, but both are the cluster's choice and not ours, so the top's VSS
+share stays open with 2.24% as its best figure. The sum of both levels
+(2.88% on each rail) meets the 3% of the requirements.
+
+The clean sign-off run (record "Clean sign-off") repeats these figures on
+the whole sign-off runs of both levels, with ``make ir-sum``, and passes the
+DRC check of the V6 arrays and the 2.0 um straps.
