@@ -205,21 +205,21 @@ are fed from matched branches at the center.
      - 357 ps
      - "Top clock tree from a trunk to the die centre"
    * - Earliest and latest core sink, both levels flat
-     - 595.7 ps (``u_part_sw``) to 639.6 ps (drain merge)
-     - not recorded
-     - "Flat timing in both modes"
+     - 594.2 ps (``u_part_sw``) to 630.7 ps (drain merge)
+     - 342.2 ps (``u_part_sw``) to 386.1 ps (drain merge)
+     - "Clean sign-off"
    * - Core skew across both levels (limit 120 ps)
+     - 36.5 ps
      - 43.9 ps
-     - 46.9 ps
-     - "Flat timing in both modes"
+     - "Clean sign-off"
    * - West and east port registers from their mean (limit 45.45 ps)
-     - 16.4 ps, 6.2 ps
-     - 10.1 ps, 6.5 ps
-     - "Flat timing in both modes"
+     - 5.6 ps, 5.6 ps
+     - 7.9 ps, 6.0 ps
+     - "Clean sign-off"
 
-The flat figures come from ``make flat-timing`` at commit 369b43a on the
-sign-off netlists and extraction of the layouts built at commit 3e1184b. The
-other two rows come from the flow's extraction. No insertion delay of
+The flat figures come from ``make flat-timing`` in the clean sign-off run at
+commit 5a3d2fd, on the sign-off netlists and extraction of both levels. The
+other two rows come from the flow's extraction of an earlier layout. No insertion delay of
 ``hclk`` is recorded in a run record, and the timing views carry it.
 
 Resets
@@ -294,7 +294,8 @@ apart (``make top-sources`` writes these feed points for the sign-off run).
 The static drop limit of 3% per rail is shared between our two levels, 1.0%
 in the partitions and 2.0% in the top, counted from the bump feed points, so
 the package and the bumps are outside it. The figures below come from the
-drop checks of both levels at commit aa83c20 (record "Top supply drop").
+whole sign-off runs of both levels at commit 5a3d2fd (record "Clean
+sign-off"), and equal those of the drop checks in record "Top supply drop".
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +313,12 @@ drop checks of both levels at commit aa83c20 (record "Top supply drop").
      - 2.24% (open)
      - 2.88%
 
-The top's VSS share is missed while the sum meets 3% on both rails, and the
-item stays open until whole sign-off runs of one commit give it.
+The top's VSS share is missed while the sum meets 3% on both rails. The
+sign-off drop check feeds each partition's current in at the partition's
+centre, and for each pair of partitions the nearest bump of one rail lies
+28.5 um from that centre, against 8.8 um for the other rail. A finer bump
+pitch, or an array placed to suit the partition centres, would close the
+share. That choice belongs to the cluster.
 
 The macro power behind our drop figures is the kit Liberty's own register-file
 power with the specification's estimate added on top, and the register files
@@ -464,7 +469,7 @@ worst context. The run record "Partition port budgets from the placed
 contexts" gives every context. ``make port-budgets`` holds each context of a
 routed top to these budgets. It passed on all three tops, with 1.6 ps to
 spare at ``scan_out`` of ``u_part_sw`` in top C and 15.3 ps on the other
-two. ``scan_en`` is held by case analysis in both sign-off modes, has no
+two, and on the signed-off top of commit 5a3d2fd with 7.2 ps to spare. ``scan_en`` is held by case analysis in both sign-off modes, has no
 context, and keeps a budget that only steers the flow's repair.
 
 The partition can be reused in another context, in this top after a rebuild
@@ -483,10 +488,10 @@ up by the next rebuild.
 Open items
 ----------
 
-The design is not signed off. The partition passes the sign-off command. The
-top's last whole sign-off run passed every check but its share of the static
-IR drop, and the supply grid has been reworked since then. The open items
-stand in ``signoff/pending``, which now lists these:
+The design is not signed off. In the clean sign-off run at commit 5a3d2fd
+the partition passes the sign-off command, and the top passes every check
+but its share of the static drop on VSS. That item stands in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -494,29 +499,25 @@ stand in ``signoff/pending``, which now lists these:
    * - Item
      - Key
      - Limit
-   * - Static IR drop of the top
+     - Figure
+   * - Static IR drop of the top, VSS
      - ``dwu_top:ir``
      - 2.0% share of each rail
-   * - Static IR drop of both levels summed
-     - ``ir_sum``
-     - 3% per rail
+     - 2.24% (VDD 1.94%)
 
-The top's static IR drop is open for as long as it is listed there. Its
-current figures and the runs that gave them are in the Power section above
-and in ``signoff/pending``. A change to the supply grid changes the GDS, the
-LEF and the SPEF of the hand-off, so views taken before the item closes must
-be replaced.
+A change to the supply grid changes the GDS, the LEF and the SPEF of the
+hand-off, so views taken before the item closes must be replaced.
+
+Also open:
+
+* One top-level mutant in the test-mode reset bypass survives the bench. It
+  delays the first register transfer after ``hresetn`` rises in test mode
+  by one ``hclk`` cycle (record "First mutant draw").
+* Timing and power through the register files rest on a typical-only model
+  and are estimates.
 
 These were not run:
 
-* Whole sign-off runs of both levels on the reworked supply grid, and
-  ``make ir-sum`` on them.
-* No run record gives a whole sign-off run of the top or flat timing on the
-  sign-off extraction for a layout built since commit c7400fe (the
-  ``scan_en`` tree and the ECO stage ahead of the final stage). The flat
-  figures above are from the layouts of commit 3e1184b.
 * The typical corner is not timed flat. Each level's sign-off run times it.
-* The rebuilt top C was checked with the flow's extraction only, and not by
-  the sign-off command.
 * The late budget of ``scan_en`` was not derived, because no sign-off mode
   times it.

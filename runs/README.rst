@@ -239,6 +239,16 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - not run
      - n/a
+   * - `clean-signoff <clean_signoff.rst>`_
+     - 5a3d2fd
+     - both, and flat
+     - clean ``make signoff``: partition SIGNOFF PASS, top SIGNOFF OPEN on its VSS drop share
+     - +18.6 partition, +6.1 top, +9.0 flat
+     - 0
+     - +9.6 partition, +11.4 top, +9.6 flat (FF)
+     - n/a
+     - 0
+     - 8,343 partition, 5,378 top (cell area)
 
 Three records share the row at 13108bc: the top's clock tree, supply grid
 and reset inputs. The drop figures of the supply grid and the arrival
@@ -254,3 +264,6 @@ SLVT share, utilization and the IR sum, which its record gives.
 
 The top-supply-drop row ran the drop check alone. Its figures (top 1.94% VDD
 and 2.24% VSS, partition 0.94% and 0.64%) stand in its record.
+
+The clean-signoff row is the run of release 1.0. Its drop, skew, latency
+and port-budget figures stand in its record.
