@@ -181,6 +181,38 @@ top's fell across the reworked grid and the rebuilt tap regions. The two
 causes were not separated at either level. Both levels keep positive slack
 at every corner.
 
+Release runs
+------------
+
+After the clean run, the sign-off command ran with ``--release`` on each
+level in the same build, the partition first:
+
+.. code-block:: text
+
+   SIGNOFF PASS dwu_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 2.2407 % (at most 2), 15.7 mV at u_part_se (433.512, 25.921)
+   SIGNOFF FAIL dwu_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars allow no open item, so the top's VSS share fails there,
+and nothing else does. Release 1.0 is commit 5a3d2fd with that item open.
+
+Hand-off views
+--------------
+
+``make handoff THREADS=4`` then wrote the views from the same build in
+45 s, since every stage was current, and checked them:
+
+.. code-block:: text
+
+   PASS abstract dwu_top.lef against dwu_top.gds: outline 574.128 x 143.370 um, 727 pins, 0 faults
+   PASS abstract dwu_part.lef against dwu_part.gds: outline 281.232 x 51.840 um, 548 pins, 0 faults
+   PASS timing dwu_top_slow.lib against the routed level: 7 paths, 0 off
+   PASS timing dwu_top_fast.lib against the routed level: 7 paths, 0 off
+   PASS timing dwu_part_slow.lib against the routed level: 5 paths, 0 off
+   PASS timing dwu_part_typ.lib against the routed level: 5 paths, 0 off
+   PASS timing dwu_part_fast.lib against the routed level: 5 paths, 0 off
+
 Not run or not met
 ------------------
 

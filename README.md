@@ -10,37 +10,62 @@ register-file macros in all.
 
 ![Routed top level: four partitions in mirrored pairs around the spine](doc/images/top_final.png)
 
-The picture is made by `make top-final` from the routed top (its
+The picture is made by `make top-final` from the routed top at 5a3d2fd (its
 `final.png`) and scaled down for this page; `doc/images/part_final.png` shows
 the routed partition.
 
-**The design is not signed off.** The partition passes the sign-off command
-(SIGNOFF PASS). At 8547d67 the top passed every check but its share of the
-static IR drop (SIGNOFF OPEN). The supply grid has since been reworked
-(record "Top supply drop", runs/top_ir_closure.rst): the top's VSS share of
-2.24% is still over its 2.0% and stands open in `signoff/pending`, while both
-rails sum to 2.88% against 3%. Whole sign-off runs of both levels and a clean
-`make signoff` at the current commit have not been made, so release 1.0 is not
-cut. The RTL is frozen (see the specification's "RTL freeze").
+**The design is not signed off.** Release 1.0 is commit 5a3d2fd, and every
+figure below comes from one clean `make signoff` at that commit (record
+"Clean sign-off", runs/clean_signoff.rst). The partition passes the sign-off
+command (SIGNOFF PASS). The top passes every check but the static drop on
+VSS, where its share is 2.24% against 2.0% (SIGNOFF OPEN). That item stands
+in `signoff/pending` with its cause (record "Top supply drop"). Both rails
+sum to 2.88% over the two levels, within the 3% of the specification. Our
+own checks all pass but the same VSS share. With `--release`, the sign-off
+command passes the partition and fails the top on that open item alone.
+`make handoff` on the same build wrote the integrator's views, and their
+checks passed. The RTL is frozen (see the specification's "RTL freeze").
+
+Closed:
+
+* timing of both levels and flat timing across them, in `func` and `shift`
+  at SS and FF, with skew, port-register arrival and both latencies
+* the partition's port budgets against all four placed contexts
+* routing, DRC, LVS, equivalence, gate-level and scan shift simulation, the
+  bench, coverage and mutants at both levels
+* the static drop of the partition, the top's VDD share, and the sum of both
+  levels on both rails
+
+Open:
+
+* the top's VSS share of the static drop, 2.24% against 2.0%
+* one top-level mutant in the test-mode reset bypass, which no bench run
+  catches (record "First mutant draw")
+* the register files' timing and power, which rest on a typical-only model
+  and are estimates
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+All figures are from the clean sign-off run at 5a3d2fd.
+
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 0.909 ns | setup +30.8 ps partition, +36.9 ps top, +30.8 ps flat; hold at FF +8.8 ps partition, +9.3 ps top, +8.8 ps flat | part-signoff, top-signoff, own-checks-routed; 8547d67 |
-| Fabric clock | 2.0 ns | met (top sign-off) | top-signoff, 8547d67 |
-| Throughput | 1024/`LANES` = 128 cycles a token | 128 (`+test=workload`) | top-signoff, 8547d67 |
-| Activation port register to buffer write | at most 6 cycles, equal at all four | 4 at all four | own-checks-routed, 8547d67 |
-| Accumulator read to east port register | at most 7 cycles | 6 with `drain_ready` high, 7 through the drain FIFO | own-checks-routed, 8547d67 |
-| Core skew across both levels | 120 ps | 43.9 ps SS, 46.9 ps FF (flat) | own-checks-routed, 8547d67 |
-| Port registers from their mean | 45 ps | west 16.4 ps, east 6.2 ps (flat, SS) | own-checks-routed, 8547d67 |
-| Static IR drop, partition share | 1.0% | 0.94% VDD, 0.64% VSS | top-supply-drop (drop check only), 457598f |
-| Static IR drop, top share | 2.0% | 1.94% VDD, 2.24% VSS (VSS open) | top-supply-drop (drop check only), aa83c20 |
-| Static IR drop, both levels | 3% per rail | 2.88% VDD, 2.88% VSS, summed by hand (`make ir-sum` not yet run on whole runs) | top-supply-drop, aa83c20 |
-| SLVT share | at most 35% | 0% at both levels | own-checks-routed, 8547d67 |
-| Partition starting utilization | 63% | 63.9% at the floorplan | own-checks-routed |
-| Cells | 140,000 partition, 60,000 top (ceilings) | 42,037 partition, 15,665 top, as the sign-off command counts them | part-signoff, top-signoff |
-| Outline | (joins the limits at RTL freeze) | die 574.128 x 143.370 um (82,313 um2), partition 281.232 x 51.840 um (14,579 um2) | top-signoff |
+| Core clock, SS 0.63 V 100 C | 0.909 ns | setup +18.6 ps partition, +6.1 ps top, +9.0 ps flat; hold at FF +9.6 ps partition, +11.4 ps top, +9.6 ps flat | sign-off slack, `make flat-timing` |
+| Fabric clock | 2.0 ns | met | top sign-off slack |
+| Throughput | 1024/`LANES` = 128 cycles a token | 128 (`+test=workload`) | sign-off bench |
+| Activation port register to buffer write | at most 6 cycles, equal at all four | 4 at all four | `make latency` |
+| Accumulator read to east port register | at most 7 cycles | 6 with `drain_ready` high, 7 through the drain FIFO | `make latency` |
+| Core skew across both levels | 120 ps | 36.5 ps SS, 43.9 ps FF (flat) | `make flat-timing` |
+| Port registers from their mean | 45 ps | west 5.6 ps, east 5.6 ps (flat, SS) | `make flat-timing` |
+| Partition port budgets | every context within its group's budget | all four contexts pass, 7.2 ps least headroom | `make port-budgets` |
+| Static IR drop, partition share | 1.0% | 0.94% VDD, 0.64% VSS | partition sign-off ir |
+| Static IR drop, top share | 2.0% | 1.94% VDD, 2.24% VSS (VSS open) | top sign-off ir |
+| Static IR drop, both levels | 3% per rail | 2.88% VDD, 2.88% VSS | `make ir-sum` |
+| Power on the workload | (no limit) | 96.61 mW partition, 397.98 mW top | sign-off power |
+| SLVT share | at most 35% | 0% at both levels | `make vt-share` |
+| Partition starting utilization | 63% | 63.8% at the floorplan | `make utilization` |
+| Cells | 140,000 partition, 60,000 top (ceilings) | 42,118 partition, 15,599 top, as the sign-off command counts them | sign-off size |
+| Outline | 14,580 um2 partition, 82,313 um2 top | die 574.128 x 143.370 um (82,313 um2), partition 281.232 x 51.840 um (14,579 um2) | sign-off goals |
 
 The register files carry only a typical timing view, and their power in the
 drop figures is the kit Liberty's own with the specification's 2.0 mW and
