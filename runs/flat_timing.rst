@@ -5,6 +5,8 @@ The flat check times ``dwu_top`` with the partition netlist in all four
 instances, each level with its own extracted parasitics, in one session for
 each mode and corner. It now covers ``shift`` as well as ``func``, so that the
 hand-off has flat figures for both modes that the sign-off command times.
+The figures below are from the layouts of commit 3e1184b. Record "Clean
+sign-off" gives those of release 1.0 (commit 5a3d2fd).
 
 We ran ``make flat-timing CHECK_STAGE=route`` at commit 369b43a on the results
 of the last whole sign-off runs of both levels:
