@@ -110,21 +110,21 @@ utilization:
 # IR DROP
 # Sign-off's figures once its ir check has run at both levels. Before that
 # our own power grid run stands in and its figures are marked as such.
-# The sign-off command cannot judge the partition's drop with the register
-# files at their model's own power (it takes no macro_mw of zero), so the
-# partition's share comes from our own routed run on the power that the
-# command's analysis wrote for each instance. The top takes the partition's
-# power from its configuration, which must cover that sum.
+# Routed, each level's share is its own sign-off drop check, and the top's
+# sign-off power must count every partition at the power of the partition's
+# own sign-off run. Our own drop run on the routed partition, fed along its
+# M6 supply pins with the sign-off run's instance powers, is printed beside
+# the partition's figure as a cross-check and not judged.
 ifeq ($(CHECK_STAGE),route)
-IR_PART    ?= $(CHECKS_BUILD)/ir_part_routed.txt
+IR_PART    ?= $(SIGNOFF_OUT)/dwu_part/report.json
 IR_TOP     ?= $(SIGNOFF_OUT)/dwu_top/report.json
 PART_POWER ?= $(SIGNOFF_OUT)/dwu_part/power/instances.tsv
 IR_PART_DB ?= build/part/final.odb
 ir-sum:
 	@mkdir -p $(CHECKS_BUILD)
 	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) ir-routed
-	$(CHECK_PYTHON) scripts/ir_sum.py --part $(IR_PART) --top $(IR_TOP) --part-power $(PART_POWER) \
-	  --top-config signoff/dwu_top.toml --run $(CHECK_STAGE) --report $(CHECKS_BUILD)/ir_sum.txt
+	$(CHECK_PYTHON) scripts/ir_sum.py --part $(IR_PART) --top $(IR_TOP) --power \
+	  --cross-check $(CHECKS_BUILD)/ir_part_routed.txt --run $(CHECK_STAGE) --report $(CHECKS_BUILD)/ir_sum.txt
 else
 IR_PART ?= $(CHECKS_BUILD)/ir_part.txt
 IR_TOP  ?= $(CHECKS_BUILD)/ir_top.txt

@@ -3,7 +3,6 @@ import argparse
 import json
 import re
 import sys
-import tomllib
 
 SHARES = {"part": 1.0, "top": 2.0}
 TOTAL_PCT = 3.0
@@ -44,29 +43,27 @@ def drops(path):
     return found, source
 
 
-def part_power_mw(path):
-    """The partition's workload power in mW, summed over its instances."""
-    total = 0.0
+def figure(path, check, name):
+    """One figure of a sign-off report's check."""
     with open(path) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            raise Missing(f"{path}: unexpected header {header}")
-        for number, line in enumerate(handle, 2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) < 6:
-                raise Missing(f"{path}:{number}: cannot read '{line.strip()}'")
-            total += float(fields[5])
-    if total <= 0.0:
-        raise Missing(f"{path}: no power")
-    return 1000.0 * total
+        report = json.load(handle)
+    entry = report.get("checks", {}).get(check)
+    if entry is None:
+        raise Missing(f"{path}: the {check} check did not run")
+    value = entry.get("figures", {}).get(name, {}).get("value")
+    if not isinstance(value, (int, float)):
+        raise Missing(f"{path}: the {check} check gave no {name}")
+    return float(value)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of both levels added per rail")
     parser.add_argument("--part", required=True, help="sign-off report.json of the partition, or our own run's output")
     parser.add_argument("--top", required=True, help="sign-off report.json of the top, or our own run's output")
-    parser.add_argument("--part-power", help="the partition's sign-off power/instances.tsv")
-    parser.add_argument("--top-config", help="the top's sign-off configuration, whose macro_mw.dwu_part must cover that power")
+    parser.add_argument("--partitions", type=int, default=4, help="partition instances in the top")
+    parser.add_argument("--power", action="store_true",
+                        help="check that the top's sign-off power counts every partition at the partition's own sign-off power")
+    parser.add_argument("--cross-check", help="our own routed drop run on the partition, printed beside its sign-off figure and not judged")
     parser.add_argument("--run", default="-")
     parser.add_argument("--report")
     args = parser.parse_args()
@@ -98,20 +95,32 @@ def main():
             result(f"ir_sum_{rail}_pct", total, TOTAL_PCT, f"{args.run},{'+'.join(sources)}")
         else:
             result(f"ir_sum_{rail}_pct", "-", TOTAL_PCT, args.run)
-    if args.part_power or args.top_config:
+    if args.power:
+        # The top's macro power is that of its partitions alone, since the
+        # register files sit inside them.
         try:
-            measured = part_power_mw(args.part_power)
-            with open(args.top_config, "rb") as handle:
-                given = tomllib.load(handle)["power"]["macro_mw"]["dwu_part"]
-            verdict = "PASS" if round(given, 2) >= round(measured, 2) else "FAIL"
-            lines.append(f"RESULT top_part_power_mw {given:.2f} >={measured:.2f} {verdict} {args.run},sign-off")
-        except (Missing, OSError, KeyError, TypeError, ValueError) as error:
+            part = figure(args.part, "power", "power_mw")
+            counted = figure(args.top, "power", "macro_power_mw") / args.partitions
+            verdict = "PASS" if round(counted, 2) >= round(part, 2) else "FAIL"
+            lines.append(f"RESULT top_part_power_mw {counted:.2f} >={part:.2f} {verdict} {args.run},sign-off")
+        except (Missing, OSError, ValueError) as error:
             print(f"ir_sum: {error}", file=sys.stderr)
             lines.append(f"RESULT top_part_power_mw - >=0 FAIL {args.run}")
         print(lines[-1])
+    notes = []
+    if args.cross_check:
+        try:
+            own, source = drops(args.cross_check)
+            for rail in RAILS:
+                shown = f"{levels['part'][0][rail]:.2f}" if "part" in levels else "-"
+                notes.append(f"CROSS-CHECK ir_part_{rail}_pct {own[rail]:.2f} ({source}) against {shown} ({args.run}), not judged")
+        except (Missing, OSError, ValueError) as error:
+            notes.append(f"CROSS-CHECK not run: {error}")
+        for note in notes:
+            print(note)
     if args.report:
         with open(args.report, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
+            handle.write("\n".join(lines + notes) + "\n")
     return 0 if all(" PASS " in line for line in lines) else 1
 
 

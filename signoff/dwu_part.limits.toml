@@ -21,13 +21,9 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# The register files' kit model already draws about 6.0 mW each on the
-# workload, above the specification's estimates of 2.0 mW (128x64) and
-# 1.2 mW (64x64). The sign-off command adds macro_mw to the model's own
-# power, so nothing is added and the drop is judged at the higher figure.
-[power]
-macro_mw.fakeregfile_128x64 = 0.0
-macro_mw.fakeregfile_64x64 = 0.0
+# No power is added to the register files. Their kit model already draws
+# about 6.05 mW each on the workload, above the specification's estimates of
+# 2.0 mW (128x64) and 1.2 mW (64x64), and the drop is judged at that figure.
 
 [[goal]]
 figure = "die_area_um2"

@@ -73,11 +73,8 @@ reason = "the error word is held until its acknowledge returns, and the fabric s
 
 [power]
 workload = "test=workload"
-# The partition draws what its own sign-off power analysis found for it on the
-# workload, summed over power/instances.tsv (make ir-sum checks that this
-# covers it). The command takes no power from a partition run whose power
-# check stopped, and would count the partitions at nothing.
-macro_mw.dwu_part = 78.21
+# Each partition counts with the power of the partition's own sign-off run,
+# the command's default for a hardened block.
 # Feed points under the pads of a checkerboard bump array, 50 um between
 # bumps of one rail (make top-sources).
 sources.VDD = [["M9", 46.000, 46.007], ["M9", 46.000, 50.007], ["M9", 46.000, 54.007], ["M9", 46.000, 58.007], ["M9", 46.000, 62.007], ["M9", 40.000, 46.007], ["M9", 40.000, 50.007], ["M9", 40.000, 54.007], ["M9", 40.000, 58.007], ["M9", 40.000, 62.007], ["M9", 34.000, 46.007], ["M9", 34.000, 50.007], ["M9", 34.000, 54.007], ["M9", 34.000, 58.007], ["M9", 34.000, 62.007], ["M9", 46.000, 116.718], ["M9", 46.000, 120.718], ["M9", 46.000, 124.718], ["M9", 46.000, 128.718], ["M9", 46.000, 132.718], ["M9", 40.000, 116.718], ["M9", 40.000, 120.718], ["M9", 40.000, 124.718], ["M9", 40.000, 128.718], ["M9", 40.000, 132.718], ["M9", 34.000, 116.718], ["M9", 34.000, 120.718], ["M9", 34.000, 124.718], ["M9", 34.000, 128.718], ["M9", 34.000, 132.718], ["M9", 82.000, 10.652], ["M9", 82.000, 14.652], ["M9", 82.000, 18.652], ["M9", 82.000, 22.652], ["M9", 82.000, 26.652], ["M9", 76.000, 10.652], ["M9", 76.000, 14.652], ["M9", 76.000, 18.652], ["M9", 76.000, 22.652], ["M9", 76.000, 26.652], ["M9", 70.000, 10.652], ["M9", 70.000, 14.652], ["M9", 70.000, 18.652], ["M9", 70.000, 22.652], ["M9", 70.000, 26.652], ["M9", 82.000, 81.363], ["M9", 82.000, 85.363], ["M9", 82.000, 89.363], ["M9", 82.000, 93.363], ["M9", 82.000, 97.363], ["M9", 76.000, 81.363], ["M9", 76.000, 85.363], ["M9", 76.000, 89.363], ["M9", 76.000, 93.363], ["M9", 76.000, 97.363], ["M9", 70.000, 81.363], ["M9", 70.000, 85.363], ["M9", 70.000, 89.363], ["M9", 70.000, 93.363], ["M9", 70.000, 97.363], ["M9", 118.000, 46.007], ["M9", 118.000, 50.007], ["M9", 118.000, 54.007], ["M9", 118.000, 58.007], ["M9", 118.000, 62.007], ["M9", 112.000, 46.007], ["M9", 112.000, 50.007], ["M9", 112.000, 54.007], ["M9", 112.000, 58.007], ["M9", 112.000, 62.007], ["M9", 106.000, 46.007], ["M9", 106.000, 50.007], ["M9", 106.000, 54.007], ["M9", 106.000, 58.007], ["M9", 106.000, 62.007], ["M9", 118.000, 116.718], ["M9", 118.000, 120.718], ["M9", 118.000, 124.718], ["M9", 118.000, 128.718], ["M9", 118.000, 132.718], ["M9", 112.000, 116.718], ["M9", 112.000, 120.718], ["M9", 112.000, 124.718], ["M9", 112.000, 128.718], ["M9", 112.000, 132.718], ["M9", 106.000, 116.718], ["M9", 106.000, 120.718], ["M9", 106.000, 124.718], ["M9", 106.000, 128.718], ["M9", 106.000, 132.718], ["M9", 148.000, 10.652], ["M9", 148.000, 14.652], ["M9", 148.000, 18.652], ["M9", 148.000, 22.652], ["M9", 148.000, 26.652], ["M9", 142.000, 10.652], ["M9", 142.000, 14.652], ["M9", 142.000, 18.652], ["M9", 142.000, 22.652], ["M9", 142.000, 26.652], ["M9", 148.000, 81.363], ["M9", 148.000, 85.363], ["M9", 148.000, 89.363], ["M9", 148.000, 93.363], ["M9", 148.000, 97.363], ["M9", 142.000, 81.363], ["M9", 142.000, 85.363], ["M9", 142.000, 89.363], ["M9", 142.000, 93.363], ["M9", 142.000, 97.363], ["M9", 184.000, 46.007], ["M9", 184.000, 50.007], ["M9", 184.000, 54.007], ["M9", 184.000, 58.007], ["M9", 184.000, 62.007], ["M9", 178.000, 46.007], ["M9", 178.000, 50.007], ["M9", 178.000, 54.007], ["M9", 178.000, 58.007], ["M9", 178.000, 62.007], ["M9", 184.000, 116.718], ["M9", 184.000, 120.718], ["M9", 184.000, 124.718], ["M9", 184.000, 128.718], ["M9", 184.000, 132.718], ["M9", 178.000, 116.718], ["M9", 178.000, 120.718], ["M9", 178.000, 124.718], ["M9", 178.000, 128.718], ["M9", 178.000, 132.718], ["M9", 220.000, 10.652], ["M9", 220.000, 14.652], ["M9", 220.000, 18.652], ["M9", 220.000, 22.652], ["M9", 220.000, 26.652], ["M9", 214.000, 10.652], ["M9", 214.000, 14.652], ["M9", 214.000, 18.652], ["M9", 214.000, 22.652], ["M9", 214.000, 26.652], ["M9", 220.000, 81.363], ["M9", 220.000, 85.363], ["M9", 220.000, 89.363], ["M9", 220.000, 93.363], ["M9", 220.000, 97.363], ["M9", 214.000, 81.363], ["M9", 214.000, 85.363], ["M9", 214.000, 89.363], ["M9", 214.000, 93.363], ["M9", 214.000, 97.363], ["M9", 256.000, 46.007], ["M9", 256.000, 50.007], ["M9", 256.000, 54.007], ["M9", 256.000, 58.007], ["M9", 256.000, 62.007], ["M9", 250.000, 46.007], ["M9", 250.000, 50.007], ["M9", 250.000, 54.007], ["M9", 250.000, 58.007], ["M9", 250.000, 62.007], ["M9", 244.000, 46.007], ["M9", 244.000, 50.007], ["M9", 244.000, 54.007], ["M9", 244.000, 58.007], ["M9", 244.000, 62.007], ["M9", 256.000, 116.718], ["M9", 256.000, 120.718], ["M9", 256.000, 124.718], ["M9", 256.000, 128.718], ["M9", 256.000, 132.718], ["M9", 250.000, 116.718], ["M9", 250.000, 120.718], ["M9", 250.000, 124.718], ["M9", 250.000, 128.718], ["M9", 250.000, 132.718], ["M9", 244.000, 116.718], ["M9", 244.000, 120.718], ["M9", 244.000, 124.718], ["M9", 244.000, 128.718], ["M9", 244.000, 132.718], ["M9", 292.000, 10.652], ["M9", 292.000, 14.652], ["M9", 292.000, 18.652], ["M9", 292.000, 22.652], ["M9", 292.000, 26.652], ["M9", 286.000, 10.652], ["M9", 286.000, 14.652], ["M9", 286.000, 18.652], ["M9", 286.000, 22.652], ["M9", 286.000, 26.652], ["M9", 280.000, 10.652], ["M9", 280.000, 14.652], ["M9", 280.000, 18.652], ["M9", 280.000, 22.652], ["M9", 280.000, 26.652], ["M9", 292.000, 81.363], ["M9", 292.000, 85.363], ["M9", 292.000, 89.363], ["M9", 292.000, 93.363], ["M9", 292.000, 97.363], ["M9", 286.000, 81.363], ["M9", 286.000, 85.363], ["M9", 286.000, 89.363], ["M9", 286.000, 93.363], ["M9", 286.000, 97.363], ["M9", 280.000, 81.363], ["M9", 280.000, 85.363], ["M9", 280.000, 89.363], ["M9", 280.000, 93.363], ["M9", 280.000, 97.363], ["M9", 328.000, 46.007], ["M9", 328.000, 50.007], ["M9", 328.000, 54.007], ["M9", 328.000, 58.007], ["M9", 328.000, 62.007], ["M9", 322.000, 46.007], ["M9", 322.000, 50.007], ["M9", 322.000, 54.007], ["M9", 322.000, 58.007], ["M9", 322.000, 62.007], ["M9", 316.000, 46.007], ["M9", 316.000, 50.007], ["M9", 316.000, 54.007], ["M9", 316.000, 58.007], ["M9", 316.000, 62.007], ["M9", 328.000, 116.718], ["M9", 328.000, 120.718], ["M9", 328.000, 124.718], ["M9", 328.000, 128.718], ["M9", 328.000, 132.718], ["M9", 322.000, 116.718], ["M9", 322.000, 120.718], ["M9", 322.000, 124.718], ["M9", 322.000, 128.718], ["M9", 322.000, 132.718], ["M9", 316.000, 116.718], ["M9", 316.000, 120.718], ["M9", 316.000, 124.718], ["M9", 316.000, 128.718], ["M9", 316.000, 132.718], ["M9", 364.000, 10.652], ["M9", 364.000, 14.652], ["M9", 364.000, 18.652], ["M9", 364.000, 22.652], ["M9", 364.000, 26.652], ["M9", 358.000, 10.652], ["M9", 358.000, 14.652], ["M9", 358.000, 18.652], ["M9", 358.000, 22.652], ["M9", 358.000, 26.652], ["M9", 352.000, 10.652], ["M9", 352.000, 14.652], ["M9", 352.000, 18.652], ["M9", 352.000, 22.652], ["M9", 352.000, 26.652], ["M9", 364.000, 81.363], ["M9", 364.000, 85.363], ["M9", 364.000, 89.363], ["M9", 364.000, 93.363], ["M9", 364.000, 97.363], ["M9", 358.000, 81.363], ["M9", 358.000, 85.363], ["M9", 358.000, 89.363], ["M9", 358.000, 93.363], ["M9", 358.000, 97.363], ["M9", 352.000, 81.363], ["M9", 352.000, 85.363], ["M9", 352.000, 89.363], ["M9", 352.000, 93.363], ["M9", 352.000, 97.363], ["M9", 400.000, 46.007], ["M9", 400.000, 50.007], ["M9", 400.000, 54.007], ["M9", 400.000, 58.007], ["M9", 400.000, 62.007], ["M9", 394.000, 46.007], ["M9", 394.000, 50.007], ["M9", 394.000, 54.007], ["M9", 394.000, 58.007], ["M9", 394.000, 62.007], ["M9", 388.000, 46.007], ["M9", 388.000, 50.007], ["M9", 388.000, 54.007], ["M9", 388.000, 58.007], ["M9", 388.000, 62.007], ["M9", 400.000, 116.718], ["M9", 400.000, 120.718], ["M9", 400.000, 124.718], ["M9", 400.000, 128.718], ["M9", 400.000, 132.718], ["M9", 394.000, 116.718], ["M9", 394.000, 120.718], ["M9", 394.000, 124.718], ["M9", 394.000, 128.718], ["M9", 394.000, 132.718], ["M9", 388.000, 116.718], ["M9", 388.000, 120.718], ["M9", 388.000, 124.718], ["M9", 388.000, 128.718], ["M9", 388.000, 132.718], ["M9", 436.000, 10.652], ["M9", 436.000, 14.652], ["M9", 436.000, 18.652], ["M9", 436.000, 22.652], ["M9", 436.000, 26.652], ["M9", 430.000, 10.652], ["M9", 430.000, 14.652], ["M9", 430.000, 18.652], ["M9", 430.000, 22.652], ["M9", 430.000, 26.652], ["M9", 424.000, 10.652], ["M9", 424.000, 14.652], ["M9", 424.000, 18.652], ["M9", 424.000, 22.652], ["M9", 424.000, 26.652], ["M9", 436.000, 81.363], ["M9", 436.000, 85.363], ["M9", 436.000, 89.363], ["M9", 436.000, 93.363], ["M9", 436.000, 97.363], ["M9", 430.000, 81.363], ["M9", 430.000, 85.363], ["M9", 430.000, 89.363], ["M9", 430.000, 93.363], ["M9", 430.000, 97.363], ["M9", 424.000, 81.363], ["M9", 424.000, 85.363], ["M9", 424.000, 89.363], ["M9", 424.000, 93.363], ["M9", 424.000, 97.363], ["M9", 466.000, 46.007], ["M9", 466.000, 50.007], ["M9", 466.000, 54.007], ["M9", 466.000, 58.007], ["M9", 466.000, 62.007], ["M9", 460.000, 46.007], ["M9", 460.000, 50.007], ["M9", 460.000, 54.007], ["M9", 460.000, 58.007], ["M9", 460.000, 62.007], ["M9", 466.000, 116.718], ["M9", 466.000, 120.718], ["M9", 466.000, 124.718], ["M9", 466.000, 128.718], ["M9", 466.000, 132.718], ["M9", 460.000, 116.718], ["M9", 460.000, 120.718], ["M9", 460.000, 124.718], ["M9", 460.000, 128.718], ["M9", 460.000, 132.718], ["M9", 502.000, 10.652], ["M9", 502.000, 14.652], ["M9", 502.000, 18.652], ["M9", 502.000, 22.652], ["M9", 502.000, 26.652], ["M9", 496.000, 10.652], ["M9", 496.000, 14.652], ["M9", 496.000, 18.652], ["M9", 496.000, 22.652], ["M9", 496.000, 26.652], ["M9", 502.000, 81.363], ["M9", 502.000, 85.363], ["M9", 502.000, 89.363], ["M9", 502.000, 93.363], ["M9", 502.000, 97.363], ["M9", 496.000, 81.363], ["M9", 496.000, 85.363], ["M9", 496.000, 89.363], ["M9", 496.000, 93.363], ["M9", 496.000, 97.363], ["M9", 538.000, 46.007], ["M9", 538.000, 50.007], ["M9", 538.000, 54.007], ["M9", 538.000, 58.007], ["M9", 538.000, 62.007], ["M9", 532.000, 46.007], ["M9", 532.000, 50.007], ["M9", 532.000, 54.007], ["M9", 532.000, 58.007], ["M9", 532.000, 62.007], ["M9", 538.000, 116.718], ["M9", 538.000, 120.718], ["M9", 538.000, 124.718], ["M9", 538.000, 128.718], ["M9", 538.000, 132.718], ["M9", 532.000, 116.718], ["M9", 532.000, 120.718], ["M9", 532.000, 124.718], ["M9", 532.000, 128.718], ["M9", 532.000, 132.718]]
