@@ -37,4 +37,8 @@ foreach inst $flops {
 }
 puts "scan swap: $swapped flops swapped, $kept synchronizer flops kept"
 
+# The new flops join the supply nets here, so that the placed databases are
+# whole for the drop estimate, and no later stage has to.
+global_connect
+
 save_stage scan_swap
