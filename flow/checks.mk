@@ -60,7 +60,7 @@ endif
 # that stops short gets a failing line in its report.
 FLAT_TIMING_DIR ?= $(CHECKS_BUILD)
 FLAT_SDC ?= constraints/dwu_top.sdc
-FLAT_SESSIONS := func_slow func_fast func_typical shift_slow shift_fast
+FLAT_SESSIONS := func_slow func_fast func_typical shift_slow shift_fast enable_slow enable_fast
 FLAT_REPORTS := $(foreach session,$(FLAT_SESSIONS),$(FLAT_TIMING_DIR)/flat_timing_$(session).txt)
 
 flat_session = report=$(FLAT_TIMING_DIR)/flat_timing_$(1)_$(2); \
@@ -83,6 +83,8 @@ flat-timing: check-views
 	$(call flat_session,func,typical,$(TYP_LIBS)); \
 	$(call flat_session,shift,slow,$(SLOW_LIBS)); \
 	$(call flat_session,shift,fast,$(FAST_LIBS)); \
+	$(call flat_session,enable,slow,$(SLOW_LIBS)); \
+	$(call flat_session,enable,fast,$(FAST_LIBS)); \
 	verdict=$$([ $$failed = 0 ] && echo PASS || echo FAIL); \
 	echo "RESULT flat_timing_failed_sessions $$failed <=0 $$verdict $(CHECK_STAGE)" > $(FLAT_TIMING_DIR)/flat_timing.txt; \
 	grep -h "^RESULT" $(FLAT_REPORTS) $(FLAT_TIMING_DIR)/flat_timing.txt; \

@@ -1,9 +1,12 @@
 # SETTINGS
 # One mode and one corner a session, as a session with several corners mixes
 # their clock latencies.
+# MODE enable reads the shift constraints with scan_en free, and times only
+# what starts at scan_en: the step from the last shift edge to the capture
+# edge.
 set mode $::env(MODE)
-if {$mode ni {func shift}} {
-    error "flat_timing: MODE must be func or shift, not $mode"
+if {$mode ni {func shift enable}} {
+    error "flat_timing: MODE must be func, shift or enable, not $mode"
 }
 set corner $::env(CORNER)
 set parasitics extracted
@@ -102,13 +105,18 @@ if {[llength $unannotated]} {
 }
 
 # CONSTRAINTS
-set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_MODE) [expr {$mode eq "enable" ? "shift" : $mode}]
 if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
 if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
+}
+# The constraints set a variable of the same name.
+set mode $::env(MODE)
+if {$mode eq "enable" && $clocks ne "propagated"} {
+    error "flat_timing: the enable session needs the clock tree"
 }
 
 # Port registers must arrive within 5% of the core period of the mean.
@@ -151,6 +159,111 @@ proc close_session {} {
     puts $::report $::paths
     close $::report
     exit [expr {$::failures ? 1 : 0}]
+}
+
+# SCAN ENABLE
+# scan_en changes between the last shift edge and the capture edge, which
+# come one shift period apart. The constraints give it the scan ports' budget
+# of 0 to 40% of that period from the core clock's mean arrival. It is timed
+# here against each shift clock's own edge, as the tester changes it in the
+# same cycle for both; from the core clock alone, the fabric chain's enable
+# pins would be a crossing whose hold the constraints leave out. Paths from
+# scan_en end on the scan flops' and clock gates' SE pins and, through the
+# scan_out gates, on the scan outputs.
+if {$mode eq "enable"} {
+    set enable [get_ports scan_en]
+    unset_case_analysis $enable
+    set report [open $::env(REPORT) w]
+    set failures 0
+    set note $::env(RUN)
+    proc write_line {line} {
+        puts $line
+        puts $::report $line
+    }
+    proc result {name value relation limit} {
+        set verdict [expr {$value >= $limit ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+            incr ::failures
+        }
+        write_line "RESULT ${::mode}_${::corner}_$name $value $relation$limit $verdict $::note"
+    }
+
+    # Tree delay: from the port, its outside driver counted in, to each
+    # enable pin, late and early.
+    set port_late [expr {max([get_property $enable arrival_max_rise], [get_property $enable arrival_max_fall])}]
+    set port_early [expr {min([get_property $enable arrival_min_rise], [get_property $enable arrival_min_fall])}]
+    set pins {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ ICG*"] {
+        lappend pins [get_pins [get_full_name $cell]/SE]
+    }
+    if {[llength $pins] == 0} {
+        error "flat_timing: no scan flop or clock gate found"
+    }
+    foreach level {top partition} {
+        set count($level) 0
+        set latest($level) -1e30
+        set earliest($level) 1e30
+    }
+    set unreached {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set level [expr {[string match u_part_* $name] ? "partition" : "top"}]
+        set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+        if {abs($late) > 1e20 || abs($early) > 1e20} {
+            lappend unreached $name
+            continue
+        }
+        incr count($level)
+        if {$late - $port_late > $latest($level)} {
+            set latest($level) [expr {$late - $port_late}]
+            set latest_pin($level) $name
+        }
+        if {$early - $port_early < $earliest($level)} {
+            set earliest($level) [expr {$early - $port_early}]
+            set earliest_pin($level) $name
+        }
+    }
+    if {[llength $unreached]} {
+        error "flat_timing: [llength $unreached] enable pins have no arrival from scan_en, first [lrange $unreached 0 4]"
+    }
+    foreach level {top partition} {
+        if {$count($level) == 0} {
+            error "flat_timing: no enable pin found at the $level level"
+        }
+        write_line [format "scan_en tree at %s, %s level: %d enable pins, latest %.1f ps at %s, earliest %.1f ps at %s" \
+            $corner $level $count($level) $latest($level) $latest_pin($level) $earliest($level) $earliest_pin($level)]
+    }
+
+    # The tree delays above count from the core clock's budget alone; the
+    # slacks below count from both clocks' budgets.
+    set_input_delay {*}[at_mean_arrival hclk] -max [expr {ceil(0.4 * [get_property [get_clocks hclk] period])}] -add_delay $enable
+    set_input_delay {*}[at_mean_arrival hclk] -min 0 -add_delay $enable
+    # The enable pins and, through the scan_out gates, the scan outputs are
+    # judged apart.
+    set outputs [get_ports {scan_out[*]}]
+    set paths ""
+    foreach {group ends} [list pins $pins scan_out $outputs] {
+        foreach {check delay} {setup max hold min} {
+            set worst [lindex [find_timing_paths -from $enable -to $ends -path_delay $delay -sort_by_slack] 0]
+            if {$worst eq "" || abs([get_property $worst slack]) > 1e20} {
+                error "flat_timing: no $check path from scan_en to the $group at $corner"
+            }
+            set name [expr {$group eq "pins" ? $check : "${group}_$check"}]
+            result ${name}_wns_ps [format %.1f [get_property $worst slack]] >= 0
+            with_output_to_variable worst_path {report_checks -from $enable -to $ends -path_delay $delay -format full -digits 1}
+            with_output_to_variable list {report_checks -from $enable -to $ends -path_delay $delay -group_path_count 10 -format end -digits 1}
+            if {![regexp {slack} $worst_path]} {
+                error "flat_timing: report_checks gave no $check path from scan_en to the $group at $corner"
+            }
+            append paths "\n$check paths from scan_en to the $group, $corner\n$list\nWorst $check path from scan_en to the $group, $corner\n$worst_path"
+        }
+    }
+    set verdict [expr {$failures ? "FAIL" : "PASS"}]
+    write_line "RESULT ${mode}_${corner}_failed_figures $failures <=0 $verdict $note"
+    puts $report $paths
+    close $report
+    exit [expr {$failures ? 1 : 0}]
 }
 
 # SLACK
