@@ -7,6 +7,7 @@ dwu_part,excepted_endpoints,0
 dwu_part,exceptions,2
 dwu_part,hold_slack_ns,0.009617
 dwu_part,period_ns,0.909
+dwu_part,power_mw,78.2103
 dwu_part,setup_slack_ns,0.01855
 dwu_part,synth_cells,42118
 dwu_part,timed_endpoints,47520
