@@ -545,6 +545,76 @@ with their test enable on ``scan_en``. ``SDFH`` has only an inverted output,
 so the chains invert. The RTL ties the scan outputs low, and the flow swaps the
 flops after the floorplan and stitches the chains by location.
 
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` falls after the last shift edge of a load and must be low at
+every scan flop's and clock gate's ``SE`` pin before the capture edge, one
+shift period (10 ns) later. After capture it rises again before the first
+shift edge of the unload. It takes the scan ports' budget: the tester
+changes it between 0 and 4.0 ns (40% of the shift period) after the mean
+clock arrival at the registers of each shift clock. At every ``SE`` pin it
+must then
+
+* arrive, with that pin's setup time, before the pin's capture edge: at the
+  latest 10 ns - 4.0 ns - 30 ps of uncertainty after the mean arrival, plus
+  the pin's own clock offset from the mean;
+* arrive no earlier than that pin's hold time after its last shift edge, plus
+  8 ps of uncertainty, for a change at the mean arrival itself.
+
+``scan_out`` is gated by ``scan_en``, so the same change also reaches the
+scan outputs, which keep their 40% output budget.
+
+Both sign-off modes hold ``scan_en`` constant, so the sign-off command does
+not time it. Our flat timing of the routed layouts of both levels does
+(``make flat-timing``, sessions ``enable`` at SS and FF, shift constraints
+with ``scan_en`` free, extracted parasitics and 5% OCV). The tree delay is
+taken from the port, its outside driver included, to each ``SE`` pin.
+Figures from the clean sign-off run of release 1.2 (record "Release 1.2
+sign-off"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Level
+     - ``SE`` pins
+     - Latest tree delay
+     - Earliest tree delay
+   * - SS
+     - top
+     - 6,689
+     - 608.6 ps
+     - 146.5 ps
+   * - SS
+     - partition (four copies)
+     - 45,592
+     - 873.3 ps
+     - 344.8 ps
+   * - FF
+     - top
+     - 6,689
+     - 365.3 ps
+     - 77.5 ps
+   * - FF
+     - partition (four copies)
+     - 45,592
+     - 497.7 ps
+     - 188.6 ps
+
+Setup at the ``SE`` pins has 4,905.8 ps to spare at SS (5,385.0 ps at FF),
+so the tree could take about 5 ns more. Hold at the ``SE`` pins has
+39.3 ps to spare at SS and misses by up to 0.4 ps at FF, at five
+top-level flops of ``u_ingress`` three buffers from the west pin (the worst
+``u_ingress.bcast_data[70]``, whose clock arrives 65.2 ps after the
+reference register's in that check, against 78.7 ps through the tree). So
+``scan_en`` does not meet its budget's early bound: at FF the tester must
+change it at least 0.4 ps after the mean core clock arrival. The miss is
+listed among the open items of the README and the integration notes, and
+the layout is unchanged for it. The gated scan outputs have
+1,003.8 ps of setup and 125.0 ps of hold to spare at SS, and
+1,440.5 ps and 53.9 ps at FF.
+
 Floorplan
 ---------
 
@@ -736,19 +806,19 @@ its pad at points along their length.
      - Top (2.0%)
      - Sum (3%)
    * - VDD
-     - 0.99%
+     - 0.94%
      - 1.57%
-     - 2.56%
+     - 2.51%
    * - VSS
-     - 0.86%
+     - 0.64%
      - 1.81%
-     - 2.67%
+     - 2.46%
 
-The top's figures come from its sign-off drop check. The sign-off command
-takes no register-file power of zero, so the partition's figures come from
-our own drop run on the routed partition with the instance powers of the
-command's analysis (record "Top supply drop"). All drop figures rest on the
-register files' typical-only model and are estimates.
+Each level's figures come from its own sign-off drop check in the clean
+sign-off run of release 1.2 (record "Release 1.2 sign-off"), and the top
+counts each partition at the 78.21 mW of the partition's own sign-off run.
+All drop figures rest on the register files' typical-only model and are
+estimates.
 
 Constraints and budgets
 -----------------------
@@ -806,7 +876,8 @@ Other targets from the specification's section "Targets": SLVT cells at most 35%
 all cells with LVT unrestricted, a starting partition utilization of 63%, and
 the latency and skew limits above. Our own scripts measure the Vt mix,
 utilization, skew, both latencies and flat timing. Flat timing runs in both
-modes, ``func`` and ``shift``, at SS and at FF, one session each.
+modes, ``func`` and ``shift``, at SS and at FF (``func`` at TT too), and
+times ``scan_en`` in test at SS and FF, one session each.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -967,7 +1038,8 @@ are the same to 0.1 ps in ``func`` and ``shift``, because case analysis
 changes no path that reaches a partition pin, except that ``scan_in`` is
 untimed in ``func`` and ``scan_en`` in both modes. Each budget holds in both
 modes. ``scan_en`` has no context in either mode, so it keeps the former 30%
-of the functional period, which only steers the flow's repair.
+of the functional period, which only steers the flow's repair. Its timing in
+test is in "Scan enable timing" above.
 
 Most groups are set by one or two instances. The status budget is set by
 ``stat_idle`` of ``u_part_sw``, which needs about twice the time of the other
