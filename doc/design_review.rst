@@ -10,12 +10,11 @@ interface note.
 
 Bench runs are named by their plusargs (``+test=NAME``), and our own checks
 by their make targets. Each passing item names the last run that passed
-it. "Sign-off 21c2eb0" is the clean ``make signoff`` of release 1.1 at commit
-21c2eb0 (run record "Release 1.1 sign-off"), in which the sign-off command
-left the partition open on its power and drop checks alone, which it cannot
-run with the register files at their model's power, and the top open only on
-that partition, while our own checks all passed. Its bench checks run every
-plusarg named here. "CI" is a step of ``make test``, which runs on every
+it. "Sign-off af92284" is the clean ``make signoff`` of release 1.2 at commit
+af92284 (run record "Release 1.2 sign-off"), in which the sign-off command
+said SIGNOFF PASS at both levels, and our own checks all passed but the
+hold of ``scan_en`` at FF, 0.4 ps short at the early bound of its budget.
+Its bench checks run every plusarg named here. "CI" is a step of ``make test``, which runs on every
 landing and keeps no run record of its own. Figures and checks
 from the flow are recorded in ``runs/``.
 
@@ -42,8 +41,8 @@ from the flow are recorded in ``runs/``.
        holds beats in flight.
      - * ``make latency`` on the routed levels: 6 cycles for a beat that passes
          the FIFO and 7 for one that waits in it with ``drain_ready`` low
-         (sign-off 21c2eb0)
-       * ``+test=backpressure`` (sign-off 21c2eb0)
+         (sign-off af92284)
+       * ``+test=backpressure`` (sign-off af92284)
    * - R2
      - Partition ``p`` gets its gradient beats ``4p`` cycles after partition
        0, so the partitions run at least 12 cycles apart. A mode write between
@@ -55,9 +54,9 @@ from the flow are recorded in ``runs/``.
        sends them with the token on the broadcast. The engines wait for the
        tag, and the partitions latch nothing themselves.
      - * ``+test=clear_mode`` (one mode per tile, 1,024 beats per tile, with
-         ``grad_valid`` gaps) (sign-off 21c2eb0)
-       * ``+test=gelu`` (sign-off 21c2eb0)
-       * ``+test=random`` (sign-off 21c2eb0)
+         ``grad_valid`` gaps) (sign-off af92284)
+       * ``+test=gelu`` (sign-off af92284)
+       * ``+test=random`` (sign-off af92284)
    * - R3
      - With two raw slots freed only when a token retired, eight columns at
        one per 16 cycles (113 cycles plus the pipeline's latency) and a refill
@@ -65,9 +64,9 @@ from the flow are recorded in ``runs/``.
      - serious
      - A shadow bank holds the next token's coefficients, and a raw slot is
        freed once its columns have entered the engine.
-     - * ``+test=workload`` (``token_cycles`` of 128) (sign-off 21c2eb0)
+     - * ``+test=workload`` (``token_cycles`` of 128) (sign-off af92284)
        * ``+test=backpressure`` and ``+test=edges`` (gradient beats late or
-         held back) (sign-off 21c2eb0)
+         held back) (sign-off af92284)
        * ``make unit-deriv`` (a token every 103 to 104 cycles) (CI)
    * - R4
      - With, say, 95,000 cells at ``LANES`` = 8 and 58,000 at 4, the rule
@@ -79,7 +78,7 @@ from the flow are recorded in ``runs/``.
        a partition above about 110,000 cells forces a lower value.
      - * record "First synthesis and sizing", not repeated since
        * goal ``bench_token_cycles`` against ``+test=workload`` (128) (sign-off
-         21c2eb0)
+         af92284)
    * - R5
      - ``rst_n`` falls between edges with ``act_valid`` and ``act_ready``
        high. ``act_ready`` stays high to the next edge, where the sender
@@ -87,7 +86,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - Every ready and valid output is forced low by the synchronized reset
        before the logic behind it is reset.
-     - * ``+test=core_reset`` (sign-off 21c2eb0)
+     - * ``+test=core_reset`` (sign-off af92284)
        * ``make unit-top`` (edges counted from the fall) (CI)
    * - R6
      - A write whose address phase comes just after ``hresetn`` rises is
@@ -97,7 +96,7 @@ from the flow are recorded in ``runs/``.
      - Address-phase registers without reset, and ``ahb_hreadyout`` held low
        for a data phase that begins in reset until the reset ends.
      - * ``+test=fabric_reset`` (write in the first cycle, read back) (sign-off
-         21c2eb0)
+         af92284)
        * ``+test=fabric_reset`` and ``+test=ahb`` (the edge at which that write
          ends, 4th in functional operation and 3rd in test mode) (CI)
    * - R7
@@ -108,14 +107,14 @@ from the flow are recorded in ``runs/``.
      - Feed points along the M9 straps under each bump pad, and the M8 and
        M9 straps sized from the first workload power before they are frozen.
      - * Sign-off IR check of the top with the workload's power
-         (sign-off 21c2eb0)
-       * ``make ir-sum``, with our own routed drop run of the partition
-         (sign-off 21c2eb0)
+         (sign-off af92284)
+       * Sign-off IR check of the partition with the workload's power
+         (sign-off af92284)
+       * ``make ir-sum`` (sign-off af92284)
 
        At the register files' model power the top reads 1.57% (VDD) and
-       1.81% (VSS), the partition 0.99% and 0.86% in our own routed run,
-       since the sign-off command stops the partition's drop check, and the
-       sums are 2.56% and 2.67% (record "Top supply drop").
+       1.81% (VSS), the partition 0.94% and 0.64%, and the sums are 2.51%
+       and 2.46% (record "Release 1.2 sign-off").
    * - R8
      - The catch-all port budget has no mode, so in ``func`` a ``scan_out``
        fed by a chain ending 490 to 650 um from the west pins needs about
@@ -123,9 +122,9 @@ from the flow are recorded in ``runs/``.
      - serious
      - Every chain starts and ends at top flops beside the west-edge scan
        pins, and ``scan_out`` is gated by ``scan_en``.
-     - * Sign-off timing of the top in ``func`` (sign-off 21c2eb0)
+     - * Sign-off timing of the top in ``func`` (sign-off af92284)
        * ``make scan-top`` (``scan_out`` low while ``scan_en`` is low)
-         (sign-off 21c2eb0)
+         (sign-off af92284)
    * - R9
      - Port registers must arrive within 45 ps of their mean. With about 230
        west and 275 east port registers, a 100 ps end-to-end difference puts
@@ -134,8 +133,8 @@ from the flow are recorded in ``runs/``.
      - minor
      - Both ends are fed from matched branches at the die center.
      - * ``make flat-timing`` in both modes at SS and FF (west 5.6 ps, east
-         5.6 ps from the mean at SS) (sign-off 21c2eb0)
-       * sign-off clock check of the top (sign-off 21c2eb0)
+         5.6 ps from the mean at SS) (sign-off af92284)
+       * sign-off clock check of the top (sign-off af92284)
    * - R10
      - ``x = c = 2^64`` with ``acc = -FLT_MAX`` gives infinity if the product
        is rounded to FP32 first and 2\ :sup:`104` if only the sum is rounded.
@@ -145,8 +144,8 @@ from the flow are recorded in ``runs/``.
      - The product is exact with a widened exponent, and only the sum is
        rounded and flushed.
      - * ``make model-test`` (CI)
-       * ``+test=special`` (sign-off 21c2eb0)
-       * ``+test=edges`` (sign-off 21c2eb0)
+       * ``+test=special`` (sign-off af92284)
+       * ``+test=edges`` (sign-off af92284)
    * - R11
      - A register behind a clock gate whose enable is "beat arrives" gets no
        edge in reset, so from a random start a slot can read full.
@@ -154,7 +153,7 @@ from the flow are recorded in ``runs/``.
      - Every clock gate's enable includes its domain's reset.
      - * ``make xcheck`` (CI), first recorded in "Four-state
          reset check"
-       * sign-off's gate-level bench runs from random starts (sign-off 21c2eb0)
+       * sign-off's gate-level bench runs from random starts (sign-off af92284)
        * ``make unit-part`` (every clock gate of the partition open while
          ``rst_n`` is low) (CI)
    * - R12
@@ -165,7 +164,7 @@ from the flow are recorded in ``runs/``.
      - None. The ceiling is kept because synthesis settings alone move the
        count by half. The machine's fit is enforced by the sizing rule of R4.
      - * record "First synthesis and sizing" (42,047 cells), not repeated since
-       * sign-off size check of the partition (sign-off 21c2eb0)
+       * sign-off size check of the partition (sign-off af92284)
    * - R13
      - ``drain_ready`` low stopped the drain frame. A receiver that waits for
        ``drain_valid`` before raising ``drain_ready`` then never sees a beat,
@@ -174,8 +173,8 @@ from the flow are recorded in ``runs/``.
      - The frame advances on FIFO credit, so beats reach the port with
        ``drain_valid`` high while ``drain_ready`` is low.
      - * ``+test=backpressure``, whose receiver waits for ``drain_valid``
-         (sign-off 21c2eb0)
-       * ``+test=random`` (sign-off 21c2eb0)
+         (sign-off af92284)
+       * ``+test=random`` (sign-off af92284)
    * - R14
      - The synchronized reset asserted asynchronously and forced ready and
        valid low at any phase of ``clk``, so running neighbours saw those
@@ -183,8 +182,8 @@ from the flow are recorded in ``runs/``.
      - serious
      - Assertion is synchronized too, and the outputs fall one cycle before
        the flops are reset.
-     - * ``+test=core_reset`` (sign-off 21c2eb0)
-       * ``+test=fabric_reset`` (sign-off 21c2eb0)
+     - * ``+test=core_reset`` (sign-off af92284)
+       * ``+test=fabric_reset`` (sign-off af92284)
        * ``make unit-top`` (CI)
    * - R15
      - A tile took its mode from the first token after ``act_last``. A clear
@@ -193,7 +192,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - A token that carries a clear starts the tile, and its own tag's mode
        applies until ``act_last``.
-     - * ``+test=clear_mode`` (sign-off 21c2eb0)
+     - * ``+test=clear_mode`` (sign-off af92284)
        * ``make model-test`` (CI)
    * - R16
      - A write whose address phase was taken just before the synchronized
@@ -202,7 +201,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - A data phase still open when the synchronized reset asserts is
        dropped. It ends after the reset with OKAY and no effect.
-     - ``+test=fabric_reset`` (sign-off 21c2eb0)
+     - ``+test=fabric_reset`` (sign-off af92284)
    * - R17
      - On release, outputs gated by the synchronizer alone rise one cycle
        before the flops leave reset, which are reset from one stage later. A
@@ -211,7 +210,7 @@ from the flow are recorded in ``runs/``.
      - Outputs are held low until the later reset stage has also released,
        so the first transfer lands on running logic.
      - * ``+test=core_reset`` and ``+test=fabric_reset``, each with an access
-         in the first cycle after the reset ends (sign-off 21c2eb0)
+         in the first cycle after the reset ends (sign-off af92284)
        * ``make unit-top`` (edges counted from the rise) (CI)
    * - R18
      - A partition starts a tile only after draining the last, which takes
@@ -222,7 +221,7 @@ from the flow are recorded in ``runs/``.
        fix the macro count. The 128-cycle figure holds within a tile, and the
        interface note defines ``token_cycles`` that way and states the cost
        of a tile boundary.
-     - ``+test=workload`` (sign-off 21c2eb0)
+     - ``+test=workload`` (sign-off af92284)
    * - R19
      - ``rst_n`` had two synchronizers, one for the drain port and one for
        everything else. A short or edge-aligned pulse could resolve low in one
@@ -235,7 +234,7 @@ from the flow are recorded in ``runs/``.
        (``west_rst``, ``east_rst``), and every flop reset is one stage after
        those copies.
      - * ``make unit-top`` (edges counted from the fall and the rise) (CI)
-       * ``+test=core_reset`` (sign-off 21c2eb0)
+       * ``+test=core_reset`` (sign-off af92284)
        * ``make xcheck`` (CI)
    * - R20
      - The east port was said to be out of reach of a gate from the die
@@ -245,7 +244,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - As R19. Both edges are gated from a copy beside them, and neither gate
        crosses the die.
-     - Sign-off timing of the top in ``func``, at both edges (sign-off 21c2eb0)
+     - Sign-off timing of the top in ``func``, at both edges (sign-off af92284)
    * - R21
      - The documents did not say which mode a later token of a tile carries,
        so a tag could be read as the register's mode at that token.
@@ -253,7 +252,7 @@ from the flow are recorded in ``runs/``.
      - The specification states that ingress holds the tile's mode from its
        first token and sends it in every tag of the tile, and that each engine
        takes the mode of its own token's tag. The RTL does both.
-     - * ``+test=clear_mode`` (sign-off 21c2eb0)
+     - * ``+test=clear_mode`` (sign-off af92284)
        * ``make unit-top`` (tags of every token) (CI)
    * - R22
      - CTRL and CMD written back to back cross in separate synchronizers. If
@@ -276,7 +275,7 @@ from the flow are recorded in ``runs/``.
        for its end. The second ERROR cycle keeps ``ahb_hresp`` high.
      - * ``make unit-top`` (read open at the reset, ERROR across the reset,
          write offered as ``hresetn`` rises) (CI)
-       * ``+test=fabric_reset`` (sign-off 21c2eb0)
+       * ``+test=fabric_reset`` (sign-off af92284)
    * - R24
      - The specification said the drain FIFO is bypassed while empty, which
        would overwrite a port register still held by ``drain_ready`` low.
@@ -286,5 +285,5 @@ from the flow are recorded in ``runs/``.
        register empty or taken in that cycle) and that the credit reserves
        two beats a slot at issue and frees them at the final merge or when
        they leave the FIFO.
-     - * ``+test=backpressure`` (sign-off 21c2eb0)
+     - * ``+test=backpressure`` (sign-off af92284)
        * ``make unit-top`` (random and long drain stalls) (CI)

@@ -211,25 +211,25 @@ are fed from matched branches at the center.
      - 594.2, 612.1, 630.7 ps
      - 435.4, 449.8, 474.6 ps
      - 342.2, 357.8, 386.1 ps
-     - "Release 1.1 sign-off"
+     - "Release 1.2 sign-off"
    * - ``hclk`` insertion delay (earliest, mean, latest)
      - 83.4, 84.4, 85.6 ps
      - 60.1, 61.3, 62.4 ps
      - 46.9, 48.2, 49.3 ps
-     - "Release 1.1 sign-off"
+     - "Release 1.2 sign-off"
    * - Core skew across both levels (limit 120 ps)
      - 36.5 ps
      - 39.2 ps
      - 43.9 ps
-     - "Release 1.1 sign-off"
+     - "Release 1.2 sign-off"
    * - West and east port registers from their mean (limit 45.45 ps)
      - 5.6 ps, 5.6 ps
      - 7.1 ps, 6.3 ps
      - 7.9 ps, 6.0 ps
-     - "Release 1.1 sign-off"
+     - "Release 1.2 sign-off"
 
 The flat figures come from ``make flat-timing`` in the clean sign-off run of
-release 1.1, on the sign-off netlists and extraction of both levels, with
+release 1.2, on the sign-off netlists and extraction of both levels, with
 each clock's insertion delay taken from its port to its register and
 register-file clock pins (221 ``hclk`` sinks, 51,794 core sinks). The
 earliest core sink is in ``u_part_sw`` and the latest in the drain merge.
@@ -308,10 +308,11 @@ The static drop limit of 3% per rail is shared between our two levels, 1.0%
 in the partitions and 2.0% in the top, counted from the bump feed points, so
 the package and the bumps are outside it. The register files count at their
 kit model's own power on the workload, about 6.05 mW each, since that is
-above the specification's estimates of 2.0 mW (128x64) and 1.2 mW (64x64).
-The partition then draws 78.21 mW and the whole block 324.38 mW. The figures
-below come from the clean sign-off run of release 1.1 (record "Release 1.1
-sign-off").
+above the specification's estimates of 2.0 mW (128x64) and 1.2 mW (64x64),
+and no power is added to them. The partition then draws 78.21 mW and the
+whole block 324.38 mW, with each partition counted at the power of the
+partition's own sign-off run. The figures below come from the clean
+sign-off run of release 1.2 (record "Release 1.2 sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -321,22 +322,20 @@ sign-off").
      - Top (limit 2.0%)
      - Sum (limit 3%)
    * - VDD
-     - 0.99%
+     - 0.94%
      - 1.57%
-     - 2.56%
+     - 2.51%
    * - VSS
-     - 0.86%
+     - 0.64%
      - 1.81%
-     - 2.67%
+     - 2.46%
 
-The top's figures are its sign-off drop check's. The sign-off command takes
-no register-file power of zero and so stops the partition's power and drop
-checks, which stay on the open list. The partition's figures come from our
-own drop run on the routed partition, fed along its M6 supply pins, with the
-power that the command's analysis wrote for each instance; the command's
-own drop check, run once in a scratch configuration, read 0.94% and 0.64%
-for the same layout (record "Top supply drop"). The top gives each partition
-that summed power.
+Each level's figures are its own sign-off drop check's. The partition's
+worst points are clock buffers on its north rail (``clkbuf_7_2__f_clk`` for
+VDD, ``clkbuf_leaf_91_clk`` for VSS), fed from the nearest M6 pin. Our own
+drop run on the routed partition, fed along its M6 supply pins with the
+same instance powers, reads 0.99% and 0.86%; ``make ir-sum`` prints it
+beside the sign-off figure as a cross-check and does not judge it.
 
 The bump array is the supply that the cluster must provide, as described
 above. The register files have a typical timing and power view only, so drop
@@ -369,7 +368,20 @@ with 20 branch and 231 leaf buffers below it. At SS its loads see 162 to
 643 ps of latency and at most 113.7 ps of slew, in the flow's own timing of
 the layout of commit c7400fe. The flow bounds these paths by one shift
 period (10 ns). Both sign-off modes hold ``scan_en`` constant, so the
-sign-off command did not time them.
+sign-off command does not time them; our flat timing does.
+
+``scan_en`` takes the scan ports' budget: the tester changes it between 0
+and 4.0 ns (40% of the 10 ns shift period) after the mean clock arrival of
+each shift clock, after the last shift edge, and it must reach every scan
+flop's and clock gate's ``SE`` pin with its setup before the capture edge,
+and not before its hold time after the last shift edge (the specification's
+section "Scan enable timing"). In the clean sign-off run of release 1.2,
+flat across both levels with extracted parasitics, the tree takes at most
+608.6 ps to a top flop and 873.3 ps to a partition flop at SS (365.3 ps and
+497.7 ps at FF), and at least 77.5 ps at FF. Setup has 4.9 ns to spare.
+Hold misses by up to 0.4 ps at FF at five top flops of ``u_ingress`` near
+the west pin, so at FF the tester must change ``scan_en`` at least 0.4 ps
+after the mean core clock arrival; this stands among the open items below.
 
 Partition port budgets
 ----------------------
@@ -505,39 +517,20 @@ up by the next rebuild.
 Open items
 ----------
 
-The design is not signed off. In the clean sign-off run of release 1.1
-(commit 21c2eb0) the sign-off command passes every check of both levels but
-the partition's power and drop checks. It refuses the specification's
-register-file power setting of zero, which counts the register files at
-their model's own power, and stops both checks without a figure. The top's
-levels check then reports the partition as open. Both items stand in
-``signoff/pending`` as faults of the command:
+In the clean sign-off run of release 1.2 (record "Release 1.2 sign-off") the
+sign-off command passes every check of both levels, and both levels say
+SIGNOFF PASS, also in the release runs. ``signoff/pending`` is empty. The
+items below are our own checks' misses and the limits of what was measured.
 
-.. list-table::
-   :header-rows: 1
+Open:
 
-   * - Item
-     - Key
-     - Limit
-     - Figure of our own check in its place
-   * - Power of the partition
-     - ``dwu_part:power``
-     - (no limit)
-     - 78.21 mW, the sum of the command's instance powers
-   * - Static IR drop of the partition
-     - ``dwu_part:ir``
-     - 1.0% share of each rail
-     - 0.99% VDD, 0.86% VSS (own routed drop run)
-
-Also open:
-
+* ``scan_en`` misses hold by up to 0.4 ps at FF at five top flops of
+  ``u_ingress``, if the tester changes it at the mean core clock arrival, the
+  early bound of its budget (flat timing, session ``enable`` at FF). The
+  tester must change it at least 0.4 ps later. The layout is unchanged for
+  it.
 * Timing and power through the register files rest on a typical-only model
   and are estimates.
 * Unit benches, which may look inside the design, catch six mutants that
   the sign-off command's draw still counts as survivors, since that draw
   runs the testbench alone (record "Mutant survivors of release 1.0").
-
-Not run:
-
-* The late budget of ``scan_en`` was not derived, because no sign-off mode
-  times it.
