@@ -282,7 +282,17 @@ estimates. Register-file timing rests on the kit's typical-only view.
    * - `release-1.1 <release_1_1.rst>`_
      - 21c2eb0
      - both, and flat
-     - clean ``make signoff``: partition SIGNOFF OPEN on power and ir (command cannot run them), top SIGNOFF OPEN on levels
+     - clean ``make signoff``: partition SIGNOFF OPEN on power and ir (stopped on the limits' register-file power of zero; see the record's correction), top SIGNOFF OPEN on levels
+     - +18.6 partition, +6.1 top, +9.0 flat
+     - 0
+     - +9.6 partition, +11.4 top, +9.6 flat (FF)
+     - n/a
+     - 0
+     - 8,343 partition, 5,378 top (cell area)
+   * - `release-1.2 <release_1_2.rst>`_
+     - af92284
+     - both, and flat
+     - clean ``make signoff``: SIGNOFF PASS at both levels, also with ``--release``; own checks all pass but ``scan_en`` hold at FF (-0.4 ps)
      - +18.6 partition, +6.1 top, +9.0 flat
      - 0
      - +9.6 partition, +11.4 top, +9.6 flat (FF)
@@ -306,6 +316,6 @@ The two top-supply-drop rows ran the drop checks alone. The first row's
 figures (top 1.94% VDD and 2.24% VSS, partition 0.94% and 0.64%) and the
 second's, at the register files' model power, stand in the record.
 
-The clean-signoff row is the run of release 1.0 and the release-1.1 row that
-of release 1.1. Their drop, skew, latency and port-budget figures stand in
-their records.
+The clean-signoff row is the run of release 1.0, the release-1.1 row that
+of release 1.1 and the release-1.2 row that of release 1.2. Their drop,
+skew, latency and port-budget figures stand in their records.

@@ -229,3 +229,19 @@ Not run or not judged
   swapped flops without supply connections until the clock tree stage
   connects them. It runs from ``CHECK_STAGE=cts`` on, and the routed checks
   above do not use it.
+
+Correction
+----------
+
+The cause given above for the partition's open power and drop checks was
+wrong. The locked partition limits of this release set the register-file
+power setting to zero, and that value, not the sign-off command, was at
+fault: the command adds that setting to each instance of the named macro on
+top of its model's own power, so it must be above zero where it is given,
+and a macro that it does not name gets nothing added. The corrected limits
+give no such setting, the register files then count at their model's own
+power as the specification intends, and the two rows of ``signoff/pending``
+whose reasons began ``tool:`` were untrue and are removed. The figures above
+stand as measured. Release 1.2 (record "Release 1.2 sign-off") runs both
+levels under the corrected limits. The pre-route drop estimate's stop at the
+placed top is mended there too.

@@ -165,3 +165,14 @@ Seen to fail once: a copy of the instance powers scaled by 1.3 read 1.29% and
 1.12% (FAIL), the top's instance powers in place of the partition's stopped
 the run (``FILLER_0_5248 of the power file is not in the layout``), and a
 ``macro_mw.dwu_part`` of 70.0 failed ``top_part_power_mw`` against 78.21.
+
+Correction: the stop of the partition's power check above came from the
+register-file power setting of zero in the partition limits of that time,
+not from a fault of the sign-off command, which adds the setting to each
+instance of the named macro and so wants it above zero where it is given.
+The corrected limits give no setting, and the command then runs both checks
+with the register files at their model's own power. The top's configuration
+no longer sets a partition power, so each partition counts with the power of
+the partition's own sign-off run, and ``make ir-sum`` takes the partition's
+share from its sign-off drop check, with our own routed run beside it as an
+unjudged cross-check (record "Release 1.2 sign-off").
