@@ -12,40 +12,56 @@ register-file macros in all.
 
 The picture is made by `make top-final` from the routed top (its
 `final.png`) and scaled down for this page; `doc/images/part_final.png` shows
-the routed partition. The layouts of release 1.1 are those of release 1.0.
+the routed partition. The layouts of releases 1.1 and 1.2 are those of
+release 1.0.
 
-**The design is not signed off.** Release 1.1 is commit 21c2eb0, and every
-figure below comes from one clean `make signoff` at that commit (record
-"Release 1.1 sign-off", runs/release_1_1.rst). The sign-off command passes
-every check of both levels but the partition's power and static drop checks,
-and gives SIGNOFF OPEN at both levels. Those two checks stop with an error:
-the specification counts the register files at their model's own power by a
-register-file power setting of zero, and the command takes no setting of
-zero. Both stand in `signoff/pending` as faults of the command (reason
-`tool:`), and the top's levels check reports the partition as open. In their
-place our own drop run on the routed partition, with the power that the
-command's analysis wrote for each instance, reads 0.99% (VDD) and 0.86%
-(VSS) against the partition's 1.0% share. Our own checks all pass. With
-`--release` the command fails the partition on those two items alone and the
-top on the partition alone. `make handoff` on the same build wrote the
-integrator's views, and their checks passed. The RTL is frozen (see the specification's "RTL freeze").
+**Both levels are signed off.** Release 1.2 is commit af92284. One clean
+`make signoff THREADS=8` at that commit, from an empty `build/` and an empty
+`HOME`, ended with SIGNOFF PASS for the partition and for the top, and
+`signoff run --release` on that build gave SIGNOFF PASS at both levels
+(record "Release 1.2 sign-off", runs/release_1_2.rst). `signoff/pending` is
+empty. `make handoff` on the same build wrote the integrator's views, and
+their checks passed. Every figure below comes from that run. Of our own
+checks, one misses: `scan_en` is 0.4 ps short of hold at FF if the tester
+changes it at the early bound of its budget (see "Open"), so the `checks`
+step of `make signoff` fails and the run closed at 8 of 9 steps passed. The
+RTL is frozen (see the specification's "RTL freeze").
 
-Release 1.0 was commit 5a3d2fd. There the partition passed the command and
-the top was open on its VSS share of the static drop, 2.24% against 2.0%,
-with the register files counted at their model's power plus the
-specification's estimates (record "Clean sign-off").
+Release 1.1 was commit 21c2eb0. There the sign-off command passed every
+check but the partition's power and static drop checks, which stopped with
+an error on the locked limits' register-file power setting of zero; the
+partition and the top said SIGNOFF OPEN, and both failed their release runs
+(record "Release 1.1 sign-off", with its correction). Release 1.0 was commit
+5a3d2fd. There the partition passed the command and the top was open on its
+VSS share of the static drop, 2.24% against 2.0%, with the register files
+counted at their model's power plus the specification's estimates (record
+"Clean sign-off").
 
-Closed in release 1.1:
+Closed in release 1.2:
+
+* the partition's power and static drop checks, under the corrected limits
+  that add no power to the register files (78.21 mW; 0.94% VDD, 0.64% VSS
+  against 1.0%), and with them the top's levels check
+* each partition counted at the power of its own sign-off run in the top's
+  power and drop checks, with no power set by hand
+* supply connection in every saved database: the top's scan swap leaves no
+  flop off the supply nets, so the pre-route drop estimate runs on the
+  placed top (routed layouts unchanged)
+* the timing of `scan_en` from the last shift edge to the capture edge,
+  written in the specification ("Scan enable timing") and measured flat at
+  SS and FF
+
+Closed in release 1.1 and still closed:
 
 * the top's share of the static drop on both rails (1.57% VDD, 1.81% VSS),
   with the register files at their model's power
 * the test-mode reset bypass mutant, now caught by the bench at the edge
   that the interface note gives, and unit checks that catch every other
   survivor of release 1.0's draw
-* the top bench in the project's simulator, whose stop at time 0 came from
-  the bench's missing time unit; CI now runs every top bench run there
+* the top bench in the project's simulator; CI runs every top bench run
+  there
 * flat timing at the typical corner, and each clock's insertion delay at
-  SS, TT and FF in a run record
+  SS, TT and FF
 
 Closed in release 1.0 and still closed:
 
@@ -58,15 +74,19 @@ Closed in release 1.0 and still closed:
 
 Open:
 
-* the partition's power and static drop checks, which the sign-off command
-  cannot run at the specification's register-file power (our own drop run
-  stands in and passes)
+* `scan_en` hold at FF: with the tester changing `scan_en` at the mean core
+  clock arrival, the early bound of the scan ports' budget, five top flops
+  of `u_ingress` near the west pin miss hold by up to 0.4 ps (flat timing,
+  session `enable` at FF). The tester must change it at least 0.4 ps later.
+  The layout was not changed for it.
 * the register files' timing and power, which rest on a typical-only model
   and are estimates
+* six mutants that the sign-off command's draw counts as survivors; unit
+  benches catch each of them (record "Mutant survivors of release 1.0")
 
 ## Targets and results
 
-All figures are from the clean sign-off run of release 1.1 at 21c2eb0.
+All figures are from the clean sign-off run of release 1.2 at af92284.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -79,10 +99,11 @@ All figures are from the clean sign-off run of release 1.1 at 21c2eb0.
 | Core skew across both levels | 120 ps | 36.5 ps SS, 39.2 ps TT, 43.9 ps FF (flat) | `make flat-timing` |
 | Port registers from their mean | 45 ps | west 5.6 ps, east 5.6 ps (flat, SS) | `make flat-timing` |
 | Partition port budgets | every context within its group's budget | all four contexts pass, 7.2 ps least headroom | `make port-budgets` |
-| Static IR drop, partition share | 1.0% | 0.99% VDD, 0.86% VSS (own routed run; the command's check cannot run) | `make ir-sum` |
+| Scan enable, last shift edge to capture (shift, 10 ns) | changed 0 to 4.0 ns after the mean clock arrival, at every `SE` pin with setup before capture and after hold | tree at most 608.6 ps top, 873.3 ps partition (SS); setup +4,905.8 ps; hold +39.3 ps SS, **-0.4 ps FF (miss)** | `make flat-timing` |
+| Static IR drop, partition share | 1.0% | 0.94% VDD, 0.64% VSS | partition sign-off ir |
 | Static IR drop, top share | 2.0% | 1.57% VDD, 1.81% VSS | top sign-off ir |
-| Static IR drop, both levels | 3% per rail | 2.56% VDD, 2.67% VSS | `make ir-sum` |
-| Power on the workload | (no limit) | 78.21 mW partition (sum of the command's instance powers), 324.38 mW top | sign-off power, `make ir-sum` |
+| Static IR drop, both levels | 3% per rail | 2.51% VDD, 2.46% VSS | `make ir-sum` |
+| Power on the workload | (no limit) | 78.21 mW partition, 324.38 mW top with each partition at 78.21 mW | sign-off power, `make ir-sum` |
 | SLVT share | at most 35% | 0% at both levels | `make vt-share` |
 | Partition starting utilization | 63% | 63.8% at the floorplan | `make utilization` |
 | Cells | 140,000 partition, 60,000 top (ceilings) | 42,118 partition, 15,599 top, as the sign-off command counts them | sign-off size |
@@ -90,12 +111,12 @@ All figures are from the clean sign-off run of release 1.1 at 21c2eb0.
 
 The register files carry only a typical timing and power view. Their power
 in the drop figures is the model's own on the workload, about 6.05 mW each,
-above the specification's estimates of 2.0 mW and 1.2 mW, so timing through
-them and the drop figures are estimates.
+above the specification's estimates of 2.0 mW and 1.2 mW, with nothing
+added, so timing through them and the drop figures are estimates.
 
 Runs and their records are in [runs/](runs/README.rst), and the sign-off
-figures of each level in `runs/signoff.csv`. Open items stand in
-`signoff/pending`.
+figures of each level in `runs/signoff.csv`. The sign-off command's open
+items would stand in `signoff/pending`, which is empty.
 
 ## Building and testing
 
@@ -135,17 +156,18 @@ A stage reruns only when the content of one of its inputs has changed, so a
 clean rebuild starts from an empty `build/`.
 
 `make checks` runs flat timing of both levels (`func` at SS, TT and FF,
-`shift` at SS and FF, with each clock's insertion delay in the reports), the
+`shift` at SS and FF, with each clock's insertion delay in the reports, and
+`scan_en` from the last shift edge to the capture edge at SS and FF), the
 two latencies, the SLVT share, the partition's starting utilization and the
 summed IR drop, then writes a summary of every result line. Every check runs
 even after one has failed. `CHECK_STAGE` picks the data read: `place` (the
 default) or `cts` take each level's database with estimated parasitics, and
 `route` takes the sign-off runs' netlists and extracted parasitics. At
-`route`, the summed drop takes the top's share from its sign-off run and the
-partition's from our own drop run on the routed partition (`make
-ir-routed`), which stands in for the partition's sign-off drop check, and it
-checks that the top's configuration gives each partition at least the power
-of the partition's sign-off analysis. `make flat-timing`, `make
+`route`, the summed drop takes each level's share from its sign-off drop
+check, and checks that the top's power counts every partition at the power
+of the partition's own sign-off run; our own drop run on the routed
+partition (`make ir-routed`) is printed beside the partition's figure as a
+cross-check and not judged. `make flat-timing`, `make
 port-budgets` and `make ir-sum` run one check alone.
 
 `make handoff` builds both levels to their final stage and writes the views
