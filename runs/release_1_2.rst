@@ -34,7 +34,8 @@ The step count closed at 8 passed and 1 failed::
 The ``checks`` step fails on one figure, the hold of ``scan_en`` at FF
 (below). A first clean run at eaf58be, the commit before, failed the
 partition's ``record`` check alone, since ``runs/signoff.csv`` had no
-partition power yet; af92284 adds it, written by the command's
+partition power yet, and the top's ``levels`` check behind it; af92284 adds
+the figure, written by the command's
 ``--record`` from a power run on the same layout.
 
 Partition
