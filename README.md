@@ -15,17 +15,20 @@ The picture is made by `make top-final` from the routed top (its
 the routed partition. The layouts of releases 1.1 and 1.2 are those of
 release 1.0.
 
-**Both levels are signed off.** Release 1.2 is commit af92284. One clean
+**The design is not signed off.** Release 1.2 is commit af92284. One clean
 `make signoff THREADS=8` at that commit, from an empty `build/` and an empty
 `HOME`, ended with SIGNOFF PASS for the partition and for the top, and
 `signoff run --release` on that build gave SIGNOFF PASS at both levels
-(record "Release 1.2 sign-off", runs/release_1_2.rst). `signoff/pending` is
-empty. `make handoff` on the same build wrote the integrator's views, and
-their checks passed. Every figure below comes from that run. Of our own
-checks, one misses: `scan_en` is 0.4 ps short of hold at FF if the tester
-changes it at the early bound of its budget (see "Open"), so the `checks`
-step of `make signoff` fails and the run closed at 8 of 9 steps passed. The
-RTL is frozen (see the specification's "RTL freeze").
+(record "Release 1.2 sign-off", runs/release_1_2.rst): the sign-off command
+passes at both levels. One of our own checks fails in that run: `scan_en` is
+0.4 ps short of hold at FF if the tester changes it at the early bound of
+its budget (see "Open"), so the `checks` step of `make signoff` fails and
+the run closed at 8 of 9 steps passed. The design is signed off only when
+one clean run gives SIGNOFF PASS at every level and our own checks pass, so
+this miss stands in `signoff/pending` under its figure's name,
+`enable_fast_hold_wns_ps`. `make handoff` on the same build wrote the
+integrator's views, and their checks passed. Every figure below comes from
+that run. The RTL is frozen (see the specification's "RTL freeze").
 
 Release 1.1 was commit 21c2eb0. There the sign-off command passed every
 check but the partition's power and static drop checks, which stopped with
@@ -115,8 +118,9 @@ above the specification's estimates of 2.0 mW and 1.2 mW, with nothing
 added, so timing through them and the drop figures are estimates.
 
 Runs and their records are in [runs/](runs/README.rst), and the sign-off
-figures of each level in `runs/signoff.csv`. The sign-off command's open
-items would stand in `signoff/pending`, which is empty.
+figures of each level in `runs/signoff.csv`. `signoff/pending` lists what is open:
+the sign-off command's items under keys with a colon (none), and our own
+checks' misses under the name of their figure.
 
 ## Building and testing
 
