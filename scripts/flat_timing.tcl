@@ -251,14 +251,27 @@ if {$mode eq "enable"} {
             }
             set name [expr {$group eq "pins" ? $check : "${group}_$check"}]
             result ${name}_wns_ps [format %.1f [get_property $worst slack]] >= 0
-            with_output_to_variable worst_path {report_checks -from $enable -to $ends -path_delay $delay -format full -digits 1}
+            # Hold at the enable pins gives its five worst pins in full: their
+            # clock arrival against the mean, the tree's delay, uncertainty and
+            # hold time.
+            set shown [expr {$group eq "pins" && $check eq "hold" ? 5 : 1}]
+            with_output_to_variable worst_path {report_checks -from $enable -to $ends -path_delay $delay -group_path_count $shown -endpoint_path_count 1 -format full -digits 1}
             with_output_to_variable list {report_checks -from $enable -to $ends -path_delay $delay -group_path_count 10 -format end -digits 1}
             if {![regexp {slack} $worst_path]} {
                 error "flat_timing: report_checks gave no $check path from scan_en to the $group at $corner"
             }
-            append paths "\n$check paths from scan_en to the $group, $corner\n$list\nWorst $check path from scan_en to the $group, $corner\n$worst_path"
+            append paths "\n$check paths from scan_en to the $group, $corner\n$list\nWorst $check [expr {$shown > 1 ? "paths" : "path"}] from scan_en to the $group, $corner\n$worst_path"
         }
     }
+    # How many enable pins have under 10 ps of hold, the margin of the
+    # design's other hold checks, and on how many nets of the tree.
+    set narrow [find_timing_paths -from $enable -to $pins -path_delay min -slack_max 10 -group_path_count 100000 -endpoint_path_count 1]
+    set narrow_nets {}
+    foreach path $narrow {
+        dict set narrow_nets [get_full_name [get_nets -of_objects [get_property $path endpoint]]] 1
+    }
+    write_line [format "scan_en at %s: %d enable pins with under 10 ps of hold, on %d nets of the tree" \
+        $corner [llength $narrow] [dict size $narrow_nets]]
     set verdict [expr {$failures ? "FAIL" : "PASS"}]
     write_line "RESULT ${mode}_${corner}_failed_figures $failures <=0 $verdict $note"
     puts $report $paths
