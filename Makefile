@@ -8,6 +8,7 @@ include flow/part.mk
 include flow/top.mk
 include flow/part_back.mk
 include flow/top_back.mk
+include flow/eco.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/handoff.mk
@@ -40,9 +41,11 @@ CI_STEPS = \
   scan_part="$(MAKE) scan-part SCAN_STAGE=final" \
   flow_top="$(MAKE) top-place top-check top-final" \
   routed_top="python3 scripts/flow_gate.py --level flow_top --timing build/top/reports/final_func.txt --drc build/top/reports/final_drc.rpt" \
-  equiv_top="$(MAKE) top-equiv" \
   early_top="signoff run signoff/dwu_top.toml --out build/ci/early_top --early build/top/place.def" \
-  scan_top="$(MAKE) scan-top SCAN_STAGE=final"
+  eco_top="$(MAKE) eco" \
+  routed_eco="python3 scripts/flow_gate.py --level eco_top --timing build/eco/reports/final_func.txt --drc build/eco/reports/final_drc.rpt" \
+  equiv_eco="$(MAKE) top-equiv TOP_EQUIV_NETLIST=build/eco/final.v" \
+  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/eco/final.odb"
 
 test:
 	$(PYTHON) scripts/steps.py --logs build/steps $(CI_STEPS)
@@ -106,18 +109,20 @@ xcheck:
 	grep -q "XCHECK PASS" build/xcheck.log
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each level (the
+# Every level from its sources to GDS, the scan enable ECO on the routed top,
+# the sign-off command on the partition and on the released top (the
 # partition first, since the top's levels check reads its run), and the
 # project's own checks on the routed results. Failures are the next work, so
 # every step runs and the count closes the output.
 SIGNOFF_STEPS = \
   flow_part="$(MAKE) part-floorplan part-place part-final part-views" \
   flow_top="$(MAKE) top-place top-final" \
+  eco="$(MAKE) eco" \
   scan_part="$(MAKE) scan-part SCAN_STAGE=final" \
-  scan_top="$(MAKE) scan-top SCAN_STAGE=final" \
+  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/eco/final.odb" \
   xcheck="$(MAKE) xcheck" \
   signoff_part="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part.toml" \
-  signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top.toml" \
+  signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_eco.toml" \
   checks="$(MAKE) checks CHECK_STAGE=route" \
   port_budgets="$(MAKE) port-budgets"
 

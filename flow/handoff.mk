@@ -6,6 +6,10 @@ include flow/asap7.mk
 endif
 
 HANDOFF      ?= build/handoff
+# The top's views come from the released top, the frozen top with the scan
+# enable hold ECO.
+ECO_BUILD    ?= build/eco
+HANDOFF_TOP  ?= $(ECO_BUILD)
 HANDOFF_WORK ?= $(HANDOFF)_work
 PYTHON_EXE   ?= python3
 LAYER_MAP    := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -41,7 +45,7 @@ define handoff_run
 endef
 
 # COPIES
-$(HANDOFF)/dwu_top.gds: $(TOP_BUILD)/final.gds
+$(HANDOFF)/dwu_top.gds: $(HANDOFF_TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -57,7 +61,7 @@ $(HANDOFF)/dwu_part_%.lib: $(PART_BUILD)/dwu_part_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/dwu_top.v: $(TOP_BUILD)/final.v
+$(HANDOFF)/dwu_top.v: $(HANDOFF_TOP)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -67,7 +71,7 @@ $(HANDOFF)/dwu_part.v: $(PART_BUILD)/final.v
 
 # The kit's extraction rules hold a single model, so each level has one
 # SPEF, which serves at SS and FF alike.
-$(HANDOFF)/dwu_top.spef: $(TOP_BUILD)/final.spef
+$(HANDOFF)/dwu_top.spef: $(HANDOFF_TOP)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -76,24 +80,24 @@ $(HANDOFF)/dwu_part.spef: $(PART_BUILD)/final.spef
 	cp $< $@
 
 # TOP ABSTRACT
-$(HANDOFF)/dwu_top.lef: $(TOP_BUILD)/final.odb flow/handoff/abstract.tcl
-	$(call handoff_run,flow/handoff/abstract.tcl,DB=$(TOP_BUILD)/final.odb LEF_OUT=$@,abstract)
+$(HANDOFF)/dwu_top.lef: $(HANDOFF_TOP)/final.odb flow/handoff/abstract.tcl
+	$(call handoff_run,flow/handoff/abstract.tcl,DB=$(HANDOFF_TOP)/final.odb LEF_OUT=$@,abstract)
 
 # TOP TIMING VIEWS
 # One session a corner, with the partition's view of the same corner.
-$(HANDOFF)/dwu_top_slow.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(PART_LIB_SLOW) flow/handoff/timing.tcl $(TOP_SDC)
-	$(call handoff_run,flow/handoff/timing.tcl,CORNER=slow DB=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef \
+$(HANDOFF)/dwu_top_slow.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(PART_LIB_SLOW) flow/handoff/timing.tcl $(TOP_SDC)
+	$(call handoff_run,flow/handoff/timing.tcl,CORNER=slow DB=$(HANDOFF_TOP)/final.odb SPEF=$(HANDOFF_TOP)/final.spef \
 	  SDC=$(TOP_SDC) PART_LIB=$(PART_LIB_SLOW) LIB_OUT=$@,timing_slow)
 
-$(HANDOFF)/dwu_top_fast.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(PART_LIB_FAST) flow/handoff/timing.tcl $(TOP_SDC)
-	$(call handoff_run,flow/handoff/timing.tcl,CORNER=fast DB=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef \
+$(HANDOFF)/dwu_top_fast.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(PART_LIB_FAST) flow/handoff/timing.tcl $(TOP_SDC)
+	$(call handoff_run,flow/handoff/timing.tcl,CORNER=fast DB=$(HANDOFF_TOP)/final.odb SPEF=$(HANDOFF_TOP)/final.spef \
 	  SDC=$(TOP_SDC) PART_LIB=$(PART_LIB_FAST) LIB_OUT=$@,timing_fast)
 
 # CONSTRAINTS
 # Each mode is read on the routed level with both corners and their
 # parasitics loaded, and written back with every figure resolved.
-$(HANDOFF)/dwu_top_%.sdc: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(PART_LIB_SLOW) $(PART_LIB_FAST) flow/handoff/sdc.tcl $(TOP_SDC)
-	$(call handoff_run,flow/handoff/sdc.tcl,MODE=$* DB=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef SDC=$(TOP_SDC) \
+$(HANDOFF)/dwu_top_%.sdc: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(PART_LIB_SLOW) $(PART_LIB_FAST) flow/handoff/sdc.tcl $(TOP_SDC)
+	$(call handoff_run,flow/handoff/sdc.tcl,MODE=$* DB=$(HANDOFF_TOP)/final.odb SPEF=$(HANDOFF_TOP)/final.spef SDC=$(TOP_SDC) \
 	  SLOW_EXTRA=$(PART_LIB_SLOW) FAST_EXTRA=$(PART_LIB_FAST) SDC_OUT=$@,sdc_top_$*)
 
 $(HANDOFF)/dwu_part_%.sdc: $(PART_BUILD)/final.odb $(PART_BUILD)/final.spef flow/handoff/sdc.tcl $(PART_SDC)
@@ -101,7 +105,7 @@ $(HANDOFF)/dwu_part_%.sdc: $(PART_BUILD)/final.odb $(PART_BUILD)/final.spef flow
 	  SLOW_EXTRA="$(MACRO_LIBS)" FAST_EXTRA="$(MACRO_LIBS)" SDC_OUT=$@,sdc_part_$*)
 
 # PIN ORDER
-$(HANDOFF)/pins_west.txt $(HANDOFF)/pins_east.txt &: $(TOP_BUILD)/final.def scripts/pin_order.py
+$(HANDOFF)/pins_west.txt $(HANDOFF)/pins_east.txt &: $(HANDOFF_TOP)/final.def scripts/pin_order.py
 	@mkdir -p $(HANDOFF)
 	$(PYTHON) scripts/pin_order.py $< --west $(HANDOFF)/pins_west.txt --east $(HANDOFF)/pins_east.txt
 
@@ -116,7 +120,7 @@ VIEW_PATHS_top := setup:clk:act_data[0] hold:clk:act_data[0] setup:clk:grad_vali
 VIEW_PATHS_part := setup:clk:act_data[0] hold:clk:act_data[0] setup:clk:grad_data[0] \
   output:clk:drain_data[0] output:clk:act_credit
 
-VIEW_BUILD_top  := $(TOP_BUILD)
+VIEW_BUILD_top  := $(HANDOFF_TOP)
 VIEW_BUILD_part := $(PART_BUILD)
 VIEW_SDC_top    := $(TOP_SDC)
 VIEW_SDC_part   := $(PART_SDC)

@@ -12,8 +12,10 @@ PART_BUILD ?= build/part
 TOP_BUILD  ?= build/top
 SCAN_BUILD ?= build/scan
 
-# Placed until the flow routes, then the routed database.
+# Placed until the flow routes, then the routed database. SCAN_TOP_DB picks
+# another database of the top, such as the ECO's.
 SCAN_STAGE ?= place
+SCAN_TOP_DB ?= $(TOP_BUILD)/$(SCAN_STAGE).odb
 
 SCAN_BENCH  := tests/scan/scan_chain_check.sv
 SCAN_MACROS := $(sort $(wildcard rtl/macros/*.sv))
@@ -38,7 +40,7 @@ $(SCAN_BUILD)/part/netlist.v $(SCAN_BUILD)/part/chains.txt $(SCAN_BUILD)/part/ch
 	@tail -1 $(@D)/map.log
 
 $(SCAN_BUILD)/top/netlist.v $(SCAN_BUILD)/top/chains.txt $(SCAN_BUILD)/top/chains.hex &: \
-    $(TOP_BUILD)/$(SCAN_STAGE).odb $(SCAN_BUILD)/part/chains.txt flow/scan_map.tcl
+    $(SCAN_TOP_DB) $(SCAN_BUILD)/part/chains.txt flow/scan_map.tcl
 	@mkdir -p $(@D)
 	@env DATABASE=$< NETLIST_OUT=$(@D)/netlist.v CHAIN_MAP=$(@D)/chains.txt CHAIN_VECTORS=$(@D)/chains.hex \
 	  PART_CHAIN_MAP=$(SCAN_BUILD)/part/chains.txt PARTITION_ORDER="$(SCAN_PARTITIONS)" \

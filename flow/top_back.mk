@@ -77,8 +77,11 @@ top-sources: $(TOP_BUILD)/final.def flow/top_bumps.py
 # their pins through their views, scan shift and test mode off, and the scan
 # outputs left out. The top has two unrelated clocks, so glitches and
 # crossings are left to the sign-off command here.
+# TOP_EQUIV_NETLIST picks another netlist of the top, such as the ECO's.
+TOP_EQUIV_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_EQUIV_WORK    ?= $(dir $(TOP_EQUIV_NETLIST))equiv
 .PHONY: top-equiv
-top-equiv: $(TOP_BUILD)/final.v
-	$(EQUIV_RUN) --top dwu_top --netlist $< --work $(TOP_BUILD)/equiv --rtl $(TOP_RTL) \
+top-equiv: $(TOP_EQUIV_NETLIST)
+	$(EQUIV_RUN) --top dwu_top --netlist $< --work $(TOP_EQUIV_WORK) --rtl $(TOP_RTL) \
 	  --lib $(SLOW_LIBS) $(MACRO_LIBS) $(PART_LIB_SLOW) --clock clk --clock hclk --unrelated-clocks \
 	  --constant scan_en=0 --constant test_mode=0 --remove-port scan_out --ignore-cell TAPCELL_ASAP7_75t_R
