@@ -1,0 +1,30 @@
+# scan_en hold at one corner on the top alone, the partitions entering
+# through their timing views, as the top's flow sees it: for comparing with
+# flat timing across both levels. The enable session's constraints as in
+# scripts/flat_timing.tcl. Prints the reference register of the core clock's
+# budget and its arrival, and the worst hold paths from scan_en.
+# Inputs: DB, SPEF, CELL_LIBS, PART_LIB, SDC, REPORT.
+foreach lib [concat $::env(CELL_LIBS) $::env(PART_LIB)] {
+  read_liberty $lib
+}
+read_db $::env(DB)
+set ::env(SIGNOFF_MODE) shift
+set ::clock_tree_built 1
+read_spef $::env(SPEF)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set enable [get_ports scan_en]
+unset_case_analysis $enable
+set reference [at_mean_arrival clk]
+set_input_delay {*}[at_mean_arrival hclk] -max 4000 -add_delay $enable
+set_input_delay {*}[at_mean_arrival hclk] -min 0 -add_delay $enable
+set pin [lindex $reference 3]
+set out [open $::env(REPORT) w]
+puts $out [format "reference register of clk on the top alone: %s, arrival %.1f ps" [get_full_name $pin] \
+  [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]]
+close $out
+set pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ ICG*"] {
+  lappend pins [get_pins [get_full_name $cell]/SE]
+}
+report_checks -from $enable -to $pins -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full -digits 1 >> $::env(REPORT)
