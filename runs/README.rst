@@ -299,6 +299,26 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - 0
      - 8,343 partition, 5,378 top (cell area)
+   * - `scan-en-hold-eco <scan_en_hold_eco.rst>`_
+     - 427e5c8
+     - top, and flat
+     - ``make eco`` on the frozen top of release 1.2: one buffer at the root of the ``scan_en`` tree, 2 nets routed again, frozen check PASS; ``scan_en`` hold at FF from +0.5 to +11.7 ps (flat, flow extraction)
+     - +5.4 top (flow extraction, unchanged)
+     - 0
+     - +11.5 top (FF, flow extraction, unchanged)
+     - n/a
+     - 0
+     - 5,378 top (cell area)
+   * - `release-1.3 <release_1_3.rst>`_
+     - d2105ef
+     - both, and flat
+     - clean ``make signoff``: 10 of 10 steps pass; SIGNOFF PASS at both levels (the top with the ECO); own checks all pass, ``scan_en`` hold at FF +10.7 ps
+     - +18.6 partition, +6.1 top, +9.0 flat
+     - 0
+     - +9.6 partition, +11.4 top, +9.6 flat (FF)
+     - n/a
+     - 0
+     - 8,343 partition, 5,378 top (cell area)
 
 Three records share the row at 13108bc: the top's clock tree, supply grid
 and reset inputs. The drop figures of the supply grid and the arrival
@@ -317,5 +337,6 @@ figures (top 1.94% VDD and 2.24% VSS, partition 0.94% and 0.64%) and the
 second's, at the register files' model power, stand in the record.
 
 The clean-signoff row is the run of release 1.0, the release-1.1 row that
-of release 1.1 and the release-1.2 row that of release 1.2. Their drop,
+of release 1.1, the release-1.2 row that of release 1.2 and the release-1.3
+row that of release 1.3. Their drop,
 skew, latency and port-budget figures stand in their records.
