@@ -211,25 +211,25 @@ are fed from matched branches at the center.
      - 594.2, 612.1, 630.7 ps
      - 435.4, 449.8, 474.6 ps
      - 342.2, 357.8, 386.1 ps
-     - "Release 1.2 sign-off"
+     - "Release 1.3 sign-off"
    * - ``hclk`` insertion delay (earliest, mean, latest)
      - 83.4, 84.4, 85.6 ps
      - 60.1, 61.3, 62.4 ps
      - 46.9, 48.2, 49.3 ps
-     - "Release 1.2 sign-off"
+     - "Release 1.3 sign-off"
    * - Core skew across both levels (limit 120 ps)
      - 36.5 ps
      - 39.2 ps
      - 43.9 ps
-     - "Release 1.2 sign-off"
+     - "Release 1.3 sign-off"
    * - West and east port registers from their mean (limit 45.45 ps)
      - 5.6 ps, 5.6 ps
      - 7.1 ps, 6.3 ps
      - 7.9 ps, 6.0 ps
-     - "Release 1.2 sign-off"
+     - "Release 1.3 sign-off"
 
 The flat figures come from ``make flat-timing`` in the clean sign-off run of
-release 1.2, on the sign-off netlists and extraction of both levels, with
+release 1.3, on the sign-off netlists and extraction of both levels, with
 each clock's insertion delay taken from its port to its register and
 register-file clock pins (221 ``hclk`` sinks, 51,794 core sinks). The
 earliest core sink is in ``u_part_sw`` and the latest in the drain merge.
@@ -312,7 +312,8 @@ above the specification's estimates of 2.0 mW (128x64) and 1.2 mW (64x64),
 and no power is added to them. The partition then draws 78.21 mW and the
 whole block 324.38 mW, with each partition counted at the power of the
 partition's own sign-off run. The figures below come from the clean
-sign-off run of release 1.2 (record "Release 1.2 sign-off").
+sign-off run of release 1.3 (record "Release 1.3 sign-off"), equal to
+release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -368,20 +369,23 @@ with 20 branch and 231 leaf buffers below it. At SS its loads see 162 to
 643 ps of latency and at most 113.7 ps of slew, in the flow's own timing of
 the layout of commit c7400fe. The flow bounds these paths by one shift
 period (10 ns). Both sign-off modes hold ``scan_en`` constant, so the
-sign-off command does not time them; our flat timing does.
+sign-off command does not time them; our flat timing does. The released top
+has one more buffer, ``BUFx2_ASAP7_75t_R``, between the port and the root
+of the tree, put in by the scan enable hold ECO (``make eco``) on the frozen
+routed top.
 
 ``scan_en`` takes the scan ports' budget: the tester changes it between 0
 and 4.0 ns (40% of the 10 ns shift period) after the mean clock arrival of
 each shift clock, after the last shift edge, and it must reach every scan
 flop's and clock gate's ``SE`` pin with its setup before the capture edge,
 and not before its hold time after the last shift edge (the specification's
-section "Scan enable timing"). In the clean sign-off run of release 1.2,
+section "Scan enable timing"). In the clean sign-off run of release 1.3,
 flat across both levels with extracted parasitics, the tree takes at most
-608.6 ps to a top flop and 873.3 ps to a partition flop at SS (365.3 ps and
-497.7 ps at FF), and at least 77.5 ps at FF. Setup has 4.9 ns to spare.
-Hold misses by up to 0.4 ps at FF at five top flops of ``u_ingress`` near
-the west pin, so at FF the tester must change ``scan_en`` at least 0.4 ps
-after the mean core clock arrival; this stands among the open items below.
+637.7 ps to a top flop and 899.6 ps to a partition flop at SS (378.1 ps and
+510.5 ps at FF), and at least 88.7 ps at FF. Setup has 4.9 ns to spare and
+hold 10.7 ps at FF and 64.6 ps at SS, so the tester may change ``scan_en``
+anywhere in its budget. Without the ECO, release 1.2 missed hold by 0.4 ps
+at FF (record "Scan enable hold at FF: diagnosis and ECO").
 
 Partition port budgets
 ----------------------
@@ -509,26 +513,23 @@ registers. For an output, the delay that gives the top's required time at
 the pin must lie between the same two budgets. Nothing in the top's
 flow holds the partition pins to the budgets, so every new top must be
 checked by running ``make port-budgets`` against it (``BUDGET_SOURCE=flow``
-with ``TOP_BUILD`` and ``PART_VIEWS`` pointing at the new layout, or the
-sign-off command's outputs once they exist). A rebuilt top moved a group's
+with ``ECO_BUILD``, the released top's folder, and ``PART_VIEWS`` pointing
+at the new layout, or the sign-off command's outputs once they exist). A rebuilt top moved a group's
 worst context by up to 64 ps, so the late scan and status budgets may be used
 up by the next rebuild.
 
 Open items
 ----------
 
-In the clean sign-off run of release 1.2 (record "Release 1.2 sign-off") the
-sign-off command passes every check of both levels, and both levels say
-SIGNOFF PASS, also in the release runs. ``signoff/pending`` is empty. The
-items below are our own checks' misses and the limits of what was measured.
+In the clean sign-off run of release 1.3 (record "Release 1.3 sign-off") the
+sign-off command passes every check of both levels, the top being the
+released top with the scan enable hold ECO, and both levels say SIGNOFF
+PASS, also in the release runs. Our own checks all pass, and
+``signoff/pending`` is empty. The items below are the limits of what was
+measured.
 
 Open:
 
-* ``scan_en`` misses hold by up to 0.4 ps at FF at five top flops of
-  ``u_ingress``, if the tester changes it at the mean core clock arrival, the
-  early bound of its budget (flat timing, session ``enable`` at FF). The
-  tester must change it at least 0.4 ps later. The layout is unchanged for
-  it.
 * Timing and power through the register files rest on a typical-only model
   and are estimates.
 * Unit benches, which may look inside the design, catch six mutants that

@@ -570,8 +570,23 @@ not time it. Our flat timing of the routed layouts of both levels does
 (``make flat-timing``, sessions ``enable`` at SS and FF, shift constraints
 with ``scan_en`` free, extracted parasitics and 5% OCV). The tree delay is
 taken from the port, its outside driver included, to each ``SE`` pin.
-Figures from the clean sign-off run of release 1.2 (record "Release 1.2
-sign-off"):
+
+In release 1.2 hold missed by up to 0.4 ps at FF, at five top-level flops of
+``u_ingress`` three buffers from the west pin (the worst
+``u_ingress.bcast_data[70]``, clocked 65.2 ps after the mean against 78.7 ps
+through the tree); 234 ``SE`` pins had under 10 ps. The top's flow had timed
+these paths only on the top alone, whose budget reference, the top register
+nearest the mean of the top's registers, lies 17.3 ps later than the mean
+over both levels (run record "Scan enable hold at FF: diagnosis and ECO").
+The released top therefore carries an ECO on the frozen routed top
+(``make eco``): one ``BUFx2_ASAP7_75t_R`` between the ``scan_en`` port and
+the root of its tree, placed beside the root. It delays every ``SE`` pin
+alike, by about 11 ps at FF (11.3 ps at the root's output), and no other
+cell or wire of the frozen top changes but the two nets that it splits. Setup has nearly
+5 ns to spare, so the cost binds nothing.
+
+Figures from the clean sign-off run of release 1.3 (record "Release 1.3
+sign-off"), with release 1.2's for the frozen top:
 
 .. list-table::
    :header-rows: 1
@@ -584,36 +599,31 @@ sign-off"):
    * - SS
      - top
      - 6,689
-     - 608.6 ps
-     - 146.5 ps
+     - 637.7 ps (608.6)
+     - 170.4 ps (146.5)
    * - SS
      - partition (four copies)
      - 45,592
-     - 873.3 ps
-     - 344.8 ps
+     - 899.6 ps (873.3)
+     - 367.1 ps (344.8)
    * - FF
      - top
      - 6,689
-     - 365.3 ps
-     - 77.5 ps
+     - 378.1 ps (365.3)
+     - 88.7 ps (77.5)
    * - FF
      - partition (four copies)
      - 45,592
-     - 497.7 ps
-     - 188.6 ps
+     - 510.5 ps (497.7)
+     - 199.6 ps (188.6)
 
-Setup at the ``SE`` pins has 4,905.8 ps to spare at SS (5,385.0 ps at FF),
-so the tree could take about 5 ns more. Hold at the ``SE`` pins has
-39.3 ps to spare at SS and misses by up to 0.4 ps at FF, at five
-top-level flops of ``u_ingress`` three buffers from the west pin (the worst
-``u_ingress.bcast_data[70]``, whose clock arrives 65.2 ps after the
-reference register's in that check, against 78.7 ps through the tree). So
-``scan_en`` does not meet its budget's early bound: at FF the tester must
-change it at least 0.4 ps after the mean core clock arrival. The miss is
-listed among the open items of the README and the integration notes, and
-the layout is unchanged for it. The gated scan outputs have
-1,003.8 ps of setup and 125.0 ps of hold to spare at SS, and
-1,440.5 ps and 53.9 ps at FF.
+Hold at the ``SE`` pins has 10.7 ps to spare at FF (-0.4 ps before the ECO)
+and 64.6 ps at SS (39.3 ps), and no ``SE`` pin has under 10 ps. Setup has
+4,879.5 ps to spare at SS (4,905.8 ps) and 5,372.1 ps at FF. The gated scan
+outputs have 977.0 ps of setup and 147.3 ps of hold to spare at SS, and
+1,427.7 ps and 64.9 ps at FF. The worst hold pin is still
+``u_ingress.bcast_data[70]``, so the tester may change ``scan_en`` anywhere
+in its budget.
 
 Floorplan
 ---------
@@ -815,7 +825,8 @@ its pad at points along their length.
      - 2.46%
 
 Each level's figures come from its own sign-off drop check in the clean
-sign-off run of release 1.2 (record "Release 1.2 sign-off"), and the top
+sign-off run of release 1.3 (record "Release 1.3 sign-off"), equal to
+release 1.2's, and the top
 counts each partition at the 78.21 mW of the partition's own sign-off run.
 All drop figures rest on the register files' typical-only model and are
 estimates.
