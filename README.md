@@ -13,23 +13,35 @@ register-file macros in all.
 The picture is made by `make top-final` from the routed top (its
 `final.png`) and scaled down for this page; `doc/images/part_final.png` shows
 the routed partition. The layouts of releases 1.1 and 1.2 are those of
-release 1.0.
+release 1.0. Release 1.3 adds one buffer to the top by an ECO, which the
+picture does not show at this scale (`make eco` draws the released top as
+`build/eco/final.png`).
 
-**The design is not signed off.** Release 1.2 is commit af92284. One clean
+**The design is signed off.** Release 1.3 is commit d2105ef. One clean
 `make signoff THREADS=8` at that commit, from an empty `build/` and an empty
-`HOME`, ended with SIGNOFF PASS for the partition and for the top, and
-`signoff run --release` on that build gave SIGNOFF PASS at both levels
-(record "Release 1.2 sign-off", runs/release_1_2.rst): the sign-off command
-passes at both levels. One of our own checks fails in that run: `scan_en` is
-0.4 ps short of hold at FF if the tester changes it at the early bound of
-its budget (see "Open"), so the `checks` step of `make signoff` fails and
-the run closed at 8 of 9 steps passed. The design is signed off only when
-one clean run gives SIGNOFF PASS at every level and our own checks pass, so
-this miss stands in `signoff/pending` under its figure's name,
-`enable_fast_hold_wns_ps`. `make handoff` on the same build wrote the
-integrator's views, and their checks passed. Every figure below comes from
-that run. The RTL is frozen (see the specification's "RTL freeze").
+`HOME`, passed all 10 of its steps: SIGNOFF PASS for the partition and for
+the released top, and every one of our own checks (`make checks
+CHECK_STAGE=route`, 64 targets, and `make port-budgets`). `signoff run
+--release` on that build gave SIGNOFF PASS at both levels, and `make
+handoff` wrote the integrator's views, whose checks passed (record "Release
+1.3 sign-off", runs/release_1_3.rst). `signoff/pending` is empty. Every
+figure below comes from that run. The RTL is frozen (see the
+specification's "RTL freeze").
 
+The released top is the frozen routed top of release 1.2 with the scan
+enable hold ECO (`make eco`): one buffer between the `scan_en` port and the
+root of its tree, placed beside the root without moving any cell, and the
+two nets that it splits routed again. It makes up the 0.4 ps of hold that
+`scan_en` missed at FF at the early bound of its budget and leaves 10.7 ps
+(record "Scan enable hold at FF: diagnosis and ECO"). The sign-off
+command's frozen check holds it to that edit: ports, pins, pin order,
+outline, clock tree, logic and placement unchanged, 1 cell added, 2 nets
+routed again.
+
+Release 1.2 was commit af92284. There the sign-off command passed at both
+levels, also in the release runs, but our flat timing of `scan_en` missed
+hold at FF by 0.4 ps, so the design was not signed off (record "Release 1.2
+sign-off"; its README said otherwise until the miss was listed).
 Release 1.1 was commit 21c2eb0. There the sign-off command passed every
 check but the partition's power and static drop checks, which stopped with
 an error on the locked limits' register-file power setting of zero; the
@@ -40,7 +52,15 @@ VSS share of the static drop, 2.24% against 2.0%, with the register files
 counted at their model's power plus the specification's estimates (record
 "Clean sign-off").
 
-Closed in release 1.2:
+Closed in release 1.3:
+
+* the hold of `scan_en` at FF from the last shift edge to the capture edge,
+  +10.7 ps at the early bound of its budget, by the ECO on the routed top;
+  setup keeps 4.9 ns
+* `make signoff`, CI, the scan shift simulation, the port budgets, flat
+  timing and the hand-off all take the released top
+
+Closed in release 1.2 and still closed:
 
 * the partition's power and static drop checks, under the corrected limits
   that add no power to the register files (78.21 mW; 0.94% VDD, 0.64% VSS
@@ -77,11 +97,6 @@ Closed in release 1.0 and still closed:
 
 Open:
 
-* `scan_en` hold at FF: with the tester changing `scan_en` at the mean core
-  clock arrival, the early bound of the scan ports' budget, five top flops
-  of `u_ingress` near the west pin miss hold by up to 0.4 ps (flat timing,
-  session `enable` at FF). The tester must change it at least 0.4 ps later.
-  The layout was not changed for it.
 * the register files' timing and power, which rest on a typical-only model
   and are estimates
 * six mutants that the sign-off command's draw counts as survivors; unit
@@ -89,7 +104,7 @@ Open:
 
 ## Targets and results
 
-All figures are from the clean sign-off run of release 1.2 at af92284.
+All figures are from the clean sign-off run of release 1.3 at d2105ef.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -102,7 +117,7 @@ All figures are from the clean sign-off run of release 1.2 at af92284.
 | Core skew across both levels | 120 ps | 36.5 ps SS, 39.2 ps TT, 43.9 ps FF (flat) | `make flat-timing` |
 | Port registers from their mean | 45 ps | west 5.6 ps, east 5.6 ps (flat, SS) | `make flat-timing` |
 | Partition port budgets | every context within its group's budget | all four contexts pass, 7.2 ps least headroom | `make port-budgets` |
-| Scan enable, last shift edge to capture (shift, 10 ns) | changed 0 to 4.0 ns after the mean clock arrival, at every `SE` pin with setup before capture and after hold | tree at most 608.6 ps top, 873.3 ps partition (SS); setup +4,905.8 ps; hold +39.3 ps SS, **-0.4 ps FF (miss)** | `make flat-timing` |
+| Scan enable, last shift edge to capture (shift, 10 ns) | changed 0 to 4.0 ns after the mean clock arrival, at every `SE` pin with setup before capture and after hold | tree at most 637.7 ps top, 899.6 ps partition (SS); setup +4,879.5 ps; hold +64.6 ps SS, +10.7 ps FF (-0.4 ps before the ECO) | `make flat-timing` |
 | Static IR drop, partition share | 1.0% | 0.94% VDD, 0.64% VSS | partition sign-off ir |
 | Static IR drop, top share | 2.0% | 1.57% VDD, 1.81% VSS | top sign-off ir |
 | Static IR drop, both levels | 3% per rail | 2.51% VDD, 2.46% VSS | `make ir-sum` |
@@ -132,9 +147,11 @@ It runs the model's tests, the unit benches, every run of the top bench in the
 simulator, the four-state reset check, the sign-off command's function checks
 (lock, design, bench, coverage, mutants) at both levels, the flow at full size
 through detailed routing at both levels with the floorplan checks and a gate on
-router violations and slack, equivalence of both levels' last netlists with
-their RTL, the early sign-off checks on the placed layouts, and the scan shift
-simulations of the routed netlists. A failing step stops the rest. Results go
+router violations and slack, the scan enable hold ECO on the routed top with
+the same gate and its flat `scan_en` timing, equivalence of the partition's
+and the released top's last netlists with their RTL, the early sign-off
+checks on the placed layouts, and the scan shift simulations of the routed
+partition and the released top. A failing step stops the rest. Results go
 to `build/`, which should be a link to a cache folder.
 
 `make signoff` runs outside CI. It takes every step below even when an earlier
@@ -145,16 +162,23 @@ count of passed and failed steps:
    tree, routing, ECO and final stages to GDS, and its LEF and timing views
    at SS, TT and FF;
 2. the top flow to GDS on those views, with the partition's GDS placed in its
-   four instances;
-3. the scan shift simulations of both routed netlists, through every chain;
-4. the four-state reset check on the RTL;
-5. the sign-off command on the partition, then on the top, whose levels
-   check reads the partition's run (one sign-off run at a time on the
-   machine);
-6. `make checks CHECK_STAGE=route`, our own checks on the sign-off runs'
+   four instances: the frozen top of release 1.2, in `build/top`;
+3. `make eco`, the scan enable hold ECO on the frozen top's routed database:
+   the released top, in `build/eco`, with its DEF, netlist, extraction, GDS
+   and picture, and flat `scan_en` timing before and after it;
+4. the scan shift simulations of the routed partition and the released top,
+   through every chain;
+5. the four-state reset check on the RTL;
+6. the sign-off command on the partition, then on the released top
+   (`signoff/dwu_top_eco.toml`, under the top's name), whose levels check
+   reads the partition's run (one sign-off run at a time on the machine);
+7. `make checks CHECK_STAGE=route`, our own checks on the sign-off runs'
    netlists and extraction;
-7. `make port-budgets`, every context of the routed top against the
+8. `make port-budgets`, every context of the released top against the
    partition's port budgets.
+
+`signoff/dwu_top.toml` signs off the frozen top alone; CI runs its function
+and early checks, and `make signoff` no longer runs it whole.
 
 A stage reruns only when the content of one of its inputs has changed, so a
 clean rebuild starts from an empty `build/`.
@@ -174,8 +198,9 @@ partition (`make ir-routed`) is printed beside the partition's figure as a
 cross-check and not judged. `make flat-timing`, `make
 port-budgets` and `make ir-sum` run one check alone.
 
-`make handoff` builds both levels to their final stage and writes the views
-for chip integration into `build/handoff`: GDS, LEF, Liberty, netlist, SPEF
+`make handoff` builds both levels to their final stage, and the released top
+by `make eco`, and writes the views for chip integration into
+`build/handoff`: GDS, LEF, Liberty, netlist, SPEF
 and SDC of each level, and the pin order of both edges. It then checks each
 abstract against its GDS and each timing view against its routed level, and
 writes the folder's README only if those checks pass. `make pin-table`
@@ -191,10 +216,11 @@ also says which tool runs each step.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, wrappers and register-file models |
-| `tb/`, `tests/` | top-level testbench, test cases, unit benches, scan shift and four-state checks |
+| `tb/`, `tests/` | top-level testbench, test cases, unit benches, scan shift and four-state checks, the probe of the ECO's checks |
 | `model/` | bit-exact reference model in Python and its tests |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | make files and scripts of every layout stage, GDS, scan maps and hand-off views |
+| `eco/` | the scan enable hold ECO on the routed top and its checks |
 | `scripts/` | own checks, floorplan checks, pin tables, port budgets and the step runner |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review, pin-order appendix |
