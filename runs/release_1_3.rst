@@ -201,8 +201,8 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of d2105ef with an empty ``HOME``: 21 steps
-passed, 0 failed, in 21.0 minutes while the release runs shared the
-machine. Its new steps: ``eco_top`` (the ECO with its flat ``scan_en``
+passed, 0 failed, in 21.0 minutes, with the release runs going on beside
+it. Its new steps: ``eco_top`` (the ECO with its flat ``scan_en``
 timing, 2.8 min), ``routed_eco`` (router violations and slack of the
 released top), ``equiv_eco`` (the released top's netlist equal to the RTL,
 0.2 min) and ``scan_top`` on the released top.
