@@ -141,6 +141,14 @@ include the 5% on-chip variation of our constraints, and delay arcs carry
 none. ``dwu_top`` is complete on its own, and the partition views are needed
 only to time ``dwu_top.v``.
 
+From release 1.4 the top's function differs from the frozen RTL's by one
+register bit, ``STATUS[3]`` (see the interface note), added by a functional
+ECO on the routed top of release 1.3. Of the top's views, the netlist, the
+SPEF, the GDS and both timing views change, the latter in the arc to
+``ahb_hrdata[3]`` and its setup and hold from the registers behind it. The
+LEF, the pin order, the constraints and every view of the partition stay as
+in release 1.3.
+
 Corners and estimates
 ---------------------
 

@@ -298,7 +298,7 @@ transfers get OKAY with no wait and have no effect.
      - STATUS
      - RO
      - see below
-     - [0] core_ready, [1] clear_pending, [2] busy
+     - [0] core_ready, [1] clear_pending, [2] busy, [3] error (from release 1.4)
    * - 0x0C
      - TILES
      - RO
@@ -336,6 +336,13 @@ returns the written value.
   quiet NaN. ``ERROR[2]`` is set when the block gives an error response.
   Writing 1 to an ERROR bit clears it. When a flag is set in the same cycle
   as it is cleared, the set wins.
+* ``error`` (``STATUS[3]``, from release 1.4) reads 1 exactly when ERROR,
+  read in the same transfer, would have any of bits [2:0] set. It is formed
+  from the flags themselves and has no register of its own, so it follows
+  every set, write-1-to-clear and fabric reset of ERROR with no lag. The
+  transfer after a write that clears the last flag reads 0, and a flag set in
+  the cycle that it is cleared keeps ``error`` at 1. Releases 1.0 to 1.3 read
+  0 in this bit.
 
 STATUS, TILES and TOKENS show core state through a clock crossing, so a value
 read is at most 16 ``hclk`` cycles old, and a counter is never read torn.

@@ -1129,3 +1129,30 @@ for). From there on, an RTL change needs a reason from a report, a review or a
 failing test, and the run record that carries that reason names the change.
 A change asked for as an ECO leaves the frozen RTL and scripts as they are and
 comes as a patch with its own script on the routed database.
+
+Change history
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Release
+     - Change
+   * - 1.0
+     - First release of both levels, routed at full size
+   * - 1.1
+     - Static drop of the top closed with the register files at their
+       model's power, and the test-mode reset bypass covered by the bench
+   * - 1.2
+     - Corrected register-file power in the limits, each partition counted
+       at the power of its own sign-off run, and the timing of ``scan_en``
+       written and measured flat
+   * - 1.3
+     - Hold of ``scan_en`` at FF closed by a buffer ECO on the routed top,
+       with the function unchanged
+   * - 1.4
+     - ``STATUS[3]`` (``error``) added by a functional ECO on the routed
+       top of release 1.3. The change comes as a patch to the frozen RTL and
+       benches, applied to a copy by make. The partition, the ports, the pin
+       order and the LEF do not change
