@@ -80,8 +80,9 @@ top-sources: $(TOP_BUILD)/final.def flow/top_bumps.py
 # TOP_EQUIV_NETLIST picks another netlist of the top, such as the ECO's.
 TOP_EQUIV_NETLIST ?= $(TOP_BUILD)/final.v
 TOP_EQUIV_WORK    ?= $(dir $(TOP_EQUIV_NETLIST))equiv
+TOP_EQUIV_RTL     ?= $(TOP_RTL)
 .PHONY: top-equiv
 top-equiv: $(TOP_EQUIV_NETLIST)
-	$(EQUIV_RUN) --top dwu_top --netlist $< --work $(TOP_EQUIV_WORK) --rtl $(TOP_RTL) \
+	$(EQUIV_RUN) --top dwu_top --netlist $< --work $(TOP_EQUIV_WORK) --rtl $(TOP_EQUIV_RTL) \
 	  --lib $(SLOW_LIBS) $(MACRO_LIBS) $(PART_LIB_SLOW) --clock clk --clock hclk --unrelated-clocks \
 	  --constant scan_en=0 --constant test_mode=0 --remove-port scan_out --ignore-cell TAPCELL_ASAP7_75t_R

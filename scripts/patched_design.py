@@ -1,0 +1,38 @@
+"""Write the design description of a patched copy of the sources."""
+
+import argparse
+import json
+import pathlib
+
+
+def rebase(path, root, trees):
+    if any(path == tree or path.startswith(tree + "/") for tree in trees):
+        return str(pathlib.PurePosixPath(root) / path)
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--root", required=True)
+    parser.add_argument("--trees", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    design = json.loads(pathlib.Path(args.design).read_text())
+    moved = 0
+    for section in (design, design["bench"]):
+        for key in ("files", "inc"):
+            new = [rebase(path, args.root, args.trees) for path in section[key]]
+            moved += sum(a != b for a, b in zip(section[key], new))
+            section[key] = new
+    for path in design["files"] + design["bench"]["files"]:
+        if not pathlib.Path(path).is_file():
+            raise SystemExit(f"patched_design: {path} does not exist")
+    if moved == 0:
+        raise SystemExit("patched_design: no file of the design lies under " + " ".join(args.trees))
+    pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
