@@ -154,6 +154,28 @@ ir-estimate:
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(CHECKS_BUILD)/ir_top.txt \
 	  $(PNR) scripts/ir_estimate.tcl > $(CHECKS_BUILD)/ir_top.log 2>&1 || { tail -20 $(CHECKS_BUILD)/ir_top.log; exit 1; }
 
+# AHB READ DATA TIMING
+# Setup and hold at each ahb_hrdata port of the top alone, in each mode at
+# SS and FF, from the sign-off run's netlist and extraction (or those of
+# AHB_TIMING_DIR, such as an earlier release's run). A figure table, not a
+# pass or fail: the sign-off slack check judges the ports.
+AHB_TIMING_DIR ?= $(SIGNOFF_OUT)/dwu_top
+AHB_TIMING_RUN ?= signoff
+.PHONY: ahb-timing
+ahb-timing:
+	@mkdir -p $(CHECKS_BUILD)
+	@for session in func_slow func_fast shift_slow shift_fast; do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  libs="$$([ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')"; \
+	  spef=$(AHB_TIMING_DIR)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	  env MODE=$$mode CORNER=$$corner CELL_LIBS="$$libs" MACRO_LIBS="$(MACRO_LIBS)" PART_LIB=build/part/dwu_part_$$corner.lib \
+	    TOP_NETLIST=$(AHB_TIMING_DIR)/layout/final.v TOP_SPEF=$$spef SDC=constraints/dwu_top.sdc PORTS="ahb_hrdata[*]" \
+	    REPORT=$(CHECKS_BUILD)/ahb_timing_$$session.txt RUN="$(AHB_TIMING_RUN)" \
+	    $(PNR) scripts/port_timing.tcl > $(CHECKS_BUILD)/ahb_timing_$$session.log 2>&1 \
+	    || { tail -5 $(CHECKS_BUILD)/ahb_timing_$$session.log; exit 1; }; \
+	  echo "$$session: $$(grep '^ahb_hrdata\[3\] ' $(CHECKS_BUILD)/ahb_timing_$$session.txt) (bit 3); $$(grep '^RESULT' $(CHECKS_BUILD)/ahb_timing_$$session.txt)"; \
+	done
+
 # SUMMARY
 # Every check runs, even after one has failed, and a check that left no
 # result shows as failed.
