@@ -9,6 +9,7 @@ include flow/top.mk
 include flow/part_back.mk
 include flow/top_back.mk
 include flow/eco.mk
+include flow/status.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/handoff.mk
@@ -45,7 +46,15 @@ CI_STEPS = \
   eco_top="$(MAKE) eco" \
   routed_eco="python3 scripts/flow_gate.py --level eco_top --timing build/eco/reports/final_func.txt --drc build/eco/reports/final_drc.rpt" \
   equiv_eco="$(MAKE) top-equiv TOP_EQUIV_NETLIST=build/eco/final.v" \
-  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/eco/final.odb"
+  status_src="$(MAKE) status-src" \
+  status_bench="$(MAKE) status-bench" \
+  status_unit="$(MAKE) status-unit" \
+  status_xcheck="$(MAKE) status-xcheck" \
+  function_status="$(MAKE) status-synth status-function" \
+  status_eco="$(MAKE) status-eco" \
+  routed_status="python3 scripts/flow_gate.py --level status_top --timing build/status/reports/final_func.txt --drc build/status/reports/final_drc.rpt" \
+  equiv_status="$(MAKE) status-equiv" \
+  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/status/final.odb"
 
 test:
 	$(PYTHON) scripts/steps.py --logs build/steps $(CI_STEPS)
@@ -58,8 +67,9 @@ model-test:
 # $(call unit_run,TOP,FILES): a bench passes only if the simulator exits
 # cleanly and the last line of its log is BENCH PASS. Some benches report a
 # mismatch by count alone, and the simulator then still exits with 0.
-unit_run = mkdir -p build/unit && set -o pipefail && $(call sim_run,$(1),$(2)) | tee build/unit/$(1).log \
-  && tail -n 1 build/unit/$(1).log | grep -qx "BENCH PASS"
+UNIT_DIR ?= build/unit
+unit_run = mkdir -p $(UNIT_DIR) && set -o pipefail && $(call sim_run,$(1),$(2)) | tee $(UNIT_DIR)/$(1).log \
+  && tail -n 1 $(UNIT_DIR)/$(1).log | grep -qx "BENCH PASS"
 
 unit-lane:
 	$(call unit_run,lane_tb,tests/unit/lane_tb.sv rtl/part/dwu_lane.sv)
@@ -76,23 +86,27 @@ unit-part:
 
 # The stand-in partitions of this bench share the partition's module name,
 # so the partition RTL is left out.
+UNIT_TOP_TB   ?= tests/unit/top_tb.sv
+UNIT_TOP_STUB ?= tests/unit/top_part_stub.sv
 unit-top:
-	$(call unit_run,top_tb,tests/unit/top_tb.sv tests/unit/top_part_stub.sv $(TOP_ONLY) $(COMMON_RTL))
+	$(call unit_run,top_tb,$(UNIT_TOP_TB) $(UNIT_TOP_STUB) $(TOP_ONLY) $(COMMON_RTL))
 
 # TOP BENCH
 # Every run of the design description, named and given the clock period as the
 # sign-off command does. A run passes on exit 0 with BENCH PASS as its last line.
 TOP_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/dwu_top.json"))["clocks"][0]["period_ns"])')
 
+TOP_BENCH     ?= tb/dwu_tb.sv
+BENCH_TOP_DIR ?= build/bench_top
 bench-top:
-	mkdir -p build/bench_top
-	$(PYTHON) -c 'import json; print(*json.load(open("designs/dwu_top.json"))["bench"]["plusargs"], sep="\n")' > build/bench_top/runs.txt
-	test -s build/bench_top/runs.txt
+	mkdir -p $(BENCH_TOP_DIR)
+	$(PYTHON) -c 'import json; print(*json.load(open("designs/dwu_top.json"))["bench"]["plusargs"], sep="\n")' > $(BENCH_TOP_DIR)/runs.txt
+	test -s $(BENCH_TOP_DIR)/runs.txt
 	failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d + | tr ' ' ,); \
-	  log="build/bench_top/$$name.log"; \
-	  if $(call sim_run,dwu_tb,tb/dwu_tb.sv $(ALL_RTL) $(MACRO_MODELS),$$plusargs +period_ns=$(TOP_PERIOD_NS)) > "$$log" 2>&1 \
+	  log="$(BENCH_TOP_DIR)/$$name.log"; \
+	  if $(call sim_run,dwu_tb,$(TOP_BENCH) $(ALL_RTL) $(MACRO_MODELS),$$plusargs +period_ns=$(TOP_PERIOD_NS)) > "$$log" 2>&1 \
 	    && [ "$$(tail -n 1 "$$log")" = "BENCH PASS" ]; then \
 	    echo "PASS $$name"; \
 	  else \
@@ -100,29 +114,32 @@ bench-top:
 	    tail -n 5 "$$log"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
-	done < build/bench_top/runs.txt; \
+	done < $(BENCH_TOP_DIR)/runs.txt; \
 	test $$failed -eq 0
 
 # FOUR-STATE RESET CHECK
+XCHECK_LOG ?= build/xcheck.log
 xcheck:
-	$(call sim_run,dwu_xcheck_tb,$(ALL_RTL) $(MACRO_MODELS) tests/xcheck/dwu_xcheck_tb.sv) | tee build/xcheck.log
-	grep -q "XCHECK PASS" build/xcheck.log
+	$(call sim_run,dwu_xcheck_tb,$(ALL_RTL) $(MACRO_MODELS) tests/xcheck/dwu_xcheck_tb.sv) | tee $(XCHECK_LOG)
+	grep -q "XCHECK PASS" $(XCHECK_LOG)
 
 # SIGN-OFF
-# Every level from its sources to GDS, the scan enable ECO on the routed top,
-# the sign-off command on the partition and on the released top (the
-# partition first, since the top's levels check reads its run), and the
-# project's own checks on the routed results. Failures are the next work, so
-# every step runs and the count closes the output.
+# Every level from its sources to GDS, the scan enable ECO on the routed top
+# and the STATUS error ECO after it, the sign-off command on the partition
+# and on the released top (the partition first, since the top's levels check
+# reads its run), and the project's own checks on the routed results.
+# Failures are the next work, so every step runs and the count closes the
+# output.
 SIGNOFF_STEPS = \
   flow_part="$(MAKE) part-floorplan part-place part-final part-views" \
   flow_top="$(MAKE) top-place top-final" \
   eco="$(MAKE) eco" \
+  status_eco="$(MAKE) status-synth status-eco" \
   scan_part="$(MAKE) scan-part SCAN_STAGE=final" \
-  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/eco/final.odb" \
-  xcheck="$(MAKE) xcheck" \
+  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/status/final.odb" \
+  xcheck="$(MAKE) status-xcheck" \
   signoff_part="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part.toml" \
-  signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_eco.toml" \
+  signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_status.toml" \
   checks="$(MAKE) checks CHECK_STAGE=route" \
   port_budgets="$(MAKE) port-budgets"
 

@@ -8,7 +8,7 @@ endif
 CHECKS_BUILD ?= build/checks
 SIGNOFF_OUT  ?= build/signoff
 TOP_BUILD    ?= build/top
-ECO_BUILD    ?= build/eco
+STATUS_BUILD ?= build/status
 PART_VIEWS   ?= build/part
 BUDGET_PYTHON ?= python3
 BUDGET_THREADS ?= 4
@@ -32,9 +32,9 @@ BUDGET_TOP_NETLIST  := $(SIGNOFF_OUT)/dwu_top/layout/final.v
 BUDGET_PART_NETLIST := $(SIGNOFF_OUT)/dwu_part/layout/final.v
 budget_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 else ifeq ($(BUDGET_SOURCE),flow)
-BUDGET_TOP_NETLIST  := $(ECO_BUILD)/final.v
+BUDGET_TOP_NETLIST  := $(STATUS_BUILD)/final.v
 BUDGET_PART_NETLIST := $(PART_VIEWS)/final.v
-budget_spef = $(if $(filter dwu_top,$(1)),$(ECO_BUILD),$(PART_VIEWS))/final.spef
+budget_spef = $(if $(filter dwu_top,$(1)),$(STATUS_BUILD),$(PART_VIEWS))/final.spef
 else
 $(error BUDGET_SOURCE must be signoff or flow, not $(BUDGET_SOURCE))
 endif

@@ -6,10 +6,10 @@ include flow/asap7.mk
 endif
 
 HANDOFF      ?= build/handoff
-# The top's views come from the released top, the frozen top with the scan
-# enable hold ECO.
-ECO_BUILD    ?= build/eco
-HANDOFF_TOP  ?= $(ECO_BUILD)
+# The top's views come from the released top, release 1.3's top with the
+# STATUS error ECO.
+STATUS_BUILD ?= build/status
+HANDOFF_TOP  ?= $(STATUS_BUILD)
 HANDOFF_WORK ?= $(HANDOFF)_work
 PYTHON_EXE   ?= python3
 LAYER_MAP    := $(PLATFORM_DIR)/KLayout/asap7.lyt
