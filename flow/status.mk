@@ -112,3 +112,9 @@ status-xcheck: $(STATUS_SRC)/applied.stamp
 # configuration, which reads the patched copy.
 status-function: $(STATUS_SRC)/applied.stamp
 	signoff run signoff/dwu_top_status.toml --out build/ci/function_status --only lock,design,bench,coverage,mutants
+
+# Hand mutants of the new STATUS bit, each of which the patched top bench
+# must catch.
+.PHONY: status-mutants
+status-mutants: $(STATUS_SRC)/applied.stamp
+	tests/eco/probe_status_mutants.sh
