@@ -71,7 +71,8 @@ proc net_pins {} {
 # Found by the RTL names that synthesis keeps, followed by the suffix that
 # it appends to a register's instance. The database escapes the brackets of
 # a bit's name. Every register here has only an inverted output, QN, and
-# holds the RTL's value, so QN carries its complement.
+# synthesis keeps each register's polarity, so QN carries the complement of
+# the RTL's value.
 proc register_qn {name} {
   set prefix "$name\$"
   set found {}

@@ -13,17 +13,16 @@ dwu_part,synth_cells,42118
 dwu_part,timed_endpoints,47520
 dwu_part,wire_length_um,284730
 dwu_top,bench_token_cycles,128
-dwu_top,cell_area_um2,5378.45
+dwu_top,cell_area_um2,5379.12
 dwu_top,core_area_um2,22787.1
 dwu_top,die_area_um2,82312.7
 dwu_top,excepted_endpoints,242
 dwu_top,exceptions,12
 dwu_top,hold_slack_ns,0.011397
 dwu_top,max_delays_ns,14.727
-dwu_top,nets_rerouted_beyond_split,1
 dwu_top,period_ns,0.909
 dwu_top,power_mw,324.382
 dwu_top,setup_slack_ns,0.006103
-dwu_top,synth_cells,15599
+dwu_top,synth_cells,15671
 dwu_top,timed_endpoints,29614
-dwu_top,wire_length_um,490729
+dwu_top,wire_length_um,490777
