@@ -6,14 +6,17 @@ working concrete cases through it. Every fault below was shown with a failing
 case, and the design in the specification carries the fix. R13 to R18 came
 from a second reading of the plan, after the fixes of the first, and R19 to
 R24 from a reading of the changed architecture with the specification and the
-interface note. R25 came from our own flat timing of the routed layout.
+interface note. R25 came from our own flat timing of the routed layout, and
+R26 and R27 from a reading of the release 1.4 change (``STATUS[3]``) with
+the interface note.
 
 Bench runs are named by their plusargs (``+test=NAME``), and our own checks
 by their make targets. Each passing item names the last run that passed
-it. "Sign-off d2105ef" is the clean ``make signoff`` of release 1.3 at commit
-d2105ef (run record "Release 1.3 sign-off"), in which the sign-off command
+it. "Sign-off c250bfb" is the clean ``make signoff`` of release 1.4 at commit
+c250bfb (run record "Release 1.4 sign-off"), in which the sign-off command
 said SIGNOFF PASS at both levels, the top being the released top with the
-scan enable hold ECO, and our own checks all passed.
+scan enable hold ECO and the STATUS error ECO, its bench the patched top
+bench on the patched RTL, and our own checks all passed.
 Its bench checks run every plusarg named here. "CI" is a step of ``make test``, which runs on every
 landing and keeps no run record of its own. Figures and checks
 from the flow are recorded in ``runs/``.
@@ -41,8 +44,8 @@ from the flow are recorded in ``runs/``.
        holds beats in flight.
      - * ``make latency`` on the routed levels: 6 cycles for a beat that passes
          the FIFO and 7 for one that waits in it with ``drain_ready`` low
-         (sign-off d2105ef)
-       * ``+test=backpressure`` (sign-off d2105ef)
+         (sign-off c250bfb)
+       * ``+test=backpressure`` (sign-off c250bfb)
    * - R2
      - Partition ``p`` gets its gradient beats ``4p`` cycles after partition
        0, so the partitions run at least 12 cycles apart. A mode write between
@@ -54,9 +57,9 @@ from the flow are recorded in ``runs/``.
        sends them with the token on the broadcast. The engines wait for the
        tag, and the partitions latch nothing themselves.
      - * ``+test=clear_mode`` (one mode per tile, 1,024 beats per tile, with
-         ``grad_valid`` gaps) (sign-off d2105ef)
-       * ``+test=gelu`` (sign-off d2105ef)
-       * ``+test=random`` (sign-off d2105ef)
+         ``grad_valid`` gaps) (sign-off c250bfb)
+       * ``+test=gelu`` (sign-off c250bfb)
+       * ``+test=random`` (sign-off c250bfb)
    * - R3
      - With two raw slots freed only when a token retired, eight columns at
        one per 16 cycles (113 cycles plus the pipeline's latency) and a refill
@@ -64,9 +67,9 @@ from the flow are recorded in ``runs/``.
      - serious
      - A shadow bank holds the next token's coefficients, and a raw slot is
        freed once its columns have entered the engine.
-     - * ``+test=workload`` (``token_cycles`` of 128) (sign-off d2105ef)
+     - * ``+test=workload`` (``token_cycles`` of 128) (sign-off c250bfb)
        * ``+test=backpressure`` and ``+test=edges`` (gradient beats late or
-         held back) (sign-off d2105ef)
+         held back) (sign-off c250bfb)
        * ``make unit-deriv`` (a token every 103 to 104 cycles) (CI)
    * - R4
      - With, say, 95,000 cells at ``LANES`` = 8 and 58,000 at 4, the rule
@@ -78,7 +81,7 @@ from the flow are recorded in ``runs/``.
        a partition above about 110,000 cells forces a lower value.
      - * record "First synthesis and sizing", not repeated since
        * goal ``bench_token_cycles`` against ``+test=workload`` (128) (sign-off
-         d2105ef)
+         c250bfb)
    * - R5
      - ``rst_n`` falls between edges with ``act_valid`` and ``act_ready``
        high. ``act_ready`` stays high to the next edge, where the sender
@@ -86,7 +89,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - Every ready and valid output is forced low by the synchronized reset
        before the logic behind it is reset.
-     - * ``+test=core_reset`` (sign-off d2105ef)
+     - * ``+test=core_reset`` (sign-off c250bfb)
        * ``make unit-top`` (edges counted from the fall) (CI)
    * - R6
      - A write whose address phase comes just after ``hresetn`` rises is
@@ -96,7 +99,7 @@ from the flow are recorded in ``runs/``.
      - Address-phase registers without reset, and ``ahb_hreadyout`` held low
        for a data phase that begins in reset until the reset ends.
      - * ``+test=fabric_reset`` (write in the first cycle, read back) (sign-off
-         d2105ef)
+         c250bfb)
        * ``+test=fabric_reset`` and ``+test=ahb`` (the edge at which that write
          ends, 4th in functional operation and 3rd in test mode) (CI)
    * - R7
@@ -107,10 +110,10 @@ from the flow are recorded in ``runs/``.
      - Feed points along the M9 straps under each bump pad, and the M8 and
        M9 straps sized from the first workload power before they are frozen.
      - * Sign-off IR check of the top with the workload's power
-         (sign-off d2105ef)
+         (sign-off c250bfb)
        * Sign-off IR check of the partition with the workload's power
-         (sign-off d2105ef)
-       * ``make ir-sum`` (sign-off d2105ef)
+         (sign-off c250bfb)
+       * ``make ir-sum`` (sign-off c250bfb)
 
        At the register files' model power the top reads 1.57% (VDD) and
        1.81% (VSS), the partition 0.94% and 0.64%, and the sums are 2.51%
@@ -122,9 +125,9 @@ from the flow are recorded in ``runs/``.
      - serious
      - Every chain starts and ends at top flops beside the west-edge scan
        pins, and ``scan_out`` is gated by ``scan_en``.
-     - * Sign-off timing of the top in ``func`` (sign-off d2105ef)
+     - * Sign-off timing of the top in ``func`` (sign-off c250bfb)
        * ``make scan-top`` (``scan_out`` low while ``scan_en`` is low)
-         (sign-off d2105ef)
+         (sign-off c250bfb)
    * - R9
      - Port registers must arrive within 45 ps of their mean. With about 230
        west and 275 east port registers, a 100 ps end-to-end difference puts
@@ -133,8 +136,8 @@ from the flow are recorded in ``runs/``.
      - minor
      - Both ends are fed from matched branches at the die center.
      - * ``make flat-timing`` in both modes at SS and FF (west 5.6 ps, east
-         5.6 ps from the mean at SS) (sign-off d2105ef)
-       * sign-off clock check of the top (sign-off d2105ef)
+         5.6 ps from the mean at SS) (sign-off c250bfb)
+       * sign-off clock check of the top (sign-off c250bfb)
    * - R10
      - ``x = c = 2^64`` with ``acc = -FLT_MAX`` gives infinity if the product
        is rounded to FP32 first and 2\ :sup:`104` if only the sum is rounded.
@@ -144,8 +147,8 @@ from the flow are recorded in ``runs/``.
      - The product is exact with a widened exponent, and only the sum is
        rounded and flushed.
      - * ``make model-test`` (CI)
-       * ``+test=special`` (sign-off d2105ef)
-       * ``+test=edges`` (sign-off d2105ef)
+       * ``+test=special`` (sign-off c250bfb)
+       * ``+test=edges`` (sign-off c250bfb)
    * - R11
      - A register behind a clock gate whose enable is "beat arrives" gets no
        edge in reset, so from a random start a slot can read full.
@@ -153,7 +156,7 @@ from the flow are recorded in ``runs/``.
      - Every clock gate's enable includes its domain's reset.
      - * ``make xcheck`` (CI), first recorded in "Four-state
          reset check"
-       * sign-off's gate-level bench runs from random starts (sign-off d2105ef)
+       * sign-off's gate-level bench runs from random starts (sign-off c250bfb)
        * ``make unit-part`` (every clock gate of the partition open while
          ``rst_n`` is low) (CI)
    * - R12
@@ -164,7 +167,7 @@ from the flow are recorded in ``runs/``.
      - None. The ceiling is kept because synthesis settings alone move the
        count by half. The machine's fit is enforced by the sizing rule of R4.
      - * record "First synthesis and sizing" (42,047 cells), not repeated since
-       * sign-off size check of the partition (sign-off d2105ef)
+       * sign-off size check of the partition (sign-off c250bfb)
    * - R13
      - ``drain_ready`` low stopped the drain frame. A receiver that waits for
        ``drain_valid`` before raising ``drain_ready`` then never sees a beat,
@@ -173,8 +176,8 @@ from the flow are recorded in ``runs/``.
      - The frame advances on FIFO credit, so beats reach the port with
        ``drain_valid`` high while ``drain_ready`` is low.
      - * ``+test=backpressure``, whose receiver waits for ``drain_valid``
-         (sign-off d2105ef)
-       * ``+test=random`` (sign-off d2105ef)
+         (sign-off c250bfb)
+       * ``+test=random`` (sign-off c250bfb)
    * - R14
      - The synchronized reset asserted asynchronously and forced ready and
        valid low at any phase of ``clk``, so running neighbours saw those
@@ -182,8 +185,8 @@ from the flow are recorded in ``runs/``.
      - serious
      - Assertion is synchronized too, and the outputs fall one cycle before
        the flops are reset.
-     - * ``+test=core_reset`` (sign-off d2105ef)
-       * ``+test=fabric_reset`` (sign-off d2105ef)
+     - * ``+test=core_reset`` (sign-off c250bfb)
+       * ``+test=fabric_reset`` (sign-off c250bfb)
        * ``make unit-top`` (CI)
    * - R15
      - A tile took its mode from the first token after ``act_last``. A clear
@@ -192,7 +195,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - A token that carries a clear starts the tile, and its own tag's mode
        applies until ``act_last``.
-     - * ``+test=clear_mode`` (sign-off d2105ef)
+     - * ``+test=clear_mode`` (sign-off c250bfb)
        * ``make model-test`` (CI)
    * - R16
      - A write whose address phase was taken just before the synchronized
@@ -201,7 +204,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - A data phase still open when the synchronized reset asserts is
        dropped. It ends after the reset with OKAY and no effect.
-     - ``+test=fabric_reset`` (sign-off d2105ef)
+     - ``+test=fabric_reset`` (sign-off c250bfb)
    * - R17
      - On release, outputs gated by the synchronizer alone rise one cycle
        before the flops leave reset, which are reset from one stage later. A
@@ -210,7 +213,7 @@ from the flow are recorded in ``runs/``.
      - Outputs are held low until the later reset stage has also released,
        so the first transfer lands on running logic.
      - * ``+test=core_reset`` and ``+test=fabric_reset``, each with an access
-         in the first cycle after the reset ends (sign-off d2105ef)
+         in the first cycle after the reset ends (sign-off c250bfb)
        * ``make unit-top`` (edges counted from the rise) (CI)
    * - R18
      - A partition starts a tile only after draining the last, which takes
@@ -221,7 +224,7 @@ from the flow are recorded in ``runs/``.
        fix the macro count. The 128-cycle figure holds within a tile, and the
        interface note defines ``token_cycles`` that way and states the cost
        of a tile boundary.
-     - ``+test=workload`` (sign-off d2105ef)
+     - ``+test=workload`` (sign-off c250bfb)
    * - R19
      - ``rst_n`` had two synchronizers, one for the drain port and one for
        everything else. A short or edge-aligned pulse could resolve low in one
@@ -234,7 +237,7 @@ from the flow are recorded in ``runs/``.
        (``west_rst``, ``east_rst``), and every flop reset is one stage after
        those copies.
      - * ``make unit-top`` (edges counted from the fall and the rise) (CI)
-       * ``+test=core_reset`` (sign-off d2105ef)
+       * ``+test=core_reset`` (sign-off c250bfb)
        * ``make xcheck`` (CI)
    * - R20
      - The east port was said to be out of reach of a gate from the die
@@ -244,7 +247,7 @@ from the flow are recorded in ``runs/``.
      - serious
      - As R19. Both edges are gated from a copy beside them, and neither gate
        crosses the die.
-     - Sign-off timing of the top in ``func``, at both edges (sign-off d2105ef)
+     - Sign-off timing of the top in ``func``, at both edges (sign-off c250bfb)
    * - R21
      - The documents did not say which mode a later token of a tile carries,
        so a tag could be read as the register's mode at that token.
@@ -252,7 +255,7 @@ from the flow are recorded in ``runs/``.
      - The specification states that ingress holds the tile's mode from its
        first token and sends it in every tag of the tile, and that each engine
        takes the mode of its own token's tag. The RTL does both.
-     - * ``+test=clear_mode`` (sign-off d2105ef)
+     - * ``+test=clear_mode`` (sign-off c250bfb)
        * ``make unit-top`` (tags of every token) (CI)
    * - R22
      - CTRL and CMD written back to back cross in separate synchronizers. If
@@ -275,7 +278,7 @@ from the flow are recorded in ``runs/``.
        for its end. The second ERROR cycle keeps ``ahb_hresp`` high.
      - * ``make unit-top`` (read open at the reset, ERROR across the reset,
          write offered as ``hresetn`` rises) (CI)
-       * ``+test=fabric_reset`` (sign-off d2105ef)
+       * ``+test=fabric_reset`` (sign-off c250bfb)
    * - R24
      - The specification said the drain FIFO is bypassed while empty, which
        would overwrite a port register still held by ``drain_ready`` low.
@@ -285,7 +288,7 @@ from the flow are recorded in ``runs/``.
        register empty or taken in that cycle) and that the credit reserves
        two beats a slot at issue and frees them at the final merge or when
        they leave the FIFO.
-     - * ``+test=backpressure`` (sign-off d2105ef)
+     - * ``+test=backpressure`` (sign-off c250bfb)
        * ``make unit-top`` (random and long drain stalls) (CI)
    * - R25
      - ``scan_en`` changed at the early bound of its budget, the mean core
@@ -300,7 +303,36 @@ from the flow are recorded in ``runs/``.
        about 11 ps at FF; hold is +10.7 ps at FF and setup keeps 4.9 ns at
        SS (record "Scan enable hold at FF: diagnosis and ECO").
      - * ``make flat-timing``, session ``enable`` at FF and SS (sign-off
-         d2105ef)
+         c250bfb)
        * ``make eco``, flat ``scan_en`` timing on the flow's extraction (CI)
-       * sign-off frozen check and goals of the released top (sign-off
-         d2105ef)
+       * sign-off frozen check and goals of release 1.3's released top
+         against the frozen top (release 1.3's clean run at d2105ef, record
+         "Release 1.3 sign-off")
+   * - R26
+     - ``STATUS[3]`` (release 1.4) held in a register of its own, set from
+       the ERROR flags' next state, would lag ERROR by one cycle: the read
+       in the transfer right after a write-1-to-clear of the last flag
+       would still give 1.
+     - major
+     - The bit is formed in the read path from the ERROR flags themselves,
+       with no register, so STATUS and ERROR read in the same transfer
+       always agree. No flop is added, so the scan chains and the clock
+       tree of the ECO stay as they are.
+     - * ``+test=ahb``, ``+test=special``, ``+test=fabric_reset`` (the
+         read right after each clearing write) (sign-off c250bfb)
+       * ``make status-unit`` (CI)
+   * - R27
+     - A set and a clear of ``ERROR[2]`` in the same cycle cannot be made:
+       the flag is set in the first cycle of an error response, and a write
+       to ERROR commits only in an OKAY data phase of the same slave.
+       A bench check of "the set wins" for that bit can therefore never
+       fire.
+     - minor
+     - None needed in the design. The benches check the nearest cases (an
+       error response right before and right after the clearing write) and
+       check the same-cycle case for ``ERROR[0]`` and ``ERROR[1]``, whose
+       flags arrive through the crossing, by sweeping the clearing write
+       across the flag's arrival.
+     - * ``+test=ahb`` (sweep of ``ERROR[0]``) and ``+test=special``
+         (``ERROR[1]``) (sign-off c250bfb)
+       * ``make status-unit``, full sweeps of both core flags (CI)

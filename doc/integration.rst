@@ -144,10 +144,15 @@ only to time ``dwu_top.v``.
 From release 1.4 the top's function differs from the frozen RTL's by one
 register bit, ``STATUS[3]`` (see the interface note), added by a functional
 ECO on the routed top of release 1.3. Of the top's views, the netlist, the
-SPEF, the GDS and both timing views change, the latter in the arc to
-``ahb_hrdata[3]`` and its setup and hold from the registers behind it. The
-LEF, the pin order, the constraints and every view of the partition stay as
-in release 1.3.
+SPEF, the GDS and both timing views change. In the timing views the arc to
+``ahb_hrdata[3]`` changes most (64 ps less setup at SS), the other AHB
+outputs by up to about 22 ps, since their registers also drive the new
+gates, and the rest of the tables in their last digits and breakpoints, as
+the views are written again from the new extraction. The two constraint
+files differ only in the ``hclk`` register that the AHB port budgets
+reference, the one nearest the mean ``hclk`` arrival. The LEF and the pin
+order are byte for byte release 1.3's, and so is every view of the
+partition but its GDS, which differs only in its date records.
 
 Corners and estimates
 ---------------------
@@ -219,25 +224,25 @@ are fed from matched branches at the center.
      - 594.2, 612.1, 630.7 ps
      - 435.4, 449.8, 474.6 ps
      - 342.2, 357.8, 386.1 ps
-     - "Release 1.3 sign-off"
+     - "Release 1.4 sign-off"
    * - ``hclk`` insertion delay (earliest, mean, latest)
-     - 83.4, 84.4, 85.6 ps
-     - 60.1, 61.3, 62.4 ps
+     - 83.5, 84.4, 85.6 ps
+     - 60.2, 61.3, 62.4 ps
      - 46.9, 48.2, 49.3 ps
-     - "Release 1.3 sign-off"
+     - "Release 1.4 sign-off"
    * - Core skew across both levels (limit 120 ps)
      - 36.5 ps
      - 39.2 ps
      - 43.9 ps
-     - "Release 1.3 sign-off"
+     - "Release 1.4 sign-off"
    * - West and east port registers from their mean (limit 45.45 ps)
      - 5.6 ps, 5.6 ps
      - 7.1 ps, 6.3 ps
      - 7.9 ps, 6.0 ps
-     - "Release 1.3 sign-off"
+     - "Release 1.4 sign-off"
 
 The flat figures come from ``make flat-timing`` in the clean sign-off run of
-release 1.3, on the sign-off netlists and extraction of both levels, with
+release 1.4, on the sign-off netlists and extraction of both levels, with
 each clock's insertion delay taken from its port to its register and
 register-file clock pins (221 ``hclk`` sinks, 51,794 core sinks). The
 earliest core sink is in ``u_part_sw`` and the latest in the drain merge.
@@ -320,8 +325,8 @@ above the specification's estimates of 2.0 mW (128x64) and 1.2 mW (64x64),
 and no power is added to them. The partition then draws 78.21 mW and the
 whole block 324.38 mW, with each partition counted at the power of the
 partition's own sign-off run. The figures below come from the clean
-sign-off run of release 1.3 (record "Release 1.3 sign-off"), equal to
-release 1.2's.
+sign-off run of release 1.4 (record "Release 1.4 sign-off"), equal to
+releases 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +392,7 @@ and 4.0 ns (40% of the 10 ns shift period) after the mean clock arrival of
 each shift clock, after the last shift edge, and it must reach every scan
 flop's and clock gate's ``SE`` pin with its setup before the capture edge,
 and not before its hold time after the last shift edge (the specification's
-section "Scan enable timing"). In the clean sign-off run of release 1.3,
+section "Scan enable timing"). In the clean sign-off run of release 1.4,
 flat across both levels with extracted parasitics, the tree takes at most
 637.7 ps to a top flop and 899.6 ps to a partition flop at SS (378.1 ps and
 510.5 ps at FF), and at least 88.7 ps at FF. Setup has 4.9 ns to spare and
@@ -521,7 +526,7 @@ registers. For an output, the delay that gives the top's required time at
 the pin must lie between the same two budgets. Nothing in the top's
 flow holds the partition pins to the budgets, so every new top must be
 checked by running ``make port-budgets`` against it (``BUDGET_SOURCE=flow``
-with ``ECO_BUILD``, the released top's folder, and ``PART_VIEWS`` pointing
+with ``STATUS_BUILD``, the released top's folder, and ``PART_VIEWS`` pointing
 at the new layout, or the sign-off command's outputs once they exist). A rebuilt top moved a group's
 worst context by up to 64 ps, so the late scan and status budgets may be used
 up by the next rebuild.
@@ -529,10 +534,10 @@ up by the next rebuild.
 Open items
 ----------
 
-In the clean sign-off run of release 1.3 (record "Release 1.3 sign-off") the
+In the clean sign-off run of release 1.4 (record "Release 1.4 sign-off") the
 sign-off command passes every check of both levels, the top being the
-released top with the scan enable hold ECO, and both levels say SIGNOFF
-PASS, also in the release runs. Our own checks all pass, and
+released top with the scan enable hold ECO and the STATUS error ECO, and
+both levels say SIGNOFF PASS, also in the release runs. Our own checks all pass, and
 ``signoff/pending`` is empty. The items below are the limits of what was
 measured.
 

@@ -585,8 +585,8 @@ alike, by about 11 ps at FF (11.3 ps at the root's output), and no other
 cell or wire of the frozen top changes but the two nets that it splits. Setup has nearly
 5 ns to spare, so the cost binds nothing.
 
-Figures from the clean sign-off run of release 1.3 (record "Release 1.3
-sign-off"), with release 1.2's for the frozen top:
+Figures from the clean sign-off run of release 1.4 (record "Release 1.4
+sign-off"), equal to release 1.3's, with release 1.2's for the frozen top:
 
 .. list-table::
    :header-rows: 1
@@ -825,8 +825,8 @@ its pad at points along their length.
      - 2.46%
 
 Each level's figures come from its own sign-off drop check in the clean
-sign-off run of release 1.3 (record "Release 1.3 sign-off"), equal to
-release 1.2's, and the top
+sign-off run of release 1.4 (record "Release 1.4 sign-off"), equal to
+releases 1.2 and 1.3, and the top
 counts each partition at the 78.21 mW of the partition's own sign-off run.
 All drop figures rest on the register files' typical-only model and are
 estimates.
@@ -1119,6 +1119,13 @@ under 5 ps. When it makes no edit, its DEF must equal the route stage's. The
 final stage opens the ECO stage's database and writes the DEF, netlist and
 parasitics, and the GDS is made from that DEF, so the sign-off configuration
 reads the post-ECO layout.
+
+Two ECOs follow on the routed top after release 1.2, each a script of its
+own on the database of the one before, with its own build folder and
+sign-off configuration: the scan enable hold ECO of release 1.3
+(``make eco``, one buffer) and the STATUS error ECO of release 1.4
+(``make status-eco``, four gates, on a patched copy of the RTL). The
+released top is the last of them.
 
 RTL freeze
 ----------

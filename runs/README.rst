@@ -319,6 +319,26 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - 0
      - 8,343 partition, 5,378 top (cell area)
+   * - `status-error-eco <release_1_4.rst>`_
+     - 12b26bc
+     - top
+     - ``make status-eco`` on release 1.3's released top: 4 gates for ``STATUS[3]``, 16 nets routed again, 0 router violations; netlist equal to the patched RTL, not equal to release 1.3's (``ahb_hrdata[3]``); frozen check PASS
+     - +5.4 top (flow extraction, unchanged); ``ahb_hrdata[3]`` +593.3
+     - 0
+     - +11.5 top (FF, flow extraction, unchanged)
+     - n/a
+     - 0
+     - 5,379 top (cell area)
+   * - `release-1.4 <release_1_4.rst>`_
+     - c250bfb
+     - both, and flat
+     - clean ``make signoff``: 11 of 11 steps pass; SIGNOFF PASS at both levels (the top with both ECOs); own checks all pass
+     - +18.6 partition, +6.1 top, +9.0 flat
+     - 0
+     - +9.6 partition, +11.4 top, +9.6 flat (FF)
+     - n/a
+     - 0
+     - 8,343 partition, 5,379 top (cell area)
 
 Three records share the row at 13108bc: the top's clock tree, supply grid
 and reset inputs. The drop figures of the supply grid and the arrival
@@ -337,6 +357,6 @@ figures (top 1.94% VDD and 2.24% VSS, partition 0.94% and 0.64%) and the
 second's, at the register files' model power, stand in the record.
 
 The clean-signoff row is the run of release 1.0, the release-1.1 row that
-of release 1.1, the release-1.2 row that of release 1.2 and the release-1.3
-row that of release 1.3. Their drop,
+of release 1.1, the release-1.2 row that of release 1.2, the release-1.3
+row that of release 1.3 and the release-1.4 row that of release 1.4. Their drop,
 skew, latency and port-budget figures stand in their records.

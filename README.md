@@ -13,31 +13,46 @@ register-file macros in all.
 The picture is made by `make top-final` from the routed top (its
 `final.png`) and scaled down for this page; `doc/images/part_final.png` shows
 the routed partition. The layouts of releases 1.1 and 1.2 are those of
-release 1.0. Release 1.3 adds one buffer to the top by an ECO, which the
-picture does not show at this scale (`make eco` draws the released top as
-`build/eco/final.png`).
+release 1.0. Release 1.3 adds one buffer to the top by an ECO and release
+1.4 four gates by a second ECO, which the picture does not show at this
+scale (`make status-eco` draws the released top as
+`build/status/final.png`).
 
-**The design is signed off.** Release 1.3 is commit d2105ef. One clean
+**The design is signed off.** Release 1.4 is commit c250bfb. One clean
 `make signoff THREADS=8` at that commit, from an empty `build/` and an empty
-`HOME`, passed all 10 of its steps: SIGNOFF PASS for the partition and for
+`HOME`, passed all 11 of its steps: SIGNOFF PASS for the partition and for
 the released top, and every one of our own checks (`make checks
-CHECK_STAGE=route`, 64 targets, and `make port-budgets`). `signoff run
---release` on that build gave SIGNOFF PASS at both levels, and `make
-handoff` wrote the integrator's views, whose checks passed (record "Release
-1.3 sign-off", runs/release_1_3.rst). `signoff/pending` is empty. Every
-figure below comes from that run. The RTL is frozen (see the
-specification's "RTL freeze").
+CHECK_STAGE=route`, 64 targets, `make port-budgets`, the scan shift
+simulations and the four-state reset check). `signoff run --release` on that
+build gave SIGNOFF PASS at both levels, and `make handoff` wrote the
+integrator's views, whose checks passed (record "Release 1.4 sign-off",
+runs/release_1_4.rst). `signoff/pending` is empty. Every figure below comes
+from that run. The RTL of releases 1.0 to 1.3 is frozen (see the
+specification's "RTL freeze"); release 1.4's change is a patch on it.
 
-The released top is the frozen routed top of release 1.2 with the scan
-enable hold ECO (`make eco`): one buffer between the `scan_en` port and the
-root of its tree, placed beside the root without moving any cell, and the
-two nets that it splits routed again. It makes up the 0.4 ps of hold that
-`scan_en` missed at FF at the early bound of its budget and leaves 10.7 ps
-(record "Scan enable hold at FF: diagnosis and ECO"). The sign-off
-command's frozen check holds it to that edit: ports, pins, pin order,
-outline, clock tree, logic and placement unchanged, 1 cell added, 2 nets
-routed again.
+Release 1.4 adds `STATUS[3]` (`error`), which reads 1 exactly when ERROR,
+read in the same transfer, has any flag set (`doc/interface.rst`,
+"Registers"). It is a functional ECO on release 1.3's released top: the RTL
+and bench change is `eco/status_error.patch`, which make applies to a copy
+in `build/status/src` while the checked-out `rtl/` and `tb/` stay release
+1.3's, and `make status-eco` adds four gates ahead of the `ahb_hrdata[3]`
+port buffer, placed beside their fan-in without moving any cell, with the
+16 nets that they touch routed again. The sign-off configuration of the
+released top, `signoff/dwu_top_status.toml`, reads the patched copy and
+holds the layout to that edit by its frozen check: ports, pins, pin order,
+outline, clock tree and placement unchanged, 4 cells added, none removed,
+resized or moved. The ECO's netlist is proved equal to the patched RTL and
+shown to differ from release 1.3's at `ahb_hrdata[3]`. The partition, the
+ports, the pin order and the LEF do not change.
 
+Release 1.3 was commit d2105ef, and the design was signed off there: one
+clean `make signoff` passed all 10 steps, with SIGNOFF PASS at both levels
+also in the release runs, and every own check passing (record "Release 1.3
+sign-off"). Its released top is the frozen routed top of release 1.2 with
+the scan enable hold ECO (`make eco`): one buffer between the `scan_en` port
+and the root of its tree, which makes up the 0.4 ps of hold that `scan_en`
+missed at FF and leaves 10.7 ps (record "Scan enable hold at FF: diagnosis
+and ECO"); `signoff/dwu_top_eco.toml` stays as its configuration.
 Release 1.2 was commit af92284. There the sign-off command passed at both
 levels, also in the release runs, but our flat timing of `scan_en` missed
 hold at FF by 0.4 ps, so the design was not signed off (record "Release 1.2
@@ -52,13 +67,25 @@ VSS share of the static drop, 2.24% against 2.0%, with the register files
 counted at their model's power plus the specification's estimates (record
 "Clean sign-off").
 
-Closed in release 1.3:
+Closed in release 1.4:
+
+* `STATUS[3]`, checked by the patched top bench and top unit bench against
+  each ERROR flag (set, cleared by write-1-to-clear, set and cleared in the
+  same cycle, cleared by a fabric reset in mid-traffic, the first read after
+  that reset); release 1.3's bench fails on the patched RTL at two STATUS
+  reads, and the patched bench catches eight hand mutants of the new bit
+  (`make status-mutants`)
+* `ahb_hrdata[3]` keeps +601.3 ps of setup at SS and +69.2 ps of hold at FF,
+  and every other sign-off slack, drop and power figure equals release
+  1.3's
+* `make signoff`, CI, the scan shift simulation, the four-state check, the
+  port budgets, flat timing and the hand-off all take the new released top
+
+Closed in release 1.3 and still closed:
 
 * the hold of `scan_en` at FF from the last shift edge to the capture edge,
   +10.7 ps at the early bound of its budget, by the ECO on the routed top;
   setup keeps 4.9 ns
-* `make signoff`, CI, the scan shift simulation, the port budgets, flat
-  timing and the hand-off all take the released top
 
 Closed in release 1.2 and still closed:
 
@@ -99,12 +126,19 @@ Open:
 
 * the register files' timing and power, which rest on a typical-only model
   and are estimates
-* six mutants that the sign-off command's draw counts as survivors; unit
-  benches catch each of them (record "Mutant survivors of release 1.0")
+* six mutants that the sign-off command's draw of release 1.0 counted as
+  survivors; unit benches catch each of them (record "Mutant survivors of
+  release 1.0"); release 1.4's draw leaves three, none in the new logic
+* the command's draw has no mutant in the new `STATUS[3]` expression, so
+  hand mutants stand in for it; the same-cycle check of `ERROR[1]` in the
+  top bench aims at the arrival seen on earlier tokens rather than sweeping
+  (the unit bench sweeps it)
+* the fill under the ECOs' new cells is re-laid, and the frozen check counts
+  no fill
 
 ## Targets and results
 
-All figures are from the clean sign-off run of release 1.3 at d2105ef.
+All figures are from the clean sign-off run of release 1.4 at c250bfb.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -124,7 +158,7 @@ All figures are from the clean sign-off run of release 1.3 at d2105ef.
 | Power on the workload | (no limit) | 78.21 mW partition, 324.38 mW top with each partition at 78.21 mW | sign-off power, `make ir-sum` |
 | SLVT share | at most 35% | 0% at both levels | `make vt-share` |
 | Partition starting utilization | 63% | 63.8% at the floorplan | `make utilization` |
-| Cells | 140,000 partition, 60,000 top (ceilings) | 42,118 partition, 15,599 top, as the sign-off command counts them | sign-off size |
+| Cells | 140,000 partition, 60,000 top (ceilings) | 42,118 partition, 15,671 top (the patched copy's synthesis), as the sign-off command counts them | sign-off size |
 | Outline | 14,580 um2 partition, 82,313 um2 top | die 574.128 x 143.370 um (82,313 um2), partition 281.232 x 51.840 um (14,579 um2) | sign-off goals |
 
 The register files carry only a typical timing and power view. Their power
@@ -149,9 +183,14 @@ simulator, the four-state reset check, the sign-off command's function checks
 through detailed routing at both levels with the floorplan checks and a gate on
 router violations and slack, the scan enable hold ECO on the routed top with
 the same gate and its flat `scan_en` timing, equivalence of the partition's
-and the released top's last netlists with their RTL, the early sign-off
-checks on the placed layouts, and the scan shift simulations of the routed
-partition and the released top. A failing step stops the rest. Results go
+and release 1.3's top's last netlists with their RTL, the early sign-off
+checks on the placed layouts, and then release 1.4's steps: the patch
+applied to a copy, the patched top bench, top unit bench and four-state
+check on it, the sign-off command's function checks on the released top's
+configuration (`signoff/dwu_top_status.toml`, on the patched copy), the
+STATUS error ECO after the scan enable ECO with the same gate, its netlist
+proved equal to the patched RTL, and the scan shift simulation of the
+released top. A failing step stops the rest. Results go
 to `build/`, which should be a link to a cache folder.
 
 `make signoff` runs outside CI. It takes every step below even when an earlier
@@ -164,21 +203,31 @@ count of passed and failed steps:
 2. the top flow to GDS on those views, with the partition's GDS placed in its
    four instances: the frozen top of release 1.2, in `build/top`;
 3. `make eco`, the scan enable hold ECO on the frozen top's routed database:
-   the released top, in `build/eco`, with its DEF, netlist, extraction, GDS
-   and picture, and flat `scan_en` timing before and after it;
-4. the scan shift simulations of the routed partition and the released top,
+   release 1.3's released top, in `build/eco`, with its DEF, netlist,
+   extraction, GDS and picture, and flat `scan_en` timing before and after
+   it;
+4. `make status-synth status-eco`, release 1.4's change: the patched copy
+   of the RTL and benches and its synthesis, and the STATUS error ECO on
+   release 1.3's top, the released top, in `build/status`, with its DEF,
+   netlist, extraction, GDS and picture;
+5. the scan shift simulations of the routed partition and the released top,
    through every chain;
-5. the four-state reset check on the RTL;
-6. the sign-off command on the partition, then on the released top
-   (`signoff/dwu_top_eco.toml`, under the top's name), whose levels check
+6. the four-state reset check on the patched RTL;
+7. the sign-off command on the partition, then on the released top
+   (`signoff/dwu_top_status.toml`, under the top's name), whose levels check
    reads the partition's run (one sign-off run at a time on the machine);
-7. `make checks CHECK_STAGE=route`, our own checks on the sign-off runs'
+8. `make checks CHECK_STAGE=route`, our own checks on the sign-off runs'
    netlists and extraction;
-8. `make port-budgets`, every context of the released top against the
+9. `make port-budgets`, every context of the released top against the
    partition's port budgets.
 
 `signoff/dwu_top.toml` signs off the frozen top alone; CI runs its function
 and early checks, and `make signoff` no longer runs it whole.
+`signoff/dwu_top_eco.toml` is release 1.3's configuration of its released
+top, kept for that release. `make status-equiv`, `make status-bench`, `make
+status-unit`, `make status-xcheck` and `make status-mutants` run the checks
+of the patched copy alone, and `make ahb-timing` gives setup and hold at
+each `ahb_hrdata` port from a sign-off run.
 
 A stage reruns only when the content of one of its inputs has changed, so a
 clean rebuild starts from an empty `build/`.
@@ -199,7 +248,7 @@ cross-check and not judged. `make flat-timing`, `make
 port-budgets` and `make ir-sum` run one check alone.
 
 `make handoff` builds both levels to their final stage, and the released top
-by `make eco`, and writes the views for chip integration into
+by `make eco` and `make status-eco`, and writes the views for chip integration into
 `build/handoff`: GDS, LEF, Liberty, netlist, SPEF
 and SDC of each level, and the pin order of both edges. It then checks each
 abstract against its GDS and each timing view against its routed level, and
@@ -216,11 +265,11 @@ also says which tool runs each step.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, wrappers and register-file models |
-| `tb/`, `tests/` | top-level testbench, test cases, unit benches, scan shift and four-state checks, the probe of the ECO's checks |
+| `tb/`, `tests/` | top-level testbench, test cases, unit benches, scan shift and four-state checks, the probes of the ECOs' checks, the patch and the hand mutants |
 | `model/` | bit-exact reference model in Python and its tests |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | make files and scripts of every layout stage, GDS, scan maps and hand-off views |
-| `eco/` | the scan enable hold ECO on the routed top and its checks |
+| `eco/` | the scan enable hold ECO and the STATUS error ECO on the routed top, their checks, and release 1.4's RTL and bench patch |
 | `scripts/` | own checks, floorplan checks, pin tables, port budgets and the step runner |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review, pin-order appendix |
