@@ -18,7 +18,8 @@ release 1.0. Release 1.3 adds one buffer to the top by an ECO and release
 scale (`make status-eco` draws the released top as
 `build/status/final.png`).
 
-**The design is signed off.** Release 1.4 is commit c250bfb. One clean
+**The design is signed off.** Release 1.4 is commit c250bfb, and the
+record and documents that describe it follow on main. One clean
 `make signoff THREADS=8` at that commit, from an empty `build/` and an empty
 `HOME`, passed all 11 of its steps: SIGNOFF PASS for the partition and for
 the released top, and every one of our own checks (`make checks
