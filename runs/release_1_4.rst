@@ -306,6 +306,25 @@ command's lock, design, bench, coverage and mutant checks on
 0.2 min) and ``scan_top`` on the released top. ``function_top`` still runs
 release 1.3's bench on release 1.3's RTL.
 
+Repeat on a replaced machine
+----------------------------
+
+The build machine was replaced after this release was cut. On the new one,
+``make signoff THREADS=8`` ran again from a fresh clone of 1f99198 (main,
+whose changes after c250bfb are documents only) with an empty ``build/``
+and an empty ``HOME``: 11 passed, 0 failed, in 74 minutes, the sign-off
+command's steps taking 22.9 minutes (partition) and 31.8 minutes (top)
+against 9.0 and 12.8 before. SIGNOFF PASS dwu_part (28 passed) and SIGNOFF
+PASS dwu_top on ``signoff/dwu_top_status.toml`` (30 passed; cells added 4,
+removed, resized and moved 0, nets routed again 16). The command's figures
+read from both ``report.json`` files equal this record's: setup +18.55 and
++6.10 ps, hold +9.62 and +11.40 ps, power 78.21 and 324.38 mW, top VSS drop
+1.8144%, partition drop 0.94086%, 15,671 synthesized and 39,222 placed top
+cells. ``make checks CHECK_STAGE=route``: 64 RESULT lines, all passing;
+``make port-budgets``: 7.2 ps least headroom. ``.ci/run`` on a fresh clone
+of 1f99198 with an empty ``HOME``: 29 passed, 0 failed, in 35 minutes of
+steps. The release runs and ``make handoff`` were not repeated there.
+
 Not run or not judged
 ---------------------
 

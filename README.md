@@ -136,6 +136,8 @@ Open:
   (the unit bench sweeps it)
 * the fill under the ECOs' new cells is re-laid, and the frozen check counts
   no fill
+* CI's 29 steps take 35 minutes on the current build machine, over the
+  30-minute aim (28.7 minutes on the machine of the release run)
 
 ## Targets and results
 
@@ -192,7 +194,12 @@ configuration (`signoff/dwu_top_status.toml`, on the patched copy), the
 STATUS error ECO after the scan enable ECO with the same gate, its netlist
 proved equal to the patched RTL, and the scan shift simulation of the
 released top. A failing step stops the rest. Results go
-to `build/`, which should be a link to a cache folder.
+to `build/`, which should be a link to a cache folder. No step has left CI
+for time. It took 28.7 minutes of steps at the release commit on the first
+build machine and 35 minutes on its slower replacement (record "Release 1.4
+sign-off"), over the 30-minute aim there; the longest steps are the
+sign-off command's function checks (3 to 5.5 minutes each) and the two
+flows (4 to 4.5 minutes each).
 
 `make signoff` runs outside CI. It takes every step below even when an earlier
 one fails, keeps one log a step in `build/steps_signoff/`, and closes with a
