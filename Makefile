@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
+include flow/grade.mk
 include tools/tools.mk
 include tools/sim.mk
 include flow/asap7.mk
@@ -35,6 +36,7 @@ CI_STEPS = \
   xcheck="$(MAKE) xcheck" \
   function_part="signoff run signoff/dwu_part.toml --out build/ci/function_part --only lock,design,bench,coverage,mutants" \
   function_top="signoff run signoff/dwu_top.toml --out build/ci/function_top --only lock,design,bench,coverage,mutants" \
+  flows="$(MAKE) -j2 ci-flows THREADS=7" \
   flow_part="$(MAKE) part-place part-check part-final part-views" \
   routed_part="python3 scripts/flow_gate.py --level flow_part --timing build/part/reports/final.txt --drc build/part/reports/droute_drc.rpt" \
   equiv_part="$(MAKE) part-equiv" \
@@ -54,7 +56,28 @@ CI_STEPS = \
   status_eco="$(MAKE) status-eco" \
   routed_status="python3 scripts/flow_gate.py --level status_top --timing build/status/reports/final_func.txt --drc build/status/reports/final_drc.rpt" \
   equiv_status="$(MAKE) status-equiv" \
-  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/status/final.odb"
+  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/status/final.odb" \
+  designs_1200="$(MAKE) grade-designs" \
+  function_part_1200="signoff run signoff/dwu_part_1200.toml --out build/ci/function_part_1200 --only lock,design,bench" \
+  function_top_1200="signoff run signoff/dwu_top_1200.toml --out build/ci/function_top_1200 --only lock,design,bench" \
+  check_part_1200="$(MAKE) GRADE=1200 part-check" \
+  routed_part_1200="python3 scripts/flow_gate.py --level flow_part_1200 --timing build/part_1200/reports/final.txt --drc build/part_1200/reports/droute_drc.rpt" \
+  equiv_part_1200="$(MAKE) GRADE=1200 part-equiv" \
+  early_part_1200="signoff run signoff/dwu_part_1200.toml --out build/ci/early_part_1200 --early build/part_1200/place.def" \
+  check_top_1200="$(MAKE) GRADE=1200 top-check" \
+  routed_top_1200="python3 scripts/flow_gate.py --level flow_top_1200 --timing build/top_1200/reports/final_func.txt --drc build/top_1200/reports/final_drc.rpt" \
+  equiv_top_1200="$(MAKE) GRADE=1200 top-equiv" \
+  early_top_1200="signoff run signoff/dwu_top_1200.toml --out build/ci/early_top_1200 --early build/top_1200/place.def" \
+  enable_1200="$(MAKE) GRADE=1200 enable-top-alone enable-flat"
+
+# Both grades' flows side by side, each at THREADS, through detailed
+# routing and the partition's views.
+.PHONY: ci-flows ci-flow-1100 ci-flow-1200
+ci-flows: ci-flow-1100 ci-flow-1200
+ci-flow-1100:
+	$(MAKE) part-place part-final part-views top-place top-final
+ci-flow-1200:
+	$(MAKE) GRADE=1200 part-place part-final part-views top-place top-final
 
 test:
 	$(PYTHON) scripts/steps.py --logs build/steps $(CI_STEPS)
@@ -127,7 +150,8 @@ xcheck:
 # Every level from its sources to GDS, the scan enable ECO on the routed top
 # and the STATUS error ECO after it, the sign-off command on the partition
 # and on the released top (the partition first, since the top's levels check
-# reads its run), and the project's own checks on the routed results.
+# reads its run), and the project's own checks on the routed results; then
+# the same for the 1.2 GHz grade, whose top builds its scan_en root delay in.
 # Failures are the next work, so every step runs and the count closes the
 # output.
 SIGNOFF_STEPS = \
@@ -141,7 +165,42 @@ SIGNOFF_STEPS = \
   signoff_part="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part.toml" \
   signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_status.toml" \
   checks="$(MAKE) checks CHECK_STAGE=route" \
-  port_budgets="$(MAKE) port-budgets"
+  port_budgets="$(MAKE) port-budgets" \
+  designs_1200="$(MAKE) grade-designs" \
+  flow_part_1200="$(MAKE) GRADE=1200 part-floorplan part-place part-final part-views" \
+  flow_top_1200="$(MAKE) GRADE=1200 top-place top-final" \
+  enable_1200="$(MAKE) GRADE=1200 enable-top-alone enable-flat" \
+  equiv_1200="$(MAKE) GRADE=1200 part-equiv top-equiv" \
+  scan_part_1200="$(MAKE) GRADE=1200 scan-part SCAN_STAGE=final" \
+  scan_top_1200="$(MAKE) GRADE=1200 scan-top SCAN_STAGE=final" \
+  signoff_part_1200="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part_1200.toml" \
+  signoff_top_1200="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_1200.toml" \
+  checks_1200="$(MAKE) GRADE=1200 checks CHECK_STAGE=route" \
+  port_budgets_1200="$(MAKE) GRADE=1200 port-budgets"
 
 signoff:
 	$(PYTHON) scripts/steps.py --keep-going --logs build/steps_signoff $(SIGNOFF_STEPS)
+
+# SPEED GRADE 1.2 GHZ
+# The grade's synthesis reads the patched copy, and its design descriptions
+# are release 1.4's with the RTL and bench of that copy, the core clock at
+# 0.833 ns and the grade's constraints (flow/grade.mk).
+GRADE_1200_PERIOD := 0.833
+GRADE_1200_DESIGNS := $(STATUS_BUILD)/dwu_part_1200.json $(STATUS_BUILD)/dwu_top_1200.json
+
+ifeq ($(GRADE),1200)
+$(PART_BUILD)/synth.stamp $(TOP_BUILD)/synth.stamp: $(STATUS_SRC)/applied.stamp
+endif
+
+$(STATUS_BUILD)/dwu_%_1200.json: designs/dwu_%.json $(STATUS_SRC)/applied.stamp scripts/patched_design.py constraints/dwu_%_1200.sdc
+	$(PYTHON) scripts/patched_design.py --design $< --root $(STATUS_SRC) --trees $(STATUS_TREES) \
+	  --period clk=$(GRADE_1200_PERIOD) --sdc constraints/dwu_$*_1200.sdc --out $@
+
+.PHONY: grade-designs part-1200 top-1200
+grade-designs: $(GRADE_1200_DESIGNS)
+
+# Both levels of the grade to GDS and views.
+part-1200:
+	$(MAKE) GRADE=1200 part-floorplan part-place part-final part-views
+top-1200:
+	$(MAKE) GRADE=1200 top-place top-final

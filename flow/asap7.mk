@@ -33,3 +33,8 @@ MACRO_LIBS  := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 # negative-edge and asynchronous flops and latches cannot join a chain.
 # Clock gates are only instantiated by the wrapper.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# A speed grade may bar more cells from synthesis, or free some for the
+# layout (flow/grade.mk). For release 1.4's grade both lists are DONT_USE.
+SYNTH_DONT_USE  := $(DONT_USE) $(GRADE_SYNTH_DONT_USE)
+LAYOUT_DONT_USE := $(filter-out $(GRADE_LAYOUT_USE),$(DONT_USE)) $(GRADE_LAYOUT_DONT_USE)

@@ -13,6 +13,9 @@ PART_VIEWS   ?= build/part
 BUDGET_PYTHON ?= python3
 BUDGET_THREADS ?= 4
 BUDGET_CONFIG ?= signoff/dwu_part.toml
+SIGNOFF_PART ?= dwu_part
+SIGNOFF_TOP  ?= dwu_top
+BUDGET_TOP_BUILD ?= $(STATUS_BUILD)
 
 .PHONY: port-contexts port-budgets
 
@@ -23,18 +26,18 @@ port-contexts port-budgets: THREADS = $(BUDGET_THREADS)
 # they exist, and the flow's routed outputs until then, or when
 # BUDGET_SOURCE=flow asks for them. The contexts and the table name the
 # source they came from.
-SIGNOFF_LAYOUT := $(SIGNOFF_OUT)/dwu_top/layout/final.v $(SIGNOFF_OUT)/dwu_part/layout/final.v \
-  $(foreach level,dwu_top dwu_part,$(foreach corner,SS FF,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
+SIGNOFF_LAYOUT := $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_OUT)/$(SIGNOFF_PART)/layout/final.v \
+  $(foreach level,$(SIGNOFF_TOP) $(SIGNOFF_PART),$(foreach corner,SS FF,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
 BUDGET_SOURCE ?= $(if $(strip $(foreach file,$(SIGNOFF_LAYOUT),$(if $(wildcard $(file)),,missing))),flow,signoff)
 
 ifeq ($(BUDGET_SOURCE),signoff)
-BUDGET_TOP_NETLIST  := $(SIGNOFF_OUT)/dwu_top/layout/final.v
-BUDGET_PART_NETLIST := $(SIGNOFF_OUT)/dwu_part/layout/final.v
-budget_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+BUDGET_TOP_NETLIST  := $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v
+BUDGET_PART_NETLIST := $(SIGNOFF_OUT)/$(SIGNOFF_PART)/layout/final.v
+budget_spef = $(SIGNOFF_OUT)/$(if $(filter dwu_part,$(1)),$(SIGNOFF_PART),$(SIGNOFF_TOP))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 else ifeq ($(BUDGET_SOURCE),flow)
-BUDGET_TOP_NETLIST  := $(STATUS_BUILD)/final.v
+BUDGET_TOP_NETLIST  := $(BUDGET_TOP_BUILD)/final.v
 BUDGET_PART_NETLIST := $(PART_VIEWS)/final.v
-budget_spef = $(if $(filter dwu_top,$(1)),$(STATUS_BUILD),$(PART_VIEWS))/final.spef
+budget_spef = $(if $(filter dwu_top,$(1)),$(BUDGET_TOP_BUILD),$(PART_VIEWS))/final.spef
 else
 $(error BUDGET_SOURCE must be signoff or flow, not $(BUDGET_SOURCE))
 endif
@@ -49,7 +52,7 @@ port_context = env CORNER=$(1) MODE=$(2) SOURCE=$(BUDGET_SOURCE) \
   CELL_LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" MACRO_LIBS="$(MACRO_LIBS)" \
   TOP_NETLIST=$(BUDGET_TOP_NETLIST) PART_NETLIST=$(BUDGET_PART_NETLIST) \
   TOP_SPEF=$(call budget_spef,dwu_top,$(1)) PART_SPEF=$(call budget_spef,dwu_part,$(1)) \
-  SDC=constraints/dwu_top.sdc REPORT=$(CHECKS_BUILD)/contexts_$(1)-$(2).txt \
+  SDC=$(TOP_SDC) REPORT=$(CHECKS_BUILD)/contexts_$(1)-$(2).txt \
   $(PNR) scripts/port_contexts.tcl > $(CHECKS_BUILD)/contexts_$(1)-$(2).log 2>&1 \
   || { tail -20 $(CHECKS_BUILD)/contexts_$(1)-$(2).log; exit 1; }
 

@@ -14,9 +14,11 @@ CHECK_PYTHON ?= python3
 # (place, cts) or route, which takes the sign-off run's final netlists and
 # extracted parasitics.
 CHECK_STAGE ?= place
-CHECK_PART_DB ?= build/part/$(CHECK_STAGE).odb
-CHECK_TOP_DB  ?= build/top/$(CHECK_STAGE).odb
+CHECK_PART_DB ?= $(PART_BUILD)/$(CHECK_STAGE).odb
+CHECK_TOP_DB  ?= $(TOP_BUILD)/$(CHECK_STAGE).odb
 SIGNOFF_OUT   ?= build/signoff
+SIGNOFF_PART  ?= dwu_part
+SIGNOFF_TOP   ?= dwu_top
 
 .PHONY: checks flat-timing latency vt-share utilization ir-sum ir-routed ir-estimate check-views
 
@@ -28,9 +30,9 @@ flat-timing latency vt-share utilization ir-sum ir-routed ir-estimate check-view
 # Figures that rest on them are marked as estimates.
 ifeq ($(CHECK_STAGE),route)
 VIEWS := $(CHECKS_BUILD)/route
-FLAT_PART_NETLIST ?= $(SIGNOFF_OUT)/dwu_part/layout/final.v
-FLAT_TOP_NETLIST  ?= $(SIGNOFF_OUT)/dwu_top/layout/final.v
-flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,$(if $(filter fast,$(2)),FF,TT)).spef
+FLAT_PART_NETLIST ?= $(SIGNOFF_OUT)/$(SIGNOFF_PART)/layout/final.v
+FLAT_TOP_NETLIST  ?= $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v
+flat_spef = $(SIGNOFF_OUT)/$(if $(filter dwu_part,$(1)),$(SIGNOFF_PART),$(SIGNOFF_TOP))/parasitics/$(if $(filter slow,$(2)),SS,$(if $(filter fast,$(2)),FF,TT)).spef
 FLAT_PARASITICS := extracted
 FLAT_CLOCKS := propagated
 check-views:
@@ -101,8 +103,8 @@ vt-share: check-views
 
 # The starting utilization is judged on the floorplan and the synthesized
 # netlist, whatever the stage.
-UTIL_DEF     ?= build/part/floorplan.def
-UTIL_NETLIST ?= build/part/synth.v
+UTIL_DEF     ?= $(PART_BUILD)/floorplan.def
+UTIL_NETLIST ?= $(PART_BUILD)/synth.v
 
 utilization:
 	@mkdir -p $(CHECKS_BUILD)
@@ -118,10 +120,10 @@ utilization:
 # M6 supply pins with the sign-off run's instance powers, is printed beside
 # the partition's figure as a cross-check and not judged.
 ifeq ($(CHECK_STAGE),route)
-IR_PART    ?= $(SIGNOFF_OUT)/dwu_part/report.json
-IR_TOP     ?= $(SIGNOFF_OUT)/dwu_top/report.json
-PART_POWER ?= $(SIGNOFF_OUT)/dwu_part/power/instances.tsv
-IR_PART_DB ?= build/part/final.odb
+IR_PART    ?= $(SIGNOFF_OUT)/$(SIGNOFF_PART)/report.json
+IR_TOP     ?= $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/report.json
+PART_POWER ?= $(SIGNOFF_OUT)/$(SIGNOFF_PART)/power/instances.tsv
+IR_PART_DB ?= $(PART_BUILD)/final.odb
 ir-sum:
 	@mkdir -p $(CHECKS_BUILD)
 	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) ir-routed
@@ -146,11 +148,11 @@ ir-routed:
 ir-estimate:
 	@mkdir -p $(CHECKS_BUILD)
 	@rm -f $(CHECKS_BUILD)/ir_part.txt $(CHECKS_BUILD)/ir_top.txt
-	env LEVEL=part DB=$(CHECK_PART_DB) SDC=constraints/dwu_part.sdc SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	env LEVEL=part DB=$(CHECK_PART_DB) SDC=$(PART_SDC) SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(CHECKS_BUILD)/ir_part.txt \
 	  $(PNR) scripts/ir_estimate.tcl > $(CHECKS_BUILD)/ir_part.log 2>&1 || { tail -20 $(CHECKS_BUILD)/ir_part.log; exit 1; }
-	env LEVEL=top DB=$(CHECK_TOP_DB) SDC=constraints/dwu_top.sdc SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
-	  PART_LIB=build/part/dwu_part_slow.lib PART_REPORT=$(CHECKS_BUILD)/ir_part.txt \
+	env LEVEL=top DB=$(CHECK_TOP_DB) SDC=$(TOP_SDC) SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  PART_LIB=$(PART_VIEWS)/dwu_part_slow.lib PART_REPORT=$(CHECKS_BUILD)/ir_part.txt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(CHECKS_BUILD)/ir_top.txt \
 	  $(PNR) scripts/ir_estimate.tcl > $(CHECKS_BUILD)/ir_top.log 2>&1 || { tail -20 $(CHECKS_BUILD)/ir_top.log; exit 1; }
 
@@ -159,7 +161,7 @@ ir-estimate:
 # SS and FF, from the sign-off run's netlist and extraction (or those of
 # AHB_TIMING_DIR, such as an earlier release's run). A figure table, not a
 # pass or fail: the sign-off slack check judges the ports.
-AHB_TIMING_DIR ?= $(SIGNOFF_OUT)/dwu_top
+AHB_TIMING_DIR ?= $(SIGNOFF_OUT)/$(SIGNOFF_TOP)
 AHB_TIMING_RUN ?= signoff
 .PHONY: ahb-timing
 ahb-timing:
@@ -168,8 +170,8 @@ ahb-timing:
 	  mode=$${session%_*}; corner=$${session#*_}; \
 	  libs="$$([ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')"; \
 	  spef=$(AHB_TIMING_DIR)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
-	  env MODE=$$mode CORNER=$$corner CELL_LIBS="$$libs" MACRO_LIBS="$(MACRO_LIBS)" PART_LIB=build/part/dwu_part_$$corner.lib \
-	    TOP_NETLIST=$(AHB_TIMING_DIR)/layout/final.v TOP_SPEF=$$spef SDC=constraints/dwu_top.sdc PORTS="ahb_hrdata[*]" \
+	  env MODE=$$mode CORNER=$$corner CELL_LIBS="$$libs" MACRO_LIBS="$(MACRO_LIBS)" PART_LIB=$(PART_VIEWS)/dwu_part_$$corner.lib \
+	    TOP_NETLIST=$(AHB_TIMING_DIR)/layout/final.v TOP_SPEF=$$spef SDC=$(TOP_SDC) PORTS="ahb_hrdata[*]" \
 	    REPORT=$(CHECKS_BUILD)/ahb_timing_$$session.txt RUN="$(AHB_TIMING_RUN)" \
 	    $(PNR) scripts/port_timing.tcl > $(CHECKS_BUILD)/ahb_timing_$$session.log 2>&1 \
 	    || { tail -5 $(CHECKS_BUILD)/ahb_timing_$$session.log; exit 1; }; \

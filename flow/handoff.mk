@@ -33,6 +33,9 @@ handoff: handoff-views
 	@$(MAKE) --no-print-directory handoff-check
 	$(PYTHON) scripts/handoff_readme.py --folder $(HANDOFF) --out $(HANDOFF)/README.rst
 	@ls -l $(HANDOFF)
+ifeq ($(GRADE),1100)
+	$(MAKE) --no-print-directory GRADE=1200 handoff
+endif
 
 HANDOFF_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
   TYP_LIBS="$(TYP_LIBS)" WORK_DIR=$(HANDOFF_WORK)

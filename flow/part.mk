@@ -7,7 +7,7 @@ endif
 
 PART_BUILD ?= build/part
 PART_RTL   ?= $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv))
-PART_SDC   := constraints/dwu_part.sdc
+PART_SDC   ?= constraints/dwu_part.sdc
 PART_STAGES := floorplan macros taps pdn pins scan_swap global_place scan_stitch place
 
 .PHONY: part-synth part-floorplan part-place part-picture part-check part-equiv FORCE
@@ -39,10 +39,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-PART_KIT_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(DONT_USE)
+PART_KIT_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(LAYOUT_DONT_USE) $(GRADE_SETTINGS)
+PART_SYNTH_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(SYNTH_DONT_USE) $(GRADE_SETTINGS)
 
 $(PART_BUILD)/synth.stamp: FORCE
-	$(call stamp,$(PART_RTL) $(PART_SDC) $(TOOLS_DIR)synth.tcl,$(PART_KIT_SETTINGS))
+	$(call stamp,$(PART_RTL) $(PART_SDC) $(TOOLS_DIR)synth.tcl,$(PART_SYNTH_SETTINGS))
 
 $(PART_BUILD)/floorplan.stamp: $(PART_BUILD)/synth.v FORCE
 	$(call stamp,$(PART_BUILD)/synth.v flow/common.tcl flow/part/floorplan.tcl $(PART_SDC),$(PART_KIT_SETTINGS))
@@ -67,7 +68,7 @@ $(PART_BUILD)/synth.v: $(PART_BUILD)/synth.stamp
 	@echo "part synth"
 	@env DESIGN_TOP=dwu_part RESET_INPUTS=rst_n RTL_FILES="$(PART_RTL)" SDC_FILE=$(PART_SDC) \
 	  LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	  DONT_USE="$(DONT_USE)" NETLIST=$@ REPORT_DIR=$(PART_BUILD)/reports THREADS=$(THREADS) \
+	  DONT_USE="$(SYNTH_DONT_USE)" NETLIST=$@ REPORT_DIR=$(PART_BUILD)/reports THREADS=$(THREADS) \
 	  $(SYNTH) > $(PART_BUILD)/logs/synth.log 2>&1 || { tail -20 $(PART_BUILD)/logs/synth.log; exit 1; }
 	@sed -n "2,4p" $(PART_BUILD)/reports/synth_results.txt
 
@@ -75,7 +76,7 @@ $(PART_BUILD)/synth.v: $(PART_BUILD)/synth.stamp
 PART_ENV = env BUILD_DIR=$(PART_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
   FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
-  SDC_FILE=$(PART_SDC) DONT_USE="$(DONT_USE)" NETLIST=$(PART_BUILD)/synth.v
+  SDC_FILE=$(PART_SDC) DONT_USE="$(LAYOUT_DONT_USE)" NETLIST=$(PART_BUILD)/synth.v $(GRADE_SETTINGS)
 
 $(foreach stage,$(PART_STAGES),$(PART_BUILD)/$(stage).odb): $(PART_BUILD)/%.odb: $(PART_BUILD)/%.stamp
 	@mkdir -p $(PART_BUILD)/logs $(PART_BUILD)/reports

@@ -7,9 +7,9 @@ endif
 
 PART_BUILD ?= build/part
 PYTHON_EXE ?= python3
-PART_BACK_SDC := constraints/dwu_part.sdc
+PART_BACK_SDC := $(PART_SDC)
 PART_BACK_TCL := flow/common.tcl flow/part/corners.tcl $(PART_BACK_SDC)
-PART_BACK_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(DONT_USE)
+PART_BACK_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(LAYOUT_DONT_USE) $(GRADE_SETTINGS)
 PART_CORNERS := slow typ fast
 
 .PHONY: part-cts part-route part-final part-views FORCE
@@ -31,7 +31,7 @@ endef
 PART_BACK_ENV = env BUILD_DIR=$(PART_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
   FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
-  SDC_FILE=$(PART_BACK_SDC) DONT_USE="$(DONT_USE)"
+  SDC_FILE=$(PART_BACK_SDC) DONT_USE="$(LAYOUT_DONT_USE)" $(GRADE_SETTINGS)
 
 # Runs script $(1) into log $(2).
 define back_run

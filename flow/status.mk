@@ -50,14 +50,14 @@ $(STATUS_BUILD)/dwu_top.json: $(STATUS_SRC)/applied.stamp
 # SYNTHESIS
 # The top's synthesis script and settings, unchanged, on the patched copy.
 $(STATUS_BUILD)/synth.stamp: $(STATUS_SRC)/applied.stamp $(PART_LEF) $(PART_LIB_SLOW) FORCE
-	$(call top_stamp,$(STATUS_RTL) $(TOP_SDC) $(TOOLS_DIR)synth.tcl $(PART_LIB_SLOW) $(PART_LEF),$(TOP_KIT_SETTINGS))
+	$(call top_stamp,$(STATUS_RTL) $(TOP_SDC) $(TOOLS_DIR)synth.tcl $(PART_LIB_SLOW) $(PART_LEF),$(TOP_SYNTH_SETTINGS))
 
 $(STATUS_BUILD)/synth.v: $(STATUS_BUILD)/synth.stamp
 	@mkdir -p $(STATUS_BUILD)/logs
 	@echo "status: synthesis of the patched copy"
 	@env DESIGN_TOP=dwu_top RESET_INPUTS="rst_n hresetn" RTL_FILES="$(STATUS_RTL)" SDC_FILE=$(TOP_SDC) \
 	  LIB_FILES="$(SLOW_LIBS) $(PART_LIB_SLOW)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF)" \
-	  DONT_USE="$(DONT_USE)" NETLIST=$@ REPORT_DIR=$(STATUS_BUILD)/reports THREADS=$(THREADS) \
+	  DONT_USE="$(SYNTH_DONT_USE)" NETLIST=$@ REPORT_DIR=$(STATUS_BUILD)/reports THREADS=$(THREADS) \
 	  $(SYNTH) > $(STATUS_BUILD)/logs/synth.log 2>&1 || { tail -20 $(STATUS_BUILD)/logs/synth.log; exit 1; }
 	@sed -n "2,4p" $(STATUS_BUILD)/reports/synth_results.txt
 

@@ -7,7 +7,7 @@ endif
 
 TOP_BUILD ?= build/top
 TOP_RTL   ?= $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
-TOP_SDC   := constraints/dwu_top.sdc
+TOP_SDC   ?= constraints/dwu_top.sdc
 TOP_STAGES := floorplan pdn scan_swap global_place scan_stitch place
 
 # The partition is a black box here, seen through the views of its placed
@@ -37,10 +37,11 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-TOP_KIT_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(DONT_USE)
+TOP_KIT_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(LAYOUT_DONT_USE) $(GRADE_SETTINGS) $(TOP_GRADE_SETTINGS)
+TOP_SYNTH_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(SYNTH_DONT_USE) $(GRADE_SETTINGS)
 
 $(TOP_BUILD)/synth.stamp: $(PART_LEF) $(PART_LIB_SLOW) FORCE
-	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)synth.tcl $(PART_LIB_SLOW) $(PART_LEF),$(TOP_KIT_SETTINGS))
+	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)synth.tcl $(PART_LIB_SLOW) $(PART_LEF),$(TOP_SYNTH_SETTINGS))
 
 $(TOP_BUILD)/plan.stamp: $(TOP_BUILD)/synth.v FORCE
 	$(call top_stamp,$(TOP_BUILD)/synth.v $(PART_LEF) flow/top_floorplan.py,$(TOP_KIT_SETTINGS))
@@ -69,7 +70,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	@mkdir -p $(TOP_BUILD)/logs
 	env DESIGN_TOP=dwu_top RESET_INPUTS="rst_n hresetn" RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) \
 	  LIB_FILES="$(SLOW_LIBS) $(PART_LIB_SLOW)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF)" \
-	  DONT_USE="$(DONT_USE)" NETLIST=$@ REPORT_DIR=$(TOP_BUILD)/reports THREADS=$(THREADS) \
+	  DONT_USE="$(SYNTH_DONT_USE)" NETLIST=$@ REPORT_DIR=$(TOP_BUILD)/reports THREADS=$(THREADS) \
 	  $(SYNTH) > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
 	@sed -n "2,4p" $(TOP_BUILD)/reports/synth_results.txt
 
@@ -82,7 +83,7 @@ $(TOP_BUILD)/plan.tcl: $(TOP_BUILD)/plan.stamp
 TOP_ENV = env BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(PART_LEF)" SLOW_LIBS="$(SLOW_LIBS)" \
   FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" MACRO_LIBS="$(PART_LIB_SLOW)" \
-  SDC_FILE=$(TOP_SDC) DONT_USE="$(DONT_USE)" NETLIST=$(TOP_BUILD)/synth.v
+  SDC_FILE=$(TOP_SDC) DONT_USE="$(LAYOUT_DONT_USE)" NETLIST=$(TOP_BUILD)/synth.v $(GRADE_SETTINGS) $(TOP_GRADE_SETTINGS)
 
 $(foreach stage,$(TOP_STAGES),$(TOP_BUILD)/$(stage).odb): $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports

@@ -28,3 +28,19 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ 
   lappend pins [get_pins [get_full_name $cell]/SE]
 }
 report_checks -from $enable -to $pins -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full -digits 1 >> $::env(REPORT)
+
+# TARGET
+# With TARGET_PS set, the worst of these hold slacks must reach it, so that
+# flat timing, whose reference lies earlier, still meets.
+if {[info exists ::env(TARGET_PS)]} {
+  set paths [find_timing_paths -from $enable -to $pins -path_delay min -group_path_count 1]
+  set out [open $::env(REPORT) a]
+  if {[llength $paths] == 0} {
+    puts $out "RESULT enable_top_alone_hold_wns_ps - >=$::env(TARGET_PS) FAIL no path from scan_en"
+  } else {
+    set slack [get_property [lindex $paths 0] slack]
+    set verdict [expr {$slack >= $::env(TARGET_PS) ? "PASS" : "FAIL"}]
+    puts $out [format "RESULT enable_top_alone_hold_wns_ps %.1f >=%s %s %s" $slack $::env(TARGET_PS) $verdict $::env(RUN)]
+  }
+  close $out
+}

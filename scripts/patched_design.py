@@ -17,6 +17,9 @@ def main():
     parser.add_argument("--root", required=True)
     parser.add_argument("--trees", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target in ns, for a speed grade")
+    parser.add_argument("--sdc", nargs="+", help="the flow's constraints, for a speed grade")
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
@@ -31,6 +34,17 @@ def main():
             raise SystemExit(f"patched_design: {path} does not exist")
     if moved == 0:
         raise SystemExit("patched_design: no file of the design lies under " + " ".join(args.trees))
+    for entry in args.period:
+        port, _, value = entry.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not value:
+            raise SystemExit(f"patched_design: --period {entry} names no one clock of the design")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(value)
+    if args.sdc:
+        for path in args.sdc:
+            if not pathlib.Path(path).is_file():
+                raise SystemExit(f"patched_design: {path} does not exist")
+        design["flow"]["sdc"] = args.sdc
     pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
 
 

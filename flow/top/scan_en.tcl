@@ -117,6 +117,19 @@ set tree_nets [list $port_net]
 set tree_buffers {}
 set trunk_nets {}
 set net $port_net
+
+# ROOT DELAY
+# Flat timing counts the enable's early budget from the mean clock arrival
+# over both levels, which lies about 17 ps before the top's own reference
+# register at FF, so hold at the SE pins reads that much worse flat than on
+# the top alone. SCAN_EN_ROOT_BUFFERS slow buffers between the port and the
+# trunk make up for it; make enable-top-alone holds the result to its
+# target.
+set root_buffers [expr {[info exists ::env(SCAN_EN_ROOT_BUFFERS)] ? $::env(SCAN_EN_ROOT_BUFFERS) : 0}]
+for {set index 0} {$index < $root_buffers} {incr index} {
+  set net [tree_buffer BUFx2_ASAP7_75t_R scan_en_root_$index $trunk_start $port_y $net]
+}
+
 for {set index 0} {$index < $trunk_count} {incr index} {
   set y [expr {$index == 0 ? $port_y : $trunk_y}]
   set net [tree_buffer BUFx12f_ASAP7_75t_R scan_en_trunk_$index [expr {$trunk_start + $index * $trunk_step}] $y $net]
@@ -152,6 +165,6 @@ foreach object [concat $tree_nets $tree_buffers] {
 # REPORT
 set out [open $::build_dir/reports/scan_en_tree.txt w]
 puts $out "loads [llength $loads], buffers from placement removed [llength $old_buffers]"
-puts $out "trunk $trunk_count, branches [llength $branches], leaves [llength $leaves]"
+puts $out "root buffers $root_buffers, trunk $trunk_count, branches [llength $branches], leaves [llength $leaves]"
 close $out
 puts "scan_en: trunk $trunk_count, branches [llength $branches], leaves [llength $leaves]"

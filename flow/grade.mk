@@ -1,0 +1,50 @@
+# SPEED GRADES
+# GRADE selects the speed grade that the flow builds and checks:
+#   1100  release 1.4's grade at 0.909 ns (the default): build/part,
+#         build/top, build/eco, build/status and build/checks.
+#   1200  the 1.2 GHz grade at 0.833 ns: the same design, synthesized from
+#         the patched copy that make status-src builds (the RTL of release
+#         1.4's released top), with its own constraints, SLVT in the
+#         layout's libraries and folders of its own.
+# Every target of the flow takes it, for example
+#   make GRADE=1200 part-final part-views top-final
+# and the targets named *-1200 below call the flow with it.
+GRADE ?= 1100
+
+ifeq ($(GRADE),1100)
+GRADE_SETTINGS :=
+else ifeq ($(GRADE),1200)
+GRADE_SRC    := build/status/src
+PART_BUILD   := build/part_1200
+PART_VIEWS   := build/part_1200
+TOP_BUILD    := build/top_1200
+CHECKS_BUILD := build/checks_1200
+SCAN_BUILD   := build/scan_1200
+HANDOFF      := build/handoff_1200
+HANDOFF_TOP  := build/top_1200
+PART_SDC     := constraints/dwu_part_1200.sdc
+TOP_SDC      := constraints/dwu_top_1200.sdc
+FLAT_SDC     := constraints/dwu_top_1200.sdc
+SIGNOFF_PART := dwu_part_1200
+SIGNOFF_TOP  := dwu_top_1200
+BUDGET_CONFIG := signoff/dwu_part_1200.toml
+BUDGET_TOP_BUILD := build/top_1200
+# The same file lists as release 1.4, taken from the patched copy.
+PART_RTL := $(addprefix $(GRADE_SRC)/,$(sort $(wildcard rtl/common/*.sv rtl/part/*.sv)))
+TOP_RTL  := $(addprefix $(GRADE_SRC)/,$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
+# Synthesis maps to LVT and RVT as in release 1.4. The layout's repair may
+# also choose SLVT, and may size and swap the scan flops, which release
+# 1.4 kept at the Vt and size that the swap gave them.
+VT_LIST := LVT RVT SLVT
+GRADE_SYNTH_DONT_USE := *_ASAP7_75t_SL
+GRADE_LAYOUT_USE     := SDF*
+GRADE_LAYOUT_DONT_USE := SDFL*
+# Settings of the grade that the layout scripts read from the environment;
+# they also enter every stage's stamp.
+GRADE_SETTINGS := GRADE=1200
+# The top builds a delay of two slow buffers in at the root of the scan_en
+# tree.
+TOP_GRADE_SETTINGS := SCAN_EN_ROOT_BUFFERS=2
+else
+$(error GRADE must be 1100 or 1200, not $(GRADE))
+endif
