@@ -8,7 +8,12 @@ from a second reading of the plan, after the fixes of the first, and R19 to
 R24 from a reading of the changed architecture with the specification and the
 interface note. R25 came from our own flat timing of the routed layout, and
 R26 and R27 from a reading of the release 1.4 change (``STATUS[3]``) with
-the interface note.
+the interface note. G1 to G5 came from a reading of the plan for the 1.2 GHz
+speed grade against its budgets, with the locked limits and release 1.4's
+measured figures. Their checks run on the grade's own configurations
+(``dwu_part_1200`` and ``dwu_top_1200``), whose results stand in the grade's
+release record. The figures in their last column come from the grade's
+first placed and routed layouts.
 
 Bench runs are named by their plusargs (``+test=NAME``), and our own checks
 by their make targets. Each passing item names the last run that passed
@@ -336,3 +341,77 @@ from the flow are recorded in ``runs/``.
      - * ``+test=ahb`` (sweep of ``ERROR[0]``) and ``+test=special``
          (``ERROR[1]``) (sign-off c250bfb)
        * ``make status-unit``, full sweeps of both core flags (CI)
+   * - G1
+     - At 1.2 GHz the partition's VDD drop, worst at a clock leaf buffer,
+       scales from 0.94% to about 1.03% against its 1.0% share. The top's
+       VSS drop, which follows the partitions' power at about 0.023% a
+       milliwatt, goes from 1.81% to about 1.98% against 2.0%. M8 and M9
+       are at the deck's widest, and no re-split of the shares closes both
+       (1.03% + 1.98% = 3.01%).
+     - serious
+     - The partition's power growth is held to what timing needs: SLVT and
+       sizing only on paths that need them, clock gating kept. Both levels'
+       drop was estimated at the grade's power on the first placed layouts
+       before the grids were kept as release 1.4's, and each level's drop
+       is judged by its own sign-off check.
+     - * own estimate on the grade's first placed layouts, ``make
+         GRADE=1200 CHECK_STAGE=place ir-sum`` (partition 1.02% VDD and
+         1.08% VSS, top 0.78% and 1.05%)
+       * sign-off IR check of ``dwu_part_1200`` (first routed partition
+         0.715% at 85.85 mW) and of ``dwu_top_1200``
+       * ``make checks``, ``ir_sum`` (summed drop of both rails)
+   * - G2
+     - The top's flow times ``scan_en`` against the top register nearest
+       the top's mean, 17.3 ps later at FF than the mean over both levels
+       (release 1.2: +17.8 ps on the top alone, -0.4 ps flat). A grade top
+       rebuilt without release 1.3's root buffer can pass its flow and miss
+       hold flat.
+     - serious
+     - The grade's top builds two ``BUFx2_ASAP7_75t_R`` between the port
+       and the trunk of the tree (``SCAN_EN_ROOT_BUFFERS=2``). Top-alone
+       hold at FF is held to 17.3 + 10 = 27.3 ps, release 1.2's difference
+       plus the margin of release 1.3's ECO, and the flat enable sessions
+       gate the grade.
+     - * ``make GRADE=1200 enable-top-alone`` (first routed top 39.7 ps
+         against 27.3 ps)
+       * flat enable sessions at SS and FF (first routed top 83.8 ps and
+         13.3 ps), at FF in CI and at both corners in ``make signoff``
+   * - G3
+     - The partition's port budgets are absolute, so at 0.833 ns its side of
+       every port path loses the full 76 ps. Projected at SS in ``func``:
+       ``scan_in`` -45.2 ps, ``scan_out`` -15.0 ps, ``rst_n`` -5.6 ps. The
+       top's ``scan_out`` context was 568.4 ps against 570 ps, so the top
+       had no room to give either.
+     - serious
+     - The late budgets are derived again from the grade's first three
+       routed tops, each the worst context of its group plus 25 ps, rounded
+       up to 5 ps, with 50 ps more for the top where the partition keeps
+       over 150 ps, so the 76 ps is shared group by group (for example
+       drain out 300 to 440 ps, status 390 to 290 ps, ``scan_out`` 570 to
+       535 ps).
+       The early budgets stay release 1.4's.
+     - ``make GRADE=1200 port-budgets`` in all four placed contexts
+   * - G4
+     - CI took 35 minutes against its 30-minute aim before the grade. The
+       grade adds two flows with their early checks, equivalence and routing
+       gates, and two flows at 8 threads side by side oversubscribe 15
+       cores.
+     - minor
+     - The grade's flows run in CI at 7 threads each, side by side with the
+       1.1 GHz flows. The release record states CI's time on the machine of
+       the run and, if it is over the aim, which steps and why.
+     - CI's measured time in the grade's release record
+   * - G5
+     - The bench takes its period from the design description, so a pass at
+       0.909 ns does not cover 0.833 ns. One ``hclk`` period moves from 2.2
+       to 2.4 core periods, and the ``ERROR[1]`` same-cycle check depends on
+       the crossing's arrival.
+     - minor
+     - Each grade configuration runs the bench at its own period. Coverage
+       and mutants run once, on release 1.4's configurations, because the
+       RTL and the bench are byte-identical.
+     - * ``signoff run --only lock,design,bench`` on ``dwu_part_1200`` and
+         ``dwu_top_1200`` (CI)
+       * ``+test=core_reset`` fails at 0.833 ns from the locked bench's AHB
+         driver and is listed in ``signoff/pending`` (integration notes,
+         "Open items")

@@ -154,6 +154,43 @@ reference, the one nearest the mean ``hclk`` arrival. The LEF and the pin
 order are byte for byte release 1.3's, and so is every view of the
 partition but its GDS, which differs only in its date records.
 
+Speed grades
+------------
+
+From release 1.5 the block comes in two speed grades: 1.1 GHz (``clk`` at
+0.909 ns in ``func``, release 1.4) and 1.2 GHz (0.833 ns). Every other
+figure in "Clocks" and "What we assume" holds for both. The fabric clock
+stays at 2.0 ns, so one ``hclk`` period is 2.2 core periods in the first
+grade and 2.4 in the second. The specification's section "Speed grade
+1.2 GHz" gives the grade's budgets and the way they were derived.
+
+Both grades fill the same place in the cluster floorplan. The top's LEF
+outline, its pins and their order must not differ between the grades, so
+either grade drops into the same floorplan and connects to the same
+neighbours. The views that carry the implementation differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Between the grades
+   * - Top LEF outline, pins and pin order (``dwu_top.lef``,
+       ``pins_west.txt``, ``pins_east.txt``)
+     - Must not differ
+   * - Timing views of the partition (SS, TT, FF) and of the top (SS, FF)
+     - Differ
+   * - Netlists, SPEF and GDS of both levels
+     - Differ
+   * - Partition LEF, inside its outline
+     - Differs
+   * - Partition port budgets, in the partition's constraints
+     - Differ (late budgets only)
+
+``make GRADE=1200 handoff`` builds the 1.2 GHz grade and writes its views
+into ``build/handoff_1200``, with the same file names and the same view
+checks as the 1.1 GHz hand-off in ``build/handoff``. The integrator takes
+the whole folder of one grade and never mixes views of the two.
+
 Corners and estimates
 ---------------------
 
@@ -531,6 +568,16 @@ at the new layout, or the sign-off command's outputs once they exist). A rebuilt
 worst context by up to 64 ps, so the late scan and status budgets may be used
 up by the next rebuild.
 
+The 1.2 GHz grade keeps these early budgets, since hold does not depend on
+the period, and has late budgets of its own. Each is the worst context of its
+group in the grade's first three routed tops plus 25 ps, rounded up to 5 ps (and
+50 ps more for the top where the partition keeps over 150 ps), which
+shares the 76 ps of the shorter period between the top and the partition
+group by group. The specification's section "Speed grade 1.2 GHz",
+subsection "Partition port budgets of the grade", lists them. ``make
+GRADE=1200 port-budgets`` holds the grade's routed top to them in all four
+placed contexts.
+
 Open items
 ----------
 
@@ -538,7 +585,7 @@ In the clean sign-off run of release 1.4 (record "Release 1.4 sign-off") the
 sign-off command passes every check of both levels, the top being the
 released top with the scan enable hold ECO and the STATUS error ECO, and
 both levels say SIGNOFF PASS, also in the release runs. Our own checks all pass, and
-``signoff/pending`` is empty. The items below are the limits of what was
+``signoff/pending`` lists nothing for release 1.4's configurations. The items below are the limits of what was
 measured.
 
 Open:
@@ -548,3 +595,16 @@ Open:
 * Unit benches, which may look inside the design, catch six mutants that
   the sign-off command's draw still counts as survivors, since that draw
   runs the testbench alone (record "Mutant survivors of release 1.0").
+
+For the 1.2 GHz grade, ``signoff/pending`` lists one bench run for both of
+its configurations, ``dwu_part_1200`` and ``dwu_top_1200``:
+
+* The bench's ``core_reset`` run fails at 0.833 ns from a race in the locked
+  bench's AHB driver. ``ahb_write`` and ``ahb_read`` fill the shared
+  transfer slot before ``ahb_run`` takes ``ahb_busy``. Where an ``hclk``
+  edge falls between the first ``clk`` edge after the core reset and the
+  next, the STATUS poll after the reset overwrites a CTRL write in flight,
+  and the write then carries 0xBAD00000 and selects mode 0. The run passes
+  at 0.909 ns, and a scratch copy of the bench that waits for ``ahb_busy``
+  passes all 11 runs at both periods on the unchanged RTL. The bench is
+  locked and is not changed.

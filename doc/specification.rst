@@ -5,9 +5,11 @@ Sulphurbottom-DWU computes the weight gradients of the gate and up projections
 of a gated MLP, for one weight tile of 128 rows by 32 columns. The chip holds
 16 of these units, one per compute cluster. We build it in the ASAP7 PDK at
 1.1 GHz as a top level, ``dwu_top``, and four instances of one hardened
-partition, ``dwu_part``. The requirements are in "Sulphurbottom-DWU: top-level
-implementation specification", whose limits we call the specification's. What
-is seen at the ports and registers is given in the interface note.
+partition, ``dwu_part``. From release 1.5 a second speed grade runs the same
+design at 1.2 GHz (section "Speed grade 1.2 GHz"). The requirements are in
+"Sulphurbottom-DWU: top-level implementation specification", whose limits we
+call the specification's. What is seen at the ports and registers is given in
+the interface note.
 
 Function
 --------
@@ -1137,6 +1139,364 @@ failing test, and the run record that carries that reason names the change.
 A change asked for as an ECO leaves the frozen RTL and scripts as they are and
 comes as a patch with its own script on the routed database.
 
+Speed grade 1.2 GHz
+-------------------
+
+From release 1.5 the block comes in a second speed grade, with the core clock
+at 0.833 ns (1.2 GHz). The grade is release 1.4's design implemented again.
+Synthesis reads the RTL with the ``STATUS[3]`` patch, so that bit comes from
+synthesis here and not from an ECO. The bench, the partitions, the 40
+register files, the outline, the floorplan, the pins and their order are
+release 1.4's, and so are the latencies of 6 and 7 cycles. These targets also
+hold unchanged:
+
+* the top's port delays in absolute ns and the clock uncertainties;
+* the static drop split of 1.0% in the partition and 2.0% in the top;
+* core skew within 120 ps across both levels;
+* SLVT at most 35% of the cells and a starting partition utilization of 63%.
+
+Release 1.4 at 0.909 ns stays as it is and stays buildable. The grade has
+sign-off configurations of its own, ``dwu_part_1200`` and ``dwu_top_1200``,
+while the modules and the partition's LEF macro keep the names ``dwu_part``
+and ``dwu_top``. The flow builds the grade with ``make GRADE=1200``, from the
+constraints ``dwu_part_1200.sdc`` and ``dwu_top_1200.sdc``, into folders of
+its own (``build/part_1200``, ``build/top_1200``, ``build/checks_1200``,
+``build/scan_1200`` and ``build/handoff_1200``).
+
+Clocks of both grades
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``, 1.1 GHz
+     - ``func``, 1.2 GHz
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core
+     - ``clk``
+     - 0.909 ns
+     - 0.833 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - fabric
+     - ``hclk``
+     - 2.0 ns
+     - 2.0 ns
+     - 10 ns
+     - 60 ps
+     - 8 ps
+
+One ``hclk`` period is 2000 / 909 = 2.2 core periods at 1.1 GHz and
+2000 / 833 = 2.4 at 1.2 GHz. The phases at which ``hclk`` edges fall between
+``clk`` edges therefore differ between the grades, and each grade runs the
+bench at its own period.
+
+Budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~
+
+A core register-to-register path has the period less the setup uncertainty,
+833 - 30 = 803 ps, against 909 - 30 = 879 ps at 1.1 GHz. Sign-off adds 5%
+late OCV on cells and nets and 10% on the register files, whose only timing
+view is typical. Before clock skew and the derate of the clock paths, a path
+of cells and wires can then take 803 / 1.05 = 764.8 ps of delay as the
+libraries give it, and the register files' clock-to-output of 218 ps counts
+as 218 x 1.10 = 239.8 ps. The 76 ps that the period loses is
+76 / 1.05 = 72.4 ps of library delay on a path of cells and wires.
+
+The outside budgets at the top's ports are absolute, so the time left inside
+the block shrinks by the full 76 ps on the core interfaces and stays on the
+fabric interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside budget
+     - Left inside, 1.1 GHz
+     - Left inside, 1.2 GHz
+   * - ``act_*``, ``grad_*`` (``clk``)
+     - 410 ps
+     - 469 ps
+     - 833 - 410 - 30 = 393 ps
+   * - ``drain_*`` (``clk``)
+     - 365 ps
+     - 514 ps
+     - 833 - 365 - 30 = 438 ps
+   * - ``ahb_*`` inputs (``hclk``)
+     - 1.0 ns
+     - 940 ps
+     - 2000 - 1000 - 60 = 940 ps
+   * - ``ahb_*`` outputs (``hclk``)
+     - 0.9 ns
+     - 1040 ps
+     - 2000 - 900 - 60 = 1040 ps
+
+The top's constraints give the bounds below as a share or a multiple of the
+core period, so they follow it. In ``shift`` every port keeps 40% of 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound in ``func``
+     - Rule
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Input and output delay of the core chains' scan ports, ``scan_en``,
+       ``test_mode`` and ``rst_n``
+     - 40% of the core period, rounded up
+     - 364 ps
+     - ceil(0.4 x 833) = 334 ps
+   * - Crossings between ``clk`` and ``hclk``
+     - min(core, fabric)
+     - 909 ps
+     - min(833, 2000) = 833 ps
+   * - ``rst_n`` to its first synchronizer stage
+     - two core periods
+     - 1818 ps
+     - 2 x 833 = 1666 ps
+   * - ``hresetn`` to its first synchronizer stage
+     - one fabric period
+     - 2000 ps
+     - 2000 ps
+
+Partition port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets are absolute too. Kept at release 1.4's
+figures, they would leave the partition's side of every port path the whole
+76 ps short, so we derive the late budgets again and share the 76 ps group by
+group between the top's context and the partition. The early budgets stay
+release 1.4's, because hold does not depend on the period, and ``scan_en``
+keeps its budget, which only steers the flow's repair.
+
+Each late budget is the worst placed context of its group in the grade's
+first three routed tops plus 25 ps, rounded up to 5 ps. Where the
+partition's side of the path keeps more than 150 ps at that figure, the top
+gets a further 50 ps. The contexts are measured as in "Partition port
+budgets" above, at SS in ``func`` and, for ``scan_in``, in ``shift``. Each
+top after the first was built on a partition laid out to the budgets of the
+tops before it, and the contexts moved by up to 82 ps from one build to the
+next (gradient in at ``u_part_se``, 266.0 to 348.1 ps), so all three are
+taken. The last column is what the partition's side of the path gains (+)
+or loses (-) against release 1.4's budget, before the 76 ps of the shorter
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Late budget, release 1.4 (ps)
+     - Worst late, first top (ps)
+     - Second top (ps)
+     - Third top (ps)
+     - Late budget, grade (ps)
+     - Partition's side (ps)
+   * - ``rst_n``
+     - 255
+     - 205.1
+     - 218.5
+     - 194.9
+     - 245
+     - +10
+   * - Activation in
+     - 335
+     - 294.9
+     - 263.3
+     - 292.5
+     - 370
+     - -35
+   * - ``act_credit``
+     - 205
+     - 160.6
+     - 150.8
+     - 156.1
+     - 240
+     - -35
+   * - Gradient in
+     - 435
+     - 314.7
+     - 266.0
+     - 348.1
+     - 425
+     - +10
+   * - ``grad_credit``
+     - 230
+     - 206.3
+     - 163.1
+     - 186.3
+     - 285
+     - -55
+   * - ``drain_slot``
+     - 360
+     - 327.4
+     - 368.5
+     - 292.8
+     - 445
+     - -85
+   * - Drain out
+     - 300
+     - 410.0
+     - 414.8
+     - 288.3
+     - 440
+     - -140
+   * - Status
+     - 390
+     - 214.9
+     - 166.6
+     - 206.4
+     - 290
+     - +100
+   * - ``scan_in``
+     - 680
+     - 603.0
+     - 547.2
+     - 583.6
+     - 630
+     - +50
+   * - ``scan_out``
+     - 570
+     - 457.0
+     - 509.0
+     - 507.5
+     - 535
+     - +35
+
+For example, the status group's worst context is 214.9 + 25 = 239.9 ps,
+rounded up to 240 ps. The partition's status outputs kept 292.0 ps of slack
+at 240 ps in the third build, so the top gets 290 ps, and the partition's
+side gains 390 - 290 = 100 ps. ``rst_n``, the drain outputs, ``scan_in`` and
+``scan_out`` are the tight groups, where the partition kept 12.6 to 52.3 ps,
+and their budgets are the plain rule.
+
+The drain outputs' budget grows by 140 ps. In the first top one drain
+context, ``drain_data[204]`` of ``u_part_ne`` to its drain tap, took 410.0 ps
+through eleven buffers against the 300 ps budget, while the partition's
+drain outputs had 106.3 ps of slack at SS against 300 ps. There was more
+room inside the partition than on the spine, so the grade gives that group
+to the top and the partition closes the rest. The top's repair works against
+the partition's timing views and spends whatever slack they show, so its
+contexts move from one build to the next, and ``make port-budgets`` checks
+each new top.
+
+The design review's figures for ``scan_in`` (-45.2 ps), ``scan_out``
+(-15.0 ps) and ``rst_n`` (-5.6 ps) at release 1.4's budgets were a projection
+from release 1.4's slack less the 76 ps, not a measurement. ``make GRADE=1200
+port-budgets`` checks the grade's budgets in all four placed contexts of the
+grade's routed top.
+
+Scan enable in the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow times ``scan_en`` on the top alone, against a reference
+register that lay 17.3 ps later than the flat mean in release 1.2 ("Scan
+enable timing" above). The grade's top therefore builds the delay of release
+1.3's ECO into its own flow. Two ``BUFx2_ASAP7_75t_R`` sit between the
+``scan_en`` port and the trunk of its tree (flow setting
+``SCAN_EN_ROOT_BUFFERS=2``). ``make GRADE=1200 enable-top-alone`` holds
+top-alone hold at FF to at least 17.3 + 10 = 27.3 ps, the difference of
+release 1.2 plus the 10 ps margin of the release 1.3 ECO. The flat enable
+sessions at SS and FF (``make GRADE=1200 enable-flat``) gate the grade.
+
+In the grade's first routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Hold slack
+   * - Top alone at FF (target 27.3 ps), reference register
+       ``u_drain_merge.tap_data[719]`` at 363.8 ps
+     - 39.7 ps
+   * - Flat, FF
+     - 13.3 ps
+   * - Flat, SS
+     - 83.8 ps
+
+There the top alone read 39.7 - 13.3 = 26.4 ps more than flat, against the
+17.3 ps of release 1.2. The target still covered that difference, with
+27.3 - 26.4 = 0.9 ps to spare, and flat hold at FF stayed positive.
+
+Vt plan
+~~~~~~~
+
+Synthesis maps to LVT and RVT as in release 1.4, with SLVT barred. In the
+layout, repair may choose SLVT on the paths that need it, and may size and
+swap the scan flops, which release 1.4 kept at the size and Vt that the scan
+swap gave them. SLVT stays at most 35% of the cells at each level, counted by
+our own script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition at 0.833 ns
+     - Cells
+     - SLVT
+     - LVT
+     - RVT
+     - Worst setup
+   * - First placement
+     - 45,795
+     - 11.0%
+     - 19.2%
+     - 69.8%
+     - +30.5 ps (ideal clocks)
+   * - First routing
+     - 53,436
+     - 6.2% (3,336)
+     -
+     -
+     -
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power rises with the clock and with SLVT leakage, while the drop shares and
+the grids stay release 1.4's. The design review (finding G1) scaled release
+1.4's figures to the grade:
+
+* The partition's VDD drop, whose worst point is a clock leaf buffer, goes
+  from 0.94% to about 0.94 x 1.2 / 1.1 = 1.03% against its 1.0% share.
+* The top's VSS drop follows the partitions' power at about 0.023% a
+  milliwatt and goes from 1.81% to about 1.98% against 2.0%.
+
+We therefore estimated both levels' drop on the grade's first placed layouts
+with our own script (``make GRADE=1200 CHECK_STAGE=place ir-sum``). These are
+own estimates and not the sign-off command's figures. They put the
+partition just above its 1.0% share on both rails, while both sums stay
+under 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition (1.0%)
+     - Top (2.0%)
+     - Sum (3%)
+   * - VDD
+     - 1.02%
+     - 0.78%
+     - 1.80%
+   * - VSS
+     - 1.08%
+     - 1.05%
+     - 2.13%
+
+The sign-off command's power and drop checks on the grade's first routed
+partition read 85.85 mW, against 78.21 mW in release 1.4
+(85.85 / 78.21 = 1.098, so 9.8% more), and a static drop of 0.715% against
+the 1.0% share. At G1's rate the top's VSS drop would grow by
+(85.85 - 78.21) x 0.023 = 0.18%, from 1.81% to about 1.99%, so the top's
+own sign-off check of the grade decides whether the share holds. The final
+figures of both levels stand in the grade's release record, and like all drop
+figures they rest on the register files' typical-only model and are
+estimates.
+
 Change history
 --------------
 
@@ -1163,3 +1523,10 @@ Change history
        top of release 1.3. The change comes as a patch to the frozen RTL and
        benches, applied to a copy by make. The partition, the ports, the pin
        order and the LEF do not change
+   * - 1.5
+     - Second speed grade at 1.2 GHz (0.833 ns), the design of release 1.4
+       implemented again with its own sign-off configurations. The late
+       partition port budgets are derived again, layout repair may use SLVT,
+       and the top's flow builds in the delay at the root of the ``scan_en``
+       tree. The outline, the pins, their order and release 1.4 itself do
+       not change
