@@ -339,6 +339,26 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - 0
      - 8,343 partition, 5,379 top (cell area)
+   * - `grade-1200-first <grade_1200_first.rst>`_ (run A)
+     - e8c82a7 (flow as committed there, release 1.4's port budgets)
+     - partition and top, 1.2 GHz
+     - routed, views; port budgets FAIL (1 drain context)
+     - +4.1 partition, +9.9 top (flow); +8.5 partition (sign-off, partial)
+     - 0
+     - +5.1 partition, +12.4 top (flow); +7.1 partition (sign-off)
+     - n/a
+     - 0
+     - 11,128 partition, 63,708 top (design area)
+   * - `grade-1200-budgets <grade_1200_budgets.rst>`_ (run D)
+     - e8c82a7
+     - partition and top, 1.2 GHz
+     - routed, views; port budgets PASS in all four contexts
+     - +13.9 partition, +10.3 top (flow)
+     - 0
+     - +6.7 partition, +11.6 top (flow)
+     - n/a
+     - 0
+     - n/a
 
 Three records share the row at 13108bc: the top's clock tree, supply grid
 and reset inputs. The drop figures of the supply grid and the arrival
