@@ -193,7 +193,22 @@ check on it, the sign-off command's function checks on the released top's
 configuration (`signoff/dwu_top_status.toml`, on the patched copy), the
 STATUS error ECO after the scan enable ECO with the same gate, its netlist
 proved equal to the patched RTL, and the scan shift simulation of the
-released top. A failing step stops the rest. Results go
+released top. Then come the 1.2 GHz grade's steps: both grades' flows run
+side by side at 7 threads each (`make ci-flows`), and for the grade the
+design descriptions, the sign-off command's `lock`, `design` and `bench`
+checks on both of its configurations (so the bench runs at 0.833 ns), the
+floorplan checks, the same gates on router violations and slack, the
+equivalence of both last netlists with the patched RTL, the early checks on
+the placed layouts, and `scan_en` hold on the top alone and flat at FF and
+SS. Coverage and mutants of the grade's RTL and bench run once, in the
+steps of release 1.4's configurations: the released top's configuration
+reads exactly the same patched copy, and the partition's configuration
+reads the same partition RTL file for file (with release 1.3's bench, which
+differs from the patched one only in its STATUS checks), so the grade's
+configurations run only the bench in CI. In `make signoff` they run whole,
+and coverage and mutants there fail on the bench's `core_reset` race (see
+below). A failing
+step stops the rest. Results go
 to `build/`, which should be a link to a cache folder. No step has left CI
 for time. It took 28.7 minutes of steps at the release commit on the first
 build machine and 35 minutes on its slower replacement (record "Release 1.4
@@ -227,7 +242,14 @@ count of passed and failed steps:
 8. `make checks CHECK_STAGE=route`, our own checks on the sign-off runs'
    netlists and extraction;
 9. `make port-budgets`, every context of the released top against the
-   partition's port budgets.
+   partition's port budgets;
+10. the 1.2 GHz grade (`make GRADE=1200`): its design descriptions, both
+    levels to GDS and views in `build/part_1200` and `build/top_1200`, the
+    `scan_en` hold on the top alone and flat, equivalence of both last
+    netlists with the patched RTL, the scan shift simulations, the sign-off
+    command on `signoff/dwu_part_1200.toml` and then
+    `signoff/dwu_top_1200.toml`, our own checks on their runs
+    (`build/checks_1200`) and the port budgets of the grade's top.
 
 `signoff/dwu_top.toml` signs off the frozen top alone; CI runs its function
 and early checks, and `make signoff` no longer runs it whole.
@@ -236,6 +258,12 @@ top, kept for that release. `make status-equiv`, `make status-bench`, `make
 status-unit`, `make status-xcheck` and `make status-mutants` run the checks
 of the patched copy alone, and `make ahb-timing` gives setup and hold at
 each `ahb_hrdata` port from a sign-off run.
+
+Every target of the flow takes `GRADE=1200` for the 1.2 GHz grade
+(`flow/grade.mk`), which builds from the patched copy with the grade's
+constraints (`constraints/*_1200.sdc`) into folders of its own; `make
+part-1200` and `make top-1200` build its levels. Without it the flow builds
+release 1.4's grade as before.
 
 A stage reruns only when the content of one of its inputs has changed, so a
 clean rebuild starts from an empty `build/`.
@@ -260,7 +288,8 @@ by `make eco` and `make status-eco`, and writes the views for chip integration i
 `build/handoff`: GDS, LEF, Liberty, netlist, SPEF
 and SDC of each level, and the pin order of both edges. It then checks each
 abstract against its GDS and each timing view against its routed level, and
-writes the folder's README only if those checks pass. `make pin-table`
+writes the folder's README only if those checks pass. It then does the
+same for the 1.2 GHz grade into `build/handoff_1200`. `make pin-table`
 generates the pin-order appendix of the documents from the routed top.
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
