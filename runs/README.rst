@@ -359,6 +359,16 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - 0
      - n/a
+   * - `release-1.5 <release_1_5.rst>`_
+     - f49f5de
+     - both grades, both levels, and flat
+     - clean ``make signoff``: 20 of 22 steps pass; 1.1 GHz SIGNOFF PASS at both levels; 1.2 GHz SIGNOFF FAIL at both levels on ``record`` (no row yet), with the bench race open; own checks all pass at both grades
+     - 1.2 GHz: +18.4 partition, +18.4 top, +17.6 flat
+     - 0
+     - 1.2 GHz: +5.4 partition, +10.5 top, +5.4 flat (FF)
+     - n/a
+     - 0
+     - 1.2 GHz: 8,248 partition, 5,502 top (cell area)
 
 Three records share the row at 13108bc: the top's clock tree, supply grid
 and reset inputs. The drop figures of the supply grid and the arrival
@@ -378,5 +388,6 @@ second's, at the register files' model power, stand in the record.
 
 The clean-signoff row is the run of release 1.0, the release-1.1 row that
 of release 1.1, the release-1.2 row that of release 1.2, the release-1.3
-row that of release 1.3 and the release-1.4 row that of release 1.4. Their drop,
+row that of release 1.3, the release-1.4 row that of release 1.4 and the
+release-1.5 row that of release 1.5. Their drop,
 skew, latency and port-budget figures stand in their records.

@@ -6,20 +6,66 @@ FP32, forms the BF16 gate and up gradients of 32 columns, and accumulates
 their outer products with the token's 128 activations into FP32 accumulators
 held in register files. It is built in the ASAP7 PDK at 1.1 GHz as a top level,
 `dwu_top`, and four instances of one hardened partition, `dwu_part`, with 40
-register-file macros in all.
+register-file macros in all. From release 1.5 it comes in a second speed
+grade, the same design implemented again for 1.2 GHz.
 
 ![Routed top level: four partitions in mirrored pairs around the spine](doc/images/top_final.png)
 
-The picture is made by `make top-final` from the routed top (its
-`final.png`) and scaled down for this page; `doc/images/part_final.png` shows
-the routed partition. The layouts of releases 1.1 and 1.2 are those of
+![Routed top level of the 1.2 GHz grade](doc/images/top_final_1200.png)
+
+The pictures are made by `make top-final` and `make GRADE=1200
+top-final` from the routed tops (their `final.png`) and scaled down for this
+page; `doc/images/part_final.png` and `doc/images/part_final_1200.png` show
+the routed partitions. The 1.2 GHz pictures come from the clean run of
+release 1.5, whose layouts equal those of the grade's run D byte for byte. The layouts of releases 1.1 and 1.2 are those of
 release 1.0. Release 1.3 adds one buffer to the top by an ECO and release
 1.4 four gates by a second ECO, which the picture does not show at this
 scale (`make status-eco` draws the released top as
 `build/status/final.png`).
 
-**The design is signed off.** Release 1.4 is commit c250bfb, and the
-record and documents that describe it follow on main. One clean
+**Release 1.5 is commit f49f5de.** Its 1.1 GHz grade (release 1.4's design,
+unchanged) is signed off. **Its 1.2 GHz grade is not signed off.** The
+grade's layouts close every limit of the specification, but the sign-off
+command does not say SIGNOFF PASS at either of its levels: the locked bench
+fails its `core_reset` run at 0.833 ns from a race in the bench's own AHB
+driver, which fails the bench, coverage, mutant and gate-level checks (and
+the top's levels check behind the partition's run), and the first whole run
+of each grade configuration also failed its record check, since
+`runs/signoff.csv` had no row for a new configuration name.
+
+One clean `make signoff THREADS=8` at f49f5de, from an empty `build/` and an
+empty `HOME`, ran all 22 steps in 154 minutes: 20 passed and 2 failed
+(record "Release 1.5 sign-off", runs/release_1_5.rst).
+
+* 1.1 GHz: SIGNOFF PASS for `dwu_part` (28 passed) and for the released top
+  on `signoff/dwu_top_status.toml` (30 passed), every figure equal to
+  release 1.4's record; own checks 64 of 64 and port budgets passing.
+* 1.2 GHz: `dwu_part_1200` and `dwu_top_1200` both SIGNOFF FAIL, each with
+  23 checks passed, `record` failed (no row yet) and every other failing
+  check on the pending list (bench, coverage, mutants, gatesim, and levels
+  at the top), so both are OPEN once their rows exist. Slack, clocks,
+  electrical, power, ir, drc, lvs, equiv, crossings and every other layout
+  check pass at both levels. Our own checks on the grade (`make GRADE=1200
+  checks CHECK_STAGE=route`) pass 64 of 64, the port budgets pass in all
+  four contexts (4.9 ps least headroom), `scan_en` holds on the top alone
+  and flat, both netlists are proved equal to the patched RTL, and the scan
+  shift simulations pass.
+
+The bench's race: `ahb_write` and `ahb_read` fill the bench's one transfer
+slot before `ahb_run` takes `ahb_busy`, so the STATUS poll that the
+`core_reset` test leaves running can overwrite a CTRL write in flight.
+Where an `hclk` edge falls between the first `clk` edge after the core
+reset and the next, the write goes out with data `0xBAD00000`, CTRL selects
+SwiGLU instead of GELU, and every later token is compared against the wrong
+mode. The run passes at 0.909 ns and at 0.836 to 0.850 ns and fails at
+0.833 ns; release 1.3's bench on release 1.3's RTL fails the same way at
+0.833 ns, and a scratch copy of the bench that waits for `ahb_busy` before
+filling the slot passes all 11 runs at 0.833 and 0.909 ns on the unchanged
+RTL. The bench is locked, so it stays as it is; `signoff/pending` lists
+each check that it fails.
+
+Release 1.4 is commit c250bfb, and it is signed off. The record and
+documents that describe it follow on main. One clean
 `make signoff THREADS=8` at that commit, from an empty `build/` and an empty
 `HOME`, passed all 11 of its steps: SIGNOFF PASS for the partition and for
 the released top, and every one of our own checks (`make checks
@@ -27,8 +73,7 @@ CHECK_STAGE=route`, 64 targets, `make port-budgets`, the scan shift
 simulations and the four-state reset check). `signoff run --release` on that
 build gave SIGNOFF PASS at both levels, and `make handoff` wrote the
 integrator's views, whose checks passed (record "Release 1.4 sign-off",
-runs/release_1_4.rst). `signoff/pending` is empty. Every figure below comes
-from that run. The RTL of releases 1.0 to 1.3 is frozen (see the
+runs/release_1_4.rst); `signoff/pending` then listed nothing. The RTL of releases 1.0 to 1.3 is frozen (see the
 specification's "RTL freeze"); release 1.4's change is a patch on it.
 
 Release 1.4 adds `STATUS[3]` (`error`), which reads 1 exactly when ERROR,
@@ -136,33 +181,63 @@ Open:
   (the unit bench sweeps it)
 * the fill under the ECOs' new cells is re-laid, and the frozen check counts
   no fill
-* CI's 29 steps take 35 minutes on the current build machine, over the
-  30-minute aim (28.7 minutes on the machine of the release run)
+* the 1.2 GHz grade: the bench's `core_reset` race at 0.833 ns (above),
+  and with it bench, coverage, mutants and gatesim at both grade levels and
+  levels at the grade's top. `signoff run --release` was not run on the
+  grade's configurations: it cannot pass while the race is open
+* the grade's partition port budgets rest on three builds of one flow: the
+  top's contexts moved by up to 82 ps between builds (record "Partition port
+  budgets of the 1.2 GHz grade")
+* CI's 42 steps took 64 and 66 minutes at 3c87d9b and a1d0dbf, over the
+  30-minute aim. Both runs shared the machine with `make signoff`. The two
+  grades' flows side by side took 14 and 19 minutes of that, the sign-off
+  command's function checks 2 to 9 minutes each, and the grade's own steps
+  (function, early and enable checks, equivalence and gates) 12 minutes.
+  CI alone took 35 to 39 minutes before the grade (release 1.4's record).
+
+Closed in release 1.5:
+
+* the 1.2 GHz grade's timing at both levels and flat, in `func` and `shift`
+  at SS, TT and FF, with SLVT at 6.4% and 15.2%, the skew and port-register
+  limits, both latencies and the starting utilization
+* the static drop of both rails at both levels at the grade's power (top
+  VSS 1.97% against 2.0%, as the review's scaling had foretold), with the
+  grids of release 1.4
+* `scan_en` hold with its root delay built into the grade's top flow, on
+  the top alone and flat (review finding G2)
+* the grade's partition port budgets, derived again group by group, in all
+  four placed contexts (G3)
+* equivalence of both grade netlists with the patched RTL, in the sign-off
+  command and in the project's own proof
 
 ## Targets and results
 
-All figures are from the clean sign-off run of release 1.4 at c250bfb.
+The 1.1 GHz column is from the clean sign-off run of release 1.4 at c250bfb,
+which the clean run of release 1.5 at f49f5de repeated figure for figure.
+The 1.2 GHz column is from that run of release 1.5.
 
-| Target | Specification | Measured | Check |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 0.909 ns | setup +18.6 ps partition, +6.1 ps top, +9.0 ps flat; hold at FF +9.6 ps partition, +11.4 ps top, +9.6 ps flat | sign-off slack, `make flat-timing` |
-| Core clock, TT (flat) | 0.909 ns | setup +158.4 ps, hold +19.2 ps | `make flat-timing` |
-| Fabric clock | 2.0 ns | met | top sign-off slack |
-| Throughput | 1024/`LANES` = 128 cycles a token | 128 (`+test=workload`) | sign-off bench |
-| Activation port register to buffer write | at most 6 cycles, equal at all four | 4 at all four | `make latency` |
-| Accumulator read to east port register | at most 7 cycles | 6 with `drain_ready` high, 7 through the drain FIFO | `make latency` |
-| Core skew across both levels | 120 ps | 36.5 ps SS, 39.2 ps TT, 43.9 ps FF (flat) | `make flat-timing` |
-| Port registers from their mean | 45 ps | west 5.6 ps, east 5.6 ps (flat, SS) | `make flat-timing` |
-| Partition port budgets | every context within its group's budget | all four contexts pass, 7.2 ps least headroom | `make port-budgets` |
-| Scan enable, last shift edge to capture (shift, 10 ns) | changed 0 to 4.0 ns after the mean clock arrival, at every `SE` pin with setup before capture and after hold | tree at most 637.7 ps top, 899.6 ps partition (SS); setup +4,879.5 ps; hold +64.6 ps SS, +10.7 ps FF (-0.4 ps before the ECO) | `make flat-timing` |
-| Static IR drop, partition share | 1.0% | 0.94% VDD, 0.64% VSS | partition sign-off ir |
-| Static IR drop, top share | 2.0% | 1.57% VDD, 1.81% VSS | top sign-off ir |
-| Static IR drop, both levels | 3% per rail | 2.51% VDD, 2.46% VSS | `make ir-sum` |
-| Power on the workload | (no limit) | 78.21 mW partition, 324.38 mW top with each partition at 78.21 mW | sign-off power, `make ir-sum` |
-| SLVT share | at most 35% | 0% at both levels | `make vt-share` |
-| Partition starting utilization | 63% | 63.8% at the floorplan | `make utilization` |
-| Cells | 140,000 partition, 60,000 top (ceilings) | 42,118 partition, 15,671 top (the patched copy's synthesis), as the sign-off command counts them | sign-off size |
-| Outline | 14,580 um2 partition, 82,313 um2 top | die 574.128 x 143.370 um (82,313 um2), partition 281.232 x 51.840 um (14,579 um2) | sign-off goals |
+| Target | Specification | 1.1 GHz (0.909 ns) | 1.2 GHz (0.833 ns) | Check |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | the grade's period | setup +18.6 ps partition, +6.1 ps top, +9.0 ps flat | setup +18.4 ps partition, +18.4 ps top, +17.6 ps flat | sign-off slack, `make flat-timing` |
+| Hold, FF | 0 | +9.6 ps partition, +11.4 ps top, +9.6 ps flat | +5.4 ps partition, +10.5 ps top, +5.4 ps flat | sign-off slack, `make flat-timing` |
+| Core clock, TT (flat) | the grade's period | setup +158.4 ps, hold +19.2 ps | setup +134.9 ps, hold +11.4 ps | `make flat-timing` |
+| Fabric clock | 2.0 ns | met | met | top sign-off slack |
+| Throughput | 1024/`LANES` = 128 cycles a token | 128 (`+test=workload`) | 128 (`+test=workload`) | sign-off bench |
+| Activation port register to buffer write | at most 6 cycles, equal at all four | 4 at all four | 4 at all four | `make latency` |
+| Accumulator read to east port register | at most 7 cycles | 6 with `drain_ready` high, 7 through the drain FIFO | 7 | `make latency` |
+| Core skew across both levels | 120 ps | 36.5 ps SS, 39.2 ps TT, 43.9 ps FF (flat) | 55.2 ps SS, 58.8 ps TT, 61.5 ps FF (flat) | `make flat-timing` |
+| Port registers from their mean | 5% of the period | west 5.6 ps, east 5.6 ps (flat, SS) | west 9.8 ps, east 11.7 ps (flat, SS) | `make flat-timing` |
+| Partition port budgets | every context within its group's budget | all four contexts pass, 7.2 ps least headroom | all four contexts pass, 4.9 ps least headroom (the grade's budgets) | `make port-budgets` |
+| Scan enable, last shift edge to capture (shift, 10 ns) | changed 0 to 4.0 ns after the mean clock arrival, with setup before capture and after hold at every `SE` pin | setup +4,879.5 ps; hold +64.6 ps SS, +10.7 ps FF | setup +4,920.3 ps; hold +81.3 ps SS, +17.8 ps FF; top alone +43.6 ps at FF against 27.3 ps | `make flat-timing`, `make enable-top-alone` |
+| Static IR drop, partition share | 1.0% | 0.94% VDD, 0.64% VSS | 0.86% VDD, 0.77% VSS | partition sign-off ir |
+| Static IR drop, top share | 2.0% | 1.57% VDD, 1.81% VSS | 1.71% VDD, 1.97% VSS | top sign-off ir |
+| Static IR drop, both levels | 3% per rail | 2.51% VDD, 2.46% VSS | 2.56% VDD, 2.74% VSS | `make ir-sum` |
+| Power on the workload | (no limit) | 78.21 mW partition, 324.38 mW top | 85.05 mW partition, 353.56 mW top | sign-off power, `make ir-sum` |
+| SLVT share | at most 35% | 0% at both levels | 6.4% partition, 15.2% top | `make vt-share` |
+| Partition starting utilization | 63% | 63.8% at the floorplan | 64.4% at the floorplan | `make utilization` |
+| Cells | 140,000 partition, 60,000 top (ceilings) | 42,118 partition, 15,671 top | 42,647 partition, 15,304 top | sign-off size |
+| Outline | 14,580 um2 partition, 82,313 um2 top | die 574.128 x 143.370 um, partition 281.232 x 51.840 um | the same outline, pins and pin order | sign-off goals, `make handoff` |
+| Bench at the grade's period | every run passes | 11 of 11 | 10 of 11: `core_reset` fails from the bench's AHB race (pending) | sign-off bench |
 
 The register files carry only a typical timing and power view. Their power
 in the drop figures is the model's own on the workload, about 6.05 mW each,
@@ -171,8 +246,9 @@ added, so timing through them and the drop figures are estimates.
 
 Runs and their records are in [runs/](runs/README.rst), and the sign-off
 figures of each level in `runs/signoff.csv`. `signoff/pending` lists what is open:
-the sign-off command's items under keys with a colon (none), and our own
-checks' misses under the name of their figure.
+the sign-off command's items under keys with a colon (the 1.2 GHz grade's
+bench race, in each check that it fails), and our own checks' misses under
+the name of their figure (none).
 
 ## Building and testing
 
