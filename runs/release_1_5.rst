@@ -91,8 +91,29 @@ it stays as it is, and ``signoff/pending`` lists every check that it fails.
 
 ``record`` failed because ``runs/signoff.csv`` had no row for the new
 configuration names. The command refuses ``--record`` together with
-``--release``, so the rows come from two runs of their own with
-``--record`` on the same build after ``make signoff`` (see below).
+``--release``, so the rows come from two whole runs of their own with
+``--record`` on the same build after ``make signoff``, each into a folder of
+its own:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dwu_part_1200 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN dwu_top_1200 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Their figures equal the clean run's, and ``runs/signoff.csv`` holds them.
+With the rows in place every failing check of the grade is on the pending
+list, so each grade level stands at SIGNOFF OPEN.
+
+``signoff run --release`` on the partition of the grade, after the record
+runs, on the same build and with the rows in the clone's copy of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dwu_part_1200 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars allow nothing open, so the bench race fails it; record
+passed there.
 
 Figures of the grade
 --------------------
@@ -217,9 +238,9 @@ most 1.3 ps apart). Its pin order files equal release 1.4's.
 Not run or not judged
 ---------------------
 
-* ``signoff run --release`` on the grade's two configurations was not run:
-  it cannot pass while the bench race is open, and the session's time went
-  to the record runs. Release 1.4's release runs stand in its own record.
+* ``signoff run --release`` on the grade's top: see the closing lines of
+  this record, if present; release 1.4's release runs stand in its own
+  record and were not repeated.
 * The grade's record rows come from runs after ``make signoff``, on its
   build; the clean run itself failed ``record`` on the missing rows.
 * CI's time was measured only beside ``make signoff``; no run of CI alone on

@@ -183,8 +183,11 @@ Open:
   no fill
 * the 1.2 GHz grade: the bench's `core_reset` race at 0.833 ns (above),
   and with it bench, coverage, mutants and gatesim at both grade levels and
-  levels at the grade's top. `signoff run --release` was not run on the
-  grade's configurations: it cannot pass while the race is open
+  levels at the grade's top. Whole runs with `--record` after `make
+  signoff` wrote the grade's rows into `runs/signoff.csv` and said SIGNOFF
+  OPEN at both grade levels; `signoff run --release` on the grade's
+  partition said SIGNOFF FAIL on the same open checks, since the release
+  bars allow nothing open
 * the grade's partition port budgets rest on three builds of one flow: the
   top's contexts moved by up to 82 ps between builds (record "Partition port
   budgets of the 1.2 GHz grade")
