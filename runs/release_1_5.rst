@@ -112,8 +112,15 @@ runs, on the same build and with the rows in the clone's copy of
 
    SIGNOFF FAIL dwu_part_1200 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The release bars allow nothing open, so the bench race fails it; record
-passed there.
+and on the grade's top after it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dwu_top_1200 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars allow nothing open, so the bench race fails both; record
+passed in both. The top's levels check read the clean run's partition
+report, which says FAIL.
 
 Figures of the grade
 --------------------
@@ -238,9 +245,8 @@ most 1.3 ps apart). Its pin order files equal release 1.4's.
 Not run or not judged
 ---------------------
 
-* ``signoff run --release`` on the grade's top: see the closing lines of
-  this record, if present; release 1.4's release runs stand in its own
-  record and were not repeated.
+* Release 1.4's release runs stand in its own record and were not
+  repeated.
 * The grade's record rows come from runs after ``make signoff``, on its
   build; the clean run itself failed ``record`` on the missing rows.
 * CI's time was measured only beside ``make signoff``; no run of CI alone on

@@ -186,8 +186,8 @@ Open:
   levels at the grade's top. Whole runs with `--record` after `make
   signoff` wrote the grade's rows into `runs/signoff.csv` and said SIGNOFF
   OPEN at both grade levels; `signoff run --release` on the grade's
-  partition said SIGNOFF FAIL on the same open checks, since the release
-  bars allow nothing open
+  partition and top said SIGNOFF FAIL on the same open checks, since the
+  release bars allow nothing open
 * the grade's partition port budgets rest on three builds of one flow: the
   top's contexts moved by up to 82 ps between builds (record "Partition port
   budgets of the 1.2 GHz grade")
