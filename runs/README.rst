@@ -360,9 +360,9 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - 0
      - n/a
    * - `release-1.5 <release_1_5.rst>`_
-     - f49f5de
+     - 281b7c2 (first run at f49f5de)
      - both grades, both levels, and flat
-     - clean ``make signoff``: 20 of 22 steps pass; 1.1 GHz SIGNOFF PASS at both levels; 1.2 GHz SIGNOFF FAIL at both levels on ``record`` (no row yet), with the bench race open; own checks all pass at both grades
+     - clean ``make signoff`` at 281b7c2: 22 of 22 steps pass; 1.1 GHz SIGNOFF PASS at both levels; 1.2 GHz SIGNOFF OPEN at both levels, with the bench race open (at f49f5de 20 of 22: ``record`` failed, no row yet); own checks all pass at both grades
      - 1.2 GHz: +18.4 partition, +18.4 top, +17.6 flat
      - 0
      - 1.2 GHz: +5.4 partition, +10.5 top, +5.4 flat (FF)

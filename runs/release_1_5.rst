@@ -6,9 +6,122 @@ with ``eco/status_error.patch`` applied and the same bench, implemented
 again for a core clock of 0.833 ns (``make GRADE=1200``). Release 1.4 stays
 as it is, and ``make signoff`` now rebuilds and signs off both grades.
 
+Release 1.5 is commit 281b7c2. Its RTL, bench, constraints, flow,
+configurations and limits are those of commit f49f5de; the commits between
+add this record, the README, the grade's layout pictures, the grade's rows
+of ``runs/signoff.csv`` and the wording of two reasons in
+``signoff/pending``. Two clean runs were made: the first at f49f5de, which
+failed ``record`` at both grade levels for want of the rows (section "First
+clean run at f49f5de"), and the release run at 281b7c2 on a replaced
+machine, after the rows were committed (section "Release run at 281b7c2").
+
+Release run at 281b7c2
+----------------------
+
+One ``make signoff THREADS=8`` ran from a fresh clone of commit 281b7c2 with
+an empty ``build/`` and an empty ``HOME``, on a replaced machine of the same
+kind (15 cores, 48 GiB), while CI ran on another clone for its first 32
+minutes. The step count closed at 22 passed and 0 failed in 62 minutes::
+
+   flow_part                    PASS                2.8 min
+   flow_top                     PASS                3.2 min
+   eco                          PASS                2.0 min
+   status_eco                   PASS                1.6 min
+   scan_part                    PASS                0.0 min
+   scan_top                     PASS                0.1 min
+   xcheck                       PASS                0.0 min
+   signoff_part                 PASS               10.2 min
+   signoff_top                  PASS               15.5 min
+   checks                       PASS                0.8 min
+   port_budgets                 PASS                0.3 min
+   designs_1200                 PASS                0.0 min
+   flow_part_1200               PASS                1.7 min
+   flow_top_1200                PASS                2.3 min
+   enable_1200                  PASS                0.2 min
+   equiv_1200                   PASS                0.3 min
+   scan_part_1200               PASS                0.0 min
+   scan_top_1200                PASS                0.1 min
+   signoff_part_1200            PASS                8.8 min
+   signoff_top_1200             PASS               11.0 min
+   checks_1200                  PASS                0.8 min
+   port_budgets_1200            PASS                0.3 min
+
+The last lines of the four sign-off runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS dwu_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dwu_top: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF OPEN dwu_part_1200 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN dwu_top_1200 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+A SIGNOFF OPEN run exits 0, so the step passes; the grade is not signed
+off. Every open check comes from the bench's ``core_reset`` race (section
+"First clean run at f49f5de", "The 1.2 GHz grade"), and ``record`` passed
+at all four levels. Every figure that the four runs print equals the first
+clean run's (and, at 1.1 GHz, release 1.4's record):
+
+.. code-block:: text
+
+   dwu_part       synth_cells=42118 cell_area_um2=8343.1 power_mw=78.21 period_ns=0.909 setup_slack_ns=0.01855 hold_slack_ns=0.009617
+   dwu_top        synth_cells=15671 cell_area_um2=5379.1 power_mw=324.38 period_ns=0.909 setup_slack_ns=0.006103 hold_slack_ns=0.011397
+   dwu_part_1200  synth_cells=42647 cell_area_um2=8248.4 power_mw=85.05 period_ns=0.833 setup_slack_ns=0.018406 hold_slack_ns=0.005442
+   dwu_top_1200   synth_cells=15304 cell_area_um2=5501.7 power_mw=353.56 period_ns=0.833 setup_slack_ns=0.01836 hold_slack_ns=0.010476
+
+``make checks CHECK_STAGE=route`` passed 64 of 64 targets at each grade,
+with the figures of the table below (drop 0.86% / 0.77% partition, 1.71% /
+1.97% top, SLVT 6.4% / 15.2%, skew 55.2 / 58.8 / 61.5 ps, ``scan_en`` hold
++17.8 ps flat at FF); ``make port-budgets`` passed with 7.2 ps least
+headroom at 1.1 GHz and ``make GRADE=1200 port-budgets`` with 4.9 ps in all
+four contexts. The routed DEF of both levels of both grades, and the
+grade's placed DEF, came out byte for byte the same as in the CI run beside
+it, whose flows ran at 7 threads.
+
+``signoff run --release`` on the same build, the partition of the grade
+first:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dwu_part_1200 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL dwu_top_1200 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars allow nothing open, so the bench race fails both, as in
+the first run's release runs. ``make handoff`` then wrote ``build/handoff``
+and ``build/handoff_1200`` in 0.9 minutes; all 7 view checks passed for
+each grade (both abstracts against their GDS, 727 and 548 pins, 0 faults;
+each timing view within 1.3 ps of its routed level), and the two grades'
+pin order files are equal.
+
+CI, ``.ci/run`` on fresh clones of 281b7c2 with an empty ``HOME`` on the
+same machine, passed 42 of 42 steps twice: in 32.1 minutes beside the
+first half of ``make signoff`` (sum of steps 31.9 minutes), and in 22.5
+minutes alone after the hand-off, from the package installs to the count.
+The longest steps alone::
+
+   flows                        PASS                4.2 min
+   function_status              PASS                4.0 min
+   function_top                 PASS                3.9 min
+   function_part                PASS                1.7 min
+   eco_top                      PASS                1.5 min
+   status_eco                   PASS                1.1 min
+
+The worst points of the grade partition's drop, read from the sign-off
+run's voltage files: VDD 5.99 mV (0.86%) at ``clkbuf_leaf_136_clk``
+(116.5, 49.7 um), VSS 5.39 mV (0.77%) at ``clkbuf_leaf_75_clk`` (46.3,
+50.0 um). Both lie in the rows above the register files, in the top 3.2 um
+of the 51.84 um high partition, at clock leaf buffers beside the row ends
+at the macros' edges. In every lower 5.4 um band of rows the drop stays at
+or under 2.7 mV on VDD and 2.6 mV on VSS. The hot spot is the strip of rows
+between the macros' top edges and the partition's edge; its margin is
+0.14 points on VDD.
+
+First clean run at f49f5de
+--------------------------
+
 One ``make signoff THREADS=8`` ran from a fresh clone of commit f49f5de with
-an empty ``build/`` and an empty ``HOME``, while two CI runs shared the
-machine for its first 100 minutes. Release 1.4's partition DEF came out
+an empty ``build/`` and an empty ``HOME``, on the machine before the
+replaced one, while two CI runs shared the machine for its first 100
+minutes. Release 1.4's partition DEF came out
 byte for byte as in the working tree, and the grade's partition and top DEF
 byte for byte as in the grade's run D (record "Partition port budgets of the
 1.2 GHz grade"). The step count closed at 20 passed and 2 failed in 154
@@ -38,7 +151,7 @@ minutes::
    port_budgets_1200            PASS                0.7 min
 
 Release 1.4's grade
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 SIGNOFF PASS for ``dwu_part`` (28 passed) and for the released top on
 ``signoff/dwu_top_status.toml`` (30 passed). Every figure read from both
@@ -48,7 +161,7 @@ CHECK_STAGE=route`` passed 64 of 64 targets and ``make port-budgets`` passed
 with 7.2 ps least headroom.
 
 The 1.2 GHz grade
------------------
+~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -213,15 +326,15 @@ Figures of the grade
      - 0, 0
      - 0, 0
    * - CI, steps
-     - 29 steps, 35 to 39 minutes
-     - 42 steps, 64 and 66 minutes beside ``make signoff``
+     - 29 steps, 35 to 39 minutes (release 1.4's record)
+     - 42 steps, 64 and 66 minutes beside ``make signoff`` on the machine before; 22.5 minutes alone and 32.1 beside ``make signoff`` on the machine of the release run
 
 The top's VSS drop at the grade, 1.97%, is what the review's scaling
 foretold (about 1.98%): it follows the partitions' power, which rose by
 6.84 mW each. The partition's own drop fell, to 0.86% against the 1.03%
 that the scaling foretold, on a rebuilt layout with a shorter clock tree
-(290.0 ps of latency against 321.3 ps); we did not look at where its worst
-point now lies. Our own estimate on the first placed layouts had read 1.02%
+(290.0 ps of latency against 321.3 ps); its worst points now lie in the
+rows above the register files (section "Release run at 281b7c2"). Our own estimate on the first placed layouts had read 1.02%
 and 1.08% for the partition (record "First layouts at 0.833 ns"), so it was
 pessimistic by about a fifth. The grids of release 1.4 are kept.
 
@@ -233,8 +346,8 @@ chains of 704 to 705 registers, 64 core chains of 806 to 808 and the
 outline, pins and pin order: its DEF has the same 727 pins, with the same
 layers, shapes and places, as the released top of release 1.4.
 
-Hand-off
---------
+Hand-off in the first run
+-------------------------
 
 ``make GRADE=1200 handoff`` on the grade's run D build, whose layouts equal
 the release run's, wrote ``build/handoff_1200`` in 1.8 minutes, and all its
@@ -247,7 +360,15 @@ Not run or not judged
 
 * Release 1.4's release runs stand in its own record and were not
   repeated.
-* The grade's record rows come from runs after ``make signoff``, on its
-  build; the clean run itself failed ``record`` on the missing rows.
-* CI's time was measured only beside ``make signoff``; no run of CI alone on
-  this machine was made with the grade's steps.
+* The grade's record rows come from runs after the first clean run, on its
+  build; that run itself failed ``record`` on the missing rows. The release
+  run at 281b7c2 passed ``record`` at every level with those rows.
+* The release run's layouts were compared byte for byte with the CI run
+  beside it, not with the first run's, which was on the machine before; the
+  figures of the two runs are equal. The pictures in the README are the
+  first run's.
+* CI was run alone only on the machine of the release run (22.5 minutes);
+  on the machine before, only beside ``make signoff`` (64 and 66 minutes).
+* The grade partition's drop hot spot (rows above the register files) was
+  read from the voltage files; its grid was not changed, since the drop
+  passes with 0.14 points of margin.

@@ -16,40 +16,51 @@ grade, the same design implemented again for 1.2 GHz.
 The pictures are made by `make top-final` and `make GRADE=1200
 top-final` from the routed tops (their `final.png`) and scaled down for this
 page; `doc/images/part_final.png` and `doc/images/part_final_1200.png` show
-the routed partitions. The 1.2 GHz pictures come from the clean run of
-release 1.5, whose layouts equal those of the grade's run D byte for byte. The layouts of releases 1.1 and 1.2 are those of
+the routed partitions. The 1.2 GHz pictures come from the first clean run of
+release 1.5, at f49f5de, whose layouts equal those of the grade's run D
+byte for byte; the release run at 281b7c2, on a replaced machine, gives the
+same figures, and its layouts were not compared byte for byte with those of
+the machine before. The layouts of releases 1.1 and 1.2 are those of
 release 1.0. Release 1.3 adds one buffer to the top by an ECO and release
 1.4 four gates by a second ECO, which the picture does not show at this
 scale (`make status-eco` draws the released top as
 `build/status/final.png`).
 
-**Release 1.5 is commit f49f5de.** Its 1.1 GHz grade (release 1.4's design,
+**Release 1.5 is commit 281b7c2.** Its 1.1 GHz grade (release 1.4's design,
 unchanged) is signed off. **Its 1.2 GHz grade is not signed off.** The
 grade's layouts close every limit of the specification, but the sign-off
-command does not say SIGNOFF PASS at either of its levels: the locked bench
-fails its `core_reset` run at 0.833 ns from a race in the bench's own AHB
-driver, which fails the bench, coverage, mutant and gate-level checks (and
-the top's levels check behind the partition's run), and the first whole run
-of each grade configuration also failed its record check, since
-`runs/signoff.csv` had no row for a new configuration name.
+command says SIGNOFF OPEN, not SIGNOFF PASS, at both of its levels: the
+locked bench fails its `core_reset` run at 0.833 ns from a race in the
+bench's own AHB driver, which fails the bench, coverage, mutant and
+gate-level checks (and the top's levels check behind the partition's run),
+each listed in `signoff/pending`.
 
-One clean `make signoff THREADS=8` at f49f5de, from an empty `build/` and an
-empty `HOME`, ran all 22 steps in 154 minutes: 20 passed and 2 failed
-(record "Release 1.5 sign-off", runs/release_1_5.rst).
+One clean `make signoff THREADS=8` at 281b7c2, from an empty `build/` and an
+empty `HOME`, ran all 22 steps in 62 minutes and passed 22 (record "Release
+1.5 sign-off", runs/release_1_5.rst, section "Release run at 281b7c2").
 
 * 1.1 GHz: SIGNOFF PASS for `dwu_part` (28 passed) and for the released top
   on `signoff/dwu_top_status.toml` (30 passed), every figure equal to
   release 1.4's record; own checks 64 of 64 and port budgets passing.
-* 1.2 GHz: `dwu_part_1200` and `dwu_top_1200` both SIGNOFF FAIL, each with
-  23 checks passed, `record` failed (no row yet) and every other failing
-  check on the pending list (bench, coverage, mutants, gatesim, and levels
-  at the top), so both are OPEN once their rows exist. Slack, clocks,
-  electrical, power, ir, drc, lvs, equiv, crossings and every other layout
-  check pass at both levels. Our own checks on the grade (`make GRADE=1200
-  checks CHECK_STAGE=route`) pass 64 of 64, the port budgets pass in all
-  four contexts (4.9 ps least headroom), `scan_en` holds on the top alone
-  and flat, both netlists are proved equal to the patched RTL, and the scan
-  shift simulations pass.
+* 1.2 GHz: `dwu_part_1200` and `dwu_top_1200` both SIGNOFF OPEN, each with
+  24 checks passed and every failing check on the pending list (bench,
+  coverage, mutants, gatesim, and levels at the top). Slack, clocks,
+  electrical, power, ir, drc, lvs, equiv, crossings, record and every other
+  layout check pass at both levels. Our own checks on the grade (`make
+  GRADE=1200 checks CHECK_STAGE=route`) pass 64 of 64, the port budgets
+  pass in all four contexts (4.9 ps least headroom), `scan_en` holds on the
+  top alone and flat, both netlists are proved equal to the patched RTL,
+  and the scan shift simulations pass.
+* `signoff run --release` at 281b7c2 on the grade's partition and top:
+  SIGNOFF FAIL at both, 24 passed each, on the same open checks, since the
+  release bars allow nothing open. `make handoff` wrote both grades' views,
+  and all 7 view checks of each passed.
+
+An earlier clean run at f49f5de, the same design and flow before the
+grade's rows of `runs/signoff.csv` were committed, passed 20 of 22 steps in
+154 minutes on the machine before this one: both grade levels failed only
+`record`, for want of their rows, and every figure equals the release
+run's.
 
 The bench's race: `ahb_write` and `ahb_read` fill the bench's one transfer
 slot before `ahb_run` takes `ahb_busy`, so the STATUS poll that the
@@ -183,20 +194,22 @@ Open:
   no fill
 * the 1.2 GHz grade: the bench's `core_reset` race at 0.833 ns (above),
   and with it bench, coverage, mutants and gatesim at both grade levels and
-  levels at the grade's top. Whole runs with `--record` after `make
-  signoff` wrote the grade's rows into `runs/signoff.csv` and said SIGNOFF
-  OPEN at both grade levels; `signoff run --release` on the grade's
-  partition and top said SIGNOFF FAIL on the same open checks, since the
-  release bars allow nothing open
+  levels at the grade's top. The grade's rows in `runs/signoff.csv` come
+  from whole runs with `--record` after the first clean run; in the release
+  run at 281b7c2 both grade levels said SIGNOFF OPEN, and `signoff run
+  --release` on the grade's partition and top said SIGNOFF FAIL on the same
+  open checks, since the release bars allow nothing open
 * the grade's partition port budgets rest on three builds of one flow: the
   top's contexts moved by up to 82 ps between builds (record "Partition port
   budgets of the 1.2 GHz grade")
-* CI's 42 steps took 64 and 66 minutes at 3c87d9b and a1d0dbf, over the
-  30-minute aim. Both runs shared the machine with `make signoff`. The two
-  grades' flows side by side took 14 and 19 minutes of that, the sign-off
-  command's function checks 2 to 9 minutes each, and the grade's own steps
-  (function, early and enable checks, equivalence and gates) 12 minutes.
-  CI alone took 35 to 39 minutes before the grade (release 1.4's record).
+* CI's time depends on the machine: its 42 steps took 64 and 66 minutes
+  at 3c87d9b and a1d0dbf on the machine before this one, beside `make
+  signoff`. On the replaced machine of the release run, `.ci/run` at
+  281b7c2 took 22.5 minutes alone and 32.1 minutes beside `make signoff`
+  (record "Release 1.5 sign-off"), within the 30-minute aim only when
+  alone. The longest steps there were both grades' flows side by side (4.2
+  minutes) and the sign-off command's function checks (1.7 to 4.0 minutes
+  each).
 
 Closed in release 1.5:
 
@@ -216,8 +229,9 @@ Closed in release 1.5:
 ## Targets and results
 
 The 1.1 GHz column is from the clean sign-off run of release 1.4 at c250bfb,
-which the clean run of release 1.5 at f49f5de repeated figure for figure.
-The 1.2 GHz column is from that run of release 1.5.
+which the clean runs of release 1.5 at f49f5de and 281b7c2 repeated figure
+for figure. The 1.2 GHz column is from the clean run of release 1.5 at
+281b7c2, whose figures equal those of the run at f49f5de.
 
 | Target | Specification | 1.1 GHz (0.909 ns) | 1.2 GHz (0.833 ns) | Check |
 |---|---|---|---|---|
@@ -289,11 +303,13 @@ and coverage and mutants there fail on the bench's `core_reset` race (see
 below). A failing
 step stops the rest. Results go
 to `build/`, which should be a link to a cache folder. No step has left CI
-for time. It took 28.7 minutes of steps at the release commit on the first
-build machine and 35 minutes on its slower replacement (record "Release 1.4
-sign-off"), over the 30-minute aim there; the longest steps are the
-sign-off command's function checks (3 to 5.5 minutes each) and the two
-flows (4 to 4.5 minutes each).
+for time. At release 1.5's commit it took 22.5 minutes alone, from the
+package installs to the count, on the machine of the release run, and 32.1
+minutes beside `make signoff` there (record "Release 1.5 sign-off"); the
+longest steps are the two grades' flows side by side (4.2 minutes) and the
+sign-off command's function checks (1.7 to 4.0 minutes each). On slower
+machines of earlier releases it took 28.7 to 39 minutes before the grade's
+steps and 64 to 66 minutes with them beside `make signoff`.
 
 `make signoff` runs outside CI. It takes every step below even when an earlier
 one fails, keeps one log a step in `build/steps_signoff/`, and closes with a
