@@ -108,12 +108,13 @@ The longest steps alone::
 The worst points of the grade partition's drop, read from the sign-off
 run's voltage files: VDD 5.99 mV (0.86%) at ``clkbuf_leaf_136_clk``
 (116.5, 49.7 um), VSS 5.39 mV (0.77%) at ``clkbuf_leaf_75_clk`` (46.3,
-50.0 um). Both lie in the rows above the register files, in the top 3.2 um
-of the 51.84 um high partition, at clock leaf buffers beside the row ends
-at the macros' edges. In every lower 5.4 um band of rows the drop stays at
-or under 2.7 mV on VDD and 2.6 mV on VSS. The hot spot is the strip of rows
-between the macros' top edges and the partition's edge; its margin is
-0.14 points on VDD.
+50.0 um). Both lie in the top 3.2 um of the 51.84 um high partition, at
+clock leaf buffers by the row ends beside the east edges of accumulator
+register files (``u_acc_up_1`` and ``u_acc_up_0``), which stand flush with
+the north edge from 18.24 um up. In every lower 5.4 um band of rows the
+drop stays at or under 2.7 mV on VDD and 2.6 mV on VSS, so the hot spots
+are the top rows of the channels between the register files; the margin
+there is 0.14 points on VDD.
 
 First clean run at f49f5de
 --------------------------
@@ -334,7 +335,8 @@ foretold (about 1.98%): it follows the partitions' power, which rose by
 6.84 mW each. The partition's own drop fell, to 0.86% against the 1.03%
 that the scaling foretold, on a rebuilt layout with a shorter clock tree
 (290.0 ps of latency against 321.3 ps); its worst points now lie in the
-rows above the register files (section "Release run at 281b7c2"). Our own estimate on the first placed layouts had read 1.02%
+top rows of the channels between the register files (section "Release
+run at 281b7c2"). Our own estimate on the first placed layouts had read 1.02%
 and 1.08% for the partition (record "First layouts at 0.833 ns"), so it was
 pessimistic by about a fifth. The grids of release 1.4 are kept.
 
@@ -369,6 +371,10 @@ Not run or not judged
   first run's.
 * CI was run alone only on the machine of the release run (22.5 minutes);
   on the machine before, only beside ``make signoff`` (64 and 66 minutes).
-* The grade partition's drop hot spot (rows above the register files) was
-  read from the voltage files; its grid was not changed, since the drop
-  passes with 0.14 points of margin.
+* The grade partition's drop hot spots (the top rows of the channels
+  between the register files) were read from the voltage files. The
+  partition's grid and the placement of its clock leaf buffers were kept
+  as release 1.4's and not improved at the hot spots, since the sign-off
+  drop of the first routed grade partition read 0.715% and the release run
+  0.86% / 0.77%, against 1.0%; our own estimate on the first placed layout
+  had read 1.02% / 1.08%.
