@@ -120,8 +120,8 @@ First clean run at f49f5de
 --------------------------
 
 One ``make signoff THREADS=8`` ran from a fresh clone of commit f49f5de with
-an empty ``build/`` and an empty ``HOME``, on the machine before the
-replaced one, while two CI runs shared the machine for its first 100
+an empty ``build/`` and an empty ``HOME``, on the earlier build
+machine, while two CI runs shared the machine for its first 100
 minutes. Release 1.4's partition DEF came out
 byte for byte as in the working tree, and the grade's partition and top DEF
 byte for byte as in the grade's run D (record "Partition port budgets of the
@@ -328,7 +328,7 @@ Figures of the grade
      - 0, 0
    * - CI, steps
      - 29 steps, 35 to 39 minutes (release 1.4's record)
-     - 42 steps, 64 and 66 minutes beside ``make signoff`` on the machine before; 22.5 minutes alone and 32.1 beside ``make signoff`` on the machine of the release run
+     - 42 steps, 64 and 66 minutes beside ``make signoff`` on the earlier build machine; 22.5 minutes alone and 32.1 beside ``make signoff`` on the machine of the release run
 
 The top's VSS drop at the grade, 1.97%, is what the review's scaling
 foretold (about 1.98%): it follows the partitions' power, which rose by
@@ -366,11 +366,11 @@ Not run or not judged
   build; that run itself failed ``record`` on the missing rows. The release
   run at 281b7c2 passed ``record`` at every level with those rows.
 * The release run's layouts were compared byte for byte with the CI run
-  beside it, not with the first run's, which was on the machine before; the
+  beside it, not with the first run's, which was on the earlier build machine; the
   figures of the two runs are equal. The pictures in the README are the
   first run's.
 * CI was run alone only on the machine of the release run (22.5 minutes);
-  on the machine before, only beside ``make signoff`` (64 and 66 minutes).
+  on the earlier build machine, only beside ``make signoff`` (64 and 66 minutes).
 * The grade partition's drop hot spots (the top rows of the channels
   between the register files) were read from the voltage files. The
   partition's grid and the placement of its clock leaf buffers were kept

@@ -20,7 +20,7 @@ the routed partitions. The 1.2 GHz pictures come from the first clean run of
 release 1.5, at f49f5de, whose layouts equal those of the grade's run D
 byte for byte; the release run at 281b7c2, on a replaced machine, gives the
 same figures, and its layouts were not compared byte for byte with those of
-the machine before. The layouts of releases 1.1 and 1.2 are those of
+the earlier build machine. The layouts of releases 1.1 and 1.2 are those of
 release 1.0. Release 1.3 adds one buffer to the top by an ECO and release
 1.4 four gates by a second ECO, which the picture does not show at this
 scale (`make status-eco` draws the released top as
@@ -58,7 +58,7 @@ empty `HOME`, ran all 22 steps in 62 minutes and passed 22 (record "Release
 
 An earlier clean run at f49f5de, the same design and flow before the
 grade's rows of `runs/signoff.csv` were committed, passed 20 of 22 steps in
-154 minutes on the machine before this one: both grade levels failed only
+154 minutes on an earlier, slower build machine: both grade levels failed only
 `record`, for want of their rows, and every figure equals the release
 run's.
 
@@ -208,7 +208,7 @@ Open:
   top's contexts moved by up to 82 ps between builds (record "Partition port
   budgets of the 1.2 GHz grade")
 * CI's time depends on the machine: its 42 steps took 64 and 66 minutes
-  at 3c87d9b and a1d0dbf on the machine before this one, beside `make
+  at 3c87d9b and a1d0dbf on an earlier build machine, beside `make
   signoff`. On the replaced machine of the release run, `.ci/run` at
   281b7c2 took 22.5 minutes alone and 32.1 minutes beside `make signoff`
   (record "Release 1.5 sign-off"), within the 30-minute aim only when
