@@ -114,7 +114,14 @@ register files (``u_acc_up_1`` and ``u_acc_up_0``), which stand flush with
 the north edge from 18.24 um up. In every lower 5.4 um band of rows the
 drop stays at or under 2.7 mV on VDD and 2.6 mV on VSS, so the hot spots
 are the top rows of the channels between the register files; the margin
-there is 0.14 points on VDD.
+there is 0.14 points on VDD. Read from the routed DEF's supply wires: the
+core grid's M5 straps (5.4 um pitch) stop at the register files' halo, so
+the row ends between a macro's halo and the next full-height strap are fed
+from one side through the M1 and M2 rails. East of ``u_acc_up_1`` (macro
+edge 113.82 um, halo to 114.82 um) the nearest full-height VDD strap is at
+x = 119.29 um, and the highest VDD strap on M6 at y = 48.03 um lies 1.65 um
+below the worst point. A strap beside each macro's halo would shorten that
+feed; it was not tried.
 
 First clean run at f49f5de
 --------------------------

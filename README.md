@@ -201,9 +201,10 @@ Open:
   open checks, since the release bars allow nothing open
 * the grade partition's grid and the placement of its clock leaf buffers
   are release 1.4's, not improved at the drop's hot spots, which lie in the
-  top rows of the channels between the register files (0.86% VDD, 0.77%
-  VSS against 1.0% in the release run; our own estimate on the first placed
-  layout had read 1.02% and 1.08%)
+  top rows of the channels between the register files, where the core's
+  M5 straps stop at the macros' halo and the row ends are fed from one side
+  (0.86% VDD, 0.77% VSS against 1.0% in the release run; our own estimate
+  on the first placed layout had read 1.02% and 1.08%)
 * the grade's partition port budgets rest on three builds of one flow: the
   top's contexts moved by up to 82 ps between builds (record "Partition port
   budgets of the 1.2 GHz grade")
