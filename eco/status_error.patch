@@ -12,7 +12,7 @@ index 2be22b7..7a00d23 100644
          TOKENS:  ahb_hrdata = tokens;
          ERROR:   ahb_hrdata = {29'd0, error_flags};
 diff --git a/tb/dwu_tb.sv b/tb/dwu_tb.sv
-index 2a58270..ad0fc31 100644
+index 36dfc84..981d567 100644
 --- a/tb/dwu_tb.sv
 +++ b/tb/dwu_tb.sv
 @@ -104,6 +104,14 @@ module dwu_tb;
@@ -30,7 +30,7 @@ index 2a58270..ad0fc31 100644
  
    // RANDOM NUMBERS
    // Our own xorshift keeps the timing of a seed the same in every simulator.
-@@ -215,6 +223,7 @@ module dwu_tb;
+@@ -218,6 +226,7 @@ module dwu_tb;
    logic [31:0] op_rdata [MAX_OPS];
    bit op_error [MAX_OPS];
    bit op_bad_response [MAX_OPS];
@@ -38,7 +38,7 @@ index 2a58270..ad0fc31 100644
  
    function automatic void set_op(int index, bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size = 3'd2,
                                   bit other = 1'b0, logic [1:0] trans = 2'b10);
-@@ -282,6 +291,7 @@ module dwu_tb;
+@@ -297,6 +306,7 @@ module dwu_tb;
            op_bad_response[data_index] = 1'b1;
        end
        op_rdata[data_index] = ahb_hrdata;
@@ -46,7 +46,7 @@ index 2a58270..ad0fc31 100644
        op_error[data_index] = error_cycles > 0;
        if (error_cycles == 1)
          op_bad_response[data_index] = 1'b1;
-@@ -327,21 +337,153 @@ module dwu_tb;
+@@ -345,21 +355,159 @@ module dwu_tb;
                       op_write[index], op_error[index] ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
    endfunction
  
@@ -54,6 +54,7 @@ index 2a58270..ad0fc31 100644
 +  // ERROR, STATUS and ERROR back to back with no flag on its way, so both
 +  // ERROR reads give the flags and STATUS[3] must agree with them.
 +  task automatic expect_error_status(logic [2:0] flags);
++    ahb_take();
 +    set_op(0, 1'b0, ERROR, '0);
 +    set_op(1, 1'b0, STATUS, '0);
 +    set_op(2, 1'b0, ERROR, '0);
@@ -66,11 +67,13 @@ index 2a58270..ad0fc31 100644
 +    if (op_rdata[1][3] !== (flags != 0))
 +      fail($sformatf("STATUS reads 0x%08h between ERROR reads of 0x%08h, expected error %b", op_rdata[1], op_rdata[0],
 +                     flags != 0));
++    ahb_give();
 +  endtask
 +
 +  // A write-1-to-clear of ERROR, then STATUS in the next transfer and ERROR
 +  // in the one after.
 +  task automatic clear_error_status(logic [2:0] clear, logic [2:0] flags);
++    ahb_take();
 +    set_op(0, 1'b1, ERROR, {29'd0, clear});
 +    set_op(1, 1'b0, STATUS, '0);
 +    set_op(2, 1'b0, ERROR, '0);
@@ -82,6 +85,7 @@ index 2a58270..ad0fc31 100644
 +                     op_rdata[1], flags != 0));
 +    if (op_rdata[2] !== {29'd0, flags})
 +      fail($sformatf("ERROR reads 0x%08h after writing 0x%0h to it, expected 0x%08h", op_rdata[2], clear, flags));
++    ahb_give();
 +  endtask
 +
 +  // STATUS AND ERROR IN A BURST
@@ -121,6 +125,7 @@ index 2a58270..ad0fc31 100644
 +
 +    $display("%0t: fabric reset in a burst of STATUS reads, ERROR 0x%0h", $realtime, flags);
 +    expect_error_status(flags);
++    ahb_take();
 +    for (int i = 0; i < MAX_OPS; i++)
 +      set_op(i, 1'b0, STATUS, '0);
 +    fork
@@ -159,6 +164,7 @@ index 2a58270..ad0fc31 100644
 +        if (op_rdata[i][3] !== 1'b0)
 +          fail($sformatf("STATUS read %0d after the fabric reset gave 0x%08h", i, op_rdata[i]));
 +    end
++    ahb_give();
 +    expect_error_status(3'b000);
 +  endtask
 +
@@ -203,7 +209,7 @@ index 2a58270..ad0fc31 100644
        ahb_expect(ERROR, 32'h0, 32'h2);
      end
      if (control[MODE_WRITE] && !control[FABRIC_RESET])
-@@ -349,7 +491,7 @@ module dwu_tb;
+@@ -367,7 +515,7 @@ module dwu_tb;
      if (control[CLEAR]) begin
        ahb_write(CMD, 32'h1);
        if (test_name == "ahb")
@@ -212,7 +218,7 @@ index 2a58270..ad0fc31 100644
        if (test_name == "clear_mode")
          ahb_write(CMD, 32'h1);
      end
-@@ -379,6 +521,8 @@ module dwu_tb;
+@@ -397,6 +545,8 @@ module dwu_tb;
              token_start[index / 16] = cycle;
            tokens_sent++;
          end
@@ -221,7 +227,7 @@ index 2a58270..ad0fc31 100644
          index++;
          events_done = 1'b0;
          hook_done = 1'b0;
-@@ -425,11 +569,15 @@ module dwu_tb;
+@@ -443,11 +593,15 @@ module dwu_tb;
          index = 0;
          continue;
        end
@@ -238,7 +244,7 @@ index 2a58270..ad0fc31 100644
      end
    end
  
-@@ -617,13 +765,13 @@ module dwu_tb;
+@@ -635,13 +789,13 @@ module dwu_tb;
      // registers live on through a core reset
      repeat (24)
        @(posedge hclk);
@@ -254,7 +260,7 @@ index 2a58270..ad0fc31 100644
  
      wait_clk(30);
      #(clk_period * 0.4 - drive_delay);
-@@ -667,10 +815,17 @@ module dwu_tb;
+@@ -685,10 +839,17 @@ module dwu_tb;
      bit response_error;
  
      $display("%0t: fabric reset with traffic in flight", $realtime);
@@ -270,10 +276,10 @@ index 2a58270..ad0fc31 100644
      ahb_write(CMD, 32'h1);
 -    ahb_expect(STATUS, 32'h3, 32'h3);
 +    ahb_expect(STATUS, 32'hB, 32'hB);
-     while (ahb_busy)
-       @(posedge hclk);
-     ahb_busy = 1'b1;
-@@ -725,7 +880,7 @@ module dwu_tb;
+     ahb_take();
+     @(posedge hclk);
+     #(hclk_period * 0.3);
+@@ -741,7 +902,7 @@ module dwu_tb;
  
      ahb_expect(CTRL, write_after ? 32'(value) : 32'h0);
      ahb_expect(ERROR, 32'h0);
@@ -282,7 +288,7 @@ index 2a58270..ad0fc31 100644
      wait_clk(20);
    endtask
  
-@@ -782,6 +937,198 @@ module dwu_tb;
+@@ -798,6 +959,208 @@ module dwu_tb;
      join
    endtask
  
@@ -305,6 +311,7 @@ index 2a58270..ad0fc31 100644
 +    int aim;
 +    bit left_set;
 +    logic [31:0] data;
++    realtime write_done;
 +
 +    set_edge = -1;
 +    left_set = 1'b1;
@@ -314,6 +321,7 @@ index 2a58270..ad0fc31 100644
 +
 +    if (nan_arrival < 0) begin
 +      for (int burst = 0; burst < 200 && set_edge < 0; burst++) begin
++        ahb_take();
 +        for (int i = 0; i < MAX_OPS; i++)
 +          set_op(i, 1'b0, i == MAX_OPS - 2 ? STATUS : ERROR, '0);
 +        ahb_run(MAX_OPS);
@@ -321,6 +329,7 @@ index 2a58270..ad0fc31 100644
 +        for (int i = 0; i < MAX_OPS && set_edge < 0; i++)
 +          if (burst_read(i, ERROR) && op_rdata[i][1])
 +            set_edge = edge_after(origin, op_done[i]) - 1;
++        ahb_give();
 +      end
 +      if (set_edge < 0) begin
 +        fail("NaN token left ERROR[1] clear");
@@ -339,6 +348,7 @@ index 2a58270..ad0fc31 100644
 +      // the write's data phase ends seven edges after the call
 +      repeat (aim - 7)
 +        @(posedge hclk);
++      ahb_take();
 +      for (int i = 0; i < MAX_OPS; i++)
 +        set_op(i, 1'b0, i == NAN_WRITE + 2 ? STATUS : ERROR, '0);
 +      set_op(NAN_WRITE, 1'b1, ERROR, 32'h2);
@@ -356,7 +366,11 @@ index 2a58270..ad0fc31 100644
 +        nan_set_won++;
 +      end else if (op_rdata[NAN_WRITE + 2][3] || op_rdata[NAN_WRITE + 3][1]) begin
 +        set_edge = edge_after(origin, op_done[op_rdata[NAN_WRITE + 2][3] ? NAN_WRITE + 1 : NAN_WRITE + 2]);
-+      end else begin
++      end
++      write_done = op_done[NAN_WRITE];
++      ahb_give();
++      // no read of the burst placed the flag
++      if (left_set && set_edge < 0) begin
 +        repeat (24)
 +          @(posedge hclk);
 +        ahb_read(ERROR, data);
@@ -368,7 +382,7 @@ index 2a58270..ad0fc31 100644
 +        left_set = data[1];
 +      end
 +      $display("%0t: ERROR[1] clearing write at hclk edge %0d after the last beat, flag set at edge %0d", $realtime,
-+               edge_after(origin, op_done[NAN_WRITE]), set_edge);
++               edge_after(origin, write_done), set_edge);
 +      if (leave_set && !left_set)
 +        fail($sformatf("ERROR[1] cleared by a write aimed five cycles ahead of it (edge %0d, flag at %0d)", aim,
 +                       set_edge));
@@ -425,6 +439,7 @@ index 2a58270..ad0fc31 100644
 +    for (int pass = 0; pass < 4; pass++) begin
 +      status_read = pass < 3 ? SWEEP_WRITE + 2 : SWEEP_WRITE + 1;
 +      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
++        ahb_take();
 +        for (int i = 0; i < MAX_OPS; i++)
 +          set_op(i, 1'b0, i == status_read ? STATUS : ERROR, '0);
 +        set_op(SWEEP_WRITE, 1'b1, ERROR, 32'h1);
@@ -443,6 +458,7 @@ index 2a58270..ad0fc31 100644
 +          set_won++;
 +        else if (op_rdata[SWEEP_WRITE - 1][0] && !error_after[0])
 +          cleared++;
++        ahb_give();
 +
 +        repeat (20)
 +          @(posedge hclk);
@@ -481,7 +497,7 @@ index 2a58270..ad0fc31 100644
    // REGISTER TESTS
    task automatic register_test();
      logic [31:0] data;
-@@ -837,10 +1184,14 @@ module dwu_tb;
+@@ -857,10 +1220,14 @@ module dwu_tb;
      // bus errors
      ahb_read(12'h01C, data, 1'b1);
      ahb_expect(ERROR, 32'h4);
@@ -496,7 +512,7 @@ index 2a58270..ad0fc31 100644
      ahb_write(12'h020, 32'h1, 1'b1);
      ahb_read(12'hFFC, data, 1'b1);
      ahb_write(12'h002, 32'h1, 1'b1);
-@@ -850,10 +1201,41 @@ module dwu_tb;
+@@ -870,10 +1237,45 @@ module dwu_tb;
      ahb_read(ID, data, 1'b1, 3'd1);
      ahb_write(CMD, 32'h1, 1'b1, 3'd0);
      ahb_expect(CTRL, 32'h0);
@@ -511,6 +527,7 @@ index 2a58270..ad0fc31 100644
 +    // ERROR[2] is set in the first cycle of an error response, and no write
 +    // data phase of this slave can share that cycle, so the clearing write
 +    // comes directly after the response, then directly before one.
++    ahb_take();
 +    set_op(0, 1'b0, 12'h040, '0);
 +    set_op(1, 1'b1, ERROR, 32'h4);
 +    set_op(2, 1'b0, STATUS, '0);
@@ -522,7 +539,9 @@ index 2a58270..ad0fc31 100644
 +    if (op_rdata[2][3] !== 1'b0 || op_rdata[3] !== 32'h0)
 +      fail($sformatf("clearing write right after an error response: STATUS 0x%08h, ERROR 0x%08h", op_rdata[2],
 +                     op_rdata[3]));
++    ahb_give();
 +    ahb_read(12'h01C, data, 1'b1);
++    ahb_take();
 +    set_op(0, 1'b1, ERROR, 32'h4);
 +    set_op(1, 1'b0, 12'h040, '0);
 +    set_op(2, 1'b0, STATUS, '0);
@@ -535,11 +554,12 @@ index 2a58270..ad0fc31 100644
 +    if (op_rdata[2][3] !== 1'b1 || op_rdata[3] !== 32'h4)
 +      fail($sformatf("error response right after a clearing write: STATUS 0x%08h, ERROR 0x%08h", op_rdata[2],
 +                     op_rdata[3]));
++    ahb_give();
 +    clear_error_status(3'b100, 3'b000);
  
      // an error response followed at once by a good transfer
-     set_op(0, 1'b0, 12'h040, '0);
-@@ -967,6 +1349,7 @@ module dwu_tb;
+     ahb_take();
+@@ -991,6 +1393,7 @@ module dwu_tb;
      // bypass, which is otherwise never exercised, and uses the registers
      // before test_mode falls. Its first write is offered as hresetn rises.
      test_mode = test_name == "ahb";
@@ -547,7 +567,7 @@ index 2a58270..ad0fc31 100644
      run_clocks();
      repeat (8)
        @(posedge hclk);
-@@ -1022,7 +1405,10 @@ module dwu_tb;
+@@ -1048,7 +1451,10 @@ module dwu_tb;
        wait_clk(100);
        ahb_expect(STATUS, 32'h5, 32'h5);
      end
@@ -558,7 +578,7 @@ index 2a58270..ad0fc31 100644
      if (test_name == "ahb" || test_name == "random") begin
        wait (tokens_sent > 0);
        ahb_expect(STATUS, 32'h5, 32'h5);
-@@ -1041,7 +1427,7 @@ module dwu_tb;
+@@ -1067,7 +1473,7 @@ module dwu_tb;
      for (int group = 0; group < 4; group++)
        if (group_beats[group] != tile_count * GROUP_BEATS)
          fail($sformatf("group %0d gave %0d drain beats, expected %0d", group, group_beats[group], tile_count * GROUP_BEATS));

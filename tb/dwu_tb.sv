@@ -205,7 +205,10 @@ module dwu_tb;
     end
 
   // AHB MANAGER
+  // Every caller shares the transfer slots, so a caller takes the bus before
+  // it fills a slot and gives it back once it has read the results.
   localparam int MAX_OPS = 8;
+  process ahb_owner;
   bit op_write [MAX_OPS];
   bit op_other [MAX_OPS];
   logic [1:0] op_trans [MAX_OPS];
@@ -218,12 +221,27 @@ module dwu_tb;
 
   function automatic void set_op(int index, bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size = 3'd2,
                                  bit other = 1'b0, logic [1:0] trans = 2'b10);
+    if (ahb_busy && ahb_owner != process::self())
+      fail($sformatf("slot %0d filled with a %s of 0x%03h while another caller holds the bus; it held a %s of 0x%03h",
+                     index, write ? "write" : "read", addr, op_write[index] ? "write" : "read", op_addr[index]));
     op_write[index] = write;
     op_trans[index] = trans;
     op_addr[index] = addr;
     op_wdata[index] = wdata;
     op_size[index] = size;
     op_other[index] = other;
+  endfunction
+
+  task automatic ahb_take();
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1'b1;
+    ahb_owner = process::self();
+  endtask
+
+  function automatic void ahb_give();
+    ahb_busy = 1'b0;
+    ahb_owner = null;
   endfunction
 
   task automatic drive_address(int index);
@@ -242,15 +260,12 @@ module dwu_tb;
 
   // Runs transfers 0 to count-1 back to back, address phases overlapping
   // data phases. A response must be OKAY in every cycle, or ERROR for two
-  // cycles with hreadyout low in the first.
+  // cycles with hreadyout low in the first. The caller holds the bus.
   task automatic ahb_run(int count, bit raise_hresetn = 1'b0);
     int address_index = 0;
     int data_index = -1;
     int error_cycles = 0;
 
-    while (ahb_busy && !raise_hresetn)
-      @(posedge hclk);
-    ahb_busy = 1'b1;
     @(posedge hclk);
     #(drive_delay);
     drive_address(0);
@@ -294,21 +309,24 @@ module dwu_tb;
     end
     #(drive_delay);
     drive_address(-1);
-    ahb_busy = 1'b0;
   endtask
 
   task automatic ahb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 1'b0, logic [2:0] size = 3'd2);
+    ahb_take();
     set_op(0, 1'b1, addr, data, size);
     ahb_run(1);
     check_response(0, expect_error);
+    ahb_give();
   endtask
 
   task automatic ahb_read(logic [11:0] addr, output logic [31:0] data, input bit expect_error = 1'b0,
                           input logic [2:0] size = 3'd2);
+    ahb_take();
     set_op(0, 1'b0, addr, '0, size);
     ahb_run(1);
     check_response(0, expect_error);
     data = op_rdata[0];
+    ahb_give();
   endtask
 
   task automatic ahb_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
@@ -671,19 +689,17 @@ module dwu_tb;
     ahb_expect(ERROR, 32'h4);
     ahb_write(CMD, 32'h1);
     ahb_expect(STATUS, 32'h3, 32'h3);
-    while (ahb_busy)
-      @(posedge hclk);
-    ahb_busy = 1'b1;
+    ahb_take();
     @(posedge hclk);
     #(hclk_period * 0.3);
     hresetn = 1'b0;
 
     if (!write_after) begin
+      set_op(0, 1'b1, CTRL, 32'h1);
       fork
         begin
           @(posedge hclk);
           #(drive_delay);
-          set_op(0, 1'b1, CTRL, 32'h1);
           drive_address(0);
           @(posedge hclk);
           #(drive_delay);
@@ -721,7 +737,7 @@ module dwu_tb;
         fail($sformatf("ID read behind the first write after the fabric reset gave 0x%08h", op_rdata[1]));
     end
     #(drive_delay);
-    ahb_busy = 1'b0;
+    ahb_give();
 
     ahb_expect(CTRL, write_after ? 32'(value) : 32'h0);
     ahb_expect(ERROR, 32'h0);
@@ -804,6 +820,7 @@ module dwu_tb;
     ahb_write(CMD, 32'hFFFF_FFFE);
     ahb_expect(CMD, 32'h0);
     ahb_expect(STATUS, 32'h1);
+    ahb_take();
     foreach (op_write[i])
       set_op(i, i % 2 == 0, CTRL, 32'(i / 2 % 2 == 0));
     ahb_run(MAX_OPS);
@@ -812,14 +829,17 @@ module dwu_tb;
       if (i % 2 == 1 && op_rdata[i][0] !== (i / 2 % 2 == 0))
         fail($sformatf("back-to-back read of CTRL after a write gave 0x%08h", op_rdata[i]));
     end
+    ahb_give();
 
     // IDLE and BUSY transfers do nothing
+    ahb_take();
     set_op(0, 1'b1, CTRL, 32'h1, 3'd2, 1'b0, 2'b00);
     set_op(1, 1'b1, CTRL, 32'h1, 3'd2, 1'b0, 2'b01);
     set_op(2, 1'b1, 12'h001, 32'h1, 3'd0, 1'b0, 2'b00);
     ahb_run(3);
     for (int i = 0; i < 3; i++)
       check_response(i, 1'b0);
+    ahb_give();
     ahb_expect(CTRL, 32'h0);
     ahb_expect(ERROR, 32'h0);
 
@@ -856,6 +876,7 @@ module dwu_tb;
     ahb_expect(ERROR, 32'h0);
 
     // an error response followed at once by a good transfer
+    ahb_take();
     set_op(0, 1'b0, 12'h040, '0);
     set_op(1, 1'b1, CTRL, 32'h1);
     set_op(2, 1'b0, CTRL, '0);
@@ -865,11 +886,13 @@ module dwu_tb;
     check_response(2, 1'b0);
     if (op_rdata[2][0] !== 1'b1)
       fail("CTRL write behind an ERROR response was lost");
+    ahb_give();
     ahb_write(ERROR, 32'h4);
     ahb_write(CTRL, 32'h0);
 
     // wait states from another subordinate hold our address phase
     other_waits = 3;
+    ahb_take();
     set_op(0, 1'b1, 12'h100, 32'hDEAD_BEEE, 3'd2, 1'b1);
     set_op(1, 1'b1, CTRL, 32'h1);
     set_op(2, 1'b0, 12'h104, '0, 3'd2, 1'b1);
@@ -884,6 +907,7 @@ module dwu_tb;
       fail($sformatf("ID read behind wait states gave 0x%08h", op_rdata[3]));
     if (op_rdata[5][0] !== 1'b1)
       fail("CTRL write behind wait states was lost");
+    ahb_give();
     ahb_write(CTRL, 32'h0);
     ahb_expect(CTRL, 32'h0);
     ahb_expect(ERROR, 32'h0);
@@ -971,9 +995,11 @@ module dwu_tb;
     repeat (8)
       @(posedge hclk);
     if (test_name == "ahb") begin
+      ahb_take();
       set_op(0, 1'b1, CTRL, 32'h1);
       first_transfer_after_rise(1, 3);
       check_response(0, 1'b0);
+      ahb_give();
       ahb_expect(CTRL, 32'h1);
     end else begin
       #(hclk_period * 0.3);
