@@ -140,6 +140,48 @@ bench-top:
 	done < $(BENCH_TOP_DIR)/runs.txt; \
 	test $$failed -eq 0
 
+# CLOCK RATIO SWEEP
+# Every bench run at core periods from 0.80 to 0.95 ns, both grades among
+# them, on the released top's patched copy and on the checked-out RTL and
+# bench. Whether a race shows depends on where the hclk edges fall against
+# clk, which one period fixes. Runs outside CI, one period and copy a job.
+BENCH_SWEEP_PERIODS ?= 0.800 0.820 0.833 0.850 0.880 0.909 0.930 0.950
+BENCH_SWEEP_DIR     ?= build/bench_sweep
+BENCH_SWEEP_JOBS    ?= 8
+SWEEP_STATUS_BENCH  ?= $(STATUS_SRC)/tb/dwu_tb.sv
+SWEEP_RESULTS = $(foreach period,$(BENCH_SWEEP_PERIODS),\
+  $(BENCH_SWEEP_DIR)/status_$(period)/result.txt $(BENCH_SWEEP_DIR)/base_$(period)/result.txt)
+
+.PHONY: bench-sweep
+bench-sweep:
+	rm -rf $(BENCH_SWEEP_DIR)
+	$(MAKE) --no-print-directory status-src
+	-$(MAKE) --no-print-directory -j $(BENCH_SWEEP_JOBS) $(SWEEP_RESULTS)
+	@failed=0; \
+	printf '%-8s %-7s %7s %7s\n' period copy passed failed | tee $(BENCH_SWEEP_DIR)/summary.txt; \
+	for result in $(SWEEP_RESULTS); do \
+	  job=$$(basename $$(dirname $$result)); \
+	  runs=$$(cat $$(dirname $$result)/runs.txt 2>/dev/null | wc -l); \
+	  passed=$$(grep -c '^PASS ' $$result 2>/dev/null); \
+	  fails=$$(grep -c '^FAIL ' $$result 2>/dev/null); \
+	  printf '%-8s %-7s %7s %7s\n' $${job#*_} $${job%%_*} $${passed:-0} $${fails:-0} | tee -a $(BENCH_SWEEP_DIR)/summary.txt; \
+	  grep '^FAIL ' $$result 2>/dev/null | sed "s/^/  $$job /"; \
+	  if [ "$$runs" -eq 0 ] || [ "$${passed:-0}" -ne "$$runs" ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$failed of $(words $(SWEEP_RESULTS)) sweep jobs failed" | tee -a $(BENCH_SWEEP_DIR)/summary.txt; \
+	test $$failed -eq 0
+
+$(BENCH_SWEEP_DIR)/status_%/result.txt:
+	@mkdir -p $(@D)
+	-@$(MAKE) --no-print-directory bench-top ALL_RTL="$(STATUS_ALL_RTL)" TOP_BENCH=$(SWEEP_STATUS_BENCH) \
+	  BENCH_TOP_DIR=$(@D) TOP_PERIOD_NS=$* SIM_THREADS=1 > $(@D)/make.log 2>&1
+	@grep -E '^(PASS|FAIL) ' $(@D)/make.log > $@ || true
+
+$(BENCH_SWEEP_DIR)/base_%/result.txt:
+	@mkdir -p $(@D)
+	-@$(MAKE) --no-print-directory bench-top BENCH_TOP_DIR=$(@D) TOP_PERIOD_NS=$* SIM_THREADS=1 > $(@D)/make.log 2>&1
+	@grep -E '^(PASS|FAIL) ' $(@D)/make.log > $@ || true
+
 # FOUR-STATE RESET CHECK
 XCHECK_LOG ?= build/xcheck.log
 xcheck:
