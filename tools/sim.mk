@@ -1,5 +1,4 @@
 # SIMULATION
-# $(call sim_run,TOP,FILES,PLUSARGS): compile and run at once, in four states.
 # The kit's cell models supply the clock gate and test-mode select cells that
 # the RTL instantiates.
 SIM_THREADS ?= 4
