@@ -1,6 +1,3 @@
-# The partition's constraints for the 1.2 GHz speed grade: release 1.4's
-# constraints with the core clock at 0.833 ns and the port budgets of the
-# grade.
 source /opt/signoff/sdc.tcl
 
 # MODE

@@ -1,7 +1,3 @@
-# The top's constraints for the 1.2 GHz speed grade: release 1.4's
-# constraints with the core clock at 0.833 ns. Every budget in absolute
-# ps stays; those given as a share of the core period follow it.
-
 # MODE
 # Sign-off names the mode. The flow runs without one and gets the functional
 # clocks with scan_en left free, so that shift paths also get hold repair.

@@ -1,17 +1,3 @@
-# SCAN ENABLE HOLD ECO
-# Delays scan_en at the root of its tree on the routed top, so that the
-# change at the early bound of its budget reaches every SE pin with hold to
-# spare at FF. The frozen top's flat FF timing of that change gives the slack
-# to make up; buffers go in one at a time between the port and the tree's
-# root until the delay that they add at FF covers it. Every cell of the
-# frozen database keeps its place, only the nets whose pins changed are
-# routed again, and the stage stops on a router violation, an open supply pin
-# or an unrouted net.
-#
-# Inputs from the environment: FROZEN_DB (the frozen routed top), FROZEN_SPEF
-# (its extraction), FROZEN_ENABLE (flat timing of its enable session at FF),
-# HOLD_MARGIN (ps), BUILD_DIR, and the kit's settings as for the top flow.
-
 source [file join [file dirname [info script]] .. flow top corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set report_dir $::build_dir/reports

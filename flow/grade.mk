@@ -1,14 +1,4 @@
 # SPEED GRADES
-# GRADE selects the speed grade that the flow builds and checks:
-#   1100  release 1.4's grade at 0.909 ns (the default): build/part,
-#         build/top, build/eco, build/status and build/checks.
-#   1200  the 1.2 GHz grade at 0.833 ns: the same design, synthesized from
-#         the patched copy that make status-src builds (the RTL of release
-#         1.4's released top), with its own constraints, SLVT in the
-#         layout's libraries and folders of its own.
-# Every target of the flow takes it, for example
-#   make GRADE=1200 part-final part-views top-final
-# and the targets named *-1200 below call the flow with it.
 GRADE ?= 1100
 
 ifeq ($(GRADE),1100)

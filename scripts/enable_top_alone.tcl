@@ -1,9 +1,4 @@
-# scan_en hold at one corner on the top alone, the partitions entering
-# through their timing views, as the top's flow sees it: for comparing with
-# flat timing across both levels. The enable session's constraints as in
-# scripts/flat_timing.tcl. Prints the reference register of the core clock's
-# budget and its arrival, and the worst hold paths from scan_en.
-# Inputs: DB, SPEF, CELL_LIBS, PART_LIB, SDC, REPORT.
+# DESIGN
 foreach lib [concat $::env(CELL_LIBS) $::env(PART_LIB)] {
   read_liberty $lib
 }

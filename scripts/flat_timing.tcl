@@ -1,13 +1,13 @@
 # SETTINGS
-# One mode and one corner a session, as a session with several corners mixes
-# their clock latencies.
-# MODE enable reads the shift constraints with scan_en free, and times only
-# what starts at scan_en: the step from the last shift edge to the capture
+# Mode enable reads the shift constraints with scan_en free and times only
+# the paths that start at scan_en, from the last shift edge to the capture
 # edge.
 set mode $::env(MODE)
 if {$mode ni {func shift enable}} {
     error "flat_timing: MODE must be func, shift or enable, not $mode"
 }
+# One corner a session, because a session with several corners mixes their
+# clock latencies.
 set corner $::env(CORNER)
 set parasitics extracted
 if {[info exists ::env(PARASITICS)]} {

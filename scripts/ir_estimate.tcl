@@ -1,9 +1,8 @@
 # SETTINGS
-# Our own static drop of one level before sign-off has run. Cells take the
-# default activity at the constraints' clocks, and the register files take
-# the specification's power figures, so the result is an estimate.
 set level $::env(LEVEL)
 set supply 0.63
+# The register files take the specification's power figures and the cells
+# the default activity, so the drop is an estimate.
 set macro_watts {fakeregfile_128x64 2.0e-3 fakeregfile_64x64 1.2e-3}
 set partitions {u_part_nw u_part_sw u_part_ne u_part_se}
 

@@ -1,8 +1,4 @@
 # SETTINGS
-# Our own static drop of the routed partition, fed over its M6 supply pins as
-# the top feeds it. Each instance draws the power that the sign-off power
-# analysis wrote for it on the workload (power/instances.tsv), so the register
-# files count at their model's own power with nothing added.
 set supply $::env(SUPPLY)
 
 foreach name {DB INSTANCE_POWER REPORT} {
@@ -24,6 +20,8 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 
 # POWER
+# Each instance draws the power that sign-off's power analysis wrote for it
+# on the workload, so the register files count at their model's power.
 # Every instance of the layout must have a line, and every line an instance,
 # so that a file from another layout never passes.
 set handle [open $::env(INSTANCE_POWER)]
@@ -53,6 +51,7 @@ if {$lines != $instances} {
 }
 
 # SOURCES
+# The partition is fed over its M6 supply pins, as the top feeds it.
 source [file join [file dirname [info script]] pin_sources.tcl]
 
 # DROP

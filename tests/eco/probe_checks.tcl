@@ -1,14 +1,3 @@
-# PROBE OF THE ECO'S STOPS
-# Plants one fault in a copy of a routed top held in memory and runs the
-# ECO's check for it, which must stop with an error. FAULT picks the fault:
-#   unrouted  the wire of the scan_en port's net is taken off (unrouted nets)
-#   overlap   a cell beside the port's load is moved one site onto it
-#             (router violations)
-#   supply    a cell's VDD pin is cut and the connection rules cleared
-#             (open supply pins, at saving)
-# Inputs: DB (a routed top), FAULT, BUILD_DIR (for the reports) and the kit's
-# settings as for the ECO. Prints PROBE ... CAUGHT and exits 0 when the
-# checks stop, or PROBE ... MISSED and exits 1.
 source [file join [file dirname [info script]] .. .. eco checks.tcl]
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 foreach lib [concat $::env(SLOW_LIBS) $::env(PART_LIB_SLOW)] {
@@ -18,6 +7,8 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set fault $::env(FAULT)
 set root [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+
+# FAULT
 switch $fault {
   unrouted {
     odb::dbWire_destroy [[[$block findBTerm scan_en] getNet] getWire]
@@ -49,6 +40,9 @@ switch $fault {
     error "probe: unknown FAULT $fault"
   }
 }
+
+# CHECK
+# The check must stop with an error, which counts as caught.
 file mkdir $::env(BUILD_DIR)
 if {[catch {
   switch $fault {
