@@ -12,7 +12,7 @@ index 2be22b7..7a00d23 100644
          TOKENS:  ahb_hrdata = tokens;
          ERROR:   ahb_hrdata = {29'd0, error_flags};
 diff --git a/tb/dwu_tb.sv b/tb/dwu_tb.sv
-index 36dfc84..981d567 100644
+index 8a0e170..7177d32 100644
 --- a/tb/dwu_tb.sv
 +++ b/tb/dwu_tb.sv
 @@ -104,6 +104,14 @@ module dwu_tb;
@@ -30,7 +30,7 @@ index 36dfc84..981d567 100644
  
    // RANDOM NUMBERS
    // Our own xorshift keeps the timing of a seed the same in every simulator.
-@@ -218,6 +226,7 @@ module dwu_tb;
+@@ -221,6 +229,7 @@ module dwu_tb;
    logic [31:0] op_rdata [MAX_OPS];
    bit op_error [MAX_OPS];
    bit op_bad_response [MAX_OPS];
@@ -38,7 +38,7 @@ index 36dfc84..981d567 100644
  
    function automatic void set_op(int index, bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size = 3'd2,
                                   bit other = 1'b0, logic [1:0] trans = 2'b10);
-@@ -297,6 +306,7 @@ module dwu_tb;
+@@ -301,6 +310,7 @@ module dwu_tb;
            op_bad_response[data_index] = 1'b1;
        end
        op_rdata[data_index] = ahb_hrdata;
@@ -46,7 +46,7 @@ index 36dfc84..981d567 100644
        op_error[data_index] = error_cycles > 0;
        if (error_cycles == 1)
          op_bad_response[data_index] = 1'b1;
-@@ -345,21 +355,159 @@ module dwu_tb;
+@@ -349,21 +359,159 @@ module dwu_tb;
                       op_write[index], op_error[index] ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
    endfunction
  
@@ -209,7 +209,7 @@ index 36dfc84..981d567 100644
        ahb_expect(ERROR, 32'h0, 32'h2);
      end
      if (control[MODE_WRITE] && !control[FABRIC_RESET])
-@@ -367,7 +515,7 @@ module dwu_tb;
+@@ -371,7 +519,7 @@ module dwu_tb;
      if (control[CLEAR]) begin
        ahb_write(CMD, 32'h1);
        if (test_name == "ahb")
@@ -218,7 +218,7 @@ index 36dfc84..981d567 100644
        if (test_name == "clear_mode")
          ahb_write(CMD, 32'h1);
      end
-@@ -397,6 +545,8 @@ module dwu_tb;
+@@ -401,6 +549,8 @@ module dwu_tb;
              token_start[index / 16] = cycle;
            tokens_sent++;
          end
@@ -227,7 +227,7 @@ index 36dfc84..981d567 100644
          index++;
          events_done = 1'b0;
          hook_done = 1'b0;
-@@ -443,11 +593,15 @@ module dwu_tb;
+@@ -447,11 +597,15 @@ module dwu_tb;
          index = 0;
          continue;
        end
@@ -244,7 +244,7 @@ index 36dfc84..981d567 100644
      end
    end
  
-@@ -635,13 +789,13 @@ module dwu_tb;
+@@ -639,13 +793,13 @@ module dwu_tb;
      // registers live on through a core reset
      repeat (24)
        @(posedge hclk);
@@ -260,7 +260,7 @@ index 36dfc84..981d567 100644
  
      wait_clk(30);
      #(clk_period * 0.4 - drive_delay);
-@@ -685,10 +839,17 @@ module dwu_tb;
+@@ -689,10 +843,17 @@ module dwu_tb;
      bit response_error;
  
      $display("%0t: fabric reset with traffic in flight", $realtime);
@@ -279,7 +279,7 @@ index 36dfc84..981d567 100644
      ahb_take();
      @(posedge hclk);
      #(hclk_period * 0.3);
-@@ -741,7 +902,7 @@ module dwu_tb;
+@@ -745,7 +906,7 @@ module dwu_tb;
  
      ahb_expect(CTRL, write_after ? 32'(value) : 32'h0);
      ahb_expect(ERROR, 32'h0);
@@ -288,7 +288,7 @@ index 36dfc84..981d567 100644
      wait_clk(20);
    endtask
  
-@@ -798,6 +959,208 @@ module dwu_tb;
+@@ -802,6 +963,208 @@ module dwu_tb;
      join
    endtask
  
@@ -497,7 +497,7 @@ index 36dfc84..981d567 100644
    // REGISTER TESTS
    task automatic register_test();
      logic [31:0] data;
-@@ -857,10 +1220,14 @@ module dwu_tb;
+@@ -861,10 +1224,14 @@ module dwu_tb;
      // bus errors
      ahb_read(12'h01C, data, 1'b1);
      ahb_expect(ERROR, 32'h4);
@@ -512,7 +512,7 @@ index 36dfc84..981d567 100644
      ahb_write(12'h020, 32'h1, 1'b1);
      ahb_read(12'hFFC, data, 1'b1);
      ahb_write(12'h002, 32'h1, 1'b1);
-@@ -870,10 +1237,45 @@ module dwu_tb;
+@@ -874,10 +1241,45 @@ module dwu_tb;
      ahb_read(ID, data, 1'b1, 3'd1);
      ahb_write(CMD, 32'h1, 1'b1, 3'd0);
      ahb_expect(CTRL, 32'h0);
@@ -559,7 +559,7 @@ index 36dfc84..981d567 100644
  
      // an error response followed at once by a good transfer
      ahb_take();
-@@ -991,6 +1393,7 @@ module dwu_tb;
+@@ -995,6 +1397,7 @@ module dwu_tb;
      // bypass, which is otherwise never exercised, and uses the registers
      // before test_mode falls. Its first write is offered as hresetn rises.
      test_mode = test_name == "ahb";
@@ -567,7 +567,7 @@ index 36dfc84..981d567 100644
      run_clocks();
      repeat (8)
        @(posedge hclk);
-@@ -1048,7 +1451,10 @@ module dwu_tb;
+@@ -1052,7 +1455,10 @@ module dwu_tb;
        wait_clk(100);
        ahb_expect(STATUS, 32'h5, 32'h5);
      end
@@ -578,7 +578,7 @@ index 36dfc84..981d567 100644
      if (test_name == "ahb" || test_name == "random") begin
        wait (tokens_sent > 0);
        ahb_expect(STATUS, 32'h5, 32'h5);
-@@ -1067,7 +1473,7 @@ module dwu_tb;
+@@ -1071,7 +1477,7 @@ module dwu_tb;
      for (int group = 0; group < 4; group++)
        if (group_beats[group] != tile_count * GROUP_BEATS)
          fail($sformatf("group %0d gave %0d drain beats, expected %0d", group, group_beats[group], tile_count * GROUP_BEATS));

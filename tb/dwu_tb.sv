@@ -206,9 +206,12 @@ module dwu_tb;
 
   // AHB MANAGER
   // Every caller shares the transfer slots, so a caller takes the bus before
-  // it fills a slot and gives it back once it has read the results.
+  // it fills a slot and gives it back once it has read the results. The
+  // slots close when a run starts and stay closed until the bus is given
+  // back, so a slot filled in that span comes from another caller and fails
+  // the run.
   localparam int MAX_OPS = 8;
-  process ahb_owner;
+  bit ahb_slots_open = 1'b0;
   bit op_write [MAX_OPS];
   bit op_other [MAX_OPS];
   logic [1:0] op_trans [MAX_OPS];
@@ -221,7 +224,7 @@ module dwu_tb;
 
   function automatic void set_op(int index, bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size = 3'd2,
                                  bit other = 1'b0, logic [1:0] trans = 2'b10);
-    if (ahb_busy && ahb_owner != process::self())
+    if (ahb_busy && !ahb_slots_open)
       fail($sformatf("slot %0d filled with a %s of 0x%03h while another caller holds the bus; it held a %s of 0x%03h",
                      index, write ? "write" : "read", addr, op_write[index] ? "write" : "read", op_addr[index]));
     op_write[index] = write;
@@ -236,12 +239,12 @@ module dwu_tb;
     while (ahb_busy)
       @(posedge hclk);
     ahb_busy = 1'b1;
-    ahb_owner = process::self();
+    ahb_slots_open = 1'b1;
   endtask
 
   function automatic void ahb_give();
     ahb_busy = 1'b0;
-    ahb_owner = null;
+    ahb_slots_open = 1'b0;
   endfunction
 
   task automatic drive_address(int index);
@@ -266,6 +269,7 @@ module dwu_tb;
     int data_index = -1;
     int error_cycles = 0;
 
+    ahb_slots_open = 1'b0;
     @(posedge hclk);
     #(drive_delay);
     drive_address(0);
