@@ -6,14 +6,14 @@ working concrete cases through it. Every fault below was shown with a failing
 case, and the design in the specification carries the fix. R13 to R18 came
 from a second reading of the plan, after the fixes of the first, and R19 to
 R24 from a reading of the changed architecture with the specification and the
-interface note. R25 came from our own flat timing of the routed layout, and
-R26 and R27 from a reading of the release 1.4 change (``STATUS[3]``) with
-the interface note. G1 to G5 came from a reading of the plan for the 1.2 GHz
-speed grade against its budgets, with the locked limits and release 1.4's
-measured figures. Their checks run on the grade's own configurations
-(``dwu_part_1200`` and ``dwu_top_1200``), whose results stand in the grade's
-release record. The figures in their last column come from the grade's
-first placed and routed layouts.
+interface note. R25 came from our own flat timing of the routed layout,
+R26 and R27 from a reading of the release 1.4 change (``STATUS[3]``) with the
+interface note, and R28 from the grade's failing bench run. G1 to G5 came from
+a reading of the plan for the 1.2 GHz speed grade against its budgets, with
+the locked limits and release 1.4's measured figures. Their checks run on the
+grade's own configurations (``dwu_part_1200`` and ``dwu_top_1200``), whose
+results stand in the grade's release record. The figures in their last column
+come from the grade's first placed and routed layouts.
 
 Bench runs are named by their plusargs (``+test=NAME``), and our own checks
 by their make targets. Each passing item names the last run that passed
@@ -341,6 +341,27 @@ from the flow are recorded in ``runs/``.
      - * ``+test=ahb`` (sweep of ``ERROR[0]``) and ``+test=special``
          (``ERROR[1]``) (sign-off c250bfb)
        * ``make status-unit``, full sweeps of both core flags (CI)
+   * - R28
+     - ``+test=core_reset`` at 0.833 ns: the bench's ``ahb_write`` and
+       ``ahb_read`` filled slot 0 before ``ahb_run`` waited for the bus, so
+       the ``STATUS`` poll that the core reset leaves running overwrote a
+       ``CTRL`` write whose address phase was already out. The write's data
+       phase carried the read filler 0xBAD00000, mode 0 was selected, and
+       every later token was computed in the wrong mode. At 0.909 ns the
+       same overwrite came after the write data was driven and did no harm.
+     - serious
+     - A fault of the bench, not of the design. Every caller takes the bus
+       before it fills a slot and gives it back after it has read the
+       results. The slots close when a run starts and stay closed until the
+       bus is given back, and a fill in that span fails the run. No check,
+       stimulus or period of the bench changed.
+     - * the guard, on release 1.5's order with the guard added:
+         ``+test=core_reset`` fails at 0.833 ns at the overwrite (record
+         "Release 1.6")
+       * every bench run at 0.909 and 0.833 ns on the RTL and on both
+         netlists, at every level of both grades (record "Release 1.6")
+       * ``make bench-sweep``, eight periods from 0.800 to 0.950 ns (record
+         "Release 1.6")
    * - G1
      - At 1.2 GHz the partition's VDD drop, worst at a clock leaf buffer,
        scales from 0.94% to about 1.03% against its 1.0% share. The top's
@@ -407,11 +428,17 @@ from the flow are recorded in ``runs/``.
        to 2.4 core periods, and the ``ERROR[1]`` same-cycle check depends on
        the crossing's arrival.
      - minor
-     - Each grade configuration runs the bench at its own period. Coverage
-       and mutants run once, on release 1.4's configurations, because the
-       RTL and the bench are byte-identical.
+     - Each grade configuration runs the bench at its own period. In CI the
+       grade runs the bench only, and coverage and mutants run on release
+       1.4's configurations, which read the same RTL. ``make signoff`` runs
+       the grade's configurations whole.
      - * ``signoff run --only lock,design,bench`` on ``dwu_part_1200`` and
          ``dwu_top_1200`` (CI)
-       * ``+test=core_reset`` fails at 0.833 ns from the locked bench's AHB
-         driver and is listed in ``signoff/pending`` (integration notes,
-         "Open items")
+       * the grade's bench run found the manager's slot overwrite (R28),
+         with ``+test=core_reset`` failing at 0.833 ns and passing at
+         0.909 ns. With the fix, all 11 runs pass at 0.833 ns on the RTL and
+         both netlists, and coverage and mutants pass at both grade levels
+         (record "Release 1.6")
+       * ``make bench-sweep``: the ``ERROR[1]`` same-cycle check of
+         ``+test=special`` misses at 0.950 ns alone (``bench_sweep`` in
+         ``signoff/pending``)

@@ -596,15 +596,14 @@ Open:
   the sign-off command's draw still counts as survivors, since that draw
   runs the testbench alone (record "Mutant survivors of release 1.0").
 
-For the 1.2 GHz grade, ``signoff/pending`` lists one bench run for both of
-its configurations, ``dwu_part_1200`` and ``dwu_top_1200``:
+From release 1.6 the bench's AHB manager serializes its callers
+(specification, section "Verification"), and both grades run every bench
+case at their own period. ``signoff/pending`` lists nothing for the sign-off
+command at either grade. It lists one of our own checks:
 
-* The bench's ``core_reset`` run fails at 0.833 ns from a race in the locked
-  bench's AHB driver. ``ahb_write`` and ``ahb_read`` fill the shared
-  transfer slot before ``ahb_run`` takes ``ahb_busy``. Where an ``hclk``
-  edge falls between the first ``clk`` edge after the core reset and the
-  next, the STATUS poll after the reset overwrites a CTRL write in flight,
-  and the write then carries 0xBAD00000 and selects mode 0. The run passes
-  at 0.909 ns, and a scratch copy of the bench that waits for ``ahb_busy``
-  passes all 11 runs at both periods on the unchanged RTL. The bench is
-  locked and is not changed.
+* ``make bench-sweep`` runs every bench case at eight core periods from
+  0.800 to 0.950 ns. At 0.950 ns the special case's ``ERROR[1]`` sweep never
+  meets the flag in its clearing cycle, because the second NaN token's flag
+  arrives one ``hclk`` edge later than the first's and the sweep aims at the
+  first. Neither grade runs at that period, and release 1.5's bench misses
+  it the same way.

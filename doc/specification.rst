@@ -1139,6 +1139,38 @@ failing test, and the run record that carries that reason names the change.
 A change asked for as an ECO leaves the frozen RTL and scripts as they are and
 comes as a patch with its own script on the routed database.
 
+Verification
+------------
+
+The top-level testbench runs 11 cases (``+test=NAME``), each at the core
+period of the configuration that runs it, with ``hclk`` at 2.0 ns. Its AHB
+manager stands in for the fabric's manager. It keeps eight transfer slots,
+which one run issues back to back with address and data phases overlapping.
+Several processes of a case use the registers at the same time: the stream
+process writes ``CTRL`` and ``CMD`` ahead of its tokens, while the
+``STATUS`` poll after a core reset and the ``ERROR[1]`` sweep of the special
+case run beside it.
+
+The manager serializes its callers with one bus token:
+
+* a caller takes the token before it fills a slot, and waits at ``hclk``
+  edges while another caller holds it;
+* it fills its slots, runs them, and reads their responses and data;
+* it gives the token back, and a waiting caller takes it at the next
+  ``hclk`` edge.
+
+The slots close when the holder's run starts and stay closed until the
+token is given back. A slot filled in that span can only come from another
+caller, and it fails the run. Where a
+caller forks a run beside a timed event (a fabric reset, or a beat let go
+into a burst), the process that took the token fills the slots before the
+fork.
+
+Whether two callers meet depends on where the ``hclk`` edges fall against
+``clk``. ``make bench-sweep`` therefore runs every case at eight core
+periods from 0.800 to 0.950 ns, on the released top's patched RTL and on
+the checked-out RTL, outside CI.
+
 Speed grade 1.2 GHz
 -------------------
 
@@ -1529,4 +1561,9 @@ Change history
        partition port budgets are derived again, layout repair may use SLVT,
        and the top's flow builds in the delay at the root of the ``scan_en``
        tree. The outline, the pins, their order and release 1.4 itself do
+       not change
+   * - 1.6
+     - The bench's AHB manager serializes its callers (section
+       "Verification"), so both grades run every bench case at their own
+       period. The design, the constraints and the layouts of both grades do
        not change
