@@ -348,7 +348,9 @@ from the flow are recorded in ``runs/``.
        ``CTRL`` write whose address phase was already out. The write's data
        phase carried the read filler 0xBAD00000, mode 0 was selected, and
        every later token was computed in the wrong mode. At 0.909 ns the
-       same overwrite came after the write data was driven and did no harm.
+       overwrite came before the address phase, so the write went out as a
+       ``STATUS`` read. ``CTRL`` already held the value, and the lost write
+       went unseen.
      - serious
      - A fault of the bench, not of the design. Every caller takes the bus
        before it fills a slot and gives it back after it has read the
@@ -435,8 +437,9 @@ from the flow are recorded in ``runs/``.
      - * ``signoff run --only lock,design,bench`` on ``dwu_part_1200`` and
          ``dwu_top_1200`` (CI)
        * the grade's bench run found the manager's slot overwrite (R28),
-         with ``+test=core_reset`` failing at 0.833 ns and passing at
-         0.909 ns. With the fix, all 11 runs pass at 0.833 ns on the RTL and
+         with ``+test=core_reset`` failing at 0.833 ns. At 0.909 ns the
+         same overwrite lost a ``CTRL`` write without a failure. With the
+         fix, all 11 runs pass at 0.833 ns on the RTL and
          both netlists, and coverage and mutants pass at both grade levels
          (record "Release 1.6")
        * ``make bench-sweep``: the ``ERROR[1]`` same-cycle check of

@@ -369,6 +369,16 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - 0
      - 1.2 GHz: 8,248 partition, 5,502 top (cell area)
+   * - `release-1.6 <release_1_6.rst>`_
+     - 4dbf398
+     - both grades, both levels, and flat
+     - clean ``make signoff`` at 4dbf398: 22 of 22 steps pass; SIGNOFF PASS at both levels of both grades, also in the four release runs; the bench's AHB manager race fixed, bench, coverage, mutants and gate-level runs passing at 0.833 ns; the own checks of ``make signoff`` all pass; ``make bench-sweep`` 175 of 176 (pending)
+     - 1.1 GHz: +18.6 partition, +6.1 top; 1.2 GHz: +18.4, +18.4, +17.6 flat
+     - 0
+     - 1.1 GHz: +9.6, +11.4; 1.2 GHz: +5.4, +10.5, +5.4 flat (FF)
+     - n/a
+     - 0
+     - as release 1.5 (cell area)
 
 Three records share the row at 13108bc: the top's clock tree, supply grid
 and reset inputs. The drop figures of the supply grid and the arrival
@@ -388,6 +398,7 @@ second's, at the register files' model power, stand in the record.
 
 The clean-signoff row is the run of release 1.0, the release-1.1 row that
 of release 1.1, the release-1.2 row that of release 1.2, the release-1.3
-row that of release 1.3, the release-1.4 row that of release 1.4 and the
-release-1.5 row that of release 1.5. Their drop,
+row that of release 1.3, the release-1.4 row that of release 1.4, the
+release-1.5 row that of release 1.5 and the release-1.6 row that of release
+1.6. Their drop,
 skew, latency and port-budget figures stand in their records.

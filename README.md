@@ -13,70 +13,65 @@ grade, the same design implemented again for 1.2 GHz.
 
 ![Routed top level of the 1.2 GHz grade](doc/images/top_final_1200.png)
 
-The pictures are made by `make top-final` and `make GRADE=1200
-top-final` from the routed tops (their `final.png`) and scaled down for this
-page; `doc/images/part_final.png` and `doc/images/part_final_1200.png` show
-the routed partitions. The 1.2 GHz pictures come from the first clean run of
-release 1.5, at f49f5de, whose layouts equal those of the grade's run D
-byte for byte; the release run at 281b7c2, on a replaced machine, gives the
-same figures, and its layouts were not compared byte for byte with those of
-the earlier build machine. The layouts of releases 1.1 and 1.2 are those of
-release 1.0. Release 1.3 adds one buffer to the top by an ECO and release
-1.4 four gates by a second ECO, which the picture does not show at this
-scale (`make status-eco` draws the released top as
-`build/status/final.png`).
+The pictures are made by `make top-final` and `make GRADE=1200 top-final`
+from the routed tops (their `final.png`) in the clean run of release 1.6 at
+4dbf398, and scaled down for this page to 900 pixels wide (ImageMagick's
+`convert -resize`); `doc/images/part_final.png` and
+`doc/images/part_final_1200.png` show the routed partitions of that run at
+700 pixels. The layouts of releases 1.1 and 1.2 are those of release 1.0.
+Release 1.3 adds one buffer to the top by an ECO and release 1.4 four gates
+by a second ECO, which the picture does not show at this scale (`make
+status-eco` draws the released top as `build/status/final.png`).
 
-**Release 1.5 is commit 281b7c2.** Its 1.1 GHz grade (release 1.4's design,
-unchanged) is signed off. **Its 1.2 GHz grade is not signed off.** The
-grade's layouts close every limit of the specification, but the sign-off
-command says SIGNOFF OPEN, not SIGNOFF PASS, at both of its levels: the
-locked bench fails its `core_reset` run at 0.833 ns from a race in the
-bench's own AHB driver, which fails the bench, coverage, mutant and
-gate-level checks (and the top's levels check behind the partition's run),
-each listed in `signoff/pending`.
+**Release 1.6 is commit 4dbf398. Both speed grades are signed off.** The
+sign-off command says SIGNOFF PASS at every level of both grades, in the
+clean run and in the release runs, and every own check that `make signoff`
+runs passes. Release 1.6 fixes a race in the testbench's AHB manager, which had
+kept the 1.2 GHz grade open in release 1.5. The design, the constraints,
+the flow settings and the layouts of both grades are release 1.5's.
 
-One clean `make signoff THREADS=8` at 281b7c2, from an empty `build/` and an
-empty `HOME`, ran all 22 steps in 62 minutes and passed 22 (record "Release
-1.5 sign-off", runs/release_1_5.rst, section "Release run at 281b7c2").
+One clean `make signoff THREADS=8` at 4dbf398, from an empty `build/` and an
+empty `HOME`, ran all 22 steps in 72 minutes and passed 22 (record
+"Release 1.6 sign-off", runs/release_1_6.rst). The commits after 4dbf398
+change only documents and pictures. The counts below are from that clone,
+where `lock` has nothing to compare; in the work tree it passes.
 
 * 1.1 GHz: SIGNOFF PASS for `dwu_part` (28 passed) and for the released top
-  on `signoff/dwu_top_status.toml` (30 passed), every figure equal to
-  release 1.4's record; own checks 64 of 64 and port budgets passing.
-* 1.2 GHz: `dwu_part_1200` and `dwu_top_1200` both SIGNOFF OPEN, each with
-  24 checks passed and every failing check on the pending list (bench,
-  coverage, mutants, gatesim, and levels at the top). Slack, clocks,
-  electrical, power, ir, drc, lvs, equiv, crossings, record and every other
-  layout check pass at both levels. Our own checks on the grade (`make
-  GRADE=1200 checks CHECK_STAGE=route`) pass 64 of 64, the port budgets
-  pass in all four contexts (4.9 ps least headroom), `scan_en` holds on the
-  top alone and flat, both netlists are proved equal to the patched RTL,
-  and the scan shift simulations pass.
-* `signoff run --release` at 281b7c2 on the grade's partition and top:
-  SIGNOFF FAIL at both, 24 passed each, on the same open checks, since the
-  release bars allow nothing open. `make handoff` wrote both grades' views,
-  and all 7 view checks of each passed.
+  on `signoff/dwu_top_status.toml` (30 passed); own checks 64 of 64 and
+  port budgets passing.
+* 1.2 GHz: SIGNOFF PASS for `dwu_part_1200` (28 passed) and `dwu_top_1200`
+  (29 passed), the bench, coverage, mutant and gate-level checks and the
+  top's levels check among them; own checks 64 of 64 and port budgets
+  passing in all four contexts (4.9 ps least headroom).
+* `signoff run --release` on `dwu_part`, `dwu_top_status`, `dwu_part_1200`
+  and `dwu_top_1200`: SIGNOFF PASS at all four. `make handoff` wrote both
+  grades' views, and all 7 view checks of each passed.
+* Every sign-off figure that release 1.5 recorded equals release 1.6's at
+  both grades (`record` passed at all four levels), and both
+  grades' synthesized netlists and routed DEFs are byte for byte those of
+  release 1.5's sources built on the same machine.
 
-An earlier clean run at f49f5de, the same design and flow before the
-grade's rows of `runs/signoff.csv` were committed, passed 20 of 22 steps in
-154 minutes on an earlier, slower build machine: both grade levels failed only
-`record`, for want of their rows, and every figure equals the release
-run's.
+The race: the bench's `ahb_write` and `ahb_read` filled a transfer slot
+before `ahb_run` waited for the bus, so the STATUS poll that the
+`core_reset` run leaves running could overwrite a CTRL write on the bus. At
+0.833 ns the write went out with data `0xBAD00000` and selected the wrong
+mode; at 0.909 ns it went out as a STATUS read and was lost unseen. Every
+caller now takes the bus before it fills a slot and gives it back after
+reading the results, and a guard fails the run when a slot is filled while
+another caller holds the bus (specification, "Verification"; review row
+R28). `make bench-sweep` runs every bench case at eight core periods from
+0.800 to 0.950 ns outside CI: 175 of 176 runs pass, and the one miss, the
+special case's `ERROR[1]` sweep at 0.950 ns, stands in `signoff/pending`
+(see "Open").
 
-The bench's race: `ahb_write` and `ahb_read` fill the bench's one transfer
-slot before `ahb_run` takes `ahb_busy`, so the STATUS poll that the
-`core_reset` test leaves running can overwrite a CTRL write in flight.
-Where an `hclk` edge falls between the first `clk` edge after the core
-reset and the next, the write goes out with data `0xBAD00000`, CTRL selects
-SwiGLU instead of GELU, and every later token is compared against the wrong
-mode. The run passes at 0.909 ns and at 0.836 to 0.850 ns and fails at
-0.833 ns; release 1.3's bench on release 1.3's RTL fails the same way at
-0.833 ns, and a scratch copy of the bench that waits for `ahb_busy` before
-filling the slot passes all 11 runs at 0.833 and 0.909 ns on the unchanged
-RTL. The bench is locked, so it stays as it is; `signoff/pending` lists
-each check that it fails.
+Release 1.5 was commit 281b7c2. Its 1.1 GHz grade (release 1.4's design,
+unchanged) was signed off, and its 1.2 GHz grade was not: the grade's
+layouts closed every limit, but the sign-off command said SIGNOFF OPEN at
+both of its levels, and SIGNOFF FAIL in their release runs, because the
+locked bench failed its `core_reset` run at 0.833 ns from the race above
+(record "Release 1.5 sign-off").
 
-Release 1.4 is commit c250bfb, and it is signed off. The record and
-documents that describe it follow on main. One clean
+Release 1.4 was commit c250bfb, and it was signed off. One clean
 `make signoff THREADS=8` at that commit, from an empty `build/` and an empty
 `HOME`, passed all 11 of its steps: SIGNOFF PASS for the partition and for
 the released top, and every one of our own checks (`make checks
@@ -185,20 +180,26 @@ Open:
   and are estimates
 * six mutants that the sign-off command's draw of release 1.0 counted as
   survivors; unit benches catch each of them (record "Mutant survivors of
-  release 1.0"); release 1.4's draw leaves three, none in the new logic
+  release 1.0"); the draws of release 1.6 leave three at each level of
+  both grades (3, 6 and 96 at the partition, 13, 25 and 94 at the top), all
+  among those six
 * the command's draw has no mutant in the new `STATUS[3]` expression, so
   hand mutants stand in for it; the same-cycle check of `ERROR[1]` in the
   top bench aims at the arrival seen on earlier tokens rather than sweeping
   (the unit bench sweeps it)
 * the fill under the ECOs' new cells is re-laid, and the frozen check counts
   no fill
-* the 1.2 GHz grade: the bench's `core_reset` race at 0.833 ns (above),
-  and with it bench, coverage, mutants and gatesim at both grade levels and
-  levels at the grade's top. The grade's rows in `runs/signoff.csv` come
-  from whole runs with `--record` after the first clean run; in the release
-  run at 281b7c2 both grade levels said SIGNOFF OPEN, and `signoff run
-  --release` on the grade's partition and top said SIGNOFF FAIL on the same
-  open checks, since the release bars allow nothing open
+* `make bench-sweep` (`bench_sweep` in `signoff/pending`): at 0.950 ns the
+  special case's `ERROR[1]` sweep never meets the flag in its clearing
+  cycle, because the second NaN token's flag arrives one `hclk` edge later
+  than the first's and the sweep aims every later write at the first
+  token's edge. Release 1.5's bench misses it the same way. Neither grade
+  runs at 0.950 ns, and the sweep's stimulus is left as it is in this
+  release
+* the bench's guard tells callers apart by the state of the slots, not by
+  process, because the sign-off command's bench build does not compile
+  `process::self()` in this bench; a caller that fills a slot without
+  taking the bus while no one holds it is not caught
 * the grade partition's grid and the placement of its clock leaf buffers
   are release 1.4's, not improved at the drop's hot spots, which lie in the
   top rows of the channels between the register files, where the core's
@@ -217,6 +218,20 @@ Open:
   minutes) and the sign-off command's function checks (1.7 to 4.0 minutes
   each).
 
+Closed in release 1.6:
+
+* the race in the bench's AHB manager: every caller takes the bus before it
+  fills a slot, and a guard fails the run on a fill while another caller
+  holds the bus; `core_reset` passes at 0.833 and 0.909 ns, and every other
+  transfer of every run is the same in time and data as with release 1.5's
+  bench
+* at the 1.2 GHz grade, the bench (11 of 11 runs), coverage (lines 99.1%
+  and 99.4%, branches 99.0% and 99.4%), mutants (93.3% over all modules and
+  95.0% in control logic at both levels) and the gate-level runs (22 of 22
+  at both levels), and with them the top's levels check
+* SIGNOFF PASS for both grade levels, in the clean run and in the release
+  runs
+
 Closed in release 1.5:
 
 * the 1.2 GHz grade's timing at both levels and flat, in `func` and `shift`
@@ -234,10 +249,12 @@ Closed in release 1.5:
 
 ## Targets and results
 
-The 1.1 GHz column is from the clean sign-off run of release 1.4 at c250bfb,
-which the clean runs of release 1.5 at f49f5de and 281b7c2 repeated figure
-for figure. The 1.2 GHz column is from the clean run of release 1.5 at
-281b7c2, whose figures equal those of the run at f49f5de.
+Both columns are from the clean sign-off run of release 1.6 at 4dbf398
+(record "Release 1.6 sign-off"). Its layout, timing, power and drop figures
+equal those of release 1.5's clean run at 281b7c2 at both grades, and at
+1.1 GHz those of release 1.4's at c250bfb. The grade's coverage, mutant and
+gate-level figures are new in release 1.6, since release 1.5's bench failed
+there.
 
 | Target | Specification | 1.1 GHz (0.909 ns) | 1.2 GHz (0.833 ns) | Check |
 |---|---|---|---|---|
@@ -260,7 +277,10 @@ for figure. The 1.2 GHz column is from the clean run of release 1.5 at
 | Partition starting utilization | 63% | 63.8% at the floorplan | 64.4% at the floorplan | `make utilization` |
 | Cells | 140,000 partition, 60,000 top (ceilings) | 42,118 partition, 15,671 top | 42,647 partition, 15,304 top | sign-off size |
 | Outline | 14,580 um2 partition, 82,313 um2 top | die 574.128 x 143.370 um, partition 281.232 x 51.840 um | the same outline, pins and pin order | sign-off goals, `make handoff` |
-| Bench at the grade's period | every run passes | 11 of 11 | 10 of 11: `core_reset` fails from the bench's AHB race (pending) | sign-off bench |
+| Bench at the grade's period | every run passes | 11 of 11 | 11 of 11 | sign-off bench |
+| Code coverage of the bench | at least 90% of lines and of branches | lines 99.1% partition, 99.4% top; branches 99.0%, 99.4% | the same | sign-off coverage |
+| Mutants caught | at least 85% over all modules, 70% in control logic | 93.3% and 95.0% at both levels | the same | sign-off mutants |
+| Gate-level runs | every run passes on the synthesized and final netlists | 22 of 22 at both levels | 22 of 22 at both levels | sign-off gatesim |
 
 The register files carry only a typical timing and power view. Their power
 in the drop figures is the model's own on the workload, about 6.05 mW each,
@@ -269,9 +289,8 @@ added, so timing through them and the drop figures are estimates.
 
 Runs and their records are in [runs/](runs/README.rst), and the sign-off
 figures of each level in `runs/signoff.csv`. `signoff/pending` lists what is open:
-the sign-off command's items under keys with a colon (the 1.2 GHz grade's
-bench race, in each check that it fails), and our own checks' misses under
-the name of their figure (none).
+the sign-off command's items under keys with a colon (none), and our own
+checks' misses under the name of their check (`bench_sweep`).
 
 ## Building and testing
 
@@ -304,10 +323,8 @@ steps of release 1.4's configurations: the released top's configuration
 reads exactly the same patched copy, and the partition's configuration
 reads the same partition RTL file for file (with release 1.3's bench, which
 differs from the patched one only in its STATUS checks), so the grade's
-configurations run only the bench in CI. In `make signoff` they run whole,
-and coverage and mutants there fail on the bench's `core_reset` race (see
-below). A failing
-step stops the rest. Results go
+configurations run only the bench in CI. In `make signoff` they run whole.
+A failing step stops the rest. Results go
 to `build/`, which should be a link to a cache folder. No step has left CI
 for time. At release 1.5's commit it took 22.5 minutes alone, from the
 package installs to the count, on the machine of the release run, and 32.1
@@ -359,6 +376,13 @@ top, kept for that release. `make status-equiv`, `make status-bench`, `make
 status-unit`, `make status-xcheck` and `make status-mutants` run the checks
 of the patched copy alone, and `make ahb-timing` gives setup and hold at
 each `ahb_hrdata` port from a sign-off run.
+
+`make bench-sweep` runs every bench case at eight core periods from 0.800 to
+0.950 ns, on the patched copy and on the checked-out RTL, one period and
+copy a job (`BENCH_SWEEP_PERIODS` and `BENCH_SWEEP_JOBS` change them). It
+writes a table of passed and failed runs to `build/bench_sweep/summary.txt`
+and fails when any run fails. It runs outside CI, in about a minute at 8
+jobs.
 
 Every target of the flow takes `GRADE=1200` for the 1.2 GHz grade
 (`flow/grade.mk`), which builds from the patched copy with the grade's
