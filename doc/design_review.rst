@@ -22,7 +22,10 @@ c250bfb (run record "Release 1.4 sign-off"), in which the sign-off command
 said SIGNOFF PASS at both levels, the top being the released top with the
 scan enable hold ECO and the STATUS error ECO, its bench the patched top
 bench on the patched RTL, and our own checks all passed.
-Its bench checks run every plusarg named here. "CI" is a step of ``make test``, which runs on every
+Its bench checks run every plusarg named here. "Sign-off 4dbf398" is the
+clean ``make signoff`` of release 1.6 at commit 4dbf398 (run record
+"Release 1.6 sign-off"), which said SIGNOFF PASS at both levels of both
+grades. "CI" is a step of ``make test``, which runs on every
 landing and keeps no run record of its own. Figures and checks
 from the flow are recorded in ``runs/``.
 
@@ -359,11 +362,12 @@ from the flow are recorded in ``runs/``.
        stimulus or period of the bench changed.
      - * the guard, on release 1.5's order with the guard added:
          ``+test=core_reset`` fails at 0.833 ns at the overwrite (record
-         "Release 1.6")
+         "Release 1.6 sign-off")
        * every bench run at 0.909 and 0.833 ns on the RTL and on both
-         netlists, at every level of both grades (record "Release 1.6")
+         netlists, at every level of both grades (sign-off 4dbf398, record
+         "Release 1.6 sign-off")
        * ``make bench-sweep``, eight periods from 0.800 to 0.950 ns (record
-         "Release 1.6")
+         "Release 1.6 sign-off")
    * - G1
      - At 1.2 GHz the partition's VDD drop, worst at a clock leaf buffer,
        scales from 0.94% to about 1.03% against its 1.0% share. The top's
@@ -441,7 +445,7 @@ from the flow are recorded in ``runs/``.
          same overwrite lost a ``CTRL`` write without a failure. With the
          fix, all 11 runs pass at 0.833 ns on the RTL and
          both netlists, and coverage and mutants pass at both grade levels
-         (record "Release 1.6")
+         (sign-off 4dbf398)
        * ``make bench-sweep``: the ``ERROR[1]`` same-cycle check of
          ``+test=special`` misses at 0.950 ns alone (``bench_sweep`` in
          ``signoff/pending``)

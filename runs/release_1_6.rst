@@ -175,6 +175,23 @@ minutes. All 7 view checks passed for each grade (both abstracts against
 their GDS, 727 and 548 pins, 0 faults; every timing view within 1.3 ps of
 its routed level), and the two grades' pin order files are equal.
 
+CI, ``.ci/run`` on a fresh clone of 4dbf398 with an empty ``HOME`` on the
+same machine, alone after the hand-off, passed 42 of 42 steps in 26.0
+minutes from the package installs to the count. The grade's configurations
+now run their bench checks at 0.833 ns with every run passing. The longest
+steps::
+
+   flows                        PASS                5.3 min
+   function_status              PASS                4.2 min
+   function_top                 PASS                4.1 min
+   function_part                PASS                1.9 min
+   eco_top                      PASS                1.7 min
+   status_eco                   PASS                1.4 min
+
+Release 1.5's CI took 22.5 minutes alone on this machine. The flows and the
+function checks ran 0.2 to 1.1 minutes longer each this time, with the same
+steps and the same inputs to the flows; the bench changes add no step.
+
 Before and after
 ----------------
 

@@ -209,14 +209,15 @@ Open:
 * the grade's partition port budgets rest on three builds of one flow: the
   top's contexts moved by up to 82 ps between builds (record "Partition port
   budgets of the 1.2 GHz grade")
-* CI's time depends on the machine: its 42 steps took 64 and 66 minutes
-  at 3c87d9b and a1d0dbf on an earlier build machine, beside `make
-  signoff`. On the replaced machine of the release run, `.ci/run` at
-  281b7c2 took 22.5 minutes alone and 32.1 minutes beside `make signoff`
-  (record "Release 1.5 sign-off"), within the 30-minute aim only when
-  alone. The longest steps there were both grades' flows side by side (4.2
-  minutes) and the sign-off command's function checks (1.7 to 4.0 minutes
-  each).
+* CI's time depends on the machine and on what runs beside it: its 42
+  steps took 64 and 66 minutes at 3c87d9b and a1d0dbf on an earlier build
+  machine, beside `make signoff`. On the machine of the release runs,
+  `.ci/run` took 22.5 minutes alone and 32.1 minutes beside `make signoff`
+  at 281b7c2 (record "Release 1.5 sign-off"), and 26.0 minutes alone at
+  4dbf398 (record "Release 1.6 sign-off"), within the 30-minute aim only
+  when alone. The longest steps are both grades' flows side by side (5.3
+  minutes at 4dbf398) and the sign-off command's function checks (1.9 to
+  4.2 minutes each).
 
 Closed in release 1.6:
 
@@ -326,11 +327,12 @@ differs from the patched one only in its STATUS checks), so the grade's
 configurations run only the bench in CI. In `make signoff` they run whole.
 A failing step stops the rest. Results go
 to `build/`, which should be a link to a cache folder. No step has left CI
-for time. At release 1.5's commit it took 22.5 minutes alone, from the
-package installs to the count, on the machine of the release run, and 32.1
-minutes beside `make signoff` there (record "Release 1.5 sign-off"); the
-longest steps are the two grades' flows side by side (4.2 minutes) and the
-sign-off command's function checks (1.7 to 4.0 minutes each). On slower
+for time. At release 1.6's commit it took 26.0 minutes alone, from the
+package installs to the count, on the machine of the release run (record
+"Release 1.6 sign-off"); at release 1.5's it took 22.5 minutes alone and
+32.1 minutes beside `make signoff` there. The longest steps are the two
+grades' flows side by side (5.3 minutes) and the sign-off command's
+function checks (1.9 to 4.2 minutes each). On slower
 machines of earlier releases it took 28.7 to 39 minutes before the grade's
 steps and 64 to 66 minutes with them beside `make signoff`.
 
