@@ -223,9 +223,9 @@ Closed in release 1.6:
 
 * the race in the bench's AHB manager: every caller takes the bus before it
   fills a slot, and a guard fails the run on a fill while another caller
-  holds the bus; `core_reset` passes at 0.833 and 0.909 ns, and every other
-  transfer of every run is the same in time and data as with release 1.5's
-  bench
+  holds the bus; `core_reset` passes at 0.833 and 0.909 ns, and at both
+  periods every other transfer of every run is the same in time and data
+  as with release 1.5's bench
 * at the 1.2 GHz grade, the bench (11 of 11 runs), coverage (lines 99.1%
   and 99.4%, branches 99.0% and 99.4%), mutants (93.3% over all modules and
   95.0% in control logic at both levels) and the gate-level runs (22 of 22
