@@ -11,6 +11,7 @@ include flow/part_back.mk
 include flow/top_back.mk
 include flow/eco.mk
 include flow/status.mk
+include flow/spare.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/handoff.mk

@@ -194,3 +194,62 @@ checks:
 	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) ir-sum
 	$(CHECK_PYTHON) scripts/check_summary.py --out $(CHECKS_BUILD)/summary.txt \
 	  $(foreach result,$(CHECK_RESULTS),$(call result_file,$(result)))
+
+# SPARE CELLS
+# The final layouts are read as they stand and never rebuilt from here, so
+# a missing layout fails its check.
+SPARE_PREFIX   ?= spare_
+SPARE_LIMIT_UM ?= 20
+SPARE_RUN      ?= final
+SPARE_PART_DEF ?= $(PART_BUILD)/final.def
+
+# The routed layouts before the spare stage, for the starting utilization.
+SPARE_PART_BEFORE ?= $(PART_BUILD)/eco.def
+ifeq ($(GRADE),1200)
+SPARE_TOP_DEF    ?= $(TOP_BUILD)/final.def
+SPARE_TOP_BEFORE ?= $(TOP_BUILD)/eco.def
+else
+# The 1.1 GHz top takes its spares in a stage of its own on the status ECO.
+SPARE_TOP_DEF    ?= $(or $(SPARE_BUILD),build/spare)/final.def
+SPARE_TOP_BEFORE ?= $(STATUS_BUILD)/final.def
+endif
+
+spare_coverage = $(CHECK_PYTHON) scripts/spare_coverage.py --level $(1) --def $(2) --before $(3) \
+  --lef $(CELL_LEFS) $(4) --prefix $(SPARE_PREFIX) --limit $(SPARE_LIMIT_UM) --run $(SPARE_RUN) \
+  --report $(CHECKS_BUILD)/spare_coverage_$(1).txt
+
+.PHONY: spare-coverage part-check-final top-check-final
+
+spare-coverage part-check-final top-check-final: THREADS = $(CHECK_THREADS)
+
+# Both levels run before the target fails.
+spare-coverage:
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(CHECKS_BUILD)/spare_coverage_part.txt $(CHECKS_BUILD)/spare_coverage_top.txt
+	@failed=0; \
+	$(call spare_coverage,part,$(SPARE_PART_DEF),$(SPARE_PART_BEFORE),$(MACRO_LEFS)) || failed=1; \
+	$(call spare_coverage,top,$(SPARE_TOP_DEF),$(SPARE_TOP_BEFORE),$(PART_LEF)) || failed=1; \
+	test $$failed = 0
+
+# SCAN CHAINS ON THE FINAL LAYOUTS
+# As part-check and top-check, with the spare flops left out of the chain
+# coverage.
+part-check-final:
+	python3 scripts/check_floorplan.py --floorplan $(PART_BUILD)/floorplan.def --placed $(SPARE_PART_DEF) \
+	  --spare-prefix $(SPARE_PREFIX)
+
+top-check-final:
+	python3 scripts/check_top_floorplan.py $(SPARE_TOP_DEF) $(foreach lef,$(CELL_LEFS) $(PART_LEF),--lef $(lef)) \
+	  --spare-prefix $(SPARE_PREFIX)
+
+# PROBES
+# Each of these checks shown failing once, on a copy of the final layouts
+# with one cluster taken out and with one spare flop renamed. Both probes
+# run before the target fails.
+SPARE_PROBE_DIR ?= $(CHECKS_BUILD)/spare_probes
+.PHONY: spare-probes
+spare-probes:
+	@failed=0; \
+	tests/spares/probe_coverage.sh || failed=1; \
+	tests/spares/probe_chains.sh || failed=1; \
+	test $$failed = 0

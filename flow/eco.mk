@@ -24,7 +24,7 @@ eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_B
 # them and ends with 1; one that stops short writes no closing line, and
 # that stops make.
 eco_enable_session = env MODE=enable CORNER=$(2) RUN=$(notdir $(1)) CELL_LIBS="$(3)" MACRO_LIBS="$(MACRO_LIBS)" \
-    TOP_NETLIST=$(1)/final.v PART_NETLIST=$(PART_BUILD)/final.v TOP_SPEF=$(1)/final.spef PART_SPEF=$(PART_BUILD)/final.spef \
+    TOP_NETLIST=$(1)/final.v PART_NETLIST=$(ECO_PART)/final.v TOP_SPEF=$(1)/final.spef PART_SPEF=$(ECO_PART)/final.spef \
     PARASITICS=extracted CLOCKS=propagated SDC=$(TOP_SDC) REPORT=$(4) \
     $(PNR) scripts/flat_timing.tcl > $(basename $(4)).log 2>&1; \
   grep -q "^RESULT enable_$(2)_failed_figures " $(4) || { tail -20 $(basename $(4)).log; exit 1; }; \
@@ -32,8 +32,13 @@ eco_enable_session = env MODE=enable CORNER=$(2) RUN=$(notdir $(1)) CELL_LIBS="$
 
 ECO_ENABLE_INPUTS = $(PART_BUILD)/final.v $(PART_BUILD)/final.spef scripts/flat_timing.tcl $(TOP_SDC)
 
+# The frozen top and its ECO are timed with the partition as it was built
+# on, before its spares.
+ECO_PART ?= $(PART_BUILD)/base
+ECO_PART_INPUTS = $(ECO_PART)/final.v $(ECO_PART)/final.spef scripts/flat_timing.tcl $(TOP_SDC)
+
 # The frozen top misses, which is what the edit makes up.
-$(ECO_BUILD)/frozen_enable_fast.txt: $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(ECO_ENABLE_INPUTS)
+$(ECO_BUILD)/frozen_enable_fast.txt: $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(ECO_PART_INPUTS)
 	@mkdir -p $(@D)
 	@echo "eco: frozen top, scan_en at FF"
 	@$(call eco_enable_session,$(TOP_BUILD),fast,$(FAST_LIBS),$@)
@@ -68,15 +73,15 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/top/picture.tcl
 # AFTER THE EDIT
 # scan_en of the released top at FF and SS; the target fails if a figure
 # misses.
-eco-enable: $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_ENABLE_INPUTS)
+eco-enable: $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_PART_INPUTS)
 	@echo "eco: released top, scan_en at FF and SS"
 	@failed=0; \
 	for corner in fast slow; do \
 	  libs="$$([ $$corner = fast ] && echo '$(FAST_LIBS)' || echo '$(SLOW_LIBS)')"; \
 	  report=$(ECO_BUILD)/enable_$$corner.txt; \
 	  env MODE=enable CORNER=$$corner RUN=eco CELL_LIBS="$$libs" MACRO_LIBS="$(MACRO_LIBS)" \
-	    TOP_NETLIST=$(ECO_BUILD)/final.v PART_NETLIST=$(PART_BUILD)/final.v \
-	    TOP_SPEF=$(ECO_BUILD)/final.spef PART_SPEF=$(PART_BUILD)/final.spef \
+	    TOP_NETLIST=$(ECO_BUILD)/final.v PART_NETLIST=$(ECO_PART)/final.v \
+	    TOP_SPEF=$(ECO_BUILD)/final.spef PART_SPEF=$(ECO_PART)/final.spef \
 	    PARASITICS=extracted CLOCKS=propagated SDC=$(TOP_SDC) REPORT=$$report \
 	    $(PNR) scripts/flat_timing.tcl > $(ECO_BUILD)/enable_$$corner.log 2>&1 || failed=1; \
 	  grep "^RESULT" $$report 2>/dev/null || { echo "eco: the $$corner session wrote no result"; failed=1; }; \

@@ -3,6 +3,7 @@ GRADE ?= 1100
 
 ifeq ($(GRADE),1100)
 GRADE_SETTINGS :=
+SPARE_GATE_VT := L
 else ifeq ($(GRADE),1200)
 GRADE_SRC    := build/status/src
 PART_BUILD   := build/part_1200
@@ -35,6 +36,12 @@ GRADE_SETTINGS := GRADE=1200
 # The top builds a delay of two slow buffers in at the root of the scan_en
 # tree.
 TOP_GRADE_SETTINGS := SCAN_EN_ROOT_BUFFERS=2
+# Spare gates in SLVT, the grade's fastest threshold, since a metal fix
+# cannot swap them later. The top's spares go in after its ECO stage.
+SPARE_GATE_VT := SL
+TOP_SPARE_STAGE := spare
 else
 $(error GRADE must be 1100 or 1200, not $(GRADE))
 endif
+# Spare flops take the threshold of the levels' scan flops.
+SPARE_FLOP_VT := R

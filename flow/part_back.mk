@@ -12,12 +12,15 @@ PART_BACK_TCL := flow/common.tcl flow/part/corners.tcl $(PART_BACK_SDC)
 PART_BACK_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(LAYOUT_DONT_USE) $(GRADE_SETTINGS)
 PART_CORNERS := slow typ fast
 
-.PHONY: part-cts part-route part-final part-views FORCE
+.PHONY: part-cts part-route part-spare part-final part-views FORCE
 
 part-cts: $(PART_BUILD)/cts.odb
 part-route: $(PART_BUILD)/route.odb
-part-final: $(PART_BUILD)/final.odb $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.gds $(PART_BUILD)/final.png
-part-views: $(PART_BUILD)/dwu_part.lef $(foreach corner,$(PART_CORNERS),$(PART_BUILD)/dwu_part_$(corner).lib)
+part-spare: $(PART_BUILD)/spare.odb
+part-final: $(PART_BUILD)/final.odb $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.gds $(PART_BUILD)/final.png \
+  $(PART_BUILD)/eco.def
+part-views: $(PART_BUILD)/dwu_part.lef $(foreach corner,$(PART_CORNERS),$(PART_BUILD)/dwu_part_$(corner).lib) \
+  $(PART_BASE)/dwu_part.lef $(foreach corner,$(PART_CORNERS),$(PART_BASE)/dwu_part_$(corner).lib)
 
 # INPUT STAMPS
 # As in the placement flow, a stamp holds the settings and the hashes of a
@@ -28,7 +31,7 @@ define back_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-PART_BACK_ENV = env BUILD_DIR=$(PART_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
+PART_BACK_ENV = env BUILD_DIR=$(PART_BUILD) FINAL_FROM=spare PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
   FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
   SDC_FILE=$(PART_BACK_SDC) DONT_USE="$(LAYOUT_DONT_USE)" $(GRADE_SETTINGS)
@@ -57,10 +60,23 @@ $(eval $(call back_stage,cts,groute,groute))
 $(eval $(call back_stage,groute,droute,route))
 $(eval $(call back_stage,route,eco,eco))
 
+# SPARE CELLS
+# Clusters go into free sites of the routed database, ahead of the fill,
+# with only their tie nets routed (flow/spare.tcl).
+PART_SPARE_SETTINGS = SPARE_FROM=$(PART_BUILD)/eco.odb LEVEL=part TOP_LAYER=M6 SPARE_GATE_VT=$(SPARE_GATE_VT) \
+  SPARE_FLOP_VT=$(SPARE_FLOP_VT) SPARE_REACH_UM=20 SPARE_SPREAD_UM=3.5 SPARE_CLUSTER_ROWS=3 SPARE_REPAIR_SHARE=0.25
+SPARE_SCRIPTS ?= flow/spare.tcl flow/common.tcl eco/checks.tcl
+
+$(PART_BUILD)/spare.stamp: $(PART_BUILD)/eco.odb FORCE
+	$(call back_stamp,$(PART_BUILD)/eco.odb $(SPARE_SCRIPTS),$(PART_BACK_SETTINGS) $(PART_SPARE_SETTINGS))
+
+$(PART_BUILD)/spare.odb: $(PART_BUILD)/spare.stamp
+	$(call back_run,flow/spare.tcl,spare,$(PART_SPARE_SETTINGS))
+
 # The final stage writes the DEF and netlist for sign-off and the parasitics
 # for the views.
-$(PART_BUILD)/final.stamp: $(PART_BUILD)/eco.odb FORCE
-	$(call back_stamp,$(PART_BUILD)/eco.odb flow/part/final.tcl $(PART_BACK_TCL),$(PART_BACK_SETTINGS))
+$(PART_BUILD)/final.stamp: $(PART_BUILD)/spare.odb FORCE
+	$(call back_stamp,$(PART_BUILD)/spare.odb flow/part/final.tcl $(PART_BACK_TCL),$(PART_BACK_SETTINGS))
 
 $(PART_BUILD)/final.odb $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.spef &: $(PART_BUILD)/final.stamp
 	$(call back_run,flow/part/final.tcl,final)
@@ -96,3 +112,29 @@ endef
 $(foreach corner,$(PART_CORNERS),$(eval $(call back_view,$(corner))))
 
 $(PART_BUILD)/dwu_part.lef: $(PART_BUILD)/dwu_part_slow.lib
+
+# VIEWS BEFORE THE SPARES
+# The tops' flows read the partition's views as they were before its spare
+# cells, the final stage and views run on the ECO stage's database in a
+# folder of their own. The tie wires change the partition's extraction by
+# a few femtofarads, and a top flow that read the new views would rebuild
+# its tree and routing, which release 1.6 signed off.
+PART_BASE ?= $(PART_BUILD)/base
+
+$(PART_BASE)/final.stamp: $(PART_BUILD)/eco.odb FORCE
+	$(call back_stamp,$(PART_BUILD)/eco.odb flow/part/final.tcl $(PART_BACK_TCL),$(PART_BACK_SETTINGS))
+
+$(PART_BASE)/final.odb $(PART_BASE)/final.def $(PART_BASE)/final.v $(PART_BASE)/final.spef &: $(PART_BASE)/final.stamp
+	@mkdir -p $(PART_BASE)/reports
+	$(call back_run,flow/part/final.tcl,base_final,BUILD_DIR=$(PART_BASE) FINAL_FROM=../eco)
+
+define base_view
+$(PART_BASE)/views_$(1).stamp: $(PART_BASE)/final.odb FORCE
+	$$(call back_stamp,$(PART_BASE)/final.odb $(PART_BASE)/final.spef flow/part/views.tcl flow/common.tcl $(PART_BACK_SDC),$(PART_BACK_SETTINGS))
+
+$(PART_BASE)/dwu_part_$(1).lib: $(PART_BASE)/views_$(1).stamp
+	$$(call back_run,flow/part/views.tcl,base_views_$(1),BUILD_DIR=$(PART_BASE) CORNER=$(1))
+endef
+$(foreach corner,$(PART_CORNERS),$(eval $(call base_view,$(corner))))
+
+$(PART_BASE)/dwu_part.lef: $(PART_BASE)/dwu_part_slow.lib

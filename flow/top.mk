@@ -10,11 +10,12 @@ TOP_RTL   ?= $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 TOP_SDC   ?= constraints/dwu_top.sdc
 TOP_STAGES := floorplan pdn scan_swap global_place scan_stitch place
 
-# The partition is a black box here, seen through the views of its placed
-# layout.
+# The partition is a black box here, seen through the views of its routed
+# layout before its spare cells, which the released tops were built on.
 PART_VIEWS    ?= build/part
-PART_LEF      ?= $(PART_VIEWS)/dwu_part.lef
-PART_LIB_SLOW ?= $(PART_VIEWS)/dwu_part_slow.lib
+PART_BASE     ?= $(PART_VIEWS)/base
+PART_LEF      ?= $(PART_BASE)/dwu_part.lef
+PART_LIB_SLOW ?= $(PART_BASE)/dwu_part_slow.lib
 
 .PHONY: top-synth top-floorplan top-place top-picture top-check FORCE
 

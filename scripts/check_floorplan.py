@@ -168,9 +168,11 @@ def check_layers(results, design, flow_dir):
           "signal up to M%d, clock up to M%d" % (signal_top, clock_top))
 
 
-def check_chains(results, design):
+def check_chains(results, design, spare_prefix=None):
     masters = {name: master for name, (master, _) in design.components.items()}
     flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    # Spare flops have D, SI and SE tied and the clock low, and join a chain only when a metal fix uses one.
+    spares = {name for name in flops if spare_prefix and name.replace("\\", "").startswith(spare_prefix)}
     plain = [name for name, master in masters.items() if master.startswith("DFF")]
     check(results, "scan flops", not plain, "%d flops without scan" % len(plain))
 
@@ -213,7 +215,11 @@ def check_chains(results, design):
             net = net_of.get((loads[0], "QN"))
         check(results, "chain", 0 < length < CHAIN_LIMIT and ends,
               "chain %s: %d flops, %s at scan_out[%s]" % (index, length, "ends" if ends else "does not end", index))
-    check(results, "chain coverage", seen == flops, "%d of %d scan flops on chains" % (len(seen), len(flops)))
+    wanted = flops - spares
+    off = sorted(wanted - seen)
+    check(results, "chain coverage", not off, "%d of %d scan flops on chains%s%s" % (
+        len(wanted & seen), len(wanted), ", %d spare flops left out" % len(spares) if spare_prefix else "",
+        ", off: %s" % ", ".join(off[:3]) if off else ""))
 
 
 def main():
@@ -222,6 +228,7 @@ def main():
     parser.add_argument("--placed", help="DEF of the placed partition, with stitched chains")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(__file__), "..", "flow"))
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, left out of the chain coverage")
     args = parser.parse_args()
 
     lefs = args.lef or glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef/*.lef"))
@@ -245,7 +252,7 @@ def main():
         check_macros(results, placed, sizes)
         check_pins(results, placed)
         check_layers(results, placed, args.flow)
-        check_chains(results, placed)
+        check_chains(results, placed, args.spare_prefix)
 
     failed = [r for r in results if not r[1]]
     groups = {}

@@ -51,6 +51,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed dwu_top DEF to the floorplan and scan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, left out of the chain coverage")
     args = parser.parse_args()
 
     sizes, outputs = read_lef(args.lef)
@@ -155,6 +156,7 @@ def main():
                 return inst, pin
         return None
 
+    on_chains = set()
     for chain in range(CORE_CHAINS + 1):
         net = pin_nets.get(("PIN", f"scan_out[{chain}]"))
         registers = []
@@ -173,6 +175,7 @@ def main():
                 net = pin_nets.get((inst, "B" if gate else "A"))
             elif master.startswith("SDFH"):
                 registers.append(inst)
+                on_chains.add(inst)
                 net = pin_nets.get((inst, "SI"))
             elif master == "dwu_part":
                 bit = int(re.search(r"\[(\d+)\]", pin).group(1))
@@ -195,11 +198,21 @@ def main():
             if place is None or place[0] - x0 > CHAIN_END_REACH_UM:
                 faults.append(f"chain {chain} ends on {end}, away from the west scan pins")
 
+    # SCAN COVERAGE
+    # Spare flops have D, SI and SE tied and the clock low, and join a chain only when a metal fix uses one.
+    flops = {name for name, (master, _, _) in components.items() if master.startswith("SDFH")}
+    spares = {name for name in flops if args.spare_prefix and name.startswith(args.spare_prefix)}
+    off = sorted(flops - spares - on_chains)
+    if off:
+        faults.append(f"{len(off)} of {len(flops - spares)} top scan flops are on no chain: {', '.join(off[:3])}")
+
     for fault in faults:
         print(f"check_top_floorplan: {fault}", file=sys.stderr)
     if faults:
         sys.exit(1)
-    print(f"check_top_floorplan: {width:.1f} x {height:.1f} um, {len(signal_pins)} pins, {CORE_CHAINS + 1} chains whole")
+    left_out = f", {len(spares)} spare flops left out" if args.spare_prefix else ""
+    print(f"check_top_floorplan: {width:.1f} x {height:.1f} um, {len(signal_pins)} pins, {CORE_CHAINS + 1} chains whole, "
+          f"{len(flops - spares)} top scan flops on them{left_out}")
 
 
 if __name__ == "__main__":

@@ -192,12 +192,22 @@ if {$mode eq "enable"} {
     # enable pin, late and early.
     set port_late [expr {max([get_property $enable arrival_max_rise], [get_property $enable arrival_max_fall])}]
     set port_early [expr {min([get_property $enable arrival_min_rise], [get_property $enable arrival_min_fall])}]
+    # Spare flops keep SE tied low and join no chain until a metal fix
+    # stitches one in, so their enable pins are left out and counted.
     set pins {}
+    set spares 0
     foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ ICG*"] {
+        if {[string match spare_* [get_property $cell name]]} {
+            incr spares
+            continue
+        }
         lappend pins [get_pins [get_full_name $cell]/SE]
     }
     if {[llength $pins] == 0} {
         error "flat_timing: no scan flop or clock gate found"
+    }
+    if {$spares} {
+        write_line "scan_en: $spares spare flops left out (SE tied low, on no chain)"
     }
     foreach level {top partition} {
         set count($level) 0

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-open_corners eco
+open_corners $::env(FINAL_FROM)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
-open_corners eco
+open_corners $::env(FINAL_FROM)
 set ::clock_tree_built 1
 apply_settings
 set report_dir $::build_dir/reports
