@@ -39,7 +39,7 @@ CI_STEPS = \
   function_top="signoff run signoff/dwu_top.toml --out build/ci/function_top --only lock,design,bench,coverage,mutants" \
   flows="$(MAKE) -j2 ci-flows THREADS=7" \
   flow_part="$(MAKE) part-place part-check part-final part-views" \
-  routed_part="python3 scripts/flow_gate.py --level flow_part --timing build/part/reports/final.txt --drc build/part/reports/droute_drc.rpt" \
+  routed_part="python3 scripts/flow_gate.py --level flow_part --timing build/part/reports/final.txt --drc build/part/reports/final_drc.rpt" \
   equiv_part="$(MAKE) part-equiv" \
   early_part="signoff run signoff/dwu_part.toml --out build/ci/early_part --early build/part/place.def" \
   scan_part="$(MAKE) scan-part SCAN_STAGE=final" \
@@ -57,19 +57,24 @@ CI_STEPS = \
   status_eco="$(MAKE) status-eco" \
   routed_status="python3 scripts/flow_gate.py --level status_top --timing build/status/reports/final_func.txt --drc build/status/reports/final_drc.rpt" \
   equiv_status="$(MAKE) status-equiv" \
-  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/status/final.odb" \
+  spare_top="$(MAKE) spare-top" \
+  routed_spare="python3 scripts/flow_gate.py --level spare_top --timing build/spare/reports/final_func.txt --drc build/spare/reports/final_drc.rpt" \
+  equiv_spare="$(MAKE) spare-equiv" \
+  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/spare/final.odb" \
+  chains_final="$(MAKE) part-check-final top-check-final" \
   designs_1200="$(MAKE) grade-designs" \
   function_part_1200="signoff run signoff/dwu_part_1200.toml --out build/ci/function_part_1200 --only lock,design,bench" \
   function_top_1200="signoff run signoff/dwu_top_1200.toml --out build/ci/function_top_1200 --only lock,design,bench" \
   check_part_1200="$(MAKE) GRADE=1200 part-check" \
-  routed_part_1200="python3 scripts/flow_gate.py --level flow_part_1200 --timing build/part_1200/reports/final.txt --drc build/part_1200/reports/droute_drc.rpt" \
+  routed_part_1200="python3 scripts/flow_gate.py --level flow_part_1200 --timing build/part_1200/reports/final.txt --drc build/part_1200/reports/final_drc.rpt" \
   equiv_part_1200="$(MAKE) GRADE=1200 part-equiv" \
   early_part_1200="signoff run signoff/dwu_part_1200.toml --out build/ci/early_part_1200 --early build/part_1200/place.def" \
   check_top_1200="$(MAKE) GRADE=1200 top-check" \
   routed_top_1200="python3 scripts/flow_gate.py --level flow_top_1200 --timing build/top_1200/reports/final_func.txt --drc build/top_1200/reports/final_drc.rpt" \
   equiv_top_1200="$(MAKE) GRADE=1200 top-equiv" \
   early_top_1200="signoff run signoff/dwu_top_1200.toml --out build/ci/early_top_1200 --early build/top_1200/place.def" \
-  enable_1200="$(MAKE) GRADE=1200 enable-top-alone enable-flat"
+  enable_1200="$(MAKE) GRADE=1200 enable-top-alone enable-flat" \
+  chains_final_1200="$(MAKE) GRADE=1200 part-check-final top-check-final"
 
 # Both grades' flows side by side, each at THREADS, through detailed
 # routing and the partition's views.
@@ -190,11 +195,12 @@ xcheck:
 	grep -q "XCHECK PASS" $(XCHECK_LOG)
 
 # SIGN-OFF
-# Every level from its sources to GDS, the scan enable ECO on the routed top
-# and the STATUS error ECO after it, the sign-off command on the partition
-# and on the released top (the partition first, since the top's levels check
-# reads its run), and the project's own checks on the routed results; then
-# the same for the 1.2 GHz grade, whose top builds its scan_en root delay in.
+# Every level from its sources to GDS, spare cells included, the scan
+# enable ECO on the routed top, the STATUS error ECO after it and the spare
+# step on that, the sign-off command on the partition and on the released
+# top (the partition first, since the top's levels check reads its run), and
+# the project's own checks on the routed results; then the same for the 1.2
+# GHz grade, whose top builds its scan_en root delay and its spares in.
 # Failures are the next work, so every step runs and the count closes the
 # output.
 SIGNOFF_STEPS = \
@@ -202,12 +208,14 @@ SIGNOFF_STEPS = \
   flow_top="$(MAKE) top-place top-final" \
   eco="$(MAKE) eco" \
   status_eco="$(MAKE) status-synth status-eco" \
+  spare_top="$(MAKE) spare-top" \
   scan_part="$(MAKE) scan-part SCAN_STAGE=final" \
-  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/status/final.odb" \
+  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/spare/final.odb" \
   xcheck="$(MAKE) status-xcheck" \
   signoff_part="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part.toml" \
-  signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_status.toml" \
+  signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_spare.toml" \
   checks="$(MAKE) checks CHECK_STAGE=route" \
+  spares="$(MAKE) spare-coverage part-check-final top-check-final" \
   port_budgets="$(MAKE) port-budgets" \
   designs_1200="$(MAKE) grade-designs" \
   flow_part_1200="$(MAKE) GRADE=1200 part-floorplan part-place part-final part-views" \
@@ -219,6 +227,7 @@ SIGNOFF_STEPS = \
   signoff_part_1200="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part_1200.toml" \
   signoff_top_1200="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_1200.toml" \
   checks_1200="$(MAKE) GRADE=1200 checks CHECK_STAGE=route" \
+  spares_1200="$(MAKE) GRADE=1200 spare-coverage part-check-final top-check-final" \
   port_budgets_1200="$(MAKE) GRADE=1200 port-budgets"
 
 signoff:

@@ -1529,6 +1529,219 @@ figures of both levels stand in the grade's release record, and like all drop
 figures they rest on the register files' typical-only model and are
 estimates.
 
+Spare cells
+-----------
+
+From release 1.7 every level of both grades holds clusters of spare cells,
+so that a later functional fix can be made in the metal and via layers
+alone. The RTL, the bench, the constraints, the floorplan, the pins, the
+grids, the clock trees and the placement and routing of every cell of
+release 1.6 stay as they are. The spares go in by a layout stage after each
+level's routed ECO stage (``flow/spare.tcl``).
+
+Mix
+~~~
+
+A cluster holds the gates that this block's fixes have needed and the usual
+ones. The ``scan_en`` hold ECO of release 1.3 took a buffer, and the
+``STATUS[3]`` ECO of release 1.4 took four gates (an AND, a NOR, a NAND and
+an AND-OR). The usual metal fixes are a missing qualifier (NAND, NOR,
+AOI, OAI), a one-cycle delay (a flop), a swapped polarity (an inverter or
+XOR) and a repeater (a buffer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Partition cluster
+     - Top cluster
+     - Inputs tied
+   * - Inverter
+     - ``INVx2``
+     - 2
+     - 1
+     - high
+   * - Buffer
+     - ``BUFx4``
+     - 2
+     - 1
+     - high
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+     - 1
+     - high
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+     - 1
+     - low
+   * - AOI21
+     - ``AOI21x1``
+     - 2
+     - 1
+     - high
+   * - OAI21
+     - ``OAI21x1``
+     - 2
+     - 1
+     - low
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 and 1
+     - 1 (XOR2)
+     - high
+   * - Scan flop
+     - ``SDFHx1``
+     - 2
+     - 1
+     - D, SI, SE and CLK low
+   * - Tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 and 1
+     - 1 and 1
+     -
+   * - Area
+     -
+     - 2.30 um2
+     - 1.20 um2
+     -
+
+Every output is left open. Each tie cell drives about half of its
+cluster's inputs. Spare flops are scan flops (SDFH), because the kit's scan
+flops have no reset and the partitions have no asynchronous reset net. Only
+the top holds flops with an asynchronous set and reset
+(``DFFASRHQNx1``, D and CLK low, SETN and RESETN high), two beside each of
+the two reset synchronizers (``u_reset.u_core_sync`` and
+``u_reset.u_fabric_sync``), in clusters of their own. Every spare instance
+is named ``spare_<cluster>_<type><n>``, with the tie nets
+``spare_<cluster>_hi`` and ``spare_<cluster>_lo``.
+
+Gates and tie cells take the grade's fastest threshold that its layout
+allows, because a metal fix cannot swap them later: LVT at 1.1 GHz and SLVT
+at 1.2 GHz. The flops are RVT, as the levels' scan flops are.
+
+Budget and grid
+~~~~~~~~~~~~~~~
+
+The budget is about 1.5% of each level's standard-cell area, about 125 um2
+in a partition and 80 um2 at the top. Every standard cell should lie within
+about 20 um (Manhattan) of a cluster that holds every type. A cluster serves
+a cell at the largest distance, over the types, from the cell to the
+cluster's nearest member of that type.
+
+Clusters sit on a regular grid over each level's rows. With ``n`` rows of
+clusters across a row region of height ``H``, no cell is more than
+``H / 2n`` from a cluster row. With a spread ``s`` allowed for the cluster
+itself, the column pitch ``p`` must satisfy ``H / 2n + p / 2 + s <= 20 um``:
+
+* Partition: ``H`` = 51.30 um and ``n`` = 3 give 8.55 um. With ``s`` =
+  3.5 um, ``p <= 15.9 um``, so 18 columns of 15.62 um across 281.2 um and
+  54 clusters, 124 um2.
+* Top: the spine is 39.69 um tall, so ``n`` = 2 gives 9.92 um. With ``s`` =
+  2.5 um, ``p <= 15.16 um``, so 38 columns of 15.11 um across 574.1 um and
+  76 grid clusters. The plan's 58 clusters (a pitch of 19.8 um) would leave
+  cells about 23 um from a cluster, so the top takes more clusters than the
+  budget and we keep the reach. Three more clusters sit at the centres of
+  the AHB registers (``u_regs``), the ingress staging (``u_ingress``) and
+  the drain merge (``u_drain_merge``).
+
+Where a dense region still leaves cells beyond 20 um, the stage tries a
+repair cluster at the worst cell and keeps it only if that cell comes at
+least 1 um closer, up to a quarter of the grid's count. The stage also
+reports, for each type, how far the worst cell is from the nearest clear
+site for that cell before any spare goes in. No placement can do better than
+the largest of these figures.
+
+Placement
+~~~~~~~~~
+
+No cell moves. A spare goes only where its M1, V1 and M2 shapes keep the
+spacing from every routed and supply shape (two M2 pitches along a track at
+line ends, and no line end on the tracks beside an M2 shape within that
+reach), and where every pin without M2 of its own can take a via up to a
+clear M2 track. A cluster is built around the clear site for its scan flop
+nearest the grid point, and the other members are placed nearest that flop.
+
+* In a partition the spares take empty sites of the routed database, and
+  the partition's fill follows them.
+* At the top the rows are filled before routing, so a spare takes the place
+  of whole fill cells and covers them exactly. Only the fill under the
+  spares is taken out, and the rows are not filled again.
+
+Only the new tie nets are routed. For that route every other net is made
+special, with a copy of its shapes as special wires, and is handed back
+unchanged afterwards, because the router otherwise moves neighbouring wires
+to reach new pins. The stage
+fails on any router violation or on any wire of the routed database that
+changed.
+
+The tops' flows read the partition's views as they were before the spares.
+The tie wires change the partition's extraction by a few femtofarads, and a
+top built on the new views would rebuild its tree and routing.
+
+Counts
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters (grid, named, repair, reset)
+     - Spares
+     - Area
+     - Worst cell
+     - Clear-site bound (flop)
+   * - Partition, 1.1 GHz
+     - 54 (54, 0, 0, 0)
+     - 972
+     - 124.4 um2, 1.49%
+     - 29.40 um, 2,356 cells beyond 20 um
+     - 26.57 um
+   * - Partition, 1.2 GHz
+     - 58 (54, 0, 4, 0)
+     - 1,044
+     - 133.6 um2, 1.62%
+     - 19.84 um
+     - 18.93 um
+   * - Top, 1.1 GHz
+     - 90 (76, 3, 9, 2)
+     - 888
+     - 106.9 um2, 1.99%
+     - 19.98 um
+     - 14.58 um
+   * - Top, 1.2 GHz
+     - 87 (76, 3, 6, 2)
+     - 858
+     - 103.3 um2, 1.88%
+     - 22.55 um, 99 cells beyond 20 um
+     - 20.30 um
+
+The areas are shares of each level's standard-cell area. The densest region
+of the 1.1 GHz partition, below the activation buffers between x = 130 and
+185 um, has no site clear for a scan flop within 26.6 um of some of its
+cells, and the 1.2 GHz top's drain merge has none within 20.3 um, so these
+two levels miss the 20 um reach with no cell moved.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix that uses spares keeps every cell, the fill and the base layers:
+
+* It routes in the level's own layers, M1 to M6 in a partition and M1 to M7
+  at the top, and holds every other net as the spare stage does.
+* No diode can be added, so an antenna violation on a fix's net is mended by
+  a jump to a higher layer.
+* A spare flop takes its clock from the nearest leaf net of the clock tree,
+  and is stitched into its nearest chain (its SI from the chain's net ahead
+  of it, its QN to the next SI, with the chain's inversion counted).
+* No fill is taken out or added.
+
+Spare flops are on no scan chain until a fix uses one. The chain checks on
+the final layouts and the flat timing of ``scan_en`` leave out the instances
+named ``spare_*``.
+
 Change history
 --------------
 
@@ -1567,3 +1780,8 @@ Change history
        "Verification"), so both grades run every bench case at their own
        period. The design, the constraints and the layouts of both grades do
        not change
+   * - 1.7
+     - Spare clusters in every level of both grades, added after each
+       level's routed ECO stage with no cell moved (section "Spare
+       cells"). The design, the constraints and the placement and routing of
+       release 1.6 do not change

@@ -6,10 +6,9 @@ include flow/asap7.mk
 endif
 
 HANDOFF      ?= build/handoff
-# The top's views come from the released top, release 1.3's top with the
-# STATUS error ECO.
-STATUS_BUILD ?= build/status
-HANDOFF_TOP  ?= $(STATUS_BUILD)
+# The top's views come from the released top: release 1.4's top, with the
+# STATUS error ECO, and its spare cells.
+HANDOFF_TOP  ?= $(or $(SPARE_BUILD),build/spare)
 HANDOFF_WORK ?= $(HANDOFF)_work
 PYTHON_EXE   ?= python3
 LAYER_MAP    := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -25,7 +24,11 @@ HANDOFF_FILES := \
   dwu_top_func.sdc dwu_top_shift.sdc dwu_part_func.sdc dwu_part_shift.sdc \
   pins_west.txt pins_east.txt
 
-handoff-views: part-final part-views top-final $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+handoff-views: part-final part-views top-final $(if $(filter 1100,$(GRADE)),spare-top) $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+# The top's views are timed with the partition's final views, spares in.
+HANDOFF_PART_SLOW := $(PART_BUILD)/dwu_part_slow.lib
+HANDOFF_PART_FAST := $(PART_BUILD)/dwu_part_fast.lib
 
 # The checks run before the README is written, so a folder without its
 # README has not passed them.
@@ -88,20 +91,20 @@ $(HANDOFF)/dwu_top.lef: $(HANDOFF_TOP)/final.odb flow/handoff/abstract.tcl
 
 # TOP TIMING VIEWS
 # One session a corner, with the partition's view of the same corner.
-$(HANDOFF)/dwu_top_slow.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(PART_LIB_SLOW) flow/handoff/timing.tcl $(TOP_SDC)
+$(HANDOFF)/dwu_top_slow.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_PART_SLOW) flow/handoff/timing.tcl $(TOP_SDC)
 	$(call handoff_run,flow/handoff/timing.tcl,CORNER=slow DB=$(HANDOFF_TOP)/final.odb SPEF=$(HANDOFF_TOP)/final.spef \
-	  SDC=$(TOP_SDC) PART_LIB=$(PART_LIB_SLOW) LIB_OUT=$@,timing_slow)
+	  SDC=$(TOP_SDC) PART_LIB=$(HANDOFF_PART_SLOW) LIB_OUT=$@,timing_slow)
 
-$(HANDOFF)/dwu_top_fast.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(PART_LIB_FAST) flow/handoff/timing.tcl $(TOP_SDC)
+$(HANDOFF)/dwu_top_fast.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_PART_FAST) flow/handoff/timing.tcl $(TOP_SDC)
 	$(call handoff_run,flow/handoff/timing.tcl,CORNER=fast DB=$(HANDOFF_TOP)/final.odb SPEF=$(HANDOFF_TOP)/final.spef \
-	  SDC=$(TOP_SDC) PART_LIB=$(PART_LIB_FAST) LIB_OUT=$@,timing_fast)
+	  SDC=$(TOP_SDC) PART_LIB=$(HANDOFF_PART_FAST) LIB_OUT=$@,timing_fast)
 
 # CONSTRAINTS
 # Each mode is read on the routed level with both corners and their
 # parasitics loaded, and written back with every figure resolved.
-$(HANDOFF)/dwu_top_%.sdc: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(PART_LIB_SLOW) $(PART_LIB_FAST) flow/handoff/sdc.tcl $(TOP_SDC)
+$(HANDOFF)/dwu_top_%.sdc: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_PART_SLOW) $(HANDOFF_PART_FAST) flow/handoff/sdc.tcl $(TOP_SDC)
 	$(call handoff_run,flow/handoff/sdc.tcl,MODE=$* DB=$(HANDOFF_TOP)/final.odb SPEF=$(HANDOFF_TOP)/final.spef SDC=$(TOP_SDC) \
-	  SLOW_EXTRA=$(PART_LIB_SLOW) FAST_EXTRA=$(PART_LIB_FAST) SDC_OUT=$@,sdc_top_$*)
+	  SLOW_EXTRA=$(HANDOFF_PART_SLOW) FAST_EXTRA=$(HANDOFF_PART_FAST) SDC_OUT=$@,sdc_top_$*)
 
 $(HANDOFF)/dwu_part_%.sdc: $(PART_BUILD)/final.odb $(PART_BUILD)/final.spef flow/handoff/sdc.tcl $(PART_SDC)
 	$(call handoff_run,flow/handoff/sdc.tcl,MODE=$* DB=$(PART_BUILD)/final.odb SPEF=$(PART_BUILD)/final.spef SDC=$(PART_SDC) \
@@ -127,8 +130,8 @@ VIEW_BUILD_top  := $(HANDOFF_TOP)
 VIEW_BUILD_part := $(PART_BUILD)
 VIEW_SDC_top    := $(TOP_SDC)
 VIEW_SDC_part   := $(PART_SDC)
-VIEW_LIBS_top_slow  = $(SLOW_LIBS) $(PART_LIB_SLOW)
-VIEW_LIBS_top_fast  = $(FAST_LIBS) $(PART_LIB_FAST)
+VIEW_LIBS_top_slow  = $(SLOW_LIBS) $(HANDOFF_PART_SLOW)
+VIEW_LIBS_top_fast  = $(FAST_LIBS) $(HANDOFF_PART_FAST)
 VIEW_LIBS_part_slow = $(SLOW_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_part_typ  = $(TYP_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_part_fast = $(FAST_LIBS) $(MACRO_LIBS)

@@ -153,15 +153,24 @@ if {[info exists ::env(PARTITION_ORDER)]} {
 }
 
 # FLOPS OFF EVERY CHAIN
+# Spare flops have D, SI and SE tied and the clock low, and join a chain
+# only when a metal fix uses one, so they are counted apart.
 set missing {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $on_chain [$inst getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  } else {
     lappend missing [$inst getName]
   }
 }
 if {[llength $missing]} {
   error "scan_map.tcl: [llength $missing] scan flops on no chain, such as [lrange $missing 0 4]"
 }
+puts "scan_map.tcl: $spares spare flops on no chain"
 
 # MAP
 set map [open $::env(CHAIN_MAP) w]

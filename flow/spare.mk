@@ -52,3 +52,15 @@ $(SPARE_BUILD)/final.png: $(SPARE_BUILD)/final.def flow/top/picture.tcl
 .PHONY: spare-equiv
 spare-equiv: $(SPARE_BUILD)/final.v $(STATUS_SRC)/applied.stamp
 	$(MAKE) --no-print-directory top-equiv TOP_EQUIV_NETLIST=$< TOP_EQUIV_RTL="$(STATUS_RTL)" TOP_EQUIV_WORK=$(SPARE_BUILD)/equiv
+
+# PICTURES
+# Each level of both grades with its spare clusters marked, for the
+# documents.
+SPARE_PICTURE = $(PYTHON_EXE) flow/spare_picture.py --prefix spare_ --lef $(CELL_LEFS) $(2) --def $(1) --out $(3)
+
+.PHONY: spare-pictures
+spare-pictures:
+	$(call SPARE_PICTURE,build/part/final.def,$(MACRO_LEFS),doc/images/spares_part.png)
+	$(call SPARE_PICTURE,$(SPARE_BUILD)/final.def,build/part/base/dwu_part.lef,doc/images/spares_top.png)
+	$(call SPARE_PICTURE,build/part_1200/final.def,$(MACRO_LEFS),doc/images/spares_part_1200.png)
+	$(call SPARE_PICTURE,build/top_1200/final.def,build/part_1200/base/dwu_part.lef,doc/images/spares_top_1200.png)

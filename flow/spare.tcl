@@ -744,6 +744,59 @@ proc cover {members} {
   }
 }
 
+# CLEAR-SITE BOUND
+# For each master of the mix, the distance from the worst-placed cell to the
+# nearest site where that master would be clear, before any spare goes in.
+# No placement of spares can serve every cell closer than the largest of
+# these.
+set bin_size 4000
+set site_bounds {}
+foreach {type master_name count} $mix {
+  set master [master_of $master_name]
+  set width [$master getWidth]
+  set bins [dict create]
+  foreach span $spans {
+    lassign $span y orient bounds
+    set x0 [lindex $bounds 0]
+    set x1 [lindex $bounds end]
+    for {set x $x0} {$x + $width <= $x1} {incr x [expr {2 * $site_width}]} {
+      if {[site_clear $master $x $y $orient]} {
+        set cx [expr {$x + $width / 2}]
+        set cy [expr {$y + $row_height / 2}]
+        dict lappend bins "[expr {$cx / $bin_size}],[expr {$cy / $bin_size}]" [list $cx $cy]
+      }
+    }
+  }
+  set bound 0
+  for {set index 0} {$index < $cell_count} {incr index} {
+    set x [lindex $cell_x $index]
+    set y [lindex $cell_y $index]
+    set bx [expr {$x / $bin_size}]
+    set by [expr {$y / $bin_size}]
+    set best 1e12
+    for {set ring 0} {$ring < 40 && ($ring - 1) * $bin_size < $best} {incr ring} {
+      for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+        for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+          if {max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $bins "$i,$j"]} {
+            continue
+          }
+          foreach point [dict get $bins "$i,$j"] {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$distance < $best} {
+              set best $distance
+            }
+          }
+        }
+      }
+    }
+    if {$best > $bound} {
+      set bound $best
+    }
+  }
+  lappend site_bounds $type [expr {$bound / double($dbu)}]
+}
+puts "spare: nearest clear site, worst cell, by type (um): $site_bounds"
+
 foreach cluster $clusters {
   lassign $cluster prefix gx gy group cluster_mix
   set placed [place_cluster $prefix $gx $gy $cluster_mix]
@@ -954,6 +1007,11 @@ foreach name $tie_nets {
 foreach name $moved {
   puts $out "rerouted $name"
 }
+foreach {type bound} $site_bounds {
+  puts $out [format "clear_site_bound %s %.2f" $type $bound]
+}
+puts $out [format "coverage grid %.2f final %.2f beyond %d repairs %d" [expr {$grid_worst / double($dbu)}] \
+  [expr {$final_worst / double($dbu)}] $beyond $repairs]
 puts $out [format "summary clusters %d spares %d area_um2 %.3f tie_nets %d fill_removed %d rerouted %d" \
   [llength $clusters] [llength $placed_cells] $area [llength $tie_nets] [llength $removed_fill] [llength $moved]]
 close $out

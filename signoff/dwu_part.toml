@@ -84,5 +84,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
 
+[[inserted]]
+stage = "layout"
+reason = "spare cells (instances named spare_*) go into the routed layout for later metal-only fixes: gate inputs and the flops' D, SI, SE and CLK are tied to the cluster's tie cells, outputs are open, and no RTL register matches a spare flop"
+
+[frozen]
+start = "build/part/eco.def"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the spare stage adds cells and their tie nets to the routed layout after its ECO stage and moves nothing; the fill placed after the spares is not compared; the spare flops, whose clock pins are tied low, are left out of the clock tree's sinks"
+
+# The spare stage's own targets: its spares added, no cell of the routed
+# layout moved, removed or resized, and no net routed again but the new tie
+# nets (flow/spare.tcl reports both counts).
+[[goal]]
+figure = "cells_added"
+min = 972
+max = 972
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 108
+
 [power]
 workload = "test=workload"

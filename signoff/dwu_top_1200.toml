@@ -77,6 +77,40 @@ from = ["u_cdc.error_word"]
 to = ["u_regs.error_flags"]
 reason = "the error word is held until its acknowledge returns, and the fabric side takes it only on the synchronized request"
 
+[[inserted]]
+stage = "layout"
+reason = "spare cells (instances named spare_*) go into the routed layout for later metal-only fixes: gate inputs and the flops' D, SI, SE and CLK are tied to the cluster's tie cells, outputs are open, and no RTL register matches a spare flop"
+
+[frozen]
+start = "build/top_1200/eco.def"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the spare stage adds cells and their tie nets to the routed layout after its ECO stage and moves nothing; only the fill under the spares is taken out, and the rows are not filled again; the spare flops, whose clock pins are tied low, are left out of the clock tree's sinks"
+
+# The spare stage's own targets: its spares added, no cell of the routed
+# layout moved, removed or resized, and no net routed again but the new tie
+# nets (flow/spare.tcl reports both counts).
+[[goal]]
+figure = "cells_added"
+min = 858
+max = 858
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 174
+
 [power]
 workload = "test=workload"
 # Each partition counts with the power of the partition's own sign-off run,
