@@ -16,6 +16,7 @@ include flow/scan.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/budgets.mk
+include flow/spare_trial.mk
 
 COMMON_RTL   := rtl/common/dwu_sync.sv rtl/common/dwu_clock_gate.sv
 PART_ONLY    := $(sort $(wildcard rtl/part/*.sv))

@@ -64,3 +64,16 @@ spare-pictures:
 	$(call SPARE_PICTURE,$(SPARE_BUILD)/final.def,build/part/base/dwu_part.lef,doc/images/spares_top.png)
 	$(call SPARE_PICTURE,build/part_1200/final.def,$(MACRO_LEFS),doc/images/spares_part_1200.png)
 	$(call SPARE_PICTURE,build/top_1200/final.def,build/part_1200/base/dwu_part.lef,doc/images/spares_top_1200.png)
+
+# FILL TAKEN OUT AT THE TOPS
+# The sign-off command's frozen check leaves fill out, so the fill cells
+# that the tops' spares replaced cannot be listed under its exceptions; the
+# lists are committed under runs/ instead, written from the spare stage's
+# reports.
+.PHONY: spare-fill-lists
+spare-fill-lists:
+	{ echo "# Fill cells taken out under the spares of the 1.1 GHz top, written by make spare-fill-lists from $(SPARE_BUILD)/reports/spare.txt"; \
+	  grep '^fill_removed ' $(SPARE_BUILD)/reports/spare.txt | cut -d' ' -f2; } > runs/spare_fill_top.txt
+	{ echo "# Fill cells taken out under the spares of the 1.2 GHz top, written by make spare-fill-lists from build/top_1200/reports/spare.txt"; \
+	  grep '^fill_removed ' build/top_1200/reports/spare.txt | cut -d' ' -f2; } > runs/spare_fill_top_1200.txt
+	@wc -l runs/spare_fill_top.txt runs/spare_fill_top_1200.txt
