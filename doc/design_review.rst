@@ -13,7 +13,11 @@ a reading of the plan for the 1.2 GHz speed grade against its budgets, with
 the locked limits and release 1.4's measured figures. Their checks run on the
 grade's own configurations (``dwu_part_1200`` and ``dwu_top_1200``), whose
 results stand in the grade's release record. The figures in their last column
-come from the grade's first placed and routed layouts.
+come from the grade's first placed and routed layouts. S1 to S5 came from a
+reading of the plan's spare cells against the sign-off command's frozen
+checks and the released flow's fill and ECO scripts. Their figures come from
+the first runs on the spare layouts (commit 52c5686, record "Trial metal-only
+ECO on the spare cells" for S4) and stand in release 1.7's record.
 
 Bench runs are named by their plusargs (``+test=NAME``), and our own checks
 by their make targets. Each passing item names the last run that passed
@@ -449,3 +453,69 @@ from the flow are recorded in ``runs/``.
        * ``make bench-sweep``: the ``ERROR[1]`` same-cycle check of
          ``+test=special`` misses at 0.950 ns alone (``bench_sweep`` in
          ``signoff/pending``)
+   * - S1
+     - The top's rows are filled before routing and both released ECOs took
+       out all fill and filled again, so the top has no free site after
+       routing. Clusters placed by the ECOs' method would sit beside finished
+       wires with new decaps, which the partition's final stage already
+       records as a cause of spacing errors.
+     - serious
+     - A spare goes only where its M1, V1 and M2 shapes keep clear of routed
+       shapes and every pin can take a via to a clear M2 track. At the top a
+       spare replaces whole fill cells exactly (627 at 1.1 GHz, 617 at 1.2
+       GHz, listed in ``runs/``), and nothing is filled again. Only the tie
+       nets are routed, with every other net held.
+     - * the spare stage's router check: 0 violations at all four levels
+       * sign-off ``routing`` and ``drc`` on every level (SIGNOFF PASS for
+         ``dwu_part``, ``dwu_part_1200``, ``dwu_top`` on ``dwu_top_spare``
+         and ``dwu_top_1200``)
+   * - S2
+     - The floorplan check fails a plain DFF and a scan flop off every
+       chain, and passes today only because it runs on the placed layout.
+       An asynchronous-reset spare can never join a chain.
+     - serious
+     - Spare flops are SDFH with D, SI, SE and CLK tied low. Reset spares
+       (``DFFASRHQNx1``) stand only beside the top's two reset
+       synchronizers. The chain checks run on the final layouts and leave
+       out the ``spare_`` prefix, with the reason at the option.
+     - * ``make part-check-final top-check-final``, both grades (CI):
+         11,275 partition and 6,679 top scan flops on chains, spare flops
+         left out
+       * ``make spare-probes``: a spare flop renamed without the prefix
+         fails both checks
+       * the scan map and shift simulation (``make scan-part``,
+         ``make scan-top``) on the final layouts
+   * - S3
+     - Each level gets about 40 to 80 spare flops and the top 58 or more,
+       with open outputs and no RTL register, so a register-by-register
+       equivalence meets registers it cannot pair.
+     - serious
+     - One name prefix, and each configuration declares the spares in an
+       ``[[inserted]]`` entry at layout with its reason.
+     - * sign-off ``equiv`` and ``rtl`` on all four spare layouts (11,275
+         partition registers proved at both grades)
+       * ``make part-equiv``, ``make spare-equiv`` and the grade's
+         ``top-equiv`` (CI)
+   * - S4
+     - The frozen ``logic`` keep allows inverter pairs, so a trial that
+       inserts one proves only that the logic is unchanged, and never tries
+       a spare flop on a clock leaf (partition FF hold is +5.4 ps at 1.2
+       GHz). The released ECO scripts take out and replace all fill, which
+       fails ``base_layers``.
+     - serious
+     - The trial also joins a spare flop to its nearest leaf clock net and
+       reports the leaf's skew and FF hold before and after. It takes out
+       and adds no fill and keeps ``base_layers``. A functional fix with a
+       patch and equivalence against it is the next release.
+     - ``make spare-trial`` at both grades, with the trial configurations'
+       frozen check (0 changes to the base layers, 0 cells added, moved or
+       removed) and FF hold at the leaf of 22.9, 18.2, 56.8 and 15.7 ps
+       after the edit (partition and top, 1.1 then 1.2 GHz)
+   * - S5
+     - Goals on cells moved, removed, resized and added still pass when the
+       router moves a signal net to reach a spare's pin.
+     - minor
+     - A ``nets_rerouted`` goal equal to the level's count of new tie nets.
+       The spare stage itself fails on any other net whose wire changed.
+     - the frozen figures of every level: ``nets_rerouted`` 108, 116, 180
+       and 174, equal to the tie nets (partition and top, 1.1 then 1.2 GHz)

@@ -191,6 +191,31 @@ into ``build/handoff_1200``, with the same file names and the same view
 checks as the 1.1 GHz hand-off in ``build/handoff``. The integrator takes
 the whole folder of one grade and never mixes views of the two.
 
+Spare cells
+-----------
+
+From release 1.7 every level of both grades holds clusters of spare cells
+for later metal-only fixes (specification, section "Spare cells"). Every
+spare instance is named ``spare_<cluster>_<type><n>``. Its inputs are tied
+to its cluster's tie cells through the nets ``spare_<cluster>_hi`` and
+``spare_<cluster>_lo``, and its outputs are open. The views carry them as
+follows:
+
+* The netlists, DEF, SPEF and GDS of both levels hold the spares and their
+  tie nets.
+* The timing views have no arc through a spare, and their tables moved only
+  in the last digits because the tie wires add a little coupling. The top's
+  LEF, its pins and their order are byte for byte release 1.6's.
+* Spare flops are on no scan chain and their ``SE`` pins are tied low, so
+  the 65 chains and their lengths are unchanged. A test program must not
+  expect them in a chain.
+* At the top, only the fill under the spares was taken out (lists under
+  ``runs/``), so the top's decap area is slightly smaller.
+
+A metal-only fix by the integrator changes only the metal and via layers of
+the level that it touches, and every view of that level must then be
+written again.
+
 Corners and estimates
 ---------------------
 

@@ -81,6 +81,9 @@ reason = "the error word is held until its acknowledge returns, and the fabric s
 stage = "layout"
 reason = "spare cells (instances named spare_*) go into the routed layout for later metal-only fixes: gate inputs and the flops' D, SI, SE, CLK, SETN and RESETN are tied to the cluster's tie cells, outputs are open, and no RTL register matches a spare flop"
 
+# The frozen check leaves fill out, so the 627 fill cells taken out under the
+# spares are no change to it and cannot stand under except; they are listed
+# by name in runs/spare_fill_top.txt (make spare-fill-lists).
 [frozen]
 start = "build/status/final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]

@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 
-from spare_coverage import GRID_CLUSTER, Layout, clusters_of, farthest, reach, read_lef
+from spare_coverage import GRID_CLUSTER, Layout, cluster_shape, clusters_of, read_lef, serve_distance
 
 
 def section(text, name):
@@ -45,19 +45,25 @@ def drop(args):
     for key, members in clusters.items():
         if GRID_CLUSTER.match(key):
             mix.update(kind for kind, _ in members)
-    bounds = {key: reach(members) for key, members in clusters.items()
+    shapes = {key: cluster_shape(members) for key, members in clusters.items()
               if mix and mix <= {kind for kind, _ in members}}
-    if len(bounds) < 2:
-        sys.exit(f"spare_def: {args.def_file} has {len(bounds)} complete clusters, too few to take one out")
+    if len(shapes) < 2:
+        sys.exit(f"spare_def: {args.def_file} has {len(shapes)} complete clusters, too few to take one out")
 
-    # Without cluster k, a cell whose nearest cluster is k falls back to its
-    # second nearest.
+    # Without cluster k, a cell best served by k falls back to its second
+    # best. Clusters are tried in order of a lower bound on their distance.
     worst_with = 0.0
-    worst_without = {key: 0.0 for key in bounds}
+    worst_without = {key: 0.0 for key in shapes}
     for _, centre in layout.cells:
-        ranked = sorted((farthest(centre, bound), key) for key, bound in bounds.items())
-        worst_with = max(worst_with, ranked[0][0])
-        worst_without[ranked[0][1]] = max(worst_without[ranked[0][1]], ranked[1][0])
+        order = sorted((abs(centre[0] - middle[0]) + abs(centre[1] - middle[1]) - radius, key)
+                       for key, (_, middle, radius) in shapes.items())
+        best = []
+        for bound, key in order:
+            if len(best) == 2 and bound >= best[1][0]:
+                break
+            best = sorted(best + [(serve_distance(centre, shapes[key][0]), key)])[:2]
+        worst_with = max(worst_with, best[0][0])
+        worst_without[best[0][1]] = max(worst_without[best[0][1]], best[1][0])
     key = max(worst_without, key=lambda k: (max(worst_without[k], worst_with), k))
     print(f"taking out cluster {key}: the farthest cell moves from {worst_with:.2f} to "
           f"{max(worst_without[key], worst_with):.2f} um")
