@@ -216,7 +216,8 @@ SIGNOFF_STEPS = \
   signoff_part="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part.toml" \
   signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_spare.toml" \
   checks="$(MAKE) checks CHECK_STAGE=route" \
-  spares="$(MAKE) spare-coverage part-check-final top-check-final" \
+  spare_coverage="$(MAKE) spare-coverage" \
+  chains_final="$(MAKE) part-check-final top-check-final" \
   port_budgets="$(MAKE) port-budgets" \
   designs_1200="$(MAKE) grade-designs" \
   flow_part_1200="$(MAKE) GRADE=1200 part-floorplan part-place part-final part-views" \
@@ -228,7 +229,8 @@ SIGNOFF_STEPS = \
   signoff_part_1200="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part_1200.toml" \
   signoff_top_1200="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_1200.toml" \
   checks_1200="$(MAKE) GRADE=1200 checks CHECK_STAGE=route" \
-  spares_1200="$(MAKE) GRADE=1200 spare-coverage part-check-final top-check-final" \
+  spare_coverage_1200="$(MAKE) GRADE=1200 spare-coverage" \
+  chains_final_1200="$(MAKE) GRADE=1200 part-check-final top-check-final" \
   port_budgets_1200="$(MAKE) GRADE=1200 port-budgets"
 
 signoff:
