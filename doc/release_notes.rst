@@ -8,6 +8,16 @@ checks pass. Each release has a run record, named below by its title. The RTL
 of releases 1.0 to 1.3 is frozen (specification, section "RTL freeze"), and
 release 1.4's change is a patch on it.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit d6ad2ce (record "Release 1.7 sign-off"). It adds spare
+clusters to every level of both grades after each level's routed ECO stage,
+with no cell or wire of release 1.6 moved (specification, section "Spare
+cells"). SIGNOFF PASS at every level of both grades in the clean run. Not
+signed off: spare coverage misses 20 um at the 1.1 GHz partition and the
+1.2 GHz top (``signoff/pending``), and the release runs were not finished.
+
 .. list-table::
    :header-rows: 1
 

@@ -17,19 +17,26 @@ The routed 1.1 GHz top from the clean run of release 1.6 at 4dbf398
 
 ## Release
 
-**Release 1.6 is commit 4dbf398. Both speed grades are signed off.**
+**Release 1.7 is commit d6ad2ce. It adds spare clusters to every level of
+both grades. The sign-off command says SIGNOFF PASS at every level of both
+grades, but neither grade is fully signed off: our spare coverage check
+misses its 20 um reach at one level of each grade, and the four release runs
+had not finished when this was written.**
 
-| Grade | Core clock | Signed off | Clean run of release 1.6 at 4dbf398 | Release runs and hand-off |
-|---|---|---|---|---|
-| 1.1 GHz | 0.909 ns | yes | SIGNOFF PASS for `dwu_part` (28 passed) and for the released top on `signoff/dwu_top_status.toml` (30 passed), own checks 64 of 64, port budgets passing | SIGNOFF PASS at both levels, 7 of 7 view checks |
-| 1.2 GHz | 0.833 ns | yes | SIGNOFF PASS for `dwu_part_1200` (28 passed) and `dwu_top_1200` (29 passed), own checks 64 of 64, port budgets passing | SIGNOFF PASS at both levels, 7 of 7 view checks |
+| Grade | Core clock | Signed off | Clean run of release 1.7 at d6ad2ce |
+|---|---|---|---|
+| 1.1 GHz | 0.909 ns | no: spare coverage 29.40 um at the partition (`spare_coverage_part`) | SIGNOFF PASS for `dwu_part` (29 passed) and the released top on `signoff/dwu_top_spare.toml` (30 passed), own checks 64 of 64, port budgets passing, chain checks on the final layouts passing |
+| 1.2 GHz | 0.833 ns | no: spare coverage 22.55 um at the top (`spare_coverage_top_1200`) | SIGNOFF PASS for `dwu_part_1200` (29 passed) and `dwu_top_1200` (30 passed), own checks 64 of 64, port budgets passing, chain checks on the final layouts passing |
 
-The clean `make signoff THREADS=8` at 4dbf398 ran from an empty `build/` and
-`HOME` and passed all 22 steps in 72 minutes. Its counts are from that clone,
-where `lock` has nothing to compare (in the work tree it passes). Release 1.6
-fixes a race in the testbench's AHB manager, and its design, constraints,
-flow settings and layouts are release 1.5's. Later commits change only
-documents and pictures. Every release is in the [release notes](doc/release_notes.rst).
+The clean `make signoff THREADS=8` at d6ad2ce ran from an empty `build/` and
+`HOME` and passed 25 of 27 steps in 74 minutes (record "Release 1.7
+sign-off"); the two failing steps are the spare coverage misses. No cell or
+wire of release 1.6 moved: the frozen checks show only the spares and their
+tie nets added. The rows below are release 1.6's clean run at 4dbf398, and
+release 1.7's record gives the before-and-after table (timing, drop and
+power within noise). Every release is in the [release notes](doc/release_notes.rst).
+Pictures of each level with its spare clusters marked are in
+`doc/images/spares_*.png` (`make spare-pictures`).
 
 ## Targets and results
 
@@ -130,6 +137,8 @@ and the equivalence of both last netlists with the patched RTL.
 
 ## Open
 
+* Spare coverage misses the plan's 20 um at the 1.1 GHz partition (29.40 um, no clear site for a scan flop within 26.57 um of some cells) and the 1.2 GHz top (22.55 um, bound 20.30 um), with no cell allowed to move. The tops' spare area is 1.9% to 2.0% against about 1.5%.
+* The four `signoff run --release` runs of release 1.7 and its clean-clone `make handoff` were not finished; `make handoff` passed 7 of 7 view checks per grade in the work tree on byte-equal layouts. CI was run beside the clean run only (34.4 minutes at 66b32d6).
 `signoff/pending` lists the sign-off command's items under keys with a colon
 (none) and our own checks' misses under the name of their check.
 
