@@ -379,6 +379,26 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - 0
      - as release 1.5 (cell area)
+   * - `spare-trial <spare_trial.rst>`_
+     - work tree on the layouts of 52c5686
+     - scratch copies of all four levels
+     - trial metal-only ECO: an inverter pair from spares and a spare flop on a leaf clock net; 0 cells added, moved or removed, base layers unchanged, no other net rerouted
+     - n/a
+     - n/a
+     - leaf FF hold 22.9, 18.2, 56.8, 15.7 after the edit
+     - n/a
+     - 0
+     - unchanged
+   * - `release-1.7 <release_1_7.rst>`_
+     - d6ad2ce
+     - both grades, both levels, with spares
+     - clean ``make signoff`` at d6ad2ce: 25 of 27 steps pass; SIGNOFF PASS at all four levels; spare coverage misses 20 um at the 1.1 GHz partition (29.40 um) and the 1.2 GHz top (22.55 um); release runs not finished
+     - 1.1 GHz: +18.6 partition, +5.4 top; 1.2 GHz: +18.4, +19.3
+     - 0
+     - 1.1 GHz: +9.6, +11.4; 1.2 GHz: +5.4, +10.4 (FF)
+     - n/a
+     - 0
+     - spares: 124.4, 106.9, 133.6, 103.3 um2
 
 Three records share the row at 13108bc: the top's clock tree, supply grid
 and reset inputs. The drop figures of the supply grid and the arrival
