@@ -116,6 +116,9 @@ results.
      - Timing views of the partition at SS, TT and FF
    * - ``dwu_top.v``, ``dwu_part.v``
      - Routed netlists, with the partitions as instances of ``dwu_part``
+   * - ``dwu_top.def``, ``dwu_part.def``
+     - Placed and routed layouts of each level, spare cells in, as the
+       sign-off runs read them
    * - ``dwu_top.spef``, ``dwu_part.spef``
      - Parasitics of each level, one file a level
    * - ``dwu_top_func.sdc``, ``dwu_top_shift.sdc``

@@ -20,6 +20,7 @@ HANDOFF_FILES := \
   dwu_top.lef dwu_part.lef \
   dwu_top_slow.lib dwu_top_fast.lib dwu_part_slow.lib dwu_part_typ.lib dwu_part_fast.lib \
   dwu_top.v dwu_part.v \
+  dwu_top.def dwu_part.def \
   dwu_top.spef dwu_part.spef \
   dwu_top_func.sdc dwu_top_shift.sdc dwu_part_func.sdc dwu_part_shift.sdc \
   pins_west.txt pins_east.txt
@@ -72,6 +73,16 @@ $(HANDOFF)/dwu_top.v: $(HANDOFF_TOP)/final.v
 	cp $< $@
 
 $(HANDOFF)/dwu_part.v: $(PART_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The placed and routed layouts that sign-off read, spares in, for a later
+# metal-only fix.
+$(HANDOFF)/dwu_top.def: $(HANDOFF_TOP)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/dwu_part.def: $(PART_BUILD)/final.def
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -18,6 +18,8 @@ FILES = [
     ("dwu_part_fast.lib", None),
     ("dwu_top.v", "Routed netlist of the top, with the partitions as instances of ``dwu_part``"),
     ("dwu_part.v", "Routed netlist of the partition"),
+    ("dwu_top.def", "Placed and routed top, spare cells in, with the partitions as instances of ``dwu_part``"),
+    ("dwu_part.def", "Placed and routed partition, spare cells in"),
     ("dwu_top.spef", "Parasitics of the top, for SS and FF"),
     ("dwu_part.spef", "Parasitics of the partition, for SS and FF"),
     ("dwu_top_func.sdc", "Constraints of the top in functional mode"),
@@ -52,6 +54,18 @@ Timing views
 * ``dwu_top`` is complete on its own. The partition views are needed only
   to time ``dwu_top.v``, where each partition is an instance of
   ``dwu_part``.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for later fixes in the metal and
+via layers alone. Every spare instance is named ``spare_<cluster>_<type><n>``,
+its inputs are tied to its cluster's tie cells through the nets
+``spare_<cluster>_hi`` and ``spare_<cluster>_lo``, and its outputs are open.
+The netlists, DEF, SPEF and GDS hold them; the timing views have no arc
+through them. Spare flops are on no scan chain, and their ``SE`` pins are
+tied low. A fix that uses them changes only the metal and via layers of its
+level, and every view of that level must then be written again.
 
 Abstract and pins
 -----------------
