@@ -18,8 +18,8 @@ TRIAL_SETTINGS = TRIAL_RADIUS_UM=8 TRIAL_SETUP_MARGIN_PS=150 TRIAL_HOLD_MARGIN_P
 .PHONY: spare-trial spare-trial-part spare-trial-top
 
 spare-trial: spare-trial-part spare-trial-top
-spare-trial-part: $(TRIAL_PART)/final.def
-spare-trial-top: $(TRIAL_TOP)/final.def
+spare-trial-part: $(TRIAL_PART)/final.def $(TRIAL_PART)/final.gds
+spare-trial-top: $(TRIAL_TOP)/final.def $(TRIAL_TOP)/final.gds
 
 # PARTITION
 $(TRIAL_PART)/trial.stamp: $(PART_BUILD)/final.odb FORCE
@@ -50,3 +50,26 @@ $(TRIAL_TOP)/final.odb $(TRIAL_TOP)/final.def $(TRIAL_TOP)/final.v $(TRIAL_TOP)/
 	  $(PNR) flow/spare_trial.tcl > $(TRIAL_TOP)/logs/trial.log 2>&1 || { tail -30 $(TRIAL_TOP)/logs/trial.log; exit 1; }; \
 	echo "trial took $$(( $$(date +%s) - start )) s"
 	@cat $(TRIAL_TOP)/reports/trial.txt
+
+# GDS
+# Streamed as each level's final layout is, so that the sign-off layout
+# checks (drc, lvs) can read the trial. The top takes the partition's final
+# GDS, spares in, as the released top does.
+$(TRIAL_PART)/gds.stamp: $(TRIAL_PART)/final.def FORCE
+	$(call back_stamp,$(TRIAL_PART)/final.def flow/gds.py,$(PART_BACK_SETTINGS) $(PART_GDS_LIBS))
+
+$(TRIAL_PART)/final.gds: $(TRIAL_PART)/gds.stamp
+	@echo "trial: partition gds"
+	@$(PYTHON_EXE) flow/gds.py --def $(TRIAL_PART)/final.def --top dwu_part \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(PART_GDS_LIBS) --black-box 'fakeregfile_*' --out $@ > $(TRIAL_PART)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TRIAL_PART)/logs/gds.log; exit 1; }
+
+$(TRIAL_TOP)/gds.stamp: $(TRIAL_TOP)/final.def FORCE
+	$(call top_stamp,$(TRIAL_TOP)/final.def $(PART_GDS) $(PART_LEF) flow/top_gds.py,$(TOP_KIT_SETTINGS) $(CELL_GDS))
+
+$(TRIAL_TOP)/final.gds: $(TRIAL_TOP)/gds.stamp
+	@echo "trial: top gds"
+	@$(PYTHON_EXE) flow/top_gds.py --def $(TRIAL_TOP)/final.def --tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS) $(PART_LEF),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(PART_GDS),--gds $(gds)) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ \
+	  > $(TRIAL_TOP)/logs/gds.log 2>&1 || { tail -20 $(TRIAL_TOP)/logs/gds.log; exit 1; }

@@ -9,6 +9,7 @@ design = "build/status/dwu_part_1200.json"
 [files]
 synth = "build/part_1200/synth.v"
 def = "build/trial/part_1200/final.def"
+gds = "build/trial/part_1200/final.gds"
 
 [[mode]]
 name = "func"

@@ -9,6 +9,7 @@ design = "designs/dwu_part.json"
 [files]
 synth = "build/part/synth.v"
 def = "build/trial/part/final.def"
+gds = "build/trial/part/final.gds"
 
 [[mode]]
 name = "func"

@@ -10,6 +10,7 @@ design = "build/status/dwu_top_1200.json"
 [files]
 synth = "build/top_1200/synth.v"
 def = "build/trial/top_1200/final.def"
+gds = "build/trial/top_1200/final.gds"
 
 [[mode]]
 name = "func"

@@ -10,6 +10,7 @@ design = "build/status/dwu_top.json"
 [files]
 synth = "build/status/synth.v"
 def = "build/trial/top/final.def"
+gds = "build/trial/top/final.gds"
 
 [[mode]]
 name = "func"
