@@ -305,6 +305,54 @@ A real fix that joins a spare flop to the top's clock tree therefore moves
 the port budgets by the spread of the registers near the mean, and the top's
 port paths must be timed again after it.
 
+Layout checks on the trial's GDS
+--------------------------------
+
+The trial's layouts were streamed to GDS as each level's final layout is
+(``make spare-trial`` now writes ``build/trial/<level>/final.gds``, from
+f6c20d7), and the sign-off command's ``equiv``, ``lvs`` and ``drc`` ran on
+them on 24 December 2026 with the configurations under ``signoff/trial``,
+each into a folder of its own (``signoff run ... --only drc,lvs,equiv --out
+build/trial/signoff/<level>_layout``). All passed at every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``equiv``
+     - ``lvs``
+     - ``drc``
+   * - Partition, 1.1 GHz
+     - 11,275 registers, 275 outputs proved
+     - 0 opens of 56,320 nets, 0 shorts, GDS equal to the database
+     - 0 violations on 36 of 174 windows
+   * - Partition, 1.2 GHz
+     - 11,275 registers, 275 outputs proved
+     - 0 opens of 55,198 nets, 0 shorts
+     - 0 violations on 36 of 174 windows
+   * - Top, 1.1 GHz
+     - 6,795 registers, 309 outputs proved
+     - 0 opens of 40,862 nets, 0 shorts
+     - 0 violations on 174 of 870 windows
+   * - Top, 1.2 GHz
+     - 6,795 registers, 309 outputs proved
+     - 0 opens of 40,605 nets, 0 shorts
+     - 0 violations on 174 of 870 windows
+
+``equiv`` proves the trial's netlist equal to the synthesized one, which
+shows that the inverter pair kept the function; the spare flop is declared
+as inserted at layout. ``lvs`` traces every net, the edited ones among
+them. ``drc`` runs the deck on a sample of 10 um windows, and the sample
+need not hold the edit. Reading the drawn windows' clips showed the edited
+cells inside a drawn window only at the 1.1 GHz top (``spare_c54_inv0``)
+and the 1.2 GHz top (``spare_c81_inv0``). Two more draws at each partition
+(``--only drc --seed 1`` and ``--seed 2``, both passing) put the 1.1 GHz
+partition's ``spare_c09_inv1`` and ``spare_c09_sdfh0`` at the edge of a
+drawn window with seed 1 and none of the 1.2 GHz partition's edited cells
+in one. So the deck saw part of the edit at three levels and none of it at
+the 1.2 GHz partition; the router's own check of the whole layout found 0
+violations at every level (section "Layout checks").
+
 What failed or went unchecked
 -----------------------------
 
@@ -315,8 +363,8 @@ What failed or went unchecked
 * In the second round the script first chose
   ``u_reset.u_core_sync.stage1`` at the 1.2 GHz top, the first stage of the
   core reset synchronizer, whose D pin is not fed from a register on the
-  core clock. We added the rule that the load's worst path must start at a
-  register on the same clock, and ran every level again.
+  core clock. The rule that the load's worst path must start at a register
+  on the same clock was added, and every level was run again.
 * The first partition sign-off runs, without ``placement``, ended
   ``SIGNOFF FAIL`` on ``goals``, because the locked ``die_area_um2`` goal had
   no figure. The partition runs now include ``placement``. At the tops
@@ -335,8 +383,8 @@ What failed or went unchecked
   (section "Sign-off on the trial"). The trial script's own figure for the
   level's worst setup does not show this, because the script reads the
   constraints once, before the edit.
-* Not run on the trial: equivalence and the RTL check (the pair keeps the
-  function, and the spare flop's output is open), structure, crossings,
-  electrical (slew on the leaf), DRC and LVS (no GDS was written for the
-  trial), power and drop. The leaf figures come from the trial script on
-  the flow's extraction, not from the sign-off command's.
+* Not run on the trial: the RTL check, structure, crossings, electrical
+  (slew on the leaf), power and drop. The leaf figures come from the trial
+  script on the flow's extraction, not from the sign-off command's.
+* The sign-off ``drc`` samples windows, and no draw held the 1.2 GHz
+  partition's edit (section "Layout checks on the trial's GDS").
