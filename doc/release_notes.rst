@@ -11,12 +11,14 @@ release 1.4's change is a patch on it.
 Release 1.7
 -----------
 
-Release 1.7 is commit d6ad2ce (record "Release 1.7 sign-off"). It adds spare
+Release 1.7 is commit a53038f (record "Release 1.7 sign-off"). It adds spare
 clusters to every level of both grades after each level's routed ECO stage,
 with no cell or wire of release 1.6 moved (specification, section "Spare
-cells"). SIGNOFF PASS at every level of both grades in the clean run. Not
+cells"), and hands off each level's DEF with them. SIGNOFF PASS at every
+level of both grades in the clean run and in the four release runs. Not
 signed off: spare coverage misses 20 um at the 1.1 GHz partition and the
-1.2 GHz top (``signoff/pending``), and the release runs were not finished.
+1.2 GHz top (``signoff/pending``). A first release run at d6ad2ce passed the
+same way, but its hand-off folders held no DEF.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +28,11 @@ signed off: spare coverage misses 20 um at the 1.1 GHz partition and the
      - 1.1 GHz
      - 1.2 GHz
      - Record
+   * - 1.7
+     - a53038f
+     - not signed off (spare coverage at the partition)
+     - not signed off (spare coverage at the top)
+     - Release 1.7 sign-off
    * - 1.6
      - 4dbf398
      - signed off

@@ -382,7 +382,7 @@ estimates. Register-file timing rests on the kit's typical-only view.
    * - `spare-trial <spare_trial.rst>`_
      - work tree on the layouts of 52c5686
      - scratch copies of all four levels
-     - trial metal-only ECO: an inverter pair from spares and a spare flop on a leaf clock net; 0 cells added, moved or removed, base layers unchanged, no other net rerouted
+     - trial metal-only ECO: an inverter pair from spares and a spare flop on a leaf clock net; 0 cells added, moved or removed, base layers unchanged, no other net rerouted; sign-off equiv, lvs and drc (sampled windows) pass on its GDS
      - n/a
      - n/a
      - leaf FF hold 22.9, 18.2, 56.8, 15.7 after the edit
@@ -392,7 +392,17 @@ estimates. Register-file timing rests on the kit's typical-only view.
    * - `release-1.7 <release_1_7.rst>`_
      - d6ad2ce
      - both grades, both levels, with spares
-     - clean ``make signoff`` at d6ad2ce: 25 of 27 steps pass; SIGNOFF PASS at all four levels; spare coverage misses 20 um at the 1.1 GHz partition (29.40 um) and the 1.2 GHz top (22.55 um); release runs not finished
+     - first release run: clean ``make signoff`` at d6ad2ce: 25 of 27 steps pass; SIGNOFF PASS at all four levels, also in the four release runs; spare coverage misses 20 um at the 1.1 GHz partition (29.40 um) and the 1.2 GHz top (22.55 um); hand-off without DEF
+     - 1.1 GHz: +18.6 partition, +5.4 top; 1.2 GHz: +18.4, +19.3
+     - 0
+     - 1.1 GHz: +9.6, +11.4; 1.2 GHz: +5.4, +10.4 (FF)
+     - n/a
+     - 0
+     - spares: 124.4, 106.9, 133.6, 103.3 um2
+   * - `release-1.7 <release_1_7.rst>`_
+     - a53038f
+     - both grades, both levels, with spares
+     - release 1.7: clean ``make signoff`` at a53038f: 25 of 27 steps pass; SIGNOFF PASS at all four levels, also in the four release runs; the same spare coverage misses; ``make handoff`` with DEF passes its view checks
      - 1.1 GHz: +18.6 partition, +5.4 top; 1.2 GHz: +18.4, +19.3
      - 0
      - 1.1 GHz: +9.6, +11.4; 1.2 GHz: +5.4, +10.4 (FF)

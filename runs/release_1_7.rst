@@ -6,11 +6,20 @@ that a later functional fix can be made in the metal and via layers alone
 (specification, section "Spare cells"). No cell of release 1.6 moved, and
 no wire of its routed layouts changed.
 
-Release 1.7 is commit d6ad2ce. One clean ``make signoff THREADS=8`` ran
+Release 1.7 is commit a53038f. One clean ``make signoff THREADS=8`` ran
 there, then ``signoff run --release`` on ``dwu_part``, ``dwu_top_spare``,
-``dwu_part_1200`` and ``dwu_top_1200``, and ``make handoff`` for both grades
-(section "Release run at d6ad2ce"). The release runs had not finished when
-this record was written.
+``dwu_part_1200`` and ``dwu_top_1200``, ``make handoff`` for both grades and
+CI alone on the machine (section "Release run at a53038f"). All four
+release runs say SIGNOFF PASS, with every figure equal to the clean run's.
+The release misses our own spare coverage check at one level of each grade
+(``signoff/pending``).
+
+A first release run at d6ad2ce passed the same way (section "First release
+run at d6ad2ce"), but its hand-off folders held no DEF of either level,
+which a metal-only fix on the spares starts from. Commit 9543f8b adds each
+level's DEF to the hand-off, f6c20d7 streams the trial's layouts to GDS and
+a53038f records the trial's layout checks; none of them changes a file that
+a step of ``make signoff`` reads.
 
 The spare stage
 ---------------
@@ -80,7 +89,7 @@ at 52c5686 and again in the release run.
      - 20.30 um
 
 At the tops the plan's 58 clusters leave cells about 23 um away, so the tops
-take 76 grid clusters and go over the area budget, and we kept the reach.
+take 76 grid clusters for the reach and go over the area budget.
 At the 1.1 GHz partition and the 1.2 GHz top no cell may move and the
 routed layout has no clear site for a scan flop near enough. Both misses
 stand in ``signoff/pending`` (``spare_coverage_part``,
@@ -104,33 +113,42 @@ leaves fill out, so the fill taken out under the top's spares (627 cells at
 1.1 GHz, 617 at 1.2 GHz) is listed by name in ``runs/spare_fill_top.txt``
 and ``runs/spare_fill_top_1200.txt``.
 
-Release run at d6ad2ce
+Release run at a53038f
 ----------------------
 
-One ``make signoff THREADS=8`` ran from a fresh clone of commit d6ad2ce
+One ``make signoff THREADS=8`` ran from a fresh clone of commit a53038f
 with an empty ``build/`` and an empty ``HOME``, on the machine of release
-1.6's run (15 cores, 47 GiB). Its first 25 minutes ran beside CI at
-66b32d6. The step count closed at 25 passed and 2 failed in 74 minutes::
+1.6's run (15 cores, 47 GiB), on 24 December 2026 from 16:39 UTC. The
+release runs of the 1.1 GHz grade ran beside its 1.2 GHz steps from 17:19
+UTC, which slowed those. The step count closed at 25 passed and 2 failed in
+82 minutes::
 
-   flow_part                    PASS                2.3 min
-   spare_top                    PASS                3.2 min
-   scan_top                     PASS                2.1 min
-   signoff_part                 PASS               11.0 min
-   signoff_top                  PASS               13.9 min
+   flow_part                    PASS                2.1 min
+   flow_top                     PASS                1.9 min
+   eco                          PASS                1.4 min
+   status_eco                   PASS                1.1 min
+   spare_top                    PASS                2.7 min
+   scan_top                     PASS                0.8 min
+   signoff_part                 PASS                8.3 min
+   signoff_top                  PASS               11.6 min
    checks                       PASS                0.8 min
    spare_coverage               FAIL (exit 2)       0.1 min
    chains_final                 PASS                0.1 min
    port_budgets                 PASS                0.3 min
-   signoff_part_1200            PASS                9.7 min
-   signoff_top_1200             PASS               14.8 min
-   checks_1200                  PASS                0.9 min
+   flow_part_1200               PASS                3.1 min
+   flow_top_1200                PASS                4.9 min
+   scan_top_1200                PASS                2.2 min
+   signoff_part_1200            PASS               14.3 min
+   signoff_top_1200             PASS               24.0 min
+   checks_1200                  PASS                0.8 min
    spare_coverage_1200          FAIL (exit 2)       0.1 min
    chains_final_1200            PASS                0.1 min
    port_budgets_1200            PASS                0.3 min
    25 passed, 2 failed
 
-The last lines of the four sign-off runs (``lock`` has nothing to compare in
-a clone; in the work tree it passes)::
+(Steps under 0.1 minutes and ``enable_1200`` and ``equiv_1200``, all
+passing, are left out here.) The last lines of the four sign-off steps
+(``lock`` has nothing to compare in a clone; in the work tree it passes)::
 
    SIGNOFF PASS dwu_part: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    SIGNOFF PASS dwu_top: 30 passed; not applicable: lock, antenna, rebuilt, faults
@@ -145,25 +163,77 @@ The two failing steps are the spare coverage misses::
 Our own checks passed 64 of 64 at each grade, the port budgets with 7.1 ps
 and 4.9 ps of least headroom, and the chain checks on the final layouts with
 108 and 116 spare flops left out at the partitions and 88 and 85 at the
-tops. The four final DEFs of the clone equal those of the work tree, on
-which the first sign-off runs, ``make handoff`` (7 of 7 view checks at each
-grade, the top's LEF and pin order files byte for byte release 1.6's) and
-the trial ran.
+tops. Every ``RESULT`` line of the checks, coverage, chain, budget and
+``enable_1200`` steps, the four sign-off figures lines and the four final
+DEFs equal those of the first release run at d6ad2ce and of the work tree.
 
-CI (``.ci/run`` from a fresh clone with an empty ``HOME``) passed 47 of 47
-steps in 34.4 minutes at 66b32d6, beside this run. That commit differs from
-d6ad2ce only in the steps of ``make signoff``, which CI does not run. CI was
-not run alone on this machine for this release.
+``signoff run --release`` ran on the four configurations in the same clone,
+``dwu_part`` and then ``dwu_top_spare.toml`` from 17:19 UTC, beside the clean
+run's 1.2 GHz steps, and ``dwu_part_1200`` and then ``dwu_top_1200`` from
+18:01 UTC, after it::
 
-``signoff run --release`` on the four configurations was started in the
-clone after the clean run and had not finished when this record was written,
-so the release runs of 1.7 are not recorded here; they stand open.
+   SIGNOFF PASS dwu_part: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dwu_top: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF PASS dwu_part_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dwu_top_1200: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+They took 15.8, 23.9, 9.9 and 11.6 minutes. From the 1.2 GHz top's run::
+
+   PASS  frozen       7 of 7 items passed, 115 s
+   PASS  lvs          7 of 7 items passed, 410 s
+   PASS  routing      6 of 6 items passed, 427 s
+   PASS  ir           2 of 2 items passed, 470 s
+   PASS  drc          3 of 3 items passed, 696 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: ... cell_area_um2=5605 wire_length_um=5.0069e+05 power_mw=353.61 period_ns=0.833 setup_slack_ns=0.019284 hold_slack_ns=0.010412 ...
+
+Each figures line equals that of the clean run's sign-off step at the same
+level.
+
+``make handoff`` ran in the clone at 18:01 UTC, beside the 1.2 GHz release
+runs, and took 82 seconds. It passed 7 of 7 view checks at each grade. The
+hand-off folders hold each level's DEF, equal to the final DEF that sign-off
+read, with the spares (972 and 888 at 1.1 GHz, 1,044 and 858 at 1.2 GHz,
+with their tie nets), beside the netlist, SPEF and GDS. The top's and the
+partition's LEF and the pin order files equal those of the first release
+run, which are release 1.6's byte for byte.
+
+CI (``.ci/run`` from a fresh clone of a53038f with an empty ``HOME``, alone on
+the machine) was started at 18:24 UTC, after the release runs; its result
+was not in when this was written.
+
+First release run at d6ad2ce
+----------------------------
+
+One ``make signoff THREADS=8`` ran from a fresh clone of d6ad2ce with an
+empty ``build/`` and an empty ``HOME`` on this machine, its first 25 minutes
+beside CI at 66b32d6 (47 of 47 steps in 34.4 minutes). It closed at 25
+passed and 2 failed in 74 minutes, the failures being the two spare
+coverage misses (29.40 and 22.55 um), with SIGNOFF PASS at all four levels
+(29, 30, 29 and 30 passed), our own checks 64 of 64 at each grade, the port
+budgets with 7.1 and 4.9 ps of least headroom, and the chain checks on the
+final layouts passing with 108 and 116 spare flops left out at the
+partitions and 88 and 85 at the tops.
+
+``signoff run --release`` ran on the four configurations in the same clone
+on 24 December 2026 from 15:02 UTC, the partition of each grade before its
+top and the two grades side by side, with the trial's four GDS streams
+beside them from the 3rd to the 7th minute. All four said SIGNOFF PASS,
+each with the figures line of the clean run's sign-off step at its level,
+in 13.0, 23.2, 15.0 and 23.2 minutes (``dwu_part``, ``dwu_top`` on
+``dwu_top_spare``, ``dwu_part_1200``, ``dwu_top_1200``).
+
+``make handoff`` in the clone then took 88 seconds and passed 7 of 7 view
+checks at each grade. The LEF and pin order files were byte for byte release
+1.6's at both grades, and the netlists held the spares (``dwu_top.v`` names
+1,960 ``spare_`` objects at 1.1 GHz and 1,894 at 1.2 GHz). The folders held
+no DEF, which is why the release moved to a53038f.
 
 Before and after
 ----------------
 
 Release 1.6 is the clean run at 4dbf398, release 1.7 the clean run at
-d6ad2ce.
+a53038f (whose figures equal those of the first release run at d6ad2ce).
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +305,15 @@ What failed or went unchecked
   where taking out one cluster failed the check (27.89 and 33.56 um).
 * The tops' spare area is 1.9% to 2.0%, over the plan's 1.5%.
 * The trial metal-only ECO (record "Trial metal-only ECO on the spare
-  cells") ran once in the work tree and is not part of ``make signoff``. It
-  wrote no GDS, so DRC and LVS of the trial were not run.
+  cells") ran once in the work tree and is not part of ``make signoff``.
+  The sign-off ``equiv``, ``lvs`` and ``drc`` passed on its GDS, but
+  ``drc`` samples windows, and no draw held the 1.2 GHz partition's edit.
+* A clean run at f6c20d7, which differs from a53038f only in the trial's
+  record, stopped after 38 minutes when the build
+  disk filled with the folders of earlier clones (``No space left on
+  device`` in the top's sign-off step and the 1.2 GHz flow). Those folders
+  were removed, and the run recorded here started from an empty clone of
+  a53038f.
 * The kit's technology LEF has no antenna rules, so the sign-off antenna
   check is not applicable and a layer jump for antennas was never tried.
 * A functional metal-only fix with a patch and equivalence against it is the

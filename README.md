@@ -17,58 +17,58 @@ The routed 1.1 GHz top from the clean run of release 1.6 at 4dbf398
 
 ## Release
 
-**Release 1.7 is commit d6ad2ce. It adds spare clusters to every level of
-both grades. The sign-off command says SIGNOFF PASS at every level of both
-grades, but neither grade is fully signed off: our spare coverage check
-misses its 20 um reach at one level of each grade, and the four release runs
-had not finished when this was written.**
+**Release 1.7 is commit a53038f. It adds spare clusters to every level of
+both grades for later metal-only fixes. The sign-off command says SIGNOFF
+PASS at every level of both grades, in the clean run and in the four release
+runs, but neither grade is fully signed off: our spare coverage check misses
+the plan's 20 um reach at one level of each grade.**
 
-| Grade | Core clock | Signed off | Clean run of release 1.7 at d6ad2ce |
+| Grade | Core clock | Signed off | Release 1.7 at a53038f |
 |---|---|---|---|
-| 1.1 GHz | 0.909 ns | no: spare coverage 29.40 um at the partition (`spare_coverage_part`) | SIGNOFF PASS for `dwu_part` (29 passed) and the released top on `signoff/dwu_top_spare.toml` (30 passed), own checks 64 of 64, port budgets passing, chain checks on the final layouts passing |
-| 1.2 GHz | 0.833 ns | no: spare coverage 22.55 um at the top (`spare_coverage_top_1200`) | SIGNOFF PASS for `dwu_part_1200` (29 passed) and `dwu_top_1200` (30 passed), own checks 64 of 64, port budgets passing, chain checks on the final layouts passing |
+| 1.1 GHz | 0.909 ns | no: spare coverage 29.40 um at the partition (`spare_coverage_part`) | SIGNOFF PASS for `dwu_part` (29 passed) and the released top on `signoff/dwu_top_spare.toml` (30 passed), in the clean run and with `--release`; own checks 64 of 64, port budgets and chain checks on the final layouts passing |
+| 1.2 GHz | 0.833 ns | no: spare coverage 22.55 um at the top (`spare_coverage_top_1200`) | SIGNOFF PASS for `dwu_part_1200` (29 passed) and `dwu_top_1200` (30 passed), in the clean run and with `--release`; own checks 64 of 64, port budgets and chain checks on the final layouts passing |
 
-The clean `make signoff THREADS=8` at d6ad2ce ran from an empty `build/` and
-`HOME` and passed 25 of 27 steps in 74 minutes (record "Release 1.7
-sign-off"); the two failing steps are the spare coverage misses. No cell or
-wire of release 1.6 moved: the frozen checks show only the spares and their
-tie nets added. The rows below are release 1.6's clean run at 4dbf398, and
-release 1.7's record gives the before-and-after table (timing, drop and
-power within noise). Every release is in the [release notes](doc/release_notes.rst).
+The clean `make signoff THREADS=8` at a53038f ran from an empty `build/` and
+`HOME` and passed 25 of 27 steps in 82 minutes (record "Release 1.7 sign-off"); the two
+failing steps are the spare coverage misses. `make handoff` passed its view
+checks at both grades, and CI ran alone on the machine (record). No cell or wire of release
+1.6 moved: the frozen checks show only the spares and their tie nets added,
+and timing, drop and power stay within noise of release 1.6's (record,
+section "Before and after"). Every release is in the [release
+notes](doc/release_notes.rst).
 Pictures of each level with its spare clusters marked are in
 `doc/images/spares_*.png` (`make spare-pictures`).
 
 ## Targets and results
 
-Both result columns come from the clean run of release 1.6 at 4dbf398
-(record "Release 1.6 sign-off"). The run table and the records are in
-[runs/](runs/README.rst), and each level's sign-off figures in
-`runs/signoff.csv`. The run's layout, timing, power and drop figures equal
-those of release 1.5's clean run at 281b7c2 at both grades, and at 1.1 GHz
-those of release 1.4's at c250bfb. The grade's coverage, mutant and
-gate-level figures are new in release 1.6, since release 1.5's bench failed
-there.
+Both result columns come from the clean run of release 1.7 at a53038f
+(record "Release 1.7 sign-off", which compares them with release 1.6's). The
+run table and the records are in [runs/](runs/README.rst), and each level's
+sign-off figures in `runs/signoff.csv`. The spare rows are the plan's
+(specification, section "Spare cells").
 
-| Target | Specification | 1.1 GHz (0.909 ns), clean run of release 1.6 at 4dbf398 | 1.2 GHz (0.833 ns), clean run of release 1.6 at 4dbf398 | Check |
+| Target | Specification | 1.1 GHz (0.909 ns), clean run of release 1.7 at a53038f | 1.2 GHz (0.833 ns), clean run of release 1.7 at a53038f | Check |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | the grade's period | setup +18.6 ps partition, +6.1 ps top, +9.0 ps flat | setup +18.4 ps partition, +18.4 ps top, +17.6 ps flat | sign-off slack, `make flat-timing` |
-| Hold, FF | 0 | +9.6 ps partition, +11.4 ps top, +9.6 ps flat | +5.4 ps partition, +10.5 ps top, +5.4 ps flat | sign-off slack, `make flat-timing` |
-| Core clock, TT (flat) | the grade's period | setup +158.4 ps, hold +19.2 ps | setup +134.9 ps, hold +11.4 ps | `make flat-timing` |
+| Core clock, SS 0.63 V 100 C | the grade's period | setup +18.6 ps partition, +5.4 ps top, +7.1 ps flat | setup +18.4 ps partition, +19.3 ps top, +17.6 ps flat | sign-off slack, `make flat-timing` |
+| Hold, FF | 0 | +9.6 ps partition, +11.4 ps top, +9.6 ps flat | +5.4 ps partition, +10.4 ps top, +5.4 ps flat | sign-off slack, `make flat-timing` |
+| Core clock, TT (flat) | the grade's period | setup +158.3 ps, hold +19.2 ps | setup +134.7 ps, hold +11.4 ps | `make flat-timing` |
 | Fabric clock | 2.0 ns | met | met | top sign-off slack |
 | Throughput | 1024/`LANES` = 128 cycles a token | 128 (`+test=workload`) | 128 (`+test=workload`) | sign-off bench |
 | Activation port register to buffer write | at most 6 cycles, equal at all four | 4 at all four | 4 at all four | `make latency` |
 | Accumulator read to east port register | at most 7 cycles | 6 with `drain_ready` high, 7 through the drain FIFO | 7 | `make latency` |
-| Core skew across both levels | 120 ps | 36.5 ps SS, 39.2 ps TT, 43.9 ps FF (flat) | 55.2 ps SS, 58.8 ps TT, 61.5 ps FF (flat) | `make flat-timing` |
+| Core skew across both levels | 120 ps | 36.5 ps SS, 39.2 ps TT, 43.9 ps FF (flat) | 55.2 ps SS, 58.9 ps TT, 61.5 ps FF (flat) | `make flat-timing` |
 | Port registers from their mean | 5% of the period | west 5.6 ps, east 5.6 ps (flat, SS) | west 9.8 ps, east 11.7 ps (flat, SS) | `make flat-timing` |
-| Partition port budgets | every context within its group's budget | all four contexts pass, 7.2 ps least headroom | all four contexts pass, 4.9 ps least headroom (the grade's budgets) | `make port-budgets` |
-| Scan enable, last shift edge to capture (shift, 10 ns) | changed 0 to 4.0 ns after the mean clock arrival, with setup before capture and after hold at every `SE` pin | setup +4,879.5 ps; hold +64.6 ps SS, +10.7 ps FF | setup +4,920.3 ps; hold +81.3 ps SS, +17.8 ps FF; top alone +43.6 ps at FF against 27.3 ps | `make flat-timing`, `make enable-top-alone` |
-| Static IR drop, partition share | 1.0% | 0.94% VDD, 0.64% VSS | 0.86% VDD, 0.77% VSS | partition sign-off ir |
+| Partition port budgets | every context within its group's budget | all four contexts pass, 7.1 ps least headroom | all four contexts pass, 4.9 ps least headroom (the grade's budgets) | `make port-budgets` |
+| Scan enable, last shift edge to capture (shift, 10 ns) | changed 0 to 4.0 ns after the mean clock arrival, with setup before capture and after hold at every `SE` pin | setup +4,877.7 ps; hold +62.8 ps SS, +11.3 ps FF | setup +4,920.9 ps; hold +82.1 ps SS, +17.8 ps FF; top alone +43.6 ps at FF against 27.3 ps | `make flat-timing`, `make enable-top-alone` |
+| Static IR drop, partition share | 1.0% | 0.94% VDD, 0.64% VSS | 0.86% VDD, 0.73% VSS | partition sign-off ir |
 | Static IR drop, top share | 2.0% | 1.57% VDD, 1.81% VSS | 1.71% VDD, 1.97% VSS | top sign-off ir |
-| Static IR drop, both levels | 3% per rail | 2.51% VDD, 2.46% VSS | 2.56% VDD, 2.74% VSS | `make ir-sum` |
-| Power on the workload | (no limit) | 78.21 mW partition, 324.38 mW top | 85.05 mW partition, 353.56 mW top | sign-off power, `make ir-sum` |
-| SLVT share | at most 35% | 0% at both levels | 6.4% partition, 15.2% top | `make vt-share` |
+| Static IR drop, both levels | 3% per rail | 2.51% VDD, 2.46% VSS | 2.56% VDD, 2.71% VSS | `make ir-sum` |
+| Power on the workload | (no limit) | 78.21 mW partition, 324.39 mW top | 85.06 mW partition, 353.61 mW top | sign-off power, `make ir-sum` |
+| SLVT share | at most 35% | 0% at both levels | 8.0% partition, 16.8% top (the spare gates are SLVT) | `make vt-share` |
 | Partition starting utilization | 63% | 63.8% at the floorplan | 64.4% at the floorplan | `make utilization` |
-| Cells | 140,000 partition, 60,000 top (ceilings) | 42,118 partition, 15,671 top | 42,647 partition, 15,304 top | sign-off size |
+| Cells | 140,000 partition, 60,000 top (ceilings) | 42,118 partition, 15,671 top synthesized; the layout adds 972 and 888 spares | 42,647 partition, 15,304 top synthesized; the layout adds 1,044 and 858 spares | sign-off size, `make spare-coverage` |
+| Spare reach | every standard cell within about 20 um of a cluster holding every type | 29.40 um partition (miss, `spare_coverage_part`), 19.98 um top | 19.84 um partition, 22.55 um top (miss, `spare_coverage_top_1200`) | `make spare-coverage` |
+| Spare area | about 1.5% of each level's standard-cell area | 1.49% partition, 1.99% top | 1.62% partition, 1.88% top | `make spare-coverage` |
 | Outline | 14,580 um2 partition, 82,313 um2 top | die 574.128 x 143.370 um, partition 281.232 x 51.840 um | the same outline, pins and pin order | sign-off goals, `make handoff` |
 | Bench at the grade's period | every run passes | 11 of 11 | 11 of 11 | sign-off bench |
 | Code coverage of the bench | at least 90% of lines and of branches | lines 99.1% partition, 99.4% top; branches 99.0%, 99.4% | the same | sign-off coverage |
@@ -138,9 +138,7 @@ and the equivalence of both last netlists with the patched RTL.
 ## Open
 
 * Spare coverage misses the plan's 20 um at the 1.1 GHz partition (29.40 um, no clear site for a scan flop within 26.57 um of some cells) and the 1.2 GHz top (22.55 um, bound 20.30 um), with no cell allowed to move. The tops' spare area is 1.9% to 2.0% against about 1.5%.
-* The four `signoff run --release` runs of release 1.7 and its clean-clone `make handoff` were not finished; `make handoff` passed 7 of 7 view checks per grade in the work tree on byte-equal layouts. CI was run beside the clean run only (34.4 minutes at 66b32d6).
-`signoff/pending` lists the sign-off command's items under keys with a colon
-(none) and our own checks' misses under the name of their check.
+* The trial metal-only ECO (`make spare-trial`) ran once, outside CI and `make signoff`. The sign-off `drc` samples windows, and no draw held the 1.2 GHz partition's edit (record "Trial metal-only ECO on the spare cells"). The kit has no antenna rules, so a layer jump was never tried.
 
 * The register files' timing and power rest on a typical-only model and are estimates.
 * Six mutants that the command's draw of release 1.0 counted as survivors are caught only by unit benches (record "Mutant survivors of release 1.0"). The draws of release 1.6 leave three at each level of both grades, all among those six (3, 6 and 96 at the partition, 13, 25 and 94 at the top).
@@ -148,9 +146,12 @@ and the equivalence of both last netlists with the patched RTL.
 * The fill under the ECOs' new cells is re-laid, and the frozen check counts no fill.
 * `make bench-sweep` (`bench_sweep`) fails at 0.950 ns, where the special case's `ERROR[1]` sweep never meets the flag in its clearing cycle. The second NaN token's flag arrives one `hclk` edge later than the first's, and the sweep aims every later write at the first token's edge. Release 1.5's bench misses it the same way, neither grade runs at 0.950 ns, and the stimulus is left as it is.
 * The bench's guard tells callers apart by the state of the slots, because the command's bench build does not compile `process::self()` in this bench. A caller that fills a slot without taking the bus while no one holds it is not caught.
-* The grade partition's grid and clock leaf-buffer placement are release 1.4's. Its drop peaks in the top rows of the channels between the register files, where the core's M5 straps stop at the macros' halo and the row ends are fed from one side (0.86% VDD and 0.77% VSS against 1.0% in the release run). Our estimate on the first placed layout had read 1.02% and 1.08%.
+* The grade partition's grid and clock leaf-buffer placement are release 1.4's. Its drop peaks in the top rows of the channels between the register files, where the core's M5 straps stop at the macros' halo and the row ends are fed from one side (0.86% VDD and 0.73% VSS against 1.0% in release 1.7's clean run). Our estimate on the first placed layout had read 1.02% and 1.08%.
 * The grade's partition port budgets rest on three builds of one flow, between which the top's contexts moved by up to 82 ps (record "Partition port budgets of the 1.2 GHz grade").
 * CI meets its 30-minute aim only alone. On the machine of the release runs it took 26.0 minutes alone at 4dbf398 (record "Release 1.6 sign-off"), and 22.5 minutes alone and 32.1 beside `make signoff` at 281b7c2 (record "Release 1.5 sign-off"). On an earlier build machine its 42 steps took 64 and 66 minutes beside `make signoff` at 3c87d9b and a1d0dbf. The longest steps are both grades' flows side by side (5.3 minutes at 4dbf398) and the command's function checks (1.9 to 4.2 minutes each).
+
+`signoff/pending` lists the sign-off command's items under keys with a colon
+(none) and our own checks' misses under the name of their check.
 
 ## Layout of the repository
 
