@@ -198,9 +198,11 @@ with their tie nets), beside the netlist, SPEF and GDS. The top's and the
 partition's LEF and the pin order files equal those of the first release
 run, which are release 1.6's byte for byte.
 
-CI (``.ci/run`` from a fresh clone of a53038f with an empty ``HOME``, alone on
-the machine) was started at 18:24 UTC, after the release runs; its result
-was not in when this was written.
+CI (``.ci/run`` from a fresh clone of a53038f with an empty ``HOME``) ran
+alone on the machine from 18:24 UTC, after the release runs, and passed 47
+of 47 steps in 28.8 minutes. Its longest steps were both grades' flows side
+by side (6.4 minutes) and the function checks of the top and of the patched
+copy (3.9 minutes each).
 
 First release run at d6ad2ce
 ----------------------------

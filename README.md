@@ -31,7 +31,8 @@ the plan's 20 um reach at one level of each grade.**
 The clean `make signoff THREADS=8` at a53038f ran from an empty `build/` and
 `HOME` and passed 25 of 27 steps in 82 minutes (record "Release 1.7 sign-off"); the two
 failing steps are the spare coverage misses. `make handoff` passed its view
-checks at both grades, and CI ran alone on the machine (record). No cell or wire of release
+checks at both grades, and CI alone on the machine passed 47 of 47 steps in 28.8
+minutes. No cell or wire of release
 1.6 moved: the frozen checks show only the spares and their tie nets added,
 and timing, drop and power stay within noise of release 1.6's (record,
 section "Before and after"). Every release is in the [release
@@ -148,7 +149,7 @@ and the equivalence of both last netlists with the patched RTL.
 * The bench's guard tells callers apart by the state of the slots, because the command's bench build does not compile `process::self()` in this bench. A caller that fills a slot without taking the bus while no one holds it is not caught.
 * The grade partition's grid and clock leaf-buffer placement are release 1.4's. Its drop peaks in the top rows of the channels between the register files, where the core's M5 straps stop at the macros' halo and the row ends are fed from one side (0.86% VDD and 0.73% VSS against 1.0% in release 1.7's clean run). Our estimate on the first placed layout had read 1.02% and 1.08%.
 * The grade's partition port budgets rest on three builds of one flow, between which the top's contexts moved by up to 82 ps (record "Partition port budgets of the 1.2 GHz grade").
-* CI meets its 30-minute aim only alone. On the machine of the release runs it took 26.0 minutes alone at 4dbf398 (record "Release 1.6 sign-off"), and 22.5 minutes alone and 32.1 beside `make signoff` at 281b7c2 (record "Release 1.5 sign-off"). On an earlier build machine its 42 steps took 64 and 66 minutes beside `make signoff` at 3c87d9b and a1d0dbf. The longest steps are both grades' flows side by side (5.3 minutes at 4dbf398) and the command's function checks (1.9 to 4.2 minutes each).
+* CI meets its 30-minute aim only alone. On the machine of the release runs it took 28.8 minutes alone at a53038f (record "Release 1.7 sign-off"), 34.4 beside `make signoff` at 66b32d6, 26.0 alone at 4dbf398 (record "Release 1.6 sign-off"), and 22.5 minutes alone and 32.1 beside `make signoff` at 281b7c2 (record "Release 1.5 sign-off"). On an earlier build machine its 42 steps took 64 and 66 minutes beside `make signoff` at 3c87d9b and a1d0dbf. The longest steps are both grades' flows side by side (6.4 minutes at a53038f) and the command's function checks (1.9 to 4.2 minutes each).
 
 `signoff/pending` lists the sign-off command's items under keys with a colon
 (none) and our own checks' misses under the name of their check.
