@@ -111,7 +111,7 @@ module dwu_ahb_regs (
     if (phase_live & ~phase_write & ~phase_error) begin
       case (phase_index)
         CTRL:    ahb_hrdata = {31'd0, mode};
-        STATUS:  ahb_hrdata = {29'd0, busy, clear_pending, core_ready};
+        STATUS:  ahb_hrdata = {28'd0, |error_flags, busy, clear_pending, core_ready};
         TILES:   ahb_hrdata = {16'd0, tiles};
         TOKENS:  ahb_hrdata = tokens;
         ERROR:   ahb_hrdata = {29'd0, error_flags};

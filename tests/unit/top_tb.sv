@@ -296,6 +296,112 @@ module top_tb;
     end while (!ready);
   endtask
 
+  // BURSTS
+  // Transfers 0 to count-1 back to back, each address phase overlapping the
+  // data phase before it.
+  localparam int BURST_MAX = 8;
+  logic        burst_write [BURST_MAX];
+  logic [11:0] burst_address [BURST_MAX];
+  logic [31:0] burst_wdata [BURST_MAX];
+  logic [31:0] burst_rdata [BURST_MAX];
+  logic        burst_resp [BURST_MAX];
+  realtime     burst_end [BURST_MAX];
+
+  function automatic void set_burst(int index, logic write, logic [11:0] address, logic [31:0] wdata = '0);
+    burst_write[index] = write;
+    burst_address[index] = address;
+    burst_wdata[index] = wdata;
+  endfunction
+
+  task automatic ahb_burst(int count);
+    bit ready;
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= burst_write[0];
+    ahb_haddr <= burst_address[0];
+    ahb_hsize <= 3'd2;
+    do bus_edge(ready); while (!ready);
+    for (int i = 0; i < count; i++) begin
+      #0.1;
+      if (i + 1 < count) begin
+        ahb_hwrite <= burst_write[i + 1];
+        ahb_haddr <= burst_address[i + 1];
+      end else begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+      end
+      ahb_hwdata <= burst_wdata[i];
+      burst_resp[i] = 1'b0;
+      do begin
+        @(negedge hclk);
+        ready = ahb_hready;
+        burst_resp[i] |= ahb_hresp;
+        burst_rdata[i] = ahb_hrdata;
+        @(posedge hclk);
+      end while (!ready);
+      burst_end[i] = $realtime;
+      if (burst_resp[i] != (burst_address[i][11:2] > 10'd6 || burst_address[i][1:0] != 2'b00)) begin
+        fail($sformatf("transfer %0d of a burst, to %h, got response %b", i, burst_address[i], burst_resp[i]));
+      end
+    end
+  endtask
+
+  function automatic bit burst_read(int index, logic [11:0] address);
+    return index >= 0 && index < BURST_MAX && !burst_write[index] && burst_address[index] == address;
+  endfunction
+
+  // Flags only rise between two reads, so an ERROR read just before a STATUS
+  // read with a flag set needs STATUS[3] at 1, and one just after with no
+  // flag set needs it at 0.
+  function automatic void check_burst_status(int count, logic [2:0] flags, string what);
+    for (int i = 0; i < count; i++) begin
+      if (burst_read(i, ERROR) && (burst_rdata[i] & ~{29'd0, flags}) != 0) begin
+        fail($sformatf("%s: ERROR read %0d gave %h, expected bits %h at most", what, i, burst_rdata[i], flags));
+      end
+      if (!burst_read(i, STATUS)) begin
+        continue;
+      end
+      if (burst_read(i - 1, ERROR) && burst_rdata[i - 1] != 0 && burst_rdata[i][3] !== 1'b1) begin
+        fail($sformatf("%s: STATUS read %0d gave %h after ERROR read %h", what, i, burst_rdata[i], burst_rdata[i - 1]));
+      end
+      if (i + 1 < count && burst_read(i + 1, ERROR) && burst_rdata[i + 1] == 0 && burst_rdata[i][3] !== 1'b0) begin
+        fail($sformatf("%s: STATUS read %0d gave %h before ERROR read %h", what, i, burst_rdata[i],
+                       burst_rdata[i + 1]));
+      end
+    end
+  endfunction
+
+  // ERROR, STATUS and ERROR back to back with no flag on its way.
+  task automatic expect_error_status(logic [2:0] flags);
+    set_burst(0, 1'b0, ERROR);
+    set_burst(1, 1'b0, STATUS);
+    set_burst(2, 1'b0, ERROR);
+    ahb_burst(3);
+    if (burst_rdata[0] !== {29'd0, flags} || burst_rdata[2] !== {29'd0, flags}) begin
+      fail($sformatf("ERROR reads %h and %h around a STATUS read, expected %h", burst_rdata[0], burst_rdata[2], flags));
+    end
+    if (burst_rdata[1][3] !== (flags != 0)) begin
+      fail($sformatf("STATUS reads %h with ERROR %h", burst_rdata[1], flags));
+    end
+  endtask
+
+  // A write-1-to-clear of ERROR, then STATUS in the next transfer.
+  task automatic clear_error_status(logic [2:0] clear, logic [2:0] flags);
+    set_burst(0, 1'b1, ERROR, {29'd0, clear});
+    set_burst(1, 1'b0, STATUS);
+    set_burst(2, 1'b0, ERROR);
+    ahb_burst(3);
+    if (burst_rdata[1][3] !== (flags != 0)) begin
+      fail($sformatf("STATUS read right after writing %h to ERROR gave %h, expected error %b", clear, burst_rdata[1],
+                     flags != 0));
+    end
+    if (burst_rdata[2] !== {29'd0, flags}) begin
+      fail($sformatf("ERROR reads %h after writing %h to it, expected %h", burst_rdata[2], clear, flags));
+    end
+  endtask
+
   task automatic wait_drained(int tiles);
     int waited = 0;
     while (tile_beats[tiles - 1] < 1024 && waited < 20000) begin
@@ -361,7 +467,7 @@ module top_tb;
     logic        resp;
     start(1);
     ahb_expect(ID, 32'hFFFF_FFFF, 32'h4457_5501);
-    ahb_expect(STATUS, 32'h7, 32'h1);
+    ahb_expect(STATUS, 32'hF, 32'h1);
 
     // A write reaches the token whose first beat is taken at the fourth clk edge after
     // its data phase. Mode takes effect at a first token, and a clear rides on exactly
@@ -402,8 +508,10 @@ module top_tb;
     end
     repeat (20) @(posedge hclk);
     ahb_expect(ERROR, 32'h7, 32'h7);
+    ahb_expect(STATUS, 32'h8, 32'h8);
     ahb_write(ERROR, 32'h5);
     ahb_expect(ERROR, 32'h7, 32'h2);
+    ahb_expect(STATUS, 32'h8, 32'h8);
     ahb_write(TOKENS, 32'd99);
     ahb_expect(TOKENS, 32'hFFFF_FFFF, 32'd5);
   endtask
@@ -438,7 +546,7 @@ module top_tb;
     end
     ahb_write(CMD, 32'd1);
     repeat (20) @(posedge hclk);
-    ahb_expect(STATUS, 32'h3, 32'h2);
+    ahb_expect(STATUS, 32'hB, 32'h2);
     @(posedge clk);
     #0.3;
     rst_n <= 1'b1;
@@ -564,6 +672,185 @@ module top_tb;
     ahb_expect(TILES, 32'hFFFF, 32'd1);
   endtask
 
+  // ERROR BIT OF STATUS
+  // One core event a token: a misplaced act_last on beat 0 for ERROR[0], a NaN
+  // gradient beat for ERROR[1].
+  localparam int SWEEP_OFFSETS = 16;
+  localparam int SWEEP_LEAD = 6;
+  localparam int SWEEP_WRITE = 4;
+
+  task automatic send_error_token(int flag);
+    fork
+      send_act_token(1'b0, flag == 0 ? 0 : -1);
+      send_grad_token(flag == 1);
+    join
+  endtask
+
+  // A burst reads ERROR in every cycle, with a write clearing the flag in its
+  // fifth cycle. The event starts up to six hclk cycles ahead of the burst,
+  // and one cycle later for each offset.
+  // The ERROR read right after the write shows the flag only if it was set in
+  // the clearing cycle. The first four passes start a quarter cycle apart, so
+  // that an event near a clock edge cannot skip the clearing cycle in all of
+  // them, and the fifth reads STATUS right after the write.
+  task automatic sweep_flag(int flag);
+    logic [2:0]  mask;
+    int          set_won;
+    int          cleared;
+    int          status_read;
+    logic [31:0] after;
+    logic [31:0] rdata;
+    logic        resp;
+    mask = 3'b001 << flag;
+    set_won = 0;
+    cleared = 0;
+    for (int pass = 0; pass < 5; pass++) begin
+      status_read = pass < 4 ? SWEEP_WRITE + 2 : SWEEP_WRITE + 1;
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+        for (int i = 0; i < BURST_MAX; i++) begin
+          set_burst(i, 1'b0, i == status_read ? STATUS : ERROR);
+        end
+        set_burst(SWEEP_WRITE, 1'b1, ERROR, {29'd0, mask});
+        fork
+          begin
+            repeat (SWEEP_LEAD) @(posedge hclk);
+            ahb_burst(BURST_MAX);
+          end
+          begin
+            repeat (offset) @(posedge hclk);
+            #(0.5 * (pass % 4));
+            send_error_token(flag);
+          end
+        join
+        check_burst_status(BURST_MAX, mask, $sformatf("ERROR[%0d] sweep offset %0d", flag, offset));
+        after = burst_rdata[pass < 4 ? SWEEP_WRITE + 1 : SWEEP_WRITE + 2];
+        if (pass < 4 && (after & mask) != 0) begin
+          set_won++;
+        end else if ((burst_rdata[SWEEP_WRITE - 1] & mask) != 0 && (after & mask) == 0) begin
+          cleared++;
+        end
+        repeat (20) @(posedge hclk);
+        ahb_access(1'b0, ERROR, '0, 3'd2, rdata, resp);
+        if ((rdata & mask) != 0) begin
+          expect_error_status(mask);
+          clear_error_status(mask, 3'b000);
+        end else begin
+          expect_error_status(3'b000);
+        end
+      end
+    end
+    $display("ERROR[%0d] sweep: set in the clearing cycle %0d times, cleared after it was set %0d times",
+             flag, set_won, cleared);
+    if (set_won == 0 || cleared == 0) begin
+      fail($sformatf("ERROR[%0d] sweep met the flag in the clearing cycle %0d times and cleared it %0d times",
+                     flag, set_won, cleared));
+    end
+  endtask
+
+  // STATUS is read in every cycle while hresetn falls and rises again. The
+  // read whose address phase falls in the reset is held, so it is the first
+  // transfer after the reset.
+  task automatic burst_reset(logic [2:0] flags);
+    realtime fall_time;
+    realtime rise_time;
+    int      first_after;
+    expect_error_status(flags);
+    for (int i = 0; i < BURST_MAX; i++) begin
+      set_burst(i, 1'b0, STATUS);
+    end
+    fork
+      ahb_burst(BURST_MAX);
+      begin
+        repeat (3) @(posedge hclk);
+        #0.6;
+        hresetn <= 1'b0;
+        fall_time = $realtime;
+        repeat (6) @(posedge hclk);
+        #0.6;
+        hresetn <= 1'b1;
+        rise_time = $realtime;
+      end
+    join
+    first_after = -1;
+    for (int i = 0; i < BURST_MAX; i++) begin
+      if (burst_end[i] < fall_time && burst_rdata[i][3] !== 1'b1) begin
+        fail($sformatf("STATUS read %0d, before the fabric reset, gave %h with ERROR %h", i, burst_rdata[i], flags));
+      end
+      if (burst_end[i] > rise_time && first_after < 0) begin
+        first_after = i;
+      end
+    end
+    if (first_after < 0) begin
+      fail("no STATUS read of the burst was held through the fabric reset");
+    end else begin
+      // core_ready and busy come through the crossing and are not checked here
+      if ((burst_rdata[first_after] & 32'hFFFF_FFFA) != 0) begin
+        fail($sformatf("first STATUS read after the fabric reset gave %h", burst_rdata[first_after]));
+      end
+      for (int i = first_after + 1; i < BURST_MAX; i++) begin
+        if (burst_rdata[i][3] !== 1'b0) begin
+          fail($sformatf("STATUS read %0d after the fabric reset gave %h", i, burst_rdata[i]));
+        end
+      end
+    end
+    expect_error_status(3'b000);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] rdata;
+    logic        resp;
+    start(1);
+    expect_error_status(3'b000);
+    sweep_flag(0);
+    sweep_flag(1);
+
+    // ERROR[2] is set in the first cycle of an error response, and no write
+    // data phase can share that cycle, so the clearing write comes directly
+    // after the response, then directly before one.
+    set_burst(0, 1'b0, 12'h040);
+    set_burst(1, 1'b1, ERROR, 32'h4);
+    set_burst(2, 1'b0, STATUS);
+    set_burst(3, 1'b0, ERROR);
+    ahb_burst(4);
+    if (burst_rdata[2][3] !== 1'b0 || burst_rdata[3] !== 32'h0) begin
+      fail($sformatf("clearing write right after an error response: STATUS %h, ERROR %h", burst_rdata[2],
+                     burst_rdata[3]));
+    end
+    ahb_access(1'b0, 12'h01C, '0, 3'd2, rdata, resp);
+    expect_error_status(3'b100);
+    set_burst(0, 1'b1, ERROR, 32'h4);
+    set_burst(1, 1'b0, 12'h040);
+    set_burst(2, 1'b0, STATUS);
+    set_burst(3, 1'b0, ERROR);
+    ahb_burst(4);
+    if (burst_rdata[2][3] !== 1'b1 || burst_rdata[3] !== 32'h4) begin
+      fail($sformatf("error response right after a clearing write: STATUS %h, ERROR %h", burst_rdata[2],
+                     burst_rdata[3]));
+    end
+    clear_error_status(3'b100, 3'b000);
+
+    // all three, cleared one at a time
+    send_error_token(0);
+    send_error_token(1);
+    ahb_access(1'b0, 12'h01C, '0, 3'd2, rdata, resp);
+    repeat (20) @(posedge hclk);
+    expect_error_status(3'b111);
+    clear_error_status(3'b001, 3'b110);
+    clear_error_status(3'b100, 3'b010);
+    clear_error_status(3'b010, 3'b000);
+
+    // fabric reset, one flag at a time
+    for (int flag = 0; flag < 3; flag++) begin
+      if (flag < 2) begin
+        send_error_token(flag);
+      end else begin
+        ahb_access(1'b0, 12'h01C, '0, 3'd2, rdata, resp);
+      end
+      repeat (20) @(posedge hclk);
+      burst_reset(3'b001 << flag);
+    end
+  endtask
+
   // Each partition in turn returns its credits late, so that its own counter
   // alone must stop each stream. The stand-in fails a token sent to it with
   // every slot held.
@@ -663,12 +950,14 @@ module top_tb;
       "reset": test_reset();
       "order": test_order();
       "credits": test_credits();
+      "errors": test_errors();
       "all": begin
         test_stream();
         test_regs();
         test_reset();
         test_order();
         test_credits();
+        test_errors();
       end
       default: fail({"unknown test ", test_name});
     endcase
