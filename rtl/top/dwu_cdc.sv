@@ -25,6 +25,13 @@ module dwu_cdc (
   output logic [1:0]  fabric_errors      // one-cycle pulses
 );
 
+  function automatic logic [2:0] gray_next(input logic [2:0] gray);
+    logic [2:0] binary;
+    binary = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+    binary = binary + 3'd1;
+    return binary ^ (binary >> 1);
+  endfunction
+
   // MODE
   dwu_sync #(.WIDTH(1)) u_mode_sync (
     .clk      (clk),
@@ -47,51 +54,97 @@ module dwu_cdc (
   assign mode_taken = (mode_echo == fabric_mode);
 
   // CLEAR COMMAND
-  // Four-phase handshake. The request rises at the CMD write itself, or later while
-  // the mode is still crossing, and the core acknowledges only when it attaches the
-  // clear to a token. A CMD write while a clear is pending merges with it.
-  logic clear_request;
-  logic clear_request_core;
-  logic clear_ack;
-  logic clear_ack_fabric;
+  // Each CMD write steps a Gray count, once the core holds the mode written before
+  // it. The core marks a clear pending on every step that it sees and the next token
+  // takes it, so writes that reach the core before that token share one marker and a
+  // write that reaches it after the take makes a new one.
+  localparam int CLEAR_LIVE_WAIT = 6;
+  localparam int CLEAR_RECENT = 6;
+
+  logic [2:0] clear_count;
+  logic       clear_wanted;
+  logic       clear_step;
+  logic       clear_live;
+  logic [2:0] clear_live_wait;
+  logic [1:0] clear_live_late;
+  logic [2:0] clear_recent;
+  logic       clear_held;
+  logic       clear_held_fabric;
+  logic [2:0] clear_count_core;
+  logic [2:0] clear_count_seen;
+  logic       clear_live_core;
+  logic       clear_new;
+
+  assign clear_step = (fabric_clear_cmd | clear_wanted) & mode_taken & clear_live;
 
   always_ff @(posedge hclk) begin
     if (fabric_rst) begin
-      fabric_clear_pending <= 1'b0;
-      clear_request <= 1'b0;
+      clear_wanted <= 1'b0;
+      clear_live <= 1'b0;
+      clear_live_wait <= '0;
+      clear_recent <= '0;
     end else begin
-      if (fabric_clear_pending) begin
-        fabric_clear_pending <= ~(clear_request & clear_ack_fabric);
-      end else begin
-        fabric_clear_pending <= fabric_clear_cmd;
+      clear_wanted <= (fabric_clear_cmd | clear_wanted) & ~clear_step;
+      clear_live <= (clear_live_wait == 3'(CLEAR_LIVE_WAIT));
+      if (clear_live_wait != 3'(CLEAR_LIVE_WAIT)) begin
+        clear_live_wait <= clear_live_wait + 3'd1;
       end
-      if (clear_request) begin
-        clear_request <= ~clear_ack_fabric;
-      end else begin
-        clear_request <= (fabric_clear_cmd | fabric_clear_pending) & mode_taken & ~clear_ack_fabric;
+      if (clear_step) begin
+        clear_recent <= 3'(CLEAR_RECENT);
+      end else if (clear_recent != '0) begin
+        clear_recent <= clear_recent - 3'd1;
       end
     end
   end
 
-  dwu_sync #(.WIDTH(1)) u_clear_request_sync (
-    .clk      (clk),
-    .data_in  (clear_request),
-    .data_out (clear_request_core)
-  );
-
-  // The acknowledge has no reset. A core reset must neither drop a clear that is still
-  // pending nor raise a delivered one again, and it falls with the request in any case.
-  always_ff @(posedge clk) begin
-    clear_ack <= core_clear_take | (clear_ack & clear_request_core);
+  // A fabric reset drops pending clears by taking clear_live low. The count returns
+  // to zero some cycles later, once the core has stopped looking at it, and
+  // clear_live rises again only after the core has seen the new count.
+  always_ff @(posedge hclk) begin
+    clear_live_late <= {clear_live_late[0], clear_live};
   end
 
-  assign core_clear_pending = clear_request_core & ~clear_ack;
+  always_ff @(posedge hclk) begin
+    if (fabric_rst) begin
+      if (clear_live_late == 2'b00) begin
+        clear_count <= '0;
+      end
+    end else if (clear_step) begin
+      clear_count <= gray_next(clear_count);
+    end
+  end
 
-  dwu_sync #(.WIDTH(1)) u_clear_ack_sync (
-    .clk      (hclk),
-    .data_in  (clear_ack),
-    .data_out (clear_ack_fabric)
+  dwu_sync #(.WIDTH(3)) u_clear_count_sync (
+    .clk      (clk),
+    .data_in  (clear_count),
+    .data_out (clear_count_core)
   );
+
+  dwu_sync #(.WIDTH(1)) u_clear_live_sync (
+    .clk      (clk),
+    .data_in  (clear_live),
+    .data_out (clear_live_core)
+  );
+
+  // The pending marker has no core reset, so a clear survives a core reset and is
+  // carried by the first token after it.
+  assign clear_new = (clear_count_core != clear_count_seen);
+  assign core_clear_pending = clear_live_core & (clear_held | clear_new);
+
+  always_ff @(posedge clk) begin
+    clear_count_seen <= clear_count_core;
+    clear_held <= clear_live_core & ~core_clear_take & (clear_held | clear_new);
+  end
+
+  dwu_sync #(.WIDTH(1)) u_clear_held_sync (
+    .clk      (hclk),
+    .data_in  (clear_held),
+    .data_out (clear_held_fabric)
+  );
+
+  // STATUS shows a write from the CMD write on. The marker's echo takes over once a
+  // step has had time to reach the core and return.
+  assign fabric_clear_pending = clear_wanted | (clear_recent != '0) | (clear_live & clear_held_fabric);
 
   // CORE STATUS AND COUNTS
   // Counts cross in Gray code. A core reset clears them in one step, so the fabric side
@@ -139,21 +192,16 @@ module dwu_cdc (
     assign tokens_binary[i] = ^tokens_gray_held[31:i];
   end
 
+  // Fabric-side copies of core state take no fabric reset, so TILES and TOKENS read
+  // the core's counts through a fabric reset alone.
   always_ff @(posedge hclk) begin
-    if (fabric_rst) begin
-      ready_hold <= 1'b0;
-      tiles_gray_held <= '0;
-      tokens_gray_held <= '0;
-      fabric_tiles <= '0;
-      fabric_tokens <= '0;
-    end else begin
-      ready_hold <= fabric_core_ready;
-      tiles_gray_held <= tiles_gray_fabric;
-      tokens_gray_held <= tokens_gray_fabric;
-      fabric_tiles <= (ready_hold & fabric_core_ready) ? tiles_binary : '0;
-      fabric_tokens <= (ready_hold & fabric_core_ready) ? tokens_binary : '0;
-    end
+    ready_hold <= fabric_core_ready;
+    tiles_gray_held <= tiles_gray_fabric;
+    tokens_gray_held <= tokens_gray_fabric;
+    fabric_tiles <= (ready_hold & fabric_core_ready) ? tiles_binary : '0;
+    fabric_tokens <= (ready_hold & fabric_core_ready) ? tokens_binary : '0;
   end
+
 
   // ERROR EVENTS
   // Events collect in the core and cross as a held word qualified by a four-phase

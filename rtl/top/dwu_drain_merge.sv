@@ -6,6 +6,7 @@ module dwu_drain_merge #(
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_sync,
+  input  logic              rst_late,
   input  logic              scan_en,
 
   // FROM THE FRAME
@@ -189,7 +190,7 @@ module dwu_drain_merge #(
   // The FIFO is bypassed while it is empty, so a beat reaches the port register one
   // cycle after the final merge whenever drain_ready is high. Everything that depends
   // on drain_ready is prepared for both of its values and only selected by it.
-  assign drain_valid = port_valid & ~rst_sync;
+  assign drain_valid = port_valid & ~rst_sync & ~rst_late;
   assign port_take = drain_valid & drain_ready;
   assign port_free = ~port_valid | port_take;
   assign fifo_empty = (fifo_count == '0);

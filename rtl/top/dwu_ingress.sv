@@ -3,6 +3,7 @@ module dwu_ingress (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_sync,
+  input  logic         rst_late,
 
   // ACTIVATION PORT
   input  logic         act_valid,
@@ -79,8 +80,8 @@ module dwu_ingress (
   // PORT HANDSHAKES
   // In reset the ready registers follow the released port gate, so they are high in
   // the last reset cycle and a beat can be taken at the first edge after the reset ends.
-  assign act_ready = act_ready_q & ~rst_sync;
-  assign grad_ready = grad_ready_q & ~rst_sync;
+  assign act_ready = act_ready_q & ~rst_sync & ~rst_late;
+  assign grad_ready = grad_ready_q & ~rst_sync & ~rst_late;
   assign act_accept = act_valid & act_ready;
   assign grad_accept = grad_valid & grad_ready;
 

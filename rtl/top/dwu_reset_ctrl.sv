@@ -6,7 +6,9 @@ module dwu_reset_ctrl (
   input  logic       hresetn,
   input  logic       test_mode,
   output logic       west_rst,         // gates act_ready and grad_ready
+  output logic       west_rst_late,    // west copy a cycle later, with the flop resets
   output logic       east_rst,         // gates drain_valid
+  output logic       east_rst_late,
   output logic [4:0] core_rst,         // synchronous reset, one register per group of units
   output logic [3:0] part_rst_n,       // one register per partition, same depth as core_rst
   output logic       fabric_rst_sync,
@@ -40,6 +42,14 @@ module dwu_reset_ctrl (
   always_ff @(posedge clk) begin
     west_rst <= ~core_rst_n_sync;
     east_rst <= ~core_rst_n_sync;
+  end
+
+  // A pulse that the synchronizer sees at one edge holds each copy for one cycle,
+  // while the flop resets follow a cycle later. The ports stay closed through both,
+  // so they also close in the cycle that resets the logic behind them.
+  always_ff @(posedge clk) begin
+    west_rst_late <= west_rst;
+    east_rst_late <= east_rst;
   end
 
   assign fabric_rst_sync = ~fabric_rst_n_sync;

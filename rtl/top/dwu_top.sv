@@ -48,7 +48,9 @@ module dwu_top (
   localparam int DRAIN_DEPTH = SLOT_TO_DRAIN + 6;
 
   logic       west_rst;
+  logic       west_rst_late;
   logic       east_rst;
+  logic       east_rst_late;
   logic [4:0] core_rst;          // ingress, broadcast, distribution, drain, crossings
   logic [3:0] part_rst_n;
   logic       fabric_rst_sync;
@@ -62,7 +64,9 @@ module dwu_top (
     .hresetn         (hresetn),
     .test_mode       (test_mode),
     .west_rst        (west_rst),
+    .west_rst_late   (west_rst_late),
     .east_rst        (east_rst),
+    .east_rst_late   (east_rst_late),
     .core_rst        (core_rst),
     .part_rst_n      (part_rst_n),
     .fabric_rst_sync (fabric_rst_sync),
@@ -150,6 +154,7 @@ module dwu_top (
     .clk             (clk),
     .rst             (core_rst[0]),
     .rst_sync        (west_rst),
+    .rst_late        (west_rst_late),
     .act_valid       (act_valid),
     .act_ready       (act_ready),
     .act_data        (act_data),
@@ -251,6 +256,7 @@ module dwu_top (
     .clk             (clk),
     .rst             (core_rst[3]),
     .rst_sync        (east_rst),
+    .rst_late        (east_rst_late),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_group      (beat_group),
