@@ -11,6 +11,9 @@ SUPPLY_PIN_LAYER = "M9"
 TOP_SIGNAL_LAYER = 7
 CORE_CHAINS = 64
 PARTITION_CHAINS = 16
+# Only the two reset synchronizers keep plain flops.
+RESET_SYNC = re.compile(r"^u_reset[./]u_(core|fabric)_sync[./]stage[12](\[\d+\])?$")
+RESET_SYNC_FLOPS = 4
 # A chain's first and last top registers sit beside the west scan pins.
 CHAIN_END_REACH_UM = 30.0
 PARTITIONS = {
@@ -205,6 +208,14 @@ def main():
     off = sorted(flops - spares - on_chains)
     if off:
         faults.append(f"{len(off)} of {len(flops - spares)} top scan flops are on no chain: {', '.join(off[:3])}")
+    plain = {name for name, (master, _, _) in components.items()
+             if re.match(r"(DFF|DHL|DLL)", master) and not (args.spare_prefix and name.startswith(args.spare_prefix))}
+    kept = {name for name in plain if RESET_SYNC.match(clean(name))}
+    if plain - kept:
+        others = sorted(plain - kept)
+        faults.append(f"{len(others)} top flops without scan besides the reset synchronizers: {', '.join(others[:3])}")
+    if len(kept) != RESET_SYNC_FLOPS:
+        faults.append(f"{len(kept)} reset synchronizer flops without scan, not {RESET_SYNC_FLOPS}")
 
     for fault in faults:
         print(f"check_top_floorplan: {fault}", file=sys.stderr)
@@ -212,7 +223,7 @@ def main():
         sys.exit(1)
     left_out = f", {len(spares)} spare flops left out" if args.spare_prefix else ""
     print(f"check_top_floorplan: {width:.1f} x {height:.1f} um, {len(signal_pins)} pins, {CORE_CHAINS + 1} chains whole, "
-          f"{len(flops - spares)} top scan flops on them{left_out}")
+          f"{len(flops - spares)} top scan flops on them{left_out}, {len(kept)} reset synchronizer flops without scan")
 
 
 if __name__ == "__main__":

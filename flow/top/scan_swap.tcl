@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] .. common.tcl]
 open_stage pdn
 
-# Every flop but the synchronizers' becomes a scan flop of the same drive and
-# threshold. SI stays open until the chains are stitched after placement.
+# Every flop but the two reset synchronizers' becomes a scan flop of the same
+# drive and threshold. SI stays open until the chains are stitched after
+# placement.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops {}
@@ -16,8 +17,7 @@ set swapped 0
 set kept 0
 foreach inst $flops {
     set name [$inst getName]
-    # dwu_sync names its two stages stage1 and stage2.
-    if {[regexp {(^|[./])stage[12](\\?\[\d+\\?\])?(\$|$)} $name]} {
+    if {[regexp {^u_reset[./]u_(core|fabric)_sync[./]stage[12](\\?\[\d+\\?\])?(\$|$)} $name]} {
         incr kept
         continue
     }
@@ -35,7 +35,7 @@ foreach inst $flops {
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped
 }
-puts "scan swap: $swapped flops swapped, $kept synchronizer flops kept"
+puts "scan swap: $swapped flops swapped, $kept reset synchronizer flops kept"
 
 # The new flops join the supply nets here, so that the placed databases are
 # whole for the drop estimate, and no later stage has to.
