@@ -9,9 +9,7 @@ include flow/part.mk
 include flow/top.mk
 include flow/part_back.mk
 include flow/top_back.mk
-include flow/eco.mk
-include flow/status.mk
-include flow/spare.mk
+include flow/enable.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/handoff.mk
@@ -47,21 +45,9 @@ CI_STEPS = \
   flow_top="$(MAKE) top-place top-check top-final" \
   routed_top="python3 scripts/flow_gate.py --level flow_top --timing build/top/reports/final_func.txt --drc build/top/reports/final_drc.rpt" \
   early_top="signoff run signoff/dwu_top.toml --out build/ci/early_top --early build/top/place.def" \
-  eco_top="$(MAKE) eco" \
-  routed_eco="python3 scripts/flow_gate.py --level eco_top --timing build/eco/reports/final_func.txt --drc build/eco/reports/final_drc.rpt" \
-  equiv_eco="$(MAKE) top-equiv TOP_EQUIV_NETLIST=build/eco/final.v" \
-  status_src="$(MAKE) status-src" \
-  status_bench="$(MAKE) status-bench" \
-  status_unit="$(MAKE) status-unit" \
-  status_xcheck="$(MAKE) status-xcheck" \
-  function_status="$(MAKE) status-synth status-function" \
-  status_eco="$(MAKE) status-eco" \
-  routed_status="python3 scripts/flow_gate.py --level status_top --timing build/status/reports/final_func.txt --drc build/status/reports/final_drc.rpt" \
-  equiv_status="$(MAKE) status-equiv" \
-  spare_top="$(MAKE) spare-top" \
-  routed_spare="python3 scripts/flow_gate.py --level spare_top --timing build/spare/reports/final_func.txt --drc build/spare/reports/final_drc.rpt" \
-  equiv_spare="$(MAKE) spare-equiv" \
-  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/spare/final.odb" \
+  equiv_top="$(MAKE) top-equiv" \
+  scan_top="$(MAKE) scan-top SCAN_STAGE=final" \
+  enable_top="$(MAKE) enable-top-alone enable-flat" \
   chains_final="$(MAKE) part-check-final top-check-final" \
   designs_1200="$(MAKE) grade-designs" \
   function_part_1200="signoff run signoff/dwu_part_1200.toml --out build/ci/function_part_1200 --only lock,design,bench" \
@@ -155,14 +141,11 @@ bench-top:
 BENCH_SWEEP_PERIODS ?= 0.800 0.820 0.833 0.850 0.880 0.909 0.930 0.950
 BENCH_SWEEP_DIR     ?= build/bench_sweep
 BENCH_SWEEP_JOBS    ?= 8
-SWEEP_STATUS_BENCH  ?= $(STATUS_SRC)/tb/dwu_tb.sv
-SWEEP_RESULTS = $(foreach period,$(BENCH_SWEEP_PERIODS),\
-  $(BENCH_SWEEP_DIR)/status_$(period)/result.txt $(BENCH_SWEEP_DIR)/base_$(period)/result.txt)
+SWEEP_RESULTS = $(foreach period,$(BENCH_SWEEP_PERIODS),$(BENCH_SWEEP_DIR)/base_$(period)/result.txt)
 
 .PHONY: bench-sweep
 bench-sweep:
 	rm -rf $(BENCH_SWEEP_DIR)
-	$(MAKE) --no-print-directory status-src
 	-$(MAKE) --no-print-directory -j $(BENCH_SWEEP_JOBS) $(SWEEP_RESULTS)
 	@failed=0; \
 	printf '%-8s %-7s %7s %7s\n' period copy passed failed | tee $(BENCH_SWEEP_DIR)/summary.txt; \
@@ -178,12 +161,6 @@ bench-sweep:
 	echo "$$failed of $(words $(SWEEP_RESULTS)) sweep jobs failed" | tee -a $(BENCH_SWEEP_DIR)/summary.txt; \
 	test $$failed -eq 0
 
-$(BENCH_SWEEP_DIR)/status_%/result.txt:
-	@mkdir -p $(@D)
-	-@$(MAKE) --no-print-directory bench-top ALL_RTL="$(STATUS_ALL_RTL)" TOP_BENCH=$(SWEEP_STATUS_BENCH) \
-	  BENCH_TOP_DIR=$(@D) TOP_PERIOD_NS=$* SIM_THREADS=1 > $(@D)/make.log 2>&1
-	@grep -E '^(PASS|FAIL) ' $(@D)/make.log > $@ || true
-
 $(BENCH_SWEEP_DIR)/base_%/result.txt:
 	@mkdir -p $(@D)
 	-@$(MAKE) --no-print-directory bench-top BENCH_TOP_DIR=$(@D) TOP_PERIOD_NS=$* SIM_THREADS=1 > $(@D)/make.log 2>&1
@@ -196,25 +173,22 @@ xcheck:
 	grep -q "XCHECK PASS" $(XCHECK_LOG)
 
 # SIGN-OFF
-# Every level from its sources to GDS, spare cells included, the scan
-# enable ECO on the routed top, the STATUS error ECO after it and the spare
-# step on that, the sign-off command on the partition and on the released
-# top (the partition first, since the top's levels check reads its run), and
-# the project's own checks on the routed results; then the same for the 1.2
-# GHz grade, whose top builds its scan_en root delay and its spares in.
+# Every level from its sources to GDS, spare cells included, the sign-off
+# command on the partition and on the top (the partition first, since the
+# top's levels check reads its run), and the project's own checks on the
+# routed results; then the same for the 1.2 GHz grade.
 # Failures are the next work, so every step runs and the count closes the
 # output.
 SIGNOFF_STEPS = \
   flow_part="$(MAKE) part-floorplan part-place part-final part-views" \
   flow_top="$(MAKE) top-place top-final" \
-  eco="$(MAKE) eco" \
-  status_eco="$(MAKE) status-synth status-eco" \
-  spare_top="$(MAKE) spare-top" \
+  enable="$(MAKE) enable-top-alone enable-flat" \
+  equiv="$(MAKE) part-equiv top-equiv" \
   scan_part="$(MAKE) scan-part SCAN_STAGE=final" \
-  scan_top="$(MAKE) scan-top SCAN_TOP_DB=build/spare/final.odb" \
-  xcheck="$(MAKE) status-xcheck" \
+  scan_top="$(MAKE) scan-top SCAN_STAGE=final" \
+  xcheck="$(MAKE) xcheck" \
   signoff_part="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_part.toml" \
-  signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top_spare.toml" \
+  signoff_top="flock /tmp/dwu-signoff.lock signoff run signoff/dwu_top.toml" \
   checks="$(MAKE) checks CHECK_STAGE=route" \
   spare_coverage="$(MAKE) spare-coverage" \
   chains_final="$(MAKE) part-check-final top-check-final" \
@@ -237,19 +211,14 @@ signoff:
 	$(PYTHON) scripts/steps.py --keep-going --logs build/steps_signoff $(SIGNOFF_STEPS)
 
 # SPEED GRADE 1.2 GHZ
-# The grade's synthesis reads the patched copy, and its design descriptions
-# are release 1.4's with the RTL and bench of that copy, the core clock at
+# The grade's design descriptions are the project's with the core clock at
 # 0.833 ns and the grade's constraints (flow/grade.mk).
 GRADE_1200_PERIOD := 0.833
-GRADE_1200_DESIGNS := $(STATUS_BUILD)/dwu_part_1200.json $(STATUS_BUILD)/dwu_top_1200.json
+GRADE_1200_DESIGNS := build/grade/dwu_part_1200.json build/grade/dwu_top_1200.json
 
-ifeq ($(GRADE),1200)
-$(PART_BUILD)/synth.stamp $(TOP_BUILD)/synth.stamp: $(STATUS_SRC)/applied.stamp
-endif
-
-$(STATUS_BUILD)/dwu_%_1200.json: designs/dwu_%.json $(STATUS_SRC)/applied.stamp scripts/patched_design.py constraints/dwu_%_1200.sdc
-	$(PYTHON) scripts/patched_design.py --design $< --root $(STATUS_SRC) --trees $(STATUS_TREES) \
-	  --period clk=$(GRADE_1200_PERIOD) --sdc constraints/dwu_$*_1200.sdc --out $@
+build/grade/dwu_%_1200.json: designs/dwu_%.json scripts/patched_design.py constraints/dwu_%_1200.sdc
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/patched_design.py --design $< --period clk=$(GRADE_1200_PERIOD) --sdc constraints/dwu_$*_1200.sdc --out $@
 
 .PHONY: grade-designs part-1200 top-1200
 grade-designs: $(GRADE_1200_DESIGNS)

@@ -8,14 +8,13 @@ endif
 CHECKS_BUILD ?= build/checks
 SIGNOFF_OUT  ?= build/signoff
 TOP_BUILD    ?= build/top
-STATUS_BUILD ?= build/status
 PART_VIEWS   ?= build/part
 BUDGET_PYTHON ?= python3
 BUDGET_THREADS ?= 4
 BUDGET_CONFIG ?= signoff/dwu_part.toml
 SIGNOFF_PART ?= dwu_part
 SIGNOFF_TOP  ?= dwu_top
-BUDGET_TOP_BUILD ?= $(STATUS_BUILD)
+BUDGET_TOP_BUILD ?= $(TOP_BUILD)
 
 .PHONY: port-contexts port-budgets
 

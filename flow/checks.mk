@@ -205,14 +205,8 @@ SPARE_PART_DEF ?= $(PART_BUILD)/final.def
 
 # The routed layouts before the spare stage, for the starting utilization.
 SPARE_PART_BEFORE ?= $(PART_BUILD)/eco.def
-ifeq ($(GRADE),1200)
 SPARE_TOP_DEF    ?= $(TOP_BUILD)/final.def
 SPARE_TOP_BEFORE ?= $(TOP_BUILD)/eco.def
-else
-# The 1.1 GHz top takes its spares in a stage of its own on the status ECO.
-SPARE_TOP_DEF    ?= $(or $(SPARE_BUILD),build/spare)/final.def
-SPARE_TOP_BEFORE ?= $(STATUS_BUILD)/final.def
-endif
 
 spare_coverage = $(CHECK_PYTHON) scripts/spare_coverage.py --level $(1) --def $(2) --before $(3) \
   --lef $(CELL_LEFS) $(4) --prefix $(SPARE_PREFIX) --limit $(SPARE_LIMIT_UM) --run $(SPARE_RUN) \
@@ -241,6 +235,31 @@ part-check-final:
 top-check-final:
 	python3 scripts/check_top_floorplan.py $(SPARE_TOP_DEF) $(foreach lef,$(CELL_LEFS) $(PART_LEF),--lef $(lef)) \
 	  --spare-prefix $(SPARE_PREFIX)
+
+# PICTURES
+# Each level of both grades with its spare clusters marked, for the
+# documents.
+SPARE_PICTURE = $(PYTHON_EXE) flow/spare_picture.py --prefix spare_ --lef $(CELL_LEFS) $(2) --def $(1) --out $(3)
+
+.PHONY: spare-pictures
+spare-pictures:
+	$(call SPARE_PICTURE,build/part/final.def,$(MACRO_LEFS),doc/images/spares_part.png)
+	$(call SPARE_PICTURE,build/top/final.def,build/part/base/dwu_part.lef,doc/images/spares_top.png)
+	$(call SPARE_PICTURE,build/part_1200/final.def,$(MACRO_LEFS),doc/images/spares_part_1200.png)
+	$(call SPARE_PICTURE,build/top_1200/final.def,build/part_1200/base/dwu_part.lef,doc/images/spares_top_1200.png)
+
+# FILL TAKEN OUT AT THE TOPS
+# The sign-off command's frozen check leaves fill out, so the fill cells
+# that the tops' spares replaced cannot be listed under its exceptions; the
+# lists are committed under runs/ instead, written from the spare stage's
+# reports.
+.PHONY: spare-fill-lists
+spare-fill-lists:
+	{ echo "# Fill cells taken out under the spares of the 1.1 GHz top, written by make spare-fill-lists from build/top/reports/spare.txt"; \
+	  grep '^fill_removed ' build/top/reports/spare.txt | cut -d' ' -f2; } > runs/spare_fill_top.txt
+	{ echo "# Fill cells taken out under the spares of the 1.2 GHz top, written by make spare-fill-lists from build/top_1200/reports/spare.txt"; \
+	  grep '^fill_removed ' build/top_1200/reports/spare.txt | cut -d' ' -f2; } > runs/spare_fill_top_1200.txt
+	@wc -l runs/spare_fill_top.txt runs/spare_fill_top_1200.txt
 
 # PROBES
 # Each of these checks shown failing once, on a copy of the final layouts

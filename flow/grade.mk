@@ -3,9 +3,12 @@ GRADE ?= 1100
 
 ifeq ($(GRADE),1100)
 GRADE_SETTINGS :=
+# The top builds a delay of two slow buffers in at the root of the scan_en
+# tree, and takes its spares after its ECO stage.
+TOP_GRADE_SETTINGS := SCAN_EN_ROOT_BUFFERS=2
 SPARE_GATE_VT := L
+TOP_SPARE_STAGE := spare
 else ifeq ($(GRADE),1200)
-GRADE_SRC    := build/status/src
 PART_BUILD   := build/part_1200
 PART_VIEWS   := build/part_1200
 TOP_BUILD    := build/top_1200
@@ -20,9 +23,6 @@ SIGNOFF_PART := dwu_part_1200
 SIGNOFF_TOP  := dwu_top_1200
 BUDGET_CONFIG := signoff/dwu_part_1200.toml
 BUDGET_TOP_BUILD := build/top_1200
-# The same file lists as release 1.4, taken from the patched copy.
-PART_RTL := $(addprefix $(GRADE_SRC)/,$(sort $(wildcard rtl/common/*.sv rtl/part/*.sv)))
-TOP_RTL  := $(addprefix $(GRADE_SRC)/,$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
 # Synthesis maps to LVT and RVT as in release 1.4. The layout's repair may
 # also choose SLVT, and may size and swap the scan flops, which release
 # 1.4 kept at the Vt and size that the swap gave them.

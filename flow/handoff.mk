@@ -6,9 +6,7 @@ include flow/asap7.mk
 endif
 
 HANDOFF      ?= build/handoff
-# The top's views come from the released top: release 1.4's top, with the
-# STATUS error ECO, and its spare cells.
-HANDOFF_TOP  ?= $(or $(SPARE_BUILD),build/spare)
+HANDOFF_TOP  ?= $(TOP_BUILD)
 HANDOFF_WORK ?= $(HANDOFF)_work
 PYTHON_EXE   ?= python3
 LAYER_MAP    := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -25,7 +23,7 @@ HANDOFF_FILES := \
   dwu_top_func.sdc dwu_top_shift.sdc dwu_part_func.sdc dwu_part_shift.sdc \
   pins_west.txt pins_east.txt
 
-handoff-views: part-final part-views top-final $(if $(filter 1100,$(GRADE)),spare-top) $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+handoff-views: part-final part-views top-final $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
 # The top's views are timed with the partition's final views, spares in.
 HANDOFF_PART_SLOW := $(PART_BUILD)/dwu_part_slow.lib

@@ -3,12 +3,10 @@
 # pair into a live net and a spare flop onto its nearest leaf clock net,
 # routed in metal alone (flow/spare_trial.tcl). It runs outside CI and the
 # sign-off steps, and its sign-off configurations are under signoff/trial.
-# The 1.1 GHz top takes its spares in build/spare, the 1.2 GHz top in its
-# own flow.
 TRIAL_BUILD    ?= build/trial
 TRIAL_PART     := $(TRIAL_BUILD)/$(notdir $(PART_BUILD))
 TRIAL_TOP      := $(TRIAL_BUILD)/$(notdir $(TOP_BUILD))
-TRIAL_TOP_FROM := $(if $(TOP_SPARE_STAGE),$(TOP_BUILD),$(SPARE_BUILD))
+TRIAL_TOP_FROM := $(TOP_BUILD)
 TRIAL_SCRIPTS  := flow/spare_trial.tcl flow/common.tcl eco/checks.tcl
 
 # A flop input within TRIAL_RADIUS_UM of the pair, with this much setup and

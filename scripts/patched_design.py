@@ -1,4 +1,4 @@
-"""Write the design description of a patched copy of the sources."""
+"""Write the design description of a patched copy of the sources, or of a speed grade."""
 
 import argparse
 import json
@@ -14,8 +14,8 @@ def rebase(path, root, trees):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
-    parser.add_argument("--root", required=True)
-    parser.add_argument("--trees", nargs="+", required=True)
+    parser.add_argument("--root", help="the copy's folder; without it the files stay where they are")
+    parser.add_argument("--trees", nargs="+", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                         help="a clock's period and target in ns, for a speed grade")
@@ -24,7 +24,7 @@ def main():
 
     design = json.loads(pathlib.Path(args.design).read_text())
     moved = 0
-    for section in (design, design["bench"]):
+    for section in (design, design["bench"]) if args.root else ():
         for key in ("files", "inc"):
             new = [rebase(path, args.root, args.trees) for path in section[key]]
             moved += sum(a != b for a, b in zip(section[key], new))
@@ -32,7 +32,7 @@ def main():
     for path in design["files"] + design["bench"]["files"]:
         if not pathlib.Path(path).is_file():
             raise SystemExit(f"patched_design: {path} does not exist")
-    if moved == 0:
+    if args.root and moved == 0:
         raise SystemExit("patched_design: no file of the design lies under " + " ".join(args.trees))
     for entry in args.period:
         port, _, value = entry.partition("=")

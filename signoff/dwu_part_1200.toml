@@ -3,7 +3,7 @@
 # 0.833 ns in build/part_1200 (make GRADE=1200).
 name = "dwu_part_1200"
 include = "signoff/dwu_part_1200.limits.toml"
-design = "build/status/dwu_part_1200.json"
+design = "build/grade/dwu_part_1200.json"
 
 [files]
 synth = "build/part_1200/synth.v"

@@ -62,14 +62,51 @@ reason = "the core-out-of-reset level enters a two-flop synchronizer on hclk for
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.busy_core", "u_cdc.clear_ack", "u_cdc.clear_request", "u_cdc.error_ack", "u_cdc.error_request", "u_cdc.tiles_gray", "u_cdc.tokens_gray", "u_cdc.u_mode_sync.stage2", "u_regs.mode"]
-reason = "one-bit levels and request and acknowledge handshakes through two-flop synchronizers; the tile and token counts cross Gray-coded"
+from = ["u_cdc.busy_core", "u_cdc.clear_count", "u_cdc.clear_held", "u_cdc.clear_live", "u_cdc.error_ack", "u_cdc.error_request", "u_cdc.tiles_gray", "u_cdc.tokens_gray", "u_cdc.u_mode_sync.stage2", "u_regs.mode"]
+reason = "one-bit levels and request and acknowledge handshakes through two-flop synchronizers; the tile, token and clear counts cross Gray-coded, and the clear count steps at most once an hclk cycle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.error_word"]
 to = ["u_regs.error_flags"]
 reason = "the error word is held until its acknowledge returns, and the fabric side takes it only on the synchronized request"
+
+[[inserted]]
+stage = "layout"
+reason = "spare cells (instances named spare_*) go into the routed layout for later metal-only fixes: gate inputs and the flops' D, SI, SE, CLK, SETN and RESETN are tied to the cluster's tie cells, outputs are open, and no RTL register matches a spare flop"
+
+# The frozen check leaves fill out, so the 627 fill cells taken out under the
+# spares are no change to it and cannot stand under except; they are listed
+# by name in runs/spare_fill_top.txt (make spare-fill-lists).
+[frozen]
+start = "build/top/eco.def"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the spare stage adds cells and their tie nets to the routed layout after its ECO stage and moves nothing; only the fill under the spares is taken out, and the rows are not filled again; the spare flops, whose clock pins are tied low, are left out of the clock tree's sinks"
+
+# The spare stage's own targets: its spares added, no cell of the routed
+# layout moved, removed or resized, and no net routed again but the new tie
+# nets (flow/spare.tcl reports both counts).
+[[goal]]
+figure = "cells_added"
+min = 888
+max = 888
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 180
 
 [power]
 workload = "test=workload"

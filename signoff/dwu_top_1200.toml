@@ -4,7 +4,7 @@
 # delay at the root of the scan_en tree built in by the flow.
 name = "dwu_top_1200"
 include = "signoff/dwu_top_1200.limits.toml"
-design = "build/status/dwu_top_1200.json"
+design = "build/grade/dwu_top_1200.json"
 
 [files]
 synth = "build/top_1200/synth.v"
@@ -68,8 +68,8 @@ reason = "the core-out-of-reset level enters a two-flop synchronizer on hclk for
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.busy_core", "u_cdc.clear_ack", "u_cdc.clear_request", "u_cdc.error_ack", "u_cdc.error_request", "u_cdc.tiles_gray", "u_cdc.tokens_gray", "u_cdc.u_mode_sync.stage2", "u_regs.mode"]
-reason = "one-bit levels and request and acknowledge handshakes through two-flop synchronizers; the tile and token counts cross Gray-coded"
+from = ["u_cdc.busy_core", "u_cdc.clear_count", "u_cdc.clear_held", "u_cdc.clear_live", "u_cdc.error_ack", "u_cdc.error_request", "u_cdc.tiles_gray", "u_cdc.tokens_gray", "u_cdc.u_mode_sync.stage2", "u_regs.mode"]
+reason = "one-bit levels and request and acknowledge handshakes through two-flop synchronizers; the tile, token and clear counts cross Gray-coded, and the clear count steps at most once an hclk cycle"
 
 [[crossing]]
 scheme = "qualified"
