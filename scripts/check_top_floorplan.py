@@ -12,7 +12,7 @@ TOP_SIGNAL_LAYER = 7
 CORE_CHAINS = 64
 PARTITION_CHAINS = 16
 # Only the two reset synchronizers keep plain flops.
-RESET_SYNC = re.compile(r"^u_reset[./]u_(core|fabric)_sync[./]stage[12](\[\d+\])?$")
+RESET_SYNC = re.compile(r"^u_reset[./]u_(core|fabric)_sync[./]stage[12](\[\d+\])?(\$|$)")
 RESET_SYNC_FLOPS = 4
 # A chain's first and last top registers sit beside the west scan pins.
 CHAIN_END_REACH_UM = 30.0
