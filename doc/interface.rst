@@ -328,7 +328,8 @@ returns the written value.
 * ``clear_pending`` is 1 from the transfer after a CMD write until the clear
   has been attached to a token.
 * ``busy`` is 1 while any partition holds a token, a sweep or a drain, or any
-  beat is inside the top.
+  beat is inside the top. An open tile whose tokens have all been accumulated
+  is not busy.
 * TILES counts from 0 after a core reset and wraps at 65,536. TOKENS counts
   the 16th beat of every activation token from 0 after a core reset and wraps
   at 2\ :sup:`32`.
@@ -345,7 +346,8 @@ returns the written value.
   0 in this bit.
 
 STATUS, TILES and TOKENS show core state through a clock crossing, so a value
-read is at most 16 ``hclk`` cycles old, and a counter is never read torn.
+read is at most 16 ``hclk`` cycles old at the edge that ends the read's data
+phase, and a counter is never read torn.
 A core event reaches ``ERROR[0]`` or ``ERROR[1]`` within 16 ``hclk`` cycles.
 
 Error responses
@@ -404,6 +406,9 @@ First edge at which the domain's logic is reset     5th or 6th    4th or 5th
 First transfer that can complete after the rise     5th or 6th    4th or 5th
 ==================================================  ============  ============
 
+A pulse that spans no rising edge of its clock may be ignored, or act as one
+that spans one edge.
+
 The core reset has one synchronizer, so ``act_ready``, ``grad_ready`` and
 ``drain_valid`` always close and open at the same edges. They are forced low
 from just after the last possible transfer until just before the first, and
@@ -453,6 +458,8 @@ Fabric reset alone
   two ``hclk`` cycles to the register reset (up to five ``clk`` edges) and
   the three ``clk`` edges of the crossing, and holds for the nominal clocks
   only.
+* A core event before the 4th ``hclk`` edge after ``hresetn`` rises may be
+  lost.
 * The core keeps running. A tile in progress finishes in the mode of its own
   tag, and the next tile takes the mode after the reset, SwiGLU unless it is
   written again. TILES and TOKENS keep counting.
@@ -536,7 +543,8 @@ that order. All pins are on the spine edge.
      - 1
      - in
      - Synchronous reset, active low, leaves reset at the same edge as the
-       top's west units
+       top's west units. A beat may arrive at the first edge at which
+       ``rst_n`` is sampled high.
    * - ``act_valid``
      - 1
      - in
@@ -597,7 +605,8 @@ that order. All pins are on the spine edge.
    * - ``stat_idle``
      - 1
      - out
-     - No beat held, and no token, sweep or drain pending
+     - No beat held, and no token, sweep or drain pending. An open tile whose
+       tokens have all been accumulated counts as idle.
    * - ``stat_nan``
      - 1
      - out
