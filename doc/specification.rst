@@ -201,7 +201,13 @@ activation::
    h  = (-m)*y + 2.0 ; y = y*h
    s  = ldexp(y, -E)                             (below the normal range gives +0)
 
-   act = g*s ; om = s*(-1.0) + 1.0 ; w = s*om ; v = g*zp ; da = w*v + s
+   act = g*s
+   v   = saturate(g*zp)                          (multiply alone, infinity becomes FLT_MAX
+                                                  with its sign, NaN stays NaN)
+   ed  = d + (-1.0)                              (add alone)
+   om  = ed*s                                    (multiply alone)
+   k   = om*v + 1.0
+   da  = k*s                                     (multiply alone)
    m1  = dy*u
    dup   = bf16(dy*act)                          (multiply alone, then BF16)
    dgate = bf16(m1*da)                           (multiply alone, then BF16)
@@ -217,29 +223,94 @@ the RTL settle them alike:
 * A NaN in ``g`` reaches both results. A NaN in ``dy`` or ``u`` alone reaches
   ``dgate``, and one in ``dy`` also reaches ``dup``.
 
-The fixed sequence has one known inexactness, which the model reproduces and
-the RTL must match. For ``m`` = 1.0 the two Newton steps from ``T[0]`` end at
-1 - 2\ :sup:`-24` and not at 1.0. So ``s`` for ``g`` = 0 reads 0x3EFFFFFF
-instead of one half, and in GELU, where ``s`` reaches 1 - 2\ :sup:`-24` for
-large positive ``g``, the slope ``da`` comes out slightly above 1. The excess
-grows about as ``g``\ :sup:`3`:
+The slope ``da = s + s*(1 - s)*v`` takes ``1 - s`` as ``(d - 1)*s``, which is
+``e*s`` to within the rounding of ``d``. The difference ``1.0 - s`` would keep
+the rounding error of ``s``, about 2\ :sup:`-24`, and ``v`` grows as
+``g``\ :sup:`3` in GELU and as ``g`` in SwiGLU. Once ``d`` rounds to 1.0,
+``om`` is 0 and ``da`` is ``s``. Where ``d`` lies between 1.0 and 2.0, its
+rounding costs at most 2\ :sup:`-24` times ``v`` in ``da``, and ``v`` stays
+below 34 there. Above 2.0 it adds one relative rounding to ``om``.
+
+The product ``g*zp`` overflows in GELU from ``abs(g)`` = 0x552A (about
+1.17e13) upward, and in both modes when ``g`` is infinite. The special step
+then holds ``v`` at FLT_MAX with the sign of the product, because ``om`` is 0
+wherever this happens and ``0*inf`` would make ``da`` NaN. With the hold,
+``om*v`` is a zero, ``k`` is 1.0 and ``da`` is ``s``.
+
+With ``u = dy = 1.0``, ``dgate`` is ``bf16(da)`` and lies within one BF16
+unit of the exact derivative for every ``g`` in both modes, except that a
+slope below 2\ :sup:`-118` can come out as zero. For an infinite ``g`` the
+limit stands in, which is 1 for +inf and 0 for -inf. A few points stay as the
+fixed sequence gives them, and the model reproduces them:
+
+* For ``m`` = 1.0 the two Newton steps from ``T[0]`` end at
+  1 - 2\ :sup:`-24` and not at 1.0, so ``s`` is one ulp low at ``g`` = 0 and
+  for large positive ``g``. It can still move a ``dgate`` whose exact value
+  lies close to a BF16 rounding tie.
+* ``s`` is flushed to +0 where ``t`` reaches the clamp at 126, while the exact
+  slope there can still be a few hundred times larger. A slope below
+  2\ :sup:`-118` can therefore come out as zero.
+* At ``g`` = -inf, ``act`` is ``-inf*0`` and therefore NaN, so ``dup`` is NaN
+  and ``stat_nan`` is pulsed, although ``g*sigmoid(g)`` tends to 0 there.
+  At ``g`` = +inf, ``dup`` is an infinity with the sign of ``dy``, and NaN
+  when ``dy`` is zero.
+
+The ends of the range give the following values in both modes, with
+``u = dy = 1.0``. Between them ``dgate`` follows the sequence and meets the
+one-unit bound above.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``g`` (GELU)
+   * - ``g``
+     - ``s``
+     - ``om``
+     - ``v``
      - ``da``
-   * - 10
-     - 1.000014
-   * - 50
-     - 1.0016
-   * - 67.5
-     - 1.0039, where ``bf16(da)`` first moves from 0x3F80 to 0x3F81
-
-Below about ``g`` = 50 the excess is well under half a BF16 unit
-(2\ :sup:`-8` relative), but it can still move a ``dgate`` whose exact value
-lies close to a rounding tie. In SwiGLU the same excess is only about
-2\ :sup:`-24` times ``g``.
+     - ``dgate``
+     - ``dup``
+   * - +0 or -0
+     - 0x3EFFFFFF
+     - 0x3EFFFFFF
+     - ``g``
+     - 0x3EFFFFFF
+     - 0x3F00
+     - ``g``
+   * - ``t`` at or below -25 (large positive ``g``), up to 0x7F7F
+     - 0x3F7FFFFF
+     - 0
+     - ``g*zp``, held at FLT_MAX in GELU from 0x552A
+     - 0x3F7FFFFF
+     - 0x3F80
+     - ``g``
+   * - +inf
+     - 0x3F7FFFFF
+     - 0
+     - FLT_MAX
+     - 0x3F7FFFFF
+     - 0x3F80
+     - +inf
+   * - ``t`` at 126 (large negative ``g``), down to 0xFF7F
+     - +0
+     - 0
+     - ``g*zp``, held at -FLT_MAX in GELU from 0xD52A
+     - +0
+     - 0x0000
+     - 0x8000
+   * - -inf
+     - +0
+     - 0
+     - -FLT_MAX
+     - +0
+     - 0x0000
+     - NaN
+   * - NaN
+     - NaN
+     - NaN
+     - NaN
+     - NaN
+     - NaN
+     - NaN
 
 Lane arithmetic
 ~~~~~~~~~~~~~~~
@@ -268,17 +339,22 @@ ends, so the derivative pipeline must deliver eight columns per token time,
   arrived, because the tag carries the mode. It copies all eight columns at
   the start, and the raw slot is freed (``grad_credit``) in the next cycle.
 * Each engine has one multiply-add datapath: a pipelined FP32 multiply, a
-  special step (range split, ``ldexp`` or BF16 rounding) and an FP32 add. A
-  result is written seven cycles after its operands are read.
-* The operation sequence is a fixed program of 25 instructions. Each
+  special step (range split, ``ldexp``, BF16 rounding or the hold of an
+  infinity at FLT_MAX) and an FP32 add. A result is written seven cycles
+  after its operands are read.
+* The operation sequence is a fixed program of 26 instructions. Each
   instruction is issued for columns 0 to 7 in eight consecutive cycles, so a
   column's result is written just before the next instruction reads it.
-* The last result of a token is written 208 cycles after the start. Results
+* Intermediate values live in three FP32 registers per column. All three are
+  in use during the Newton steps, so ``e`` is not kept and the slope uses
+  ``d - 1`` instead. ``d`` stays in the register that feeds the exponent split
+  until ``d - 1`` is formed, and ``s`` is kept in another until ``da``.
+* The last result of a token is written 216 cycles after the start. Results
   wait in the engine until the single shadow bank is free, move to the shadow
   bank, and are loaded into the lanes' coefficient registers at the token
   boundary.
 
-The pair therefore sustains a token every 103 to 104 cycles, as the
+The pair therefore sustains a token every 107 to 108 cycles, as the
 derivative unit bench measures, against the 128 that the lanes take. One
 engine starts every 256 cycles at the lanes' rate, and the refill of its raw
 slot takes about 21 cycles (credit to the top, 16 gradient beats of which

@@ -272,6 +272,14 @@ def clamp(t):
     return t
 
 
+def saturate(x):
+    """x with an infinity replaced by FLT_MAX of the same sign."""
+    kind, negative, _, _ = _decode(x)
+    if kind == INF:
+        return FP32_MAX | (FP32_SIGN if negative else 0)
+    return x
+
+
 def split(tc):
     """Nearest integer n (ties to even) and exact fraction f = tc - n.
 
@@ -339,14 +347,12 @@ def derivative_trace(g, u, dy, mode):
     not correct:
 
     - For m = 1.0 the two Newton steps from T[0] end at 1 - 2**-24, so the
-      sigmoid saturates one ulp below 1.0 and ``om`` is 2**-24 rather than 0.
-      In GELU the term ``w * v`` then adds about 2**-24 * g * zp to ``da``
-      for large positive g, where the true slope is 1.0. ``da`` is 1.000014
-      at g = 10, 1.0016 at g = 50, 1.0093 at g = 90 and 1.1 at g = 200. The
-      sigmoid of 0 is 0x3EFFFFFF.
+      sigmoid of 0 is 0x3EFFFFFF and s saturates one ulp below 1.0 for large
+      positive g. The slope is not affected, because ``om`` comes from d.
     - The rounding of ``t`` costs up to abs(z) * 2**-23 of the sigmoid in
       relative terms (3e-6 at z = -55). The error stays small against the
       terms of the derivative, which is what the gradients need.
+
     """
     g = bf16_to_fp32(g)
     u = bf16_to_fp32(u)
@@ -387,12 +393,17 @@ def derivative_trace(g, u, dy, mode):
     trace.update(d=d, E=E, m=m, y0=y0, h1=h1, y1=y1, h2=h2, y2=y2, y=y2, s=s)
 
     # value and slope
+    # 1 - s is taken as (d - 1) * s. The difference 1.0 - s would carry the
+    # rounding error of s, about 2**-24, and v grows with g.
+    # v is held at FLT_MAX where g * zp overflows. om is 0 there, and 0 * inf
+    # would make the slope NaN.
     act = fp32_mul(g, s)
-    om = fp32_madd(s, FP32_NEG_ONE, FP32_ONE)
-    w = fp32_mul(s, om)
-    v = fp32_mul(g, zp)
-    da = fp32_madd(w, v, s)
-    trace.update(act=act, om=om, w=w, v=v, da=da)
+    ed = fp32_add(FP32_NEG_ONE, d)
+    om = fp32_mul(ed, s)
+    v = saturate(fp32_mul(g, zp))
+    k = fp32_madd(om, v, FP32_ONE)
+    da = fp32_mul(k, s)
+    trace.update(act=act, ed=ed, om=om, v=v, k=k, da=da)
 
     # gradients
     m1 = fp32_mul(dy, u)

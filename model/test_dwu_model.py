@@ -493,10 +493,14 @@ def reference_trace(g, u, dy, mode):
         s = 0 if value < TWO ** -126 else reference_round(value)
 
     act = mul(g, s)
-    da = madd(mul(s, madd(s, fp32(-1.0), fp32(1.0))), mul(g, zp), s)
+    om = mul(add(d, fp32(-1.0)), s)
+    v = mul(g, zp)
+    if reference_decode(v)[0] == "inf":
+        v = (v & 0x80000000) | 0x7F7FFFFF
+    da = mul(madd(om, v, fp32(1.0)), s)
     dup = reference_to_bf16(mul(dy, act))
     dgate = reference_to_bf16(mul(mul(dy, u), da))
-    return {"t": t, "n": n, "f": f, "p": p, "e": e, "d": d, "E": big_e, "m": m, "s": s, "act": act, "da": da, "dup": dup, "dgate": dgate}
+    return {"t": t, "n": n, "f": f, "p": p, "e": e, "d": d, "E": big_e, "m": m, "s": s, "act": act, "om": om, "v": v, "da": da, "dup": dup, "dgate": dgate}
 
 
 def derivative_inputs(count, seed):
@@ -542,7 +546,7 @@ def test_derivative_matches_independent_sequence(mode):
 def test_trace_names():
     names = {
         "g2", "q", "z", "zp", "t", "tc", "n", "f", "p", "e", "d", "E", "m", "y",
-        "y0", "h1", "y1", "h2", "y2", "s", "act", "om", "w", "v", "da", "m1",
+        "y0", "h1", "y1", "h2", "y2", "s", "act", "ed", "om", "v", "k", "da", "m1",
         "dup", "dgate",
     }
     for mode in (0, 1):
@@ -627,15 +631,97 @@ def test_derivative_special_inputs():
     assert trace["dup"] in (0x0000, 0x8000)
 
     # far positive g leaves s one ulp below 1.0, because the two Newton steps
-    # from T[0] stop at 1 - 2^-24, so om is 2^-24 rather than 0
+    # from T[0] stop at 1 - 2^-24, but om comes from d = 1.0 and is 0
     trace = derivative_trace(bf16(200.0), bf16(1.0), bf16(1.0), 1)
     assert trace["tc"] == fp32(-126.0)
     assert trace["s"] == 0x3F7FFFFF
-    assert trace["om"] == fp32(2.0 ** -24)
+    assert trace["om"] == 0
     assert trace["dup"] == bf16(200.0)
+    assert trace["dgate"] == bf16(1.0)
 
-    # an infinite g has no finite slope
-    assert derivative(0x7F80, bf16(1.0), bf16(1.0), 0)[1] == 0x7F80
+    # v is held at FLT_MAX, so the slope at the ends of the range is s
+    for mode in (0, 1):
+        assert derivative(0x7F7F, bf16(1.0), bf16(1.0), mode) == (bf16(1.0), 0x7F7F)
+        assert derivative(0xFF7F, bf16(1.0), bf16(1.0), mode) == (0x0000, 0x8000)
+        assert derivative(0x7F80, bf16(1.0), bf16(1.0), mode) == (bf16(1.0), 0x7F80)
+        assert derivative_trace(0x7F80, bf16(1.0), bf16(1.0), mode)["v"] == model.FP32_MAX
+
+        # act is -inf * 0 at g = -inf, so only the up gradient is NaN
+        trace = derivative_trace(0xFF80, bf16(3.0), bf16(-0.75), mode)
+        assert trace["v"] == model.FP32_MAX | 0x80000000
+        assert (trace["dgate"], trace["dup"]) == (0x8000, model.BF16_NAN)
+
+
+# GATE SLOPE OVER THE WHOLE RANGE
+def exact_slope(g, mode):
+    """Derivative of SwiGLU or of GELU (tanh form) in double precision.
+
+    An infinite g takes the limit, 1 for +inf and 0 for -inf.
+    """
+    if math.isinf(g):
+        return 1.0 if g > 0 else 0.0
+
+    def sigmoid(x):
+        if x >= 0:
+            return 1 / (1 + math.exp(-x))
+        return math.exp(x) / (1 + math.exp(x))
+
+    def sigmoid_slope(x):
+        tail = math.exp(-abs(x))
+        return tail / (1 + tail) ** 2
+
+    if mode == 0:
+        return sigmoid(g) + g * sigmoid_slope(g)
+    k = math.sqrt(2 / math.pi)
+    x = 2 * k * g * (1 + 0.044715 * g * g)
+    tail = sigmoid_slope(x)
+    if tail == 0:
+        return sigmoid(x)
+    return sigmoid(x) + g * tail * 2 * k * (1 + 3 * 0.044715 * g * g)
+
+
+# Below 2^-118 a slope may come out as zero. The sigmoid leaves the normal
+# range at the clamp of t, while v can still scale it by a few hundred.
+SLOPE_FLOOR = 2.0 ** -118
+
+
+def bf16_units(got, expected):
+    size = max(abs(expected), 2.0 ** -126)
+    unit = 2.0 ** (math.floor(math.log2(size)) - 7)
+    if abs(expected) < SLOPE_FLOOR:
+        return abs(got - expected) / max(unit, SLOPE_FLOOR)
+    return abs(got - expected) / unit
+
+
+def gate_slope(g, mode):
+    dgate, _ = derivative(g, bf16(1.0), bf16(1.0), mode)
+    return as_float(bf16_to_fp32(dgate))
+
+
+# The released sequence gave 1.0156, 1.10, 1.82, 13.75 and 876 in GELU, and
+# 1.0156, 2.0 and 129 in SwiGLU.
+@pytest.mark.parametrize("mode, g", [
+    (1, 100.0), (1, 200.0), (1, 400.0), (1, 1000.0), (1, 4096.0),
+    (0, 2.0 ** 18), (0, 2.0 ** 24), (0, 2.0 ** 31),
+])
+def test_gate_slope_at_large_g(mode, g):
+    got = gate_slope(bf16(g), mode)
+    assert bf16_units(got, exact_slope(g, mode)) <= 1, (mode, g, got)
+
+
+# Every finite g and both infinities. In GELU v = g*zp overflows from
+# |g| = 0x552A (about 1.17e13) on, and in both modes at an infinite g.
+@pytest.mark.parametrize("mode", [0, 1])
+def test_gate_slope_sweep(mode):
+    worst = 0.0
+    for pattern in range(0x10000):
+        if model.is_bf16_nan(pattern):
+            continue
+        g = as_float(bf16_to_fp32(pattern))
+        error = bf16_units(gate_slope(pattern, mode), exact_slope(g, mode))
+        worst = max(worst, error)
+        assert error <= 1, (mode, hex(pattern), g)
+    assert worst > 0
 
 
 def test_split_ties_to_even():

@@ -18,7 +18,7 @@ module dwu_deriv_engine (
   // column is written seven cycles after the operands were read, just before the next
   // instruction reads that column.
   localparam logic [7:0] BANK_STEP = 8'd128;  // first issue of the dup instruction
-  localparam logic [7:0] LAST_STEP = 8'd206;  // write of the last column
+  localparam logic [7:0] LAST_STEP = 8'd214;  // write of the last column
 
   localparam logic [31:0] A = 32'h3fcc422a;
   localparam logic [31:0] B = 32'h3d922279;
@@ -43,6 +43,7 @@ module dwu_deriv_engine (
   localparam logic [2:0] MID_LDEXP_N = 3'd2;
   localparam logic [2:0] MID_LDEXP_E = 3'd3;
   localparam logic [2:0] MID_BF16 = 3'd4;
+  localparam logic [2:0] MID_SATURATE = 3'd5;
 
   // Addend, chosen at the special step
   localparam logic [3:0] ADD_NONE = 4'd0;
@@ -325,10 +326,11 @@ module dwu_deriv_engine (
       5'd14: begin  // s = ldexp(y1 * h2, -E)
         operand_b = r2;
         mid = MID_LDEXP_E;
-        target = TO_R1;
+        target = TO_R2;
       end
       5'd15: begin  // act = g * s
         operand_a = g;
+        operand_b = r2;
         target = TO_R0;
       end
       5'd16: begin  // dup = bf16(dy * act)
@@ -336,42 +338,52 @@ module dwu_deriv_engine (
         mid = MID_BF16;
         target = TO_DUP;
       end
-      5'd17: begin  // om = s * -1 + 1
-        operand_a = r1;
-        operand_b = MINUS_ONE;
-        addend = ADD_ONE;
-        target = TO_R0;
+      // The slope takes 1 - s as (d - 1) * s. The difference 1 - s would keep the
+      // error of s, about 2^-24, and v grows with g. So d stays in R1 and s moves to R2.
+      5'd17: begin  // ed = -1 * 1 + d
+        operand_a = MINUS_ONE;
+        operand_b = ONE;
+        addend = ADD_R1;
+        target = TO_R1;
       end
-      5'd18: begin  // w = om * s
+      5'd18: begin  // om = ed * s
+        operand_a = r1;
+        operand_b = r2;
         target = TO_R0;
       end
       5'd19: begin  // g2 = g * g, again
         operand_a = g;
         operand_b = g;
-        target = TO_R2;
+        target = TO_R1;
       end
       5'd20: begin  // zp = g2 * B3 + A
-        operand_a = r2;
+        operand_a = r1;
         operand_b = B3;
         addend = ADD_A;
-        target = TO_R2;
+        target = TO_R1;
       end
+      // v is held at FLT_MAX where g * zp overflows, because om is 0 there and 0 * inf
+      // would make the slope NaN.
       5'd21: begin  // v = g * zp, with zp = 1 in SwiGLU
         operand_a = g;
-        operand_b = mode ? r2 : ONE;
-        target = TO_R2;
+        operand_b = mode ? r1 : ONE;
+        mid = MID_SATURATE;
+        target = TO_R1;
       end
-      5'd22: begin  // da = w * v + s
-        operand_b = r2;
-        addend = ADD_R1;
+      5'd22: begin  // k = om * v + 1
+        addend = ADD_ONE;
         target = TO_R0;
       end
-      5'd23: begin  // m1 = dy * u
+      5'd23: begin  // da = k * s
+        operand_b = r2;
+        target = TO_R0;
+      end
+      5'd24: begin  // m1 = dy * u
         operand_a = dy;
         operand_b = u;
         target = TO_R1;
       end
-      5'd24: begin  // dgate = bf16(m1 * da)
+      5'd25: begin  // dgate = bf16(m1 * da)
         mid = MID_BF16;
         target = TO_DGATE;
       end
@@ -438,12 +450,13 @@ module dwu_deriv_engine (
   logic [31:0]       minus_integer;
   logic [31:0]       scaled;
   logic [15:0]       rounded;
+  logic [31:0]       saturated;
   logic [31:0]       addend_value;
   logic [31:0]       add_a;
   logic [31:0]       add_b;
   logic [2:0]        add_target [3];
 
-  // R1 holds d for the ldexp by -E and s for the addend of da.
+  // R1 holds d for the ldexp by -E and for d - 1.
   assign r1_mid = r1_entries[32 * mid_column +: 32];
 
   dwu_deriv_expsplit u_mid_split (
@@ -473,6 +486,8 @@ module dwu_deriv_engine (
     .y (rounded)
   );
 
+  assign saturated = product[30:0] == 31'h7f800000 ? {product[31], 31'h7f7fffff} : product;
+
   always_comb begin
     case (mul_addend[2])
       ADD_A: addend_value = A;
@@ -501,6 +516,10 @@ module dwu_deriv_engine (
       end
       MID_BF16: begin
         add_a = {rounded, 16'd0};
+        add_b = addend_value;
+      end
+      MID_SATURATE: begin
+        add_a = saturated;
         add_b = addend_value;
       end
       default: begin

@@ -1,7 +1,7 @@
 // Unit bench of the activation-derivative pipeline against model vectors.
 module deriv_tb;
 
-  localparam int COUNT = 2000;
+  localparam int COUNT = 2008;
   localparam int SUSTAINED = 400;       // tokens with both sides always ready
   localparam int STALLED = 1200;        // tokens from here on see long result stalls
   localparam int LATENCY_LIMIT = 240;

@@ -164,7 +164,7 @@ def write_arithmetic(rng):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--tokens", type=int, default=2000)
+    parser.add_argument("--tokens", type=int, default=2008)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
@@ -193,6 +193,26 @@ def main():
                 g = gates[(first + j) % len(gates)]
                 columns.append((g, random_bf16(rng, 120, 130), random_bf16(rng, 120, 130)))
             tokens.append((mode, columns))
+
+    # LARGE GATES
+    # No random numbers are drawn here, so the random tokens and the arithmetic vectors
+    # do not depend on this section.
+    large = {1: [67.5, 100.0, 200.0, 400.0, 1000.0, 4096.0, 2.0 ** 20, 2.0 ** 40],
+             0: [100.0, 2.0 ** 18, 2.0 ** 24, 2.0 ** 31, 2.0 ** 40, 2.0 ** 64, 2.0 ** 100, 2.0 ** 127]}
+    one = dwu_model.fp32_to_bf16(dwu_model.FP32_ONE)
+    for mode in (1, 0):
+        gates = [dwu_model.fp32_to_bf16(dwu_model.float_to_fp32(g)) for g in large[mode]]
+        tokens.append((mode, [(g, one, one) for g in gates]))
+        tokens.append((mode, [(g ^ (0x8000 if j % 2 else 0), 0x4040, 0xBF40)
+                              for j, g in enumerate(gates)]))
+
+    # ENDS OF THE RANGE
+    # The largest finite gates, both infinities and the first GELU gate whose v = g * zp
+    # overflows. Again no random numbers are drawn.
+    ends = [0x7F7F, 0xFF7F, 0x7F80, 0xFF80, 0x552A, 0xD52A, 0x5F80, 0xDF80]
+    for mode in (1, 0):
+        tokens.append((mode, [(g, one, one) for g in ends]))
+        tokens.append((mode, [(g, 0x4040, 0xBF40) for g in ends]))
 
     # RANDOM INPUTS
     while len(tokens) < arguments.tokens:
