@@ -79,7 +79,11 @@
       "+test=ahb",
       "+test=random +seed=1",
       "+test=wrap",
-      "+test=edges"
+      "+test=edges",
+      "+test=core_pulse",
+      "+test=fabric_counts",
+      "+test=clear_taken",
+      "+test=gate_slope"
     ]
   },
   "spec": "doc/specification.rst",

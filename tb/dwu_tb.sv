@@ -112,6 +112,12 @@ module dwu_tb;
   bit nan_cleared = 1'b0;
   int nan_set_won = 0;
   int nan_clears_seen = 0;
+  bit late_beat_due = 1'b0;                             // the next first beat is timed against a CMD write
+  realtime late_beat_time = 0.0;
+  realtime late_write_time = 0.0;
+  int late_offset = 0;
+  bit late_write_busy = 1'b0;
+  int slope_misses = 0;
 
   // RANDOM NUMBERS
   // Our own xorshift keeps the timing of a seed the same in every simulator.
@@ -484,6 +490,17 @@ module dwu_tb;
     int later_checks = 0;
     logic [31:0] data;
 
+    if (test_name == "clear_taken") begin
+      if (late_clear(token)) begin
+        late_clear_wait();
+        return;
+      end
+      if (token >= 2 && late_clear(token - 1)) begin
+        repeat (24)
+          @(posedge hclk);
+        ahb_expect(STATUS, 32'h0, 32'h2);
+      end
+    end
     if (!control[MODE_WRITE] && !control[CLEAR] && !control[NAN_CHECK])
       return;
     if (control[NAN_CHECK]) begin
@@ -522,6 +539,8 @@ module dwu_tb;
         ahb_expect(STATUS, 32'h3, 32'hB);
       if (test_name == "clear_mode")
         ahb_write(CMD, 32'h1);
+      if (test_name == "clear_taken")
+        ahb_expect(STATUS, 32'h2, 32'h2);
     end
 
     // The first beat can be taken at the fourth clk edge after the write's
@@ -548,6 +567,10 @@ module dwu_tb;
           if (index / 16 < MAX_TOKENS)
             token_start[index / 16] = cycle;
           tokens_sent++;
+          if (late_beat_due) begin
+            late_beat_due = 1'b0;
+            late_beat_time = $realtime;
+          end
         end
         if (act_pace && index % 16 != 15)
           pace_open = 1'b0;
@@ -576,13 +599,23 @@ module dwu_tb;
         token_events(index / 16);
         if (my_epoch != epoch)
           continue;
+        if (test_name == "clear_taken" && late_clear(index / 16 + 1))
+          late_clear_beat(index / 16);
       end
       if (index % 16 == 8 && !hook_done) begin
         hook_done = 1'b1;
         if (control[FABRIC_RESET])
           fabric_reset(control[MODE_WRITE], control[MODE_VALUE]);
       end
-      if (index % 16 == 6 && !hook_done && control[CORE_RESET] && !core_reset_done) begin
+      if (index % 16 == 6 && !hook_done && control[CORE_RESET] && test_name == "core_pulse" &&
+          pulse_turn(index / 16)) begin
+        hook_done = 1'b1;
+        core_pulse(act_mem[index % (case_tokens * 16)]);
+        my_epoch = epoch;
+        index = 0;
+        continue;
+      end
+      if (index % 16 == 6 && !hook_done && control[CORE_RESET] && !core_reset_done && test_name != "core_pulse") begin
         hook_done = 1'b1;
         for (int wait_cycles = 0; wait_cycles < 3000 && group_beats[3] < 64; wait_cycles++)
           wait_clk(1);
@@ -734,6 +767,18 @@ module dwu_tb;
       fail($sformatf("drain beat beyond the case's %0d tiles: tag %04h", tile_count, tag));
       return;
     end
+    // Every column of this case has a gate slope of 1, whatever the model
+    // gives.
+    if (test_name == "gate_slope" && !tag[9])
+      for (int column = 0; column < 8; column++)
+        if (!(data[32 * column +: 32] inside {32'h3F7F_0000, 32'h3F80_0000, 32'h3F81_0000})) begin
+          slope_misses++;
+          if (slope_misses <= 8)
+            fail($sformatf("gate beat tag %04h column %0d is 0x%08h, expected 1.0 within one BF16 unit", tag,
+                           8 * group + column, data[32 * column +: 32]));
+          else
+            errors++;
+        end
     expected = drain_mem[tile % case_tiles * TILE_BEATS + row * 8 + group * 2 + beat_set];
     expected[271:266] += 6'(tile / case_tiles * case_tiles);
     if (tag !== expected[271:256] || data !== expected[255:0]) begin
@@ -908,6 +953,220 @@ module dwu_tb;
     ahb_expect(ERROR, 32'h0);
     ahb_expect(STATUS, 32'h1, 32'hB);
     wait_clk(20);
+  endtask
+
+  // SHORT CORE RESET
+  // rst_n is low at one clk edge alone, once on each token marked for a core
+  // reset, in case order and one a pass. The first comes while both streams
+  // take beats and the second while a drain runs with drain_ready high.
+  // Gradients stall during a drain, so one pulse cannot meet all three ports
+  // busy. Edges are counted from the one before the fall, so rst_n is low at
+  // edge 1. The last transfer before the reset can complete at edge 3 and the
+  // logic behind the ports is reset at edge 5, so act_ready, grad_ready and
+  // drain_valid must be low at edges 4 and 5 and open together at edge 6 or
+  // 7. The stream offers beat 0 of token 0 again from edge 3 on.
+  int pulses_done = 0;
+
+  function automatic bit pulse_turn(int token);
+    int earlier = 0;
+
+    for (int i = 0; i < token % case_tokens; i++)
+      earlier += int'(ctrl_mem[i][CORE_RESET]);
+    return earlier == pulses_done;
+  endfunction
+
+  task automatic core_pulse(logic [127:0] beat);
+    logic [31:0] data;
+    bit running;
+
+    running = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 3000 && !running; wait_cycles++) begin
+      #(drive_delay);
+      if (pulses_done == 0)
+        running = act_ready && grad_valid && grad_ready;
+      else
+        running = act_ready && drain_valid && drain_ready;
+      if (!running)
+        wait_clk(1);
+    end
+    if (!running)
+      fail($sformatf("no cycle with the %s taking beats for the short core reset",
+                     pulses_done == 0 ? "streams" : "drain"));
+
+    $display("%0t: core reset low at one clk edge, with the %s taking beats", $realtime,
+             pulses_done == 0 ? "streams" : "drain and activations");
+    act_valid = 1'b1;
+    act_data = beat;
+    #(clk_period * 0.4 - 2 * drive_delay);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    repeat (2)
+      @(posedge clk);
+    #(drive_delay);
+
+    epoch++;
+    act_data = act_mem[0];
+    act_last = 1'b0;
+    group_beats = '{0, 0, 0, 0};
+    tiles_done = 0;
+    tokens_sent = 0;
+    slot_origin_valid = 1'b0;
+    pulses_done++;
+
+    fork
+      begin
+        int open_edge;
+
+        open_edge = 0;
+        for (int edge_number = 4; edge_number <= 24 && open_edge == 0; edge_number++) begin
+          @(posedge clk);
+          if (act_ready || grad_ready || drain_valid) begin
+            open_edge = edge_number;
+            if (!act_ready || !grad_ready)
+              fail($sformatf("ports opened apart after the short core reset (act_ready %b grad_ready %b drain_valid %b)",
+                             act_ready, grad_ready, drain_valid));
+          end
+        end
+        $display("%0t: ports open again at clk edge %0d", $realtime, open_edge);
+        if (open_edge != 6 && open_edge != 7)
+          fail($sformatf("with rst_n low at clk edge 1 alone, the ports opened at edge %0d, expected 6 or 7", open_edge));
+        do
+          ahb_read(STATUS, data);
+        while (!data[0]);
+        ahb_expect(TILES, 32'h0);
+      end
+    join_none
+  endtask
+
+  // COUNTERS THROUGH A FABRIC RESET
+  // With the core idle, TILES, TOKENS and STATUS are read in turn in every
+  // hclk cycle from inside a fabric reset of three hclk cycles. A read that
+  // ends before hresetn rises may be cut by the reset. Every later one must
+  // give the core's state, and the first of them, held through the reset,
+  // ends at the 4th or 5th hclk edge after the rise. Each burst starts on
+  // another register, so the held read meets all three.
+  task automatic counter_burst(int first);
+    logic [11:0] order [3];
+    string names [3];
+    logic [31:0] expected [3];
+    realtime rise_time;
+    int first_after;
+    int done_edge;
+    int register;
+
+    order = '{TILES, TOKENS, STATUS};
+    names = '{"TILES", "TOKENS", "STATUS"};
+    expected = '{32'(tile_count), 32'(token_count), 32'h1};
+    ahb_take();
+    for (int i = 0; i < MAX_OPS; i++)
+      set_op(i, 1'b0, order[(first + i) % 3], '0);
+    @(posedge hclk);
+    #(hclk_period * 0.3);
+    hresetn = 1'b0;
+    fork
+      ahb_run(MAX_OPS);
+      begin
+        repeat (3)
+          @(posedge hclk);
+        #(hclk_period * 0.3);
+        hresetn = 1'b1;
+        rise_time = $realtime;
+      end
+    join
+
+    first_after = -1;
+    for (int i = 0; i < MAX_OPS; i++) begin
+      check_response(i, 1'b0);
+      if (op_done[i] < rise_time)
+        continue;
+      register = (first + i) % 3;
+      done_edge = int'((op_done[i] - rise_time) / hclk_period + 0.5);
+      if (first_after < 0) begin
+        first_after = i;
+        if (done_edge != 4 && done_edge != 5)
+          fail($sformatf("first read after the fabric reset ended at hclk edge %0d after the rise, expected 4 or 5",
+                         done_edge));
+      end
+      if (op_rdata[i] !== expected[register])
+        fail($sformatf("%s read at hclk edge %0d after the fabric reset gave 0x%08h, expected 0x%08h", names[register],
+                       done_edge, op_rdata[i], expected[register]));
+    end
+    if (first_after < 0)
+      fail("no read of the burst ended after the fabric reset");
+    ahb_give();
+  endtask
+
+  // CLEAR AFTER A TAKEN CLEAR
+  // In this case a clear on two tokens in a row means that the second CMD
+  // write is made after the first of them has taken the first clear. Its
+  // data phase ends 0 to 3 clk cycles after that token's first beat, one
+  // offset a tile, and the token that must carry it waits 300 cycles.
+  realtime late_period = 0.0;
+
+  function automatic bit late_clear(int token);
+    return token > 0 && token < token_count && control_of(token)[CLEAR] && control_of(token - 1)[CLEAR];
+  endfunction
+
+  // The write's address phase is driven at the second hclk edge from here,
+  // so the edge that ends its data phase is known before the beat is
+  // offered. The bench clock periods are whole picoseconds, so the edges
+  // ahead follow from one measured period.
+  task automatic late_clear_beat(int token);
+    realtime write_end;
+    realtime next_edge;
+    int tile;
+
+    tile = 0;
+    for (int i = 0; i < token; i++)
+      tile += int'(control_of(i)[LAST]);
+    late_offset = tile % 4;
+
+    @(posedge clk);
+    late_period = $realtime;
+    @(posedge clk);
+    late_period = $realtime - late_period;
+
+    ahb_take();
+    set_op(0, 1'b1, CMD, 32'h1);
+    late_write_busy = 1'b1;
+    @(posedge hclk);
+    write_end = $realtime + 3.0 * hclk_period;
+    fork
+      begin
+        ahb_run(1);
+        check_response(0, 1'b0);
+        late_write_time = op_done[0];
+        ahb_give();
+        late_write_busy = 1'b0;
+      end
+    join_none
+
+    forever begin
+      @(posedge clk);
+      next_edge = $realtime + late_period;
+      if (write_end - next_edge < (late_offset + 1) * late_period)
+        break;
+    end
+    #(drive_delay);
+    if (!act_ready)
+      fail("act_ready low when the first beat timed against the CMD write was offered");
+    late_beat_due = 1'b1;
+  endtask
+
+  task automatic late_clear_wait();
+    int measured;
+
+    wait (!late_write_busy);
+    measured = int'((late_write_time - late_beat_time) / late_period - 0.5);
+    $display("%0t: CMD write ended %0d clk cycles after the first beat of the token that took the clear before it",
+             $realtime, measured);
+    if (late_write_time < late_beat_time || measured != late_offset)
+      fail($sformatf("CMD write ended %0d clk cycles after the first beat that took the clear, planned %0d", measured,
+                     late_offset));
+    wait_clk(300);
+    ahb_expect(STATUS, 32'h2, 32'h2);
   endtask
 
   // FIRST TRANSFER AFTER HRESETN RISES
@@ -1470,6 +1729,9 @@ module dwu_tb;
     wait (tiles_done == tile_count);
     repeat (300)
       @(posedge clk);
+    if (test_name == "fabric_counts")
+      for (int first = 0; first < 3; first++)
+        counter_burst(first);
 
     // CLOSING CHECKS
     if (act_valid || grad_valid)

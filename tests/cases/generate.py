@@ -241,7 +241,7 @@ def sticky_add(a, b):
 
 
 def far_tie_da(gate):
-    """da of a SwiGLU column as the model gives it, and with far ties broken toward the smaller operand."""
+    """da of a SwiGLU column as the model gives it, and with every far tie broken toward the smaller operand."""
     plain = model.derivative_trace(gate, ONE, ONE, SWIGLU)["da"]
 
     # The model looks its add up by name, so it is swapped for this one trace.
@@ -253,13 +253,27 @@ def far_tie_da(gate):
     return plain, other
 
 
-def far_tie_column():
-    """(gate, up, dy) whose dgate changes if a tie in da = w*v + s is broken the wrong way.
+def far_tie_gates():
+    """Gates near 2^-16 first, then near -17, then every other normal gate.
 
-    For a gate of about 2^-16, w*v lies far below s and their sum is an exact
-    tie, so a sticky bit set from the shifted-out zeros shows in da.
+    The first range holds the far tie of the sum w*v + s, the second that of
+    d = e + 1.0, whichever the sequence of the model has.
     """
-    for gate in range(0x37FF, 0x3700, -1):
+    first = list(range(0x37FF, 0x3700, -1)) + list(range(0xC180, 0xC200))
+    yield from first
+    for gate in range(0x10000):
+        if gate not in first and (gate >> 7) & 0xFF not in (0, 0xFF):
+            yield gate
+
+
+def far_tie_column():
+    """(gate, up, dy) whose dgate changes if an add of the derivative breaks an exact tie the wrong way.
+
+    The add has operands 2^13 or more apart, so a sticky bit set from the
+    shifted-out zeros of the smaller one shows in da, and up and dy carry
+    that into dgate.
+    """
+    for gate in far_tie_gates():
         plain, other = far_tie_da(gate)
         if plain == other:
             continue
@@ -389,6 +403,76 @@ def case_random(rng):
     return tokens
 
 
+def case_core_pulse(rng):
+    tokens = tile(rng, 2, MODE_WRITE | MODE_VALUE) + tile(rng, 3) + tile(rng, 2)
+    tokens[1].control |= CORE_RESET
+    tokens[3].control |= CORE_RESET
+    return tokens
+
+
+def case_fabric_counts(rng):
+    return tile(rng, 1) + tile(rng, 2, MODE_WRITE | MODE_VALUE)
+
+
+def case_clear_taken(rng):
+    """Four tiles whose second token takes a clear and whose third gets one written just after that.
+
+    The bench makes the second write 0, 1, 2 and 3 clk cycles after the
+    first beat of the second token, in tile order, so the model sees it as
+    an ordinary clear on the third token.
+    """
+    tokens = []
+    for _ in range(4):
+        part = tile(rng, 4)
+        part[1].control |= CLEAR
+        part[2].control |= CLEAR
+        tokens += part
+    return tokens
+
+
+# GATE SLOPE
+# For large positive gates the slope of both activations is 1, so with u and
+# dy at 1.0 every such column must give a dgate of 1.0 to within one BF16 unit,
+# up to the largest finite gate and +inf. In GELU, v = g*zp overflows from
+# 0x552A (about 1.17e13) on and is held at FLT_MAX.
+GELU_SLOPE_GATES = [bf16(gate) for gate in (
+    8.0, 10.0, 16.0, 32.0, 50.0, 64.0, 67.5, 100.0, 128.0, 200.0, 256.0, 400.0, 512.0, 1000.0, 1024.0, 2048.0,
+    4096.0, 8192.0, 2.0 ** 14, 2.0 ** 16, 2.0 ** 18, 2.0 ** 20, 2.0 ** 24, 2.0 ** 31, 2.0 ** 32, 2.0 ** 36,
+    2.0 ** 40)] + [0x5529, 0x552A, 0x5F80, 0x7F7F, 0x7F80]
+SWIGLU_SLOPE_GATES = [bf16(gate) for gate in (
+    8.0, 10.0, 16.0, 32.0, 64.0, 100.0, 128.0, 256.0, 1000.0, 4096.0, 2.0 ** 14, 2.0 ** 16, 2.0 ** 17, 2.0 ** 18,
+    2.0 ** 19, 2.0 ** 20, 2.0 ** 22, 2.0 ** 24, 2.0 ** 28, 2.0 ** 31, 2.0 ** 32, 2.0 ** 40, 2.0 ** 50, 2.0 ** 63,
+    2.0 ** 64, 2.0 ** 80, 2.0 ** 100, 2.0 ** 120, 2.0 ** 126)] + [0x7F00, 0x7F7F, 0x7F80]
+SLOPE_ONES = (0x3F7F, ONE, 0x3F81)
+
+
+def slope_token(gates):
+    def make(rng, control=0):
+        return Token([ONE] * model.ROWS, [(gate, ONE, ONE) for gate in gates], control)
+    return make
+
+
+def case_gate_slope(rng):
+    tokens = tile(rng, 1, MODE_WRITE | MODE_VALUE, make=slope_token(GELU_SLOPE_GATES))
+    return tokens + tile(rng, 1, MODE_WRITE, make=slope_token(SWIGLU_SLOPE_GATES))
+
+
+def check_gate_slope(tiles):
+    """Every drained gate value of the case must be 1.0 within one BF16 unit."""
+    wrong = set()
+    for number, beats in enumerate(tiles):
+        for tag, data in beats:
+            if tag >> 9 & 1:
+                continue
+            for local in range(8):
+                value = data >> (32 * local) & 0xFFFFFFFF
+                if value & 0xFFFF or value >> 16 not in SLOPE_ONES:
+                    wrong.add((("GELU", "SwiGLU")[number], 8 * (tag >> 7 & 3) + local, value))
+    if wrong:
+        raise ValueError("gate_slope: dgate is not 1.0 within one BF16 unit in %d columns: %s" % (
+            len(wrong), ", ".join("%s column %d 0x%08x" % column for column in sorted(wrong))))
+
+
 CASES = {
     "workload": case_workload,
     "gelu": case_gelu,
@@ -401,6 +485,10 @@ CASES = {
     "random": case_random,
     "wrap": case_wrap,
     "edges": case_edges,
+    "core_pulse": case_core_pulse,
+    "fabric_counts": case_fabric_counts,
+    "clear_taken": case_clear_taken,
+    "gate_slope": case_gate_slope,
 }
 
 # The bench sends these cases several times over, with tile numbers running
@@ -478,13 +566,24 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=HERE, help="folder that receives one folder a case")
     arguments = parser.parse_args()
 
+    # A case that fails its checks is not written, and the others still are.
+    failed = []
     for name in arguments.cases:
         rng = random.Random(name)
         tokens = CASES[name](rng)
         tiles, nan_seen = expected_tiles(tokens)
-        check_case(name, tokens, tiles)
+        try:
+            check_case(name, tokens, tiles)
+            if name == "gate_slope":
+                check_gate_slope(tiles)
+        except ValueError as error:
+            print("error: %s" % error, file=sys.stderr)
+            failed.append(name)
+            continue
         write_case(arguments.out / name, tokens, tiles, nan_seen, PASSES.get(name, 1))
         print("%-13s %2d tokens %d tiles%s" % (name, len(tokens), len(tiles), ", NaN" if nan_seen else ""))
+    if failed:
+        sys.exit("not written: %s" % ", ".join(failed))
 
 
 if __name__ == "__main__":
