@@ -135,9 +135,8 @@ bench-top:
 
 # CLOCK RATIO SWEEP
 # Every bench run at core periods from 0.80 to 0.95 ns, both grades among
-# them, on the released top's patched copy and on the checked-out RTL and
-# bench. Whether a race shows depends on where the hclk edges fall against
-# clk, which one period fixes. Runs outside CI, one period and copy a job.
+# them. Whether a race shows depends on where the hclk edges fall against
+# clk, which one period fixes. Runs outside CI, one period a job.
 BENCH_SWEEP_PERIODS ?= 0.800 0.820 0.833 0.850 0.880 0.909 0.930 0.950
 BENCH_SWEEP_DIR     ?= build/bench_sweep
 BENCH_SWEEP_JOBS    ?= 8
@@ -171,6 +170,13 @@ XCHECK_LOG ?= build/xcheck.log
 xcheck:
 	$(call sim_run,dwu_xcheck_tb,$(ALL_RTL) $(MACRO_MODELS) tests/xcheck/dwu_xcheck_tb.sv) | tee $(XCHECK_LOG)
 	grep -q "XCHECK PASS" $(XCHECK_LOG)
+
+# HAND MUTANTS
+# The sign-off command draws no mutant in the STATUS[3] expression, so these
+# stand in: the top bench must fail on each. Runs outside CI.
+.PHONY: status-mutants
+status-mutants:
+	tests/mutants/probe_status_bit.sh
 
 # SIGN-OFF
 # Every level from its sources to GDS, spare cells included, the sign-off
