@@ -144,28 +144,22 @@ include the 5% on-chip variation of our constraints, and delay arcs carry
 none. ``dwu_top`` is complete on its own, and the partition views are needed
 only to time ``dwu_top.v``.
 
-From release 1.4 the top's function differs from the frozen RTL's by one
-register bit, ``STATUS[3]`` (see the interface note), added by a functional
-ECO on the routed top of release 1.3. Of the top's views, the netlist, the
-SPEF, the GDS and both timing views change. In the timing views the arc to
-``ahb_hrdata[3]`` changes most (64 ps less setup at SS), the other AHB
-outputs by up to about 22 ps, since their registers also drive the new
-gates, and the rest of the tables in their last digits and breakpoints, as
-the views are written again from the new extraction. The two constraint
-files differ only in the ``hclk`` register that the AHB port budgets
-reference, the one nearest the mean ``hclk`` arrival. The LEF and the pin
-order are byte for byte release 1.3's, and so is every view of the
-partition but its GDS, which differs only in its date records.
+Release 1.8 lays out both levels of each grade again, from an RTL that holds
+``STATUS[3]`` (see the interface note) and the repairs of that release, so
+every view is written from a new layout and none may be mixed with an
+earlier release's. The outline, the pins and their order come from the same
+floorplan and pin scripts as before.
 
 Speed grades
 ------------
 
 From release 1.5 the block comes in two speed grades: 1.1 GHz (``clk`` at
-0.909 ns in ``func``, release 1.4) and 1.2 GHz (0.833 ns). Every other
-figure in "Clocks" and "What we assume" holds for both. The fabric clock
-stays at 2.0 ns, so one ``hclk`` period is 2.2 core periods in the first
-grade and 2.4 in the second. The specification's section "Speed grade
-1.2 GHz" gives the grade's budgets and the way they were derived.
+0.909 ns in ``func``) and 1.2 GHz (0.833 ns). Both are built from one RTL by
+the same flow. Every other figure in "Clocks" and "What we assume" holds for
+both. The fabric clock stays at 2.0 ns, so one ``hclk`` period is 2.2 core
+periods in the first grade and 2.4 in the second. The specification's
+section "Speed grade 1.2 GHz" gives the grade's budgets and the way they
+were derived.
 
 Both grades fill the same place in the cluster floorplan. The top's LEF
 outline, its pins and their order must not differ between the grades, so
@@ -197,8 +191,10 @@ the whole folder of one grade and never mixes views of the two.
 Spare cells
 -----------
 
-From release 1.7 every level of both grades holds clusters of spare cells
-for later metal-only fixes (specification, section "Spare cells"). Every
+Every level of both grades holds clusters of spare cells for later
+metal-only fixes (specification, section "Spare cells"). Each level takes its
+spares in its own flow, after its routed ECO stage, the 1.1 GHz top included.
+Every
 spare instance is named ``spare_<cluster>_<type><n>``. Its inputs are tied
 to its cluster's tie cells through the nets ``spare_<cluster>_hi`` and
 ``spare_<cluster>_lo``, and its outputs are open. The views carry them as
@@ -206,14 +202,15 @@ follows:
 
 * The netlists, DEF, SPEF and GDS of both levels hold the spares and their
   tie nets.
-* The timing views have no arc through a spare, and their tables moved only
-  in the last digits because the tie wires add a little coupling. The top's
-  LEF, its pins and their order are byte for byte release 1.6's.
+* The timing views have no arc through a spare. The tie wires add a little
+  coupling, and the top's LEF, pins and pin order do not change with the
+  spares.
 * Spare flops are on no scan chain and their ``SE`` pins are tied low, so
-  the 65 chains and their lengths are unchanged. A test program must not
-  expect them in a chain.
-* At the top, only the fill under the spares was taken out (lists under
-  ``runs/``), so the top's decap area is slightly smaller.
+  the spares change neither the 65 chains nor their lengths. A test program
+  must not expect them in a chain.
+* At the top, only the fill under the spares is taken out (``make
+  spare-fill-lists`` lists it by name), so the top's decap area is slightly
+  smaller.
 
 A metal-only fix by the integrator changes only the metal and via layers of
 the level that it touches, and every view of that level must then be
@@ -259,59 +256,20 @@ Clocks
      - 8 ps
 
 ``clk`` and ``hclk`` are asynchronous, and every crossing between them lands
-on a two-flop synchronizer or on a word held by a synchronized handshake. The
-integrator times no path between them.
+on a two-flop synchronizer, as a level, a Gray-coded count (the tile, token
+and clear counts) or a word held by a synchronized handshake. The integrator
+times no path between them.
 
 The core tree runs as a buffered trunk from the west ``clk`` pin along the
 middle of the spine to the die center, and from there to the four partition
 clock pins and the spine's register groups. The port registers at both edges
 are fed from matched branches at the center.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock figure
-     - SS
-     - TT
-     - FF
-     - Run record
-   * - Insertion delay of the partition at its ``clk`` pin (routed views)
-     - 287 ps
-     - not recorded
-     - 155 ps
-     - "Top clock tree from a trunk to the die centre"
-   * - Mean arrival at the top's registers
-     - 585 ps
-     - not recorded
-     - 357 ps
-     - "Top clock tree from a trunk to the die centre"
-   * - ``clk`` insertion delay, both levels flat (earliest, mean, latest)
-     - 594.2, 612.1, 630.7 ps
-     - 435.4, 449.8, 474.6 ps
-     - 342.2, 357.8, 386.1 ps
-     - "Release 1.4 sign-off"
-   * - ``hclk`` insertion delay (earliest, mean, latest)
-     - 83.5, 84.4, 85.6 ps
-     - 60.2, 61.3, 62.4 ps
-     - 46.9, 48.2, 49.3 ps
-     - "Release 1.4 sign-off"
-   * - Core skew across both levels (limit 120 ps)
-     - 36.5 ps
-     - 39.2 ps
-     - 43.9 ps
-     - "Release 1.4 sign-off"
-   * - West and east port registers from their mean (limit 45.45 ps)
-     - 5.6 ps, 5.6 ps
-     - 7.1 ps, 6.3 ps
-     - 7.9 ps, 6.0 ps
-     - "Release 1.4 sign-off"
-
-The flat figures come from ``make flat-timing`` in the clean sign-off run of
-release 1.4, on the sign-off netlists and extraction of both levels, with
-each clock's insertion delay taken from its port to its register and
-register-file clock pins (221 ``hclk`` sinks, 51,794 core sinks). The
-earliest core sink is in ``u_part_sw`` and the latest in the drain merge.
-The first two rows come from the flow's extraction of an earlier layout.
+Each clock pin's insertion delay is in the timing views. The flat insertion
+delays, the core skew across both levels and the spread of the port
+registers about their mean come from ``make flat-timing`` on the sign-off
+netlists and extraction of both levels. Those of release 1.8 are in the run
+record "Release 1.8 sign-off".
 
 Resets
 ------
@@ -319,18 +277,19 @@ Resets
 ``rst_n`` (core) and ``hresetn`` (fabric) are raw asynchronous inputs, active
 low, and may change at any time. Each is synchronized in its own domain by
 two flops without reset, for assertion and release alike. ``rst_n`` has one
-synchronizer at the die center, and a register copy beside each edge gates
-that edge's ports.
+synchronizer at the die center. A register copy of its output beside each
+edge gates that edge's ports, and a second copy one cycle later
+(``west_rst_late``, ``east_rst_late``) gates them too.
 
 * A port closes in the cycle after the synchronizer asserts, one cycle before
   the logic behind it is reset, so no transfer completes in the cycle in
-  which a reset arrives.
+  which a reset arrives. The late copy keeps it closed while the logic is
+  reset, also after a pulse that the synchronizer sees at one edge only.
 * A port opens at the edge at which its logic leaves reset, never earlier.
-  The first core transfer can complete at the 5th or 6th ``clk`` edge after
-  ``rst_n`` rises, and the first register transfer at the 4th or 5th ``hclk``
-  edge after ``hresetn`` rises.
 * A core reset alone keeps the register block. A fabric reset alone returns
-  the registers to their defaults while the core keeps running.
+  the registers to their defaults while the core keeps running, and TILES
+  and TOKENS keep their values. A CMD write made soon after a fabric reset
+  is held until the clear crossing is live again.
 
 The interface note, section "Resets", gives the edge counts and what each
 reset alone does at every port. Outside ``shift`` the constraints bound
@@ -385,36 +344,14 @@ apart (``make top-sources`` writes these feed points for the sign-off run).
 The static drop limit of 3% per rail is shared between our two levels, 1.0%
 in the partitions and 2.0% in the top, counted from the bump feed points, so
 the package and the bumps are outside it. The register files count at their
-kit model's own power on the workload, about 6.05 mW each, since that is
-above the specification's estimates of 2.0 mW (128x64) and 1.2 mW (64x64),
-and no power is added to them. The partition then draws 78.21 mW and the
-whole block 324.38 mW, with each partition counted at the power of the
-partition's own sign-off run. The figures below come from the clean
-sign-off run of release 1.4 (record "Release 1.4 sign-off"), equal to
-releases 1.2 and 1.3.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Partition (limit 1.0%)
-     - Top (limit 2.0%)
-     - Sum (limit 3%)
-   * - VDD
-     - 0.94%
-     - 1.57%
-     - 2.51%
-   * - VSS
-     - 0.64%
-     - 1.81%
-     - 2.46%
-
-Each level's figures are its own sign-off drop check's. The partition's
-worst points are clock buffers on its north rail (``clkbuf_7_2__f_clk`` for
-VDD, ``clkbuf_leaf_91_clk`` for VSS), fed from the nearest M6 pin. Our own
-drop run on the routed partition, fed along its M6 supply pins with the
-same instance powers, reads 0.99% and 0.86%; ``make ir-sum`` prints it
-beside the sign-off figure as a cross-check and does not judge it.
+kit model's own power on the workload, since that is above the
+specification's estimates of 2.0 mW (128x64) and 1.2 mW (64x64), and no
+power is added to them. Each level's drop comes from its own sign-off drop
+check, and the top counts each partition at the power of the partition's
+own sign-off run. The power and drop figures of release 1.8 are in the run
+record "Release 1.8 sign-off". Our own drop run on the routed partition, fed
+along its M6 supply pins with the same instance powers, is printed by ``make
+ir-sum`` beside the sign-off figure as a cross-check and is not judged.
 
 The bump array is the supply that the cluster must provide, as described
 above. The register files have a typical timing and power view only, so drop
@@ -425,10 +362,10 @@ Scan and test
 
 The block has 65 scan chains. Chains 0 to 63 run on ``clk``, each through
 partition chain ``c mod 16`` of group ``c / 16``, and chain 64 runs on
-``hclk``. No chain mixes the two clocks, so no lockup latch is needed. On the
-layout of commit c7400fe the scan shift simulation counted 806 to 808
-registers on each ``clk`` chain and 113 on the ``hclk`` chain (record "Top
-ECO stage ahead of the final stage, and the scan_en tree").
+``hclk``. No chain mixes the two clocks, so no lockup latch is needed. The
+register count of each chain of release 1.8 comes from the scan shift
+simulation of the final layout and is in the run record "Release 1.8
+sign-off".
 
 * Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``test_mode``
   high. Scan inputs and outputs take 40% of the shift period outside the
@@ -440,30 +377,27 @@ ECO stage ahead of the final stage, and the scan_en tree").
   flop of a chain, and the patterns must allow for it.
 * The reset synchronizers are not scan flops. With ``test_mode`` high the raw
   resets drive the flop resets directly.
+* Every other top flop is a scan flop, the crossing synchronizers included.
+  Those clocked by ``clk`` are on chains 0 to 63 and those clocked by
+  ``hclk`` on chain 64, so patterns can set and observe the flops of every
+  crossing.
 
-``scan_en`` reaches 6,822 loads through a buffer tree built from the west
-pin. A trunk of repeaters runs along the middle of the spine every 60 um,
-with 20 branch and 231 leaf buffers below it. At SS its loads see 162 to
-643 ps of latency and at most 113.7 ps of slew, in the flow's own timing of
-the layout of commit c7400fe. The flow bounds these paths by one shift
-period (10 ns). Both sign-off modes hold ``scan_en`` constant, so the
-sign-off command does not time them; our flat timing does. The released top
-has one more buffer, ``BUFx2_ASAP7_75t_R``, between the port and the root
-of the tree, put in by the scan enable hold ECO (``make eco``) on the frozen
-routed top.
+``scan_en`` reaches its loads through a buffer tree built from the west pin.
+Two ``BUFx2_ASAP7_75t_R`` between the port and the trunk delay every load
+alike, so that hold is met at FF across both levels. A trunk of repeaters
+runs along the middle of the spine every 60 um, with branch and leaf
+buffers below it. The flow bounds these paths by one shift period (10 ns).
+Both sign-off modes hold ``scan_en`` constant, so the sign-off command does
+not time them, and our flat timing does.
 
-``scan_en`` takes the scan ports' budget: the tester changes it between 0
+``scan_en`` takes the scan ports' budget. The tester changes it between 0
 and 4.0 ns (40% of the 10 ns shift period) after the mean clock arrival of
-each shift clock, after the last shift edge, and it must reach every scan
-flop's and clock gate's ``SE`` pin with its setup before the capture edge,
-and not before its hold time after the last shift edge (the specification's
-section "Scan enable timing"). In the clean sign-off run of release 1.4,
-flat across both levels with extracted parasitics, the tree takes at most
-637.7 ps to a top flop and 899.6 ps to a partition flop at SS (378.1 ps and
-510.5 ps at FF), and at least 88.7 ps at FF. Setup has 4.9 ns to spare and
-hold 10.7 ps at FF and 64.6 ps at SS, so the tester may change ``scan_en``
-anywhere in its budget. Without the ECO, release 1.2 missed hold by 0.4 ps
-at FF (record "Scan enable hold at FF: diagnosis and ECO").
+each shift clock, after the last shift edge. It must reach every scan flop's
+and clock gate's ``SE`` pin with its setup before the capture edge, and not
+before its hold time after the last shift edge (specification, section
+"Scan enable timing"). The tree delays and the slack at the ``SE`` pins of
+release 1.8, flat across both levels with extracted parasitics, are in the
+run record "Release 1.8 sign-off".
 
 Partition port budgets
 ----------------------
@@ -475,113 +409,17 @@ boundary, counted from the mean clock arrival at the instance's own
 registers. The partition closes its own part of every path against these
 budgets.
 
-The budgets were derived from placed contexts, in which the routed top was
+The budgets were derived from placed contexts, in which a routed top was
 timed with the four partitions flat and extracted parasitics. Each context
 is one pin at one of the four instances, the mirrored ``u_part_sw`` and
 ``u_part_se`` included. Late contexts come from SS and early ones from FF, in
-``func`` and ``shift``. Two routed tops set the budgets. These were the main
-top with the sign-off command's extraction of both levels, and a top rebuilt
-by the flow around a partition with the first group budgets. Each budget is
-the worst context of both tops plus 25 ps late, or less 15 ps early, rounded
-outward to 5 ps. A third top (C), rebuilt around the partition with these
-budgets, was checked afterwards with the flow's extraction.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Late budget (ps)
-     - Worst late, two tops (ps)
-     - Worst late, top C (ps)
-     - Early budget (ps)
-     - Worst early, two tops (ps)
-     - Worst early, top C (ps)
-   * - ``rst_n``
-     - 255
-     - 226.7
-     - 231.7
-     - 25
-     - 40.4
-     - 49.3
-   * - Activation in
-     - 335
-     - 305.1
-     - 301.8
-     - 15
-     - 33.6
-     - 43.6
-   * - ``act_credit``
-     - 205
-     - 178.7
-     - 175.2
-     - -10
-     - 7.5
-     - 2.1
-   * - Gradient in
-     - 435
-     - 407.3
-     - 372.3
-     - 20
-     - 35.3
-     - 45.3
-   * - ``grad_credit``
-     - 230
-     - 201.0
-     - 199.3
-     - -10
-     - 6.9
-     - 19.6
-   * - ``drain_slot``
-     - 360
-     - 331.0
-     - 339.7
-     - 35
-     - 51.6
-     - 67.5
-   * - Drain out
-     - 300
-     - 274.3
-     - 170.0
-     - -55
-     - -38.9
-     - -40.9
-   * - Status
-     - 390
-     - 364.7
-     - 367.9
-     - -15
-     - 2.9
-     - -0.8
-   * - ``scan_in`` (``shift``)
-     - 680
-     - 653.2
-     - 627.0
-     - 80
-     - 98.9
-     - 122.4
-   * - ``scan_out``
-     - 570
-     - 541.6
-     - 568.4
-     - -15
-     - 0.3
-     - 38.1
-   * - ``scan_en``
-     - 273
-     - untimed
-     - untimed
-     - 15
-     - untimed
-     - untimed
-
-The specification, section "Constraints and budgets", subsection "Partition
-port budgets", lists the ports of each group and the instance behind each
-worst context. The run record "Partition port budgets from the placed
-contexts" gives every context. ``make port-budgets`` holds each context of a
-routed top to these budgets. It passed on all three tops, with 1.6 ps to
-spare at ``scan_out`` of ``u_part_sw`` in top C and 15.3 ps on the other
-two, and on the signed-off top of commit 5a3d2fd with 7.2 ps to spare. ``scan_en`` is held by case analysis in both sign-off modes, has no
-context, and keeps a budget that only steers the flow's repair.
+``func`` and ``shift``. Each budget is the worst context of two routed tops
+plus 25 ps late, or less 15 ps early, rounded outward to 5 ps. The
+specification, section "Constraints and budgets", subsection "Partition port
+budgets", lists the budget and the ports of each group, and the run record
+"Partition port budgets from the placed contexts" gives every context.
+``scan_en`` is held by case analysis in both sign-off modes, has no context,
+and keeps a budget that only steers the flow's repair.
 
 The partition can be reused in another context, in this top after a rebuild
 or in another top, on one condition. The context's own part of each path
@@ -591,10 +429,11 @@ registers. For an output, the delay that gives the top's required time at
 the pin must lie between the same two budgets. Nothing in the top's
 flow holds the partition pins to the budgets, so every new top must be
 checked by running ``make port-budgets`` against it (``BUDGET_SOURCE=flow``
-with ``STATUS_BUILD``, the released top's folder, and ``PART_VIEWS`` pointing
-at the new layout, or the sign-off command's outputs once they exist). A rebuilt top moved a group's
-worst context by up to 64 ps, so the late scan and status budgets may be used
-up by the next rebuild.
+with ``BUDGET_TOP_BUILD`` and ``PART_VIEWS`` pointing at the new layouts, or
+the sign-off command's outputs once they exist). A rebuilt top moved a
+group's worst context by up to 64 ps when the budgets were set, so a rebuild
+can use up the late scan and status budgets. The results of both grades'
+tops of release 1.8 are in the run record "Release 1.8 sign-off".
 
 The 1.2 GHz grade keeps these early budgets, since hold does not depend on
 the period, and has late budgets of its own. Each is the worst context of its
@@ -609,29 +448,14 @@ placed contexts.
 Open items
 ----------
 
-In the clean sign-off run of release 1.4 (record "Release 1.4 sign-off") the
-sign-off command passes every check of both levels, the top being the
-released top with the scan enable hold ECO and the STATUS error ECO, and
-both levels say SIGNOFF PASS, also in the release runs. Our own checks all pass, and
-``signoff/pending`` lists nothing for release 1.4's configurations. The items below are the limits of what was
-measured.
-
-Open:
+The sign-off status of each grade stands in the README, and the clean
+sign-off run of release 1.8 with its figures in the run record "Release 1.8
+sign-off". Every item that the sign-off command or our own checks still miss
+is listed in ``signoff/pending`` with its figure. Two limits of what is
+measured stay open:
 
 * Timing and power through the register files rest on a typical-only model
   and are estimates.
 * Unit benches, which may look inside the design, catch six mutants that
   the sign-off command's draw still counts as survivors, since that draw
   runs the testbench alone (record "Mutant survivors of release 1.0").
-
-From release 1.6 the bench's AHB manager serializes its callers
-(specification, section "Verification"), and both grades run every bench
-case at their own period. ``signoff/pending`` lists nothing for the sign-off
-command at either grade. It lists one of our own checks:
-
-* ``make bench-sweep`` runs every bench case at eight core periods from
-  0.800 to 0.950 ns. At 0.950 ns the special case's ``ERROR[1]`` sweep never
-  meets the flag in its clearing cycle, because the second NaN token's flag
-  arrives one ``hclk`` edge later than the first's and the sweep aims at the
-  first. Neither grade runs at that period, and release 1.5's bench misses
-  it the same way.

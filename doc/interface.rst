@@ -460,6 +460,9 @@ Fabric reset alone
   only.
 * A core event before the 4th ``hclk`` edge after ``hresetn`` rises may be
   lost.
+* A CMD write whose data phase ends before the 10th or 11th ``hclk`` edge
+  after ``hresetn`` rises is held, and that edge then stands for T. The crossing
+  takes this long to see the clear count again after the reset.
 * The core keeps running. A tile in progress finishes in the mode of its own
   tag, and the next tile takes the mode after the reset, SwiGLU unless it is
   written again. TILES and TOKENS keep counting.
@@ -499,9 +502,8 @@ Where requests meet
    * - Clear on a token that also carries ``act_last``
      - The token forms a tile of its own and is drained.
    * - Clear written twice before a token
-     - One marker. A CMD write while ``clear_pending`` is 1 is merged with the
-       pending clear, including one written after the token took it but
-       before ``clear_pending`` fell.
+     - One marker. A CMD write is merged with a clear that no token has taken
+       yet.
    * - Mode written in the middle of a tile
      - Applies from the next first token.
    * - Mode and clear written together before a token

@@ -429,10 +429,10 @@ registers.
 * Each derivative engine takes the mode from its own token's tag when it
   starts that token, never from a later one.
 * Software writes CTRL before CMD when it changes both. The core's mode is
-  synchronized back to ``hclk``, and the clear request is raised only once it
-  matches CTRL, so the core already holds the new mode when the clear reaches
-  ingress. The two synchronizers can resolve in either order without effect
-  on the tag.
+  synchronized back to ``hclk`` (the mode echo), and a CMD write takes effect
+  only once the echo matches CTRL, so the core already holds the new mode
+  when the clear reaches ingress. The two synchronizers can resolve in either
+  order without effect on the tag.
 * ``tile`` counts tiles ended by ``act_last`` since the core reset, modulo 64.
   A tile abandoned by a clear is not drained and does not advance the count.
 * On a clear marker every partition finishes any drain in progress, sweeps,
@@ -440,6 +440,34 @@ registers.
   are discarded.
 * ``act_last`` on any beat but the 16th of a token is ignored and sets
   ``ERROR[0]``.
+
+The clear command crosses into the core as a count:
+
+* Each CMD write steps a 3-bit Gray count on ``hclk`` (``clear_count``) once
+  the mode echo matches. A write made while the mode is still crossing is
+  held in ``clear_wanted`` and steps the count when the echo matches.
+* The count crosses into ``clk`` through a two-flop synchronizer. The core
+  marks a clear pending (``clear_held``) on every step that it sees, and the
+  next token takes the marker. Writes that reach the core before that token
+  therefore share one marker, and a write that reaches it after the take
+  makes a new one.
+* The count steps at most once an ``hclk`` cycle, which the crossing relies
+  on. A ``clk`` sample then differs from the one before it in one bit at
+  most.
+* The marker has no core reset, so a pending clear survives a core reset and
+  goes with the first token after it.
+* A level ``clear_live`` on ``hclk`` reaches the core through a
+  synchronizer and gates the marker. A fabric reset takes it low, which drops
+  a pending clear. The count returns to zero, which the core then ignores,
+  two ``hclk`` cycles after ``clear_live`` has fallen, and only for a fabric
+  reset of four or more ``hclk`` cycles. ``clear_live`` rises again seven
+  ``hclk`` edges after the register block leaves reset, and a CMD write made
+  before then is held. The interface note gives the edge from which a write
+  takes effect.
+* STATUS ``clear_pending`` is high while ``clear_wanted`` is set, for six
+  ``hclk`` cycles after each step (``clear_recent``, the time for a step to
+  reach the core and its marker to return), and while the synchronized marker
+  is set and ``clear_live`` is high.
 
 Drain frame and tags
 ~~~~~~~~~~~~~~~~~~~~
@@ -566,6 +594,14 @@ this one output through plain registers, and none takes a second sample of
      - 1
      - beside the east edge
      - gate of ``drain_valid``
+   * - ``u_reset.west_rst_late``
+     - 2
+     - by the port gates that it drives
+     - gate of ``act_ready`` and ``grad_ready``
+   * - ``u_reset.east_rst_late``
+     - 2
+     - by the port gates that it drives
+     - gate of ``drain_valid``
    * - ``u_reset.core_rst[4:0]``
      - 2
      - by the logic it resets
@@ -586,14 +622,21 @@ one register stage after it for the flops.
   asserts. The flops are reset from the next register stage, so the outputs
   fall one cycle before the logic is reset. ``ahb_hreadyout`` follows the bus
   rules of the interface note.
+* The late copies (``west_rst_late`` and ``east_rst_late``) are the edge
+  copies one cycle later, so they are high exactly when the flop resets are
+  in functional operation, and they also close the ports. A pulse that the
+  synchronizer sees at one edge holds each edge copy for one cycle while the
+  flop resets follow a cycle later, and the ports stay closed through both
+  cycles.
 * On release, a ready register that is held in reset loads the released edge
-  copy. The port therefore opens at the same edge at which the logic behind
-  it leaves reset, never earlier.
+  copy, so after a pulse of more than one edge a port opens where it did
+  without the late copies. In either case it opens at the edge at which the
+  logic behind it leaves reset, never earlier.
 * ``test_mode`` high takes the raw resets past the synchronizers to the flop
   resets only, so that scan controls them. The ports stay gated by the edge
-  copies, so no input reaches an output without a register in either mode.
-  With ``test_mode`` high a port can therefore stay open for a cycle or two
-  after the flops are reset, which matters only in test.
+  and late copies, so no input reaches an output without a register in
+  either mode. With ``test_mode`` high a port can therefore stay open for a
+  cycle or two after the flops are reset, which matters only in test.
 * The enable of every clock gate includes its domain's reset, so the
   registers behind it see the reset.
 
@@ -601,6 +644,9 @@ A core reset alone keeps the register block, which shows the core as not ready
 and restarts the tile and token counts. A fabric reset alone returns the
 registers to their defaults and drops an undelivered clear, while the core
 keeps running and the tile in progress finishes in the mode of its tag. The
+fabric-side copies of core state (``ready_hold``, the held Gray counts and
+the binary TILES and TOKENS registers) take no fabric reset, so TILES and
+TOKENS keep their values through a fabric reset alone. The
 AHB address-phase registers have no reset, and a data phase that begins while
 the fabric reset is asserted waits until it ends, so the first transfer after
 ``hresetn`` rises is never lost. The cycle-level rules are in the interface
@@ -609,17 +655,30 @@ note.
 Scan and test
 -------------
 
-Every flop is a scan flop except those of the reset synchronizers. The
-partition has 16 chains. The top has 65: chains 0 to 63 run on ``clk`` through
-partition chain ``c mod 16`` of group ``c / 16``, and chain 64 runs on
-``hclk``. Chains never mix the two clocks, so no lockup latch is needed, and no
-chain ends on the first stage of a synchronizer.
+Every flop is a scan flop except the four of the two reset synchronizers
+(``u_reset.u_core_sync`` and ``u_reset.u_fabric_sync``). The flops of the
+crossing synchronizers are scan flops too, so the crossings and the
+handshake logic behind them can be set and observed. The scan swap leaves
+only those four as plain flops, and the top's floorplan check fails any
+other flop without scan at the top, as the partition's check does for the
+partition.
 
-Every chain starts and ends at top-level flops beside the west-edge scan pins,
-and ``scan_out`` is gated by ``scan_en``. A chain end in the east half would
-otherwise need about 575 ps to reach its pin against 515 ps at the functional
-clock. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dwu_clock_gate``
-with their test enable on ``scan_en``. ``SDFH`` has only an inverted output,
+The partition has 16 chains. The top has 65: chains 0 to 63 run on ``clk``
+through partition chain ``c mod 16`` of group ``c / 16``, and chain 64 runs on
+``hclk``. Each flop joins a chain of its own clock, so the crossing
+synchronizers clocked by ``clk`` are on chains 0 to 63 and those clocked by
+``hclk`` on chain 64. Chains never mix the two clocks, so no lockup latch is
+needed.
+
+Every chain starts and ends at the free top-level flops of its clock nearest
+the west-edge scan pins, whatever their function, so a chain can also start
+or end on a synchronizer's first stage. ``scan_out`` is gated by
+``scan_en``, so such a stage never reaches a pin in functional operation. A
+chain end in the east half would otherwise need about 575 ps to reach its
+pin against 515 ps at the functional clock.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dwu_clock_gate`` with
+their test enable on ``scan_en``. ``SDFH`` has only an inverted output,
 so the chains invert. The RTL ties the scan outputs low, and the flow swaps the
 flops after the floorplan and stitches the chains by location.
 
@@ -649,59 +708,23 @@ not time it. Our flat timing of the routed layouts of both levels does
 with ``scan_en`` free, extracted parasitics and 5% OCV). The tree delay is
 taken from the port, its outside driver included, to each ``SE`` pin.
 
-In release 1.2 hold missed by up to 0.4 ps at FF, at five top-level flops of
-``u_ingress`` three buffers from the west pin (the worst
-``u_ingress.bcast_data[70]``, clocked 65.2 ps after the mean against 78.7 ps
-through the tree); 234 ``SE`` pins had under 10 ps. The top's flow had timed
-these paths only on the top alone, whose budget reference, the top register
-nearest the mean of the top's registers, lies 17.3 ps later than the mean
-over both levels (run record "Scan enable hold at FF: diagnosis and ECO").
-The released top therefore carries an ECO on the frozen routed top
-(``make eco``): one ``BUFx2_ASAP7_75t_R`` between the ``scan_en`` port and
-the root of its tree, placed beside the root. It delays every ``SE`` pin
-alike, by about 11 ps at FF (11.3 ps at the root's output), and no other
-cell or wire of the frozen top changes but the two nets that it splits. Setup has nearly
-5 ns to spare, so the cost binds nothing.
+The top's flow times ``scan_en`` on the top alone, against the top register
+nearest the mean of the top's registers. In release 1.2 that reference lay
+17.3 ps later than the mean over both levels (run record "Scan enable hold
+at FF: diagnosis and ECO"), so a top that passes alone can miss hold flat.
+The top's flow of each grade therefore builds a delay in at the root of the
+tree. Two ``BUFx2_ASAP7_75t_R`` sit between the
+``scan_en`` port and the trunk (flow setting ``SCAN_EN_ROOT_BUFFERS=2``), and
+they delay every ``SE`` pin alike. Setup keeps most of the 6 ns that the
+budget leaves, so the cost binds nothing.
 
-Figures from the clean sign-off run of release 1.4 (record "Release 1.4
-sign-off"), equal to release 1.3's, with release 1.2's for the frozen top:
+* ``make enable-top-alone`` holds the top alone to at least 27.3 ps of hold
+  at FF, the 17.3 ps of release 1.2 plus a 10 ps margin.
+* The flat ``enable`` sessions at SS and FF (``make enable-flat``) gate each
+  grade.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Level
-     - ``SE`` pins
-     - Latest tree delay
-     - Earliest tree delay
-   * - SS
-     - top
-     - 6,689
-     - 637.7 ps (608.6)
-     - 170.4 ps (146.5)
-   * - SS
-     - partition (four copies)
-     - 45,592
-     - 899.6 ps (873.3)
-     - 367.1 ps (344.8)
-   * - FF
-     - top
-     - 6,689
-     - 378.1 ps (365.3)
-     - 88.7 ps (77.5)
-   * - FF
-     - partition (four copies)
-     - 45,592
-     - 510.5 ps (497.7)
-     - 199.6 ps (188.6)
-
-Hold at the ``SE`` pins has 10.7 ps to spare at FF (-0.4 ps before the ECO)
-and 64.6 ps at SS (39.3 ps), and no ``SE`` pin has under 10 ps. Setup has
-4,879.5 ps to spare at SS (4,905.8 ps) and 5,372.1 ps at FF. The gated scan
-outputs have 977.0 ps of setup and 147.3 ps of hold to spare at SS, and
-1,427.7 ps and 64.9 ps at FF. The worst hold pin is still
-``u_ingress.bcast_data[70]``, so the tester may change ``scan_en`` anywhere
-in its budget.
+The tree delays of release 1.8 and the slack at the ``SE`` pins and the gated
+scan outputs are in the run record "Release 1.8 sign-off".
 
 Floorplan
 ---------
@@ -875,39 +898,22 @@ The design has one supply, ``VDD`` and ``VSS``.
 The specification's 3% static drop per rail is split 1.0% in the partition and
 2.0% in the top, because the two drops add. Drop is computed at the workload's
 power, with each register file at its kit model's own power on the workload
-and nothing added. That is about 6.05 mW a register file (5.91 mW of internal
+and nothing added. In the sign-off run of release 1.4 (run record "Release
+1.4 sign-off") that was about 6.05 mW a register file (5.91 mW of internal
 power at its clock pins and 0.13 mW of leakage), above the specification's
 estimates of 2.0 mW per 128x64 and 1.2 mW per 64x64 macro, so the drop is
-judged at the higher figure. The register files then take 60.5 mW of the
-partition's 78.2 mW, and the whole unit draws 324 mW on the workload,
+judged at the higher figure. The register files then took 60.5 mW of the
+partition's 78.2 mW, and the whole unit drew 324 mW on the workload,
 3.9 W/mm\ :sup:`2` over the die. A single feed point at each bump would
 push all of a bump's current through one via stack and leave too little of the
 top's 2.0% for the straps. We therefore model the supply as bumps on a 50 um
 pitch per rail, in one checkerboard array, each feeding the M9 straps under
 its pad at points along their length.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Partition (1.0%)
-     - Top (2.0%)
-     - Sum (3%)
-   * - VDD
-     - 0.94%
-     - 1.57%
-     - 2.51%
-   * - VSS
-     - 0.64%
-     - 1.81%
-     - 2.46%
-
-Each level's figures come from its own sign-off drop check in the clean
-sign-off run of release 1.4 (record "Release 1.4 sign-off"), equal to
-releases 1.2 and 1.3, and the top
-counts each partition at the 78.21 mW of the partition's own sign-off run.
-All drop figures rest on the register files' typical-only model and are
-estimates.
+Each level's drop is taken from its own sign-off drop check, and the top
+counts each partition at the power of the partition's own sign-off run. The
+figures of release 1.8 are in the run record "Release 1.8 sign-off". All drop
+figures rest on the register files' typical-only model and are estimates.
 
 Constraints and budgets
 -----------------------
@@ -1141,9 +1147,11 @@ The run record "Partition port budgets from the placed contexts" gives the
 runs, the two tops and the partition's slack with these budgets. A new
 context for the partition, in this top or another, must stay within these
 budgets, which ``make port-budgets`` checks on its layout. A third top,
-rebuilt by the flow around the partition with these budgets, passes with
-1.6 ps to spare at ``scan_out`` of ``u_part_sw`` (568.4 ps), so the late scan
-budget is nearly used up by one more rebuild.
+rebuilt by the flow around the partition with these budgets when they were
+set, passed with 1.6 ps to spare at ``scan_out`` of ``u_part_sw``
+(568.4 ps), so one rebuild can use up the late scan budget. The 1.1 GHz top
+of release 1.8 is such a rebuild, and its result is in the run record
+"Release 1.8 sign-off".
 
 Sizing
 ------
@@ -1185,25 +1193,26 @@ database that the stage before it saved.
      - Stages
    * - ``dwu_part``
      - floorplan, macros, taps, pdn, pins, scan_swap, global_place,
-       scan_stitch, place, cts, groute, droute, eco, final
+       scan_stitch, place, cts, groute, droute, eco, spare, final
    * - ``dwu_top``
      - floorplan, pdn, scan_swap, global_place, scan_stitch, place (with the
-       ``scan_en`` tree), cts, global_route, route, eco, final
+       ``scan_en`` tree), cts, global_route, route, eco, spare, final
 
 At both levels the ECO stage sits between routing and the final stage. At
 the top it times the route stage's own extraction in ``func`` and ``shift``
 at SS and FF, and repairs a mode only where setup is negative or hold is
 under 5 ps. When it makes no edit, its DEF must equal the route stage's. The
-final stage opens the ECO stage's database and writes the DEF, netlist and
-parasitics, and the GDS is made from that DEF, so the sign-off configuration
-reads the post-ECO layout.
+spare stage adds the spare clusters to the ECO stage's layout (section
+"Spare cells"). The final stage opens the spare stage's database and writes
+the DEF, netlist and parasitics, and the GDS is made from that DEF, so the
+sign-off configuration reads the layout with its spares. Both grades run the
+same stages from the same RTL, and the 1.1 GHz top is a new run of this flow
+like the 1.2 GHz top.
 
-Two ECOs follow on the routed top after release 1.2, each a script of its
-own on the database of the one before, with its own build folder and
-sign-off configuration: the scan enable hold ECO of release 1.3
-(``make eco``, one buffer) and the STATUS error ECO of release 1.4
-(``make status-eco``, four gates, on a patched copy of the RTL). The
-released top is the last of them.
+The scripts, patch and sign-off configurations of the ECOs of releases 1.3
+and 1.4 and of release 1.7's spare step on the released top stay in the
+tree, outside the build and CI, and run at the commit of release 1.7
+(a53038f).
 
 RTL freeze
 ----------
@@ -1215,12 +1224,17 @@ failing test, and the run record that carries that reason names the change.
 A change asked for as an ECO leaves the frozen RTL and scripts as they are and
 comes as a patch with its own script on the routed database.
 
+The changes of release 1.8 are not ECOs. They are made in the RTL itself,
+which also holds the ``STATUS[3]`` change that release 1.4 made as a patch,
+and both grades are laid out again by a new run of the flow from that RTL.
+
 Verification
 ------------
 
-The top-level testbench runs 11 cases (``+test=NAME``), each at the core
-period of the configuration that runs it, with ``hclk`` at 2.0 ns. Its AHB
-manager stands in for the fabric's manager. It keeps eight transfer slots,
+The top-level testbench runs every case listed in the design description
+(``+test=NAME``), each at the core period of the configuration that runs
+it, with ``hclk`` at 2.0 ns. Its AHB manager stands in for the fabric's
+manager. It keeps eight transfer slots,
 which one run issues back to back with address and data phases overlapping.
 Several processes of a case use the registers at the same time: the stream
 process writes ``CTRL`` and ``CMD`` ahead of its tokens, while the
@@ -1244,32 +1258,33 @@ fork.
 
 Whether two callers meet depends on where the ``hclk`` edges fall against
 ``clk``. ``make bench-sweep`` therefore runs every case at eight core
-periods from 0.800 to 0.950 ns, on the released top's patched RTL and on
-the checked-out RTL, outside CI.
+periods from 0.800 to 0.950 ns on the checked-out RTL, outside CI.
 
 Speed grade 1.2 GHz
 -------------------
 
 From release 1.5 the block comes in a second speed grade, with the core clock
-at 0.833 ns (1.2 GHz). The grade is release 1.4's design implemented again.
-Synthesis reads the RTL with the ``STATUS[3]`` patch, so that bit comes from
-synthesis here and not from an ECO. The bench, the partitions, the 40
-register files, the outline, the floorplan, the pins and their order are
-release 1.4's, and so are the latencies of 6 and 7 cycles. These targets also
-hold unchanged:
+at 0.833 ns (1.2 GHz). Both grades are built from one RTL by the same flow.
+The grade shares the bench, the 40 register files, the outline, the
+floorplan, the pins and their order with the 1.1 GHz grade, and so the
+latencies of 6 and 7 cycles. It differs in its core period, its constraints,
+its late partition port budgets and its Vt rules. These targets also hold
+unchanged:
 
 * the top's port delays in absolute ns and the clock uncertainties;
 * the static drop split of 1.0% in the partition and 2.0% in the top;
 * core skew within 120 ps across both levels;
 * SLVT at most 35% of the cells and a starting partition utilization of 63%.
 
-Release 1.4 at 0.909 ns stays as it is and stays buildable. The grade has
-sign-off configurations of its own, ``dwu_part_1200`` and ``dwu_top_1200``,
-while the modules and the partition's LEF macro keep the names ``dwu_part``
-and ``dwu_top``. The flow builds the grade with ``make GRADE=1200``, from the
-constraints ``dwu_part_1200.sdc`` and ``dwu_top_1200.sdc``, into folders of
-its own (``build/part_1200``, ``build/top_1200``, ``build/checks_1200``,
-``build/scan_1200`` and ``build/handoff_1200``).
+The grade has sign-off configurations of its own, ``dwu_part_1200`` and
+``dwu_top_1200``, while the modules and the partition's LEF macro keep the
+names ``dwu_part`` and ``dwu_top``. Its design descriptions are generated
+from the project's with the grade's period and constraints (``make
+grade-designs``, into ``build/grade``). The flow builds the grade with ``make
+GRADE=1200``, from the constraints ``dwu_part_1200.sdc`` and
+``dwu_top_1200.sdc``, into folders of its own (``build/part_1200``,
+``build/top_1200``, ``build/checks_1200``, ``build/scan_1200`` and
+``build/handoff_1200``).
 
 Clocks of both grades
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1375,12 +1390,12 @@ core period, so they follow it. In ``shift`` every port keeps 40% of 10 ns.
 Partition port budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's port budgets are absolute too. Kept at release 1.4's
+The partition's port budgets are absolute too. Kept at the 1.1 GHz
 figures, they would leave the partition's side of every port path the whole
 76 ps short, so we derive the late budgets again and share the 76 ps group by
 group between the top's context and the partition. The early budgets stay
-release 1.4's, because hold does not depend on the period, and ``scan_en``
-keeps its budget, which only steers the flow's repair.
+those of the 1.1 GHz grade, because hold does not depend on the period, and
+``scan_en`` keeps its budget, which only steers the flow's repair.
 
 Each late budget is the worst placed context of its group in the grade's
 first three routed tops plus 25 ps, rounded up to 5 ps. Where the
@@ -1391,14 +1406,15 @@ top after the first was built on a partition laid out to the budgets of the
 tops before it, and the contexts moved by up to 82 ps from one build to the
 next (gradient in at ``u_part_se``, 266.0 to 348.1 ps), so all three are
 taken. The last column is what the partition's side of the path gains (+)
-or loses (-) against release 1.4's budget, before the 76 ps of the shorter
-period.
+or loses (-) against the 1.1 GHz budget, before the 76 ps of the shorter
+period. The three tops are those of release 1.5 (run record "Partition port
+budgets of the 1.2 GHz grade").
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Late budget, release 1.4 (ps)
+     - Late budget, 1.1 GHz (ps)
      - Worst late, first top (ps)
      - Second top (ps)
      - Third top (ps)
@@ -1501,72 +1517,34 @@ grade's routed top.
 Scan enable in the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's flow times ``scan_en`` on the top alone, against a reference
-register that lay 17.3 ps later than the flat mean in release 1.2 ("Scan
-enable timing" above). The grade's top therefore builds the delay of release
-1.3's ECO into its own flow. Two ``BUFx2_ASAP7_75t_R`` sit between the
-``scan_en`` port and the trunk of its tree (flow setting
-``SCAN_EN_ROOT_BUFFERS=2``). ``make GRADE=1200 enable-top-alone`` holds
-top-alone hold at FF to at least 17.3 + 10 = 27.3 ps, the difference of
-release 1.2 plus the 10 ps margin of the release 1.3 ECO. The flat enable
-sessions at SS and FF (``make GRADE=1200 enable-flat``) gate the grade.
+The grade's top builds in the same root delay and is held to the same
+27.3 ps target on the top alone (``make GRADE=1200 enable-top-alone``), and
+its flat enable sessions at SS and FF (``make GRADE=1200 enable-flat``) gate
+the grade, as section "Scan enable timing" gives.
 
-In the grade's first routed top:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Hold slack
-   * - Top alone at FF (target 27.3 ps), reference register
-       ``u_drain_merge.tap_data[719]`` at 363.8 ps
-     - 39.7 ps
-   * - Flat, FF
-     - 13.3 ps
-   * - Flat, SS
-     - 83.8 ps
-
-There the top alone read 39.7 - 13.3 = 26.4 ps more than flat, against the
-17.3 ps of release 1.2. The target still covered that difference, with
-27.3 - 26.4 = 0.9 ps to spare, and flat hold at FF stayed positive.
+The margin is thin. In the grade's first routed top of release 1.5 (run
+record "First layouts at 0.833 ns") the top alone read 39.7 ps of hold at FF
+and flat FF 13.3 ps, so the top alone read 26.4 ps more than flat, against
+the 17.3 ps of release 1.2. The target covered that difference with 0.9 ps
+to spare. A larger difference would pass on the top alone and show only in
+the flat session, which is why that session gates the grade.
 
 Vt plan
 ~~~~~~~
 
-Synthesis maps to LVT and RVT as in release 1.4, with SLVT barred. In the
+Synthesis maps to LVT and RVT as at 1.1 GHz, with SLVT barred. In the
 layout, repair may choose SLVT on the paths that need it, and may size and
-swap the scan flops, which release 1.4 kept at the size and Vt that the scan
-swap gave them. SLVT stays at most 35% of the cells at each level, counted by
-our own script.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Partition at 0.833 ns
-     - Cells
-     - SLVT
-     - LVT
-     - RVT
-     - Worst setup
-   * - First placement
-     - 45,795
-     - 11.0%
-     - 19.2%
-     - 69.8%
-     - +30.5 ps (ideal clocks)
-   * - First routing
-     - 53,436
-     - 6.2% (3,336)
-     -
-     -
-     -
+swap the scan flops, which the 1.1 GHz layout keeps at the size and Vt that
+the scan swap gave them. SLVT stays at most 35% of the cells at each level,
+counted by our own script (``make vt-share``). The shares of release 1.8 are
+in the run record "Release 1.8 sign-off".
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 Power rises with the clock and with SLVT leakage, while the drop shares and
-the grids stay release 1.4's. The design review (finding G1) scaled release
-1.4's figures to the grade:
+the grids are those of the 1.1 GHz grade. The design review (finding G1)
+scaled release 1.4's figures to the grade:
 
 * The partition's VDD drop, whose worst point is a clock leaf buffer, goes
   from 0.94% to about 0.94 x 1.2 / 1.1 = 1.03% against its 1.0% share.
@@ -1574,10 +1552,10 @@ the grids stay release 1.4's. The design review (finding G1) scaled release
   milliwatt and goes from 1.81% to about 1.98% against 2.0%.
 
 We therefore estimated both levels' drop on the grade's first placed layouts
-with our own script (``make GRADE=1200 CHECK_STAGE=place ir-sum``). These are
-own estimates and not the sign-off command's figures. They put the
-partition just above its 1.0% share on both rails, while both sums stay
-under 3%.
+of release 1.5 with our own script (``make GRADE=1200 CHECK_STAGE=place
+ir-sum``). These are own estimates and not the sign-off command's figures.
+They put the partition just above its 1.0% share on both rails, while both
+sums stay under 3%.
 
 .. list-table::
    :header-rows: 1
@@ -1595,35 +1573,30 @@ under 3%.
      - 1.05%
      - 2.13%
 
-The sign-off command's power and drop checks on the grade's first routed
-partition read 85.85 mW, against 78.21 mW in release 1.4
-(85.85 / 78.21 = 1.098, so 9.8% more), and a static drop of 0.715% against
-the 1.0% share. At G1's rate the top's VSS drop would grow by
-(85.85 - 78.21) x 0.023 = 0.18%, from 1.81% to about 1.99%, so the top's
-own sign-off check of the grade decides whether the share holds. The final
-figures of both levels stand in the grade's release record, and like all drop
+The grids were kept on that estimate. The top's own sign-off drop check of
+the grade decides whether its share holds, and the figures of both levels of
+release 1.8 are in the run record "Release 1.8 sign-off". Like all drop
 figures they rest on the register files' typical-only model and are
 estimates.
 
 Spare cells
 -----------
 
-From release 1.7 every level of both grades holds clusters of spare cells,
-so that a later functional fix can be made in the metal and via layers
-alone. The RTL, the bench, the constraints, the floorplan, the pins, the
-grids, the clock trees and the placement and routing of every cell of
-release 1.6 stay as they are. The spares go in by a layout stage after each
-level's routed ECO stage (``flow/spare.tcl``).
+Every level of both grades holds clusters of spare cells, so that a later
+functional fix can be made in the metal and via layers alone. The spares go
+in by a layout stage after each level's routed ECO stage
+(``flow/spare.tcl``), in each level's own flow, and no cell of the routed
+layout moves. The sign-off configuration of each level holds its final
+layout to the ECO stage's layout, with the spares as the only cells added.
 
 Mix
 ~~~
 
 A cluster holds the gates that this block's fixes have needed and the usual
-ones. The ``scan_en`` hold ECO of release 1.3 took a buffer, and the
-``STATUS[3]`` ECO of release 1.4 took four gates (an AND, a NOR, a NAND and
-an AND-OR). The usual metal fixes are a missing qualifier (NAND, NOR,
-AOI, OAI), a one-cycle delay (a flop), a swapped polarity (an inverter or
-XOR) and a repeater (a buffer).
+ones. A delay in the ``scan_en`` tree took a buffer, and ``STATUS[3]`` took
+four gates (an AND, a NOR, a NAND and an AND-OR). The usual metal fixes are
+a missing qualifier (NAND, NOR, AOI, OAI), a one-cycle delay (a flop), a
+swapped polarity (an inverter or XOR) and a repeater (a buffer).
 
 .. list-table::
    :header-rows: 1
@@ -1760,45 +1733,14 @@ top built on the new views would rebuild its tree and routing.
 Counts
 ~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Clusters (grid, named, repair, reset)
-     - Spares
-     - Area
-     - Worst cell
-     - Clear-site bound (flop)
-   * - Partition, 1.1 GHz
-     - 54 (54, 0, 0, 0)
-     - 972
-     - 124.4 um2, 1.49%
-     - 29.40 um, 2,356 cells beyond 20 um
-     - 26.57 um
-   * - Partition, 1.2 GHz
-     - 58 (54, 0, 4, 0)
-     - 1,044
-     - 133.6 um2, 1.62%
-     - 19.84 um
-     - 18.93 um
-   * - Top, 1.1 GHz
-     - 90 (76, 3, 9, 2)
-     - 888
-     - 106.9 um2, 1.99%
-     - 19.98 um
-     - 14.58 um
-   * - Top, 1.2 GHz
-     - 87 (76, 3, 6, 2)
-     - 858
-     - 103.3 um2, 1.88%
-     - 22.55 um, 99 cells beyond 20 um
-     - 20.30 um
-
-The areas are shares of each level's standard-cell area. The densest region
-of the 1.1 GHz partition, below the activation buffers between x = 130 and
-185 um, has no site clear for a scan flop within 26.6 um of some of its
-cells, and the 1.2 GHz top's drain merge has none within 20.3 um, so these
-two levels miss the 20 um reach with no cell moved.
+The spare stage reports each level's clusters (grid, named, repair and
+reset), its spares and their area as a share of the level's standard-cell
+area, and the clear-site bound of each type. ``make spare-coverage``
+measures the worst cell's distance on the final layout. A level whose
+densest region has no site clear for a scan flop within 20 um of some cells
+misses the reach with no cell moved, and the miss stands in
+``signoff/pending`` with its figure. The counts of release 1.8 are in the
+run record "Release 1.8 sign-off".
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
@@ -1861,3 +1803,22 @@ Change history
        level's routed ECO stage with no cell moved (section "Spare
        cells"). The design, the constraints and the placement and routing of
        release 1.6 do not change
+   * - 1.8
+     - The gate slope takes 1 - s as (d - 1)*s, and v = g*zp is held at
+       FLT_MAX where it overflows. ``dgate`` is now within one BF16 unit of
+       the derivative for every g in both modes, the largest finite values
+       and the infinities included, except that a slope below
+       2\ :sup:`-118` can come out as zero (section "Operation
+       sequence"). The derivative program has 26 instructions instead of
+       25, a latency of 216 cycles instead of 208, and the engine pair takes
+       a token every 107 to 108 cycles instead of 103 to 104
+
+       ``act_ready``, ``grad_ready`` and ``drain_valid`` stay closed through
+       the cycle in which the flop resets assert. TILES and TOKENS keep
+       their values through a fabric reset alone. The clear crosses as a
+       Gray count, so a CMD write that reaches the core after a token took
+       the pending clear makes a new one. Every top flop but the four of the
+       reset synchronizers is a scan flop. Both grades are laid out again by
+       a new run of one flow from one RTL, which holds ``STATUS[3]``, and
+       the 1.1 GHz top builds in its ``scan_en`` root delay and takes its
+       spares in its own flow
