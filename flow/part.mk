@@ -39,7 +39,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-PART_KIT_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(LAYOUT_DONT_USE) $(GRADE_SETTINGS)
+# The spare clusters' grid, and the sites kept free at its points from the
+# first placement on (flow/spare_sites.tcl).
+PART_SPARE_GRID  := SPARE_REACH_UM=20 SPARE_SPREAD_UM=3.5 SPARE_CLUSTER_ROWS=3
+PART_SPARE_SITES := SPARE_SITE_UM=3.24 SPARE_SITE_ROWS=4
+
+PART_KIT_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(LAYOUT_DONT_USE) $(GRADE_SETTINGS) $(PART_SPARE_GRID) $(PART_SPARE_SITES)
 PART_SYNTH_SETTINGS = $(PLATFORM_DIR) $(VT_LIST) $(SYNTH_DONT_USE) $(GRADE_SETTINGS)
 
 $(PART_BUILD)/synth.stamp: FORCE
@@ -58,7 +63,8 @@ $(eval $(call stage_stamp,macros,taps))
 $(eval $(call stage_stamp,taps,pdn))
 $(eval $(call stage_stamp,pdn,pins))
 $(eval $(call stage_stamp,pins,scan_swap))
-$(eval $(call stage_stamp,scan_swap,global_place))
+$(PART_BUILD)/global_place.stamp: $(PART_BUILD)/scan_swap.odb FORCE
+	$(call stamp,$(PART_BUILD)/scan_swap.odb flow/common.tcl flow/part/global_place.tcl flow/spare_sites.tcl $(PART_SDC),$(PART_KIT_SETTINGS))
 $(eval $(call stage_stamp,global_place,scan_stitch))
 $(eval $(call stage_stamp,scan_stitch,place))
 
@@ -76,7 +82,8 @@ $(PART_BUILD)/synth.v: $(PART_BUILD)/synth.stamp
 PART_ENV = env BUILD_DIR=$(PART_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
   FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
-  SDC_FILE=$(PART_SDC) DONT_USE="$(LAYOUT_DONT_USE)" NETLIST=$(PART_BUILD)/synth.v $(GRADE_SETTINGS)
+  SDC_FILE=$(PART_SDC) DONT_USE="$(LAYOUT_DONT_USE)" NETLIST=$(PART_BUILD)/synth.v $(GRADE_SETTINGS) \
+  $(PART_SPARE_GRID) $(PART_SPARE_SITES)
 
 $(foreach stage,$(PART_STAGES),$(PART_BUILD)/$(stage).odb): $(PART_BUILD)/%.odb: $(PART_BUILD)/%.stamp
 	@mkdir -p $(PART_BUILD)/logs $(PART_BUILD)/reports

@@ -64,11 +64,11 @@ $(eval $(call back_stage,route,eco,eco))
 # Clusters go into free sites of the routed database, ahead of the fill,
 # with only their tie nets routed (flow/spare.tcl).
 PART_SPARE_SETTINGS = SPARE_FROM=$(PART_BUILD)/eco.odb LEVEL=part TOP_LAYER=M6 SPARE_GATE_VT=$(SPARE_GATE_VT) \
-  SPARE_FLOP_VT=$(SPARE_FLOP_VT) SPARE_REACH_UM=20 SPARE_SPREAD_UM=3.5 SPARE_CLUSTER_ROWS=3 SPARE_REPAIR_SHARE=0.25
-SPARE_SCRIPTS ?= flow/spare.tcl flow/common.tcl eco/checks.tcl
+  SPARE_FLOP_VT=$(SPARE_FLOP_VT) $(PART_SPARE_GRID) SPARE_REPAIR_SHARE=0.25
+SPARE_SCRIPTS ?= flow/spare.tcl flow/spare_sites.tcl flow/common.tcl eco/checks.tcl
 
 $(PART_BUILD)/spare.stamp: $(PART_BUILD)/eco.odb FORCE
-	$(call back_stamp,$(PART_BUILD)/eco.odb $(SPARE_SCRIPTS),$(PART_BACK_SETTINGS) $(PART_SPARE_SETTINGS))
+	$(call back_stamp,$(PART_BUILD)/eco.odb $(PART_BUILD)/spare_sites.txt $(SPARE_SCRIPTS),$(PART_BACK_SETTINGS) $(PART_SPARE_SETTINGS))
 
 $(PART_BUILD)/spare.odb: $(PART_BUILD)/spare.stamp
 	$(call back_run,flow/spare.tcl,spare,$(PART_SPARE_SETTINGS))

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spare_sites.tcl]
 source [file join [file dirname [info script]] .. eco checks.tcl]
 set report_dir $::build_dir/reports
 file mkdir $report_dir
@@ -12,6 +13,9 @@ set dbu [$block getDbUnitsPerMicron]
 set level $::env(LEVEL)
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+if {$level eq "part"} {
+  release_spare_sites $block $::build_dir/spare_sites.txt
+}
 
 # CLUSTER MIX
 # Name, master and count of each spare of a cluster. Gates take the
@@ -372,24 +376,13 @@ proc site_clear {master x y orient} {
 }
 
 # GRID
-# Cluster rows split the region's height evenly, so a cell lies at most a
-# quarter (top, two rows) or a sixth (partition, three rows) of the height
-# from one. The column pitch then takes what is left of the reach, less an
-# allowance for a cluster's own spread.
 set reach [expr {$::env(SPARE_REACH_UM) * $dbu}]
 set spread [expr {$::env(SPARE_SPREAD_UM) * $dbu}]
 set cluster_rows $::env(SPARE_CLUSTER_ROWS)
-set height [expr {$region_y1 - $region_y0}]
-set width [expr {$region_x1 - $region_x0}]
-set vertical [expr {$height / (2.0 * $cluster_rows)}]
-set columns [expr {int(ceil($width / (2.0 * ($reach - $vertical - $spread))))}]
-set pitch [expr {$width / double($columns)}]
+lassign [spare_grid $block $::env(SPARE_REACH_UM) $::env(SPARE_SPREAD_UM) $cluster_rows] columns pitch vertical grid_points
 set points {}
-for {set row 0} {$row < $cluster_rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    lappend points [list [expr {round($region_x0 + ($column + 0.5) * $pitch)}] \
-      [expr {round($region_y0 + (2 * $row + 1) * $vertical)}] grid]
-  }
+foreach point $grid_points {
+  lappend points [list {*}$point grid]
 }
 puts [format "spare: %d x %d clusters, column pitch %.2f um, rows %.2f um apart" $columns $cluster_rows \
   [expr {$pitch / $dbu}] [expr {2 * $vertical / $dbu}]]
