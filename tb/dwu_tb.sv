@@ -112,6 +112,7 @@ module dwu_tb;
   bit nan_cleared = 1'b0;
   int nan_set_won = 0;
   int nan_clears_seen = 0;
+  realtime nan_phase = -1.0;                            // last beat of the first NaN-checked token to the next hclk edge
   bit late_beat_due = 1'b0;                             // the next first beat is timed against a CMD write
   realtime late_beat_time = 0.0;
   realtime late_write_time = 0.0;
@@ -173,8 +174,12 @@ module dwu_tb;
   realtime clk_edge = 0.0;
   realtime hclk_edge = 0.0;
 
-  always @(posedge clk)
+  realtime clk_step = 0.0;
+
+  always @(posedge clk) begin
+    clk_step = $realtime - clk_edge;
     clk_edge = $realtime;
+  end
 
   always @(posedge hclk)
     hclk_edge = $realtime;
@@ -488,17 +493,23 @@ module dwu_tb;
     logic [7:0] control = control_of(token);
     int tiles_before = 0;
     int later_checks = 0;
+    bit sweep_token = 1'b0;
     logic [31:0] data;
 
+    // These reads end just after an hclk edge, which can fall on a clk edge.
+    // Step to the next clk edge, or a beat driven now is taken in this time
+    // step without the stream counting it.
     if (test_name == "clear_taken") begin
       if (late_clear(token)) begin
         late_clear_wait();
+        wait_clk(1);
         return;
       end
       if (token >= 2 && late_clear(token - 1)) begin
         repeat (24)
           @(posedge hclk);
         ahb_expect(STATUS, 32'h0, 32'h2);
+        wait_clk(1);
       end
     end
     if (!control[MODE_WRITE] && !control[CLEAR] && !control[NAN_CHECK])
@@ -517,6 +528,7 @@ module dwu_tb;
       for (int i = token + 1; i < token_count; i++)
         later_checks += int'(control_of(i)[NAN_CHECK]);
       if (later_checks > 0) begin
+        sweep_token = 1'b1;
         ahb_read(12'h01C, data, 1'b1);
         expect_error_status({1'b1, !nan_cleared, 1'b0});
         clear_error_status(3'b010, 3'b100);
@@ -546,6 +558,8 @@ module dwu_tb;
     // The first beat can be taken at the fourth clk edge after the write's
     // data phase ends, the earliest at which the token must carry it.
     wait_clk(3);
+    if (sweep_token && !control[MODE_WRITE] && !control[CLEAR])
+      nan_phase_align();
   endtask
 
   initial begin : act_stream
@@ -634,6 +648,8 @@ module dwu_tb;
         continue;
       if (random_below(DRAW_ACT, 100) < act_gap_percent)
         continue;
+      if ($realtime - clk_edge < drive_delay / 2.0 || $realtime - clk_edge > clk_period - drive_delay / 2.0)
+        fail($sformatf("activation beat %0d offered at a clk edge, where the stream can miss its transfer", index));
       act_valid = 1'b1;
       act_data = act_mem[index % (case_tokens * 16)];
       act_last = index % 16 == 15 ? control[LAST] :
@@ -1235,7 +1251,35 @@ module dwu_tb;
     return int'((moment - origin) / hclk_period);
   endfunction
 
+  function automatic realtime hclk_phase(realtime moment);
+    realtime ahead;
+
+    ahead = hclk_edge - moment;
+    while (ahead <= 0.0)
+      ahead += hclk_period;
+    return ahead;
+  endfunction
+
+  // The flag of a NaN-checked token can arrive one hclk edge earlier or later
+  // with the phase of its last beat against hclk. Hold the first beat of each
+  // later token until its last beat, 15 clk cycles on, falls at the phase of
+  // the first token's own, so that every flag arrives at the same edge.
+  task automatic nan_phase_align();
+    realtime phase;
+
+    if (nan_phase < 0.0)
+      return;
+    for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
+      phase = hclk_phase(clk_edge + 16 * clk_step);
+      if (phase > nan_phase - 0.0005 && phase < nan_phase + 0.0005)
+        return;
+      wait_clk(1);
+    end
+    fail($sformatf("no clk edge within 2000 cycles at %0.3f ns before an hclk edge", nan_phase));
+  endtask
+
   task automatic nan_sweep(bit leave_set);
+    realtime last_beat;
     realtime origin;
     int set_edge;
     int aim;
@@ -1246,8 +1290,14 @@ module dwu_tb;
     set_edge = -1;
     left_set = 1'b1;
     @(posedge clk iff (act_valid && act_ready && act_last));
+    last_beat = $realtime;
     @(posedge hclk);
     origin = $realtime;
+    if (nan_phase < 0.0)
+      nan_phase = origin - last_beat;
+    else if (origin - last_beat < nan_phase - 0.0005 || origin - last_beat > nan_phase + 0.0005)
+      fail($sformatf("last beat of a NaN-checked token %0.3f ns before an hclk edge, the first token's %0.3f ns",
+                     origin - last_beat, nan_phase));
 
     if (nan_arrival < 0) begin
       for (int burst = 0; burst < 200 && set_edge < 0; burst++) begin
