@@ -929,45 +929,108 @@ check_placement -verbose
 
 # HELD WIRES
 # The router moves wires of finished nets beside new pins. Every net but
-# the tie nets is therefore made special for the route, with its shapes
+# the nets to route is therefore made special for the route, with its shapes
 # copied as special wires that the router keeps clear of, and handed back
 # afterwards with its own wire untouched.
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getName] in $tie_nets || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin [$net getWire]
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      odb::dbSBox_create $swire $via $x $y NONE
-    } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+proc hold_nets {routed} {
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getName] in $routed || [$net getWire] eq "NULL"} {
+      continue
     }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $net setSpecial
+    lappend held [list $net $swire]
   }
-  $net setSpecial
-  lappend held [list $net $swire]
+  puts "spare: [llength $held] nets held for the route"
+  return $held
 }
-puts "spare: [llength $held] nets held for the route"
+
+proc release_nets {held} {
+  foreach item $held {
+    lassign $item net swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+  }
+}
 
 # ROUTE
 # The router counts every held copy against its own net's wire as a cut
-# short. The check after the hand-back is the one that counts.
-global_route
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
-
-foreach item $held {
-  lassign $item net swire
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
+# short, and stops after a few rounds. A tie cell that abuts a spare tied to
+# the other level can leave the two tie nets of a cluster too close on M2.
+# Where only such a pair of tie nets is left with violations, the cluster's
+# two tie cells, which have the same size, swap places and both nets are
+# routed again alone, once. The check after the hand-back is
+# the one that counts.
+set routed $tie_nets
+for {set attempt 1} {1} {incr attempt} {
+  set held [hold_nets $routed]
+  global_route
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+  release_nets $held
+  detailed_route -check_only -output_drc $report_dir/spare_drc_$attempt.rpt
+  set channel [open $report_dir/spare_drc_$attempt.rpt]
+  set sources [regexp -all -inline -line {net:(\S+)} [read $channel]]
+  close $channel
+  set offenders {}
+  foreach {match name} $sources {
+    if {$name ni $offenders} {
+      lappend offenders $name
+    }
+  }
+  if {![llength $offenders] || $attempt == 2} {
+    break
+  }
+  set pairs {}
+  foreach name $offenders {
+    if {![regexp {^(.*)_(hi|lo)$} $name -> prefix] || "${prefix}_hi" ni $offenders || "${prefix}_lo" ni $offenders} {
+      set pairs {}
+      break
+    }
+    if {$prefix ni $pairs} {
+      lappend pairs $prefix
+    }
+  }
+  if {![llength $pairs]} {
+    break
+  }
+  puts "spare: route $attempt leaves violations between the tie nets of $pairs, tie cells swapped"
+  set routed {}
+  foreach prefix $pairs {
+    set high [$block findInst ${prefix}_tiehi]
+    set low [$block findInst ${prefix}_tielo]
+    set high_place [list [$high getOrient] {*}[$high getLocation]]
+    set low_place [list [$low getOrient] {*}[$low getLocation]]
+    foreach {inst place} [list $high $low_place $low $high_place] {
+      lassign $place orient x y
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      set name [$inst getName]
+      set placed_cells [lmap cell $placed_cells {
+        expr {[lindex $cell 4] eq $name ? [lreplace $cell 7 9 $x $y $orient] : $cell}
+      }]
+    }
+    foreach name [list ${prefix}_hi ${prefix}_lo] {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+      lappend routed $name
+    }
+  }
 }
 
 # Every net of the routed database keeps its wire exactly.
