@@ -1714,7 +1714,12 @@ clear M2 track. A cluster is built around the clear site for its scan flop
 nearest the grid point, and the other members are placed nearest that flop.
 
 * In a partition the spares take empty sites of the routed database, and
-  the partition's fill follows them.
+  the partition's fill follows them. From the first placement on, a box of
+  four rows and 3.24 um at each grid point is kept free of cells and of M2
+  wires, moved along its rows to clear taps and edge cells and left out over
+  a register file (``flow/spare_sites.tcl``). The spare stage takes out
+  exactly these boxes before it places the clusters, so a dense region of
+  the routed layout still leaves the cluster a clear site at its point.
 * At the top the rows are filled before routing, so a spare takes the place
   of whole fill cells and covers them exactly. Only the fill under the
   spares is taken out, and the rows are not filled again.
@@ -1722,9 +1727,12 @@ nearest the grid point, and the other members are placed nearest that flop.
 Only the new tie nets are routed. For that route every other net is made
 special, with a copy of its shapes as special wires, and is handed back
 unchanged afterwards, because the router otherwise moves neighbouring wires
-to reach new pins. The stage
-fails on any router violation or on any wire of the routed database that
-changed.
+to reach new pins. A tie cell that abuts a spare tied to the other level can
+leave the cluster's two tie nets too close on M2. Where the route leaves
+violations only between the two tie nets of one cluster, its two tie cells,
+which have the same size, swap places and both nets are routed again, once.
+The stage fails on any router violation left after that, or on any wire of
+the routed database that changed.
 
 The tops' flows read the partition's views as they were before the spares.
 The tie wires change the partition's extraction by a few femtofarads, and a
@@ -1738,8 +1746,8 @@ reset), its spares and their area as a share of the level's standard-cell
 area, and the clear-site bound of each type. ``make spare-coverage``
 measures the worst cell's distance on the final layout. A level whose
 densest region has no site clear for a scan flop within 20 um of some cells
-misses the reach with no cell moved, and the miss stands in
-``signoff/pending`` with its figure. The counts of release 1.8 are in the
+misses the reach, and the miss stands in ``signoff/pending`` with its
+figure. The counts of release 1.8 are in the
 run record "Release 1.8 sign-off".
 
 Metal-only fixes

@@ -104,8 +104,8 @@ reason = "the spare stage adds cells and their tie nets to the routed layout aft
 # nets (flow/spare.tcl reports both counts).
 [[goal]]
 figure = "cells_added"
-min = 1044
-max = 1044
+min = 972
+max = 972
 
 [[goal]]
 figure = "cells_removed"
@@ -121,7 +121,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 116
+max = 108
 
 [power]
 workload = "test=workload"
