@@ -80,10 +80,7 @@
       "+test=random +seed=1",
       "+test=wrap",
       "+test=edges",
-      "+test=core_pulse",
-      "+test=fabric_counts",
-      "+test=clear_taken",
-      "+test=gate_slope"
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,6 +75,7 @@ module dwu_tb;
 
   // RUN STATE
   string test_name = "workload";
+  string case_name = "workload";                        // the case being played
   int seed = 1;
   real clk_period = 0.909;
   real hclk_period = 2.0;
@@ -499,7 +500,7 @@ module dwu_tb;
     // These reads end just after an hclk edge, which can fall on a clk edge.
     // Step to the next clk edge, or a beat driven now is taken in this time
     // step without the stream counting it.
-    if (test_name == "clear_taken") begin
+    if (case_name == "clear_taken") begin
       if (late_clear(token)) begin
         late_clear_wait();
         wait_clk(1);
@@ -547,11 +548,11 @@ module dwu_tb;
       ahb_write(CTRL, 32'(control[MODE_VALUE]));
     if (control[CLEAR]) begin
       ahb_write(CMD, 32'h1);
-      if (test_name == "ahb")
+      if (case_name == "ahb")
         ahb_expect(STATUS, 32'h3, 32'hB);
-      if (test_name == "clear_mode")
+      if (case_name == "clear_mode")
         ahb_write(CMD, 32'h1);
-      if (test_name == "clear_taken")
+      if (case_name == "clear_taken")
         ahb_expect(STATUS, 32'h2, 32'h2);
     end
 
@@ -613,7 +614,7 @@ module dwu_tb;
         token_events(index / 16);
         if (my_epoch != epoch)
           continue;
-        if (test_name == "clear_taken" && late_clear(index / 16 + 1))
+        if (case_name == "clear_taken" && late_clear(index / 16 + 1))
           late_clear_beat(index / 16);
       end
       if (index % 16 == 8 && !hook_done) begin
@@ -621,7 +622,7 @@ module dwu_tb;
         if (control[FABRIC_RESET])
           fabric_reset(control[MODE_WRITE], control[MODE_VALUE]);
       end
-      if (index % 16 == 6 && !hook_done && control[CORE_RESET] && test_name == "core_pulse" &&
+      if (index % 16 == 6 && !hook_done && control[CORE_RESET] && case_name == "core_pulse" &&
           pulse_turn(index / 16)) begin
         hook_done = 1'b1;
         core_pulse(act_mem[index % (case_tokens * 16)]);
@@ -629,7 +630,7 @@ module dwu_tb;
         index = 0;
         continue;
       end
-      if (index % 16 == 6 && !hook_done && control[CORE_RESET] && !core_reset_done && test_name != "core_pulse") begin
+      if (index % 16 == 6 && !hook_done && control[CORE_RESET] && !core_reset_done && case_name != "core_pulse") begin
         hook_done = 1'b1;
         for (int wait_cycles = 0; wait_cycles < 3000 && group_beats[3] < 64; wait_cycles++)
           wait_clk(1);
@@ -785,7 +786,7 @@ module dwu_tb;
     end
     // Every column of this case has a gate slope of 1, whatever the model
     // gives.
-    if (test_name == "gate_slope" && !tag[9])
+    if (case_name == "gate_slope" && !tag[9])
       for (int column = 0; column < 8; column++)
         if (!(data[32 * column +: 32] inside {32'h3F7F_0000, 32'h3F80_0000, 32'h3F81_0000})) begin
           slope_misses++;
@@ -1628,32 +1629,17 @@ module dwu_tb;
     ahb_expect(ERROR, 32'h0);
   endtask
 
-  // RUN
-  initial begin : main
-    longint unsigned watchdog_cycles;
-    logic [31:0] data;
-    int intervals;
-    longint unsigned interval_sum;
-    int token_in_tile;
-
-    $timeformat(-9, 3, " ns", 0);
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("period_ns=%f", clk_period))
-      clk_period = 0.909;
-    for (int draw = 0; draw < 4; draw++) begin
-      random_state[draw] = 32'h9E37_79B9 ^ 32'((seed * 4 + draw) * 747796405);
-      if (random_state[draw] == 0)
-        random_state[draw] = 32'h1;
-    end
-
-    $readmemh({"tests/cases/", test_name, "/info.hex"}, info_mem);
-    $readmemh({"tests/cases/", test_name, "/ctrl.hex"}, ctrl_mem);
-    $readmemh({"tests/cases/", test_name, "/act.hex"}, act_mem);
-    $readmemh({"tests/cases/", test_name, "/grad.hex"}, grad_mem);
-    $readmemh({"tests/cases/", test_name, "/drain.hex"}, drain_mem);
+  // CASE DATA AND SETTINGS
+  // A file that cannot be opened leaves the memory as it was, so the
+  // counts are cleared first and a missing case then fails as unusable.
+  function automatic bit load_case(string name);
+    case_name = name;
+    info_mem = '{default: 'x};
+    $readmemh({"tests/cases/", case_name, "/info.hex"}, info_mem);
+    $readmemh({"tests/cases/", case_name, "/ctrl.hex"}, ctrl_mem);
+    $readmemh({"tests/cases/", case_name, "/act.hex"}, act_mem);
+    $readmemh({"tests/cases/", case_name, "/grad.hex"}, grad_mem);
+    $readmemh({"tests/cases/", case_name, "/drain.hex"}, drain_mem);
     case_tokens = int'(info_mem[0]);
     case_tiles = int'(info_mem[1]);
     passes = $isunknown(info_mem[3]) ? 1 : int'(info_mem[3]);
@@ -1661,17 +1647,17 @@ module dwu_tb;
     tile_count = case_tiles * passes;
     nan_expected = info_mem[2][0];
     if ($isunknown(info_mem[0]) || case_tokens == 0 || case_tokens > MAX_TOKENS || case_tiles > MAX_TILES ||
-        passes == 0) begin
-      $display("ERROR: no usable case in tests/cases/%s", test_name);
-      $display("BENCH FAIL");
-      $finish;
-    end
+        passes == 0)
+      return 1'b0;
+    early_last_seen = 1'b0;
     for (int i = 0; i < case_tokens; i++)
       early_last_seen |= ctrl_mem[i][EARLY_LAST];
-    $display("test %s seed %0d: %0d tokens, %0d tiles, clk %0.3f ns", test_name, seed, token_count, tile_count,
-             clk_period);
 
-    case (test_name)
+    act_gap_percent = 0;
+    grad_gap_percent = 0;
+    ready_pattern = 0;
+    slot_check = 1'b1;
+    case (case_name)
       "backpressure": begin
         act_gap_percent = 15;
         grad_gap_percent = 15;
@@ -1687,64 +1673,77 @@ module dwu_tb;
       end
       default: ;
     endcase
+    return 1'b1;
+  endfunction
 
-    // WATCHDOG
-    watchdog_cycles = 6000 + 64'(token_count) * 700 + 64'(tile_count) * 5000;
-    fork
-      begin
-        #(clk_period * watchdog_cycles);
-        fail($sformatf("watchdog after %0d cycles: %0d tokens sent, %0d tiles drained, group beats %0d %0d %0d %0d",
-                       watchdog_cycles, tokens_sent, tiles_done, group_beats[0], group_beats[1], group_beats[2],
-                       group_beats[3]));
-        $display("BENCH FAIL");
-        $finish;
-      end
-    join_none
+  // NEXT CASE OF A RUN
+  // Both resets are asserted together with the streams and the drain idle,
+  // as at power-up, and the counts of the case before are dropped. The
+  // streams restart on the epoch change and then compare their index with
+  // the new token count, so the case is loaded in that same time step.
+  task automatic next_case(string name);
+    logic [31:0] data;
 
-    // RESET
-    // The register run leaves its first reset through the synchronizer
-    // bypass, which is otherwise never exercised, and uses the registers
-    // before test_mode falls. Its first write is offered as hresetn rises.
-    test_mode = test_name == "ahb";
-    misplaced_before_reset = test_name == "fabric_reset";
-    run_clocks();
+    $display("%0t: both resets ahead of case %s", $realtime, name);
+    @(posedge hclk);
+    #(hclk_period * 0.3);
+    hresetn = 1'b0;
+    @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b0;
     repeat (8)
       @(posedge hclk);
-    if (test_name == "ahb") begin
-      ahb_take();
-      set_op(0, 1'b1, CTRL, 32'h1);
-      first_transfer_after_rise(1, 3);
-      check_response(0, 1'b0);
-      ahb_give();
-      ahb_expect(CTRL, 32'h1);
-    end else begin
-      #(hclk_period * 0.3);
-      hresetn = 1'b1;
-    end
+    #(hclk_period * 0.3);
+    hresetn = 1'b1;
     @(posedge clk);
     #(clk_period * 0.4);
     rst_n = 1'b1;
     repeat (4)
       @(posedge clk);
     #(drive_delay);
-    if (test_name == "ahb")
-      bypass_register_test();
-    test_mode = 1'b0;
-    started = 1'b1;
     do
       ahb_read(STATUS, data);
     while (!data[0]);
 
-    if (test_name == "ahb")
+    @(posedge clk);
+    #(drive_delay / 2.0);
+    if (!load_case(name)) begin
+      $display("ERROR: no usable case in tests/cases/%s", name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("%0t: case %s: %0d tokens, %0d tiles", $realtime, case_name, token_count, tile_count);
+    group_beats = '{0, 0, 0, 0};
+    tiles_done = 0;
+    tokens_sent = 0;
+    grad_beats_sent = 0;
+    slot_origin_valid = 1'b0;
+    mismatches = 0;
+    slope_misses = 0;
+    pulses_done = 0;
+    core_reset_done = 1'b0;
+    epoch++;
+  endtask
+
+  // ONE CASE
+  // Traffic and closing checks of the loaded case, from the first STATUS
+  // read that shows the core ready.
+  task automatic play_case();
+    logic [31:0] data;
+    int intervals;
+    longint unsigned interval_sum;
+    int token_in_tile;
+
+    if (case_name == "ahb")
       register_test();
-    if (test_name == "core_reset")
+    if (case_name == "core_reset")
       ahb_read(12'h01C, data, 1'b1);
 
     // TRAFFIC
     // The register run lets one gradient token in ahead of its activations,
     // and the edges run one activation token ahead of its gradients. The
     // unit must show busy while it holds only that token.
-    if (test_name == "edges") begin
+    if (case_name == "edges") begin
       act_release = 1'b0;
       act_go = 1'b1;
       wait (tokens_sent > 0);
@@ -1759,16 +1758,16 @@ module dwu_tb;
       act_release = 1'b1;
     end
     streams_go = 1'b1;
-    if (test_name == "ahb") begin
+    if (case_name == "ahb") begin
       wait (grad_beats_sent >= 16);
       wait_clk(100);
       ahb_expect(STATUS, 32'h5, 32'h5);
     end
-    act_pace = test_name == "ahb";
+    act_pace = case_name == "ahb";
     act_go = 1'b1;
-    if (test_name == "ahb")
+    if (case_name == "ahb")
       misplaced_last_sweep();
-    if (test_name == "ahb" || test_name == "random") begin
+    if (case_name == "ahb" || case_name == "random") begin
       wait (tokens_sent > 0);
       ahb_expect(STATUS, 32'h5, 32'h5);
     end
@@ -1779,7 +1778,7 @@ module dwu_tb;
     wait (tiles_done == tile_count);
     repeat (300)
       @(posedge clk);
-    if (test_name == "fabric_counts")
+    if (case_name == "fabric_counts")
       for (int first = 0; first < 3; first++)
         counter_burst(first);
 
@@ -1793,7 +1792,7 @@ module dwu_tb;
     ahb_expect(TILES, 32'(tile_count));
     ahb_expect(TOKENS, 32'(token_count));
     ahb_expect(ERROR, {29'h0, 1'b0, nan_expected, early_last_seen});
-    if (test_name == "workload") begin
+    if (case_name == "workload") begin
       interval_sum = 0;
       intervals = 0;
       token_in_tile = 0;
@@ -1812,6 +1811,105 @@ module dwu_tb;
         $display("FIGURE token_cycles %0d", (interval_sum + 64'(intervals) - 1) / 64'(intervals));
     end
     $display("%0d tokens, %0d tiles, %0d errors", token_count, tile_count, errors);
+  endtask
+
+  // RUN
+  initial begin : main
+    longint unsigned watchdog_cycles;
+    logic [31:0] data;
+    string run_cases [$];
+
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.909;
+    for (int draw = 0; draw < 4; draw++) begin
+      random_state[draw] = 32'h9E37_79B9 ^ 32'((seed * 4 + draw) * 747796405);
+      if (random_state[draw] == 0)
+        random_state[draw] = 32'h1;
+    end
+
+    // The repairs run plays four cases one after another.
+    if (test_name == "repairs") begin
+      run_cases.push_back("core_pulse");
+      run_cases.push_back("fabric_counts");
+      run_cases.push_back("clear_taken");
+      run_cases.push_back("gate_slope");
+    end else begin
+      run_cases.push_back(test_name);
+    end
+
+    // WATCHDOG
+    watchdog_cycles = 0;
+    foreach (run_cases[i]) begin
+      info_mem = '{default: 'x};
+      $readmemh({"tests/cases/", run_cases[i], "/info.hex"}, info_mem);
+      passes = $isunknown(info_mem[3]) ? 1 : int'(info_mem[3]);
+      watchdog_cycles += 6000 + 64'(int'(info_mem[0]) * passes) * 700 + 64'(int'(info_mem[1]) * passes) * 5000;
+    end
+
+    if (!load_case(run_cases[0])) begin
+      $display("ERROR: no usable case in tests/cases/%s", run_cases[0]);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("test %s seed %0d: %0d tokens, %0d tiles, clk %0.3f ns", case_name, seed, token_count, tile_count,
+             clk_period);
+
+    fork
+      begin
+        #(clk_period * watchdog_cycles);
+        fail($sformatf("watchdog after %0d cycles: %0d tokens sent, %0d tiles drained, group beats %0d %0d %0d %0d",
+                       watchdog_cycles, tokens_sent, tiles_done, group_beats[0], group_beats[1], group_beats[2],
+                       group_beats[3]));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // RESET
+    // The register run leaves its first reset through the synchronizer
+    // bypass, which is otherwise never exercised, and uses the registers
+    // before test_mode falls. Its first write is offered as hresetn rises.
+    test_mode = case_name == "ahb";
+    misplaced_before_reset = case_name == "fabric_reset";
+    run_clocks();
+    repeat (8)
+      @(posedge hclk);
+    if (case_name == "ahb") begin
+      ahb_take();
+      set_op(0, 1'b1, CTRL, 32'h1);
+      first_transfer_after_rise(1, 3);
+      check_response(0, 1'b0);
+      ahb_give();
+      ahb_expect(CTRL, 32'h1);
+    end else begin
+      #(hclk_period * 0.3);
+      hresetn = 1'b1;
+    end
+    @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge clk);
+    #(drive_delay);
+    if (case_name == "ahb")
+      bypass_register_test();
+    test_mode = 1'b0;
+    started = 1'b1;
+    do
+      ahb_read(STATUS, data);
+    while (!data[0]);
+
+    play_case();
+    for (int number = 1; number < run_cases.size(); number++) begin
+      next_case(run_cases[number]);
+      play_case();
+    end
+
     if (errors == 0)
       $display("BENCH PASS");
     else
