@@ -17,7 +17,12 @@ come from the grade's first placed and routed layouts. S1 to S5 came from a
 reading of the plan's spare cells against the sign-off command's frozen
 checks and the released flow's fill and ECO scripts. Their figures come from
 the first runs on the spare layouts (commit 52c5686, record "Trial metal-only
-ECO on the spare cells" for S4) and stand in release 1.7's record.
+ECO on the spare cells" for S4) and stand in release 1.7's record. S6 and
+S7 came from the first layouts of release 1.8. F1 to F5
+came from a reading of release 1.7 against the requirements and the
+interface note. Each has a bench case, model test or check that fails on
+release 1.7, and the failing lines stand in the record "Release 1.8
+repairs".
 
 Bench runs are named by their plusargs (``+test=NAME``), and our own checks
 by their make targets. Each passing item names the last run that passed
@@ -82,7 +87,7 @@ from the flow are recorded in ``runs/``.
      - * ``+test=workload`` (``token_cycles`` of 128) (sign-off c250bfb)
        * ``+test=backpressure`` and ``+test=edges`` (gradient beats late or
          held back) (sign-off c250bfb)
-       * ``make unit-deriv`` (a token every 103 to 104 cycles) (CI)
+       * ``make unit-deriv`` (a token every 107 to 108 cycles) (CI)
    * - R4
      - With, say, 95,000 cells at ``LANES`` = 8 and 58,000 at 4, the rule
        "nearest 70,000" picks 4, and a token then takes 256 cycles against a
@@ -519,3 +524,94 @@ from the flow are recorded in ``runs/``.
        The spare stage itself fails on any other net whose wire changed.
      - the frozen figures of every level: ``nets_rerouted`` 108, 116, 180
        and 174, equal to the tie nets (partition and top, 1.1 then 1.2 GHz)
+   * - S6
+     - A spare stage after routing finds its sites only where the routed
+       layout left them. On the first layout of the repaired RTL at 1.2 GHz
+       the partition had no site clear for a scan flop within 42 um of some
+       cells, and the worst cell lay 43.36 um from a cluster.
+     - serious
+     - From the first placement on, the partition keeps a box of four rows
+       and 3.24 um at each grid point free of cells and M2 wires, and the
+       spare stage releases exactly those boxes before it places.
+     - ``make spare-coverage`` at both grades (record "Release 1.8 repairs")
+   * - S7
+     - A tie cell that abuts a spare tied to the other level can leave the
+       cluster's two tie nets too close on M2. At the 1.1 GHz top of the
+       repaired RTL this left three violations that routing again did not
+       clear.
+     - minor
+     - Where only the two tie nets of one cluster are left with violations,
+       the cluster's two tie cells, of one size, swap places and both nets
+       are routed again once. Any violation left still stops the stage.
+     - the spare stage's router check at all four levels (record "Release
+       1.8 repairs")
+   * - F1
+     - A core reset pulse that the synchronizer sees at one ``clk`` edge held
+       each edge copy for one cycle, while the flop resets followed a cycle
+       later. ``act_ready``, ``grad_ready`` and ``drain_valid`` opened again
+       at the edge that reset the logic behind them, a beat taken there was
+       dropped, and the two streams stalled for good one beat out of step.
+     - critical
+     - Registers ``west_rst_late`` and ``east_rst_late``, one cycle behind the
+       edge copies, also close the three ports, which then open at the 5th or
+       6th edge after the rise. The ready registers still load the released
+       edge copy, so longer pulses open the ports at the same edge as before.
+     - * ``+test=repairs``, case ``core_pulse``: ports low at edges 4 and 5 after a one-edge
+         pulse, open together at edge 6 or 7, every drained beat checked,
+         with the streams running and with a drain running (CI)
+       * ``+test=core_reset`` (CI)
+   * - F2
+     - After a fabric reset alone, the first two reads of TILES and TOKENS
+       returned 0 although the core had counted two tiles and three tokens,
+       because the fabric-side copies of the counts took the fabric reset.
+     - serious
+     - The fabric-side copies of core state (the ready hold, the held Gray
+       counts and the TILES and TOKENS registers) take no fabric reset.
+     - ``+test=repairs``, case ``fabric_counts``: TILES, TOKENS and STATUS read back to back
+       from inside three fabric resets of three ``hclk`` cycles, 2, 3 and
+       core ready on every read (CI)
+   * - F3
+     - A CMD write that ended 0 to 3 ``clk`` cycles after a token took the
+       pending clear, while ``clear_pending`` still read 1, was merged into
+       that clear. No later token carried it, and the tile drained tokens
+       that software had meant to discard.
+     - serious
+     - Each CMD write steps a 3-bit Gray count that crosses into the core.
+       The core marks a clear on every step that it sees, and the next token
+       takes the marker, so a write that reaches the core after the take
+       makes a new clear. A level from the fabric gates the marker, so a
+       fabric reset still drops a pending clear.
+     - * ``+test=repairs``, case ``clear_taken``: the second write 0, 1, 2 and 3 cycles after
+         the token's first beat, a new clear on the next token, no third
+         clear (CI)
+       * ``+test=clear_mode``, ``+test=fabric_reset`` and ``+test=core_reset``
+         (CI)
+   * - F4
+     - ``om = 1.0 - s`` cancelled to 2\ :sup:`-24` once the Newton steps
+       stopped ``s`` at 1 - 2\ :sup:`-24`, so the gate slope grew as
+       ``g``\ :sup:`3` in GELU and as ``g`` in SwiGLU. ``dgate`` came out at
+       1.0156 for ``g`` = 100 and 876 for 4096 in GELU, and 2.0 for
+       2\ :sup:`24` in SwiGLU, where the derivative is 1.
+     - serious
+     - ``1 - s`` is formed as ``(d - 1)*s``, and an overflowing ``g*zp`` is
+       held at FLT_MAX in the special step, so ``dgate`` lies within one BF16
+       unit of the derivative for every ``g`` in both modes (specification,
+       section "Operation sequence"). The engines take 26 instructions, a
+       token every 107 to 108 cycles on the pair.
+     - * ``+test=repairs``, case ``gate_slope``: one-token tiles of gates up to +inf in both
+         modes, every drained ``dgate`` 1.0 within one BF16 unit (CI)
+       * the model's sweep over every BF16 gate in both modes (CI)
+       * ``make unit-deriv`` with eight fixed tokens at large and infinite
+         gates (CI)
+   * - F5
+     - The top's scan swap kept every flop named ``stage1`` or ``stage2`` as a
+       plain flop, so 112 flops of the crossing synchronizers were off the
+       chains besides the four of the reset synchronizers. The top's
+       floorplan check looked only at scan flops and passed them.
+     - serious
+     - The swap keeps only ``u_reset.u_core_sync`` and
+       ``u_reset.u_fabric_sync``. The top's check fails any other flop
+       without scan, and any count of reset synchronizer flops but four.
+     - * ``make top-check`` and ``top-check-final`` at both grades (CI),
+         which fail on release 1.7's placed top with 112 flops
+       * the scan shift simulations on the final layouts (``make scan-top``)
