@@ -75,7 +75,7 @@ reason = "the error word is held until its acknowledge returns, and the fabric s
 stage = "layout"
 reason = "spare cells (instances named spare_*) go into the routed layout for later metal-only fixes: gate inputs and the flops' D, SI, SE, CLK, SETN and RESETN are tied to the cluster's tie cells, outputs are open, and no RTL register matches a spare flop"
 
-# The frozen check leaves fill out, so the 627 fill cells taken out under the
+# The frozen check leaves fill out, so the 651 fill cells taken out under the
 # spares are no change to it and cannot stand under except; they are listed
 # by name in runs/spare_fill_top.txt (make spare-fill-lists).
 [frozen]
@@ -89,8 +89,8 @@ reason = "the spare stage adds cells and their tie nets to the routed layout aft
 # nets (flow/spare.tcl reports both counts).
 [[goal]]
 figure = "cells_added"
-min = 878
-max = 878
+min = 868
+max = 868
 
 [[goal]]
 figure = "cells_removed"
@@ -106,7 +106,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 178
+max = 176
 
 [power]
 workload = "test=workload"

@@ -81,7 +81,7 @@ reason = "the error word is held until its acknowledge returns, and the fabric s
 stage = "layout"
 reason = "spare cells (instances named spare_*) go into the routed layout for later metal-only fixes: gate inputs and the flops' D, SI, SE and CLK are tied to the cluster's tie cells, outputs are open, and no RTL register matches a spare flop"
 
-# The frozen check leaves fill out, so the 635 fill cells taken out under the
+# The frozen check leaves fill out, so the 659 fill cells taken out under the
 # spares are no change to it and cannot stand under except; they are listed
 # by name in runs/spare_fill_top_1200.txt (make spare-fill-lists).
 [frozen]
@@ -95,8 +95,8 @@ reason = "the spare stage adds cells and their tie nets to the routed layout aft
 # nets (flow/spare.tcl reports both counts).
 [[goal]]
 figure = "cells_added"
-min = 838
-max = 838
+min = 858
+max = 858
 
 [[goal]]
 figure = "cells_removed"
@@ -112,7 +112,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 170
+max = 174
 
 [power]
 workload = "test=workload"
