@@ -879,6 +879,13 @@ port registers at the west and east edges must also each arrive within 5% of
 the period (45 ps) of their mean, so both ends are fed from matched branches at the die
 center.
 
+In the partition every tree buffer is moved along its row onto the nearest
+M5 strap that crosses the row before the repair legalizes it. A buffer
+switches the whole load of its branch, and between two strap pairs that
+current would run along the thin M1 and M2 rails, which at 1.2 GHz took a
+pair of leaf buffers at a row end beside a register file over the
+partition's 1.0% drop share.
+
 Power
 -----
 
