@@ -6,7 +6,22 @@ signoff`` ran from an empty ``build/`` and an empty ``HOME``. A grade is
 signed off when that run gives SIGNOFF PASS at both of its levels and our own
 checks pass. Each release has a run record, named below by its title. The RTL
 of releases 1.0 to 1.3 is frozen (specification, section "RTL freeze"), and
-release 1.4's change is a patch on it.
+release 1.4's change is a patch on it, which the RTL of release 1.8 holds.
+
+Release 1.8
+-----------
+
+Release 1.8 is commit db0cd08 (records "Release 1.8 repairs" and "Release
+1.8 sign-off"). It mends five faults of release 1.7: a core reset pulse that
+spans one clk edge opened the ports at the edge that resets the logic
+behind them, TILES and TOKENS read 0 just after a fabric reset alone, a CMD
+write made just after a token took the pending clear was merged into it, the
+gate slope was far from the derivative for large gate values, and the
+crossing synchronizers were off the scan chains. The RTL now holds release
+1.4's ``STATUS[3]`` change, and both grades are laid out again from it by one
+flow, the 1.1 GHz top included, which no longer carries the ECOs of releases
+1.3 and 1.4. The partition keeps its spare sites free from the first
+placement on, and its tree buffers sit on the M5 straps. SIGNOFF PASS at every level of both grades in the clean run and in the four release runs, and our own checks pass, so both grades are signed off.
 
 Release 1.7
 -----------
@@ -28,6 +43,11 @@ same way, but its hand-off folders held no DEF.
      - 1.1 GHz
      - 1.2 GHz
      - Record
+   * - 1.8
+     - db0cd08
+     - signed off
+     - signed off
+     - Release 1.8 sign-off
    * - 1.7
      - a53038f
      - not signed off (spare coverage at the partition)

@@ -409,6 +409,26 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - 0
      - spares: 124.4, 106.9, 133.6, 103.3 um2
+   * - `release-1.8 <release_1_8.rst>`_
+     - 4ea30ec
+     - both grades, both levels, repaired RTL
+     - first layouts of the repaired RTL, ``signoff run --record``: 1.2 GHz partition drop 1.15% of VDD (fail, leaf buffers off the straps); 1.1 GHz top's spare stage stopped on three tie-net violations until the tie-cell swap; 1.2 GHz partition spare reach 43.36 um until the kept sites
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - `release-1.8 <release_1_8.rst>`_
+     - db0cd08
+     - both grades, both levels, with spares
+     - release 1.8: clean ``make signoff`` at db0cd08: 26 of 26 steps pass in 80 minutes; SIGNOFF PASS at all four levels, also in the four release runs
+     - 1.1 GHz: +28.6 partition, +18.2 top; 1.2 GHz: +17.9, +10.7
+     - 0
+     - 1.1 GHz: +6.4, +14.2; 1.2 GHz: +7.5, +9.5 (FF)
+     - n/a
+     - 0
+     - spares: 124.4, 104.5, 124.4, 103.3 um2
 
 Three records share the row at 13108bc: the top's clock tree, supply grid
 and reset inputs. The drop figures of the supply grid and the arrival
@@ -429,6 +449,6 @@ second's, at the register files' model power, stand in the record.
 The clean-signoff row is the run of release 1.0, the release-1.1 row that
 of release 1.1, the release-1.2 row that of release 1.2, the release-1.3
 row that of release 1.3, the release-1.4 row that of release 1.4, the
-release-1.5 row that of release 1.5 and the release-1.6 row that of release
+release-1.5 row that of release 1.5, the release-1.8 row at db0cd08 that of release 1.8 and the release-1.6 row that of release
 1.6. Their drop,
 skew, latency and port-budget figures stand in their records.

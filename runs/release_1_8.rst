@@ -227,3 +227,46 @@ the phase of a token's last beat. It now holds each later NaN token until
 its last beat falls at the first token's phase, and fails a token that does
 not. The sweep then passed 120 of 120 runs, and the row ``bench_sweep``
 left ``signoff/pending``.
+
+Release 1.8 sign-off
+--------------------
+
+One clean ``make signoff THREADS=8`` ran at db0cd08 from an empty ``build/``
+and ``HOME`` (26 of 26 steps passed in 80 minutes). ``signoff run --release`` then ran on each level in
+the same clone, each into a folder of its own (the partition of each grade first, each top after its partition's clean run).
+
+======================  ==================  ==================
+Level                   Clean run           ``--release``
+======================  ==================  ==================
+``dwu_part``            PASS, 29 passed     PASS, 29 passed
+``dwu_top``             PASS, 30 passed     PASS, 30 passed
+``dwu_part_1200``       PASS, 29 passed          PASS, 29 passed
+``dwu_top_1200``        PASS, 30 passed          PASS, 30 passed
+======================  ==================  ==================
+
+Our own checks passed 64 of 64 at 1.1 GHz and 64 of 64 at 1.2 GHz, with the spare
+coverage, the chain checks on the final layouts and the port budgets. The
+figures of each grade stand in the README's targets table. Against release
+1.7's clean run:
+
+===============================  =================  =================  =================  =================
+Figure                           1.1 GHz, 1.7       1.1 GHz, 1.8       1.2 GHz, 1.7       1.2 GHz, 1.8
+===============================  =================  =================  =================  =================
+Setup, partition / top (SS)      +18.6 / +5.4 ps    +28.6 / +18.2 ps   +18.4 / +19.3 ps   +17.9 / +10.7 ps
+Hold, partition / top (FF)       +9.6 / +11.4 ps    +6.4 / +14.2 ps    +5.4 / +10.4 ps    +7.5 / +9.5 ps
+Flat setup (SS), hold (FF)       +7.1, +9.6 ps      +13.6, +10.1 ps    +17.6, +5.4 ps     +17.7, +7.5 ps
+Core skew (SS, flat)             36.5 ps            31.4 ps            55.2 ps            50.1 ps
+Drop VDD, partition / top        0.94 / 1.57%       0.38 / 1.58%       0.86 / 1.71%       0.46 / 1.71%
+Drop VSS, partition / top        0.64 / 1.81%       0.33 / 1.83%       0.73 / 1.97%       0.35 / 1.98%
+Power, partition / top           78.21 / 324.39 mW  78.87 / 327.10 mW  85.06 / 353.61 mW  85.36 / 354.80 mW
+Spare reach, partition / top     29.40 / 19.98 um   18.52 / 19.93 um   19.84 / 22.55 um   18.44 / 19.95 um
+Spares, partition / top          972 / 888          972 / 868          1,044 / 858        972 / 858
+Top scan flops on chains         6,679              6,813              6,679              6,813
+===============================  =================  =================  =================  =================
+
+The top has 134 more scan flops than in release 1.7. Besides the crossing
+synchronizers' flops, which were plain before, they hold the late reset
+copies and the new registers of the clear crossing, less the request and
+acknowledge that it no longer has. The partition's drop fell with its tree buffers on the straps. We did not
+trace the partition's setup gain to one of this release's changes.
+
