@@ -27,7 +27,7 @@ synchronizers) and lays both grades out again from one RTL. The sign-off command
 | 1.1 GHz | 0.909 ns | yes | SIGNOFF PASS for `dwu_part` (29 passed) and `dwu_top` (30 passed) in the clean run and with `--release`; own checks 64 of 64, spare coverage, port budgets and chain checks on the final layouts passing |
 | 1.2 GHz | 0.833 ns | yes | SIGNOFF PASS for `dwu_part_1200` (29 passed) and `dwu_top_1200` (30 passed) in the clean run and with `--release`; own checks 64 of 64, spare coverage, port budgets and chain checks on the final layouts passing |
 
-The clean `make signoff THREADS=8` at db0cd08 ran from an empty `build/` and `HOME` and passed 26 of 26 steps in 80 minutes (record "Release 1.8 sign-off"). CI at 04e2529, which differs from db0cd08 in the partition's tree stage, goals, figures and documents, passed 35 of 35 steps in 31.9 minutes beside other runs. `make handoff` passed its view checks at both grades on layouts byte-equal to the clean run's (commit 1440334). Every release is in the [release notes](doc/release_notes.rst),
+The clean `make signoff THREADS=8` at db0cd08 ran from an empty `build/` and `HOME` and passed 26 of 26 steps in 80 minutes (record "Release 1.8 sign-off"). CI from a fresh clone of cd9cf98 with an empty `HOME`, alone on the machine, passed 35 of 35 steps in 21.7 minutes. `make handoff` passed its view checks at both grades on layouts byte-equal to the clean run's (commit 1440334). Every release is in the [release notes](doc/release_notes.rst),
 and the record "Release 1.8 repairs" gives each fault's failing case on
 release 1.7. Pictures of each level with its spare clusters marked are in
 `doc/images/spares_*.png` (`make spare-pictures`).
@@ -143,7 +143,7 @@ the tree, outside the build and CI, and run at commit a53038f.
 * The repairs run plays its four cases one after another, so a case that hangs ends the run before the later cases report. The partitions' configurations run the eleven older bench runs and not the repairs run, so the gate-slope case reaches the partition's netlists only through the equivalence checks that tie them to its RTL.
 * The partitions' grid is release 1.4's. Its drop peaks in the top rows of the channels between the register files, where the core's M5 straps stop at the macros' halo and the row ends are fed from one side.
 * The grade's partition port budgets rest on three builds of one flow, between which the top's contexts moved by up to 82 ps (record "Partition port budgets of the 1.2 GHz grade").
-* CI meets its 30-minute aim only alone. At 04e2529 it passed 35 of 35 steps in 31.9 minutes beside our sign-off runs; the longest steps are both grades' flows side by side and the command's function checks.
+* CI meets its 30-minute aim only alone. At cd9cf98 it passed 35 of 35 steps in 21.7 minutes alone, and at 04e2529 in 31.9 minutes beside our sign-off runs. The longest steps are both grades' flows side by side and the command's function checks.
 
 `signoff/pending` lists the sign-off command's items under keys with a colon
 (none) and our own checks' misses under the name of their check.
