@@ -15,6 +15,7 @@ module dwu_cdc (
   // FABRIC SIDE
   input  logic        hclk,
   input  logic        fabric_rst,
+  input  logic        fabric_rst_sync,
   input  logic        fabric_mode,
   input  logic        fabric_clear_cmd,  // one-cycle pulse from a CMD write
   output logic        fabric_clear_pending,
@@ -58,15 +59,16 @@ module dwu_cdc (
   // it. The core marks a clear pending on every step that it sees and the next token
   // takes it, so writes that reach the core before that token share one marker and a
   // write that reaches it after the take makes a new one.
-  localparam int CLEAR_LIVE_WAIT = 6;
+  localparam int CLEAR_ECHO_WAIT = 6;
   localparam int CLEAR_RECENT = 6;
 
   logic [2:0] clear_count;
   logic       clear_wanted;
   logic       clear_step;
   logic       clear_live;
-  logic [2:0] clear_live_wait;
-  logic [1:0] clear_live_late;
+  logic       clear_live_late;
+  logic [2:0] clear_echo_wait;
+  logic       clear_echo_live;
   logic [2:0] clear_recent;
   logic       clear_held;
   logic       clear_held_fabric;
@@ -75,19 +77,19 @@ module dwu_cdc (
   logic       clear_live_core;
   logic       clear_new;
 
-  assign clear_step = (fabric_clear_cmd | clear_wanted) & mode_taken & clear_live;
+  assign clear_step = (fabric_clear_cmd | clear_wanted) & mode_taken & clear_live & ~fabric_rst_sync;
 
   always_ff @(posedge hclk) begin
     if (fabric_rst) begin
       clear_wanted <= 1'b0;
-      clear_live <= 1'b0;
-      clear_live_wait <= '0;
+      clear_echo_wait <= '0;
+      clear_echo_live <= 1'b0;
       clear_recent <= '0;
     end else begin
       clear_wanted <= (fabric_clear_cmd | clear_wanted) & ~clear_step;
-      clear_live <= (clear_live_wait == 3'(CLEAR_LIVE_WAIT));
-      if (clear_live_wait != 3'(CLEAR_LIVE_WAIT)) begin
-        clear_live_wait <= clear_live_wait + 3'd1;
+      clear_echo_live <= (clear_echo_wait == 3'(CLEAR_ECHO_WAIT));
+      if (clear_echo_wait != 3'(CLEAR_ECHO_WAIT)) begin
+        clear_echo_wait <= clear_echo_wait + 3'd1;
       end
       if (clear_step) begin
         clear_recent <= 3'(CLEAR_RECENT);
@@ -97,18 +99,20 @@ module dwu_cdc (
     end
   end
 
-  // A fabric reset drops pending clears by taking clear_live low. The count returns
-  // to zero some cycles later, once the core has stopped looking at it, and
-  // clear_live rises again only after the core has seen the new count.
+  // A fabric reset drops pending clears by taking clear_live low from the first
+  // edge of the synchronized reset, one cycle ahead of the register reset, and it
+  // rises at the edge at which the register block leaves reset, in time for its
+  // first write. Only a reset long enough to hold clear_live low for two cycles
+  // returns the count to zero, while the core ignores it and a cycle or more
+  // before clear_live rises.
   always_ff @(posedge hclk) begin
-    clear_live_late <= {clear_live_late[0], clear_live};
+    clear_live <= ~fabric_rst_sync;
+    clear_live_late <= clear_live;
   end
 
   always_ff @(posedge hclk) begin
-    if (fabric_rst) begin
-      if (clear_live_late == 2'b00) begin
-        clear_count <= '0;
-      end
+    if (fabric_rst_sync & ~clear_live & ~clear_live_late) begin
+      clear_count <= '0;
     end else if (clear_step) begin
       clear_count <= gray_next(clear_count);
     end
@@ -143,8 +147,9 @@ module dwu_cdc (
   );
 
   // STATUS shows a write from the CMD write on. The marker's echo takes over once a
-  // step has had time to reach the core and return.
-  assign fabric_clear_pending = clear_wanted | (clear_recent != '0) | (clear_live & clear_held_fabric);
+  // step has had time to reach the core and return. After a fabric reset the echo
+  // is ignored until a marker dropped by the reset has had time to return as well.
+  assign fabric_clear_pending = clear_wanted | (clear_recent != '0) | (clear_echo_live & clear_held_fabric);
 
   // CORE STATUS AND COUNTS
   // Counts cross in Gray code. A core reset clears them in one step, so the fabric side

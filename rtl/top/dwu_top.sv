@@ -127,6 +127,7 @@ module dwu_top (
     .core_errors          (core_errors),
     .hclk                 (hclk),
     .fabric_rst           (fabric_rst),
+    .fabric_rst_sync      (fabric_rst_sync),
     .fabric_mode          (fabric_mode),
     .fabric_clear_cmd     (fabric_clear_cmd),
     .fabric_clear_pending (fabric_clear_pending),
