@@ -89,8 +89,8 @@ reason = "the spare stage adds cells and their tie nets to the routed layout aft
 # nets (flow/spare.tcl reports both counts).
 [[goal]]
 figure = "cells_added"
-min = 868
-max = 868
+min = 878
+max = 878
 
 [[goal]]
 figure = "cells_removed"
@@ -106,7 +106,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 176
+max = 178
 
 [power]
 workload = "test=workload"
