@@ -98,6 +98,7 @@ module dwu_tb;
   int tokens_sent = 0;
   int tiles_done = 0;
   int group_beats [4] = '{0, 0, 0, 0};
+  int wrong_beats [int];                                // by tile of the run
   longint unsigned token_start [0:MAX_TOKENS-1];
   bit slot_origin_valid = 1'b0;
   int slot_origin = 0;
@@ -513,6 +514,10 @@ module dwu_tb;
         wait_clk(1);
       end
     end
+    if (case_name == "reset_clear") begin
+      reset_clear_events(token);
+      return;
+    end
     if (!control[MODE_WRITE] && !control[CLEAR] && !control[NAN_CHECK])
       return;
     if (control[NAN_CHECK]) begin
@@ -619,7 +624,7 @@ module dwu_tb;
       end
       if (index % 16 == 8 && !hook_done) begin
         hook_done = 1'b1;
-        if (control[FABRIC_RESET])
+        if (control[FABRIC_RESET] && case_name != "reset_clear")
           fabric_reset(control[MODE_WRITE], control[MODE_VALUE]);
       end
       if (index % 16 == 6 && !hook_done && control[CORE_RESET] && case_name == "core_pulse" &&
@@ -800,6 +805,7 @@ module dwu_tb;
     expected[271:266] += 6'(tile / case_tiles * case_tiles);
     if (tag !== expected[271:256] || data !== expected[255:0]) begin
       mismatches++;
+      wrong_beats[tile] = wrong_beats.exists(tile) ? wrong_beats[tile] + 1 : 1;
       if (mismatches <= 4)
         fail($sformatf("wrong drain beat %0d of group %0d in tile %0d of the run: tag got %04h expected %04h\n  expected %064h\n  got      %064h",
                        count, group, tile, tag, expected[271:256], expected[255:0], data));
@@ -810,7 +816,11 @@ module dwu_tb;
     if (group_beats[0] >= (tiles_done + 1) * GROUP_BEATS && group_beats[1] >= (tiles_done + 1) * GROUP_BEATS &&
         group_beats[2] >= (tiles_done + 1) * GROUP_BEATS && group_beats[3] >= (tiles_done + 1) * GROUP_BEATS) begin
       tiles_done++;
-      $display("%0t: tile %0d drained, %0d beats", $realtime, tiles_done - 1, TILE_BEATS);
+      if (wrong_beats.exists(tiles_done - 1))
+        fail($sformatf("tile %0d drained with %0d of its %0d beats wrong", tiles_done - 1, wrong_beats[tiles_done - 1],
+                       TILE_BEATS));
+      else
+        $display("%0t: tile %0d drained, %0d beats", $realtime, tiles_done - 1, TILE_BEATS);
     end
 
     // With drain_ready held high, every beat leaves its partition's read six
@@ -869,6 +879,7 @@ module dwu_tb;
     wait_clk(3);
     window_check_on = 1'b0;
     group_beats = '{0, 0, 0, 0};
+    wrong_beats.delete();
     tiles_done = 0;
     tokens_sent = 0;
     slot_origin_valid = 1'b0;
@@ -1027,6 +1038,7 @@ module dwu_tb;
     act_data = act_mem[0];
     act_last = 1'b0;
     group_beats = '{0, 0, 0, 0};
+    wrong_beats.delete();
     tiles_done = 0;
     tokens_sent = 0;
     slot_origin_valid = 1'b0;
@@ -1184,6 +1196,148 @@ module dwu_tb;
                      late_offset));
     wait_clk(300);
     ahb_expect(STATUS, 32'h2, 32'h2);
+  endtask
+
+  // CLEAR AFTER A FABRIC RESET
+  // Each tile of this case is a token A, a fabric reset, a CMD write at a
+  // planned hclk edge and a token B with the clear. Edges are counted from
+  // the one before hresetn falls, so hresetn is low at edges 1 to n and edge
+  // k after the rise is edge n+k. Each pass places the write in its own way,
+  // with one tile for each reset length or offset.
+  localparam int LONG_RESET = 6;
+
+  function automatic void reset_clear_plan(int tile, output int low_edges, output int address_edge,
+                                           output int end_edge);
+    int position;
+
+    position = tile % case_tiles;
+    case (tile / case_tiles % 4)
+      // address phase at edge 5 after the rise
+      0: begin
+        low_edges = position + 1;
+        address_edge = low_edges + 5;
+      end
+      // Address phase while the synchronized reset is asserted. With hresetn
+      // low at two edges or more, edge 4 is inside it whichever edges the
+      // synchronizer takes. A one-edge pulse leaves no such edge, and edge 3
+      // is inside it only where the synchronizer takes the earlier edges, as
+      // the simulator does.
+      1: begin
+        low_edges = position + 1;
+        address_edge = low_edges == 1 ? 3 : 4;
+      end
+      // address phase 0 to 6 cycles after the block leaves reset
+      2: begin
+        low_edges = 1;
+        address_edge = low_edges + 3 + position;
+      end
+      default: begin
+        low_edges = LONG_RESET;
+        address_edge = low_edges + 3 + position;
+      end
+    endcase
+    end_edge = address_edge < low_edges + 4 ? low_edges + 4 : address_edge + 1;
+  endfunction
+
+  // A waits for the tile before to drain. B waits until A has been
+  // accumulated, then the reset, the write and the STATUS reads around it
+  // run beside the stream, which offers B's first beat just after the third
+  // clk edge after the planned end of the write. A STATUS read directly ahead
+  // of the write only fits where the write's address phase comes at edge 4
+  // after the rise or later, so STATUS is also read before the reset.
+  task automatic reset_clear_events(int token);
+    logic [7:0] control;
+    int tile;
+    int low_edges;
+    int address_edge;
+    int end_edge;
+    bit read_first;
+    realtime edge_zero;
+    realtime write_end;
+    int edges_after;
+
+    control = control_of(token);
+    tile = 0;
+    for (int i = 0; i < token; i++)
+      tile += int'(control_of(i)[LAST]);
+    if (!control[CLEAR]) begin
+      wait (tiles_done == tile && !late_write_busy);
+      wait_clk(1);
+      return;
+    end
+
+    // A's derivative (216 cycles on one engine) and row loop (128) end well
+    // within this wait.
+    wait_clk(600);
+    ahb_expect(STATUS, 32'h1, 32'h3);
+
+    reset_clear_plan(tile, low_edges, address_edge, end_edge);
+    read_first = address_edge - 1 >= low_edges + 3;
+    ahb_take();
+    if (read_first)
+      set_op(0, 1'b0, STATUS, '0);
+    set_op(int'(read_first), 1'b1, CMD, 32'h1);
+    set_op(int'(read_first) + 1, 1'b0, STATUS, '0);
+    late_write_busy = 1'b1;
+    late_beat_time = 0.0;
+    @(posedge hclk);
+    edge_zero = $realtime;
+    write_end = edge_zero + end_edge * hclk_period;
+    fork
+      begin
+        #(hclk_period * 0.3);
+        hresetn = 1'b0;
+        repeat (low_edges)
+          @(posedge hclk);
+        #(hclk_period * 0.3);
+        hresetn = 1'b1;
+      end
+      reset_clear_write(read_first, address_edge - int'(read_first), low_edges, end_edge, edge_zero);
+    join_none
+
+    // an edge that falls on the write's end is not after it
+    edges_after = 0;
+    while (edges_after < 3) begin
+      @(posedge clk);
+      if ($realtime > write_end + 0.0005)
+        edges_after++;
+    end
+    #(drive_delay);
+    if (!act_ready)
+      fail("act_ready low when the first beat after the CMD write was offered");
+    late_beat_due = 1'b1;
+  endtask
+
+  task automatic reset_clear_write(bit read_first, int first_edge, int low_edges, int end_edge, realtime edge_zero);
+    int write_index;
+    int done_edge;
+    int beat_edge;
+
+    write_index = int'(read_first);
+    repeat (first_edge - 2)
+      @(posedge hclk);
+    ahb_run(write_index + 2);
+    for (int i = 0; i < write_index + 2; i++)
+      check_response(i, 1'b0);
+    if (read_first && op_rdata[0][1] !== 1'b0)
+      fail($sformatf("STATUS read just ahead of the CMD write gave 0x%08h, expected clear_pending 0", op_rdata[0]));
+    if (op_rdata[write_index + 1][1] !== 1'b1)
+      fail($sformatf("STATUS read right after the CMD write gave 0x%08h, expected clear_pending 1",
+                     op_rdata[write_index + 1]));
+    late_write_time = op_done[write_index];
+    done_edge = int'((late_write_time - edge_zero) / hclk_period) - low_edges;
+    ahb_give();
+
+    wait (late_beat_time > 0.0);
+    beat_edge = int'($ceil((late_beat_time - late_write_time - 0.0005) / clk_step));
+    $display("%0t: hresetn low at %0d hclk edges, CMD write ended at edge %0d after the rise, first beat at clk edge %0d after it",
+             $realtime, low_edges, done_edge, beat_edge);
+    if (done_edge != end_edge - low_edges)
+      fail($sformatf("CMD write after a fabric reset of %0d edges ended at hclk edge %0d after the rise, planned %0d",
+                     low_edges, done_edge, end_edge - low_edges));
+    if (beat_edge != 4)
+      fail($sformatf("first beat after the CMD write taken at clk edge %0d after the write ended, planned 4", beat_edge));
+    late_write_busy = 1'b0;
   endtask
 
   // FIRST TRANSFER AFTER HRESETN RISES
@@ -1714,6 +1868,7 @@ module dwu_tb;
     end
     $display("%0t: case %s: %0d tokens, %0d tiles", $realtime, case_name, token_count, tile_count);
     group_beats = '{0, 0, 0, 0};
+    wrong_beats.delete();
     tiles_done = 0;
     tokens_sent = 0;
     grad_beats_sent = 0;
@@ -1832,12 +1987,13 @@ module dwu_tb;
         random_state[draw] = 32'h1;
     end
 
-    // The repairs run plays four cases one after another.
+    // The repairs run plays five cases one after another.
     if (test_name == "repairs") begin
       run_cases.push_back("core_pulse");
       run_cases.push_back("fabric_counts");
       run_cases.push_back("clear_taken");
       run_cases.push_back("gate_slope");
+      run_cases.push_back("reset_clear");
     end else begin
       run_cases.push_back(test_name);
     end

@@ -430,6 +430,33 @@ def case_clear_taken(rng):
     return tokens
 
 
+def case_reset_clear(rng):
+    """Seven tiles of two tokens, A and then B with act_last.
+
+    Before B the bench pulls hresetn low and writes CMD at a planned hclk
+    edge after the rise, and B's first beat is taken at the fourth clk edge
+    after the write. The model sees the reset and an ordinary clear before B,
+    so every tile drains B alone. The bench plays the case in four passes,
+    one for each way of placing the write.
+    """
+    tokens = []
+    for _ in range(7):
+        part = tile(rng, 2)
+        part[1].control |= FABRIC_RESET | CLEAR
+        tokens += part
+    return tokens
+
+
+def check_reset_clear(tokens, tiles):
+    """Every tile must drain other data when B is accumulated onto A, so a lost clear shows."""
+    kept = [Token(token.rows, token.columns, token.control & ~CLEAR) for token in tokens]
+    merged, _ = expected_tiles(kept)
+    same = [number for number, (cleared, added) in enumerate(zip(tiles, merged)) if cleared == added]
+    if same:
+        raise ValueError("reset_clear: tiles %s drain the same data with and without the clear" %
+                         ", ".join(str(number) for number in same))
+
+
 # GATE SLOPE
 # For large positive gates the slope of both activations is 1, so with u and
 # dy at 1.0 every such column must give a dgate of 1.0 to within one BF16 unit,
@@ -489,12 +516,14 @@ CASES = {
     "fabric_counts": case_fabric_counts,
     "clear_taken": case_clear_taken,
     "gate_slope": case_gate_slope,
+    "reset_clear": case_reset_clear,
 }
 
 # The bench sends these cases several times over, with tile numbers running
-# on, so the 6-bit tile number wraps and the token count passes 255 without a
-# large file.
-PASSES = {"wrap": 33}
+# on. In wrap this takes the 6-bit tile number past 63 and the token count past
+# 255 without a large file, and in reset_clear each pass places the CMD write
+# in another way.
+PASSES = {"wrap": 33, "reset_clear": 4}
 
 
 # MODEL RUN
@@ -515,6 +544,17 @@ def expected_tiles(tokens):
             unit.write_clear()
         tiles += unit.token(token.rows, token.columns, bool(token.control & LAST))
     return tiles, unit.nan_seen
+
+
+def check_passes(name, tokens, tiles):
+    """A second pass must drain the same data as the first, under the next tile numbers."""
+    again, _ = expected_tiles(tokens + tokens)
+    shifted = []
+    for beats in tiles:
+        shifted.append([(model.drain_tag((tag >> 10) + len(tiles), tag >> 9 & 1, tag >> 7 & 3, tag & 0x7F), data)
+                        for tag, data in beats])
+    if again[len(tiles):] != shifted:
+        raise ValueError("%s: a second pass drains other data than the first" % name)
 
 
 def check_case(name, tokens, tiles):
@@ -576,6 +616,10 @@ def main():
             check_case(name, tokens, tiles)
             if name == "gate_slope":
                 check_gate_slope(tiles)
+            if name == "reset_clear":
+                check_reset_clear(tokens, tiles)
+            if PASSES.get(name, 1) > 1:
+                check_passes(name, tokens, tiles)
         except ValueError as error:
             print("error: %s" % error, file=sys.stderr)
             failed.append(name)
