@@ -288,8 +288,7 @@ edge gates that edge's ports, and a second copy one cycle later
 * A port opens at the edge at which its logic leaves reset, never earlier.
 * A core reset alone keeps the register block. A fabric reset alone returns
   the registers to their defaults while the core keeps running, and TILES
-  and TOKENS keep their values. A CMD write made soon after a fabric reset
-  is held until the clear crossing is live again.
+  and TOKENS keep their values.
 
 The interface note, section "Resets", gives the edge counts and what each
 reset alone does at every port. Outside ``shift`` the constraints bound

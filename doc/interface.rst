@@ -428,7 +428,8 @@ gives for functional operation. The bypass takes ``hresetn`` past the
 synchronizer to the register that drives the block's flop reset, so that reset
 ends at the 1st edge. ``ahb_hreadyout`` still waits for the synchronized reset,
 which ends at the 2nd edge. A data phase whose address phase was taken at the
-1st edge or earlier is therefore held for one cycle and ends at the 3rd. The
+1st edge or earlier is therefore held for one cycle and ends at the 3rd. A
+CMD write that ends there takes effect as if T were the 4th edge. The
 count assumes that ``hresetn`` changes away from an ``hclk`` edge, as a tester
 drives it.
 
@@ -450,19 +451,16 @@ Core reset alone
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-* CTRL and ERROR return to 0, and a pending clear is dropped, at the second
-  ``hclk`` edge after R, where R is the ``hclk`` edge at which the
-  synchronized fabric reset asserts. A token whose first beat is taken at the
-  eighth ``clk`` rising edge after R, or later, carries neither the clear nor
-  the old mode. An earlier token may still carry them. The bound counts the
+* CTRL and ERROR return to 0 at the second ``hclk`` edge after R, where R is
+  the ``hclk`` edge at which the synchronized fabric reset asserts, and a
+  pending clear is dropped at the first. A token whose first beat is taken
+  at the eighth ``clk`` rising edge after R, or later, carries neither the
+  clear nor the old mode. An earlier token may still carry them. The bound counts the
   two ``hclk`` cycles to the register reset (up to five ``clk`` edges) and
   the three ``clk`` edges of the crossing, and holds for the nominal clocks
   only.
 * A core event before the 4th ``hclk`` edge after ``hresetn`` rises may be
   lost.
-* A CMD write whose data phase ends before the 10th or 11th ``hclk`` edge
-  after ``hresetn`` rises is held, and that edge then stands for T. The crossing
-  takes this long to see the clear count again after the reset.
 * The core keeps running. A tile in progress finishes in the mode of its own
   tag, and the next tile takes the mode after the reset, SwiGLU unless it is
   written again. TILES and TOKENS keep counting.

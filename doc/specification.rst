@@ -457,17 +457,24 @@ The clear command crosses into the core as a count:
 * The marker has no core reset, so a pending clear survives a core reset and
   goes with the first token after it.
 * A level ``clear_live`` on ``hclk`` reaches the core through a
-  synchronizer and gates the marker. A fabric reset takes it low, which drops
-  a pending clear. The count returns to zero, which the core then ignores,
-  two ``hclk`` cycles after ``clear_live`` has fallen, and only for a fabric
-  reset of four or more ``hclk`` cycles. ``clear_live`` rises again seven
-  ``hclk`` edges after the register block leaves reset, and a CMD write made
-  before then is held. The interface note gives the edge from which a write
-  takes effect.
+  synchronizer and gates the marker. It follows the synchronized fabric
+  reset, so a fabric reset takes it low one cycle ahead of the register
+  reset, which drops a pending clear, and it rises at the edge at which the
+  register block leaves reset. The count steps only while ``clear_live`` is
+  high, so the first write after a reset steps it at its own data phase and
+  the step reaches the core after ``clear_live`` has.
+* A reset that holds ``clear_live`` low for two cycles returns the count to
+  zero, at least one ``hclk`` cycle before ``clear_live`` rises, and the core
+  ignores the return. A shorter reset leaves the count as it is.
+* Each of these orders rests on one ``hclk`` cycle between two changes
+  launched on ``hclk``, which is longer than two ``clk`` periods in both
+  grades.
 * STATUS ``clear_pending`` is high while ``clear_wanted`` is set, for six
   ``hclk`` cycles after each step (``clear_recent``, the time for a step to
   reach the core and its marker to return), and while the synchronized marker
-  is set and ``clear_live`` is high.
+  is set and ``clear_echo_live`` is high. ``clear_echo_live`` rises seven
+  ``hclk`` edges after the register reset ends, when a marker dropped by the
+  reset has returned as zero.
 
 Drain frame and tags
 ~~~~~~~~~~~~~~~~~~~~
