@@ -22,6 +22,8 @@ S7 came from the first layouts of release 1.8. F1 to F5
 came from a reading of release 1.7 against the requirements and the
 interface note. Each has a bench case, model test or check that fails on
 release 1.7, and the failing lines stand in the record "Release 1.8
+repairs". F6 came from a reading of release 1.8 against the interface note,
+and its case's failing lines on release 1.8 stand in the record "Release 1.9
 repairs".
 
 Bench runs are named by their plusargs (``+test=NAME``), and our own checks
@@ -615,3 +617,25 @@ from the flow are recorded in ``runs/``.
      - * ``make top-check`` and ``top-check-final`` at both grades (CI),
          which fail on release 1.7's placed top with 112 flops
        * the scan shift simulations on the final layouts (``make scan-top``)
+   * - F6
+     - After a fabric reset the clear crossing came back seven ``hclk`` edges
+       after the register block left reset, so a CMD write whose data phase
+       ended at the 4th to 9th edge after ``hresetn`` rose stepped the count
+       at the 10th or 11th. With a one-edge reset and the write ending at edge
+       6, a token taken at the 4th ``clk`` edge after it carried no clear and
+       was accumulated onto the token before it.
+     - serious
+     - ``clear_live`` follows the synchronized fabric reset, one cycle ahead
+       of the register reset, and rises at the edge at which the register
+       block leaves reset. Only a reset that holds it low for two cycles
+       returns the count to zero. The STATUS echo of the marker keeps the
+       wait of seven edges.
+     - * ``+test=repairs``, case ``reset_clear``: resets of 1 to 7 edges with
+         the write ending at edge 6, the same with the data phase held
+         through the reset to edge 4, and writes ending at edges 4 to 10
+         after resets of 1 and 6 edges, each token taken at the 4th ``clk``
+         edge after the write, which fails 26 of its 28 tiles on release 1.8
+         (CI)
+       * ``make bench-sweep`` at eight core periods
+       * ``+test=fabric_reset``, ``+test=clear_mode`` and the case
+         ``clear_taken`` (CI)
