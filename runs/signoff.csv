@@ -26,30 +26,30 @@ dwu_part_1200,synth_cells,42388
 dwu_part_1200,timed_endpoints,47520
 dwu_part_1200,wire_length_um,264262
 dwu_top,bench_token_cycles,128
-dwu_top,cell_area_um2,5567.94
+dwu_top,cell_area_um2,5494.58
 dwu_top,core_area_um2,22787.1
 dwu_top,die_area_um2,82312.7
 dwu_top,excepted_endpoints,254
 dwu_top,exceptions,12
-dwu_top,hold_slack_ns,0.014155
+dwu_top,hold_slack_ns,0.008859
 dwu_top,max_delays_ns,14.727
 dwu_top,period_ns,0.909
-dwu_top,power_mw,327.11
-dwu_top,setup_slack_ns,0.018248
-dwu_top,synth_cells,15685
+dwu_top,power_mw,327.073
+dwu_top,setup_slack_ns,0.085082
+dwu_top,synth_cells,15673
 dwu_top,timed_endpoints,29926
-dwu_top,wire_length_um,489692
+dwu_top,wire_length_um,488637
 dwu_top_1200,bench_token_cycles,128
-dwu_top_1200,cell_area_um2,5484.66
+dwu_top_1200,cell_area_um2,5535.12
 dwu_top_1200,core_area_um2,22787.1
 dwu_top_1200,die_area_um2,82312.7
 dwu_top_1200,excepted_endpoints,254
 dwu_top_1200,exceptions,12
-dwu_top_1200,hold_slack_ns,0.009036
+dwu_top_1200,hold_slack_ns,0.009295
 dwu_top_1200,max_delays_ns,14.499
 dwu_top_1200,period_ns,0.833
-dwu_top_1200,power_mw,354.818
-dwu_top_1200,setup_slack_ns,0.010671
-dwu_top_1200,synth_cells,15661
+dwu_top_1200,power_mw,354.575
+dwu_top_1200,setup_slack_ns,0.011208
+dwu_top_1200,synth_cells,15610
 dwu_top_1200,timed_endpoints,29926
-dwu_top_1200,wire_length_um,497119
+dwu_top_1200,wire_length_um,496625
