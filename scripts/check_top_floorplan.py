@@ -200,6 +200,8 @@ def main():
             place = components[end][1]
             if place is None or place[0] - x0 > CHAIN_END_REACH_UM:
                 faults.append(f"chain {chain} ends on {end}, away from the west scan pins")
+        if ".stage1" in clean(registers[0]):
+            faults.append(f"chain {chain} ends on {registers[0]}, a synchronizer's first stage")
 
     # SCAN COVERAGE
     # Spare flops have D, SI and SE tied and the clock low, and join a chain only when a metal fix uses one.

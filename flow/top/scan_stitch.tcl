@@ -110,7 +110,10 @@ foreach inst [$block getInsts] {
 
 # HEADS AND TAILS
 # Each chain starts and ends on the free register of its domain nearest to
-# its own scan pins at the west edge.
+# its own scan pins at the west edge. Registers more than 22 um from the edge
+# are passed over, because legalization moved one by 5 um and the ends must
+# stay within 30 um of the pins, and so is every synchronizer's first stage.
+set end_reach [expr {[[$block getDieArea] xMin] + round(22.0 * $dbu)}]
 set used {}
 set heads {}
 set tails {}
@@ -121,6 +124,9 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     set best ""
     foreach inst [dict get $flops $domain] {
       if {[dict exists $used $inst]} {
+        continue
+      }
+      if {[lindex [$inst getLocation] 0] > $end_reach || [string match *.stage1* [$inst getName]]} {
         continue
       }
       set gap [distance $pin [$inst getLocation]]
