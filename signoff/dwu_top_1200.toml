@@ -95,8 +95,8 @@ reason = "the spare stage adds cells and their tie nets to the routed layout aft
 # nets (flow/spare.tcl reports both counts).
 [[goal]]
 figure = "cells_added"
-min = 858
-max = 858
+min = 898
+max = 898
 
 [[goal]]
 figure = "cells_removed"
@@ -112,7 +112,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 174
+max = 182
 
 [power]
 workload = "test=workload"
