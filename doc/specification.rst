@@ -678,10 +678,12 @@ synchronizers clocked by ``clk`` are on chains 0 to 63 and those clocked by
 needed.
 
 Every chain starts and ends at the free top-level flops of its clock nearest
-the west-edge scan pins, whatever their function, so a chain can also start
-or end on a synchronizer's first stage. ``scan_out`` is gated by
-``scan_en``, so such a stage never reaches a pin in functional operation. A
-chain end in the east half would otherwise need about 575 ps to reach its
+the west-edge scan pins, whatever their function, except that a
+synchronizer's first stage is never a chain end. Only flops within 22 um of
+the edge are taken, so that legalization leaves every end within the 30 um
+that the floorplan check allows. ``scan_out`` is gated by ``scan_en``, so a
+chain's last flop never reaches a pin in functional operation. A chain end
+in the east half would otherwise need about 575 ps to reach its
 pin against 515 ps at the functional clock.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dwu_clock_gate`` with
