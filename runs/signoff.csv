@@ -40,16 +40,16 @@ dwu_top,synth_cells,15673
 dwu_top,timed_endpoints,29926
 dwu_top,wire_length_um,488637
 dwu_top_1200,bench_token_cycles,128
-dwu_top_1200,cell_area_um2,5535.12
+dwu_top_1200,cell_area_um2,5486.98
 dwu_top_1200,core_area_um2,22787.1
 dwu_top_1200,die_area_um2,82312.7
 dwu_top_1200,excepted_endpoints,254
 dwu_top_1200,exceptions,12
-dwu_top_1200,hold_slack_ns,0.009295
+dwu_top_1200,hold_slack_ns,0.01019
 dwu_top_1200,max_delays_ns,14.499
 dwu_top_1200,period_ns,0.833
-dwu_top_1200,power_mw,354.575
-dwu_top_1200,setup_slack_ns,0.011208
+dwu_top_1200,power_mw,354.973
+dwu_top_1200,setup_slack_ns,0.0176
 dwu_top_1200,synth_cells,15610
 dwu_top_1200,timed_endpoints,29926
-dwu_top_1200,wire_length_um,496625
+dwu_top_1200,wire_length_um,499235
