@@ -8,6 +8,22 @@ checks pass. Each release has a run record, named below by its title. The RTL
 of releases 1.0 to 1.3 is frozen (specification, section "RTL freeze"), and
 release 1.4's change is a patch on it, which the RTL of release 1.8 holds.
 
+Release 1.9
+-----------
+
+Release 1.9 is commit e332976 (records "Release 1.9 repairs" and
+"Release 1.9 sign-off"). It mends the clear crossing of release 1.8, which
+held a CMD write made in the first cycles after a fabric reset until the
+10th or 11th ``hclk`` edge after ``hresetn`` rose. Such a write now takes
+effect from the end of its own data phase, as any other CMD write does. The
+partition is unchanged, and both grades' tops are laid out again by the same
+flow. The stitch no longer ends a chain on a synchronizer's first stage or
+more than 22 um from the west edge, which the first clean run at 40ef2c2
+showed on the 1.2 GHz top. SIGNOFF PASS at every level of both grades in
+the clean run, where the 1.2 GHz top's step was run again after an
+out-of-memory kill, and in the four release runs, and our own checks pass,
+so both grades are signed off.
+
 Release 1.8
 -----------
 

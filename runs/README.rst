@@ -429,6 +429,36 @@ estimates. Register-file timing rests on the kit's typical-only view.
      - n/a
      - 0
      - spares: 124.4, 104.5, 124.4, 103.3 um2
+   * - `release-1.9 <release_1_9.rst>`_
+     - 3f7ee15, 11c2b22
+     - both grades, both levels, mended clear crossing
+     - tops of the mended RTL laid out again, ``signoff run --record``: SIGNOFF PASS at all four levels; partitions byte-equal to release 1.8's
+     - 1.1 GHz top +85.1; 1.2 GHz top +11.2
+     - 0
+     - 1.1 GHz top +8.9; 1.2 GHz top +9.3 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - `release-1.9 <release_1_9.rst>`_
+     - 40ef2c2
+     - both grades, both levels, with spares
+     - first clean ``make signoff``: 25 of 26 steps pass, SIGNOFF PASS at all four levels; the 1.2 GHz top's chain 41 ends on a synchronizer's first stage 30.7 um from the west edge (fail)
+     - 1.1 GHz: +28.6 partition, +85.1 top; 1.2 GHz: +17.9, +11.2
+     - 0
+     - 1.1 GHz: +6.4, +8.9; 1.2 GHz: +7.5, +9.3 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - `release-1.9 <release_1_9.rst>`_
+     - e332976
+     - both grades, both levels, with spares
+     - release 1.9: clean ``make signoff`` at e332976: 24 of 26 steps pass; the 1.2 GHz top's sign-off step, killed for memory, and the grade's checks pass when run again; SIGNOFF PASS at all four levels, also in the four release runs
+     - 1.1 GHz: +28.6 partition, +85.1 top; 1.2 GHz: +17.9, +17.6
+     - 0
+     - 1.1 GHz: +6.4, +8.9; 1.2 GHz: +7.5, +10.2 (FF)
+     - n/a
+     - 0
+     - spares: 124.4, 105.7, 124.4, 108.1 um2
 
 Three records share the row at 13108bc: the top's clock tree, supply grid
 and reset inputs. The drop figures of the supply grid and the arrival
@@ -449,6 +479,6 @@ second's, at the register files' model power, stand in the record.
 The clean-signoff row is the run of release 1.0, the release-1.1 row that
 of release 1.1, the release-1.2 row that of release 1.2, the release-1.3
 row that of release 1.3, the release-1.4 row that of release 1.4, the
-release-1.5 row that of release 1.5, the release-1.8 row at db0cd08 that of release 1.8 and the release-1.6 row that of release
+release-1.5 row that of release 1.5, the release-1.8 row at db0cd08 that of release 1.8, the release-1.9 row at e332976 that of release 1.9 and the release-1.6 row that of release
 1.6. Their drop,
 skew, latency and port-budget figures stand in their records.

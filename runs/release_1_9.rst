@@ -69,3 +69,86 @@ Left open: the orders of ``clear_live`` against a count change one
 ``hclk`` cycle apart rest on the ``hclk`` period being more than two
 ``clk`` periods. The simulator has no metastability, so the bench checks
 them only with the synchronizers taking the earlier edge.
+
+Chain ends of the 1.2 GHz top
+-----------------------------
+
+The first clean ``make signoff THREADS=8`` of this release, at 40ef2c2 from
+an empty ``build/`` and ``HOME``, passed 25 of 26 steps. SIGNOFF PASS came
+at all four levels, and the 1.2 GHz top's chain check failed::
+
+  check_top_floorplan: chain 41 ends on u_cdc.u_mode_sync.stage1$_DFF_P_, away from the west scan pins
+  chains_final_1200            FAIL (exit 2)       0.2 min  build/steps_signoff/chains_final_1200.log
+
+The stitch takes each chain's head and tail from the free registers nearest
+to its scan pins, once placement has spread the cells. On the new 1.2 GHz
+top it took the first stage of the mode synchronizer at 25.5 um from the
+west edge, and legalization moved it to 30.7 um, past the 30 um that the
+floorplan check allows. It was also a synchronizer's first stage, which the
+plan keeps off the chain ends and which the check did not look for.
+
+The stitch now takes ends only from registers within 22 um of the edge, and
+never a first stage, and the check fails a chain that ends on one (seen on
+the layout of 40ef2c2, where it gave a second line for chain 41). On the
+1.1 GHz top every end had been taken within 20.2 um and none on a first
+stage, so its layout did not change (its final DEF equals the first clean
+run's). The 1.2 GHz top was stitched and laid out again, with 898 spares and
+182 tie nets (858 and 174 before), and its figures were recorded again at
+6945dab.
+
+Release 1.9 sign-off
+--------------------
+
+One clean ``make signoff THREADS=8`` ran at e332976 from an empty
+``build/`` and ``HOME`` and passed 24 of 26 steps in 72 minutes. Its sign-off
+run of the 1.2 GHz top stopped after five minutes with exit 137, when the
+kernel's out-of-memory killer took it while the release runs of the grade's
+partition and top ran beside it, and ``make GRADE=1200 checks
+CHECK_STAGE=route``, which reads that run, failed with it::
+
+  signoff_top_1200             FAIL (exit 137)     5.0 min  build/steps_signoff/signoff_top_1200.log
+  Out of memory: Killed process 21920 (python3) total-vm:13237216kB, anon-rss:8145208kB
+
+Both steps were then run again in the same clone with nothing else beside
+them. The sign-off run said SIGNOFF PASS with 30 passed, its recorded
+figures compared equal, and the checks passed 64 of 64. ``signoff run
+--release`` ran on each level in the same clone, each into a folder of its
+own.
+
+======================  ==================  ==================
+Level                   Clean run           ``--release``
+======================  ==================  ==================
+``dwu_part``            PASS, 29 passed     PASS, 29 passed
+``dwu_top``             PASS, 30 passed     PASS, 30 passed
+``dwu_part_1200``       PASS, 29 passed     PASS, 29 passed
+``dwu_top_1200``        PASS, 30 passed     PASS, 30 passed
+                        (run again)
+======================  ==================  ==================
+
+Our own checks passed 64 of 64 at each grade, with the spare coverage, the
+chain checks on the final layouts and the port budgets. The four final DEFs
+equal those of the flow runs from which the pictures, the fill lists and
+``make handoff`` (7 of 7 view checks at each grade) were made. Against
+release 1.8's clean run:
+
+===============================  =================  =================  =================  =================
+Figure                           1.1 GHz, 1.8       1.1 GHz, 1.9       1.2 GHz, 1.8       1.2 GHz, 1.9
+===============================  =================  =================  =================  =================
+Setup, partition / top (SS)      +28.6 / +18.2 ps   +28.6 / +85.1 ps   +17.9 / +10.7 ps   +17.9 / +17.6 ps
+Hold, partition / top (FF)       +6.4 / +14.2 ps    +6.4 / +8.9 ps     +7.5 / +9.5 ps     +7.5 / +10.2 ps
+Flat setup (SS), hold (FF)       +13.6, +10.1 ps    +28.5, +8.9 ps     +17.7, +7.5 ps     +17.7, +7.5 ps
+Core skew (SS, flat)             31.4 ps            48.9 ps            50.1 ps            47.5 ps
+Scan enable hold, flat FF        +17.2 ps           +6.8 ps            +21.0 ps           +20.9 ps
+Drop VDD, partition / top        0.38 / 1.58%       0.38 / 1.58%       0.46 / 1.71%       0.46 / 1.71%
+Drop VSS, partition / top        0.33 / 1.83%       0.33 / 1.83%       0.35 / 1.98%       0.35 / 1.98%
+Power, partition / top           78.87 / 327.10 mW  78.87 / 327.07 mW  85.36 / 354.80 mW  85.36 / 354.97 mW
+Spare reach, partition / top     18.52 / 19.93 um   18.52 / 19.60 um   18.44 / 19.95 um   18.44 / 19.87 um
+Spares, partition / top          972 / 868          972 / 878          972 / 858          972 / 898
+===============================  =================  =================  =================  =================
+
+The partitions' figures are release 1.8's, since their layouts did not
+change. We did not trace the 1.1 GHz top's setup gain, or its larger flat
+skew, to one change of the top's RTL.
+
+Not run for this release: ``make spare-trial``, ``make status-mutants`` and
+the probes of releases 1.3 to 1.7's ECOs, which run at earlier commits.

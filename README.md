@@ -11,57 +11,54 @@ from the same RTL by the same flow.
 
 ![Routed top level: four partitions in mirrored pairs around the spine](doc/images/top_final.png)
 
-The routed 1.1 GHz top from the clean run of release 1.8 at db0cd08
+The routed 1.1 GHz top from the clean run of release 1.9 at e332976
 (`make top-final`, scaled to 900 pixels). That run's other pictures are in
 `doc/images/`.
 
 ## Release
 
-**Release 1.8 is commit db0cd08. It mends five faults of release 1.7 (a
-one-edge core reset, the counts after a fabric reset, a clear written after
-the take, the gate slope for large gate values, and scan of the crossing
-synchronizers) and lays both grades out again from one RTL. The sign-off command says SIGNOFF PASS at every level of both grades, in the clean run and in the release runs, and our own checks pass, so both grades are signed off.**
+**Release 1.9 is commit e332976. It mends the clear crossing of release 1.8, so that a CMD write made just after a fabric reset takes effect from the end of its own data phase, and lays out both grades' tops again; the partition is unchanged. The sign-off command says SIGNOFF PASS at every level of both grades, in the clean run and in the release runs, and our own checks pass, so both grades are signed off.**
 
-| Grade | Core clock | Signed off | Release 1.8 at db0cd08 |
+| Grade | Core clock | Signed off | Release 1.9 at e332976 |
 |---|---|---|---|
 | 1.1 GHz | 0.909 ns | yes | SIGNOFF PASS for `dwu_part` (29 passed) and `dwu_top` (30 passed) in the clean run and with `--release`; own checks 64 of 64, spare coverage, port budgets and chain checks on the final layouts passing |
-| 1.2 GHz | 0.833 ns | yes | SIGNOFF PASS for `dwu_part_1200` (29 passed) and `dwu_top_1200` (30 passed) in the clean run and with `--release`; own checks 64 of 64, spare coverage, port budgets and chain checks on the final layouts passing |
+| 1.2 GHz | 0.833 ns | yes | SIGNOFF PASS for `dwu_part_1200` (29 passed) and `dwu_top_1200` (30 passed, its clean-run step run again after an out-of-memory kill) in the clean run and with `--release`; own checks 64 of 64, spare coverage, port budgets and chain checks on the final layouts passing |
 
-The clean `make signoff THREADS=8` at db0cd08 ran from an empty `build/` and `HOME` and passed 26 of 26 steps in 80 minutes (record "Release 1.8 sign-off"). CI from a fresh clone of cd9cf98 with an empty `HOME`, alone on the machine, passed 35 of 35 steps in 21.7 minutes. `make handoff` passed its view checks at both grades on layouts byte-equal to the clean run's (commit 1440334). Every release is in the [release notes](doc/release_notes.rst),
-and the record "Release 1.8 repairs" gives each fault's failing case on
-release 1.7. Pictures of each level with its spare clusters marked are in
+The clean `make signoff THREADS=8` at e332976 ran from an empty `build/` and `HOME` and passed 24 of 26 steps in 72 minutes. The kernel's out-of-memory killer stopped its sign-off run of the 1.2 GHz top (exit 137) while two release runs ran beside it, and the grade's `make checks`, which reads that run, failed with it. Both steps were run again alone in the same clone and passed (record "Release 1.9 sign-off"). CI from a fresh clone of 6945dab with an empty `HOME` passed 35 of 35 steps in 29.3 minutes beside the clean run; later commits change only documents, pictures and recorded figures. `make handoff` passed its 7 view checks at each grade on layouts whose final DEFs equal the clean run's. Every release is in the [release notes](doc/release_notes.rst),
+and the record "Release 1.9 repairs" gives the fault's failing case on
+release 1.8. Pictures of each level with its spare clusters marked are in
 `doc/images/spares_*.png` (`make spare-pictures`).
 
 ## Targets and results
 
-Both result columns come from the clean run of release 1.8 at db0cd08
-(record "Release 1.8 sign-off", which compares them with release 1.7's). The
+Both result columns come from the clean run of release 1.9 at e332976
+(record "Release 1.9 sign-off", which compares them with release 1.8's). The
 run table and the records are in [runs/](runs/README.rst), and each level's
 sign-off figures in `runs/signoff.csv`. The spare rows are the plan's
 (specification, section "Spare cells").
 
 | Target | Specification | 1.1 GHz (0.909 ns) | 1.2 GHz (0.833 ns) | Check |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | the grade's period | setup +28.6 ps partition, +18.2 ps top, +13.6 ps flat | setup +17.9 ps partition, +10.7 ps top, +17.7 ps flat | sign-off slack, `make flat-timing` |
-| Hold, FF | 0 | +6.4 ps partition, +14.2 ps top, +10.1 ps flat | +7.5 ps partition, +9.5 ps top, +7.5 ps flat | sign-off slack, `make flat-timing` |
-| Core clock, TT (flat) | the grade's period | setup +159.9 ps, hold +21.4 ps | setup +137.6 ps, hold +13.0 ps | `make flat-timing` |
+| Core clock, SS 0.63 V 100 C | the grade's period | setup +28.6 ps partition, +85.1 ps top, +28.5 ps flat | setup +17.9 ps partition, +17.6 ps top, +17.7 ps flat | sign-off slack, `make flat-timing` |
+| Hold, FF | 0 | +6.4 ps partition, +8.9 ps top, +8.9 ps flat | +7.5 ps partition, +10.2 ps top, +7.5 ps flat | sign-off slack, `make flat-timing` |
+| Core clock, TT (flat) | the grade's period | setup +201.2 ps, hold +21.4 ps | setup +126.0 ps, hold +13.0 ps | `make flat-timing` |
 | Fabric clock | 2.0 ns | met | met | top sign-off slack |
 | Throughput | 1024/`LANES` = 128 cycles a token | 128 (`+test=workload`) | 128 (`+test=workload`) | sign-off bench |
 | Activation port register to buffer write | at most 6 cycles, equal at all four | 4 at all four | 4 at all four | `make latency` |
 | Accumulator read to east port register | at most 7 cycles | 7 | 7 | `make latency` |
-| Core skew across both levels | 120 ps | 31.4 ps SS, 32.8 ps TT, 35.9 ps FF (flat) | 50.1 ps SS, 46.9 ps TT, 45.6 ps FF (flat) | `make flat-timing` |
-| Port registers from their mean | 5% of the period | west 8.5 ps, east 5.8 ps (flat, SS) | west 7.1 ps, east 11.8 ps (flat, SS) | `make flat-timing` |
-| Partition port budgets | every context within its group's budget | all four contexts pass, 13.5 ps least headroom | all four contexts pass, 13.2 ps least headroom (the grade's budgets) | `make port-budgets` |
-| Scan enable, last shift edge to capture (shift, 10 ns) | changed 0 to 4.0 ns after the mean clock arrival, with setup before capture and after hold at every `SE` pin | setup +4,830.2 ps; hold +83.1 ps SS, +17.2 ps FF; top alone +32.6 ps at FF against 27.3 ps | setup +4,879.2 ps; hold +80.5 ps SS, +21.0 ps FF; top alone +44.6 ps at FF against 27.3 ps | `make flat-timing`, `make enable-top-alone` |
+| Core skew across both levels | 120 ps | 48.9 ps SS, 49.9 ps TT, 52.4 ps FF (flat) | 47.5 ps SS, 50.9 ps TT, 54.6 ps FF (flat) | `make flat-timing` |
+| Port registers from their mean | 5% of the period | west 9.9 ps, east 8.7 ps (flat, SS) | west 9.6 ps, east 11.7 ps (flat, SS) | `make flat-timing` |
+| Partition port budgets | every context within its group's budget | all four contexts pass, 8.9 ps least headroom | all four contexts pass, 14.4 ps least headroom (the grade's budgets) | `make port-budgets` |
+| Scan enable, last shift edge to capture (shift, 10 ns) | changed 0 to 4.0 ns after the mean clock arrival, with setup before capture and after hold at every `SE` pin | setup +4,822.0 ps; hold +65.4 ps SS, +6.8 ps FF; top alone +33.1 ps at FF against 27.3 ps | setup +4,859.9 ps; hold +84.5 ps SS, +20.9 ps FF; top alone +46.5 ps at FF against 27.3 ps | `make flat-timing`, `make enable-top-alone` |
 | Static IR drop, partition share | 1.0% | 0.38% VDD, 0.33% VSS | 0.46% VDD, 0.35% VSS | partition sign-off ir |
 | Static IR drop, top share | 2.0% | 1.58% VDD, 1.83% VSS | 1.71% VDD, 1.98% VSS | top sign-off ir |
 | Static IR drop, both levels | 3% per rail | 1.96% VDD, 2.16% VSS | 2.17% VDD, 2.34% VSS | `make ir-sum` |
-| Power on the workload | (no limit) | 78.87 mW partition, 327.10 mW top | 85.36 mW partition, 354.80 mW top | sign-off power, `make ir-sum` |
-| SLVT share | at most 35% | 0% at both levels | 8.4% partition, 15.1% top (the spare gates are SLVT) | `make vt-share` |
+| Power on the workload | (no limit) | 78.87 mW partition, 327.07 mW top | 85.36 mW partition, 354.97 mW top | sign-off power, `make ir-sum` |
+| SLVT share | at most 35% | 0% at both levels | 8.4% partition, 16.6% top (the spare gates are SLVT) | `make vt-share` |
 | Partition starting utilization | 63% | 63.9% at the floorplan | 64.3% at the floorplan | `make utilization` |
-| Cells | 140,000 partition, 60,000 top (ceilings) | 42,265 partition, 15,685 top synthesized; the layout adds 972 and 868 spares | 42,388 partition, 15,661 top synthesized; the layout adds 972 and 858 spares | sign-off size, `make spare-coverage` |
-| Spare reach | every standard cell within about 20 um of a cluster holding every type | 18.52 um partition, 19.93 um top | 18.44 um partition, 19.95 um top | `make spare-coverage` |
-| Spare area | about 1.5% of each level's standard-cell area | 1.49% partition, 1.91% top | 1.50% partition, 1.92% top | `make spare-coverage` |
+| Cells | 140,000 partition, 60,000 top (ceilings) | 42,265 partition, 15,673 top synthesized; the layout adds 972 and 878 spares | 42,388 partition, 15,610 top synthesized; the layout adds 972 and 898 spares | sign-off size, `make spare-coverage` |
+| Spare reach | every standard cell within about 20 um of a cluster holding every type | 18.52 um partition, 19.60 um top | 18.44 um partition, 19.87 um top | `make spare-coverage` |
+| Spare area | about 1.5% of each level's standard-cell area | 1.49% partition, 1.96% top | 1.50% partition, 2.01% top | `make spare-coverage` |
 | Outline | 14,580 um2 partition, 82,313 um2 top | die 574.128 x 143.370 um, partition 281.232 x 51.840 um | the same outline, pins and pin order | sign-off goals, `make handoff` |
 | Bench at the grade's period | every run passes | 12 of 12 at the top, 11 of 11 at the partition | 12 of 12 at the top, 11 of 11 at the partition | sign-off bench |
 | Code coverage of the bench | at least 90% of lines and of branches | lines 99.2% partition, 99.5% top; branches 99.0%, 99.4% | the same | sign-off coverage |
@@ -135,12 +132,14 @@ the tree, outside the build and CI, and run at commit a53038f.
 
 * The register files' timing and power rest on a typical-only model and are estimates.
 * At `g` = -inf the activation is `-inf*0`, so `dup` is NaN and `stat_nan` pulses, although the product tends to 0 there. A gate slope below 2^-118 can come out as zero, because `s` is flushed at the clamp of `t` (specification, section "Operation sequence").
-* The clear crossing relies on the clear count stepping at most once an `hclk` cycle and on `hclk` being slower than `clk`, as both grades' clocks are. After a fabric reset a CMD write is held until the 10th or 11th `hclk` edge after `hresetn` rises. We measured that edge in a short simulation of the reset block and the crossing that is not kept in the tree (record "Release 1.8 repairs").
+* The clear crossing relies on the clear count stepping at most once an `hclk` cycle, and on one `hclk` cycle lasting more than two `clk` periods, as in both grades: `clear_live` and a count change launched one `hclk` edge apart then reach the core in that order (specification, section "Token tags"). The simulator has no metastability, so the bench sees these orders only with each synchronizer taking the earlier edge.
+* With `hresetn` low at one `hclk` edge, a transfer whose address phase is taken at the 1st edge after the rise meets the assertion of the synchronized reset and ends at the 2nd with OKAY and no effect, as the interface note's rule for a data phase open when that reset asserts gives (section "Fabric reset alone"). The note's table counts that edge among those after the fall, but a master that starts a write there loses it. The case `reset_clear` therefore holds its one-edge write from edge 2, which lies inside the synchronized reset only because the simulator takes the earlier edge.
+* The case `reset_clear` takes token A as accumulated after a fixed wait of 600 `clk` cycles, because `STATUS.busy` stays high while B's gradients are inside. Its four passes reuse the same seven tiles of data.
 * The trial metal-only ECO (`make spare-trial`) ran on release 1.7's layouts, not on release 1.8's, outside CI and `make signoff`. The sign-off `drc` samples windows, and no draw held the 1.2 GHz partition's edit (record "Trial metal-only ECO on the spare cells"). The kit has no antenna rules, so a layer jump was never tried.
 * Three mutants of the command's draw survive at each level of both grades: 4, 7 and 96 at the partition and 13, 25 and 94 at the top. The top's three are among the six of release 1.0 that only unit benches catch (record "Mutant survivors of release 1.0"). The partition's draw moved with the derivative engine's change, and its survivors 4 and 7 were not traced against those six in this release.
 * The command draws no mutant in the `STATUS[3]` expression, so hand mutants stand in (`make status-mutants`, outside CI).
 * The bench's guard tells callers apart by the state of the slots, because the command's bench build does not compile `process::self()` in this bench. A caller that fills a slot without taking the bus while no one holds it is not caught. The stream's check of a beat offered at a clk edge covers the activation stream's normal drive point only.
-* The repairs run plays its four cases one after another, so a case that hangs ends the run before the later cases report. The partitions' configurations run the eleven older bench runs and not the repairs run, so the gate-slope case reaches the partition's netlists only through the equivalence checks that tie them to its RTL.
+* The repairs run plays its five cases one after another, so a case that hangs ends the run before the later cases report. The partitions' configurations run the eleven older bench runs and not the repairs run, so the gate-slope case reaches the partition's netlists only through the equivalence checks that tie them to its RTL.
 * The partitions' grid is release 1.4's. Its drop peaks in the top rows of the channels between the register files, where the core's M5 straps stop at the macros' halo and the row ends are fed from one side.
 * The grade's partition port budgets rest on three builds of one flow, between which the top's contexts moved by up to 82 ps (record "Partition port budgets of the 1.2 GHz grade").
 * CI meets its 30-minute aim only alone. At cd9cf98 it passed 35 of 35 steps in 21.7 minutes alone, and at 04e2529 in 31.9 minutes beside our sign-off runs. The longest steps are both grades' flows side by side and the command's function checks.
