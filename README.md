@@ -135,14 +135,14 @@ the tree, outside the build and CI, and run at commit a53038f.
 * The clear crossing relies on the clear count stepping at most once an `hclk` cycle, and on one `hclk` cycle lasting more than two `clk` periods, as in both grades: `clear_live` and a count change launched one `hclk` edge apart then reach the core in that order (specification, section "Token tags"). The simulator has no metastability, so the bench sees these orders only with each synchronizer taking the earlier edge.
 * With `hresetn` low at one `hclk` edge, a transfer whose address phase is taken at the 1st edge after the rise meets the assertion of the synchronized reset and ends at the 2nd with OKAY and no effect, as the interface note's rule for a data phase open when that reset asserts gives (section "Fabric reset alone"). The note's table counts that edge among those after the fall, but a master that starts a write there loses it. The case `reset_clear` therefore holds its one-edge write from edge 2, which lies inside the synchronized reset only because the simulator takes the earlier edge.
 * The case `reset_clear` takes token A as accumulated after a fixed wait of 600 `clk` cycles, because `STATUS.busy` stays high while B's gradients are inside. Its four passes reuse the same seven tiles of data.
-* The trial metal-only ECO (`make spare-trial`) ran on release 1.7's layouts, not on release 1.8's, outside CI and `make signoff`. The sign-off `drc` samples windows, and no draw held the 1.2 GHz partition's edit (record "Trial metal-only ECO on the spare cells"). The kit has no antenna rules, so a layer jump was never tried.
+* The trial metal-only ECO (`make spare-trial`) ran on release 1.7's layouts, not on those of releases 1.8 and 1.9, outside CI and `make signoff`. The sign-off `drc` samples windows, and no draw held the 1.2 GHz partition's edit (record "Trial metal-only ECO on the spare cells"). The kit has no antenna rules, so a layer jump was never tried.
 * Three mutants of the command's draw survive at each level of both grades: 4, 7 and 96 at the partition and 13, 25 and 94 at the top. The top's three are among the six of release 1.0 that only unit benches catch (record "Mutant survivors of release 1.0"). The partition's draw moved with the derivative engine's change, and its survivors 4 and 7 were not traced against those six in this release.
 * The command draws no mutant in the `STATUS[3]` expression, so hand mutants stand in (`make status-mutants`, outside CI).
 * The bench's guard tells callers apart by the state of the slots, because the command's bench build does not compile `process::self()` in this bench. A caller that fills a slot without taking the bus while no one holds it is not caught. The stream's check of a beat offered at a clk edge covers the activation stream's normal drive point only.
 * The repairs run plays its five cases one after another, so a case that hangs ends the run before the later cases report. The partitions' configurations run the eleven older bench runs and not the repairs run, so the gate-slope case reaches the partition's netlists only through the equivalence checks that tie them to its RTL.
 * The partitions' grid is release 1.4's. Its drop peaks in the top rows of the channels between the register files, where the core's M5 straps stop at the macros' halo and the row ends are fed from one side.
 * The grade's partition port budgets rest on three builds of one flow, between which the top's contexts moved by up to 82 ps (record "Partition port budgets of the 1.2 GHz grade").
-* CI meets its 30-minute aim only alone. At cd9cf98 it passed 35 of 35 steps in 21.7 minutes alone, and at 04e2529 in 31.9 minutes beside our sign-off runs. The longest steps are both grades' flows side by side and the command's function checks.
+* CI meets its 30-minute aim only just beside other runs. At 6945dab it passed 35 of 35 steps in 29.3 minutes beside our clean sign-off run, and at cd9cf98 in 21.7 minutes alone. The longest steps are both grades' flows side by side and the command's function checks.
 
 `signoff/pending` lists the sign-off command's items under keys with a colon
 (none) and our own checks' misses under the name of their check.
