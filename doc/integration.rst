@@ -275,7 +275,8 @@ Resets
 ------
 
 ``rst_n`` (core) and ``hresetn`` (fabric) are raw asynchronous inputs, active
-low, and may change at any time. Each is synchronized in its own domain by
+low, and may change at any time. ``hresetn`` must be low at three or more
+``hclk`` rising edges. Each is synchronized in its own domain by
 two flops without reset, for assertion and release alike. ``rst_n`` has one
 synchronizer at the die center. A register copy of its output beside each
 edge gates that edge's ports, and a second copy one cycle later

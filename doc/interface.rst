@@ -406,8 +406,9 @@ First edge at which the domain's logic is reset     5th or 6th    4th or 5th
 First transfer that can complete after the rise     5th or 6th    4th or 5th
 ==================================================  ============  ============
 
-A pulse that spans no rising edge of its clock may be ignored, or act as one
-that spans one edge.
+A pulse of ``rst_n`` that spans no rising edge of ``clk`` may be ignored, or
+act as one that spans one edge. ``hresetn`` must be low at three or more
+``hclk`` rising edges.
 
 The core reset has one synchronizer, so ``act_ready``, ``grad_ready`` and
 ``drain_valid`` always close and open at the same edges. They are forced low

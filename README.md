@@ -133,7 +133,6 @@ the tree, outside the build and CI, and run at commit a53038f.
 * The register files' timing and power rest on a typical-only model and are estimates.
 * At `g` = -inf the activation is `-inf*0`, so `dup` is NaN and `stat_nan` pulses, although the product tends to 0 there. A gate slope below 2^-118 can come out as zero, because `s` is flushed at the clamp of `t` (specification, section "Operation sequence").
 * The clear crossing relies on the clear count stepping at most once an `hclk` cycle, and on one `hclk` cycle lasting more than two `clk` periods, as in both grades: `clear_live` and a count change launched one `hclk` edge apart then reach the core in that order (specification, section "Token tags"). The simulator has no metastability, so the bench sees these orders only with each synchronizer taking the earlier edge.
-* With `hresetn` low at one `hclk` edge, a transfer whose address phase is taken at the 1st edge after the rise meets the assertion of the synchronized reset and ends at the 2nd with OKAY and no effect, as the interface note's rule for a data phase open when that reset asserts gives (section "Fabric reset alone"). The note's table counts that edge among those after the fall, but a master that starts a write there loses it. The case `reset_clear` therefore holds its one-edge write from edge 2, which lies inside the synchronized reset only because the simulator takes the earlier edge.
 * The case `reset_clear` takes token A as accumulated after a fixed wait of 600 `clk` cycles, because `STATUS.busy` stays high while B's gradients are inside. Its four passes reuse the same seven tiles of data.
 * The trial metal-only ECO (`make spare-trial`) ran on release 1.7's layouts, not on those of releases 1.8 and 1.9, outside CI and `make signoff`. The sign-off `drc` samples windows, and no draw held the 1.2 GHz partition's edit (record "Trial metal-only ECO on the spare cells"). The kit has no antenna rules, so a layer jump was never tried.
 * Three mutants of the command's draw survive at each level of both grades: 4, 7 and 96 at the partition and 13, 25 and 94 at the top. The top's three are among the six of release 1.0 that only unit benches catch (record "Mutant survivors of release 1.0"). The partition's draw moved with the derivative engine's change, and its survivors 4 and 7 were not traced against those six in this release.
